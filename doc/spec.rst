@@ -1,0 +1,979 @@
+=========================
+Lamego-TRIG specification
+=========================
+
+Lamego-TRIG is the filtered trigger path of one input channel of an
+oscilloscope acquisition ASIC. Every cycle of the 1.40625 GHz main clock
+(711 ps) it takes 16 samples of 8 bits, which is 22.5 GS/s. It runs two
+first-order filters on every sample, compares the filtered values with a high
+and a low threshold, and reports each trigger as an event that carries a 48-bit
+sample timestamp and the crossing point to 1/64 of a sample. The acquisition
+memory of the ASIC aligns its trigger position to the event, so the latency
+from sample to event is constant.
+
+The block is hardened in ASAP7 as one top level, ``lamego_trig``, which holds
+sixteen copies of one hard macro, the lane tile ``lane_tile``, and a control
+region. Each tile handles one lane, that is every sixteenth sample. Because the
+filters combine samples of different lanes, the tiles pass values sideways
+every cycle on buses that cross the tile edges. The control region at the right
+end of the row collects the results of all lanes, resolves the hysteresis state
+across them, sequences source A then source B, applies the holdoff, stamps the
+event and queues it for the host. Software sets up the block through a register
+port on its own clock. What you see at the ports and registers is specified in
+the document *Lamego-TRIG interface*.
+
+The design has about 330,000 placed cells, no memory macro and no analog part.
+Every result is bit-exact against the reference model in ``model/``.
+
+
+Levels and names
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 54
+
+   * - Level
+     - Module
+     - Sign-off name
+     - Contents
+   * - tile
+     - ``lane_tile``
+     - ``lane_tile``
+     - one lane with both filter sources, its part of the lateral buses and
+       its own copy of the configuration
+   * - top
+     - ``lamego_trig``
+     - ``lamego_trig``
+     - sixteen tiles in one row, the control region, the port buffers and the
+       clock tree
+
+The sixteen tiles are identical. A tile learns its lane number from the strap
+pins ``lane_id[3:0]``, which the top ties to a constant through the tie-off
+wrapper ``lamego_tie``. Tile 0 (lane 0) stands at the left end of the row and
+tile 15 at the right, next to the control region.
+
+Shared widths and constants are in the package ``lamego_pkg``. The main ones
+are listed below. Every width in this document is given for ``SOURCES = 2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``SOURCES``
+     - 2
+     - filter sources per lane (see `Sizing parameter`_)
+   * - ``LANES``
+     - 16
+     - lanes, tiles and samples per cycle
+   * - ``SAMPLE_W``
+     - 8
+     - sample width
+   * - ``VALUE_W``
+     - 16
+     - filter value width (Q8.8)
+   * - ``COEF_W``
+     - 12
+     - coefficient width (Q0.12)
+   * - ``Q_W``
+     - 7
+     - crossing fraction q, 0 to 64
+   * - ``RESULT_W``
+     - 18
+     - per-lane result on the results bus, ``SOURCES * 9``
+   * - ``CFG_ADDR_W``, ``CFG_DATA_W``
+     - 5, 16
+     - configuration word address and data
+   * - ``CHAINS``
+     - 8
+     - scan chains on the main clock
+   * - ``LATENCY``
+     - 29
+     - sample-to-event latency in cycles
+   * - ``FLUSH_CYCLES``
+     - 32
+     - tile reset cycles after the main reset is released
+   * - ``TIME_W``
+     - 48
+     - timestamp width
+
+There are two clocks. ``clk`` is the main clock on port ``clk`` and
+``reg_clk`` is the 200 MHz register port clock on port ``reg_clk``, which is
+asynchronous to ``clk``. There are two modes. In ``func`` the block runs as
+described here. In ``shift`` both clock ports carry the 100 MHz tester clock
+and keep their names. The design has no clock multiplexer and no generated
+clock.
+
+
+Number formats and the filter
+=============================
+
+A sample ``x[n]`` is an 8-bit two's complement number. It enters the filter as
+the Q8.8 value ``X[n] = 256 * x[n]``. Filter values are 16-bit two's complement
+numbers with 8 fraction bits (Q8.8). Coefficients are unsigned 12-bit fractions
+(Q0.12) that software writes.
+
+Each source has its own gain ``g`` and seven coefficients. For a pole ``p`` you
+would normally program ``g = 1 - p`` and ``ck = p^k`` for k = 1, 2, 4, 8, 16
+and 32, but the block applies whatever you write. The first-order recursion is
+computed as a scattered-pole look-ahead. A gain stage is followed by five
+two-tap stages, and the recursion closes on the value 32 samples back:
+
+::
+
+   v0[n] = sat((g   * X[n]                      + 2048) >> 12)
+   v1[n] = sat((c1  * v0[n-1]  + 4096 * v0[n]   + 2048) >> 12)
+   v2[n] = sat((c2  * v1[n-2]  + 4096 * v1[n]   + 2048) >> 12)
+   v4[n] = sat((c4  * v2[n-4]  + 4096 * v2[n]   + 2048) >> 12)
+   v8[n] = sat((c8  * v4[n-8]  + 4096 * v4[n]   + 2048) >> 12)
+   u[n]  = sat((c16 * v8[n-16] + 4096 * v8[n]   + 2048) >> 12)
+   y[n]  = sat((c32 * y[n-32]  + 4096 * u[n]    + 2048) >> 12)
+
+   f[n]  = y[n]               lowpass
+   f[n]  = sat(X[n] - y[n])   highpass
+
+Here ``>>`` is an arithmetic shift right, so every product is rounded half up
+to Q8.8, and ``sat`` clamps to the 16-bit range -32768 to 32767. Folding the
+rounding into the adder this way is exact, because ``4096 * v`` has no bits
+below the rounding point. The highpass output subtracts the lowpass value from
+the input without gain, delayed inside the tile to line up with ``y``. Each
+source selects lowpass or highpass with its own MODE register.
+
+Every value before sample 0 is zero. For source B, every value before its first
+valid sample is zero too (see `Source B and the valid bits`_).
+
+Lane ``L`` holds sample ``n = 16t + L`` of cycle ``t``. A look-ahead operand
+``n - d`` lies in lane ``L - d`` of the same cycle when ``L >= d``, and in lane
+``L - d + 16`` of the previous cycle otherwise, which is the wrap. Stage 16
+uses the same lane one cycle earlier, and the recursion uses the same lane two
+cycles earlier. The recursion therefore closes in exactly two cycles in every
+lane.
+
+A setting belongs to the sample, not to the cycle. Each sample is processed in
+every stage with the coefficients of its own setting, while the operand from
+an earlier sample keeps the value it was given under the setting of that
+sample. For stage d this reads
+``vd[n] = v[n] + cd(setting of n) * v[n-d]``, where ``v[n-d]`` was produced
+under the setting of sample ``n - d``.
+
+
+Tile pipeline
+=============
+
+Every product is split at the carry-save point into two cycles. The first cycle
+forms the partial products and compresses them, and the second does the
+carry-propagate add, the rounding and the saturation. Each lateral stage
+(d = 1, 2, 4, 8) takes three cycles. In the first, the remote value travels to
+the destination lane and is registered there. It travels unmultiplied, because
+the destination owns the coefficient. The other two cycles are the
+multiply-add. The recursion keeps exactly two registers in its loop, split at
+the same carry-save point, and adds ``u`` in the second cycle. Only the input
+capture register and the two loop registers have a reset, which sets them to
+zero. The other datapath registers have none.
+
+The crossing pair needs ``f[n-1]`` beside ``f[n]``, so ``f`` travels one lane
+to the right, from lane 15 to lane 0 by the wrap. The interpolation then forms
+the differences in one cycle and finds the quotient two bits a cycle in the
+next three, by non-restoring division or by radix-4 division with the
+triple of the divisor formed in the differences cycle.
+
+The table gives the cycle in which each register output is valid, for a sample
+that is on ``sample_data`` during cycle ``c``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 20 22
+
+   * - Step
+     - Cycles
+     - Register
+     - Valid in cycle
+   * - input capture at the tile bottom edge
+     - 1
+     - capture
+     - c+1
+   * - gain product
+     - 2
+     - ``v0``
+     - c+3
+   * - stage d = 1
+     - 3
+     - ``v1``
+     - c+6
+   * - stage d = 2
+     - 3
+     - ``v2``
+     - c+9
+   * - stage d = 4
+     - 3
+     - ``v4``
+     - c+12
+   * - stage d = 8
+     - 3
+     - ``v8``
+     - c+15
+   * - stage d = 16
+     - 2
+     - ``u``
+     - c+17
+   * - recursion output
+     - 1
+     - ``y``
+     - c+18
+   * - output select
+     - 1
+     - ``f``
+     - c+19
+   * - comparators and crossing pair
+     - 1
+     - arm, fire, ``f[n-1]``
+     - c+20
+   * - interpolation
+     - 4
+     - q
+     - c+24
+   * - results to the control region
+     - 2
+     - q of all lanes
+     - c+26
+   * - fraction select, sequencing, holdoff, timestamp
+     - 2
+     - event
+     - c+28
+   * - FIFO write
+     - 1
+     - ``event_trigger``, event output register
+     - c+29
+
+The comparator flags reach the control region four cycles ahead of the
+fractions, all sixteen lanes together in cycle c+22. The hysteresis scan, the
+masks and the first-trigger select work on them in the four cycles before the
+fractions arrive in cycle c+26.
+
+The sample-to-event latency is exactly 29 cycles (``LATENCY``). It is counted
+from the cycle in which the firing sample ``n`` is on ``sample_data`` to the
+cycle in which its event is written to the FIFO. In that cycle
+``event_trigger`` is high whatever the FIFO holds, and with an empty FIFO
+``event_valid`` rises in the same cycle with the event. Backpressure on the
+event port only delays ``event_valid``, so the acquisition memory aligns to
+``event_trigger``. The reported event time can be the sample before the firing
+sample, and a flag in the event tells you which, so that you can always find
+the firing sample (see *Lamego-TRIG interface*, section Event data).
+
+One more register on any step would break the 30-cycle limit of the
+requirements. A path that misses timing is therefore mended by cell choice,
+pin placement or the clock tree, never by an added register.
+
+
+Lateral transport
+=================
+
+One cycle carries a signal across at most eight tile boundaries. A leg may pass
+one 2:1 gate per boundary, and never a wider select, because a 2:1 AND-OR costs
+about 59 ps per boundary at SS in LVT (49 ps in SLVT, and 49 ps through a
+buffer). The budget behind this rule is derived in `Lateral timing budget`_.
+
+Rightward chains
+----------------
+
+Stage d has a chain of d slots of 16 bits for each source. A tile sends its own
+value in slot 1, passes slot k on as slot k + 1, and takes its remote operand
+from slot d. The chains are plain feedthroughs. Inputs that tile 0 would take
+from its left neighbour are tied off at the row end.
+
+Wrap buses
+----------
+
+Stage d also has d leftward wrap slots. They carry the values of lanes
+16 - d to 15 from the previous cycle to lanes 0 to d - 1. The slots rotate by
+one place at every tile, so that every source lane injects into the same slot
+and every destination lane reads slot 0. No tile then needs a d:1 select.
+
+The tile with ``lane_id == 8`` registers every wrap slot once. Every value
+passes lane 8, because the source lane 16 - d + s and the destination lane s
+satisfy ``16 - d + s >= 8 > s`` for d <= 8. Each leg therefore crosses at most
+eight boundaries, and the wrap uses exactly the one cycle that it gains from
+being the previous cycle's value. Each slot leaves a tile through one 2:1 gate
+that takes either the incoming slot or a local value, and the local value is
+either the tile's own or the lane 8 register. All selects are static and come
+from ``lane_id``. The wrap registers of the other fifteen tiles are clock-gated
+off.
+
+Crossing pair
+-------------
+
+``f`` of each source travels one lane to the right in the same way, in slot 1
+of a rightward bus (``pair_in``, ``pair_out``). Lane 0 takes ``f`` of lane 15
+from the previous cycle through a one-slot wrap (``pair_wrap_in``,
+``pair_wrap_out``), registered in lane 8 like the other wraps.
+
+Results bus
+-----------
+
+Each tile sends its arm and fire flags and its q for each source on a
+rightward shift bus to the control region. A lane result is 18 bits. For source
+s, bit ``9s`` is arm, bit ``9s + 1`` is fire and bits ``9s + 2`` to
+``9s + 8`` are q. A tile takes 15 slots from its left neighbour and drives 16 to
+the right, with its own result in slot 0. At the right edge of tile 15, slot j
+carries lane 15 - j.
+
+Lane 8 registers the slots of lanes 0 to 7 as they pass, through one 2:1 bypass
+per boundary. The flags of lanes 8 to 15 for the samples of cycle c are at the
+right edge of tile 15 during c+20 and those of lanes 0 to 7 during c+21. The q
+values follow four cycles later. The control region registers the bus and
+delays lanes 8 to 15 by one more cycle, so that it has all sixteen lanes of one
+cycle together. No valid bit travels on the bus, because source B is valid in
+the same cycles in every lane and the control region knows those cycles from
+its own apply timing.
+
+Configuration stream
+--------------------
+
+A narrow stream runs leftward from the control region to the tiles, one tile a
+cycle. A word has a valid bit (``cfg_valid``), a tile address
+(``cfg_addr[4:0]``), 16 data bits (``cfg_data[15:0]``) and an apply token
+(``cfg_apply``). The control region drives the inputs of tile 15. Each tile
+registers its inputs and drives the registered copy to its left neighbour, so
+tile k sees a word 15 - k cycles after tile 15. A word with ``cfg_valid = 1``
+writes ``cfg_data`` into the pending copy of the tile at ``cfg_addr``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Tile address
+     - Name
+     - Content
+   * - 0 to 6
+     - G, C1, C2, C4, C8, C16, C32
+     - source A coefficients, bits 11:0
+   * - 7, 8
+     - HIGH, LOW
+     - source A thresholds, Q8.8
+   * - 9
+     - MODE
+     - source A, bit 0 highpass, bit 1 falling slope
+   * - 16 to 25
+     - the same
+     - source B
+   * - 31
+     - TILE_CONTROL
+     - bit 0 source B enable
+
+The apply token ``cfg_apply`` is one cycle long. If tile 15 sees it during
+cycle T, tile k sees it during T + 15 - k and delays it by ``lane_id`` cycles,
+so every tile switches at the same cycle boundary. The samples on
+``sample_data`` during cycle T + 16 are the first that are processed with the
+new setting in every lane. The switch then travels down the pipeline of each
+tile with the data, so that every sample meets one setting in every stage.
+
+
+Configuration and apply
+=======================
+
+You write the settings into staged registers, and a write to the APPLY register
+makes all staged values take effect together. The switch happens at the next
+apply boundary. That is the first cycle ``t_a`` with ``t_a mod 256 == 0`` that
+is at least 40 cycles after the cycle in which the APPLY write is executed in
+the main clock domain. Cycles are numbered from cycle 0 after reset (see
+`Resets`_). The control region sends the apply token to tile 15 during cycle
+``t_a - 16``.
+
+Samples ``16 * t_a`` and later are processed with the new setting in every
+stage, and earlier samples with the old one. The settings of the control
+region (trigger enable, sequencing and holdoff) switch for the same first
+sample. The control region records ``16 * t_a`` as the apply stamp. The apply
+boundary makes the switch point predictable for software and for the
+testbench.
+
+From the APPLY write until the new setting has reached the control region, the
+apply is busy. The register port then holds every further write, which keeps
+the pending copies in the tiles unchanged until every stage has switched. The
+register-level rules are in *Lamego-TRIG interface*, section Apply.
+
+After reset every coefficient, threshold and mode is 0, trigger enable and
+sequencing are off, and the holdoff is 16 samples.
+
+
+Comparators and interpolation
+=============================
+
+In every lane each source compares ``f`` with its thresholds as signed 16-bit
+numbers. Its MODE register selects the slope.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28
+
+   * - Slope
+     - arm
+     - fire
+   * - rising
+     - ``f < low``
+     - ``f >= high``
+   * - falling
+     - ``f > high``
+     - ``f <= low``
+
+The crossing lies between samples ``n - 1`` and ``n``. Every lane computes the
+fraction q in 1/64 of a sample for each source from 17-bit signed differences,
+and only the q of the selected lane is used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Slope
+     - num
+     - den
+   * - rising
+     - ``high - f[n-1]``
+     - ``f[n] - f[n-1]``
+   * - falling
+     - ``f[n-1] - low``
+     - ``f[n-1] - f[n]``
+
+The fraction is decided in this order of priority:
+
+1. q = 0 if num <= 0.
+2. Otherwise q = 64 if num >= den.
+3. Otherwise q = floor(64 * num / den), which is 0 to 63.
+
+An ordinary crossing gives 0 < num <= den. The first two rules cover the cases
+that only a threshold or slope change, or a low threshold above the high one,
+can cause. The event time is ``n - 1 + q/64``, so q = 64 is reported as sample
+``n`` with fraction 0. For sample ``n`` the thresholds and the slope are those
+of the setting of ``n``, and ``f[n-1]`` is the value computed under its own
+setting.
+
+
+Control region
+==============
+
+Hysteresis scan
+---------------
+
+For each source the control region runs the hysteresis state across the lanes
+in sample order:
+
+::
+
+   state[n]   = arm[n] ? 1 : fire[n] ? 0 : state[n-1]
+   trigger[n] = fire[n] & state[n-1]
+
+This is a 16-lane prefix, and the state after lane 15 carries into lane 0 of
+the next cycle. The firing sample of a trigger is ``n``. After reset the state
+of both sources is 0. The state of source B is held at 0 while B is not valid,
+so B must meet its arm condition after each enable. The scan runs whether
+triggering is enabled or not.
+
+Masks, sequencing and select
+----------------------------
+
+With trigger enable off, no trigger makes an event, arms the sequence or starts
+a holdoff. With it on, the triggers of one cycle are treated in this order:
+
+1. The holdoff masks triggers of both sources, arming A triggers included.
+2. If the sequencer waits for A, the first unmasked A trigger arms it.
+3. B triggers are masked to the lanes after the arming lane, or pass in every
+   lane if the sequence was armed in an earlier cycle. With the sequencer
+   waiting and no arming A trigger, every B trigger is masked.
+4. The first remaining trigger is selected and its q is taken. With
+   sequencing off the candidates are the A triggers, and with sequencing on
+   they are the B triggers.
+
+At most one event is made per cycle. Because the masks act before the select,
+a valid trigger is never lost behind an earlier masked one. As the holdoff is
+at least 16 samples, any other trigger of the same cycle falls inside the new
+holdoff.
+
+With sequencing off, only A triggers make events. Source B is disabled and its
+logic is clock-gated. With sequencing on, an A trigger only arms the sequence.
+It makes no event and starts no holdoff, and further A triggers change nothing
+while the sequence is armed. A B trigger at a sample after the arming A trigger
+makes the event, and the sequencer returns to waiting for A. When sequencing is
+switched off the sequencer returns to waiting for A.
+
+Holdoff
+-------
+
+The holdoff H is set in samples and is at least 16. Each event starts a
+holdoff at its firing sample ``n_e`` that masks the triggers of both sources at
+firing samples ``n_e + 1`` to ``n_e + H - 1``. A trigger at ``n_e + H`` is
+allowed. The window is fixed when the event is made, with the H in force for
+sample ``n_e``, so a later change of H does not move it.
+
+Timestamp and events
+--------------------
+
+A 48-bit sample counter starts at 0 in cycle 0 after reset and counts 16 per
+cycle, modulo 2^48. An event holds the event time, the fraction, the source
+and a running event number. Its bit fields are given in *Lamego-TRIG
+interface*, section Event data.
+
+Event FIFO
+----------
+
+Events wait in a FIFO of 16 entries in flip-flops, and the event output
+register is one of the 16 (the head). The FIFO is drained over
+``event_valid`` and ``event_ready``. Full is judged at the start of the cycle.
+A new event that meets 16 stored entries is dropped and counted, even if an
+entry leaves in the same cycle, and ``event_trigger`` still pulses for it.
+
+Source B and the valid bits
+---------------------------
+
+The enable of source B is part of the setting, taken from
+``CONTROL.sequence_enable``, so B switches on and off at an apply boundary in
+every lane. Samples from the apply point on are valid for B after an enable
+and not valid after a disable. A valid bit travels with each B value through
+the pipeline, and an operand whose valid bit is clear reads as zero. B
+therefore starts from zero history in the lateral stages, in stage 16 and in
+the recursion. The control region ignores the flags of B for samples before its
+first valid sample, so B makes no trigger from stale values.
+
+
+Resets
+======
+
+Each clock domain has its own reset pin, ``rst_n`` for ``clk`` and
+``reg_rst_n`` for ``reg_clk``. Each is asserted asynchronously and released
+through a two-flop synchronizer. Every other flop resets synchronously from the
+synchronized reset. The reset state of each domain crosses to the other domain
+through a two-flop synchronizer, for assertion as well as release, so no raw
+reset of one domain reaches a flop of the other.
+
+Main reset
+----------
+
+The main domain is in reset from the moment ``rst_n`` falls until the end of
+the flush. The control region drives the tile reset ``rst`` (synchronous,
+active high) from its own registers, equal in every tile and timed to reach all
+sixteen in the same cycle, so that the lanes stay aligned. ``rst`` is held for
+``FLUSH_CYCLES`` = 32 cycles after the main reset synchronizer releases. During
+that time the input capture holds zero and ignores ``sample_data``, and the
+zeros flush every pipeline register of the tiles.
+
+The first cycle after the flush is cycle 0. Let ``R = 36``. Samples 0 to 15
+are the values on ``sample_data`` during the clock cycle that starts at the
+36th rising edge of ``clk`` after ``rst_n`` rises (``rst_n`` changes between
+edges). The synchronizer releases at the 2nd edge, the 32 flush cycles follow,
+and two more cycles come from the registered tile reset. ``rst`` is high during
+cycle -1 and low from cycle 0 on, and the capture register takes the samples of
+cycle 0 at the edge that ends cycle 0. The event of a firing sample ``n``
+therefore has ``event_trigger`` high during the cycle that starts at rising
+edge ``R + floor(n/16) + 29`` after ``rst_n`` rises.
+
+The main reset clears the configuration to its defaults (triggering off), the
+hysteresis states, the sequencer, the holdoff, the FIFO, the drop counter, the
+event number and any apply in progress. The timestamp starts at 0 in cycle 0.
+``rst_n`` alone resets no flop of the ``reg_clk`` domain other than those that
+the reset-state crossing drives.
+
+Register port reset
+-------------------
+
+``reg_rst_n`` alone resets the ``reg_clk`` side of the register port. It leaves
+the registers of the main domain and its data path untouched, so triggering
+and the event stream go on.
+
+Resets and the register port
+----------------------------
+
+No port accepts a transfer while the logic behind it is in reset. The register
+port gives no acknowledgement while either domain is in reset, and an access
+that is open when a reset asserts is dropped. A request that is still held when
+both domains are out of reset is executed once. The exact behaviour at the
+ports, with the bounded window in which the other domain learns of a reset, is
+given in *Lamego-TRIG interface*, section Reset.
+
+
+Modes, clock gating and scan
+============================
+
+Clock gating
+------------
+
+Every clock gate is an integrated clock-gating cell behind a wrapper module,
+with its test enable on ``scan_en``. Source B is gated at stage level and at
+register level on the valid bits that travel with its data, as described in
+*Stretching the Limits of Clock-Gating Efficiency in Server-Class Processors*
+(HPCA-11, 2005), section 2.1 for the valid bit that gates a register bank,
+section 2.4 for gating by stage and section 3.1 for gating by register.
+
+At stage level, each pipeline stage of source B has one gate, enabled by the
+valid bit that enters the stage. With sequencing off, B holds no valid value
+and its whole pipeline is idle. At register level, a stage whose registers take
+operands of different samples gates each group by the valid bit of its own
+operand. The remote register of a lateral stage is enabled by the valid bit of
+the remote value, and the local register by that of the local value. The first
+and last sample of a B run are then captured exactly. A gated register keeps a
+stale value, which is why every B operand is forced to zero while its valid bit
+is clear.
+
+The wrap and results-bus registers are used only in lane 8. In the other
+fifteen tiles their gates are held off by ``lane_id``.
+
+Scan
+----
+
+The design has full scan with nine chains. Eight chains on ``clk`` enter tile 0
+on its left edge (``scan_in[7:0]`` at the top), run through all sixteen tiles
+by abutted pins and end in the control region (``scan_out[7:0]``). The ninth
+chain is on ``reg_clk``, inside the control region, from ``scan_in[8]`` to
+``scan_out[8]``. A chain never mixes the two clock domains. In ``shift`` mode
+``scan_en`` is high and ``test_mode`` bypasses the reset synchronizers, whose
+flops are the only ones that are not scanned.
+
+In the RTL the scan outputs of the tile and of the top are tied low through the
+tie-off wrapper. The flops are replaced by scan flops after the floorplan, and
+the chains are stitched by location after a first global placement.
+
+
+Sizing parameter
+================
+
+The size of the design is set by ``SOURCES``, the number of filter sources per
+lane. It is a localparam in ``lamego_pkg``, never a port or an instance
+override. It is planned at 2 and may be 1.
+
+At ``SOURCES = 1`` source B, the sequencer and their bus bits go away, and the
+lateral buses and the results bus shrink to half their width. Throughput and
+latency are unchanged. The B registers then read as 0 and ignore writes,
+``CONTROL.sequence_enable`` has no effect and every event is from source A.
+
+
+Floorplan and sizes
+===================
+
+The figures in this section are estimates from the ASAP7 Liberty and LEF of the
+platform. They stand until the first synthesis and placement confirm or
+replace them.
+
+::
+
+    +----+----+----+----+----+----+----+----+----+----+----+----+----+----+----+----+--------+
+    | T0 | T1 | T2 | T3 | T4 | T5 | T6 | T7 | T8 | T9 |T10 |T11 |T12 |T13 |T14 |T15 |control |->  events
+    |    |    |    |    |    |    |    |    |    |    |    |    |    |    |    |    |region  |
+    +----+----+----+----+----+----+----+----+----+----+----+----+----+----+----+----+--------+
+    | strip: sample buffers, lane straps, clock and reset trunks                           |
+    +--------------------------------------------------------------------------------------+
+    clk                                                                   register port on top
+
+The die is about 5:1. The sixteen tiles stand in one row from lane 0 on the
+left to lane 15 on the right, with plain channels of 2 to 4 um between them
+(at most 10 um). The control region is at the right end, under the register
+port, beside the event port on the right edge. A strip about 6 um tall under
+the tiles holds the sample port buffers, the lane straps and the clock and
+reset trunks. Each lane's sample pins are on the bottom edge under its own
+tile. Every tile-to-tile net, feedthroughs included, joins pins on the same
+track on the facing edges. The top routes no signal in the channels other than
+clock, reset and scan, and it ties the unused left inputs of tile 0 and right
+inputs of tile 15.
+
+Cell area and tile outline
+--------------------------
+
+The average cell area was estimated from the cell sizes in the platform LEF
+(row height 0.27 um) for the mix that a multiply-add datapath with feedthroughs
+gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Cell group
+     - Share of cells
+     - Typical area (um2)
+     - Examples
+   * - scan flops
+     - 15%
+     - 0.36
+     - SDFHx1
+   * - full and half adders, majority
+     - 25%
+     - 0.17
+     - FAx1, HAxp5, MAJx2
+   * - buffers and 2:1 AND-OR
+     - 25%
+     - 0.10
+     - BUFx4, AO22x1
+   * - small gates
+     - 35%
+     - 0.075
+     - NAND2, AOI21, XOR2, INV
+   * - weighted average
+     -
+     - 0.15
+     -
+
+At two sources a tile is estimated at 19,000 cells, which is 2,850 um2 of
+cells. At 62% utilization the tile needs 4,600 um2. The height of 130 um is set
+by the row length and the 5:1 die, so the width comes to 35.4 um and is rounded
+up to 36 um. The tile outline is about 36 x 130 um (4,680 um2).
+
+Die
+---
+
+The top adds about 25,000 cells, most of them in the control region. At the
+same average area and utilization the control region needs about 6,000 um2,
+which is about 48 um at the tile height. Across the row this gives
+2 + 16 x 36 + 15 x 3 + 3 + 48 + 2 = 676 um, and up the die
+2 + 6 + 130 + 2 = 140 um. The die is about 676 x 140 um, which is 4.8:1.
+
+Signals across a tile boundary
+------------------------------
+
+The counts follow from the tile ports and the package widths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - Bus
+     - Width
+     - Left edge
+     - Right edge
+   * - rightward chains, d = 1, 2, 4, 8
+     - 2 x (1 + 2 + 4 + 8) x 16
+     - 480
+     - 480
+   * - wrap buses, d = 1, 2, 4, 8
+     - 2 x (1 + 2 + 4 + 8) x 16
+     - 480
+     - 480
+   * - crossing pair and its wrap
+     - 2 x 16 each
+     - 64
+     - 64
+   * - results bus
+     - 15 x 18 in, 16 x 18 out
+     - 270
+     - 288
+   * - configuration stream
+     - 1 + 5 + 16 + 1
+     - 23
+     - 23
+   * - scan chains
+     - 8
+     - 8
+     - 8
+   * - total
+     -
+     - 1,325
+     - 1,343
+
+Of the 288 result outputs, 270 join the next tile, so 1,325 nets cross each
+boundary. The bottom edge has 16 pins (``clk``, ``rst``, ``lane_id``,
+``sample``, ``scan_en``, ``test_mode``). At ``SOURCES = 1`` the count drops to
+678 nets.
+
+Pin tracks
+----------
+
+Side-edge pins go on the horizontal layers M4 (pitch 0.048 um) and M6 (pitch
+0.064 um). Along a 130 um edge this gives 2,708 tracks on M4 and 2,031 on M6,
+4,739 in all, so the 1,343 pins of the right edge take 28% of them. If you keep
+every second track free for pin access, the tile's own routing and the M6
+supply straps, 2,369 pin sites remain and the pins fill 57% of them. The nets
+that run through a tile (chain slots passed on, wrap slots, results, the pair
+wrap and the configuration stream) take about 1,160 horizontal tracks, about a
+quarter of those on M4 and M6.
+
+Lateral timing budget
+---------------------
+
+The longest lateral leg crosses eight boundaries in one cycle, for example
+wrap slot 0 from the lane 8 register to lane 0. The budget at SS (0.63 V,
+100 C) is set out below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - clock period
+     - 711
+   * - clock to output of the launching scan flop (SDFHx1, LVT)
+     - -70
+   * - setup of the capturing scan flop
+     - -27
+   * - setup uncertainty
+     - -21
+   * - skew between tile clock pins
+     - -20
+   * - skew between the two boundary registers inside their tiles
+     - -10
+   * - 5% OCV on the unshared tree of tiles eight apart (2 x 360 ps)
+     - -36
+   * - left for eight boundaries
+     - 527
+   * - per boundary
+     - 66
+
+A boundary costs about 59 ps through a 2:1 AND-OR in LVT, which leaves
+7 ps per boundary (56 ps over the leg). With SLVT boundary cells at 49 ps the
+margin is 17 ps per boundary (135 ps over the leg). The boundary cells of the
+wrap buses and of the results bus are therefore SLVT, about 7% of a tile's
+instances, within the limit of 35% SLVT for the design. Every long leg crosses
+the middle of the row, where the clock tree splits, so skew and OCV are taken
+between tiles eight apart and not only between neighbours. Hold across one
+boundary uses the same skew terms with the hold uncertainty of 8 ps, and only
+flat timing across the hierarchy shows both.
+
+Clock tree
+----------
+
+``clk`` enters at the lower-left corner. A trunk in the strip under the tiles
+runs to the middle of the row, and a balanced tree fans out from there to the
+clock pin of each tile (bottom edge, centre) and to the control region. The
+insertion delay is at most 650 ps and the skew at most 120 ps to every flop,
+tiles included. The sixteen tile clock pins are balanced to within 20 ps of
+each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Insertion segment
+     - Length
+     - Estimate (ps)
+   * - port buffer and trunk to the middle of the row
+     - about 330 um
+     - 160
+   * - balanced tree from the middle to the tile clock pins
+     - up to 310 um
+     - 160
+   * - inside a tile, clock gate and four buffer levels
+     - 130 um
+     - 200
+   * - total, against a limit of 650
+     -
+     - 520
+
+The segment estimates take about 40 ps per stage for a BUFx12f driving about
+80 um of M5 at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Skew item
+     - ps
+   * - tile clock pins
+     - 20
+   * - spread inside a tile, the same in every copy
+     - 40
+   * - control region registers against the mean of the tiles
+     - 30
+   * - reserve
+     - 30
+   * - total, against a limit of 120
+     - 120
+
+Port budgets count from the mean clock arrival at the registers, so the
+insertion delay is not part of them. The registers on port paths (the sample
+capture in the tiles, and the event and register-port registers in the control
+region) must be clocked within 30 ps of that mean at every corner. The sample
+path then has 711 - 300 - 27 - 21 - 30 = 333 ps from the bottom pin to the
+capture register, and the event path 711 - 350 - 70 - 21 - 30 = 240 ps from
+the event registers to the right-edge pins.
+
+Layers and power
+----------------
+
+Tiles route on M1 to M6 with their supply pins on M6. The top routes up to M7
+and drops M7 straps over the tiles onto those pins. The static IR drop budget
+is 1.5% at each level, 3% per rail in total, because the drops of the two
+levels add. Hold buffers must stay under 7% of the cell area.
+
+
+Verification plan
+=================
+
+The self-checking top-level testbench compares every event with the reference
+model, bit for bit, and checks the latency at ``event_trigger`` on every
+event. The tiles are tested where they stand, inside the top. Each run is
+selected with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - What it checks
+   * - workload
+     - Sustained random traffic with both sources, sequencing toggled every few
+       hundred cycles. Prints ``FIGURE samples_per_cycle`` (16) and
+       ``FIGURE latency_cycles`` (29), and gives the activity for power.
+   * - reset_main
+     - ``rst_n`` alone in mid-traffic with register accesses open, against the
+       model restarted at release, and an access in the first cycle after the
+       reset ends.
+   * - reset_reg
+     - ``reg_rst_n`` alone in mid-traffic with accesses open. Events go on
+       unchanged, and an access in the first cycle after the reset ends is
+       executed once.
+   * - backpressure
+     - Random ``event_ready``. Event order, drops and the drop count, and the
+       latency at ``event_trigger`` on every event, dropped ones included.
+   * - sequence
+     - Sequencing switched on and off, and source B enabled after the input
+       has moved far from its level at the last disable. No B trigger comes
+       before the first real B crossing.
+   * - midstream
+     - Thresholds and coefficients applied in mid-stream. The first changed
+       sample of every lane matches the model and the apply stamp.
+   * - fraction
+     - Directed fraction cases: exact landing on high and on low, a threshold
+       written below an armed level, low > high with a DC input, the slope
+       flipped while armed, num = den < 0. The fraction is always 0 to 63.
+   * - select
+     - Several crossings per cycle, masks before the select, holdoff from 16
+       to 40, and A at lane 3 with B at lanes 1 and 10 (the event is the B
+       trigger at lane 10).
+   * - saturation
+     - Full-scale inputs and coefficients that drive every sum into
+       saturation.
+   * - regcdc
+     - ``rst_n`` asserted at many offsets after ``reg_req`` rises, for reads
+       and writes. One acknowledgement per request, none in reset, data as
+       the model says.
+
+The project's own scripts cover what the sign-off command does not measure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Pass condition
+   * - scan shift
+     - A pattern shifts through each of the nine chains in ``shift`` mode and
+       comes out intact, and no flop is left off a chain except the reset
+       synchronizers.
+   * - four-state reset
+     - In a short four-state simulation no control output is unknown after
+       the flush.
+   * - flat timing
+     - Setup and hold across the hierarchy at SS and FF with 5% OCV and
+       propagated clocks, covering wrap slot 0 of stages 1 and 8, the
+       crossing-pair wrap and the results path from lane 0 through lane 8.
+   * - insertion and skew
+     - Insertion at most 650 ps and skew at most 120 ps to every flop, tile
+       clock pins within 20 ps.
+   * - tile utilization
+     - 62% in the tile.
+   * - channels
+     - Channels between tiles at most 10 um.
+   * - SLVT share
+     - At most 35% of instances.
+   * - hold buffers
+     - Under 7% of cell area.
+   * - pin edges and layers
+     - Every pin on its planned edge and layer, tile-to-tile nets on the same
+       track on facing edges.
