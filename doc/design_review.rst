@@ -1,0 +1,185 @@
+=========================
+Lamego-TRIG design review
+=========================
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone. Every finding is a concrete case that was worked through the plan
+and shown to fail, and the plan was fixed before the specification was written.
+The last column names the testbench run (``+test=NAME``) or the project check
+that is planned to cover the finding. No result exists yet, and the column will
+be updated when the runs have passed.
+
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Planned test
+   * - 1
+     - The recursion loop registers had no reset. In four-state simulation
+       ``y`` stayed unknown, and ``event_valid`` went unknown about 28 cycles
+       after reset. A loop that powers up at ``y`` = 4 LSB with c32 = 3614
+       stays there, while the model stays at 0. Samples taken before a reset
+       in mid-traffic could still make an event.
+     - serious
+     - The input capture and loop registers reset to zero. The tile reset is
+       held for 32 cycles after release, which flushes every pipeline
+       register with zeros. The configuration resets with triggering off, and
+       the timestamp starts at 0 with the first sample after the flush.
+     - four-state reset check, reset_main, gate-level runs from random start
+       states
+   * - 2
+     - The fraction left the range 0 to 63. With high = 0x0A00,
+       ``f[n-1]`` = 0x09FF and ``f[n]`` = 0x0A00 the formula gave 64. A
+       falling slope gave a negative numerator. A threshold written below an
+       armed flat level, or low > high, gave den = 0.
+     - serious
+     - Separate rising and falling formulas with positive num and den, and
+       the priority q = 0 for num <= 0, then 64 for num >= den. q = 64 is
+       reported as sample n with fraction 0.
+     - fraction
+   * - 3
+     - A triggers at lane 3 and B at lanes 1 and 10 in one cycle. The
+       first-crossing select took B at lane 1, sequencing rejected it, and the
+       valid B event at lane 10 was lost. A holdoff applied after the select
+       lost an A trigger the same way.
+     - serious
+     - The holdoff and the A-then-B condition mask triggers per lane before
+       the first-crossing select. At most one event is made per cycle.
+     - select
+   * - 4
+     - With ``event_ready`` low for a few cycles an event left the port 31 to
+       33 cycles after its sample, so a constant latency at the port failed.
+     - serious
+     - The latency is defined at the FIFO write, where ``event_trigger``
+       pulses. With an empty FIFO ``event_valid`` rises in the same cycle.
+     - backpressure
+   * - 5
+     - Switching source B on had no defined start. If a valid result needed
+       both operands, B never became valid. If not, lane 15 read a gated,
+       stale or unknown register of lane 7, and the unknown value spread
+       through the wrap into every lane.
+     - serious
+     - The B enable is part of the setting and switches on one cycle
+       boundary in every lane. Operands whose valid bit is clear read as
+       zero. B flags are ignored until B is valid, and the sequencer waits
+       for A again when sequencing is switched off.
+     - sequence, workload
+   * - 6
+     - A write was executed in the main domain and ``rst_n`` asserted a cycle
+       later. Depending on where ``reg_clk`` sampled the short
+       acknowledgement, the write was repeated after the reset or
+       ``reg_ack`` rose while the register file was in reset.
+     - serious
+     - The reset state of each domain crosses to the other. No
+       acknowledgement is given while either domain is in reset, an open
+       access is dropped, and a request still held after both resets end is
+       executed once.
+     - regcdc, reset_main, reset_reg
+   * - 7
+     - About 85 register-port flops fitted none of the eight chains, which
+       all run on ``clk``, so full scan was not met.
+     - serious
+     - A ninth chain on ``reg_clk`` in the control region (``scan_in[8]``,
+       ``scan_out[8]``).
+     - scan shift through all nine chains, chain check
+   * - 8
+     - Wrap leg 2 of stage 8 ran from lane 8 to lane 0 through a 3:1 gate per
+       boundary (78 ps at SS), an 8:1 slot select and a 2:1 gate, about
+       -220 ps of slack at SS. The budget of 45 ps per boundary had hidden
+       it. The results bus and the crossing-pair wrap were alike.
+     - serious
+     - At most one 2:1 gate per boundary with the local value selected
+       ahead. Wrap slots rotate one place per tile, so sources inject into
+       one slot and destinations read slot 0 with no select. SLVT boundary
+       cells, and skew and OCV budgeted between tiles eight apart.
+     - flat timing at SS with 5% OCV on the first top placement (wrap slot 0
+       of stages 1 and 8, pair wrap, results from lane 0 through lane 8),
+       SLVT share
+   * - 9
+     - The event registers sit about 640 um from the clock pin, so with the
+       insertion delay their outputs would miss the 350 ps output delay.
+     - not taken
+     - Port budgets count from the mean clock arrival at the registers, so
+       the insertion delay is outside them. The port registers must be
+       clocked within 30 ps of that mean, which the specification states.
+     - port skew at every corner in sign-off, flat timing on the event and
+       sample ports, insertion and skew check
+   * - 10
+     - The 8 x 12 gain product with rounding in one cycle had about -25 ps of
+       slack at SS.
+     - minor
+     - Split at the carry-save point like the other products. The latency
+       becomes 29 cycles.
+     - tile timing at SS from capture to ``v0``, workload
+       (``FIGURE latency_cycles`` 29)
+   * - 11
+     - The rule that lane k switches 16 - k cycles after lane 15 put lane 15
+       one cycle after itself.
+     - minor
+     - Replaced by an apply that every lane takes on the same cycle boundary
+       and that travels with the data.
+     - midstream
+   * - 12
+     - Two restoring division steps in one cycle took about 780 ps.
+     - minor
+     - Non-restoring division, or radix 4 with three times the divisor formed
+       in the differences cycle, at two quotient bits a cycle.
+     - tile timing at SS through the interpolation
+
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 38 24
+
+   * - #
+     - Failing case
+     - Resolution
+     - Planned test
+   * - S1
+     - The reset of one domain asserted asynchronously into live logic of the
+       other domain, which could catch a register in mid-access.
+     - Fixed. Assertion as well as release is synchronized into the other
+       domain, and the held address and data registers have no reset.
+     - reset_main, reset_reg, regcdc, clock-domain crossing check
+   * - S2
+     - When the crossing was found in lane 0, the reported sample belonged to
+       the previous cycle, so the latency was not constant for the reported
+       sample.
+     - Fixed. The latency counts from the firing sample, and bit 55 of
+       ``event_data`` (before) tells whether the reported sample is the one
+       before it.
+     - workload, backpressure, fraction
+   * - S3
+     - It was open whether the A trigger of a sequence makes an event and
+       starts a holdoff.
+     - Settled. The A trigger only arms. The holdoff starts at each event and
+       masks both sources for samples n + 1 to n + H - 1.
+     - sequence, select
+   * - S4
+     - Source B restarted with the hysteresis state of its previous run, so
+       it could fire without meeting its arm condition.
+     - Fixed. The state of B is held at 0 while B is not valid, and both
+       sources start at 0 after reset.
+     - sequence
+   * - S5
+     - The outcome was open when a new event met a read of a full FIFO in the
+       same cycle.
+     - Settled. The output register is one of the 16 entries, and a write to
+       a full FIFO is dropped even if an entry is read in the same cycle.
+     - backpressure
+   * - S6
+     - Two interpolation rules gave different fractions for the same case.
+     - Settled by the priority q = 0 if num <= 0, else 64 if num >= den, else
+       the quotient.
+     - fraction
