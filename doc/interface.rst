@@ -249,8 +249,7 @@ Request and acknowledge each cross between the clocks through a two-flop
 synchronizer, and address, data and read data are held registers, so an access
 takes a few cycles of each clock. ``reg_rdata`` has no meaning while
 ``reg_ack`` is low, or after a write. Every request is acknowledged at most
-once. A write can also be held by an apply (see `Apply`_), at most about 330
-cycles of ``clk`` after the APPLY write.
+once. A write can also be held by an apply (see `Apply`_).
 
 
 Register map

@@ -170,9 +170,10 @@ carry-propagate add, the rounding and the saturation. Each lateral stage
 the destination lane and is registered there. It travels unmultiplied, because
 the destination owns the coefficient. The other two cycles are the
 multiply-add. The recursion keeps exactly two registers in its loop, split at
-the same carry-save point, and adds ``u`` in the second cycle. Only the input
-capture register and the two loop registers have a reset, which sets them to
-zero. The other datapath registers have none.
+the same carry-save point, and adds ``u`` in the second cycle. Of the datapath
+registers only the input capture register and the two loop registers have a
+reset, which sets them to zero. Configuration, valid bits and control state
+reset as well.
 
 The crossing pair needs ``f[n-1]`` beside ``f[n]``, so ``f`` travels one lane
 to the right, from lane 15 to lane 0 by the wrap. The interpolation then forms
@@ -440,7 +441,7 @@ The fraction is decided in this order of priority:
 
 1. q = 0 if num <= 0.
 2. Otherwise q = 64 if num >= den.
-3. Otherwise q = floor(64 * num / den), which is 0 to 63.
+3. Otherwise ``q = floor(64 * num / den)``, which is 0 to 63.
 
 An ordinary crossing gives 0 < num <= den. The first two rules cover the cases
 that only a threshold or slope change, or a low threshold above the high one,
