@@ -264,9 +264,9 @@ event port only delays ``event_valid``, so the acquisition memory aligns to
 sample, and a flag in the event tells you which, so that you can always find
 the firing sample (see *Lamego-TRIG interface*, section Event data).
 
-One more register on any step would break the 30-cycle limit of the
-requirements. A path that misses timing is therefore mended by cell choice,
-pin placement or the clock tree, never by an added register.
+One more transport cycle in each lateral stage would add four cycles and break
+the limit of 30. A lateral path that misses timing is therefore mended by cell
+choice, pin placement or the clock tree, never by an added register.
 
 
 Lateral transport
@@ -339,7 +339,10 @@ cycle. A word has a valid bit (``cfg_valid``), a tile address
 (``cfg_apply``). The control region drives the inputs of tile 15. Each tile
 registers its inputs and drives the registered copy to its left neighbour, so
 tile k sees a word 15 - k cycles after tile 15. A word with ``cfg_valid = 1``
-writes ``cfg_data`` into the pending copy of the tile at ``cfg_addr``.
+writes ``cfg_data`` into the pending copy of the tile at ``cfg_addr``. The
+control region sends a word for every write to a staged source register, and
+a TILE_CONTROL word for every write to CONTROL, with the sequencing bit as the
+B enable.
 
 .. list-table::
    :header-rows: 1
