@@ -461,6 +461,11 @@ Cases that meet on one resource
      - Allowed, the holdoff masks firing samples up to ``n_e + H - 1``.
    * - HOLDOFF applied during a running holdoff
      - The running window keeps the H of its own event.
+   * - trigger enable switched off and on during a running holdoff
+     - The window runs on by sample number, so triggers inside it stay masked.
+   * - trigger enable switched off while the sequence is armed
+     - Not defined. The sequence may stay armed or wait for A again. Switch
+       sequencing off in the same apply if you need a defined start.
    * - sequencing switched off while armed
      - The sequencer returns to waiting for A at the apply boundary, and
        source B is not valid from there on.
