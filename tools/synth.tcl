@@ -1,0 +1,54 @@
+# Synthesis script
+
+proc setting {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    if {$default eq "-required"} { error "synthesis: $name is not set" }
+    return $default
+}
+
+set top [setting SYNTH_TOP -required]
+set netlist [setting SYNTH_NETLIST -required]
+set reports [setting SYNTH_REPORTS [file dirname $netlist]]
+file mkdir [file dirname $netlist] $reports
+
+set_thread_count [setting SYNTH_THREADS 4]
+
+# Read cells, then hard macros, whose units follow the cells
+foreach lib [setting SYNTH_LIBS -required] { read_liberty $lib }
+foreach lib [setting SYNTH_MACRO_LIBS] { read_liberty $lib }
+foreach lef [setting SYNTH_LEFS] { read_lef $lef }
+
+set_dont_use [setting SYNTH_DONT_USE]
+
+# Keep every register of the RTL under its own name and polarity, so that
+# the sign-off rtl check and the equivalence proof can pair them
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+if {[setting SYNTH_FIGURES] ne ""} {
+    set_layout_estimate -figures [setting SYNTH_FIGURES]
+}
+
+# Read the RTL, with hard macros as black boxes timed by their Liberty
+foreach box [setting SYNTH_BLACKBOXES] { read_rtl -blackbox $box }
+read_rtl -top $top -ignore_assertions {*}[setting SYNTH_FILES -required]
+link_design $top
+
+foreach dir [setting SYNTH_SDC_DIRS] { lappend sdc_dirs -read_dir $dir }
+read_sdc {*}[expr {[info exists sdc_dirs] ? $sdc_dirs : ""}] [setting SYNTH_SDC -required]
+
+# Keep instantiated cells of these kinds, also where their enable is constant
+foreach pattern [setting SYNTH_KEEP_CELLS] {
+    set cells [get_cells -quiet -hierarchical -filter "ref_name =~ $pattern"]
+    if {[llength $cells]} { set_dont_touch $cells }
+}
+
+synthesize -effort [setting SYNTH_EFFORT medium]
+write_netlist $netlist
+
+report_cell_usage > $reports/cells.rpt
+report_estimate > $reports/estimate.rpt
+report_checks -path_count 20 > $reports/paths.rpt
+report_worst_slack -max > $reports/slack.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/limits.rpt
