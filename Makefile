@@ -1,0 +1,59 @@
+# Lamego-TRIG implementation
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules
+
+BUILD_DIR := build
+TOOLS_DIR := tools
+FLOW_LIB := flow/lib
+
+.PHONY: all help FORCE
+all:
+
+# ASAP7 kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+KIT_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+KIT_VTS := LVT SLVT
+KIT_CELL_LEFS := $(foreach vt,$(KIT_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+kit_libs = $(foreach vt,$(KIT_VTS),$(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_,\
+	AO_$(vt)_$(1)_nldm_211120.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	INVBUF_$(vt)_$(1)_nldm_220122.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib))
+KIT_LIBS_SS := $(call kit_libs,SS)
+KIT_LIBS_FF := $(call kit_libs,FF)
+KIT_LIBS_TT := $(call kit_libs,TT)
+
+# Cells kept out of synthesis and repair. Flops without a scan twin
+# (DFFHQx4, the negative-edge and set/reset flops) and latches are barred so
+# that every register can be swapped to SDFH. The full adder is barred,
+# as an empty adder map does in the stock flow, because sums of plain gates
+# were faster at SS.
+KIT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* FAx1*
+KIT_KEEP_CELLS := ICG*
+
+# Port budget helper of the sign-off command, sourced by the constraints
+SDC_HELPER_DIR := /opt/signoff
+
+export PLATFORM_DIR KIT_TECH_LEF KIT_CELL_LEFS KIT_LIBS_SS KIT_LIBS_FF KIT_LIBS_TT KIT_DONT_USE
+
+# Stage checksums. A stage depends on its checksum file, which is rewritten
+# only when the hash of its input files and settings changes, so a stage is
+# redone when the content of its inputs changes, not their dates.
+# Use as the recipe of NAME.sum: $(call checksum,FILES,SETTINGS)
+define checksum
+@mkdir -p $(@D)
+@{ sha256sum $(1); printf '%s\n' '$(subst ','"'"',$(strip $(2)))'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+FORCE:
+
+include $(TOOLS_DIR)/tools.mk
+include $(wildcard flow/*/rules.mk)
+
+help:
+	@echo "Blocks: $(BLOCKS)"
+	@echo "Targets for each block B: B (all stages), B-synth, B-floorplan, B-place, B-check, B-image, clean-B"

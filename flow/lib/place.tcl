@@ -1,0 +1,23 @@
+# Placement stage
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_kit
+open_stage floorplan
+read_constraints
+set_routing_layers -signal $route_layers
+
+global_placement -timing_driven -density $place_density
+
+# Stitch the scan chains by location, before the first repair buffers them
+set stitch [file join $block_dir scan.tcl]
+if {[file exists $stitch]} { source $stitch }
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose -report_file_name $report_dir/placement.rpt
+
+estimate_parasitics -placement
+report_stage
+save_stage

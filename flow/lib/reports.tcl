@@ -1,0 +1,39 @@
+# Stage reports
+
+# Write timing, limits and area of the stage, and a summary for make and CI
+proc report_stage {} {
+    set dir $::report_dir
+    report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 \
+        -fields {slew capacitance fanout} -digits 1 > $dir/setup_ss.rpt
+    report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 \
+        -fields {slew capacitance fanout} -digits 1 > $dir/hold_ff.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/limits.rpt
+    check_setup -verbose > $dir/check_setup.rpt
+    report_cell_usage -verbose > $dir/cells.rpt
+    report_design_area > $dir/area.rpt
+
+    set block [db_block]
+    set core [$block getCoreArea]
+    set core_area [expr {[to_microns [$core dx]] * [to_microns [$core dy]]}]
+    set cell_area 0.0
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE_SPACER"} {
+            set cell_area [expr {$cell_area + [to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
+            incr cells
+        }
+    }
+    set summary [open $dir/summary.txt w]
+    puts $summary "stage $::stage"
+    puts $summary "cells $cells"
+    puts $summary [format "cell_area_um2 %.1f" $cell_area]
+    puts $summary [format "core_area_um2 %.1f" $core_area]
+    puts $summary [format "utilization_pct %.1f" [expr {100.0 * $cell_area / $core_area}]]
+    puts $summary [format "setup_wns_ss_ps %.1f" [worst_slack -max -scene ss]]
+    puts $summary [format "setup_tns_ss_ps %.1f" [total_negative_slack -max -scene ss]]
+    puts $summary [format "hold_wns_ff_ps %.1f" [worst_slack -min -scene ff]]
+    close $summary
+    puts "flow: [string map {\n {, }} [string trim [read [set file [open $dir/summary.txt]]]]]"
+    close $file
+}

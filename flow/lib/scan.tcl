@@ -1,0 +1,120 @@
+# Scan insertion
+
+# Plain flops and their scan twins, which share pins D, CLK and QN
+set scan_twins {^DFFHQNx(\d)_(ASAP7_75t_\w+)$ SDFHx\1_\2}
+set scan_flop_pattern {^SDFHx\d_ASAP7_75t_\w+$}
+
+proc scan_block {} { return [[[ord::get_db] getChip] getBlock] }
+
+# Return the net of a port, and make one if the port has none
+proc port_net {name} {
+    set block [scan_block]
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} { error "scan: no port $name" }
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $port connect $net
+    }
+    return $net
+}
+
+# Return the net on an instance pin, and make one if the pin has none
+proc pin_net {inst pin} {
+    set term [$inst findITerm $pin]
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [scan_block] "[$inst getName]_$pin"]
+        $term connect $net
+    }
+    return $net
+}
+
+# Swap every flop for its scan twin and tie its enable to the scan enable port.
+# A flop with no twin stops the flow, because it could not be scanned.
+proc swap_scan_flops {enable_port} {
+    set db [ord::get_db]
+    set enable [port_net $enable_port]
+    lassign $::scan_twins plain twin
+    set swapped 0
+    foreach inst [[scan_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp $plain $master]} {
+            $inst swapMaster [$db findMaster [regsub $plain $master $twin]]
+            [$inst findITerm SE] connect $enable
+            incr swapped
+        } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
+            error "scan: [$inst getName] is a $master, which has no scan twin"
+        }
+    }
+    puts "scan: $swapped flops swapped to scan flops"
+    return $swapped
+}
+
+proc scan_flops {} {
+    set flops {}
+    foreach inst [[scan_block] getInsts] {
+        if {[regexp $::scan_flop_pattern [[$inst getMaster] getName]]} { lappend flops $inst }
+    }
+    return $flops
+}
+
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Order flops in a snake of horizontal stripes, from the bottom stripe up.
+# An odd number of stripes starts at the left and ends at the right.
+proc snake_order {flops stripes} {
+    set keyed {}
+    foreach inst $flops { lappend keyed [list $inst {*}[inst_centre $inst]] }
+    set keyed [lsort -integer -index 2 $keyed]
+    set count [llength $keyed]
+    set ordered {}
+    for {set stripe 0} {$stripe < $stripes} {incr stripe} {
+        set first [expr {$stripe * $count / $stripes}]
+        set last [expr {($stripe + 1) * $count / $stripes - 1}]
+        set row [lsort -integer -index 1 [lrange $keyed $first $last]]
+        if {$stripe % 2} { set row [lreverse $row] }
+        foreach entry $row { lappend ordered [lindex $entry 0] }
+    }
+    return $ordered
+}
+
+# Join flops from scan input port to scan output port. SDFH has only QN, so
+# the chain inverts at every flop. The output port leaves the tie cell that
+# held it low in the RTL.
+proc stitch_chain {in_port out_port flops} {
+    set block [scan_block]
+    set previous [port_net $in_port]
+    foreach inst $flops {
+        set term [$inst findITerm SI]
+        if {[$term getNet] ne "NULL"} { $term disconnect }
+        $term connect $previous
+        set previous [pin_net $inst QN]
+    }
+    set port [$block findBTerm $out_port]
+    set old [$port getNet]
+    if {$old ne "NULL"} {
+        $port disconnect
+        drop_unread_tie $old
+    }
+    $port connect $previous
+    puts "scan: chain $in_port to $out_port, [llength $flops] flops"
+}
+
+# Remove a net that only a tie cell drives and nothing reads, with its tie cell
+proc drop_unread_tie {net} {
+    if {[llength [$net getBTerms]]} return
+    set ties {}
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} return
+        lappend ties [$term getInst]
+    }
+    foreach inst $ties {
+        if {![regexp {^TIE} [[$inst getMaster] getName]]} return
+    }
+    foreach inst $ties { odb::dbInst_destroy $inst }
+    odb::dbNet_destroy $net
+}
