@@ -52,3 +52,17 @@ report_estimate > $reports/estimate.rpt
 report_checks -path_count 20 > $reports/paths.rpt
 report_worst_slack -max > $reports/slack.rpt
 report_check_types -max_slew -max_capacitance -violators > $reports/limits.rpt
+
+# Summarize cells, flavours and slack for the build log
+set cells [get_cells -hierarchical *]
+set area 0.0
+foreach cell $cells { set area [expr {$area + [get_property $cell area]}] }
+set registers [llength [all_registers]]
+set slvt [llength [get_cells -quiet -hierarchical -filter "ref_name =~ *_ASAP7_75t_SL"]]
+set summary [open $reports/summary.txt w]
+puts $summary "cells [llength $cells]"
+puts $summary "registers $registers"
+puts $summary [format "cell_area_um2 %.1f" $area]
+puts $summary [format "slvt_pct %.1f" [expr {[llength $cells] ? 100.0 * $slvt / [llength $cells] : 0}]]
+puts $summary [format "setup_wns_ps %.1f" [worst_slack -max]]
+close $summary
