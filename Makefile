@@ -22,17 +22,25 @@ KIT_CELL_LEFS := $(foreach vt,$(KIT_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(pa
 kit_libs = $(foreach vt,$(KIT_VTS),$(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_,\
 	AO_$(vt)_$(1)_nldm_211120.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
 	INVBUF_$(vt)_$(1)_nldm_220122.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib))
-KIT_LIBS_SS := $(call kit_libs,SS)
-KIT_LIBS_FF := $(call kit_libs,FF)
-KIT_LIBS_TT := $(call kit_libs,TT)
+# The RTL's clock gate wrapper instantiates an RVT gate, so the RVT
+# sequential cells are read too and barred from use below
+kit_libs_rvt = $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib
+KIT_LIBS_SS := $(call kit_libs,SS) $(call kit_libs_rvt,SS)
+KIT_LIBS_FF := $(call kit_libs,FF) $(call kit_libs_rvt,FF)
+KIT_LIBS_TT := $(call kit_libs,TT) $(call kit_libs_rvt,TT)
+KIT_CELL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
 # Cells kept out of synthesis and repair. Flops without a scan twin
 # (DFFHQx4, the negative-edge and set/reset flops) and latches are barred so
 # that every register can be swapped to SDFH. The full adder is barred,
 # as an empty adder map does in the stock flow, because sums of plain gates
 # were faster at SS.
-KIT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* FAx1*
+KIT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* FAx1* *_ASAP7_75t_R
 KIT_KEEP_CELLS := ICG*
+
+# Open tools for pictures and checks, which read each stage's DEF
+OPENROAD := openroad -no_splash -exit
+OPENROAD_IMAGE := QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$(USER) $(OPENROAD)
 
 # Port budget helper of the sign-off command, sourced by the constraints
 SDC_HELPER_DIR := /opt/signoff

@@ -1,7 +1,8 @@
 # Scan insertion
 
 # Plain flops and their scan twins, which share pins D, CLK and QN
-set scan_twins {^DFFHQNx(\d)_(ASAP7_75t_\w+)$ SDFHx\1_\2}
+set plain_flop_pattern {^DFFHQNx(\d)_(ASAP7_75t_\w+)$}
+set scan_twin_name {SDFHx\1_\2}
 set scan_flop_pattern {^SDFHx\d_ASAP7_75t_\w+$}
 
 proc scan_block {} { return [[[ord::get_db] getChip] getBlock] }
@@ -31,17 +32,26 @@ proc pin_net {inst pin} {
 }
 
 # Swap every flop for its scan twin and tie its enable to the scan enable port.
-# A flop with no twin stops the flow, because it could not be scanned.
+# The twin has more pins, so the flop is made anew under the same name on the
+# same nets. A flop with no twin stops the flow, because it could not be scanned.
 proc swap_scan_flops {enable_port} {
     set db [ord::get_db]
+    set block [scan_block]
     set enable [port_net $enable_port]
-    lassign $::scan_twins plain twin
     set swapped 0
-    foreach inst [[scan_block] getInsts] {
+    foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {[regexp $plain $master]} {
-            $inst swapMaster [$db findMaster [regsub $plain $master $twin]]
-            [$inst findITerm SE] connect $enable
+        if {[regexp $::plain_flop_pattern $master]} {
+            set twin [$db findMaster [regsub $::plain_flop_pattern $master $::scan_twin_name]]
+            set name [$inst getName]
+            set nets {}
+            foreach pin {D CLK QN} { lappend nets $pin [[$inst findITerm $pin] getNet] }
+            odb::dbInst_destroy $inst
+            set flop [odb::dbInst_create $block $twin $name]
+            foreach {pin net} $nets {
+                if {$net ne "NULL"} { [$flop findITerm $pin] connect $net }
+            }
+            [$flop findITerm SE] connect $enable
             incr swapped
         } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
             error "scan: [$inst getName] is a $master, which has no scan twin"
