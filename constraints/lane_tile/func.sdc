@@ -1,0 +1,135 @@
+# Lane tile, functional mode
+# Times in ps, capacitance in fF.
+
+# Main clock
+set period 711
+set setup_uncertainty 21
+set hold_uncertainty 8
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
+
+# Test pins are held off
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drive and load at the edges: a small buffer of the neighbour or the strip
+# drives each input, and each output sees 2 to 4 um of channel and the next
+# tile's pin, about 2 fF
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [delete_from_list [all_inputs] [get_ports clk]]
+set_load 2 [all_outputs]
+
+# Keep the edges at the pins sharp, so that the neighbour's boundary cell
+# sees the slew that its budget assumes
+set_max_transition 50 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Lateral budget of one leg. A leg starts at a register, crosses up to eight
+# boundaries (seven feedthrough tiles) and ends at a register, at SS:
+#   711 period - 21 uncertainty - 70 clock to output - 27 setup
+#   - 66 skew (20 tile clock pins, 10 inside the tiles, 36 OCV on the
+#     unshared tree of tiles eight apart) = 527 ps for eight boundaries.
+# A feedthrough gets 65 ps. The launch and capture tiles each get half a
+# boundary (33 ps) beside clock to output or setup, and the 6 ps left over
+# is shared between them:
+#   launch  = 70 + 33 + 3 = 106 ps, from clock to output pin
+#   capture = 33 + 27 + 3 = 63 ps, from input pin to setup
+#   106 + 7 x 65 + 63 + 66 = 690 ps = period - setup uncertainty.
+set feedthrough 65
+set launch 106
+set capture 63
+set skew 66
+set available [expr {$period - $setup_uncertainty}]
+
+# Hold of one leg at FF: the launching flop gives its output no earlier than
+# 28 ps (SDFH clock to output, early derate) after its clock, which may run
+# 66 ps ahead of the capturing tile's clock, so inputs arrive from -38 ps on.
+# An output is due 28 ps after the clock, of which the capture tile's check
+# takes the 8 ps of hold uncertainty.
+set earliest_output 28
+set input_min [expr {$earliest_output - $skew}]
+set output_min [expr {$hold_uncertainty - $earliest_output}]
+
+# Lateral ports whose leg length is not known from the slot: a wrap slot's
+# distance to lane 8 and to its destination depends on lane_id, and so do the
+# results slots. They take the longest leg of eight boundaries.
+set long_inputs [get_ports {wrap*_in[*] pair_wrap_in[*] result_in[*]}]
+set long_outputs [get_ports {wrap*_out[*] pair_wrap_out[*] result_out[*]}]
+set long_input_delay [expr {$available - $capture}]
+set long_output_delay [expr {$available - $launch}]
+set_input_delay {*}$outside -max $long_input_delay $long_inputs
+set_input_delay {*}$outside -min $input_min $long_inputs
+set_output_delay {*}$outside -max $long_output_delay $long_outputs
+set_output_delay {*}$outside -min $output_min $long_outputs
+
+# Rightward chains: a stage-d leg is exactly d boundaries, from the slot 1
+# output of lane L - d through d - 1 feedthroughs to the slot d input of
+# lane L. The (8 - d) boundaries that the leg does not cross are shared
+# equally by its launch and capture.
+foreach distance {1 2 4 8} {
+    set spare [expr {(8 - $distance) * $feedthrough / 2.0}]
+    set chain_input_delay($distance) [expr {$available - $capture - $spare}]
+    set chain_output_delay($distance) [expr {$available - $launch - $spare}]
+    set inputs [get_ports chain${distance}_in[*]]
+    set outputs [get_ports chain${distance}_out[*]]
+    set_input_delay {*}$outside -max $chain_input_delay($distance) $inputs
+    set_input_delay {*}$outside -min $input_min $inputs
+    set_output_delay {*}$outside -max $chain_output_delay($distance) $outputs
+    set_output_delay {*}$outside -min $output_min $outputs
+}
+
+# Neighbour legs of one boundary: the crossing pair, the configuration
+# stream and the scan chains
+set near_inputs [get_ports {pair_in[*] cfg_*_in* scan_in[*]}]
+set near_outputs [get_ports {pair_out[*] cfg_*_out* scan_out[*]}]
+set_input_delay {*}$outside -max $chain_input_delay(1) $near_inputs
+set_input_delay {*}$outside -min $input_min $near_inputs
+set_output_delay {*}$outside -max $chain_output_delay(1) $near_outputs
+set_output_delay {*}$outside -min $output_min $near_outputs
+
+# Feedthroughs. A port delay holds for every path of its port, so it cannot
+# give one feedthrough 65 ps and also leave the launch and capture on that
+# port their shares. Each feedthrough is therefore bounded by set_max_delay,
+# whose check also counts the two port delays and the uncertainty:
+#   bound = input delay + 65 + output delay + setup uncertainty.
+# Its hold check is set to pass at any delay, because the capture input
+# already takes the earliest arrival with the whole skew:
+#   bound = input minimum - hold uncertainty + output minimum.
+set feedthrough_hold [expr {$input_min - $hold_uncertainty + $output_min}]
+set_max_delay [expr {$long_input_delay + $feedthrough + $long_output_delay + $setup_uncertainty}] \
+    -from $long_inputs -to $long_outputs
+set_min_delay $feedthrough_hold -from $long_inputs -to $long_outputs
+foreach distance {2 4 8} {
+    set_max_delay [expr {$chain_input_delay($distance) + $feedthrough + $chain_output_delay($distance) + $setup_uncertainty}] \
+        -from [get_ports chain${distance}_in[*]] -to [get_ports chain${distance}_out[*]]
+    set_min_delay $feedthrough_hold -from [get_ports chain${distance}_in[*]] -to [get_ports chain${distance}_out[*]]
+}
+
+# Samples: 300 ps at the top's port, and 27 ps for the strip's buffer and
+# wire to the bottom pin, which leaves about 333 ps to the capture register
+set_input_delay {*}$outside -max [expr {300 + 27}] [get_ports sample[*]]
+set_input_delay {*}$outside -min 0 [get_ports sample[*]]
+
+# Reset: registered in the control region and repeated along the strip to
+# all sixteen tiles in one cycle, which takes about 450 ps and leaves 240 ps
+# for the reset tree inside the tile
+set_input_delay {*}$outside -max 450 [get_ports rst]
+set_input_delay {*}$outside -min $input_min [get_ports rst]
+
+# Lane straps: tied at the top and never switching. Their paths get two
+# periods beyond the long outputs' budget, which only keeps their fanout trees
+# buffered, and they have no hold check.
+set_input_delay {*}$outside 0 [get_ports lane_id[*]]
+set_max_delay [expr {2 * $period + $long_output_delay + $setup_uncertainty}] -from [get_ports lane_id[*]]
+set_false_path -hold -from [get_ports lane_id[*]]
+
+# Test pins, held by case analysis above
+set_input_delay {*}$outside 0 [get_ports {scan_en test_mode}]

@@ -1,0 +1,89 @@
+# Lane tile rules
+
+BLOCKS += lane_tile
+LT_BUILD := $(BUILD_DIR)/lane_tile
+LT_FLOW := flow/lane_tile
+LT_SDC := constraints/lane_tile/func.sdc
+LT_RTL := rtl/lamego_pkg.sv $(filter-out rtl/lamego_pkg.sv rtl/lamego_trig.sv,$(sort $(wildcard rtl/lamego_*.sv))) \
+	$(sort $(wildcard rtl/tile_*.sv)) rtl/lane_tile.sv
+
+# Synthesis settings
+LT_SYNTH_ENV := \
+	SYNTH_TOP=lane_tile \
+	SYNTH_FILES="$(LT_RTL)" \
+	SYNTH_LIBS="$(KIT_LIBS_SS)" \
+	SYNTH_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS)" \
+	SYNTH_SDC=$(LT_SDC) \
+	SYNTH_SDC_DIRS=$(SDC_HELPER_DIR) \
+	SYNTH_DONT_USE="$(KIT_DONT_USE)" \
+	SYNTH_KEEP_CELLS="$(KIT_KEEP_CELLS)" \
+	SYNTH_NETLIST=$(LT_BUILD)/synth/lane_tile.v \
+	SYNTH_REPORTS=$(LT_BUILD)/synth/reports
+
+# Layout stages run with these
+LT_PNR_ENV := BLOCK=lane_tile BLOCK_DIR=$(LT_FLOW) BUILD=$(LT_BUILD)
+
+.PHONY: lane_tile lane_tile-synth lane_tile-floorplan lane_tile-place lane_tile-check lane_tile-check-bad lane_tile-image clean-lane_tile
+all: lane_tile
+lane_tile: lane_tile-place lane_tile-check lane_tile-image
+lane_tile-synth: $(LT_BUILD)/synth/lane_tile.v
+lane_tile-floorplan: $(LT_BUILD)/floorplan/lane_tile.odb
+lane_tile-place: $(LT_BUILD)/place/lane_tile.odb
+
+# Synthesis
+$(LT_BUILD)/synth.sum: FORCE
+	$(call checksum,$(LT_RTL) $(LT_SDC) $(TOOLS_DIR)/synth.tcl,$(LT_SYNTH_ENV) $(TOOL_VERSIONS))
+
+$(LT_BUILD)/synth/lane_tile.v: $(LT_BUILD)/synth.sum
+	@mkdir -p $(@D)
+	@echo "synthesis: lane_tile"
+	@$(LT_SYNTH_ENV) $(SYNTH) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@tr '\n' ' ' < $(@D)/reports/summary.txt; echo
+	cp $(LT_SDC) $(@D)/lane_tile.sdc
+
+# Floorplan, scan swap, taps, grid and pins
+LT_FLOORPLAN_IN := $(LT_BUILD)/synth/lane_tile.v $(LT_BUILD)/synth/lane_tile.sdc \
+	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/floorplan.tcl \
+	$(LT_FLOW)/setup.tcl $(LT_FLOW)/floorplan.tcl $(LT_FLOW)/pins.tcl
+
+$(LT_BUILD)/floorplan.sum: $(LT_BUILD)/synth/lane_tile.v FORCE
+	$(call checksum,$(LT_FLOORPLAN_IN),$(LT_PNR_ENV) $(TOOL_VERSIONS))
+
+$(LT_BUILD)/floorplan/lane_tile.odb: $(LT_BUILD)/floorplan.sum
+	@mkdir -p $(@D)
+	$(LT_PNR_ENV) STAGE=floorplan $(PNR) $(FLOW_LIB)/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
+
+# Timing-driven global placement, scan stitching, repair and legal placement
+LT_PLACE_IN := $(LT_BUILD)/floorplan/lane_tile.def \
+	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/place.tcl \
+	$(LT_FLOW)/setup.tcl $(LT_FLOW)/scan.tcl
+
+$(LT_BUILD)/place.sum: $(LT_BUILD)/floorplan/lane_tile.odb FORCE
+	$(call checksum,$(LT_PLACE_IN),$(LT_PNR_ENV) $(TOOL_VERSIONS))
+
+$(LT_BUILD)/place/lane_tile.odb: $(LT_BUILD)/place.sum
+	@mkdir -p $(@D)
+	$(LT_PNR_ENV) STAGE=place $(PNR) $(FLOW_LIB)/place.tcl 2>&1 | tee $(@D)/place.log
+
+# Placed tile check against the floorplan and scan targets
+LT_CHECK_ENV := CHECK_SETUP=$(LT_FLOW)/setup.tcl
+
+lane_tile-check: $(LT_BUILD)/place/lane_tile.odb
+	$(LT_CHECK_ENV) CHECK_DEF=$(LT_BUILD)/place/lane_tile.def $(OPENROAD) scripts/check_floorplan.tcl \
+		2>&1 | tee $(LT_BUILD)/place/check.log | grep '^check:'
+
+# Show the check failing on the placed DEF with one pin moved by one track
+lane_tile-check-bad: $(LT_BUILD)/place/lane_tile.odb
+	@mkdir -p $(LT_BUILD)/check
+	scripts/move_pin.py $(LT_BUILD)/place/lane_tile.def 'wrap4_out[5]' 48 > $(LT_BUILD)/check/moved_pin.def
+	! $(LT_CHECK_ENV) CHECK_DEF=$(LT_BUILD)/check/moved_pin.def $(OPENROAD) scripts/check_floorplan.tcl \
+		2>&1 | tee $(LT_BUILD)/check/moved_pin.log | grep '^check:'
+	grep -q 'FAIL wrap4_out\[5\]' $(LT_BUILD)/check/moved_pin.log
+
+# Picture of the placed tile
+lane_tile-image: $(LT_BUILD)/place/lane_tile.png
+$(LT_BUILD)/place/lane_tile.png: $(LT_BUILD)/place/lane_tile.odb scripts/tile_image.tcl
+	IMAGE_DEF=$(LT_BUILD)/place/lane_tile.def IMAGE_FILE=$@ IMAGE_WIDTH=200 $(OPENROAD_IMAGE) scripts/tile_image.tcl
+
+clean-lane_tile:
+	rm -rf $(LT_BUILD)
