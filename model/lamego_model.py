@@ -4,7 +4,7 @@
 import argparse
 import copy
 import sys
-from collections import deque
+from collections import Counter, deque
 from dataclasses import dataclass, field, replace
 
 LANES = 16
@@ -178,14 +178,14 @@ class SourcePipe:
         return values[index % HISTORY]
 
     def sample(self, n, sample, coefficients, valid):
-        """Process sample n; return (f, arm, fire, trigger, q, previous f)."""
+        """Process sample n; return (f, arm, fire, trigger, q, previous f, num, den)."""
         slot = n % HISTORY
         self.valid[slot] = valid
         if not valid:
             for values in (self.v0, self.v1, self.v2, self.v4, self.v8, self.y, self.f):
                 values[slot] = 0
             self.state = 0
-            return 0, False, False, False, 0, 0
+            return 0, False, False, False, 0, 0, 0, 0
         k = coefficients
         x = sample * 256
         v0 = mac(x, k.g, 0)
@@ -217,7 +217,7 @@ class SourcePipe:
             den = f - previous
         trigger = fire and self.state == 1
         self.state = 1 if arm else 0 if fire else self.state
-        return f, arm, fire, trigger, quotient(num, den), previous
+        return f, arm, fire, trigger, quotient(num, den), previous, num, den
 
 
 @dataclass
@@ -232,6 +232,8 @@ class Event:
     high: int
     low: int
     mode: int
+    num: int = 0
+    den: int = 0
 
     @property
     def lane(self):
@@ -262,8 +264,8 @@ class Lamego:
         self.holdoff_event = None
         self.holdoff_length = HOLDOFF_MIN
         self.events_made = 0
-        self.previous_setting = None
         self.ambiguities = []
+        self.coverage = Counter()
         self.trace = None
 
     def clone(self):
@@ -274,15 +276,8 @@ class Lamego:
             return False
         return self.holdoff_event < n < self.holdoff_event + self.holdoff_length
 
+    # Record settings whose outcome the specification leaves open, so that cases avoid them.
     def note_ambiguities(self, setting):
-        last = self.previous_setting
-        if last is None:
-            return
-        window_open = self.masked(16 * self.cycle)
-        if window_open and setting.holdoff != self.holdoff_length:
-            self.ambiguities.append((self.cycle, "holdoff changed inside a holdoff window"))
-        if window_open and setting.trigger_enable != last.trigger_enable:
-            self.ambiguities.append((self.cycle, "trigger enable changed inside a holdoff window"))
         if self.armed and setting.sequence_enable and not setting.trigger_enable:
             self.ambiguities.append((self.cycle, "trigger enable cleared while the sequence is armed"))
 
@@ -302,11 +297,15 @@ class Lamego:
 
         event = None
         if not setting.sequence_enable:
+            if self.armed:
+                self.coverage["sequence off while armed"] += 1
             self.armed = False
         if setting.trigger_enable:
             allowed = [not self.masked(base + lane) for lane in range(LANES)]
             triggers_a = [flags[0][lane][3] and allowed[lane] for lane in range(LANES)]
             triggers_b = [flags[1][lane][3] and allowed[lane] for lane in range(LANES)]
+            masked = [lane for lane in range(LANES) if not allowed[lane]
+                      and (flags[0][lane][3] or flags[1][lane][3])]
             if setting.sequence_enable:
                 first_b = 0
                 if not self.armed:
@@ -314,22 +313,37 @@ class Lamego:
                     if True in triggers_a:
                         self.armed = True
                         first_b = triggers_a.index(True) + 1
+                        if triggers_b[first_b - 1]:
+                            self.coverage["A and B on the arming sample"] += 1
+                        if True in triggers_b[:first_b]:
+                            self.coverage["B trigger before the arming lane"] += 1
                 candidates = [(lane, 1) for lane in range(first_b, LANES) if triggers_b[lane]]
+                if candidates and True in triggers_b[:first_b]:
+                    self.coverage["B event behind a B trigger masked by arming"] += 1
             else:
                 candidates = [(lane, 0) for lane in range(LANES) if triggers_a[lane]]
+            if candidates and masked and masked[0] < candidates[0][0]:
+                self.coverage["event behind a trigger masked by holdoff"] += 1
             if candidates:
                 lane, source = candidates[0]
                 n = base + lane
-                f, arm, fire, trigger, q, previous = flags[source][lane]
+                f, arm, fire, trigger, q, previous, num, den = flags[source][lane]
                 k = setting.sources[source]
                 event = Event(cycle=self.cycle, sample=n, source=source, q=q,
                               number=self.events_made & 0xFF, previous=previous, value=f,
-                              high=k.high, low=k.low, mode=k.mode)
+                              high=k.high, low=k.low, mode=k.mode, num=num, den=den)
+                if num <= 0 and num == den:
+                    self.coverage["num = den <= 0"] += 1
+                if num <= 0:
+                    self.coverage["q = 0 from num <= 0"] += 1
+                elif num >= den:
+                    self.coverage["q = 64"] += 1
+                if len(candidates) > 1:
+                    self.coverage["several triggers in a cycle"] += 1
                 self.events_made += 1
                 self.holdoff_event = n
                 self.holdoff_length = setting.holdoff
                 self.armed = False
-        self.previous_setting = setting
         self.cycle += 1
         return event
 
