@@ -20,14 +20,25 @@ foreach lef [setting SYNTH_LEFS] { read_lef $lef }
 
 set_dont_use [setting SYNTH_DONT_USE]
 
+# Drive nets that join two ports, such as plain feedthroughs, with this buffer
+if {[setting SYNTH_PORT_BUFFER] ne ""} { set_port_buffer [setting SYNTH_PORT_BUFFER] }
+
 # Keep every register of the RTL under its own name and polarity, so that
 # the sign-off rtl check and the equivalence proof can pair them
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Name the synchronous resets, so that they are told from data
+if {[setting SYNTH_RESETS] ne ""} { set_reset_inputs [setting SYNTH_RESETS] }
+
 if {[setting SYNTH_FIGURES] ne ""} {
     set_layout_estimate -figures [setting SYNTH_FIGURES]
+}
+
+# Keep these modules apart, so that no logic outside is merged into them
+if {[setting SYNTH_KEEP_MODULES] ne ""} {
+    set_keep_hierarchy -in_place {*}[setting SYNTH_KEEP_MODULES]
 }
 
 # Read the RTL, with hard macros as black boxes timed by their Liberty
@@ -45,7 +56,7 @@ foreach pattern [setting SYNTH_KEEP_CELLS] {
 }
 
 synthesize -effort [setting SYNTH_EFFORT medium]
-write_netlist $netlist
+write_netlist -flat $netlist
 
 report_cell_usage > $reports/cells.rpt
 report_estimate > $reports/estimate.rpt
