@@ -59,6 +59,12 @@ proc save_stage {} {
     puts "flow: saved $base.odb"
 }
 
+# Run the tools' own settings for a step, where the hook file has them
+proc hook {name} {
+    if {[info commands hook_$name] ne ""} { hook_$name }
+}
+if {[setting PNR_HOOKS ""] ne ""} { source [setting PNR_HOOKS] }
+
 source [file join $flow_lib scan.tcl]
 source [file join $flow_lib pins.tcl]
 source [file join $flow_lib reports.tcl]

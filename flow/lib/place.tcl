@@ -16,6 +16,14 @@ if {[file exists $stitch]} { source $stitch }
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Repair setup on the placed wires, where the block asks for it
+if {$place_repair_timing} {
+    estimate_parasitics -placement
+    hook place_repair
+    repair_timing -setup -setup_margin $place_setup_margin
+    detailed_placement
+}
 check_placement -verbose -report_file_name $report_dir/placement.rpt
 
 estimate_parasitics -placement

@@ -17,11 +17,13 @@ proc report_stage {} {
     set core_area [expr {[to_microns [$core dx]] * [to_microns [$core dy]]}]
     set cell_area 0.0
     set cells 0
+    set slvt 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master getType] ne "CORE_SPACER"} {
             set cell_area [expr {$cell_area + [to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
             incr cells
+            if {[string match *_SL [$master getName]]} { incr slvt }
         }
     }
     set summary [open $dir/summary.txt w]
@@ -30,6 +32,7 @@ proc report_stage {} {
     puts $summary [format "cell_area_um2 %.1f" $cell_area]
     puts $summary [format "core_area_um2 %.1f" $core_area]
     puts $summary [format "utilization_pct %.1f" [expr {100.0 * $cell_area / $core_area}]]
+    puts $summary [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
     puts $summary [format "setup_wns_ss_ps %.1f" [worst_slack -max -scene ss]]
     puts $summary [format "setup_tns_ss_ps %.1f" [total_negative_slack -max -scene ss]]
     puts $summary [format "hold_wns_ff_ps %.1f" [worst_slack -min -scene ff]]
