@@ -37,15 +37,16 @@ set outside [at_mean_arrival clk]
 #   711 period - 21 uncertainty - 70 clock to output - 27 setup
 #   - 66 skew (20 tile clock pins, 10 inside the tiles, 36 OCV on the
 #     unshared tree of tiles eight apart) = 527 ps for eight boundaries.
-# A feedthrough gets 65 ps. The launch and capture tiles each get half a
-# boundary (33 ps) beside clock to output or setup, and the 6 ps left over
-# is shared between them:
-#   launch  = 70 + 33 + 3 = 106 ps, from clock to output pin
-#   capture = 33 + 27 + 3 = 63 ps, from input pin to setup
-#   106 + 7 x 65 + 63 + 66 = 690 ps = period - setup uncertainty.
-set feedthrough 65
-set launch 106
-set capture 63
+# A feedthrough tile gets 60 ps, one 2:1 gate or buffer and 36 um of wire.
+# The 107 ps left of the eight boundaries go to the edge tiles: 40 ps from
+# the launching register to its pin, and 67 ps from the capturing tile's pin
+# through its valid gate to the register, which has more loads to reach:
+#   launch  = 70 + 40 = 110 ps, from clock to output pin
+#   capture = 67 + 27 = 94 ps, from input pin to setup
+#   110 + 7 x 60 + 94 + 66 = 690 ps = period - setup uncertainty.
+set feedthrough 60
+set launch 110
+set capture 94
 set skew 66
 set available [expr {$period - $setup_uncertainty}]
 
@@ -96,10 +97,10 @@ set_output_delay {*}$outside -max $chain_output_delay(1) $near_outputs
 set_output_delay {*}$outside -min $output_min $near_outputs
 
 # Feedthroughs. A port delay holds for every path of its port, so it cannot
-# give one feedthrough 65 ps and also leave the launch and capture on that
+# give one feedthrough 60 ps and also leave the launch and capture on that
 # port their shares. Each feedthrough is therefore bounded by set_max_delay,
 # whose check also counts the two port delays and the uncertainty:
-#   bound = input delay + 65 + output delay + setup uncertainty.
+#   bound = input delay + 60 + output delay + setup uncertainty.
 # Its hold check is set to pass at any delay, because the capture input
 # already takes the earliest arrival with the whole skew:
 #   bound = input minimum - hold uncertainty + output minimum.
@@ -118,10 +119,11 @@ foreach distance {2 4 8} {
 set_input_delay {*}$outside -max [expr {300 + 27}] [get_ports sample[*]]
 set_input_delay {*}$outside -min 0 [get_ports sample[*]]
 
-# Reset: registered in the control region and repeated along the strip to
-# all sixteen tiles in one cycle, which takes about 450 ps and leaves 240 ps
-# for the reset tree inside the tile
-set_input_delay {*}$outside -max 450 [get_ports rst]
+# Reset: the top registers rst once more in the strip under each tile, so
+# that it reaches all sixteen in the same cycle: 70 ps clock to output, 40 ps
+# of strip wire and buffer and the 66 ps of skew between tiles, rounded up
+# to 250 ps, which leaves 440 ps for the reset tree inside the tile
+set_input_delay {*}$outside -max 250 [get_ports rst]
 set_input_delay {*}$outside -min $input_min [get_ports rst]
 
 # Lane straps: tied at the top and never switching. Their paths get two

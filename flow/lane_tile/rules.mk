@@ -8,6 +8,8 @@ LT_RTL := rtl/lamego_pkg.sv $(filter-out rtl/lamego_pkg.sv rtl/lamego_trig.sv,$(
 	$(sort $(wildcard rtl/tile_*.sv)) rtl/lane_tile.sv
 
 # Synthesis settings
+LT_SYNTH_EFFORT ?= medium
+LT_SYNTH_KEEP ?= tile_wrap_bus tile_result_bus
 LT_SYNTH_ENV := \
 	SYNTH_TOP=lane_tile \
 	SYNTH_FILES="$(LT_RTL)" \
@@ -17,6 +19,10 @@ LT_SYNTH_ENV := \
 	SYNTH_SDC_DIRS=$(SDC_HELPER_DIR) \
 	SYNTH_DONT_USE="$(KIT_DONT_USE)" \
 	SYNTH_KEEP_CELLS="$(KIT_KEEP_CELLS)" \
+	SYNTH_RESETS=rst \
+	SYNTH_PORT_BUFFER=BUFx4f_ASAP7_75t_SL \
+	SYNTH_KEEP_MODULES="$(LT_SYNTH_KEEP)" \
+	SYNTH_EFFORT=$(LT_SYNTH_EFFORT) \
 	SYNTH_NETLIST=$(LT_BUILD)/synth/lane_tile.v \
 	SYNTH_REPORTS=$(LT_BUILD)/synth/reports
 
@@ -54,7 +60,7 @@ $(LT_BUILD)/floorplan/lane_tile.odb: $(LT_BUILD)/floorplan.sum
 	$(LT_PNR_ENV) STAGE=floorplan $(PNR) $(FLOW_LIB)/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
 
 # Timing-driven global placement, scan stitching, repair and legal placement
-LT_PLACE_IN := $(LT_BUILD)/floorplan/lane_tile.def \
+LT_PLACE_IN := $(LT_BUILD)/floorplan/lane_tile.def $(TOOLS_DIR)/pnr_hooks.tcl \
 	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/place.tcl \
 	$(LT_FLOW)/setup.tcl $(LT_FLOW)/scan.tcl
 

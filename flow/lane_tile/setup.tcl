@@ -1,9 +1,13 @@
 # Lane tile settings
 
-# Outline, in rows and sites of the kit's core site
+# Outline, in rows of 0.27 um and sites of 0.054 um. The height stays at 480
+# rows (129.6 um), which keeps the die near 5:1 with the strip below the
+# tiles. The width follows the placed cell area at 62%: 3,408 um2 after
+# repair / 0.62 / 129.6 um = 42.4 um, or 785 sites, taken as 784 so that the
+# width stays a multiple of 0.432 um (8 sites, 9 M5 tracks).
 set site_name asap7sc7p5t
 set rows 480
-set sites 664
+set sites 784
 set core_margin {0.27 0.27 0.216 0.216}
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
@@ -21,3 +25,5 @@ set scan_enable_port scan_en
 # Placement
 set place_density 0.70
 set chain_stripes 5
+set place_repair_timing 1
+set place_setup_margin 0
