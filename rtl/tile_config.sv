@@ -22,19 +22,16 @@ module tile_config
   output logic [SOURCES-1:0][VALUE_W-1:0]       compare_high,
   output logic [SOURCES-1:0][VALUE_W-1:0]       compare_low,
   output logic [SOURCES-1:0]                    compare_falling,
-  output logic [SOURCES-1:0][VALUE_W-1:0]       difference_high,
-  output logic [SOURCES-1:0][VALUE_W-1:0]       difference_low,
-  output logic [SOURCES-1:0]                    difference_falling,
   output logic [SOURCES-1:0]                    enabled
 );
 
   // Cycle, counted from the sample on the port, in which each stage reads its setting:
-  // g, c1, c2, c4, c8, c16 and c32, then the output select, the comparators and the differences.
+  // g, c1, c2, c4, c8, c16 and c32, then the output select and the comparators. The
+  // interpolation takes the comparators' threshold along with the sample.
   localparam int COEFFICIENT_READ [7] = '{1, 4, 7, 10, 13, 15, 16};
   localparam int HIGHPASS_READ = 18;
   localparam int COMPARE_READ = 19;
-  localparam int DIFFERENCE_READ = 20;
-  localparam int TOKENS = DIFFERENCE_READ;
+  localparam int TOKENS = COMPARE_READ;
 
   localparam logic [CFG_ADDR_W-1:0] TILE_CONTROL = 5'd31;
   localparam int HIGH_INDEX = 7;
@@ -54,7 +51,6 @@ module tile_config
   logic [SOURCES-1:0][1:0]              pending_mode;
   logic                                 highpass_clk;
   logic                                 compare_clk;
-  logic                                 difference_clk;
 
   // register the stream and pass it one tile left
   always_ff @(posedge clk) begin
@@ -162,7 +158,7 @@ module tile_config
     end
   end
 
-  // load the output select, comparator and difference settings the same way
+  // load the output select and comparator settings the same way
   lamego_clock_gate highpass_gate (
     .clk         (clk),
     .enable      (token[HIGHPASS_READ-1] | rst),
@@ -177,13 +173,6 @@ module tile_config
     .gated_clk   (compare_clk)
   );
 
-  lamego_clock_gate difference_gate (
-    .clk         (clk),
-    .enable      (token[DIFFERENCE_READ-1] | rst),
-    .test_enable (scan_en),
-    .gated_clk   (difference_clk)
-  );
-
   always_ff @(posedge highpass_clk) begin
     for (int s = 0; s < SOURCES; s++) begin
       highpass[s] <= ~rst & pending_mode[s][0];
@@ -195,14 +184,6 @@ module tile_config
       compare_high[s] <= rst ? '0 : pending_high[s];
       compare_low[s] <= rst ? '0 : pending_low[s];
       compare_falling[s] <= ~rst & pending_mode[s][1];
-    end
-  end
-
-  always_ff @(posedge difference_clk) begin
-    for (int s = 0; s < SOURCES; s++) begin
-      difference_high[s] <= rst ? '0 : pending_high[s];
-      difference_low[s] <= rst ? '0 : pending_low[s];
-      difference_falling[s] <= ~rst & pending_mode[s][1];
     end
   end
 

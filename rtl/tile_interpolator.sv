@@ -10,21 +10,20 @@ module tile_interpolator
   input  logic                  rst,
   input  logic                  scan_en,
   input  logic [3:0]            valid,
-  input  logic [3:0]            lane_id,
   // verilator lint_on UNUSEDSIGNAL
+  input  logic [VALUE_W-1:0]    threshold,
   input  logic                  falling,
-  input  logic [VALUE_W-1:0]    high,
-  input  logic [VALUE_W-1:0]    low,
+  input  logic                  reaches,
   input  logic [VALUE_W-1:0]    current,
   input  logic [VALUE_W-1:0]    previous,
   output logic [Q_W-1:0]        fraction
 );
 
-  // differences of one radix-4 step of 64 * num / den, for a remainder below the divisor
+  // Compare 4 r with den, 2 den and 3 den, for a remainder below the divisor. The third
+  // difference subtracts den and 2 den in one carry-save sum, so 3 den is never formed.
   function automatic logic [2:0] step_signs(
     input logic [VALUE_W-1:0] remainder,
-    input logic [VALUE_W-1:0] divisor,
-    input logic [VALUE_W+1:0] divisor3
+    input logic [VALUE_W-1:0] divisor
   );
     logic [VALUE_W+2:0] shifted;
     logic [VALUE_W+2:0] less1;
@@ -33,7 +32,7 @@ module tile_interpolator
     shifted = {1'b0, remainder, 2'b00};
     less1 = shifted - {3'b000, divisor};
     less2 = shifted - {2'b00, divisor, 1'b0};
-    less3 = shifted - {1'b0, divisor3};
+    less3 = shifted - {3'b000, divisor} - {2'b00, divisor, 1'b0};
     return {less3[VALUE_W+2], less2[VALUE_W+2], less1[VALUE_W+2]};
   endfunction
 
@@ -53,13 +52,12 @@ module tile_interpolator
   function automatic logic [VALUE_W-1:0] step_remainder(
     input logic [VALUE_W-1:0] remainder,
     input logic [VALUE_W-1:0] divisor,
-    input logic [VALUE_W+1:0] divisor3,
     input logic [1:0]         digit
   );
     logic [VALUE_W+1:0] shifted;
     shifted = {remainder, 2'b00};
     case (digit)
-      2'd3: return VALUE_W'(shifted - divisor3);
+      2'd3: return VALUE_W'(shifted - {2'b00, divisor} - {1'b0, divisor, 1'b0});
       2'd2: return VALUE_W'(shifted - {1'b0, divisor, 1'b0});
       2'd1: return VALUE_W'(shifted - {2'b00, divisor});
       default: return VALUE_W'(shifted);
@@ -70,34 +68,28 @@ module tile_interpolator
   logic                 second_clk;
   logic                 third_clk;
   logic                 result_clk;
-  logic [VALUE_W-1:0]   earlier;
-  logic [VALUE_W:0]     numerator;
+  logic [VALUE_W-1:0]   numerator;
   logic [VALUE_W-1:0]   denominator;
-  logic [VALUE_W+1:0]   denominator3;
-  logic                 reaches;
+  logic                 empty;
   logic [VALUE_W-1:0]   first_remainder;
   logic [VALUE_W-1:0]   first_divisor;
-  logic [VALUE_W+1:0]   first_divisor3;
   logic                 first_zero;
   logic                 first_full;
   logic [1:0]           first_digit;
   logic [VALUE_W-1:0]   second_remainder;
   logic [VALUE_W-1:0]   second_divisor;
-  logic [VALUE_W+1:0]   second_divisor3;
   logic                 second_zero;
   logic                 second_full;
   logic [1:0]           second_digits;
   logic [1:0]           second_digit;
   logic [VALUE_W-1:0]   third_remainder;
   logic [VALUE_W-1:0]   third_divisor;
-  logic [VALUE_W+1:0]   third_divisor3;
   logic                 third_zero;
   logic                 third_full;
   logic [3:0]           third_digits;
   logic [1:0]           third_digit;
 
-  // Gate source B by its valid bits. Lane 0 takes f[n-1] from the previous cycle, which
-  // reads as zero when that sample is not valid.
+  // gate source B by its valid bits
   if (GATED) begin : gen_gated
     logic stage_clk;
 
@@ -135,67 +127,58 @@ module tile_interpolator
       .test_enable (scan_en),
       .gated_clk   (result_clk)
     );
-
-    assign earlier = (lane_id == 4'd0 && !valid[1]) ? '0 : previous;
   end else begin : gen_free
     assign first_clk = clk;
     assign second_clk = clk;
     assign third_clk = clk;
     assign result_clk = clk;
-    assign earlier = previous;
   end
 
-  // form num, den and 3 den, and decide q = 0 (num <= 0) and q = 64 (num >= den) at once
+  // Form num and den, and decide q = 0 (num <= 0) by a comparison. Between q = 0 and
+  // q = 64, 0 < num < den <= 65535, so 16 bits hold both.
   always_comb begin
     if (falling) begin
-      numerator = {earlier[VALUE_W-1], earlier} - {low[VALUE_W-1], low};
-      denominator = earlier - current;
-      denominator3 = {{2{earlier[VALUE_W-1]}}, earlier} + {earlier[VALUE_W-1], earlier, 1'b0}
-                   - {{2{current[VALUE_W-1]}}, current} - {current[VALUE_W-1], current, 1'b0};
-      reaches = $signed(current) >= $signed(low);
+      numerator = previous - threshold;
+      denominator = previous - current;
+      empty = $signed(previous) <= $signed(threshold);
     end else begin
-      numerator = {high[VALUE_W-1], high} - {earlier[VALUE_W-1], earlier};
-      denominator = current - earlier;
-      denominator3 = {{2{current[VALUE_W-1]}}, current} + {current[VALUE_W-1], current, 1'b0}
-                   - {{2{earlier[VALUE_W-1]}}, earlier} - {earlier[VALUE_W-1], earlier, 1'b0};
-      reaches = $signed(current) <= $signed(high);
+      numerator = threshold - previous;
+      denominator = current - previous;
+      empty = $signed(threshold) <= $signed(previous);
     end
   end
 
   always_ff @(posedge first_clk) begin
-    first_remainder <= numerator[VALUE_W-1:0];
+    first_remainder <= numerator;
     first_divisor <= denominator;
-    first_divisor3 <= denominator3;
-    first_zero <= numerator[VALUE_W] | (numerator == '0);
+    first_zero <= empty;
     first_full <= reaches;
   end
 
   // take bits 5 and 4 of the quotient
-  assign first_digit = step_digit(step_signs(first_remainder, first_divisor, first_divisor3));
+  assign first_digit = step_digit(step_signs(first_remainder, first_divisor));
 
   always_ff @(posedge second_clk) begin
-    second_remainder <= step_remainder(first_remainder, first_divisor, first_divisor3, first_digit);
+    second_remainder <= step_remainder(first_remainder, first_divisor, first_digit);
     second_divisor <= first_divisor;
-    second_divisor3 <= first_divisor3;
     second_zero <= first_zero;
     second_full <= first_full;
     second_digits <= first_digit;
   end
 
   // take bits 3 and 2
-  assign second_digit = step_digit(step_signs(second_remainder, second_divisor, second_divisor3));
+  assign second_digit = step_digit(step_signs(second_remainder, second_divisor));
 
   always_ff @(posedge third_clk) begin
-    third_remainder <= step_remainder(second_remainder, second_divisor, second_divisor3, second_digit);
+    third_remainder <= step_remainder(second_remainder, second_divisor, second_digit);
     third_divisor <= second_divisor;
-    third_divisor3 <= second_divisor3;
     third_zero <= second_zero;
     third_full <= second_full;
     third_digits <= {second_digits, second_digit};
   end
 
-  // take bits 1 and 0, and give q = 0 earlier q = 64
-  assign third_digit = step_digit(step_signs(third_remainder, third_divisor, third_divisor3));
+  // take bits 1 and 0, and give q = 0 before q = 64
+  assign third_digit = step_digit(step_signs(third_remainder, third_divisor));
 
   always_ff @(posedge result_clk) begin
     if (third_zero) begin

@@ -8,7 +8,7 @@ module tile_output_stage
   input  logic                  clk,
   // verilator lint_off UNUSEDSIGNAL
   input  logic                  rst,
-  input  logic [1:0]            valid,
+  input  logic [2:0]            valid,
   // verilator lint_on UNUSEDSIGNAL
   input  logic                  scan_en,
   input  logic [3:0]            lane_id,
@@ -25,7 +25,10 @@ module tile_output_stage
   output logic [VALUE_W-1:0]    current,
   output logic [VALUE_W-1:0]    previous,
   output logic                  arm,
-  output logic                  fire
+  output logic                  fire,
+  output logic [VALUE_W-1:0]    threshold,
+  output logic                  threshold_falling,
+  output logic                  reaches
 );
 
   logic                 select_clk;
@@ -38,6 +41,9 @@ module tile_output_stage
   logic                 above_high;
   logic                 at_or_below_low;
   logic                 at_or_above_high;
+  logic                 wrap_valid;
+  logic                 take_wrap;
+  logic                 take_chain;
 
   if (GATED) begin : gen_gated
     logic stage_clk;
@@ -65,11 +71,13 @@ module tile_output_stage
 
     assign hold_clk = stage_clk;
     assign hold_active = valid[1] | rst;
+    assign wrap_valid = valid[2];
   end else begin : gen_free
     assign select_clk = clk;
     assign compare_clk = clk;
     assign hold_clk = clk;
     assign hold_active = 1'b1;
+    assign wrap_valid = 1'b1;
   end
 
   // select lowpass y or highpass xd - y
@@ -108,11 +116,21 @@ module tile_output_stage
     .wrap_out (pair_wrap_out)
   );
 
+  // Lane 0 takes f[n-1] from lane 15 of the previous cycle, which reads as zero when that
+  // sample is not valid. Both selects are ready early, so the leg still meets one 2:1 gate.
+  assign take_wrap = (lane_id == 4'd0) & wrap_valid;
+  assign take_chain = lane_id != 4'd0;
+
+  // Keep the threshold of this sample's setting for the interpolation, and whether f[n] has
+  // reached it, which is num >= den there.
   always_ff @(posedge compare_clk) begin
     arm <= falling ? above_high : below_low;
     fire <= falling ? at_or_below_low : at_or_above_high;
+    threshold <= falling ? low : high;
+    threshold_falling <= falling;
+    reaches <= falling ? ~below_low : ~above_high;
     current <= filtered;
-    previous <= (lane_id == 4'd0) ? pair_wrap_in : pair_in;
+    previous <= (pair_wrap_in & {VALUE_W{take_wrap}}) | (pair_in & {VALUE_W{take_chain}});
   end
 
 endmodule
