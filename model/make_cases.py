@@ -27,7 +27,7 @@ FIRST_RELEASE = 10
 
 # Give every register access this many clk cycles from raise to the fall of the acknowledgement.
 # The testbench raises each access at exactly its scheduled cycle, and fails if the port is busy.
-PORT_BUDGET = 84
+PORT_BUDGET = 63
 
 # APPLY writes are raised only in this part of the 256-cycle period, so that the few
 # cycles the request takes to reach the main domain cannot move the apply boundary.
@@ -177,6 +177,11 @@ class Case:
     def fill(self, g0, g1, wave):
         for g in range(max(0, g0), min(g1, self.length)):
             self.samples[g] = [clip8(wave(16 * g + lane)) for lane in range(LANES)]
+
+    def trim(self, tail):
+        self.length = min(self.length, self.port_free + tail)
+        del self.samples[self.length:]
+        del self.ready[self.length:]
 
     def set_ready(self, g0, g1, value):
         for g in range(max(0, g0), min(g1, self.length)):
@@ -710,6 +715,7 @@ def case_sequence():
     case.fill(case.length - 60, case.length, constant(-80))
     case.read(REG_CONTROL)
     case.expect_coverage("sequence off while armed")
+    case.trim(600)
     return case
 
 
@@ -771,6 +777,7 @@ def case_midstream():
         if index in (3, 7):
             case.read(REG_APPLY_STAMP_LO, at=g + BUSY_CEILING + 1)
             case.read(REG_APPLY_STAMP_HI)
+    case.trim(240)
     return case
 
 
@@ -843,6 +850,7 @@ def case_fraction():
     case.fill(g + 60, case.length - 40, with_noise(rng, square(70, 0, 60), 20))
     case.fill(case.length - 40, case.length, constant(30))
     case.expect_coverage("q = 64", "q = 0 from num <= 0", "num = den <= 0")
+    case.trim(240)
     return case
 
 
@@ -890,6 +898,7 @@ def case_select():
         case.fill(g + 200, case.length, constant(0))
     case.expect_coverage("B event behind a B trigger masked by arming", "A and B on the arming sample",
                          "event behind a trigger masked by holdoff", "several triggers in a cycle")
+    case.trim(240)
     return case
 
 
@@ -914,6 +923,7 @@ def case_saturation():
                                mode=MODE_FALLING)}, control=1)
     case.apply()
     case.expect_coverage("q = 64")
+    case.trim(240)
     return case
 
 
@@ -949,6 +959,7 @@ def case_regcdc():
     case.read(REG_APPLY)
     case.read(REG_TIME_LO)
     case.read(REG_TIME_HI)
+    case.trim(240)
     return case
 
 
@@ -996,6 +1007,7 @@ def case_reset_main():
     case.read(REG_DROP_COUNT, at=case.align(start), exact=True)
     case.read(field_address(0, "high"))
     case.read(REG_FIFO_LEVEL)
+    case.trim(240)
     return case
 
 
@@ -1045,6 +1057,7 @@ def case_reset_reg():
     # apply new thresholds after the resets, with events going on
     case.configure({0: replace(source, high=10 * 256, low=-10 * 256)}, control=1)
     case.apply()
+    case.trim(240)
     return case
 
 
