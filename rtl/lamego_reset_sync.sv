@@ -7,32 +7,19 @@ module lamego_reset_sync (
   output logic rst_n_sync
 );
 
-  // The kit's only flop with an asynchronous clear is instantiated here,
-  // because synthesis may not use it elsewhere. It has only an inverted
-  // output, so the first stage clears and the second sets, and the second
-  // stage's inverted output is the released reset.
-  logic in_reset_first;
-  logic released;
+  logic [1:0] stages;
 
-  // clear at once, release on the second edge
-  DFFASRHQNx1_ASAP7_75t_L u_first_stage (
-    .CLK    (clk),
-    .D      (1'b1),
-    .RESETN (rst_n),
-    .SETN   (1'b1),
-    .QN     (in_reset_first)
-  );
-
-  DFFASRHQNx1_ASAP7_75t_L u_second_stage (
-    .CLK    (clk),
-    .D      (in_reset_first),
-    .RESETN (1'b1),
-    .SETN   (rst_n),
-    .QN     (released)
-  );
+  // assert at once, release on the second edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stages <= 2'b00;
+    end else begin
+      stages <= {stages[0], 1'b1};
+    end
+  end
 
   // Bypass the stages in test mode to give the tester direct control of
   // the reset.
-  assign rst_n_sync = test_mode ? rst_n : released;
+  assign rst_n_sync = test_mode ? rst_n : stages[1];
 
 endmodule
