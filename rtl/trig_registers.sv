@@ -37,7 +37,10 @@ module trig_registers
   localparam logic [31:0] ID_VALUE = 32'h4C54_0001;
   localparam logic [15:0] HOLDOFF_MIN = 16'd16;
 
-  // the token leads the apply boundary by one cycle a tile
+  // The token leads the apply boundary by one cycle a tile. Its register is
+  // set in the first cycle of TOKEN_PHASE that lies WAIT_CYCLES + 1 or more
+  // cycles after the write, so that the boundary is APPLY_MARGIN or more
+  // cycles after it.
   localparam int TOKEN_LEAD = LANES;
   localparam int APPLY_MARGIN = 40;
   localparam logic [4:0] WAIT_CYCLES = 5'(APPLY_MARGIN - TOKEN_LEAD - 2);
