@@ -38,6 +38,7 @@ module trig_control
   localparam int SCAN_STAGE = 22;
   localparam int SELECT_STAGE = 23;
 
+  logic                         main_rst_n_sync;
   logic                         in_reset;
   logic                         reset;
 
@@ -74,12 +75,13 @@ module trig_control
 
   // resets
   trig_reset u_reset (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .in_reset  (in_reset),
-    .reset     (reset),
-    .tile_rst  (tile_rst)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (main_rst_n_sync),
+    .in_reset   (in_reset),
+    .reset      (reset),
+    .tile_rst   (tile_rst)
   );
 
   // register port
@@ -93,6 +95,7 @@ module trig_control
     .reg_wdata       (reg_wdata),
     .reg_ack         (reg_ack),
     .reg_rdata       (reg_rdata),
+    .main_rst_n_sync (main_rst_n_sync),
     .main_in_reset   (in_reset),
     .main_ack        (main_ack),
     .main_rdata      (main_rdata),

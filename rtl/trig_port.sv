@@ -18,6 +18,7 @@ module trig_port (
   output logic [31:0] reg_rdata,
 
   // from the main clock domain
+  input  logic        main_rst_n_sync,
   input  logic        main_in_reset,
   input  logic        main_ack,
   input  logic [31:0] main_rdata,
@@ -31,6 +32,7 @@ module trig_port (
 );
 
   logic rst_n_sync;
+  logic main_release_seen;
   logic main_reset_seen;
   logic ack_seen;
   logic link_down;
@@ -49,14 +51,17 @@ module trig_port (
     port_in_reset <= ~rst_n_sync;
   end
 
-  // synchronize the main domain's reset state and acknowledge
-  lamego_sync #(.WIDTH(2)) u_main_sync (
+  // Synchronize the main domain's reset state and acknowledge. The main
+  // reset synchronizer's output clears at once when rst_n falls, so it
+  // brings the news a clock edge sooner than the in-reset register, which
+  // then holds it through the flush.
+  lamego_sync #(.WIDTH(3)) u_main_sync (
     .clk (reg_clk),
-    .d   ({main_in_reset, main_ack}),
-    .q   ({main_reset_seen, ack_seen})
+    .d   ({main_rst_n_sync, main_in_reset, main_ack}),
+    .q   ({main_release_seen, main_reset_seen, ack_seen})
   );
 
-  assign link_down = ~rst_n_sync | main_reset_seen;
+  assign link_down = ~rst_n_sync | ~main_release_seen | main_reset_seen;
 
   // Start only once the main side has dropped its acknowledge, so that an
   // access left open by a reset is never answered twice.

@@ -6,6 +6,7 @@ module trig_reset
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_mode,
+  output logic             rst_n_sync,
   output logic             in_reset,
   output logic             reset,
   output logic [LANES-1:0] tile_rst
@@ -13,7 +14,6 @@ module trig_reset
 
   localparam int COUNT_W = $clog2(FLUSH_CYCLES + 1);
 
-  logic               rst_n_sync;
   logic [COUNT_W-1:0] flush_count;
   logic               flushing;
   logic               hold;
