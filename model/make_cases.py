@@ -10,7 +10,7 @@ from dataclasses import dataclass, replace
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from lamego_model import (  # noqa: E402
-    APPLY_LEAD, APPLY_PERIOD, FIELDS, FIFO_DEPTH, HOLDOFF_MIN, ID_VALUE, LANES, LATENCY, MODE_FALLING,
+    APPLY_LEAD, APPLY_PERIOD, FIELDS, HOLDOFF_MIN, LANES, LATENCY, MODE_FALLING,
     MODE_HIGHPASS, REG_APPLY, REG_APPLY_STAMP_HI, REG_APPLY_STAMP_LO, REG_CONTROL,
     REG_DROP_COUNT, REG_FIFO_LEVEL, REG_HOLDOFF, REG_ID, REG_TIME_HI, REG_TIME_LO,
     RESET_CYCLES, SOURCE_BASE, EventFifo, Lamego, Registers, Setting, SourceSetting,
@@ -102,7 +102,6 @@ class Apply:
     epoch: int
     boundary: int
     setting: Setting
-    access: int
 
 
 class Case:
@@ -164,7 +163,12 @@ class Case:
         if asserted % REG_PERIOD == 0:
             raise CaseError(f"{self.name}: rst_n change at cycle {asserted} meets a reg_clk edge")
         self.main_resets.append((asserted, asserted + cycles_low))
-        return self.epoch_start(len(self.main_resets) - 1)
+        start = self.epoch_start(len(self.main_resets) - 1)
+
+        # drive full-scale noise while the samples must be ignored
+        for g in range(asserted, min(start, self.length)):
+            self.samples[g] = [self.rng.randrange(-128, 128) for _ in range(LANES)]
+        return start
 
     def reg_reset(self, asserted, cycles_low=3 * REG_PERIOD):
         if asserted % REG_PERIOD != REG_PHASE:
@@ -329,8 +333,7 @@ class Case:
             if access.raised <= asserted <= access.high:
                 raise CaseError(f"{self.name}: APPLY open at a register port reset")
         access.apply_index = len(self.applies)
-        self.applies.append(Apply(epoch=epoch, boundary=boundary, setting=self.registers.setting(),
-                                  access=len(self.accesses) - 1))
+        self.applies.append(Apply(epoch=epoch, boundary=boundary, setting=self.registers.setting()))
         self.busy_boundary = self.global_cycle(epoch, boundary)
         self.busy_until = self.busy_boundary + BUSY_CEILING + 2
         return self.global_cycle(epoch, boundary)
@@ -346,7 +349,7 @@ class Case:
         access = self.write(REG_APPLY, self.rng.randrange(1 << 32), held=True)
         access.apply_index = len(self.applies)
         self.applies.append(Apply(epoch=last.epoch, boundary=boundary,
-                                  setting=self.registers.setting(), access=len(self.accesses) - 1))
+                                  setting=self.registers.setting()))
         self.busy_boundary = self.global_cycle(last.epoch, boundary)
         self.busy_until = self.busy_boundary + BUSY_CEILING + 2
         return self.busy_boundary
@@ -404,14 +407,6 @@ class Case:
                 if g < self.length:
                     events.append((g, epoch, event))
         self.events = events
-        for description, predicate, wanted in self.expected_events:
-            found = any(predicate(event, g) for g, _, event in events)
-            if found != wanted:
-                raise CaseError(f"{self.name}: {'no' if wanted else 'an'} event {description}")
-        coverage = self.coverage()
-        for key in getattr(self, "expected_coverage", ()):
-            if not coverage.get(key):
-                raise CaseError(f"{self.name}: the model never met '{key}'")
 
         # FIFO, drop counter and level per cycle
         by_cycle = {g: event for g, _, event in events}
@@ -424,6 +419,7 @@ class Case:
         self.level = [0] * self.length
         self.drops = [0] * self.length
         self.dropped = set()
+        self.fifo_coverage = {}
         for g in range(self.length):
             if g in resets:
                 fifo.reset()
@@ -433,6 +429,9 @@ class Case:
             valid, head, dropped = fifo.step(event.word() if event else None, self.ready[g])
             if dropped:
                 self.dropped.add(g)
+                if g and self.ready[g - 1] and self.level[g - 1]:
+                    key = "drop while an entry leaves"
+                    self.fifo_coverage[key] = self.fifo_coverage.get(key, 0) + 1
             self.level[g] = len(fifo.entries)
             self.drops[g] = fifo.drops
         for access in clears.values():
@@ -442,9 +441,18 @@ class Case:
         last_reset = max(asserted or 0 for asserted, _ in self.main_resets)
         self.final_drops = sum(1 for g in self.dropped if g > last_reset)
 
+        # expected events, read values and coverage
+        for description, predicate, wanted in self.expected_events:
+            found = any(predicate(event, g) for g, _, event in events)
+            if found != wanted:
+                raise CaseError(f"{self.name}: {'no' if wanted else 'an'} event {description}")
         for index, access in enumerate(self.accesses):
             if access.dynamic:
                 self.resolve(index, access)
+        coverage = self.coverage()
+        for key in getattr(self, "expected_coverage", ()):
+            if not coverage.get(key):
+                raise CaseError(f"{self.name}: the model never met '{key}'")
 
     def stable(self, access, values):
         window = values[access.low:access.high - EXECUTE_TAIL + 1]
@@ -550,7 +558,7 @@ class Case:
         return cached.clone()
 
     def coverage(self):
-        total = {}
+        total = dict(getattr(self, "fifo_coverage", {}))
         for epoch in range(len(self.main_resets)):
             if self.epoch_start(epoch) < self.epoch_end(epoch):
                 _, model = self.run_model(epoch)
@@ -648,6 +656,7 @@ def case_backpressure():
     case.fill(stop, case.length, constant(-60))
     case.read(REG_DROP_COUNT, at=stop + 60)
     case.read(REG_FIFO_LEVEL)
+    case.expect_coverage("drop while an entry leaves")
     return case
 
 
@@ -804,9 +813,10 @@ def case_fraction():
             position += 1
         position += rng.randrange(8, 40)
     table = dict(values)
-    case.fill(g + 14, g + 180, lambda n: table.get(n, -30 if n not in table else table[n]))
+    case.fill(g + 14, g + 180, lambda n: table.get(n, -30))
     case.fill(g + 180, g + 400, constant(-30))
     case.expect_event("landing exactly on high", lambda event, _: event.q == 64 and event.num == event.den)
+    case.expect_event("with the largest fraction", lambda event, _: event.q == 63)
 
     # the high threshold written below an armed flat level
     case.configure({0: replace(PASS, high=fv(-40), low=fv(-50))})
@@ -993,8 +1003,9 @@ def case_reset_main():
     # run again from the defaults, then reset with the queue full and dropping
     case.configure({0: replace(PASS, high=passthrough(20), low=passthrough(-20))}, control=1)
     g = case.apply()
-    case.set_ready(g + 60, case.length, 0)
-    reset = g + 120
+    case.fill(g - 40, case.length, with_noise(rng, square(32, -60, 60), 4))
+    case.set_ready(g + 40, case.length, 0)
+    reset = g + 150
     epoch = case.epoch_of(g)
     events, _ = case.run_model(epoch, until=g + 200)
     triggers = {case.epoch_start(epoch) + event.trigger_cycle for event in events}
