@@ -38,6 +38,10 @@ KIT_CELL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 KIT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* FAx1* *_ASAP7_75t_R
 KIT_KEEP_CELLS := ICG*
 
+# Delay cells that the bar on *xp* cells would take from hold repair. They
+# give more delay per area than buffers.
+KIT_HOLD_CELLS := HB*xp67_ASAP7*
+
 # Open tools for pictures and checks, which read each stage's DEF
 OPENROAD := openroad -no_splash -exit
 OPENROAD_IMAGE := QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$(USER) $(OPENROAD)
@@ -45,7 +49,7 @@ OPENROAD_IMAGE := QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$(USER)
 # Port budget helper of the sign-off command, sourced by the constraints
 SDC_HELPER_DIR := /opt/signoff
 
-export PLATFORM_DIR KIT_TECH_LEF KIT_CELL_LEFS KIT_LIBS_SS KIT_LIBS_FF KIT_LIBS_TT KIT_DONT_USE
+export PLATFORM_DIR KIT_TECH_LEF KIT_CELL_LEFS KIT_LIBS_SS KIT_LIBS_FF KIT_LIBS_TT KIT_DONT_USE KIT_HOLD_CELLS
 
 # Stage checksums. A stage depends on its checksum file, which is rewritten
 # only when the hash of its input files and settings changes, so a stage is
