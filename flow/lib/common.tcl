@@ -31,6 +31,7 @@ proc read_kit {} {
         read_lef $lef
     }
     set_dont_use [setting KIT_DONT_USE]
+    if {[setting KIT_HOLD_CELLS ""] ne ""} { unset_dont_use [setting KIT_HOLD_CELLS] }
 }
 
 # Open the netlist of synthesis, or the database of an earlier stage
@@ -43,9 +44,13 @@ proc open_stage {name} {
     read_db [file join $::build_dir $name $::block.odb]
 }
 
-# Read the constraints that synthesis used, and the wire estimates
+# Read the constraints that synthesis used
 proc read_constraints {} {
     read_sdc [file join $::build_dir synth $::block.sdc]
+}
+
+# Read the platform's wire estimates
+proc read_wire_rc {} {
     source [file join [setting PLATFORM_DIR] setRC.tcl]
 }
 

@@ -5,9 +5,11 @@ source [file join [file dirname [info script]] common.tcl]
 read_kit
 open_netlist [file join $build_dir synth $block.v]
 read_constraints
+read_wire_rc
 
 # Swap flops for scan flops first, so that the outline counts their area
-swap_scan_flops $scan_enable_port
+if {![info exists scan_unscanned]} { set scan_unscanned {} }
+swap_scan_flops $scan_enable_port $scan_unscanned
 
 source [file join $block_dir floorplan.tcl]
 

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 read_kit
 open_stage floorplan
 read_constraints
+read_wire_rc
 set_routing_layers -signal $route_layers
 
 global_placement -timing_driven -density $place_density

@@ -1,11 +1,23 @@
 # Stage reports
 
+# Area of all cells but fillers, in um2
+proc cell_area {} {
+    set area 0.0
+    foreach inst [[db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE_SPACER"} {
+            set area [expr {$area + [to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
+        }
+    }
+    return $area
+}
+
 # Write timing, limits and area of the stage, and a summary for make and CI
 proc report_stage {} {
     set dir $::report_dir
-    report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 \
+    report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
         -fields {slew capacitance fanout} -digits 1 > $dir/setup_ss.rpt
-    report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 \
+    report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
         -fields {slew capacitance fanout} -digits 1 > $dir/hold_ff.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/limits.rpt
     check_setup -verbose > $dir/check_setup.rpt

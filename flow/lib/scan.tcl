@@ -33,8 +33,9 @@ proc pin_net {inst pin} {
 
 # Swap every flop for its scan twin and tie its enable to the scan enable port.
 # The twin has more pins, so the flop is made anew under the same name on the
-# same nets. A flop with no twin stops the flow, because it could not be scanned.
-proc swap_scan_flops {enable_port} {
+# same nets. A flop with no twin stops the flow, because it could not be
+# scanned, unless its instance name matches one of the unscanned patterns.
+proc swap_scan_flops {enable_port {unscanned {}}} {
     set db [ord::get_db]
     set block [scan_block]
     set enable [port_net $enable_port]
@@ -54,7 +55,13 @@ proc swap_scan_flops {enable_port} {
             [$flop findITerm SE] connect $enable
             incr swapped
         } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
-            error "scan: [$inst getName] is a $master, which has no scan twin"
+            set name [$inst getName]
+            set allowed 0
+            foreach pattern $unscanned {
+                if {[string match $pattern $name]} { set allowed 1 }
+            }
+            if {!$allowed} { error "scan: $name is a $master, which has no scan twin" }
+            puts "scan: $name stays a $master"
         }
     }
     puts "scan: $swapped flops swapped to scan flops"

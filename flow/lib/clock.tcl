@@ -1,0 +1,36 @@
+# Clock tree stage
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_kit
+open_stage place
+read_constraints
+read_wire_rc
+set_routing_layers -signal $route_layers
+
+source [file join $block_dir clock.tcl]
+
+# Read the constraints again with the tree built and its wires estimated, so
+# that port budgets count from the mean clock arrival at the registers
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Repair setup, then hold, and measure the cells that hold repair adds
+estimate_parasitics -placement
+hook clock_repair
+repair_timing -setup -setup_margin $clock_setup_margin
+set area_before_hold [cell_area]
+repair_timing -hold -hold_margin $clock_hold_margin
+set hold_area [expr {[cell_area] - $area_before_hold}]
+detailed_placement
+check_placement -verbose -report_file_name $report_dir/placement.rpt
+
+estimate_parasitics -placement
+report_clock_skew > $report_dir/skew.rpt
+report_stage
+set summary [open $report_dir/summary.txt a]
+puts $summary [format "hold_buffer_area_pct %.2f" [expr {100.0 * $hold_area / [cell_area]}]]
+close $summary
+save_stage
