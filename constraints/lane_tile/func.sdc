@@ -14,10 +14,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # On-chip variation
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
+set early_derate 0.95
+set late_derate 1.05
+set_timing_derate -early $early_derate -cell_delay
+set_timing_derate -late $late_derate -cell_delay
+set_timing_derate -early $early_derate -net_delay
+set_timing_derate -late $late_derate -net_delay
 
 # Drive and load at the edges: a small buffer of the neighbour or the strip
 # drives each input, and each output sees 2 to 4 um of channel and the next
@@ -50,13 +52,16 @@ set capture 94
 set skew 66
 set available [expr {$period - $setup_uncertainty}]
 
-# Hold of one leg at FF: the launching flop gives its output no earlier than
-# 28 ps (SDFH clock to output, early derate) after its clock, which may run
-# 66 ps ahead of the capturing tile's clock, so inputs arrive from -38 ps on.
-# An output is due 28 ps after the clock, of which the capture tile's check
-# takes the 8 ps of hold uncertainty.
+# Hold of one leg at FF takes the same skew terms at the fast corner: 20 ps
+# between tile clock pins, 10 ps inside the tiles, and 5% OCV on the unshared
+# tree, which at FF is about half its 360 ps at SS (2 x 180 x 5% = 18 ps),
+# so 48 ps. The launching flop gives its output no earlier than 28 ps (SDFH
+# clock to output at FF, early derate) after its clock, so inputs arrive from
+# -20 ps on. An output is due 28 ps after the clock, of which the capture
+# tile's check takes the 8 ps of hold uncertainty.
+set hold_skew 48
 set earliest_output 28
-set input_min [expr {$earliest_output - $skew}]
+set input_min [expr {$earliest_output - $hold_skew}]
 set output_min [expr {$hold_uncertainty - $earliest_output}]
 
 # Lateral ports whose leg length is not known from the slot: a wrap slot's
@@ -98,20 +103,28 @@ set_output_delay {*}$outside -min $output_min $near_outputs
 
 # Feedthroughs. A port delay holds for every path of its port, so it cannot
 # give one feedthrough 60 ps and also leave the launch and capture on that
-# port their shares. Each feedthrough is therefore bounded by set_max_delay,
-# whose check also counts the two port delays and the uncertainty:
-#   bound = input delay + 60 + output delay + setup uncertainty.
+# port their shares. Each feedthrough is therefore bounded by set_max_delay
+# without clock latency, whose check counts the two port delays but neither
+# clock latency nor uncertainty:
+#   bound = input delay + 60 + output delay.
 # Its hold check is set to pass at any delay, because the capture input
 # already takes the earliest arrival with the whole skew:
-#   bound = input minimum - hold uncertainty + output minimum.
-set feedthrough_hold [expr {$input_min - $hold_uncertainty + $output_min}]
-set_max_delay [expr {$long_input_delay + $feedthrough + $long_output_delay + $setup_uncertainty}] \
-    -from $long_inputs -to $long_outputs
-set_min_delay $feedthrough_hold -from $long_inputs -to $long_outputs
+#   bound = input minimum + output minimum.
+# Once the tree is built, an input delay counts from the clock arrival at a
+# reference register, which a path delay bound adds to the arrival alone. The
+# bound takes that arrival too: the mean arrival at the late derate, or 0
+# before the tree.
+if {[catch {mean_clock_arrival clk} mean_arrival]} { set mean_arrival [mean_clock_arrival clk ss] }
+set reference_arrival [expr {$late_derate * $mean_arrival}]
+set feedthrough_hold [expr {$input_min + $output_min}]
+set_max_delay [expr {$long_input_delay + $feedthrough + $long_output_delay + $reference_arrival}] \
+    -from $long_inputs -to $long_outputs -ignore_clock_latency
+set_min_delay $feedthrough_hold -from $long_inputs -to $long_outputs -ignore_clock_latency
 foreach distance {2 4 8} {
-    set_max_delay [expr {$chain_input_delay($distance) + $feedthrough + $chain_output_delay($distance) + $setup_uncertainty}] \
-        -from [get_ports chain${distance}_in[*]] -to [get_ports chain${distance}_out[*]]
-    set_min_delay $feedthrough_hold -from [get_ports chain${distance}_in[*]] -to [get_ports chain${distance}_out[*]]
+    set_max_delay [expr {$chain_input_delay($distance) + $feedthrough + $chain_output_delay($distance) + $reference_arrival}] \
+        -from [get_ports chain${distance}_in[*]] -to [get_ports chain${distance}_out[*]] -ignore_clock_latency
+    set_min_delay $feedthrough_hold -from [get_ports chain${distance}_in[*]] -to [get_ports chain${distance}_out[*]] \
+        -ignore_clock_latency
 }
 
 # Samples: 300 ps at the top's port, and 27 ps for the strip's buffer and
@@ -130,7 +143,8 @@ set_input_delay {*}$outside -min $input_min [get_ports rst]
 # periods beyond the long outputs' budget, which only keeps their fanout trees
 # buffered, and they have no hold check.
 set_input_delay {*}$outside 0 [get_ports lane_id[*]]
-set_max_delay [expr {2 * $period + $long_output_delay + $setup_uncertainty}] -from [get_ports lane_id[*]]
+set_max_delay [expr {2 * $period + $long_output_delay + $reference_arrival}] -from [get_ports lane_id[*]] \
+    -ignore_clock_latency
 set_false_path -hold -from [get_ports lane_id[*]]
 
 # Test pins, held by case analysis above

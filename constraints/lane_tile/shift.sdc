@@ -28,10 +28,11 @@ set outside [at_mean_arrival clk]
 
 # Every port: 2.0 ns outside the tile at the latest. For hold, the neighbour's
 # chain flop gives its output 28 ps after its clock at the earliest, and its
-# clock may run 66 ps ahead of this tile's (the skew of the functional budget).
-set skew 66
+# clock may run 48 ps ahead of this tile's (the hold skew of the functional
+# budget at FF).
+set hold_skew 48
 set earliest_output 28
-set input_min [expr {$earliest_output - $skew}]
+set input_min [expr {$earliest_output - $hold_skew}]
 set output_min [expr {$hold_uncertainty - $earliest_output}]
 set inputs [delete_from_list [all_inputs] [get_ports {clk scan_en test_mode lane_id[*]}]]
 set_input_delay {*}$outside -max 2000 $inputs
@@ -40,16 +41,17 @@ set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min $output_min [all_outputs]
 
 # Feedthroughs carry no scan data, so their hold check is set to pass at any
-# delay: bound = input minimum - hold uncertainty + output minimum
-set feedthrough_hold [expr {$input_min - $hold_uncertainty + $output_min}]
-set_min_delay $feedthrough_hold \
+# delay. The bound counts the port delays but neither clock latency nor
+# uncertainty: bound = input minimum + output minimum.
+set feedthrough_hold [expr {$input_min + $output_min}]
+set_min_delay $feedthrough_hold -ignore_clock_latency \
     -from [get_ports {chain*_in[*] wrap*_in[*] pair_wrap_in[*] result_in[*]}] \
     -to [get_ports {chain*_out[*] wrap*_out[*] pair_wrap_out[*] result_out[*]}]
 
 # Lane straps: tied at the top and never switching, so they have no hold
 # check, and their setup is bounded by one period
 set_input_delay {*}$outside 0 [get_ports lane_id[*]]
-set_max_delay $period -from [get_ports lane_id[*]]
+set_max_delay $period -from [get_ports lane_id[*]] -ignore_clock_latency
 set_false_path -hold -from [get_ports lane_id[*]]
 
 # Test pins, held by case analysis above

@@ -29,12 +29,13 @@ LT_SYNTH_ENV := \
 # Layout stages run with these
 LT_PNR_ENV := BLOCK=lane_tile BLOCK_DIR=$(LT_FLOW) BUILD=$(LT_BUILD)
 
-.PHONY: lane_tile lane_tile-synth lane_tile-floorplan lane_tile-place lane_tile-check lane_tile-check-bad lane_tile-image clean-lane_tile
+.PHONY: lane_tile lane_tile-synth lane_tile-floorplan lane_tile-place lane_tile-clock lane_tile-check lane_tile-check-bad lane_tile-image clean-lane_tile
 all: lane_tile
 lane_tile: lane_tile-place lane_tile-check lane_tile-image
 lane_tile-synth: $(LT_BUILD)/synth/lane_tile.v
 lane_tile-floorplan: $(LT_BUILD)/floorplan/lane_tile.odb
 lane_tile-place: $(LT_BUILD)/place/lane_tile.odb
+lane_tile-clock: $(LT_BUILD)/clock/lane_tile.odb
 
 # Synthesis
 $(LT_BUILD)/synth.sum: FORCE
@@ -61,7 +62,7 @@ $(LT_BUILD)/floorplan/lane_tile.odb: $(LT_BUILD)/floorplan.sum
 
 # Timing-driven global placement, scan stitching, repair and legal placement
 LT_PLACE_IN := $(LT_BUILD)/floorplan/lane_tile.def $(TOOLS_DIR)/pnr_hooks.tcl \
-	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/place.tcl \
+	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/place.tcl \
 	$(LT_FLOW)/setup.tcl $(LT_FLOW)/scan.tcl
 
 $(LT_BUILD)/place.sum: $(LT_BUILD)/floorplan/lane_tile.odb FORCE
@@ -70,6 +71,18 @@ $(LT_BUILD)/place.sum: $(LT_BUILD)/floorplan/lane_tile.odb FORCE
 $(LT_BUILD)/place/lane_tile.odb: $(LT_BUILD)/place.sum
 	@mkdir -p $(@D)
 	$(LT_PNR_ENV) STAGE=place $(PNR) $(FLOW_LIB)/place.tcl 2>&1 | tee $(@D)/place.log
+
+# Clock tree, with setup and hold repair on the built tree
+LT_CLOCK_IN := $(LT_BUILD)/place/lane_tile.def $(TOOLS_DIR)/pnr_hooks.tcl \
+	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/clock.tcl \
+	$(LT_FLOW)/setup.tcl $(LT_FLOW)/clock.tcl
+
+$(LT_BUILD)/clock.sum: $(LT_BUILD)/place/lane_tile.odb FORCE
+	$(call checksum,$(LT_CLOCK_IN),$(LT_PNR_ENV) $(TOOL_VERSIONS))
+
+$(LT_BUILD)/clock/lane_tile.odb: $(LT_BUILD)/clock.sum
+	@mkdir -p $(@D)
+	$(LT_PNR_ENV) STAGE=clock $(PNR) $(FLOW_LIB)/clock.tcl 2>&1 | tee $(@D)/clock.log
 
 # Placed tile check against the floorplan and scan targets
 LT_CHECK_ENV := CHECK_SETUP=$(LT_FLOW)/setup.tcl

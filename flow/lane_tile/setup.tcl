@@ -27,3 +27,11 @@ set place_density 0.70
 set chain_stripes 5
 set place_repair_timing 1
 set place_setup_margin 0
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 40
+set clock_max_slew 60
+set clock_setup_margin 0
+set clock_hold_margin 4
