@@ -404,6 +404,7 @@ module lamego_tb;
   int reg_resets = 0;
   int reset_index = 0;
   logic [255:0] access;
+  logic [31:0] read_data;
 
   task automatic apply_reg_resets();
     logic [255:0] entry;
@@ -493,6 +494,7 @@ module lamego_tb;
                    host_index, access[72 + F_WRITE] ? "write" : "read", access[95:80],
                    access[39:8], reg_rdata);
         check_read(after_reset);
+        read_data = reg_rdata;
         reg_req = 1'b0;
         host_state = 2;
       end else if (cycle > int'(access[39:8]) + ACCESS_TIMEOUT && !main_in_reset() && reg_rst_n
@@ -501,7 +503,10 @@ module lamego_tb;
                        access[95:80], access[39:8]));
     end
 
-    // waiting for the acknowledgement to fall
+    // waiting for the acknowledgement to fall, read data held
+    if (host_state == 2 && ack && !access[72 + F_WRITE] && reg_rdata !== read_data)
+      fail($sformatf("reg_rdata changed from %h to %h while reg_ack was high", read_data,
+                     reg_rdata));
     if (host_state == 2 && !ack) begin
       if (trace_port)
         $display("cycle %0d: access %0d done", cycle, host_index);
