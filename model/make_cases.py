@@ -638,10 +638,11 @@ def case_backpressure():
         case.set_ready(g, g + cycles, ready)
         g += cycles
 
-    # hold the queue still to read its level and the drop count
+    # drain the queue, make seven more events and hold them to read the level and drop count
     quiet = g + 40
     case.set_ready(g, quiet, 1)
-    case.fill(quiet + 7 - LATENCY, case.length, constant(-60))
+    case.fill(g + 20 - LATENCY, case.length, constant(-60))
+    case.fill(quiet - LATENCY, quiet + 7 - LATENCY, square(16, -60, 60))
     case.set_ready(quiet, case.length, 0)
     case.read(REG_FIFO_LEVEL, at=quiet + 60)
     case.read(REG_DROP_COUNT, at=quiet + 60)
