@@ -63,7 +63,7 @@ for run in $runs; do
   fi
 done
 echo "all runs took ${total} ms"
-grep -h "^FIGURE" "$build/workload.log" 2>/dev/null
+case " $runs " in *" workload "*) grep -h "^FIGURE" "$build/workload.log" ;; esac
 if [ $failed -ne 0 ]; then
   echo "BENCH FAIL: $failed runs failed"
   exit 1
