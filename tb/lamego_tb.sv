@@ -107,10 +107,6 @@ module lamego_tb;
     $fatal(1, "BENCH FAIL");
   endtask
 
-  function automatic logic [255:0] record(input int index);
-    return vectors[index];
-  endfunction
-
   // load the run
   initial begin : load
     logic [255:0] head;
