@@ -1,0 +1,44 @@
+# Lamego-TRIG top level, scan shift mode
+# Times in ps, capacitance in fF.
+
+# Tester clock on both clock pins, 100 MHz
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+
+set_clock_uncertainty -setup 21 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Shift with the reset synchronizer bypass on
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drive and load outside the block
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set main [at_mean_arrival clk]
+set register_port [at_mean_arrival reg_clk]
+
+# Main clock ports, including the resets, which the bypass makes synchronous
+set main_inputs [get_ports {rst_n sample_data[*] event_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set main_outputs [get_ports {event_valid event_trigger event_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$main -max 2000 $main_inputs
+set_input_delay {*}$main -min 0 $main_inputs
+set_output_delay {*}$main -max 2000 $main_outputs
+set_output_delay {*}$main -min 0 $main_outputs
+
+# Register port clock ports
+set port_inputs [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[8]}]
+set port_outputs [get_ports {reg_ack reg_rdata[*] scan_out[8]}]
+set_input_delay {*}$register_port -max 2000 $port_inputs
+set_input_delay {*}$register_port -min 0 $port_inputs
+set_output_delay {*}$register_port -max 2000 $port_outputs
+set_output_delay {*}$register_port -min 0 $port_outputs
