@@ -1,0 +1,186 @@
+# Top level rules
+
+BLOCKS += lamego_trig
+LG_BUILD := $(BUILD_DIR)/lamego_trig
+LG_FLAT := $(BUILD_DIR)/flat
+LG_FLOW := flow/lamego_trig
+LG_SDC := constraints/lamego_trig/func.sdc
+LG_RTL := rtl/lamego_pkg.sv $(filter-out rtl/lamego_pkg.sv rtl/lamego_trig.sv,$(sort $(wildcard rtl/lamego_*.sv))) \
+	$(sort $(wildcard rtl/trig_*.sv)) rtl/lane_tile.sv rtl/lamego_trig.sv
+
+# The port budgets name an RVT buffer as the driver outside, so its Liberty
+# is read too. KIT_DONT_USE still bars the RVT cells.
+LG_LIBS_SS := $(KIT_LIBS_SS) $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+LG_LIBS_FF := $(KIT_LIBS_FF) $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+
+# The two reset synchronizers need the kit's only flop with an asynchronous
+# clear, which stays barred for every other register
+LG_DONT_USE := $(filter-out DFFASR*,$(KIT_DONT_USE))
+
+# Lane tile views, written here from the tile's placed database
+LT_PLACED := $(BUILD_DIR)/lane_tile/place/lane_tile
+LG_TILE := $(LG_BUILD)/tile
+LG_TILE_LEF := $(LG_TILE)/lane_tile.lef
+LG_TILE_LIB_SS := $(LG_TILE)/lane_tile_ss.lib
+LG_TILE_LIB_FF := $(LG_TILE)/lane_tile_ff.lib
+
+LG_SYNTH_ENV := \
+	SYNTH_TOP=lamego_trig \
+	SYNTH_FILES="$(LG_RTL)" \
+	SYNTH_LIBS="$(LG_LIBS_SS)" \
+	SYNTH_MACRO_LIBS=$(LG_TILE_LIB_SS) \
+	SYNTH_BLACKBOXES=lane_tile \
+	SYNTH_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(LG_TILE_LEF)" \
+	SYNTH_SDC=$(LG_SDC) \
+	SYNTH_SDC_DIRS=$(SDC_HELPER_DIR) \
+	SYNTH_DONT_USE="$(LG_DONT_USE)" \
+	SYNTH_KEEP_CELLS="$(KIT_KEEP_CELLS)" \
+	SYNTH_NETLIST=$(LG_BUILD)/synth/lamego_trig.v \
+	SYNTH_REPORTS=$(LG_BUILD)/synth/reports
+
+LG_PNR_ENV := BLOCK=lamego_trig BLOCK_DIR=$(LG_FLOW) BUILD=$(LG_BUILD) \
+	KIT_LIBS_SS="$(LG_LIBS_SS)" KIT_LIBS_FF="$(LG_LIBS_FF)" \
+	MACRO_LEFS=$(LG_TILE_LEF) MACRO_LIBS_SS=$(LG_TILE_LIB_SS) MACRO_LIBS_FF=$(LG_TILE_LIB_FF)
+
+.PHONY: lamego_trig lamego_trig-tile lamego_trig-synth lamego_trig-floorplan lamego_trig-place \
+	lamego_trig-check lamego_trig-check-bad lamego_trig-image lamego_trig-flat lamego_trig-flat-bad clean-lamego_trig
+all: lamego_trig
+lamego_trig: lamego_trig-place lamego_trig-check lamego_trig-image lamego_trig-flat
+lamego_trig-tile: $(LG_TILE_LIB_SS) $(LG_TILE_LIB_FF)
+lamego_trig-synth: $(LG_BUILD)/synth/lamego_trig.v
+lamego_trig-floorplan: $(LG_BUILD)/floorplan/lamego_trig.odb
+lamego_trig-place: $(LG_BUILD)/place/lamego_trig.odb
+lamego_trig-check: $(LG_BUILD)/check/passed
+lamego_trig-image: $(LG_BUILD)/lamego_trig.png
+lamego_trig-flat: $(LG_FLAT)/passed
+
+# Tile views: abstract, netlist, and a timing view and parasitics estimate
+# for each corner, each corner in a session of its own
+LG_TILE_IN := $(LT_PLACED).odb $(LT_PLACED).sdc $(LG_FLOW)/tile_views.tcl
+LG_TILE_ENV := TILE_DB=$(LT_PLACED).odb VIEW_SDC=$(LG_TILE)/lane_tile_views.sdc VIEW_DIR=$(LG_TILE)
+
+$(LG_TILE).sum: $(LT_PLACED).odb FORCE
+	$(call checksum,$(LG_TILE_IN),$(LG_TILE_ENV) $(TOOL_VERSIONS))
+
+$(LG_TILE_LIB_SS): $(LG_TILE).sum
+	@mkdir -p $(@D)
+	@echo "tile views: lane_tile, slow corner"
+	@grep -v '^ *set_driving_cell' $(LT_PLACED).sdc > $(LG_TILE)/lane_tile_views.sdc
+	@$(LG_TILE_ENV) VIEW_CORNER=ss $(PNR) $(LG_FLOW)/tile_views.tcl > $(LG_TILE)/views_ss.log 2>&1 \
+		|| { tail -20 $(LG_TILE)/views_ss.log; exit 1; }
+
+$(LG_TILE_LEF) $(LG_TILE)/lane_tile.v $(LG_TILE)/lane_tile_ss.spef: $(LG_TILE_LIB_SS)
+
+$(LG_TILE_LIB_FF): $(LG_TILE_LIB_SS)
+	@echo "tile views: lane_tile, fast corner"
+	@$(LG_TILE_ENV) VIEW_CORNER=ff $(PNR) $(LG_FLOW)/tile_views.tcl > $(LG_TILE)/views_ff.log 2>&1 \
+		|| { tail -20 $(LG_TILE)/views_ff.log; exit 1; }
+
+# Synthesis, with the tile as a hard macro timed by its slow view
+$(LG_BUILD)/synth.sum: $(LG_TILE_LIB_SS) FORCE
+	$(call checksum,$(LG_RTL) $(LG_SDC) $(LG_TILE_LIB_SS) $(LG_TILE_LEF) $(TOOLS_DIR)/synth.tcl,$(LG_SYNTH_ENV) $(TOOL_VERSIONS))
+
+$(LG_BUILD)/synth/lamego_trig.v: $(LG_BUILD)/synth.sum
+	@mkdir -p $(@D)
+	@echo "synthesis: lamego_trig"
+	@$(LG_SYNTH_ENV) $(SYNTH) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@tr '\n' ' ' < $(@D)/reports/summary.txt; echo
+	@cp $(LG_SDC) $(@D)/lamego_trig.sdc
+
+# Floorplan: scan swap, tiles, blockages, taps, grid, pins and port buffers
+LG_FLOORPLAN_IN := $(LG_BUILD)/synth/lamego_trig.v $(LG_BUILD)/synth/lamego_trig.sdc $(LG_TILE_LEF) \
+	$(LG_TILE_LIB_SS) $(LG_TILE_LIB_FF) \
+	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/floorplan.tcl \
+	$(LG_FLOW)/setup.tcl $(LG_FLOW)/tiles.tcl $(LG_FLOW)/floorplan.tcl $(LG_FLOW)/grid.tcl $(LG_FLOW)/pins.tcl $(TOOLS_DIR)/pnr_hooks.tcl
+
+$(LG_BUILD)/floorplan.sum: $(LG_BUILD)/synth/lamego_trig.v $(LG_TILE_LIB_FF) FORCE
+	$(call checksum,$(LG_FLOORPLAN_IN),$(LG_PNR_ENV) $(TOOL_VERSIONS))
+
+$(LG_BUILD)/floorplan/lamego_trig.odb: $(LG_BUILD)/floorplan.sum
+	@mkdir -p $(@D)
+	@echo "floorplan: lamego_trig"
+	@$(LG_PNR_ENV) STAGE=floorplan $(PNR) $(FLOW_LIB)/floorplan.tcl > $(@D)/floorplan.log 2>&1 \
+		|| { tail -20 $(@D)/floorplan.log; exit 1; }
+	@grep '^floorplan:\|^grid:\|^pins:\|^flow: stage' $(@D)/floorplan.log
+
+$(LG_BUILD)/floorplan/lamego_trig.def: $(LG_BUILD)/floorplan/lamego_trig.odb
+
+# Timing-driven global placement of the top's cells, scan stitching, repair
+# and legal placement
+LG_PLACE_IN := $(LG_BUILD)/floorplan/lamego_trig.def \
+	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/place.tcl \
+	$(LG_FLOW)/setup.tcl $(LG_FLOW)/tiles.tcl $(LG_FLOW)/scan.tcl $(TOOLS_DIR)/pnr_hooks.tcl
+
+$(LG_BUILD)/place.sum: $(LG_BUILD)/floorplan/lamego_trig.odb FORCE
+	$(call checksum,$(LG_PLACE_IN),$(LG_PNR_ENV) $(TOOL_VERSIONS))
+
+$(LG_BUILD)/place/lamego_trig.odb: $(LG_BUILD)/place.sum
+	@mkdir -p $(@D)
+	@echo "placement: lamego_trig"
+	@$(LG_PNR_ENV) STAGE=place $(PNR) $(FLOW_LIB)/place.tcl > $(@D)/place.log 2>&1 \
+		|| { tail -20 $(@D)/place.log; exit 1; }
+	@grep '^scan: chain\|^flow: stage' $(@D)/place.log
+
+$(LG_BUILD)/place/lamego_trig.def $(LG_BUILD)/place/lamego_trig.v: $(LG_BUILD)/place/lamego_trig.odb
+
+# Placed design against the floorplan (tiles, channels, pins), placed
+# timing, and the parasitics estimate of the top's nets for flat timing
+LG_CHECK_IN := $(LG_BUILD)/place/lamego_trig.def $(FLOW_LIB)/common.tcl $(LG_FLOW)/setup.tcl $(LG_FLOW)/tiles.tcl $(LG_FLOW)/check.tcl
+
+$(LG_BUILD)/check.sum: $(LG_BUILD)/place/lamego_trig.odb FORCE
+	$(call checksum,$(LG_CHECK_IN),$(LG_PNR_ENV) $(TOOL_VERSIONS))
+
+$(LG_BUILD)/check/passed: $(LG_BUILD)/check.sum
+	@mkdir -p $(@D)
+	@rm -f $@
+	@$(LG_PNR_ENV) STAGE=check $(PNR) $(LG_FLOW)/check.tcl > $(@D)/check.log 2>&1 \
+		|| { grep '^check:' $(@D)/check.log; tail -5 $(@D)/check.log; exit 1; }
+	@grep '^check:' $(@D)/check.log
+	@touch $@
+
+$(LG_BUILD)/check/lamego_trig_ss.spef: $(LG_BUILD)/check/passed
+
+# Show the check failing on the placed design with one cell moved into a channel
+lamego_trig-check-bad: $(LG_BUILD)/place/lamego_trig.odb
+	@mkdir -p $(LG_BUILD)/check_bad
+	! $(LG_PNR_ENV) STAGE=check_bad CHECK_EDIT=tests/cases/lamego_trig_cell_in_channel.tcl \
+		$(PNR) $(LG_FLOW)/check.tcl > $(LG_BUILD)/check_bad/check.log 2>&1
+	@grep '^check:' $(LG_BUILD)/check_bad/check.log
+	@grep -q 'lies in a channel' $(LG_BUILD)/check_bad/check.log
+
+# Picture of the placed top
+$(LG_BUILD)/lamego_trig.png: $(LG_BUILD)/place/lamego_trig.def scripts/top_picture.tcl
+	@KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEFS="$(KIT_CELL_LEFS)" MACRO_LEFS=$(LG_TILE_LEF) \
+		IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIDTH=1600 \
+		$(OPENROAD_IMAGE) scripts/top_picture.tcl > $(LG_BUILD)/image.log 2>&1 \
+		|| { tail -20 $(LG_BUILD)/image.log; exit 1; }
+	@grep '^image:' $(LG_BUILD)/image.log
+
+# Flat timing across the hierarchy on the placed netlists
+LG_FLAT_ENV := FLAT_TOP_NETLIST=$(LG_BUILD)/place/lamego_trig.v FLAT_TOP_SPEF=$(LG_BUILD)/check/lamego_trig_ss.spef \
+	FLAT_TILE_NETLIST=$(LG_TILE)/lane_tile.v FLAT_TILE_SPEF=$(LG_TILE)/lane_tile_ss.spef \
+	KIT_LIBS_SS="$(LG_LIBS_SS)"
+LG_FLAT_IN := $(LG_BUILD)/place/lamego_trig.v $(LG_BUILD)/check/lamego_trig_ss.spef \
+	$(LG_TILE)/lane_tile.v $(LG_TILE)/lane_tile_ss.spef $(LG_SDC) scripts/flat_timing.tcl
+
+$(LG_FLAT).sum: $(LG_BUILD)/check/passed $(LG_TILE_LIB_SS) FORCE
+	$(call checksum,$(LG_FLAT_IN),$(LG_FLAT_ENV) $(TOOL_VERSIONS))
+
+$(LG_FLAT)/passed: $(LG_FLAT).sum
+	@mkdir -p $(@D)
+	@rm -f $@
+	@$(LG_FLAT_ENV) FLAT_DIR=$(@D) FLAT_SDC=$(LG_SDC) $(PNR) scripts/flat_timing.tcl > $(@D)/flat.log 2>&1 \
+		|| { grep '^flat:' $(@D)/flat.log; tail -5 $(@D)/flat.log; exit 1; }
+	@grep '^flat:' $(@D)/flat.log
+	@touch $@
+
+# Show flat timing failing when a constraint cuts a named leg
+lamego_trig-flat-bad: $(LG_BUILD)/check/passed $(LG_TILE_LIB_SS)
+	@mkdir -p $(LG_FLAT)/cut_leg
+	! $(LG_FLAT_ENV) FLAT_DIR=$(LG_FLAT)/cut_leg FLAT_SDC=tests/cases/lamego_trig_cut_leg.sdc \
+		$(PNR) scripts/flat_timing.tcl > $(LG_FLAT)/cut_leg/flat.log 2>&1
+	@grep '^flat:' $(LG_FLAT)/cut_leg/flat.log
+	@grep -q 'leg wrap1_lane8_to_lane0: no path found' $(LG_FLAT)/cut_leg/flat.log
+
+clean-lamego_trig:
+	rm -rf $(LG_BUILD) $(LG_FLAT)

@@ -1,0 +1,44 @@
+# Top level settings
+
+# Floorplan
+set site_name asap7sc7p5t
+set tile_master lane_tile
+set lanes 16
+# Tile origins step on 1.728 um in x (sites of 0.054 and the upright
+# pitches 0.036, 0.048 and 0.064) and 8.64 um in y (rows of 0.27 and the
+# level pitches 0.048 and 0.064), so the tiles' tracks and rows are the top's
+set grid_x 1.728
+set grid_y 8.64
+set die_margin_x 1.728
+set die_margin_y 2.16
+set strip_height 6.0
+set strip_density 20
+set left_region_width 5.0
+set channel_min 2.0
+set control_utilization 0.50
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Grid
+set grid_top_layer M7
+set m7_straps_per_tile 3
+set m7_width 0.544
+set m5_pitch 2.16
+set via_cut_pitch 0.08
+
+# Pins
+set bottom_layer M5
+set side_layer M4
+set top_layer M5
+set pin_clearance 0.1
+set event_span 0.5
+
+# Placement
+set route_layers M2-M7
+set place_density 0.55
+set scan_enable_port scan_en
+# The reset synchronizers have an asynchronous clear and stay unscanned
+set scan_unscanned {*u_reset_sync.*}
+set chain_stripes 4
+set place_repair_timing 1
+set place_setup_margin 0

@@ -1,0 +1,33 @@
+# Lane tile views for the top
+
+proc setting {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { error "tile views: $name is not set" }
+    return $::env($name)
+}
+
+set corner [setting VIEW_CORNER]
+set views [setting VIEW_DIR]
+file mkdir $views
+
+# Read one corner only: a session with several corners gives every view
+# the slow corner's clock to output
+define_corners $corner
+foreach lib [setting KIT_LIBS_[string toupper $corner]] { read_liberty -corner $corner $lib }
+foreach lef [concat [setting KIT_TECH_LEF] [setting KIT_CELL_LEFS]] { read_lef $lef }
+read_db [setting TILE_DB]
+
+# Time the tile from its own constraints without the driving cell, which the
+# timing model would otherwise count into every arc
+read_sdc [setting VIEW_SDC]
+source [file join [setting PLATFORM_DIR] setRC.tcl]
+estimate_parasitics -placement -spef_file [file join $views lane_tile_$corner.spef]
+
+write_timing_model -library_name lane_tile_$corner -cell_name lane_tile [file join $views lane_tile_$corner.lib]
+puts "tile views: wrote lane_tile_$corner.lib and lane_tile_$corner.spef"
+
+# Abstract and netlist once, with the slow corner
+if {$corner eq "ss"} {
+    write_abstract_lef -bloat_occupied_layers [file join $views lane_tile.lef]
+    write_verilog [file join $views lane_tile.v]
+    puts "tile views: wrote lane_tile.lef and lane_tile.v"
+}
