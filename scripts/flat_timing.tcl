@@ -1,0 +1,151 @@
+# Flat timing across the tile row
+
+proc setting {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { error "flat: $name is not set" }
+    return $::env($name)
+}
+
+set out [setting FLAT_DIR]
+file mkdir $out
+set failures {}
+proc fail {message} {
+    puts "flat: FAIL $message"
+    lappend ::failures $message
+}
+
+# Read the cells at the slow corner, the tile's netlist for all sixteen
+# copies and the top's netlist
+define_corners ss
+foreach lib [setting KIT_LIBS_SS] { read_liberty -corner ss $lib }
+read_verilog [setting FLAT_TILE_NETLIST]
+read_verilog [setting FLAT_TOP_NETLIST]
+link_design lamego_trig
+
+# Time the top's functional constraints, with the specification's
+# uncertainty and 5% derates
+read_sdc [setting FLAT_SDC]
+
+# Annotate the top's nets and each tile copy's nets
+read_spef -corner ss [setting FLAT_TOP_SPEF]
+set tiles {}
+foreach tile [get_cells -hierarchical -filter "ref_name == lane_tile"] {
+    # The lane comes from the same strap query as the constraints use
+    dict set tiles [tile_lane $tile] $tile
+    read_spef -corner ss -path [get_full_name $tile] [setting FLAT_TILE_SPEF]
+}
+if {[dict size $tiles] != 16} { error "flat: found [dict size $tiles] tiles" }
+puts "flat: [llength [get_cells -hierarchical *]] instances, 16 tiles read as netlists"
+
+set ideal {}
+foreach clock [all_clocks] {
+    if {![get_property $clock is_propagated]} { lappend ideal [get_name $clock] }
+}
+if {[llength $ideal]} {
+    puts "flat: clocks [join $ideal {, }] are ideal, since no clock tree is built yet; skew and insertion delay are not counted"
+}
+
+# Return the tile pins of a lane on a bus, from bit first to bit last
+proc tile_pins {lane bus {first 0} {last 100000}} {
+    set pins {}
+    foreach pin [get_pins -of_objects [dict get $::tiles $lane]] {
+        if {[regexp {^(\w+)\[(\d+)\]$} [get_property $pin name] -> name bit] && $name eq $bus && $bit >= $first && $bit <= $last} {
+            lappend pins $pin
+        }
+    }
+    if {![llength $pins]} { error "flat: tile $lane has no pin $bus\[$first:$last\]" }
+    return $pins
+}
+
+# Return the registers of a lane whose names match a pattern
+proc tile_registers {lane pattern} {
+    set prefix "[get_full_name [dict get $::tiles $lane]]/"
+    set cells [lmap cell [get_cells -hierarchical $pattern] {
+        expr {[string first $prefix [get_full_name $cell]] == 0 ? $cell : [continue]} }]
+    if {![llength $cells]} { error "flat: tile $lane has no register $pattern" }
+    return $cells
+}
+
+# Return the path with the least slack of those found
+proc worst_path {paths} {
+    set worst ""
+    foreach path $paths {
+        if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} { set worst $path }
+    }
+    return $worst
+}
+
+# Report the setup slack overall
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 > $out/setup.rpt
+set setup_wns [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+puts [format "flat: setup worst slack %.1f ps, total negative slack %.1f ps" $setup_wns $setup_tns]
+
+# Report the worst paths that cross a tile boundary
+set boundary {}
+dict for {lane tile} $tiles {
+    lappend boundary {*}[get_pins -of_objects $tile -filter "direction == output"]
+}
+report_checks -path_delay max -through $boundary -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout} -digits 1 > $out/boundary.rpt
+set crossing [worst_path [find_timing_paths -path_delay max -through $boundary]]
+if {$crossing eq ""} {
+    fail "no path crosses a tile boundary"
+} else {
+    puts [format "flat: worst path across a tile boundary %.1f ps, from %s to %s" [get_property $crossing slack] \
+        [get_full_name [get_property $crossing startpoint]] [get_full_name [get_property $crossing endpoint]]]
+}
+
+# Report the named legs, each given by the tile pins it passes and, where it
+# ends in lane 8, by the registers there. Wrap slot 0 of stages 1 and 8 and
+# the crossing pair's wrap go from lane 15 to the lane 8 register and on to
+# lane 0. The results of lane 0 reach the lane 8 register in slot 7 and
+# leave it in slot 8 for the control region. The registers are named, since
+# a static select that the straps hold can still leave a timed arc to the
+# register beside them.
+set value_bits 16
+set result_bits [expr {[llength [tile_pins 15 result_out]] / 16}]
+set wrap_held [tile_registers 8 *wrap.hold*]
+set results_held [tile_registers 8 *results.hold*]
+set legs [list \
+    wrap1_lane15_to_lane8 [list -through [tile_pins 15 wrap1_out] -through [tile_pins 8 wrap1_in] -to $wrap_held] \
+    wrap1_lane8_to_lane0 [list -through [tile_pins 8 wrap1_out] -through [tile_pins 0 wrap1_in]] \
+    wrap8_lane15_to_lane8 [list -through [tile_pins 15 wrap8_out] -through [tile_pins 8 wrap8_in] -to $wrap_held] \
+    wrap8_lane8_to_lane0 [list -through [tile_pins 8 wrap8_out] \
+        -through [concat [tile_pins 0 wrap8_in 0 [expr {$value_bits - 1}]] \
+            [tile_pins 0 wrap8_in [expr {8 * $value_bits}] [expr {9 * $value_bits - 1}]]]] \
+    pair_lane15_to_lane8 [list -through [tile_pins 15 pair_wrap_out] -through [tile_pins 8 pair_wrap_in] -to $wrap_held] \
+    pair_lane8_to_lane0 [list -through [tile_pins 8 pair_wrap_out] -through [tile_pins 0 pair_wrap_in]] \
+    result_lane0_to_lane8 [list -through [tile_pins 0 result_out 0 [expr {$result_bits - 1}]] \
+        -through [tile_pins 8 result_in [expr {7 * $result_bits}] [expr {8 * $result_bits - 1}]] -to $results_held] \
+    result_lane8_to_control [list -from $results_held \
+        -through [tile_pins 8 result_out [expr {8 * $result_bits}] [expr {9 * $result_bits - 1}]] \
+        -through [tile_pins 15 result_out]]]
+
+set legs_report [open $out/legs.rpt w]
+dict for {leg options} $legs {
+    set path [worst_path [find_timing_paths -path_delay max {*}$options]]
+    if {$path eq ""} {
+        fail "leg $leg: no path found"
+        continue
+    }
+    puts [format "flat: leg %s slack %.1f ps, from %s to %s" $leg [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    puts $legs_report "Leg $leg"
+    close $legs_report
+    report_checks -path_delay max {*}$options -fields {slew capacitance fanout} -digits 1 >> $out/legs.rpt
+    set legs_report [open $out/legs.rpt a]
+}
+close $legs_report
+
+# Every report must hold its sections
+foreach {file section} {setup.rpt Startpoint boundary.rpt Startpoint legs.rpt "Leg result_lane8_to_control"} {
+    set text [read [set channel [open $out/$file]]]
+    close $channel
+    if {[string first $section $text] < 0} { fail "$file has no $section" }
+}
+
+if {[llength $failures]} {
+    puts "flat: [llength $failures] failures"
+    exit 1
+}
+puts "flat: passed"
