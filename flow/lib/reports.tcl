@@ -12,17 +12,19 @@ proc cell_area {} {
     return $area
 }
 
-# Write timing, limits and area of the stage, and a summary for make and CI
-proc report_stage {} {
+# Write timing, limits and area of the stage, and a summary for make and CI.
+# Reports of another mode than the flow's take its name as a prefix.
+proc report_stage {{mode ""}} {
     set dir $::report_dir
+    set prefix [expr {$mode eq "" ? "" : "${mode}_"}]
     report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-        -fields {slew capacitance fanout} -digits 1 > $dir/setup_ss.rpt
+        -fields {slew capacitance fanout} -digits 1 > $dir/${prefix}setup_ss.rpt
     report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-        -fields {slew capacitance fanout} -digits 1 > $dir/hold_ff.rpt
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/limits.rpt
-    check_setup -verbose > $dir/check_setup.rpt
-    report_cell_usage -verbose > $dir/cells.rpt
-    report_design_area > $dir/area.rpt
+        -fields {slew capacitance fanout} -digits 1 > $dir/${prefix}hold_ff.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/${prefix}limits.rpt
+    check_setup -verbose > $dir/${prefix}check_setup.rpt
+    report_cell_usage -verbose > $dir/${prefix}cells.rpt
+    report_design_area > $dir/${prefix}area.rpt
 
     set block [db_block]
     set core [$block getCoreArea]
@@ -38,8 +40,9 @@ proc report_stage {} {
             if {[string match *_SL [$master getName]]} { incr slvt }
         }
     }
-    set summary [open $dir/summary.txt w]
+    set summary [open $dir/${prefix}summary.txt w]
     puts $summary "stage $::stage"
+    if {$mode ne ""} { puts $summary "mode $mode" }
     puts $summary "cells $cells"
     puts $summary [format "cell_area_um2 %.1f" $cell_area]
     puts $summary [format "core_area_um2 %.1f" $core_area]
@@ -49,6 +52,6 @@ proc report_stage {} {
     puts $summary [format "setup_tns_ss_ps %.1f" [total_negative_slack -max -scene ss]]
     puts $summary [format "hold_wns_ff_ps %.1f" [worst_slack -min -scene ff]]
     close $summary
-    puts "flow: [string map {\n {, }} [string trim [read [set file [open $dir/summary.txt]]]]]"
+    puts "flow: [string map {\n {, }} [string trim [read [set file [open $dir/${prefix}summary.txt]]]]]"
     close $file
 }

@@ -115,23 +115,34 @@ proc stitch_chain {in_port out_port flops} {
     set old [$port getNet]
     if {$old ne "NULL"} {
         $port disconnect
-        drop_unread_tie $old
+        if {![drop_unread_tie $old] && [$old getName] eq $out_port} {
+            # Rename a tie net that other pins still read, since a net named
+            # like the port would read as the port's net in a netlist
+            $old rename "${out_port}_tie"
+        }
     }
     $port connect $previous
     puts "scan: chain $in_port to $out_port, [llength $flops] flops"
 }
 
-# Remove a net that only a tie cell drives and nothing reads, with its tie cell
+# Remove a net that nothing reads, with its driver where that is a tie cell
+# or a buffer, and so on back through the buffer's input. Return 1 if it went.
 proc drop_unread_tie {net} {
-    if {[llength [$net getBTerms]]} return
-    set ties {}
+    if {[llength [$net getBTerms]]} { return 0 }
+    set drivers {}
     foreach term [$net getITerms] {
-        if {![$term isOutputSignal]} return
-        lappend ties [$term getInst]
+        if {![$term isOutputSignal]} { return 0 }
+        lappend drivers [$term getInst]
     }
-    foreach inst $ties {
-        if {![regexp {^TIE} [[$inst getMaster] getName]]} return
+    set inputs {}
+    foreach inst $drivers {
+        if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} { return 0 }
+        foreach term [$inst getITerms] {
+            if {[$term isInputSignal] && [$term getNet] ne "NULL"} { lappend inputs [$term getNet] }
+        }
     }
-    foreach inst $ties { odb::dbInst_destroy $inst }
+    foreach inst $drivers { odb::dbInst_destroy $inst }
     odb::dbNet_destroy $net
+    foreach input $inputs { drop_unread_tie $input }
+    return 1
 }
