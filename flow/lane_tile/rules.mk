@@ -29,13 +29,14 @@ LT_SYNTH_ENV := \
 # Layout stages run with these
 LT_PNR_ENV := BLOCK=lane_tile BLOCK_DIR=$(LT_FLOW) BUILD=$(LT_BUILD)
 
-.PHONY: lane_tile lane_tile-synth lane_tile-floorplan lane_tile-place lane_tile-clock lane_tile-check lane_tile-check-bad lane_tile-image clean-lane_tile
+.PHONY: lane_tile lane_tile-synth lane_tile-floorplan lane_tile-place lane_tile-clock lane_tile-route lane_tile-shift lane_tile-check lane_tile-check-bad lane_tile-image clean-lane_tile
 all: lane_tile
-lane_tile: lane_tile-place lane_tile-check lane_tile-image
+lane_tile: lane_tile-place lane_tile-shift lane_tile-check lane_tile-image
 lane_tile-synth: $(LT_BUILD)/synth/lane_tile.v
 lane_tile-floorplan: $(LT_BUILD)/floorplan/lane_tile.odb
 lane_tile-place: $(LT_BUILD)/place/lane_tile.odb
 lane_tile-clock: $(LT_BUILD)/clock/lane_tile.odb
+lane_tile-route: $(LT_BUILD)/route/lane_tile.odb
 
 # Synthesis
 $(LT_BUILD)/synth.sum: FORCE
@@ -83,6 +84,31 @@ $(LT_BUILD)/clock.sum: $(LT_BUILD)/place/lane_tile.odb FORCE
 $(LT_BUILD)/clock/lane_tile.odb: $(LT_BUILD)/clock.sum
 	@mkdir -p $(@D)
 	$(LT_PNR_ENV) STAGE=clock $(PNR) $(FLOW_LIB)/clock.tcl 2>&1 | tee $(@D)/clock.log
+
+# Global and detailed routing, fill and extracted timing
+LT_ROUTE_IN := $(LT_BUILD)/clock/lane_tile.def $(TOOLS_DIR)/pnr_hooks.tcl \
+	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/route.tcl \
+	$(LT_FLOW)/setup.tcl
+
+$(LT_BUILD)/route.sum: $(LT_BUILD)/clock/lane_tile.odb FORCE
+	$(call checksum,$(LT_ROUTE_IN),$(LT_PNR_ENV) $(TOOL_VERSIONS))
+
+$(LT_BUILD)/route/lane_tile.odb: $(LT_BUILD)/route.sum
+	@mkdir -p $(@D)
+	$(LT_PNR_ENV) STAGE=route $(PNR) $(FLOW_LIB)/route.tcl 2>&1 | tee $(@D)/route.log
+
+# Placed timing in the shift mode
+LT_SHIFT_IN := $(LT_BUILD)/place/lane_tile.def constraints/lane_tile/shift.sdc \
+	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/mode.tcl $(LT_FLOW)/setup.tcl
+
+$(LT_BUILD)/shift.sum: $(LT_BUILD)/place/lane_tile.odb FORCE
+	$(call checksum,$(LT_SHIFT_IN),$(LT_PNR_ENV) $(TOOL_VERSIONS))
+
+$(LT_BUILD)/place/reports/shift_summary.txt: $(LT_BUILD)/shift.sum
+	$(LT_PNR_ENV) STAGE=place MODE=shift MODE_SDC=constraints/lane_tile/shift.sdc $(PNR) $(FLOW_LIB)/mode.tcl \
+		2>&1 | tee $(LT_BUILD)/place/shift.log
+
+lane_tile-shift: $(LT_BUILD)/place/reports/shift_summary.txt
 
 # Placed tile check against the floorplan and scan targets
 LT_CHECK_ENV := CHECK_SETUP=$(LT_FLOW)/setup.tcl

@@ -35,3 +35,13 @@ set clock_max_skew 40
 set clock_max_slew 60
 set clock_setup_margin 0
 set clock_hold_margin 4
+
+# Routing
+# Fill each flavour's rows with its own fillers and decaps, since the
+# flavours sit on different implants
+set fill_cells {}
+foreach flavour {L SL R} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
