@@ -89,7 +89,14 @@ module tile_result_bus
 
   for (genvar j = 0; j < LANES - 1; j++) begin : gen_slot
     if (j < HELD) begin : gen_held
-      assign outgoing[j+1] = lane8 ? held[j] : incoming[j];
+      lamego_boundary_mux #(
+        .WIDTH (RESULT_W)
+      ) slot_gate (
+        .pass        (incoming[j]),
+        .local_value (held[j]),
+        .take_local  (lane8),
+        .value       (outgoing[j+1])
+      );
     end else begin : gen_pass
       assign outgoing[j+1] = incoming[j];
     end

@@ -48,12 +48,32 @@ module tile_wrap_bus
     end
   end
 
-  // Let every slot leave through one 2:1 choice of the incoming slot and a local value.
+  // Let every slot leave through one 2:1 gate that takes the incoming slot or a local value.
   // The local value is the lane 8 register there and the own value in a source lane.
+  logic                               take_last;
+  logic [VALUE_W-1:0]                 local_last;
+
+  assign take_last = lane8 | source;
+  assign local_last = lane8 ? hold[SLOTS-1] : own;
+
   for (genvar i = 0; i < SLOTS - 1; i++) begin : gen_pass
-    assign outgoing[i] = lane8 ? hold[i] : rotated[i];
+    lamego_boundary_mux #(
+      .WIDTH (VALUE_W)
+    ) slot_gate (
+      .pass        (rotated[i]),
+      .local_value (hold[i]),
+      .take_local  (lane8),
+      .value       (outgoing[i])
+    );
   end
 
-  assign outgoing[SLOTS-1] = (lane8 | source) ? (lane8 ? hold[SLOTS-1] : own) : rotated[SLOTS-1];
+  lamego_boundary_mux #(
+    .WIDTH (VALUE_W)
+  ) last_gate (
+    .pass        (rotated[SLOTS-1]),
+    .local_value (local_last),
+    .take_local  (take_last),
+    .value       (outgoing[SLOTS-1])
+  );
 
 endmodule
