@@ -1,0 +1,15 @@
+# Simulator
+
+SIM_TOOL ?= poppy
+SIM_THREADS ?= 2
+
+# Four-state simulation. Netlists and the RTL's clock gate use the kit's cell
+# models, whose timing checks and path delays are turned off. Scripts replace
+# {files} by a file list and {top} by the bench module.
+SIM_COMMAND = $(SIM_TOOL) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify -f {files} --top {top}
+
+# Compiled two-state simulation, for netlists too large for the four-state
+# run. It builds in {build}/obj and then runs the bench.
+SIM_COMPILED_COMMAND = $(SIM_TOOL) verilate --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	--top-module {top} -Mdir {build}/obj -f {files} > {build}/build.log 2>&1 \
+	|| { tail -20 {build}/build.log; exit 1; }; {build}/obj/V{top}
