@@ -5,6 +5,7 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] l
 read_kit
 open_stage place
 read_constraints
+read_wire_rc
 
 # Apply a test's edit to the placed design, to see the check fail on it
 if {[setting CHECK_EDIT ""] ne ""} { source [setting CHECK_EDIT] }
@@ -123,10 +124,10 @@ set own_ends [get_pins -of_objects [get_cells -filter "ref_name != $tile_master"
     -filter "direction == input"]
 set own_worst ""
 foreach path [find_timing_paths -path_delay max -to [concat $own_ends [all_outputs]] -group_path_count 1] {
-    if {$own_worst eq "" || [get_property $path slack] < $own_worst} { set own_worst [get_property $path slack] }
+    if {$own_worst eq "" || [get_property $path slack] < [get_property $own_worst slack]} { set own_worst $path }
 }
-puts [format "check: setup worst slack at SS %.1f ps overall, %.1f ps at the top's own registers and outputs" \
-    [worst_slack -max -scene ss] $own_worst]
+puts [format "check: setup worst slack at SS %.1f ps overall, %.1f ps at the top's own registers and outputs (%s)" \
+    [worst_slack -max -scene ss] [get_property $own_worst slack] [get_full_name [get_property $own_worst endpoint]]]
 
 # Write the parasitics estimate of the top's nets for flat timing, one
 # file for each corner
