@@ -37,29 +37,31 @@ set outside [at_mean_arrival clk]
 # Lateral budget of one leg. A leg starts at a register, crosses up to eight
 # boundaries (seven feedthrough tiles) and ends at a register, at SS:
 #   711 period - 21 uncertainty - 70 clock to output - 27 setup
-#   - 66 skew (20 tile clock pins, 10 inside the tiles, 36 OCV on the
-#     unshared tree of tiles eight apart) = 527 ps for eight boundaries.
-# A feedthrough tile gets 60 ps, one 2:1 gate or buffer and 36 um of wire.
-# The 107 ps left of the eight boundaries go to the edge tiles: 40 ps from
-# the launching register to its pin, and 67 ps from the capturing tile's pin
-# through its valid gate to the register, which has more loads to reach:
-#   launch  = 70 + 40 = 110 ps, from clock to output pin
-#   capture = 67 + 27 = 94 ps, from input pin to setup
-#   110 + 7 x 60 + 94 + 66 = 690 ps = period - setup uncertainty.
+#   - 56 skew (20 between tile clock pins, 36 OCV on the unshared tree of
+#     tiles eight apart) = 537 ps for eight boundaries.
+# The plan's 10 ps between a boundary register and its tile's mean arrival is
+# not a port delay: the port delays count from that mean, so each tile's own
+# timing sees its registers' offsets, and the launch and capture shares below
+# hold it. A feedthrough tile gets 60 ps, one 2:1 gate or buffer and 36 um of
+# wire. The 117 ps left of the eight boundaries go to the edge tiles: 45 ps
+# from the launching register to its pin, and 72 ps from the capturing tile's
+# pin through its valid gate to the register, which has more loads to reach:
+#   launch  = 70 + 45 = 115 ps, from the mean clock arrival to the output pin
+#   capture = 72 + 27 = 99 ps, from the input pin to setup
+#   115 + 7 x 60 + 99 + 56 = 690 ps = period - setup uncertainty.
 set feedthrough 60
-set launch 110
-set capture 94
-set skew 66
+set launch 115
+set capture 99
 set available [expr {$period - $setup_uncertainty}]
 
-# Hold of one leg at FF takes the same skew terms at the fast corner: 20 ps
-# between tile clock pins, 10 ps inside the tiles, and 5% OCV on the unshared
-# tree, which at FF is about half its 360 ps at SS (2 x 180 x 5% = 18 ps),
-# so 48 ps. The launching flop gives its output no earlier than 28 ps (SDFH
-# clock to output at FF, early derate) after its clock, so inputs arrive from
-# -20 ps on. An output is due 28 ps after the clock, of which the capture
-# tile's check takes the 8 ps of hold uncertainty.
-set hold_skew 48
+# Hold of one leg at FF takes the same terms at the fast corner: 20 ps
+# between tile clock pins and 5% OCV on the unshared tree, which at FF is
+# about half its 360 ps at SS (2 x 180 x 5% = 18 ps), so 38 ps. The launching
+# flop gives its output no earlier than 28 ps (SDFH clock to output at FF,
+# early derate) after its clock, so inputs arrive from -10 ps on. An output is
+# due 28 ps after the clock, of which the capture tile's check takes the 8 ps
+# of hold uncertainty.
+set hold_skew 38
 set earliest_output 28
 set input_min [expr {$earliest_output - $hold_skew}]
 set output_min [expr {$hold_uncertainty - $earliest_output}]
@@ -134,7 +136,7 @@ set_input_delay {*}$outside -min 0 [get_ports sample[*]]
 
 # Reset: the top registers rst once more in the strip under each tile, so
 # that it reaches all sixteen in the same cycle: 70 ps clock to output, 40 ps
-# of strip wire and buffer and the 66 ps of skew between tiles, rounded up
+# of strip wire and buffer and the 56 ps of skew between tiles, rounded up
 # to 250 ps, which leaves 440 ps for the reset tree inside the tile
 set_input_delay {*}$outside -max 250 [get_ports rst]
 set_input_delay {*}$outside -min $input_min [get_ports rst]
