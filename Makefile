@@ -43,7 +43,7 @@ KIT_KEEP_CELLS := ICG*
 KIT_HOLD_CELLS := HB*xp67_ASAP7*
 
 # Open tools for pictures and checks, which read each stage's DEF
-OPENROAD := openroad -no_splash -exit
+OPENROAD := openroad -no_splash -threads 4 -exit
 OPENROAD_IMAGE := QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$(USER) $(OPENROAD)
 
 # Port budget helper of the sign-off command, sourced by the constraints
