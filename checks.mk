@@ -10,6 +10,7 @@ CHECK_OPENROAD := openroad -no_splash -threads $(CHECK_THREADS) -exit
 # Every check has a -bad target that passes only when the check fails on its
 # bad input for the expected reason.
 CHECK_TILE_SYNTH ?= $(BUILD_DIR)/lane_tile/synth/lane_tile.v
+CHECK_TOP_SYNTH ?= $(BUILD_DIR)/lamego_trig/synth/lamego_trig.v
 CHECK_TILE_PLACED ?= $(BUILD_DIR)/lane_tile/place/lane_tile.def
 CHECK_TILE_FINAL ?= $(BUILD_DIR)/lane_tile/route/lane_tile.def
 CHECK_TOP_PLACED ?= $(BUILD_DIR)/lamego_trig/place/lamego_trig.def
@@ -42,12 +43,15 @@ $(CHECK_CELLS): $(KIT_MODELS) checks.mk
 	done
 	@mv $@.new $@
 
-# Four-state reset check, on the RTL and with the synthesized tile netlist
+# Four-state reset check on the RTL, on the RTL with the synthesized tile,
+# and on both synthesized netlists
 checks-xcheck: $(CHECK_CELLS)
 	SIM_COMMAND='$(SIM_COMMAND)' scripts/reset_xcheck.sh --cells $(CHECK_CELLS) \
 		--build $(CHECKS_DIR)/xcheck/rtl 2>&1 | tee $(CHECKS_DIR)/xcheck-rtl.log
 	SIM_COMMAND='$(SIM_COMMAND)' scripts/reset_xcheck.sh --cells $(CHECK_CELLS) --tile-netlist $(CHECK_TILE_SYNTH) \
 		--build $(CHECKS_DIR)/xcheck/tile_netlist 2>&1 | tee $(CHECKS_DIR)/xcheck-netlist.log
+	SIM_COMMAND='$(SIM_COMMAND)' scripts/reset_xcheck.sh --cells $(CHECK_CELLS) --tile-netlist $(CHECK_TILE_SYNTH) \
+		--top-netlist $(CHECK_TOP_SYNTH) --build $(CHECKS_DIR)/xcheck/netlists 2>&1 | tee $(CHECKS_DIR)/xcheck-netlists.log
 
 # Fail on a copy of the RTL whose event counter lost its reset
 CHECK_XCHECK_BAD := $(CHECKS_DIR)/xcheck-bad

@@ -5,12 +5,13 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl=$root/rtl
 tile_netlist=
+top_netlist=
 cells=
 build=
 seconds=600
 
 usage() {
-  echo "usage: $0 --cells LIST --build DIR [--rtl DIR] [--tile-netlist FILE] [--timeout SECONDS]"
+  echo "usage: $0 --cells LIST --build DIR [--rtl DIR] [--tile-netlist FILE [--top-netlist FILE]] [--timeout SECONDS]"
   echo "SIM_COMMAND holds the simulator's command line with {files} and {top} in it."
   exit 2
 }
@@ -19,6 +20,7 @@ while [ $# -gt 0 ]; do
   case $1 in
     --rtl) rtl=$2; shift 2 ;;
     --tile-netlist) tile_netlist=$2; shift 2 ;;
+    --top-netlist) top_netlist=$2; shift 2 ;;
     --cells) cells=$2; shift 2 ;;
     --build) build=$2; shift 2 ;;
     --timeout) seconds=$2; shift 2 ;;
@@ -39,25 +41,35 @@ fail() {
 if [ -n "$tile_netlist" ] && [ ! -f "$tile_netlist" ]; then
   fail "no tile netlist $tile_netlist"
 fi
+if [ -n "$top_netlist" ]; then
+  [ -f "$top_netlist" ] || fail "no top netlist $top_netlist"
+  [ -n "$tile_netlist" ] || fail "a top netlist needs the tile netlist"
+fi
 
-# List the package, the RTL, the tile netlist in place of the tile's RTL
-# where one is given, the cell models and the bench
+# List the package, which the bench imports, then the top and the tile as
+# netlists or RTL, the cell models and the bench
 mkdir -p "$build"
 files=$build/files.f
 echo "$rtl/lamego_pkg.sv" > "$files"
-for file in "$rtl"/*.sv; do
-  name=$(basename "$file")
-  [ "$name" = lamego_pkg.sv ] && continue
-  if [ -n "$tile_netlist" ] && { [ "$name" = lane_tile.sv ] || [[ $name == tile_* ]]; }; then
-    continue
-  fi
-  echo "$file" >> "$files"
-done
+if [ -n "$top_netlist" ]; then
+  echo "$top_netlist" >> "$files"
+else
+  for file in "$rtl"/*.sv; do
+    name=$(basename "$file")
+    [ "$name" = lamego_pkg.sv ] && continue
+    if [ -n "$tile_netlist" ] && { [ "$name" = lane_tile.sv ] || [[ $name == tile_* ]]; }; then
+      continue
+    fi
+    echo "$file" >> "$files"
+  done
+fi
 [ -n "$tile_netlist" ] && echo "$tile_netlist" >> "$files"
 cat "$cells" >> "$files"
 echo "$root/tests/xcheck_tb.sv" >> "$files"
 
-if [ -n "$tile_netlist" ]; then
+if [ -n "$top_netlist" ]; then
+  echo "xcheck: top netlist $top_netlist with the tile netlist $tile_netlist"
+elif [ -n "$tile_netlist" ]; then
   echo "xcheck: top RTL with the tile netlist $tile_netlist"
 else
   echo "xcheck: top RTL from $rtl"
