@@ -31,7 +31,7 @@ LT_PNR_ENV := BLOCK=lane_tile BLOCK_DIR=$(LT_FLOW) BUILD=$(LT_BUILD)
 
 .PHONY: lane_tile lane_tile-synth lane_tile-floorplan lane_tile-place lane_tile-clock lane_tile-route lane_tile-shift lane_tile-check lane_tile-check-bad lane_tile-image clean-lane_tile
 all: lane_tile
-lane_tile: lane_tile-place lane_tile-shift lane_tile-check lane_tile-image
+lane_tile: lane_tile-route lane_tile-shift lane_tile-check lane_tile-image
 lane_tile-synth: $(LT_BUILD)/synth/lane_tile.v
 lane_tile-floorplan: $(LT_BUILD)/floorplan/lane_tile.odb
 lane_tile-place: $(LT_BUILD)/place/lane_tile.odb
