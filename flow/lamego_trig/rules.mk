@@ -17,8 +17,10 @@ LG_LIBS_FF := $(KIT_LIBS_FF) $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_22012
 # clear, which stays barred for every other register
 LG_DONT_USE := $(filter-out DFFASR*,$(KIT_DONT_USE))
 
-# Lane tile views, written here from the tile's placed database
-LT_PLACED := $(BUILD_DIR)/lane_tile/place/lane_tile
+# Lane tile views, written here from a stage of the tile: placement until the
+# top has a clock tree of its own
+LG_TILE_STAGE ?= place
+LT_PLACED := $(BUILD_DIR)/lane_tile/$(LG_TILE_STAGE)/lane_tile
 LG_TILE := $(LG_BUILD)/tile
 LG_TILE_LEF := $(LG_TILE)/lane_tile.lef
 LG_TILE_LIB_SS := $(LG_TILE)/lane_tile_ss.lib
