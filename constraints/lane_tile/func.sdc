@@ -25,6 +25,10 @@ set_timing_derate -late $late_derate -net_delay
 # drives each input, and each output sees 2 to 4 um of channel and the next
 # tile's pin, about 2 fF
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [delete_from_list [all_inputs] [get_ports clk]]
+# A buffer of the top's clock tree drives the clock pin. Partition timing
+# views are written from a copy without this line, which would else count
+# the buffer into every arc.
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports clk]
 set_load 2 [all_outputs]
 
 # Keep the edges at the pins sharp, so that the neighbour's boundary cell
@@ -116,15 +120,24 @@ set_output_delay {*}$outside -min $output_min $near_outputs
 # reference register, which a path delay bound adds to the arrival alone. The
 # bound takes that arrival too: the mean arrival at the late derate, or 0
 # before the tree.
-if {[catch {mean_clock_arrival clk} mean_arrival]} { set mean_arrival [mean_clock_arrival clk ss] }
+if {[catch {mean_clock_arrival clk} mean_arrival]} {
+    # With both corners loaded, as in the flow, take the slow one
+    set mean_arrival [mean_clock_arrival clk ss]
+}
 set reference_arrival [expr {$late_derate * $mean_arrival}]
 set feedthrough_hold [expr {$input_min + $output_min}]
+
+# Bound the wrap, crossing-pair and results feedthroughs to 60 ps
 set_max_delay [expr {$long_input_delay + $feedthrough + $long_output_delay + $reference_arrival}] \
     -from $long_inputs -to $long_outputs -ignore_clock_latency
+# Let the same feedthroughs pass hold at any delay
 set_min_delay $feedthrough_hold -from $long_inputs -to $long_outputs -ignore_clock_latency
+
 foreach distance {2 4 8} {
+    # Bound the chain feedthroughs of stage d to 60 ps
     set_max_delay [expr {$chain_input_delay($distance) + $feedthrough + $chain_output_delay($distance) + $reference_arrival}] \
         -from [get_ports chain${distance}_in[*]] -to [get_ports chain${distance}_out[*]] -ignore_clock_latency
+    # Let the same feedthroughs pass hold at any delay
     set_min_delay $feedthrough_hold -from [get_ports chain${distance}_in[*]] -to [get_ports chain${distance}_out[*]] \
         -ignore_clock_latency
 }
@@ -141,12 +154,13 @@ set_input_delay {*}$outside -min 0 [get_ports sample[*]]
 set_input_delay {*}$outside -max 250 [get_ports rst]
 set_input_delay {*}$outside -min $input_min [get_ports rst]
 
-# Lane straps: tied at the top and never switching. Their paths get two
-# periods beyond the long outputs' budget, which only keeps their fanout trees
-# buffered, and they have no hold check.
+# Lane straps: tied at the top and never switching
 set_input_delay {*}$outside 0 [get_ports lane_id[*]]
+# Give the straps' paths two periods beyond the long outputs' budget, which
+# only keeps their fanout trees buffered, since a strap never switches
 set_max_delay [expr {2 * $period + $long_output_delay + $reference_arrival}] -from [get_ports lane_id[*]] \
     -ignore_clock_latency
+# Drop the straps' hold check, since a strap never switches
 set_false_path -hold -from [get_ports lane_id[*]]
 
 # Test pins, held by case analysis above

@@ -21,6 +21,10 @@ set_timing_derate -late 1.05 -net_delay
 
 # Drive and load at the edges, as in the functional mode
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [delete_from_list [all_inputs] [get_ports clk]]
+# A buffer of the top's clock tree drives the clock pin. Partition timing
+# views are written from a copy without this line, which would else count
+# the buffer into every arc.
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports clk]
 set_load 2 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -40,18 +44,19 @@ set_input_delay {*}$outside -min $input_min $inputs
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min $output_min [all_outputs]
 
-# Feedthroughs carry no scan data, so their hold check is set to pass at any
-# delay. The bound counts the port delays but neither clock latency nor
-# uncertainty: bound = input minimum + output minimum.
+# Feedthroughs carry no scan data. Their bound counts the port delays but
+# neither clock latency nor uncertainty: bound = input minimum + output minimum.
 set feedthrough_hold [expr {$input_min + $output_min}]
+# Let the feedthroughs pass hold at any delay, since they carry no scan data
 set_min_delay $feedthrough_hold -ignore_clock_latency \
     -from [get_ports {chain*_in[*] wrap*_in[*] pair_wrap_in[*] result_in[*]}] \
     -to [get_ports {chain*_out[*] wrap*_out[*] pair_wrap_out[*] result_out[*]}]
 
-# Lane straps: tied at the top and never switching, so they have no hold
-# check, and their setup is bounded by one period
+# Lane straps: tied at the top and never switching
 set_input_delay {*}$outside 0 [get_ports lane_id[*]]
+# Bound the straps' paths by one period, which only keeps them buffered
 set_max_delay $period -from [get_ports lane_id[*]] -ignore_clock_latency
+# Drop the straps' hold check, since a strap never switches
 set_false_path -hold -from [get_ports lane_id[*]]
 
 # Test pins, held by case analysis above

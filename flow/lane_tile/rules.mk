@@ -62,7 +62,7 @@ $(LT_BUILD)/floorplan/lane_tile.odb: $(LT_BUILD)/floorplan.sum
 	$(LT_PNR_ENV) STAGE=floorplan $(PNR) $(FLOW_LIB)/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
 
 # Timing-driven global placement, scan stitching, repair and legal placement
-LT_PLACE_IN := $(LT_BUILD)/floorplan/lane_tile.def $(TOOLS_DIR)/pnr_hooks.tcl \
+LT_PLACE_IN := $(LT_BUILD)/floorplan/lane_tile.def $(LT_BUILD)/synth/lane_tile.sdc $(TOOLS_DIR)/pnr_hooks.tcl \
 	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/place.tcl \
 	$(LT_FLOW)/setup.tcl $(LT_FLOW)/scan.tcl
 
@@ -74,7 +74,7 @@ $(LT_BUILD)/place/lane_tile.odb: $(LT_BUILD)/place.sum
 	$(LT_PNR_ENV) STAGE=place $(PNR) $(FLOW_LIB)/place.tcl 2>&1 | tee $(@D)/place.log
 
 # Clock tree, with setup and hold repair on the built tree
-LT_CLOCK_IN := $(LT_BUILD)/place/lane_tile.def $(TOOLS_DIR)/pnr_hooks.tcl \
+LT_CLOCK_IN := $(LT_BUILD)/place/lane_tile.def $(LT_BUILD)/synth/lane_tile.sdc $(TOOLS_DIR)/pnr_hooks.tcl \
 	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/clock.tcl \
 	$(LT_FLOW)/setup.tcl $(LT_FLOW)/clock.tcl
 
@@ -86,7 +86,7 @@ $(LT_BUILD)/clock/lane_tile.odb: $(LT_BUILD)/clock.sum
 	$(LT_PNR_ENV) STAGE=clock $(PNR) $(FLOW_LIB)/clock.tcl 2>&1 | tee $(@D)/clock.log
 
 # Global and detailed routing, fill and extracted timing
-LT_ROUTE_IN := $(LT_BUILD)/clock/lane_tile.def $(TOOLS_DIR)/pnr_hooks.tcl \
+LT_ROUTE_IN := $(LT_BUILD)/clock/lane_tile.def $(LT_BUILD)/synth/lane_tile.sdc $(TOOLS_DIR)/pnr_hooks.tcl \
 	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/route.tcl \
 	$(LT_FLOW)/setup.tcl
 
