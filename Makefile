@@ -65,6 +65,37 @@ FORCE:
 
 include $(TOOLS_DIR)/tools.mk
 include $(wildcard flow/*/rules.mk)
+include checks.mk
+include $(wildcard $(TOOLS_DIR)/equiv.mk)
+
+# Sign-off command runs, each into its own folder
+SIGNOFF_JOBS ?= 4
+signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(2)
+
+.PHONY: ci ci-function ci-tile-function ci-flow ci-early ci-checks
+ci-function:
+	$(call signoff_run,lamego_trig,ci_top_function) --only lock,design,bench,coverage,mutants
+ci-tile-function:
+	$(call signoff_run,lane_tile,ci_tile_function) --only lock,design,bench
+
+# Both levels at full size, as far as each goes, with the placed checks
+ci-flow:
+	$(MAKE) lane_tile lane_tile-check-bad
+	$(MAKE) lamego_trig lamego_trig-check-bad lamego_trig-flat-bad
+
+# Constraints and taps of each placed level
+ci-early: ci-flow
+	$(call signoff_run,lane_tile,ci_tile_early) --early $(BUILD_DIR)/lane_tile/place/lane_tile.def
+	$(call signoff_run,lamego_trig,ci_top_early) --early $(BUILD_DIR)/lamego_trig/place/lamego_trig.def
+
+ci-checks: ci-flow
+	$(MAKE) checks checks-bad
+
+# The test command: the function checks beside the flow, then the checks on
+# its results and the equivalence of the last netlists with the RTL
+ci:
+	$(MAKE) -j 3 --output-sync=target ci-function ci-tile-function ci-flow
+	$(MAKE) ci-early ci-checks ci-equiv
 
 help:
 	@echo "Blocks: $(BLOCKS)"

@@ -25,6 +25,7 @@ LG_TILE := $(LG_BUILD)/tile
 LG_TILE_LEF := $(LG_TILE)/lane_tile.lef
 LG_TILE_LIB_SS := $(LG_TILE)/lane_tile_ss.lib
 LG_TILE_LIB_FF := $(LG_TILE)/lane_tile_ff.lib
+LG_TILE_LIB_TT := $(LG_TILE)/lane_tile_tt.lib
 
 LG_SYNTH_ENV := \
 	SYNTH_TOP=lamego_trig \
@@ -47,8 +48,8 @@ LG_PNR_ENV := BLOCK=lamego_trig BLOCK_DIR=$(LG_FLOW) BUILD=$(LG_BUILD) \
 .PHONY: lamego_trig lamego_trig-tile lamego_trig-synth lamego_trig-floorplan lamego_trig-place \
 	lamego_trig-check lamego_trig-check-bad lamego_trig-image lamego_trig-flat lamego_trig-flat-bad clean-lamego_trig
 all: lamego_trig
-lamego_trig: lamego_trig-place lamego_trig-check lamego_trig-image lamego_trig-flat
-lamego_trig-tile: $(LG_TILE_LIB_SS) $(LG_TILE_LIB_FF)
+lamego_trig: lamego_trig-tile lamego_trig-place lamego_trig-check lamego_trig-image lamego_trig-flat
+lamego_trig-tile: $(LG_TILE_LIB_SS) $(LG_TILE_LIB_FF) $(LG_TILE_LIB_TT)
 lamego_trig-synth: $(LG_BUILD)/synth/lamego_trig.v
 lamego_trig-floorplan: $(LG_BUILD)/floorplan/lamego_trig.odb
 lamego_trig-place: $(LG_BUILD)/place/lamego_trig.odb
@@ -77,6 +78,12 @@ $(LG_TILE_LIB_FF): $(LG_TILE_LIB_SS)
 	@echo "tile views: lane_tile, fast corner"
 	@$(LG_TILE_ENV) VIEW_CORNER=ff $(PNR) $(LG_FLOW)/tile_views.tcl > $(LG_TILE)/views_ff.log 2>&1 \
 		|| { tail -20 $(LG_TILE)/views_ff.log; exit 1; }
+
+# The typical view serves the sign-off's power and typical-corner timing
+$(LG_TILE_LIB_TT): $(LG_TILE_LIB_SS)
+	@echo "tile views: lane_tile, typical corner"
+	@$(LG_TILE_ENV) VIEW_CORNER=tt $(PNR) $(LG_FLOW)/tile_views.tcl > $(LG_TILE)/views_tt.log 2>&1 \
+		|| { tail -20 $(LG_TILE)/views_tt.log; exit 1; }
 
 # Synthesis, with the tile as a hard macro timed by its slow view
 $(LG_BUILD)/synth.sum: $(LG_TILE_LIB_SS) FORCE
