@@ -91,6 +91,22 @@ set row_tiles [get_cells -hierarchical -filter "ref_name == lane_tile"]
 set row_lanes [lsort -integer [lmap tile $row_tiles { tile_lane $tile }]]
 if {$row_lanes ne {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}} { error "tile row: tiles for lanes $row_lanes" }
 
+# Tile 0's chain inputs are tied low, and each chain slot passes to the next
+# slot of the next tile as a plain feedthrough, so slot j of tile k carries
+# that tie value wherever j > k. Tiles 1 to d - 1 take their stage-d operand
+# from the wrap and never from these pins. Holding the pins at the tie value
+# keeps the timer from reporting them as endpoints that no clock launches.
+foreach tile $row_tiles {
+    if {[get_property $tile is_hierarchical]} continue
+    set lane [tile_lane $tile]
+    set tied {}
+    foreach pin [get_pins -of_objects $tile -filter "direction == input"] {
+        if {![regexp {^chain(\d+)_in\[(\d+)\]$} [get_property $pin name] -> distance bit]} continue
+        if {($bit / 16) % $distance + 1 > $lane} { lappend tied $pin }
+    }
+    if {[llength $tied]} { set_case_analysis 0 $tied }
+}
+
 # The tile with lane_id 8 passes on every wrap slot, the crossing pair's wrap
 # and the results of lanes 0 to 7 from its own registers, by a select that
 # its tied straps hold. The tile's timing view serves all sixteen copies and
