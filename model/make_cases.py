@@ -14,7 +14,7 @@ from lamego_model import (  # noqa: E402
     MODE_HIGHPASS, REG_APPLY, REG_APPLY_STAMP_HI, REG_APPLY_STAMP_LO, REG_CONTROL,
     REG_DROP_COUNT, REG_FIFO_LEVEL, REG_HOLDOFF, REG_ID, REG_TIME_HI, REG_TIME_LO,
     RESET_CYCLES, SOURCE_BASE, EventFifo, Lamego, Registers, Setting, SourceSetting,
-    apply_boundary, pole_setting)
+    apply_boundary, pole_setting, signed16)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
@@ -600,24 +600,82 @@ def constant(value):
     return lambda n: value
 
 
+def trapezoid(low, high, rise, hold, phase=0):
+    """Hold low, rise slowly, hold high and fall in 6 samples, so each rise crosses slowly."""
+    period = 2 * hold + rise + 6
+
+    def wave(n):
+        t = (n + phase) % period
+        if t < hold:
+            return low
+        if t < hold + rise:
+            return low + (high - low) * (t - hold) / rise
+        if t < 2 * hold + rise:
+            return high
+        return high + (low - high) * (t - 2 * hold - rise) / 6
+    return wave
+
+
+class Staircase:
+    """Rise by whole steps over 18 to 24 samples, then drop, with a new tooth shape each time.
+
+    Every tooth gives one slow crossing, and the tooth length moves the crossing across the lanes.
+    Samples must be asked for in increasing order, as fill() does."""
+
+    def __init__(self, rng, base, height=6):
+        self.rng = rng
+        self.base = base
+        self.height = height
+        self.start = None
+        self.length = 1
+        self.rise = height
+
+    def __call__(self, n):
+        if self.start is None or n >= self.start + self.length:
+            self.start = n if self.start is None else self.start + self.length
+            self.length = self.rng.randrange(18, 25)
+            self.rise = self.rng.choice((self.height - 1, self.height, self.height + 1))
+        wobble = self.rng.choice((-1, 0, 0, 0, 1))
+        return self.base + (n - self.start) * self.rise // self.length + wobble
+
+
+# Set random low bits in the coefficients and thresholds, so that every bit of them is used.
+def jitter(rng, setting, coefficients=True):
+    values = {}
+    for name in ("g", "c1", "c2", "c4", "c8", "c16", "c32") if coefficients else ():
+        value = getattr(setting, name)
+        values[name] = value ^ rng.randrange(64) if value else rng.randrange(1, 64)
+    for name in ("high", "low"):
+        values[name] = signed16(getattr(setting, name) ^ rng.randrange(256))
+    return replace(setting, **values)
+
+
 # runs
 
 def case_workload():
     case = Case("workload", 101, 3300, "sustained traffic on both sources, sequencing toggled")
     rng = case.rng
-    source_a = replace(pole_setting(0.75), high=24 * 256, low=-24 * 256)
-    source_b = replace(pole_setting(0.875), high=14 * 256, low=-14 * 256,
-                       mode=MODE_HIGHPASS | MODE_FALLING)
-    case.fill(0, case.length, with_noise(rng, sines(rng, 110, (41, 97, 263)), 12))
+    source_a = jitter(rng, replace(pole_setting(0.75), high=13 * 256, low=int(11.5 * 256)))
+    source_b = jitter(rng, replace(pole_setting(0.875), high=int(0.9 * 256), low=int(-1.5 * 256),
+                                   mode=MODE_HIGHPASS))
+    multitone = with_noise(rng, sines(rng, 110, (41, 97, 263)), 12)
+    case.fill(0, case.length, multitone)
     case.set_ready(0, case.length, lambda g: int(rng.random() < 0.9))
-    case.configure({0: source_a, 1: source_b}, holdoff=20, control=1)
-    case.apply()
+    case.configure({0: source_a, 1: source_b}, holdoff=16, control=1)
+    boundaries = [case.apply()]
     control = 1
     while case.port_free < case.length - 600:
         control ^= 2
-        holdoff = rng.choice((16, 20, 24, 33, 40))
+        holdoff = rng.choice((16, 17, 19, 21, 24, 33, 40))
         case.configure(holdoff=holdoff, control=control)
-        case.apply()
+        boundaries.append(case.apply())
+
+    # A small staircase gives about one slow crossing a cycle, so that one LSB of f moves the
+    # fraction, in every lane. It alternates with the multi-tone in pairs of applies.
+    boundaries.append(case.length)
+    for index, (start, end) in enumerate(zip(boundaries, boundaries[1:])):
+        if index % 4 < 2:
+            case.fill(start - 4, end - 4, Staircase(rng, 10))
     case.read(REG_ID)
     case.read(REG_CONTROL)
     return case
@@ -669,8 +727,8 @@ def epoch_sample(case, g):
 def case_sequence():
     case = Case("sequence", 303, 3400, "sequencing on and off, source B enabled after the input moved")
     rng = case.rng
-    source_a = replace(pole_setting(0.5), high=30 * 256, low=-60 * 256)
-    source_b = replace(pole_setting(0.875), high=80 * 256, low=-40 * 256)
+    source_a = jitter(rng, replace(pole_setting(0.5), high=30 * 256, low=-60 * 256))
+    source_b = jitter(rng, replace(pole_setting(0.875), high=80 * 256, low=-40 * 256))
     case.fill(0, case.length, constant(-80))
     case.configure({0: source_a, 1: source_b}, control=3)
     first = case.apply()
@@ -719,13 +777,13 @@ def case_sequence():
     case.expect_event("of B after A armed again",
                       lambda event, g, low=n_late: event.source == 1 and low <= event.sample < low + 300)
 
-    # random edges with sequencing on until the end
+    # slow rises with sequencing on until the end, so that B crosses slowly
     start = late + 60
-    case.fill(start, case.length - 60, with_noise(rng, square(80, -110, 110, phase=17), 15))
+    case.fill(start, case.length - 60, trapezoid(-110, 110, 500, 50, rng.randrange(600)))
     case.fill(case.length - 60, case.length, constant(-80))
     case.read(REG_CONTROL)
     case.expect_coverage("sequence off while armed")
-    case.trim(600)
+    case.trim(1200)
     return case
 
 
@@ -736,8 +794,9 @@ def ramp_search(case, epoch, g_from, target, setting_index, rng):
     schedule = case.settings_of(epoch)
     old = [(boundary, setting) for boundary, setting in schedule[:setting_index]]
     found = []
-    for slope in (0.5, 1.0, 1.5, 2.0, 3.0, 4.0, 6.0, 10.0, 20.0):
-        for begin in range(target - min(80, int(150 / slope)), target + 1):
+    first = 16 * (g_from - start)
+    for slope in (0.35, 0.5, 0.75, 1.0, 1.5, 2.0, 3.0, 4.0, 6.0, 10.0, 20.0):
+        for begin in range(max(first, target - int(150 / slope)), target + 1):
             def wave(n, begin=begin, slope=slope):
                 return -60 if n < begin else min(60, -60 + slope * (n - begin))
 
@@ -754,7 +813,8 @@ def ramp_search(case, epoch, g_from, target, setting_index, rng):
             found.append((begin, slope))
     if not found:
         raise CaseError(f"{case.name}: no ramp makes an event at sample {target}")
-    return rng.choice(found)
+    slowest = min(slope for _, slope in found)
+    return rng.choice([item for item in found if item[1] == slowest])
 
 
 def case_midstream():
@@ -771,16 +831,17 @@ def case_midstream():
         if name == "high":
             value = (value + 5 * 256) & 0xFFFF
         else:
-            value = max(1, min(4095, int(value * rng.choice((0.7, 0.8, 1.2, 1.3)))))
+            step = max(8, int(value * rng.uniform(0.15, 0.3))) * rng.choice((-1, 1))
+            value = value + step if 1 <= value + step <= 4095 else value - step
         case.write(field_address(0, name), value)
         g = case.apply()
         if case.port_free + PORT_BUDGET - EXECUTE_TAIL < g + BUSY_FLOOR:
             case.read(REG_APPLY)
         epoch, n_boundary = epoch_sample(case, g)
         target = n_boundary + lane
-        begin, slope = ramp_search(case, epoch, g - 8, target, len(case.applies) - 1, rng)
+        begin, slope = ramp_search(case, epoch, g - 30, target, len(case.applies) - 1, rng)
         start = case.epoch_start(epoch)
-        case.fill(g - 8, g + 120, lambda n: -60 if n - 16 * start < begin
+        case.fill(g - 30, g + 120, lambda n: -60 if n - 16 * start < begin
                   else min(60, -60 + slope * (n - 16 * start - begin)))
         case.expect_event(f"at the first changed sample of lane {lane}",
                           lambda event, g, target=target: event.sample == target)
@@ -869,8 +930,9 @@ def case_select():
     case = Case("select", 606, 3400, "several triggers a cycle, masks before the select")
     rng = case.rng
     fv = passthrough
-    source_a = replace(PASS, high=fv(50), low=fv(10))
-    source_b = replace(PASS, high=fv(-10), low=fv(-50), mode=MODE_FALLING)
+    source_a = jitter(rng, replace(PASS, high=fv(50), low=fv(10)), coefficients=False)
+    source_b = jitter(rng, replace(PASS, high=fv(-10), low=fv(-50), mode=MODE_FALLING),
+                      coefficients=False)
     case.fill(0, case.length, constant(0))
     case.configure({0: source_a, 1: source_b}, control=3)
     g = case.apply()
@@ -941,7 +1003,7 @@ def case_saturation():
 def case_regcdc():
     case = Case("regcdc", 808, 3600, "main reset at many offsets from a request, held writes")
     rng = case.rng
-    case.fill(0, case.length, with_noise(rng, sines(rng, 100, (53, 171)), 10))
+    case.fill(0, case.length, trapezoid(-50, 50, 150, 20))
     case.write(field_address(0, "low"), 0x1234)
     offsets = [0, 2, 4, 6, 9, 13, 20, 30]
     for index, offset in enumerate(offsets):
@@ -1026,8 +1088,8 @@ def case_reset_main():
 def case_reset_reg():
     case = Case("reset_reg", 1010, 3400, "register port reset in mid-traffic with accesses open")
     rng = case.rng
-    source = replace(pole_setting(0.5), high=25 * 256, low=-25 * 256)
-    case.fill(0, case.length, with_noise(rng, sines(rng, 100, (39, 101)), 10))
+    source = jitter(rng, replace(pole_setting(0.5), high=25 * 256, low=-25 * 256))
+    case.fill(0, case.length, trapezoid(-80, 80, 300, 30))
     case.set_ready(0, case.length, lambda g: int(rng.random() < 0.85))
     case.configure({0: source}, holdoff=16, control=1)
     case.apply()
