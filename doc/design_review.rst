@@ -6,8 +6,7 @@ The plan was reviewed before any design work, from the requirements and the
 plan alone. Every finding is a concrete case that was worked through the plan
 and shown to fail, and the plan was fixed before the specification was written.
 The last column names the testbench run (``+test=NAME``) or the project check
-that is planned to cover the finding. No result exists yet, and the column will
-be updated when the runs have passed.
+that covers the finding. The results so far follow the two tables.
 
 
 First review
@@ -21,7 +20,7 @@ First review
      - Failing case
      - Severity
      - Fix or reason for none
-     - Planned test
+     - Test or run
    * - 1
      - The recursion loop registers had no reset. In four-state simulation
        ``y`` stayed unknown, and ``event_valid`` went unknown about 28 cycles
@@ -145,7 +144,7 @@ Second review
    * - #
      - Failing case
      - Resolution
-     - Planned test
+     - Test or run
    * - S1
      - The reset of one domain asserted asynchronously into live logic of the
        other domain, which could catch a register in mid-access.
@@ -183,3 +182,59 @@ Second review
      - Settled by the priority q = 0 if num <= 0, else 64 if num >= den, else
        the quotient.
      - fraction
+
+
+Results so far
+==============
+
+Every testbench run passes on the RTL, in the sign-off command's bench check at
+both levels. The layout figures come from the records in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - #
+     - Result
+   * - 1
+     - The four-state reset check passes on the RTL, on the RTL with the
+       synthesized tile and on the synthesized top: no control output is
+       unknown from cycle 0 on. ``reset_main`` passes. The runs of the
+       netlists from random start states (sign-off gate simulation) have not
+       been run yet. Note that the four-state check still passes when the
+       recursion loop registers lose their reset, because the flush with the
+       configuration at its defaults (all coefficients 0) clears the loop.
+       No test shows that the loop reset is needed.
+   * - 2, S6
+     - ``fraction`` passes, including the case num = den < 0.
+   * - 3, S3
+     - ``select`` and ``sequence`` pass.
+   * - 4, S5
+     - ``backpressure`` passes, with the latency checked at ``event_trigger``
+       on every event.
+   * - 5, S4
+     - ``sequence`` passes.
+   * - 6, S1
+     - ``regcdc``, ``reset_main`` and ``reset_reg`` pass. The sign-off
+       crossing check has not been run yet.
+   * - 7
+     - The scan shift check passes on the placed top through all nine chains
+       (6,269 to 6,286 flops on each main clock chain, 74 on the register
+       clock chain). Only the four reset synchronizer flops are off the
+       chains. The shift runs in two-state simulation.
+   * - 8
+     - Flat timing of the placed row at SS passes every named leg, with the
+       worst boundary path at +24 ps, after each slot was given one SLVT
+       boundary cell (record on the flat wrap legs). The clocks were ideal,
+       so skew between tiles is not yet counted. The SLVT share is 21.6%.
+   * - 9
+     - Not run yet: the top has no clock tree.
+   * - 10
+     - At the tile's placement the worst paths all end at wrap outputs
+       (-19.2 ps), so the gain stage is not among them. ``FIGURE
+       latency_cycles`` is 29.
+   * - 11
+     - ``midstream`` passes.
+   * - 12
+     - At the tile's placement the interpolator is not among the worst paths,
+       which all end at wrap outputs.

@@ -1,0 +1,127 @@
+Runs
+====
+
+Each row is one run of the flow at full size that decided something. Slack is
+the worst setup slack at SS (0.63 V, 100 C) and the worst hold slack at FF,
+with 5% OCV and the specification's uncertainty (21 ps setup, 8 ps hold), in
+ps. Placed figures use placement parasitics and ideal clocks. DRC counts the
+router's violations. Area is the cell area of the level in um2, with the tiles
+counted as macros at the top. The record of each run says what was learned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - 01
+     - 525ec3c
+     - lane_tile
+     - synthesis
+     - -63.1 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 2,899
+   * - 03 (first)
+     - e96ee0a
+     - lane_tile
+     - placement
+     - -50.2
+     - -19,304
+     - -48.3
+     - 
+     - 
+     - 3,361
+   * - 02 (before)
+     - d170d7a
+     - row, flat
+     - placement
+     - -212.7
+     - -12,598
+     - not timed
+     - 
+     - 
+     - 
+   * - 02 (after)
+     - 76c0ba9
+     - row, flat
+     - placement
+     - +1.4
+     - 0
+     - not timed
+     - 
+     - 
+     - 
+   * - 03
+     - 76c0ba9
+     - lane_tile
+     - placement
+     - -19.2
+     - -4,066
+     - -20.4
+     - 
+     - 
+     - 3,361
+   * - 03
+     - 76c0ba9
+     - lane_tile
+     - detailed routing
+     - -63.7
+     - -40,733
+     - -20.8
+     - none left
+     - 0
+     - 3,479
+   * - 04
+     - 76c0ba9
+     - lamego_trig
+     - placement
+     - -48.3
+     - -94
+     - +13.6
+     - 
+     - 
+     - 90,565
+   * - 04 (tile views after the tree)
+     - 375cc7e
+     - lamego_trig
+     - placement
+     - -231.5
+     - -4,668
+     - +15.1
+     - 
+     - 
+     - 90,566
+
+Records
+-------
+
+- ``01_first_synthesis.rst``: cell counts against the estimates, and the
+  choice of ``SOURCES``.
+- ``02_flat_wrap_legs.rst``: flat timing of the lateral legs, and the boundary
+  cell that fixed them.
+- ``03_tile_layout.rst``: the tile from placement to detailed routing.
+- ``04_top_placement.rst``: the top at placement, and the tile's timing views.
+
+Pictures
+--------
+
+``img/lane_tile_place.png`` (``scripts/tile_image.tcl``) and
+``img/lamego_trig_place.png`` (``scripts/top_picture.tcl``) are written by the
+flow from the placed DEF of each level (``make lane_tile-image`` and
+``make lamego_trig-image``) and copied here.
+
+Sign-off excerpts
+-----------------
+
+``signoff/`` holds the closing lines of the sign-off command's runs, copied
+from ``build/signoff/*/`` logs.
