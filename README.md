@@ -28,7 +28,7 @@ top through placement. The table gives each target against the latest measured f
 | Coverage | 90% of lines and branches | passed | sign-off function run |
 | Mutants | 85% of 30, 70% of 20 in control | 76.7% and 80% | sign-off function run |
 
-Open items and their causes stand in `signoff/pending` and `tb/pending`.
+Open items and their causes stand in `signoff/pending`.
 
 ## Using the repository
 
