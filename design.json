@@ -82,7 +82,9 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/lamego_model.py",
-  "macros": [],
+  "macros": [
+    "lane_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "Makefile",
