@@ -21,5 +21,13 @@ global_connect
 check_placement -verbose -report_file_name $report_dir/placement.rpt
 extract_parasitics -ext_model_file [file join [setting PLATFORM_DIR] rcx_patterns.rules]
 
+# Load the extracted wires through a SPEF, since timing does not see them
+# until then, and read the constraints again, so that the port budgets count
+# from the mean clock arrival on those wires as they do at sign-off
+write_spef $stage_dir/$block.spef
+read_spef $stage_dir/$block.spef
+read_constraints
+set_propagated_clock [all_clocks]
+
 report_stage
 save_stage
