@@ -22,8 +22,13 @@ read_verilog [setting FLAT_TOP_NETLIST]
 link_design lamego_trig
 
 # Time the top's functional constraints, with the specification's
-# uncertainty and 5% derates
+# uncertainty and 5% derates. Once the top has its tree, port delays count
+# from the mean arrival and the clocks are propagated through the top's tree
+# and every tile's own.
+set propagated [expr {[info exists ::env(FLAT_PROPAGATED)] && $::env(FLAT_PROPAGATED)}]
+if {$propagated} { set ::clock_tree_built 1 }
 read_sdc [setting FLAT_SDC]
+if {$propagated} { set_propagated_clock [all_clocks] }
 
 # Annotate the top's nets and each tile copy's nets
 read_spef -corner ss [setting FLAT_TOP_SPEF]
@@ -42,6 +47,8 @@ foreach clock [all_clocks] {
 }
 if {[llength $ideal]} {
     puts "flat: clocks [join $ideal {, }] are ideal, since no clock tree is built yet; skew and insertion delay are not counted"
+} else {
+    puts "flat: clocks propagated through the top's tree and every tile's tree"
 }
 
 # Return the tile pins of a lane on a bus, from bit first to bit last
