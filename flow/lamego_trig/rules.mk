@@ -46,7 +46,8 @@ LG_PNR_ENV := BLOCK=lamego_trig BLOCK_DIR=$(LG_FLOW) BUILD=$(LG_BUILD) \
 	MACRO_LEFS=$(LG_TILE_LEF) MACRO_LIBS_SS=$(LG_TILE_LIB_SS) MACRO_LIBS_FF=$(LG_TILE_LIB_FF)
 
 .PHONY: lamego_trig lamego_trig-tile lamego_trig-synth lamego_trig-floorplan lamego_trig-place \
-	lamego_trig-check lamego_trig-check-bad lamego_trig-image lamego_trig-flat lamego_trig-flat-bad clean-lamego_trig
+	lamego_trig-check lamego_trig-check-bad lamego_trig-image lamego_trig-flat lamego_trig-flat-bad clean-lamego_trig \
+	lamego_trig-tile-tree lamego_trig-clock lamego_trig-clock-flat lamego_trig-skew lamego_trig-skew-bad
 all: lamego_trig
 lamego_trig: lamego_trig-tile lamego_trig-place lamego_trig-check lamego_trig-image lamego_trig-flat
 lamego_trig-tile: $(LG_TILE_LIB_SS) $(LG_TILE_LIB_FF) $(LG_TILE_LIB_TT)
@@ -191,5 +192,120 @@ lamego_trig-flat-bad: $(LG_BUILD)/check/passed $(LG_TILE_LIB_SS)
 	@grep '^flat:' $(LG_FLAT)/cut_leg/flat.log
 	@grep -q 'leg wrap1_lane8_to_lane0: no path found' $(LG_FLAT)/cut_leg/flat.log
 
+# Tile views with the tile's own clock tree, for the top's clock tree stage
+# and later. Their clocks are propagated, so each arc and the clock pin's
+# tree paths carry the tile's insertion delay. The placed views above stay
+# with the stages before the top has a tree.
+LG_TREE_TILE_STAGE ?= route
+LT_TREE := $(BUILD_DIR)/lane_tile/$(LG_TREE_TILE_STAGE)/lane_tile
+LG_TILE_TREE := $(LG_BUILD)/tile_tree
+LG_TREE_LEF := $(LG_TILE_TREE)/lane_tile.lef
+LG_TREE_LIB_SS := $(LG_TILE_TREE)/lane_tile_ss.lib
+LG_TREE_LIB_FF := $(LG_TILE_TREE)/lane_tile_ff.lib
+LG_TREE_IN := $(LT_TREE).odb $(LT_TREE).sdc $(LG_FLOW)/tile_views.tcl
+LG_TREE_ENV := TILE_DB=$(LT_TREE).odb VIEW_SDC=$(LG_TILE_TREE)/lane_tile_views.sdc VIEW_DIR=$(LG_TILE_TREE)
+
+lamego_trig-tile-tree: $(LG_TREE_LIB_SS) $(LG_TREE_LIB_FF)
+
+$(LG_TILE_TREE).sum: $(LT_TREE).odb FORCE
+	$(call checksum,$(LG_TREE_IN),$(LG_TREE_ENV) $(TOOL_VERSIONS))
+
+$(LG_TREE_LIB_SS): $(LG_TILE_TREE).sum
+	@mkdir -p $(@D)
+	@echo "tile views: lane_tile with its clock tree, slow corner"
+	@{ echo 'set ::clock_tree_built 1'; grep -v '^ *set_driving_cell' $(LT_TREE).sdc; \
+		echo 'set_propagated_clock [all_clocks]'; } > $(LG_TILE_TREE)/lane_tile_views.sdc
+	@$(LG_TREE_ENV) VIEW_CORNER=ss $(PNR) $(LG_FLOW)/tile_views.tcl > $(LG_TILE_TREE)/views_ss.log 2>&1 \
+		|| { tail -20 $(LG_TILE_TREE)/views_ss.log; exit 1; }
+
+$(LG_TREE_LEF) $(LG_TILE_TREE)/lane_tile.v $(LG_TILE_TREE)/lane_tile_ss.spef: $(LG_TREE_LIB_SS)
+
+$(LG_TREE_LIB_FF): $(LG_TREE_LIB_SS)
+	@echo "tile views: lane_tile with its clock tree, fast corner"
+	@$(LG_TREE_ENV) VIEW_CORNER=ff $(PNR) $(LG_FLOW)/tile_views.tcl > $(LG_TILE_TREE)/views_ff.log 2>&1 \
+		|| { tail -20 $(LG_TILE_TREE)/views_ff.log; exit 1; }
+
+$(LG_TILE_TREE)/lane_tile_ff.spef: $(LG_TREE_LIB_FF)
+
+# Clock tree: trunk and row tree by hand, the control region's trees,
+# balance, then setup and hold repair with the tree views
+LG_CLOCK_ENV := BLOCK=lamego_trig BLOCK_DIR=$(LG_FLOW) BUILD=$(LG_BUILD) \
+	KIT_LIBS_SS="$(LG_LIBS_SS)" KIT_LIBS_FF="$(LG_LIBS_FF)" \
+	MACRO_LEFS=$(LG_TREE_LEF) MACRO_LIBS_SS=$(LG_TREE_LIB_SS) MACRO_LIBS_FF=$(LG_TREE_LIB_FF)
+LG_CLOCK_IN := $(LG_BUILD)/place/lamego_trig.def $(LG_TREE_LIB_SS) $(LG_TREE_LIB_FF) $(LG_TREE_LEF) \
+	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/clock.tcl \
+	$(LG_FLOW)/setup.tcl $(LG_FLOW)/tiles.tcl $(LG_FLOW)/clock.tcl $(TOOLS_DIR)/pnr_hooks.tcl
+
+lamego_trig-clock: $(LG_BUILD)/clock/lamego_trig.odb
+
+$(LG_BUILD)/clock.sum: $(LG_BUILD)/place/lamego_trig.odb $(LG_TREE_LIB_FF) FORCE
+	$(call checksum,$(LG_CLOCK_IN),$(LG_CLOCK_ENV) $(TOOL_VERSIONS))
+
+$(LG_BUILD)/clock/lamego_trig.odb: $(LG_BUILD)/clock.sum
+	@mkdir -p $(@D)
+	@echo "clock tree: lamego_trig"
+	@$(LG_CLOCK_ENV) STAGE=clock $(PNR) $(FLOW_LIB)/clock.tcl > $(@D)/clock.log 2>&1 \
+		|| { tail -20 $(@D)/clock.log; exit 1; }
+	@grep '^clock:\|^flow: stage' $(@D)/clock.log
+
+$(LG_BUILD)/clock/lamego_trig.v $(LG_BUILD)/clock/lamego_trig_ss.spef $(LG_BUILD)/clock/lamego_trig_ff.spef: \
+	$(LG_BUILD)/clock/lamego_trig.odb
+
+# Flat timing after the tree: the top's netlist with its tree, and the
+# tile's netlist and parasitics from the tree views in every copy
+LG_TREE_FLAT := $(BUILD_DIR)/flat_clock
+LG_TREE_FLAT_ENV := FLAT_TOP_NETLIST=$(LG_BUILD)/clock/lamego_trig.v FLAT_TOP_SPEF=$(LG_BUILD)/clock/lamego_trig_ss.spef \
+	FLAT_TILE_NETLIST=$(LG_TILE_TREE)/lane_tile.v FLAT_TILE_SPEF=$(LG_TILE_TREE)/lane_tile_ss.spef \
+	KIT_LIBS_SS="$(LG_LIBS_SS)" FLAT_PROPAGATED=1
+LG_TREE_FLAT_IN := $(LG_BUILD)/clock/lamego_trig.v $(LG_BUILD)/clock/lamego_trig_ss.spef \
+	$(LG_TILE_TREE)/lane_tile.v $(LG_TILE_TREE)/lane_tile_ss.spef $(LG_SDC) scripts/flat_timing.tcl
+
+lamego_trig-clock-flat: $(LG_TREE_FLAT)/passed
+
+$(LG_TREE_FLAT).sum: $(LG_BUILD)/clock/lamego_trig.odb FORCE
+	$(call checksum,$(LG_TREE_FLAT_IN),$(LG_TREE_FLAT_ENV) $(TOOL_VERSIONS))
+
+$(LG_TREE_FLAT)/passed: $(LG_TREE_FLAT).sum
+	@mkdir -p $(@D)
+	@rm -f $@
+	@$(LG_TREE_FLAT_ENV) FLAT_DIR=$(@D) FLAT_SDC=$(LG_SDC) $(PNR) scripts/flat_timing.tcl > $(@D)/flat.log 2>&1 \
+		|| { grep '^flat:' $(@D)/flat.log; tail -5 $(@D)/flat.log; exit 1; }
+	@grep '^flat:' $(@D)/flat.log
+	@touch $@
+
+# Insertion delay and skew to every register of the row, tiles included,
+# on the flat netlists, one corner a session
+LG_SKEW := $(BUILD_DIR)/skew
+skew_env = FLAT_TOP_NETLIST=$(LG_BUILD)/clock/lamego_trig.v FLAT_TOP_SPEF=$(LG_BUILD)/clock/lamego_trig_$(1).spef \
+	FLAT_TILE_NETLIST=$(LG_TILE_TREE)/lane_tile.v FLAT_TILE_SPEF=$(LG_TILE_TREE)/lane_tile_$(1).spef \
+	SKEW_LIBS="$(LG_LIBS_$(2))" SKEW_CORNER=$(1) SKEW_SDC=$(LG_SDC)
+LG_SKEW_IN := $(LG_BUILD)/clock/lamego_trig.v $(LG_BUILD)/clock/lamego_trig_ss.spef $(LG_BUILD)/clock/lamego_trig_ff.spef \
+	$(LG_TILE_TREE)/lane_tile.v $(LG_TILE_TREE)/lane_tile_ss.spef $(LG_TILE_TREE)/lane_tile_ff.spef \
+	$(LG_SDC) scripts/clock_skew.tcl
+
+lamego_trig-skew: $(LG_SKEW)/passed
+
+$(LG_SKEW).sum: $(LG_BUILD)/clock/lamego_trig.odb $(LG_TREE_LIB_FF) FORCE
+	$(call checksum,$(LG_SKEW_IN),$(TOOL_VERSIONS))
+
+$(LG_SKEW)/passed: $(LG_SKEW).sum
+	@mkdir -p $(@D)
+	@rm -f $@
+	@$(call skew_env,ss,SS) SKEW_DIR=$(@D)/ss $(PNR) scripts/clock_skew.tcl > $(@D)/skew_ss.log 2>&1 \
+		|| { grep '^skew:' $(@D)/skew_ss.log; tail -5 $(@D)/skew_ss.log; exit 1; }
+	@grep '^skew:' $(@D)/skew_ss.log
+	@$(call skew_env,ff,FF) SKEW_DIR=$(@D)/ff $(PNR) scripts/clock_skew.tcl > $(@D)/skew_ff.log 2>&1 \
+		|| { grep '^skew:' $(@D)/skew_ff.log; tail -5 $(@D)/skew_ff.log; exit 1; }
+	@grep '^skew:' $(@D)/skew_ff.log
+	@touch $@
+
+# Show the skew check failing when one tile's clock pin arrives 150 ps late
+lamego_trig-skew-bad: $(LG_BUILD)/clock/lamego_trig.odb $(LG_TREE_LIB_SS)
+	@mkdir -p $(LG_SKEW)/late_tile
+	! $(call skew_env,ss,SS) SKEW_DIR=$(LG_SKEW)/late_tile SKEW_EDIT=tests/cases/lamego_trig_late_tile_clock.tcl \
+		$(PNR) scripts/clock_skew.tcl > $(LG_SKEW)/late_tile/skew.log 2>&1
+	@grep '^skew:' $(LG_SKEW)/late_tile/skew.log
+	@grep -q 'FAIL skew of clk' $(LG_SKEW)/late_tile/skew.log
+
 clean-lamego_trig:
-	rm -rf $(LG_BUILD) $(LG_FLAT)
+	rm -rf $(LG_BUILD) $(LG_FLAT) $(LG_TREE_FLAT) $(LG_SKEW)
