@@ -28,9 +28,13 @@ set chain_stripes 5
 set place_repair_timing 1
 set place_setup_margin 0
 
-# Clock tree
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
+# Clock tree. The port budgets count from one register's clock arrival, so
+# every port path pays OCV on the whole insertion delay of two registers. The
+# tree and its clock gates are SLVT to keep that delay short: 141 ps on
+# average at SS, against 207 ps in LVT with RVT gates.
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_gate_cell ICGx2_ASAP7_75t_SL
 set clock_max_skew 40
 set clock_max_slew 60
 set clock_setup_margin 0
