@@ -178,8 +178,9 @@ reset as well.
 The crossing pair needs ``f[n-1]`` beside ``f[n]``, so ``f`` travels one lane
 to the right, from lane 15 to lane 0 by the wrap. The interpolation then forms
 the differences in one cycle and finds the quotient two bits a cycle in the
-next three, by non-restoring division or by radix-4 division with the
-triple of the divisor formed in the differences cycle.
+next three by radix-4 division. Each step compares the partial remainder
+with the divisor and with twice the divisor in one carry-save sum, so no triple
+of the divisor is needed.
 
 The table gives the cycle in which each register output is valid, for a sample
 that is on ``sample_data`` during cycle ``c``.
