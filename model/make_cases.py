@@ -13,7 +13,7 @@ from lamego_model import (  # noqa: E402
     APPLY_LEAD, APPLY_PERIOD, FIELDS, HOLDOFF_MIN, LANES, LATENCY, MODE_FALLING,
     MODE_HIGHPASS, REG_APPLY, REG_APPLY_STAMP_HI, REG_APPLY_STAMP_LO, REG_CONTROL,
     REG_DROP_COUNT, REG_FIFO_LEVEL, REG_HOLDOFF, REG_ID, REG_TIME_HI, REG_TIME_LO,
-    RESET_CYCLES, SOURCE_BASE, EventFifo, Lamego, Registers, Setting, SourceSetting,
+    RESET_CYCLES, SOURCE_BASE, SOURCES, EventFifo, Lamego, Registers, Setting, SourceSetting,
     apply_boundary, pole_setting, signed16)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -387,6 +387,8 @@ class Case:
         self.expected_coverage = keys
 
     def finish(self):
+        if self.port_free > self.length:
+            raise CaseError(f"{self.name}: register accesses run to cycle {self.port_free}, past the end")
         events = []
         self.in_flight = 0
         for epoch in range(len(self.main_resets)):
@@ -640,14 +642,46 @@ class Staircase:
 
 
 # Set random low bits in the coefficients and thresholds, so that every bit of them is used.
-def jitter(rng, setting, coefficients=True):
+def jitter(rng, setting, coefficients=True, pattern=None):
     values = {}
     for name in ("g", "c1", "c2", "c4", "c8", "c16", "c32") if coefficients else ():
         value = getattr(setting, name)
-        values[name] = value ^ rng.randrange(64) if value else rng.randrange(1, 64)
+        bits = rng.randrange(64) if pattern is None else pattern & 0x3F
+        values[name] = value ^ bits if value else bits | 1
     for name in ("high", "low"):
-        values[name] = signed16(getattr(setting, name) ^ rng.randrange(256))
+        bits = rng.randrange(256) if pattern is None else pattern & 0xFF
+        values[name] = signed16(getattr(setting, name) ^ bits)
     return replace(setting, **values)
+
+
+def thresholds(setting, pattern):
+    return {name: signed16(getattr(setting, name) ^ pattern) for name in ("high", "low")}
+
+
+def bit_coverage(cases):
+    """Return the coefficient and threshold bits that no setting making events sets to 0 or to 1."""
+    seen = {}
+    for case in cases:
+        for item in case.applies:
+            setting = item.setting
+            if not setting.trigger_enable:
+                continue
+            for source in range(SOURCES):
+                if source == 1 and not setting.sequence_enable:
+                    continue
+                for name in ("g", "c1", "c2", "c4", "c8", "c16", "c32", "high", "low"):
+                    width = 16 if name in ("high", "low") else 12
+                    value = getattr(setting.sources[source], name) & ((1 << width) - 1)
+                    ones, zeros = seen.get((source, name), (0, 0))
+                    seen[(source, name)] = (ones | value, zeros | (~value & ((1 << width) - 1)))
+    missing = []
+    for (source, name), (ones, zeros) in sorted(seen.items()):
+        width = 16 if name in ("high", "low") else 12
+        for bit in range(width):
+            for level, mask in ((1, ones), (0, zeros)):
+                if not mask >> bit & 1:
+                    missing.append(f"{'AB'[source]}_{name.upper()} bit {bit} never {level}")
+    return missing
 
 
 # runs
@@ -655,9 +689,12 @@ def jitter(rng, setting, coefficients=True):
 def case_workload():
     case = Case("workload", 101, 3300, "sustained traffic on both sources, sequencing toggled")
     rng = case.rng
-    source_a = jitter(rng, replace(pole_setting(0.75), high=13 * 256, low=int(11.5 * 256)))
-    source_b = jitter(rng, replace(pole_setting(0.875), high=int(0.9 * 256), low=int(-1.5 * 256),
-                                   mode=MODE_HIGHPASS))
+    nominal_a = replace(pole_setting(0.75), high=13 * 256, low=int(11.5 * 256))
+    nominal_b = replace(pole_setting(0.875), high=int(0.9 * 256), low=int(-1.5 * 256),
+                        mode=MODE_HIGHPASS)
+    pattern = rng.randrange(256)
+    source_a = jitter(rng, nominal_a, pattern=pattern)
+    source_b = jitter(rng, nominal_b, pattern=pattern)
     multitone = with_noise(rng, sines(rng, 110, (41, 97, 263)), 12)
     case.fill(0, case.length, multitone)
     case.set_ready(0, case.length, lambda g: int(rng.random() < 0.9))
@@ -667,7 +704,13 @@ def case_workload():
     while case.port_free < case.length - 600:
         control ^= 2
         holdoff = rng.choice((16, 17, 19, 21, 24, 33, 40))
-        case.configure(holdoff=holdoff, control=control)
+
+        # halfway, flip the low bits of the thresholds, so that each is 0 in one half, 1 in the other
+        sources = None
+        if len(boundaries) == 3:
+            sources = {0: replace(source_a, **thresholds(nominal_a, pattern ^ 0xFF)),
+                       1: replace(source_b, **thresholds(nominal_b, pattern ^ 0xFF))}
+        case.configure(sources, holdoff=holdoff, control=control)
         boundaries.append(case.apply())
 
     # A small staircase gives about one slow crossing a cycle, so that one LSB of f moves the
@@ -976,7 +1019,7 @@ def case_select():
 
 
 def case_saturation():
-    case = Case("saturation", 707, 3000, "full-scale inputs and coefficients that saturate every sum")
+    case = Case("saturation", 707, 3800, "full-scale inputs and coefficients that saturate every sum")
     rng = case.rng
     full = SourceSetting(g=4095, c1=4095, c2=4095, c4=4095, c8=4095, c16=4095, c32=4095,
                          high=0x4000, low=-0x4000)
@@ -985,9 +1028,19 @@ def case_saturation():
     case.configure({0: full, 1: accumulate}, control=3)
     case.apply()
     for plan in range(3):
+        current = case.registers.setting().sources
         coefficients = {name: rng.randrange(3000, 4096) for name in ("g", "c1", "c4", "c32")}
-        case.configure({0: replace(case.registers.setting().sources[0], **coefficients)},
-                       control=rng.choice((1, 3)))
+        sources = {0: replace(current[0], **coefficients)}
+        control = rng.choice((1, 3))
+
+        # random coefficients for B, then their complement, so that every bit takes both values
+        if plan == 1:
+            anything = {name: rng.randrange(4096) for name in ("g", "c1", "c2", "c4", "c8", "c16")}
+        if plan >= 1:
+            sources[1] = replace(current[1], **anything)
+            anything = {name: value ^ 0xFFF for name, value in anything.items()}
+            control = 3
+        case.configure(sources, control=control)
         g = case.apply()
         case.fill(g, g + 256, with_noise(rng, square(rng.choice((40, 64, 100)), -128, 127), 60))
 
@@ -997,6 +1050,7 @@ def case_saturation():
     case.apply()
     case.expect_coverage("q = 64")
     case.trim(240)
+    case.trim(300)
     return case
 
 
@@ -1068,6 +1122,9 @@ def case_reset_main():
     g = case.apply()
     case.fill(g - 40, case.length, with_noise(rng, square(32, -60, 60), 4))
     case.set_ready(g + 40, case.length, 0)
+
+    # an apply still in progress when the reset comes is cancelled
+    case.apply()
     reset = g + 150
     epoch = case.epoch_of(g)
     events, _ = case.run_model(epoch, until=g + 200)
@@ -1081,6 +1138,8 @@ def case_reset_main():
     case.read(REG_DROP_COUNT, at=case.align(start), exact=True)
     case.read(field_address(0, "high"))
     case.read(REG_FIFO_LEVEL)
+    case.read(REG_APPLY)
+    case.read(REG_APPLY_STAMP_LO)
     case.trim(240)
     return case
 
@@ -1151,9 +1210,11 @@ def main():
     names = options.runs or list(CASES)
     failures = 0
     os.makedirs(options.output, exist_ok=True)
+    cases = []
     for name in names:
         case = CASES[name]()
         case.finish()
+        cases.append(case)
         text = case.text()
         path = os.path.join(options.output, f"{name}.hex")
         coverage = ", ".join(f"{key} {count}" for key, count in sorted(case.coverage().items()))
@@ -1169,8 +1230,14 @@ def main():
         else:
             with open(path, "w") as handle:
                 handle.write(text)
+    if not options.runs:
+        missing = bit_coverage(cases)
+        print(f"coefficient and threshold bits: {len(missing)} not set both ways")
+        for item in missing:
+            print(f"  {item}")
+        failures += len(missing)
     if failures:
-        print(f"CASES FAIL: {failures} files differ")
+        print(f"CASES FAIL: {failures} files differ or bits unset")
         return 1
     print("CASES PASS" if options.check else "cases written")
     return 0
