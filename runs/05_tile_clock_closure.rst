@@ -87,7 +87,7 @@ Results
    * - Routing, hold WNS at FF (ps)
      - -25.8 (-20.8 without the extracted wires)
      - -17.5
-   * - Routing, timed in OpenROAD as sign-off reads the layout, setup / hold (ps)
+   * - Routing, timed in OpenROAD from the routed DEF and SPEF, one corner a session, setup / hold (ps)
      - -65.2 / -21.3
      - -52.5 / -13.6
    * - Mean insertion delay, SS / FF (ps)
@@ -106,8 +106,9 @@ Results
      - 0
      - 0
 
-The two timers choose different reference registers, which is why the flow's
-figures and those of the separate session differ by a few ps.
+The flow's session and the OpenROAD session choose different reference
+registers, so their figures differ by a few ps. Sign-off extracts the wires
+again and was not run.
 
 Other settings were tried on the same placement. Each traded hold for setup,
 so none was kept.
@@ -180,18 +181,23 @@ the same net passes the delay cell too (``wrap2_in[26]`` to
 arrival at the late derate, while the input counts from the reference
 register's own late arrival, which differs by a few ps.
 
-Closing these needs a change of the port budgets or of the RTL. The hold
-budget of the lateral inputs takes the skew between tiles eight apart, while
-the shortest leg of a slot crosses one boundary and a longer leg adds at least
-one feedthrough's minimum delay for each further boundary. Removing the local
-choice from the launch path needs a register that holds the own value in
-source lanes and the lane 8 value in lane 8, without adding a cycle. Neither
-was made here.
+Closing these needs a change of the port budgets or of the RTL. The skew term
+of a leg (56 ps at SS, 38 ps at FF) counts OCV on the whole unshared tree of
+two tiles eight apart, their own insertion delays included, and each tile's
+own check counts the derates on its insertion delay again. Counting the
+tile's share once would give back about 14 ps at SS and 9 ps at FF at each
+end, which is less than the misses. Removing the local choice from the launch
+path needs a register that holds the own value in source lanes and the lane 8
+value in lane 8, without adding a cycle. Neither was made here, and the port
+budgets are those of the sign-off configuration.
 
 Not checked
 -----------
 
 The full sign-off run was not made on this layout. The shift mode is timed at
-placement only. The top was not rebuilt on the new tile, so the effect of the
-shorter tile insertion delay on the top's tree and on flat timing across the
-row is not measured.
+placement only. The top's placed flow, its checks and its flat timing with
+ideal clocks pass on the new tile. In the top's clock tree stage the tile
+registers are clocked about 720 ps after the clock pin at SS, and flat timing
+with propagated clocks misses by up to 274 ps on the legs from lane 8 to
+lane 0. That stage was not run on the earlier tile here, so the change at the
+top is not measured.
