@@ -1,15 +1,12 @@
 # Top level clock tree
 
-# The tree is built by hand from placed buffers, and the tree builder only
-# makes the local tree of the control region. The builder, given the whole
-# clock, picks its own topology along the row, while the lateral legs need
-# tiles eight apart to share everything up to the middle of the row and the
-# sixteen tile pins to match: a trunk in the strip from the corner pin to the
-# middle, then a binary tree of equal branches out to the tile pins, and one
-# buffered branch to the control region.
-
-# Estimate clock wires on M5, as in the tile
-set_wire_rc -clock -layer M5
+# The tree is built by hand from placed buffers: a trunk in the strip from
+# the corner pin to the middle of the row, an equal binary tree from there
+# to the sixteen tile pins, and branches to the control region and to the
+# registers that stand along the row. The tree builder only makes the local
+# trees below these. Given the whole clock, it picks its own topology along
+# the row, while the lateral legs need tiles eight apart to share everything
+# up to the middle and the tile pins to match.
 
 set clock_cell BUFx16f_ASAP7_75t_SL
 set delay_cell BUFx4_ASAP7_75t_SL
@@ -99,48 +96,90 @@ set tile_branch [list \
     [repeat_along [lindex $level 0] [list $middle $strip_y] [list [lindex $level_x 0] $strip_y] clock_tiles_left] \
     [repeat_along [lindex $level 1] [list $middle $strip_y] [list [lindex $level_x 1] $strip_y] clock_tiles_right]]
 
-# Drive the control region's sinks from one buffer at their centre, and
-# reach it from the middle of the row along the strip
-set sum_x 0.0
-set sum_y 0.0
-foreach pin $control_sinks {
-    lassign [pin_xy $pin] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+# Drive the control region's clock gates and its other sinks from a buffer
+# each at their centre, split from one buffer between them, and reach that
+# from the middle of the row along the strip. The gates get their own
+# buffer so that they are clocked early, since the registers behind them
+# wait for the gate and its tree.
+proc centre {pins} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+        lassign [pin_xy $pin] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
 }
-set control_xy [list [expr {$sum_x / [llength $control_sinks]}] [expr {$sum_y / [llength $control_sinks]}]]
-set control_driver [tree_buffer $control_sinks $control_xy clock_control]
-set control_net [get_nets -of_objects [get_pins [get_name [get_cells -of_objects $control_driver]]/Y]]
-set control_branch [repeat_along $control_driver [list $middle $strip_y] $control_xy clock_control_branch]
+set control_left [to_microns [[[lindex $tiles end] getBBox] xMax]]
+set gate_pins {}
+set plain_pins {}
+set row_pins {}
+foreach pin $control_sinks {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend gate_pins $pin
+    } elseif {[lindex [pin_xy $pin] 0] < $control_left - 3 * $tile_pitch} {
+        lappend row_pins $pin
+    } else {
+        lappend plain_pins $pin
+    }
+}
+set gated [lmap pin $gate_pins { get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] }]
+set gated_registers [lmap net $gated { get_pins -of_objects $net -filter "direction == input" }]
+set gated_registers [concat {*}$gated_registers]
+set gates_xy [centre $gate_pins]
+set plain_xy [centre $plain_pins]
+set gates_branch [list [tree_buffer $gate_pins $gates_xy clock_gates]]
 
-# Split the two branches at one root in the middle, and run the trunk to it
+# Drive the plain sinks in bands up the control region, a buffer each, so
+# that the builder's trees stay shallow. Given the whole region from one
+# buffer, it built eight levels and 350 ps.
+set control_bands 4
+set plain_pins [lsort -real -command {apply {{a b} {
+    expr {[lindex [pin_xy $a] 1] < [lindex [pin_xy $b] 1] ? -1 : 1} }}} $plain_pins]
+set band_size [expr {int(ceil([llength $plain_pins] / double($control_bands)))}]
+set band_inputs {}
+for {set band 0} {$band < $control_bands} {incr band} {
+    set pins [lrange $plain_pins [expr {$band * $band_size}] [expr {($band + 1) * $band_size - 1}]]
+    lappend band_inputs [tree_buffer $pins [centre $pins] clock_control_band$band]
+}
+set plain_nets [lmap pin $band_inputs { get_nets -of_objects [get_pins [get_name [get_cells -of_objects $pin]]/Y] }]
+set plain_branch [list [tree_buffer $band_inputs $plain_xy clock_control]]
+set split_xy [list [expr {([lindex $gates_xy 0] + [lindex $plain_xy 0]) / 2}] \
+    [expr {([lindex $gates_xy 1] + [lindex $plain_xy 1]) / 2}]]
+set split [tree_buffer [concat $gates_branch $plain_branch] $split_xy clock_control_split]
+set control_branch [list [repeat_along $split [list $middle $strip_y] $split_xy clock_control_branch]]
+
+# Drive the registers that stand along the row, away from the control
+# region (the tiles' reset registers under their tiles), from a branch of
+# their own in the middle, which the builder fans out
+set row_branch [list [tree_buffer $row_pins [list $middle $strip_y] clock_row]]
+set row_net [get_nets -of_objects [get_pins [get_name [get_cells -of_objects [lindex $row_branch 0]]]/Y]]
+
+# Split the three branches at one root in the middle, and run the trunk to it
 # from a buffer beside the corner pin, which takes the pin's weak outside
 # driver off the long wire
-set root [tree_buffer [concat $tile_branch [list $control_branch]] [list $middle $strip_y] clock_root]
+set root [tree_buffer [concat $tile_branch $control_branch $row_branch] [list $middle $strip_y] clock_root]
 set trunk_start [list [expr {max($clock_port, [to_microns [$core xMin]] + 1.0)}] $strip_y]
 set trunk [repeat_along $root $trunk_start [list $middle $strip_y] clock_trunk]
 tree_buffer [list $trunk] $trunk_start clock_port
+
+# Keep the trunk and branches on M6 and M7, which the tiles leave to the
+# top. On the estimate of M2 to M7, the corner-to-control path was 150 ps
+# longer.
+set tree_nets [lmap cell $tree_cells { get_nets -of_objects [get_pins [get_name $cell]/Y] }]
+lappend tree_nets [get_nets -of_objects [get_ports clk]]
+set_net_routing -layers M6-M7 [lmap net $tree_nets { expr {$net in [concat $plain_nets $row_net] ? [continue] : $net} }]
 detailed_placement
 puts [format "clock: trunk from %.1f um to the middle at %.1f um, %d buffers by hand" \
     [lindex $trunk_start 0] $middle [llength $tree_cells]]
 
-# Build the control region's own trees: the main clock behind its buffer,
-# each clock gate's output, and the register port clock
-set gated {}
-foreach pin [get_pins -of_objects $control_net -filter "direction == input"] {
-    set cell [get_cells -of_objects $pin]
-    if {[string match ICG* [get_property $cell ref_name]]} {
-        lappend gated [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-    }
-}
+# Build the control region's trees: behind each clock gate, the plain
+# registers' and the register port clock's
 set register_clock [get_nets -of_objects [get_ports reg_clk]]
-
-# Build the gated trees first, so that the tree of the control net sees the
-# delay behind each gate and balances the gated registers with the rest.
-# Built in one call, the gated registers came up to 216 ps after the others.
 clock_tree_synthesis -clk_nets [concat $gated $register_clock] -buf_list $clock_buffers \
     -root_buf $clock_cell -max_slew $clock_max_slew -max_skew $control_max_skew
-clock_tree_synthesis -clk_nets $control_net -buf_list $clock_buffers \
+clock_tree_synthesis -clk_nets [concat $plain_nets $row_net] -buf_list $clock_buffers \
     -root_buf $clock_cell -max_slew $clock_max_slew -max_skew $control_max_skew
 puts "clock: control region trees on [expr {[llength $gated] + 2}] nets, [llength $gated] behind clock gates"
 
@@ -174,50 +213,63 @@ proc tile_tree_delay {kind slew} {
 proc clock_arrival {pin} { get_property $pin arrival_max_rise }
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
 
-# Return the mean arrival of the tile registers and of the control region's
-# registers at SS, and print both
+# Return the mean arrival at SS of the tile registers, from their pins and
+# the view, and of a list of registers
 set control_registers [off_tiles [all_registers -clock_pins -edge_triggered -clock clk]]
-proc measure_tree {} {
-    estimate_parasitics -placement
+set control_registers [lmap pin $control_registers { expr {$pin in $row_pins ? [continue] : $pin} }]
+set plain_registers [lmap pin $control_registers { expr {$pin in $gated_registers ? [continue] : $pin} }]
+proc tile_registers {} {
     set pins [lmap pin $::tile_pins { clock_arrival $pin }]
     set slew [tcl::mathfunc::max {*}[lmap pin $::tile_pins { get_property $pin slew_max_rise }]]
-    set inside [expr {$::late_derate * ([tile_tree_delay min $slew] / $::early_derate + [tile_tree_delay max $slew] / $::late_derate) / 2}]
-    set tiles [expr {[mean $pins] + $inside}]
-    set control [lmap pin $::control_registers { clock_arrival $pin }]
-    puts [format "clock: tile pins at %.1f to %.1f ps (spread %.1f), tile registers about %.1f ps after them, at %.1f ps" \
-        [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] \
-        [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}] $inside $tiles]
-    puts [format "clock: control registers at %.1f to %.1f ps, mean %.1f ps" \
-        [tcl::mathfunc::min {*}$control] [tcl::mathfunc::max {*}$control] [mean $control]]
-    list $tiles [mean $control]
+    set inside [expr {$::late_derate * ([tile_tree_delay min $slew] / $::early_derate \
+        + [tile_tree_delay max $slew] / $::late_derate) / 2}]
+    expr {[mean $pins] + $inside}
+}
+proc registers {pins} { mean [lmap pin $pins { clock_arrival $pin }] }
+
+# Delay the earlier of two branches by a buffer at a time until the mean
+# arrivals of their registers lie within half a buffer's delay, and return
+# the count of buffers
+proc balance {first_name second_name first_measure second_measure xy} {
+    upvar 1 $first_name first $second_name second
+    set delays 0
+    set step 0.0
+    estimate_parasitics -placement
+    set gap [expr {[{*}$second_measure] - [{*}$first_measure]}]
+    while {$delays < 24 && abs($gap) >= 5.0 && !($delays && abs($gap) <= $step / 2)} {
+        if {$gap > 0} {
+            set first [list [tree_buffer $first $xy clock_delay_$first_name $::delay_cell]]
+        } else {
+            set second [list [tree_buffer $second $xy clock_delay_$second_name $::delay_cell]]
+        }
+        incr delays
+        estimate_parasitics -placement
+        set now [expr {[{*}$second_measure] - [{*}$first_measure]}]
+        set step [expr {abs($now - $gap)}]
+        set gap $now
+    }
+    puts [format "clock: %d delay buffers ahead of the %s, which come %.1f ps before the %s at SS" \
+        $delays [string map {_branch ""} $first_name] $gap [string map {_branch ""} $second_name]]
 }
 
-# Balance the two branches at the root: delay the earlier one by a buffer at
-# a time until the mean arrivals of tile and control registers lie within
-# half a buffer's delay. The control region's tree, deep behind its clock
-# gates, makes the tiles the earlier branch here.
+# Balance the gated registers against the plain ones in the control region,
+# then the tiles against the control region at the root. The control
+# region's tree, deep behind its clock gates, makes the tiles the earlier
+# branch here.
 set_propagated_clock [all_clocks]
-set delays 0
-set step 0.0
-lassign [measure_tree] tile_mean control_mean
-while {$delays < 24} {
-    set early [expr {$tile_mean - $control_mean}]
-    if {abs($early) <= $step / 2 && $delays} break
-    if {abs($early) < 5.0} break
-    if {$early > 0} {
-        set control_branch [tree_buffer [list $control_branch] [list $middle $strip_y] clock_delay_control $delay_cell]
-    } else {
-        set tile_branch [list [tree_buffer $tile_branch [list $middle $strip_y] clock_delay_tiles $delay_cell]]
-    }
-    incr delays
-    lassign [measure_tree] tile_now control_now
-    set step [expr {abs(($tile_now - $control_now) - $early)}]
-    set tile_mean $tile_now
-    set control_mean $control_now
-}
+balance gates_branch plain_branch [list registers $gated_registers] [list registers $plain_registers] $split_xy
+balance row_branch tile_branch [list registers $row_pins] tile_registers [list $middle $strip_y]
+set row_side [concat $tile_branch $row_branch]
+balance row_side control_branch tile_registers [list registers $control_registers] [list $middle $strip_y]
 detailed_placement
-puts [format "clock: %d delay buffers at the root, tile and control registers %.1f ps apart at SS" \
-    $delays [expr {$control_mean - $tile_mean}]]
+estimate_parasitics -placement
+set pins [lmap pin $tile_pins { clock_arrival $pin }]
+set control [lmap pin $control_registers { clock_arrival $pin }]
+set row [lmap pin $row_pins { clock_arrival $pin }]
+puts [format "clock: tile pins at %.1f to %.1f ps, tile registers about %.1f ps, control registers %.1f to %.1f ps, row registers %.1f to %.1f ps at SS" \
+    [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] [tile_registers] \
+    [tcl::mathfunc::min {*}$control] [tcl::mathfunc::max {*}$control] \
+    [tcl::mathfunc::min {*}$row] [tcl::mathfunc::max {*}$row]]
 
 # Keep the hand-built tree as it is through repair
 set_dont_touch $tree_cells
