@@ -49,7 +49,8 @@ LG_PNR_ENV := BLOCK=lamego_trig BLOCK_DIR=$(LG_FLOW) BUILD=$(LG_BUILD) \
 	lamego_trig-check lamego_trig-check-bad lamego_trig-image lamego_trig-flat lamego_trig-flat-bad clean-lamego_trig \
 	lamego_trig-tile-tree lamego_trig-clock lamego_trig-clock-flat lamego_trig-skew lamego_trig-skew-bad
 all: lamego_trig
-lamego_trig: lamego_trig-tile lamego_trig-place lamego_trig-check lamego_trig-image lamego_trig-flat
+lamego_trig: lamego_trig-tile lamego_trig-place lamego_trig-check lamego_trig-image lamego_trig-flat \
+	lamego_trig-clock lamego_trig-clock-flat lamego_trig-skew
 lamego_trig-tile: $(LG_TILE_LIB_SS) $(LG_TILE_LIB_FF) $(LG_TILE_LIB_TT)
 lamego_trig-synth: $(LG_BUILD)/synth/lamego_trig.v
 lamego_trig-floorplan: $(LG_BUILD)/floorplan/lamego_trig.odb
