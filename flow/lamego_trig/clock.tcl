@@ -228,28 +228,30 @@ proc tile_registers {} {
 proc registers {pins} { mean [lmap pin $pins { clock_arrival $pin }] }
 
 # Delay the earlier of two branches by a buffer at a time until the mean
-# arrivals of their registers lie within half a buffer's delay, and return
-# the count of buffers
+# arrivals of their registers lie within half a buffer's delay
 proc balance {first_name second_name first_measure second_measure xy} {
     upvar 1 $first_name first $second_name second
-    set delays 0
+    array set delays [list $first_name 0 $second_name 0]
     set step 0.0
     estimate_parasitics -placement
     set gap [expr {[{*}$second_measure] - [{*}$first_measure]}]
-    while {$delays < 24 && abs($gap) >= 5.0 && !($delays && abs($gap) <= $step / 2)} {
+    while {$delays($first_name) + $delays($second_name) < 24 && abs($gap) >= 5.0
+            && !($delays($first_name) + $delays($second_name) && abs($gap) <= $step / 2)} {
         if {$gap > 0} {
             set first [list [tree_buffer $first $xy clock_delay_$first_name $::delay_cell]]
+            incr delays($first_name)
         } else {
             set second [list [tree_buffer $second $xy clock_delay_$second_name $::delay_cell]]
+            incr delays($second_name)
         }
-        incr delays
         estimate_parasitics -placement
         set now [expr {[{*}$second_measure] - [{*}$first_measure]}]
         set step [expr {abs($now - $gap)}]
         set gap $now
     }
-    puts [format "clock: %d delay buffers ahead of the %s, which come %.1f ps before the %s at SS" \
-        $delays [string map {_branch ""} $first_name] $gap [string map {_branch ""} $second_name]]
+    set names [lmap name [list $first_name $second_name] { string map {_branch "" _ " "} $name }]
+    puts [format "clock: %s and %s branches balanced with %d and %d delay buffers, the %s %.1f ps later at SS" \
+        {*}$names $delays($first_name) $delays($second_name) [lindex $names 1] $gap]
 }
 
 # Balance the gated registers against the plain ones in the control region,
@@ -259,8 +261,8 @@ proc balance {first_name second_name first_measure second_measure xy} {
 set_propagated_clock [all_clocks]
 balance gates_branch plain_branch [list registers $gated_registers] [list registers $plain_registers] $split_xy
 balance row_branch tile_branch [list registers $row_pins] tile_registers [list $middle $strip_y]
-set row_side [concat $tile_branch $row_branch]
-balance row_side control_branch tile_registers [list registers $control_registers] [list $middle $strip_y]
+set row_side_branch [concat $tile_branch $row_branch]
+balance row_side_branch control_branch tile_registers [list registers $control_registers] [list $middle $strip_y]
 detailed_placement
 estimate_parasitics -placement
 set pins [lmap pin $tile_pins { clock_arrival $pin }]
