@@ -13,10 +13,15 @@ proc fail {message} {
     lappend ::failures $message
 }
 
-# Read the cells at the slow corner, the tile's netlist for all sixteen
-# copies and the top's netlist
-define_corners ss
-foreach lib [setting KIT_LIBS_SS] { read_liberty -corner ss $lib }
+# Read the cells at the slow corner, and at the fast one where its
+# parasitics are given, the tile's netlist for all sixteen copies and the
+# top's netlist
+set corners ss
+if {[info exists ::env(FLAT_TOP_SPEF_FF)] && $::env(FLAT_TOP_SPEF_FF) ne ""} { lappend corners ff }
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib [setting KIT_LIBS_[string toupper $corner]] { read_liberty -corner $corner $lib }
+}
 read_verilog [setting FLAT_TILE_NETLIST]
 read_verilog [setting FLAT_TOP_NETLIST]
 link_design lamego_trig
@@ -31,12 +36,17 @@ read_sdc [setting FLAT_SDC]
 if {$propagated} { set_propagated_clock [all_clocks] }
 
 # Annotate the top's nets and each tile copy's nets
-read_spef -corner ss [setting FLAT_TOP_SPEF]
+set suffix {ss "" ff _FF}
+foreach corner $corners {
+    read_spef -corner $corner [setting FLAT_TOP_SPEF[dict get $suffix $corner]]
+}
 set tiles {}
 foreach tile [get_cells -hierarchical -filter "ref_name == lane_tile"] {
     # The lane comes from the same strap query as the constraints use
     dict set tiles [tile_lane $tile] $tile
-    read_spef -corner ss -path [get_full_name $tile] [setting FLAT_TILE_SPEF]
+    foreach corner $corners {
+        read_spef -corner $corner -path [get_full_name $tile] [setting FLAT_TILE_SPEF[dict get $suffix $corner]]
+    }
 }
 if {[dict size $tiles] != 16} { error "flat: found [dict size $tiles] tiles" }
 puts "flat: [llength [get_cells -hierarchical *]] instances, 16 tiles read as netlists"
@@ -143,6 +153,24 @@ dict for {leg options} $legs {
     set legs_report [open $out/legs.rpt a]
 }
 close $legs_report
+
+# Report hold at the fast corner overall, across tile boundaries and on
+# the named legs, where the fast corner is read
+if {"ff" in $corners} {
+    puts [format "flat: hold worst slack at FF %.1f ps" [worst_slack -min -scene ff]]
+    report_checks -path_delay min -scenes ff -through $boundary -group_path_count 20 -endpoint_path_count 1 \
+        -fields {slew capacitance fanout} -digits 1 > $out/boundary_hold.rpt
+    set crossing [worst_path [find_timing_paths -path_delay min -scenes ff -through $boundary]]
+    if {$crossing ne ""} {
+        puts [format "flat: worst hold path across a tile boundary %.1f ps at FF, from %s to %s" \
+            [get_property $crossing slack] [get_full_name [get_property $crossing startpoint]] \
+            [get_full_name [get_property $crossing endpoint]]]
+    }
+    dict for {leg options} $legs {
+        set path [worst_path [find_timing_paths -path_delay min -scenes ff {*}$options]]
+        if {$path ne ""} { puts [format "flat: leg %s hold slack %.1f ps at FF" $leg [get_property $path slack]] }
+    }
+}
 
 # Every report must hold its sections
 foreach {file section} {setup.rpt Startpoint boundary.rpt Startpoint legs.rpt "Leg result_lane8_to_control"} {

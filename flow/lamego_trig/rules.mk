@@ -253,17 +253,20 @@ $(LG_BUILD)/clock/lamego_trig.v $(LG_BUILD)/clock/lamego_trig_ss.spef $(LG_BUILD
 	$(LG_BUILD)/clock/lamego_trig.odb
 
 # Flat timing after the tree: the top's netlist with its tree, and the
-# tile's netlist and parasitics from the tree views in every copy
+# tile's netlist and parasitics from the tree views in every copy, with hold
+# at the fast corner too
 LG_TREE_FLAT := $(BUILD_DIR)/flat_clock
 LG_TREE_FLAT_ENV := FLAT_TOP_NETLIST=$(LG_BUILD)/clock/lamego_trig.v FLAT_TOP_SPEF=$(LG_BUILD)/clock/lamego_trig_ss.spef \
 	FLAT_TILE_NETLIST=$(LG_TILE_TREE)/lane_tile.v FLAT_TILE_SPEF=$(LG_TILE_TREE)/lane_tile_ss.spef \
-	KIT_LIBS_SS="$(LG_LIBS_SS)" FLAT_PROPAGATED=1
+	FLAT_TOP_SPEF_FF=$(LG_BUILD)/clock/lamego_trig_ff.spef FLAT_TILE_SPEF_FF=$(LG_TILE_TREE)/lane_tile_ff.spef \
+	KIT_LIBS_SS="$(LG_LIBS_SS)" KIT_LIBS_FF="$(LG_LIBS_FF)" FLAT_PROPAGATED=1
 LG_TREE_FLAT_IN := $(LG_BUILD)/clock/lamego_trig.v $(LG_BUILD)/clock/lamego_trig_ss.spef \
-	$(LG_TILE_TREE)/lane_tile.v $(LG_TILE_TREE)/lane_tile_ss.spef $(LG_SDC) scripts/flat_timing.tcl
+	$(LG_BUILD)/clock/lamego_trig_ff.spef $(LG_TILE_TREE)/lane_tile.v $(LG_TILE_TREE)/lane_tile_ss.spef \
+	$(LG_TILE_TREE)/lane_tile_ff.spef $(LG_SDC) scripts/flat_timing.tcl
 
 lamego_trig-clock-flat: $(LG_TREE_FLAT)/passed
 
-$(LG_TREE_FLAT).sum: $(LG_BUILD)/clock/lamego_trig.odb FORCE
+$(LG_TREE_FLAT).sum: $(LG_BUILD)/clock/lamego_trig.odb $(LG_TREE_LIB_FF) FORCE
 	$(call checksum,$(LG_TREE_FLAT_IN),$(LG_TREE_FLAT_ENV) $(TOOL_VERSIONS))
 
 $(LG_TREE_FLAT)/passed: $(LG_TREE_FLAT).sum
