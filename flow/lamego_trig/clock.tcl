@@ -25,11 +25,13 @@ set core [$design getCoreArea]
 set strip_y [expr {([to_microns [$core yMin]] + [to_microns [$tile_box yMin]]) / 2}]
 set tile_pitch [to_microns [expr {[[[lindex $tiles 1] getBBox] xMin] - [$tile_box xMin]}]]
 
+# Return a pin's centre in microns
 proc pin_xy {pin} {
     set box [[sta::sta_to_db_pin $pin] getBBox]
     list [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Find the tile clock pins, and every other sink of the clock port
 set tile_pins [lmap tile $tiles { get_pins [$tile getName]/clk }]
 proc off_tiles {pins} {
     lmap pin $pins { expr {[get_property [get_cells -of_objects $pin] ref_name] eq $::tile_master ? [continue] : $pin} }
@@ -96,11 +98,7 @@ set tile_branch [list \
     [repeat_along [lindex $level 0] [list $middle $strip_y] [list [lindex $level_x 0] $strip_y] clock_tiles_left] \
     [repeat_along [lindex $level 1] [list $middle $strip_y] [list [lindex $level_x 1] $strip_y] clock_tiles_right]]
 
-# Drive the control region's clock gates and its other sinks from a buffer
-# each at their centre, split from one buffer between them, and reach that
-# from the middle of the row along the strip. The gates get their own
-# buffer so that they are clocked early, since the registers behind them
-# wait for the gate and its tree.
+# Return the centre of a group of pins
 proc centre {pins} {
     set sum_x 0.0
     set sum_y 0.0
@@ -111,6 +109,10 @@ proc centre {pins} {
     }
     list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
 }
+
+# Sort the sinks: clock gates, registers more than three tile pitches out
+# along the row, and the rest, which include the registers that spill into
+# the strip under the last tiles
 set control_left [to_microns [[[lindex $tiles end] getBBox] xMax]]
 set gate_pins {}
 set plain_pins {}
@@ -127,15 +129,21 @@ foreach pin $control_sinks {
 set gated [lmap pin $gate_pins { get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] }]
 set gated_registers [lmap net $gated { get_pins -of_objects $net -filter "direction == input" }]
 set gated_registers [concat {*}$gated_registers]
+
+# Drive the control region's clock gates and its other sinks from a buffer
+# each at their centre, split from one buffer between them, and reach that
+# from the middle of the row along the strip. The gates get their own
+# buffer so that they are clocked early, since the registers behind them
+# wait for the gate and its tree.
 set gates_xy [centre $gate_pins]
 set plain_xy [centre $plain_pins]
 set gates_branch [list [tree_buffer $gate_pins $gates_xy clock_gates]]
 
-# Drive the plain sinks in bands up the control region, a buffer each, so
-# that the builder's trees stay shallow. Given the whole region from one
-# buffer, it built eight levels and 350 ps.
+# Drive the plain sinks in four bands up the control region, a buffer
+# each, so that each of the builder's trees spans a quarter of the region's
+# height
 set control_bands 4
-set plain_pins [lsort -real -command {apply {{a b} {
+set plain_pins [lsort -command {apply {{a b} {
     expr {[lindex [pin_xy $a] 1] < [lindex [pin_xy $b] 1] ? -1 : 1} }}} $plain_pins]
 set band_size [expr {int(ceil([llength $plain_pins] / double($control_bands)))}]
 set band_inputs {}
