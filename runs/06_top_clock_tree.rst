@@ -167,7 +167,9 @@ and 7 on the worst path across a boundary (stage 2 wrap, lane 8 to lane 0,
 At four threads the clock stage takes about a minute, flat timing 37 s and
 the check at both corners 70 s. ``make lamego_trig`` runs them with the tree
 views, and a run of the top from the placed stage on, the three ``-bad``
-targets included, took 3 min 9 s once the tile was routed.
+targets included, took 3 min 9 s once the tile was routed. From an empty
+build folder, ``make lamego_trig`` took 6 min 46 s, the tile's flow
+included, and gave the same figures.
 
 Open and unchecked
 ------------------
