@@ -81,7 +81,7 @@ ci-tile-function:
 # Both levels at full size, as far as each goes, with the placed checks
 ci-flow:
 	$(MAKE) lane_tile lane_tile-check-bad
-	$(MAKE) lamego_trig lamego_trig-check-bad lamego_trig-flat-bad
+	$(MAKE) lamego_trig lamego_trig-check-bad lamego_trig-flat-bad lamego_trig-skew-bad
 
 # Constraints and taps of each placed level
 ci-early: ci-flow

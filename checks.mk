@@ -15,7 +15,7 @@ CHECK_TILE_PLACED ?= $(BUILD_DIR)/lane_tile/place/lane_tile.def
 CHECK_TILE_FINAL ?= $(BUILD_DIR)/lane_tile/route/lane_tile.def
 CHECK_TOP_PLACED ?= $(BUILD_DIR)/lamego_trig/place/lamego_trig.def
 CHECK_TILE_LEF ?= $(BUILD_DIR)/lamego_trig/tile/lane_tile.lef
-CHECK_SLACK_STAGES ?= lane_tile/place lane_tile/place/shift lane_tile/clock lane_tile/route lamego_trig/place
+CHECK_SLACK_STAGES ?= lane_tile/place lane_tile/place/shift lane_tile/clock lane_tile/route lamego_trig/place lamego_trig/clock
 
 .PHONY: checks checks-bad \
 	checks-xcheck checks-scan-tile checks-scan-top checks-vt checks-holdbuf checks-slack \
