@@ -658,29 +658,38 @@ def thresholds(setting, pattern):
     return {name: signed16(getattr(setting, name) ^ pattern) for name in ("high", "low")}
 
 
-def bit_coverage(cases):
-    """Return the coefficient and threshold bits that no setting making events sets to 0 or to 1."""
-    seen = {}
+def bit_coverage(cases, sensitive=False):
+    """Return the coefficient and threshold bits that no setting making events has at 0 or at 1.
+
+    With sensitive, count only events whose fraction an error of that bit's weight would move:
+    a threshold bit b moves num by 2^b, and a coefficient bit b moves f by about 2^b * |f| / 4096,
+    which changes q when it reaches den / 64."""
+    names = ("g", "c1", "c2", "c4", "c8", "c16", "c32", "high", "low")
+    seen = set()
     for case in cases:
-        for item in case.applies:
-            setting = item.setting
-            if not setting.trigger_enable:
+        for _, epoch, event in case.events:
+            if sensitive and (not 0 < event.q < 64 or event.den == 0):
                 continue
-            for source in range(SOURCES):
-                if source == 1 and not setting.sequence_enable:
-                    continue
-                for name in ("g", "c1", "c2", "c4", "c8", "c16", "c32", "high", "low"):
-                    width = 16 if name in ("high", "low") else 12
-                    value = getattr(setting.sources[source], name) & ((1 << width) - 1)
-                    ones, zeros = seen.get((source, name), (0, 0))
-                    seen[(source, name)] = (ones | value, zeros | (~value & ((1 << width) - 1)))
+            setting = None
+            for item in case.applies:
+                if item.epoch == epoch and item.boundary <= event.cycle:
+                    setting = item.setting
+            source = setting.sources[event.source]
+            level = max(abs(event.value), abs(event.previous), 256)
+            for name in names:
+                width = 16 if name in ("high", "low") else 12
+                value = getattr(source, name) & ((1 << width) - 1)
+                for bit in range(width):
+                    error = 1 << bit if name in ("high", "low") else (level << bit) // 4096
+                    if not sensitive or 64 * error >= abs(event.den):
+                        seen.add((event.source, name, bit, value >> bit & 1))
     missing = []
-    for (source, name), (ones, zeros) in sorted(seen.items()):
-        width = 16 if name in ("high", "low") else 12
-        for bit in range(width):
-            for level, mask in ((1, ones), (0, zeros)):
-                if not mask >> bit & 1:
-                    missing.append(f"{'AB'[source]}_{name.upper()} bit {bit} never {level}")
+    for source in range(SOURCES):
+        for name in names:
+            for bit in range(16 if name in ("high", "low") else 12):
+                for level in (0, 1):
+                    if (source, name, bit, level) not in seen:
+                        missing.append(f"{'AB'[source]}_{name.upper()} bit {bit} never {level}")
     return missing
 
 
@@ -690,7 +699,7 @@ def case_workload():
     case = Case("workload", 101, 3300, "sustained traffic on both sources, sequencing toggled")
     rng = case.rng
     nominal_a = replace(pole_setting(0.75), high=13 * 256, low=int(11.5 * 256))
-    nominal_b = replace(pole_setting(0.875), high=int(0.9 * 256), low=int(-1.5 * 256),
+    nominal_b = replace(pole_setting(0.9), high=int(0.9 * 256), low=int(-1.5 * 256),
                         mode=MODE_HIGHPASS)
     pattern = rng.randrange(256)
     source_a = jitter(rng, nominal_a, pattern=pattern)
@@ -1019,7 +1028,7 @@ def case_select():
 
 
 def case_saturation():
-    case = Case("saturation", 707, 3800, "full-scale inputs and coefficients that saturate every sum")
+    case = Case("saturation", 707, 4400, "full-scale inputs and coefficients that saturate every sum")
     rng = case.rng
     full = SourceSetting(g=4095, c1=4095, c2=4095, c4=4095, c8=4095, c16=4095, c32=4095,
                          high=0x4000, low=-0x4000)
@@ -1027,20 +1036,18 @@ def case_saturation():
     case.fill(0, case.length, with_noise(rng, square(72, -128, 127), 40))
     case.configure({0: full, 1: accumulate}, control=3)
     case.apply()
-    for plan in range(3):
-        current = case.registers.setting().sources
-        coefficients = {name: rng.randrange(3000, 4096) for name in ("g", "c1", "c4", "c32")}
-        sources = {0: replace(current[0], **coefficients)}
-        control = rng.choice((1, 3))
 
-        # random coefficients for B, then their complement, so that every bit takes both values
-        if plan == 1:
-            anything = {name: rng.randrange(4096) for name in ("g", "c1", "c2", "c4", "c8", "c16")}
-        if plan >= 1:
-            sources[1] = replace(current[1], **anything)
-            anything = {name: value ^ 0xFFF for name, value in anything.items()}
-            control = 3
-        case.configure(sources, control=control)
+    # Random coefficients for both sources, then their complement, so that every bit takes both
+    # values, each under sequencing on (B events) and off (A events).
+    names = ("g", "c1", "c2", "c4", "c8", "c16", "c32")
+    drawn = [{name: rng.randrange(4096) for name in names} for _ in range(SOURCES)]
+    for plan in range(4):
+        current = case.registers.setting().sources
+        sources = None
+        if plan % 2 == 0:
+            sources = {source: replace(current[source], **values) for source, values in enumerate(drawn)}
+            drawn = [{name: value ^ 0xFFF for name, value in values.items()} for values in drawn]
+        case.configure(sources, control=3 if plan % 2 == 0 else 1)
         g = case.apply()
         case.fill(g, g + 256, with_noise(rng, square(rng.choice((40, 64, 100)), -128, 127), 60))
 
@@ -1049,7 +1056,6 @@ def case_saturation():
                                mode=MODE_FALLING)}, control=1)
     case.apply()
     case.expect_coverage("q = 64")
-    case.trim(240)
     case.trim(300)
     return case
 
@@ -1232,10 +1238,12 @@ def main():
                 handle.write(text)
     if not options.runs:
         missing = bit_coverage(cases)
-        print(f"coefficient and threshold bits: {len(missing)} not set both ways")
+        print(f"coefficient and threshold bits not set both ways under events: {len(missing)}")
         for item in missing:
             print(f"  {item}")
         failures += len(missing)
+        weak = len(bit_coverage(cases, sensitive=True))
+        print(f"coefficient and threshold bits not both ways under events that they could move: {weak}")
     if failures:
         print(f"CASES FAIL: {failures} files differ or bits unset")
         return 1
