@@ -102,6 +102,37 @@ counted as macros at the top. The record of each run says what was learned.
      - 
      - 90,566
 
+   * - 05
+     - 1aff2ed
+     - lane_tile
+     - detailed routing, extracted
+     - -54.6
+     - -44,116
+     - -17.5
+     - none left
+     - 0
+     - 3,453
+   * - 06
+     - 8ab5701
+     - lamego_trig
+     - clock tree
+     - -308.7 (tile views)
+     - -25,294
+     - +4.1
+     - 
+     - 
+     - 90,671
+   * - 06
+     - 8ab5701
+     - row, flat
+     - clock tree
+     - -273.6
+     - -12,414
+     - +4.7
+     - 
+     - 
+     - 
+
 Records
 -------
 
@@ -111,6 +142,10 @@ Records
   cell that fixed them.
 - ``03_tile_layout.rst``: the tile from placement to detailed routing.
 - ``04_top_placement.rst``: the top at placement, and the tile's timing views.
+- ``05_tile_clock_closure.rst``: the tile after its clock tree and routing, on
+  extracted wires, with an SLVT tree and clock gates.
+- ``06_top_clock_tree.rst``: the top's clock trunk and tree, insertion and
+  skew, and flat timing with propagated clocks.
 
 Pictures
 --------

@@ -8,25 +8,27 @@ of one hard macro, the lane tile `lane_tile`, in a row.
 
 ![The placed top level: sixteen lane tiles from lane 0 (left) to lane 15, the control region at the right end](runs/img/lamego_trig_place.png)
 
-**The design is not signed off.** Both levels are built at full size; the tile runs through detailed routing and the
-top through placement. The table gives each target against the latest measured figure and the run that gave it.
+**The design is not signed off.** Both levels are built at full size from committed files; the tile runs through
+detailed routing and the top through its clock tree. No full sign-off run has been made yet. The table gives each
+target against the latest measured figure and the run record in `runs/` that gave it.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Record |
 |---|---|---|---|
-| Main clock at SS, setup | 711 ps, worst slack at least 0 | tile placed -19.2 ps, routed -63.7 ps; top placed -48.3 ps (tile view); flat row placed +1.4 ps | runs/03, 04, 02 |
-| Hold at FF | at least 0 | tile routed -20.8 ps; top placed +13.6 ps | runs/03, 04 |
+| Main clock at SS, setup | 711 ps, worst slack at least 0 | tile placed -19.2 ps, routed -54.6 ps; top placed -48.3 ps and after its tree -308.7 ps (both through the tile views); flat row placed +1.4 ps, after the tree -273.6 ps | 03, 05, 04, 06, 02 |
+| Hold at FF | at least 0 | tile routed -17.5 ps; top after its tree +4.1 ps; flat row after the tree +4.7 ps | 05, 06 |
+| Clock insertion and skew | at most 650 ps and 120 ps to every flop | 573.3 ps and 62.8 ps at SS (386.8 and 45.0 at FF), from placement estimates | 06 |
+| Tile clock pins, port registers | within 20 ps, within 30 ps of the mean | 1.4 ps, 28.1 ps | 06 |
 | Sample-to-event latency | constant, at most 30 cycles | 29 on every event | testbench, workload run |
 | Throughput | 16 samples a cycle | 16 | testbench, workload run |
-| Tile size | about 19,000 cells (limit 57,000) | 20,032 synthesized, 23,954 placed | runs/01, 03 |
-| Top's own logic | about 25,000 cells (limit 75,000) | 7,225 synthesized | runs/01 |
-| Tile utilization | 62% | 61.3% placed | runs/03 |
-| Floorplan | about 5:1, channels at most 10 um | 747.1 x 140.9 um (5.3:1), channels 2.16 um | runs/04 |
-| SLVT share | at most 35% of instances | tile 22.3% placed, whole row 21.6% | runs/03 |
-| Hold buffers | under 7% of cell area | 3.7% (tile, clock tree stage) | runs/03 |
-| Clock insertion and skew | at most 650 ps and 120 ps | tile tree skew 31 ps; top tree not built | runs/03 |
+| Tile size | about 19,000 cells (limit 57,000) | 20,032 synthesized, 25,365 routed | 01, 05 |
+| Top's own logic | about 25,000 cells (limit 75,000) | 7,225 synthesized | 01 |
+| Tile utilization | 62% | 61.3% placed, 62.9% routed | 03, 05 |
+| Floorplan | about 5:1, channels at most 10 um | 747.1 x 140.9 um (5.3:1), channels 2.16 um | 04 |
+| SLVT share | at most 35% of instances | tile 20.3% routed, whole row 21.6% placed | 05 |
+| Hold buffers | under 7% of cell area | tile 3.3%, top 0.06% | 05, 06 |
 | Static IR drop | 1.5% a level | not run | |
 | Coverage | 90% of lines and branches | passed | sign-off function run |
-| Mutants | 85% of 30, 70% of 20 in control | 76.7% and 80% | sign-off function run |
+| Mutants | 85% of 30, 70% of 20 in control | 80% (24 of 30) and passed | sign-off function run |
 
 Open items and their causes stand in `signoff/pending`.
 
@@ -44,7 +46,7 @@ with their failing inputs, and the equivalence of each level's last netlist with
 | Command | What it does |
 |---|---|
 | `make lane_tile` | tile: synthesis, floorplan, placement, clock tree, routing, checks and picture under `build/lane_tile/` |
-| `make lamego_trig` | top: tile views, synthesis, floorplan, placement, checks, picture and flat timing under `build/lamego_trig/` |
+| `make lamego_trig` | top: tile views, synthesis, floorplan, placement, clock tree, checks, picture, flat timing and the insertion and skew check under `build/lamego_trig/` |
 | `make checks` | four-state reset check, scan shift through every chain, SLVT share, hold buffer area, stage slack |
 | `sh tb/run_bench.sh` | every testbench run in Verilator |
 | `signoff run signoff/lane_tile.toml` | sign-off of a level (`--only GROUPS` while working) |
