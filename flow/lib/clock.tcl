@@ -22,7 +22,11 @@ estimate_parasitics -placement
 hook clock_repair
 repair_timing -setup -setup_margin $clock_setup_margin
 set area_before_hold [cell_area]
+set cells_before_hold [dict create]
+foreach cell [get_cells *] { dict set cells_before_hold [get_full_name $cell] 1 }
 repair_timing -hold -hold_margin $clock_hold_margin
+# Block steps on the cells that hold repair added
+if {[info commands after_hold_repair] ne ""} { after_hold_repair }
 set hold_area [expr {[cell_area] - $area_before_hold}]
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/placement.rpt
