@@ -696,7 +696,7 @@ def bit_coverage(cases, sensitive=False):
 # runs
 
 def case_workload():
-    case = Case("workload", 101, 3300, "sustained traffic on both sources, sequencing toggled")
+    case = Case("workload", 101, 4900, "sustained traffic on both sources, sequencing toggled")
     rng = case.rng
     nominal_a = replace(pole_setting(0.75), high=13 * 256, low=int(11.5 * 256))
     nominal_b = replace(pole_setting(0.9), high=int(0.9 * 256), low=int(-1.5 * 256),
@@ -716,17 +716,18 @@ def case_workload():
 
         # halfway, flip the low bits of the thresholds, so that each is 0 in one half, 1 in the other
         sources = None
-        if len(boundaries) == 3:
+        if len(boundaries) == 4:
             sources = {0: replace(source_a, **thresholds(nominal_a, pattern ^ 0xFF)),
                        1: replace(source_b, **thresholds(nominal_b, pattern ^ 0xFF))}
         case.configure(sources, holdoff=holdoff, control=control)
         boundaries.append(case.apply())
 
     # A small staircase gives about one slow crossing a cycle, so that one LSB of f moves the
-    # fraction, in every lane. It alternates with the multi-tone in pairs of applies.
+    # fraction, in every lane. It runs while sequencing is on (events of B) and in every other
+    # stretch with sequencing off (events of A), and the multi-tone in the rest.
     boundaries.append(case.length)
     for index, (start, end) in enumerate(zip(boundaries, boundaries[1:])):
-        if index % 4 < 2:
+        if index % 4 != 2:
             case.fill(start - 4, end - 4, Staircase(rng, 10))
     case.read(REG_ID)
     case.read(REG_CONTROL)
