@@ -223,12 +223,22 @@ both levels. The layout figures come from the records in ``runs/``.
        clock chain). Only the four reset synchronizer flops are off the
        chains. The shift runs in two-state simulation.
    * - 8
-     - Flat timing of the placed row at SS passes every named leg, with the
-       worst boundary path at +24 ps, after each slot was given one SLVT
-       boundary cell (record on the flat wrap legs). The clocks were ideal,
-       so skew between tiles is not yet counted. The SLVT share is 21.6%.
+     - Flat timing of the placed row at SS with ideal clocks passes every
+       named leg, with the worst boundary path at +24 ps, after each slot was
+       given one SLVT boundary cell (record on the flat wrap legs). After the
+       top's clock tree, with propagated clocks, the crossing-pair leg from
+       lane 8 to lane 0 misses by 52.4 ps and the stage 1 wrap leg by 37.0 ps.
+       The other named legs pass (stage 8 wrap +2.5 ps, results from lane 0
+       +19.0 ps), and every leg holds by 170 ps or more at FF. The clock's
+       share of each leg is within the 56 ps of the budget, so the misses lie
+       in the launch and capture inside the tiles (records 06 and 07). The
+       SLVT share is 21.6%.
    * - 9
-     - Not run yet: the top has no clock tree.
+     - After the top's clock tree, the port registers lie within 27.7 ps of
+       their mean arrival at SS and 28.5 ps at FF, inside the 30 ps of the
+       specification, and the insertion delay is 572.6 ps with 62.4 ps of
+       skew (placement estimates). The sign-off port skew check has not been
+       run yet.
    * - 10
      - At the tile's placement the worst paths all end at wrap outputs
        (-19.2 ps), so the gain stage is not among them. ``FIGURE

@@ -42,7 +42,7 @@ counted as macros at the top. The record of each run says what was learned.
      - 
      - 3,361
    * - 02 (before)
-     - d170d7a
+     - 810934b
      - row, flat
      - placement
      - -212.7
@@ -52,7 +52,7 @@ counted as macros at the top. The record of each run says what was learned.
      - 
      - 
    * - 02 (after)
-     - 76c0ba9
+     - 0de12a1
      - row, flat
      - placement
      - +1.4
@@ -62,7 +62,7 @@ counted as macros at the top. The record of each run says what was learned.
      - 
      - 
    * - 03
-     - 76c0ba9
+     - 0de12a1
      - lane_tile
      - placement
      - -19.2
@@ -72,7 +72,7 @@ counted as macros at the top. The record of each run says what was learned.
      - 
      - 3,361
    * - 03
-     - 76c0ba9
+     - 0de12a1
      - lane_tile
      - detailed routing
      - -63.7
@@ -82,7 +82,7 @@ counted as macros at the top. The record of each run says what was learned.
      - 0
      - 3,479
    * - 04
-     - 76c0ba9
+     - 0de12a1
      - lamego_trig
      - placement
      - -48.3
@@ -92,7 +92,7 @@ counted as macros at the top. The record of each run says what was learned.
      - 
      - 90,565
    * - 04 (tile views after the tree)
-     - 375cc7e
+     - 03f0efb
      - lamego_trig
      - placement
      - -231.5
@@ -103,7 +103,7 @@ counted as macros at the top. The record of each run says what was learned.
      - 90,566
 
    * - 05
-     - 1aff2ed
+     - 79f19c2
      - lane_tile
      - detailed routing, extracted
      - -54.6
@@ -113,7 +113,7 @@ counted as macros at the top. The record of each run says what was learned.
      - 0
      - 3,453
    * - 06
-     - 8ab5701
+     - 6e57b27
      - lamego_trig
      - clock tree
      - -308.7 (tile views)
@@ -123,12 +123,43 @@ counted as macros at the top. The record of each run says what was learned.
      - 
      - 90,671
    * - 06
-     - 8ab5701
+     - 6e57b27
      - row, flat
      - clock tree
      - -273.6
      - -12,414
      - +4.7
+     - 
+     - 
+     - 
+
+   * - 07
+     - 42dfc75
+     - lane_tile
+     - detailed routing, extracted
+     - -53.7
+     - -44,080
+     - -17.6
+     - none left
+     - 0
+     - 3,453
+   * - 07
+     - 42dfc75
+     - lamego_trig
+     - clock tree
+     - -73.0 (tile views)
+     - -3,292
+     - +4.1
+     - 
+     - 
+     - 90,676
+   * - 07
+     - 42dfc75
+     - row, flat
+     - clock tree
+     - -55.4
+     - -1,239
+     - +4.6
      - 
      - 
      - 
@@ -146,6 +177,8 @@ Records
   extracted wires, with an SLVT tree and clock gates.
 - ``06_top_clock_tree.rst``: the top's clock trunk and tree, insertion and
   skew, and flat timing with propagated clocks.
+- ``07_tile_hold_feedthroughs.rst``: hold delay cells moved off the tile's
+  feedthroughs, and the flat legs after the top's tree.
 
 Pictures
 --------

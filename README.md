@@ -10,14 +10,14 @@ of one hard macro, the lane tile `lane_tile`, in a row.
 
 **The design is not signed off.** Both levels are built at full size from committed files; the tile runs through
 detailed routing and the top through its clock tree. No full sign-off run has been made yet. The table gives each
-target against the latest measured figure and the run record in `runs/` that gave it.
+target against the figure of the CI run on a clean checkout of commit 42dfc75 (the records in `runs/` give the history).
 
 | Target | Specification | Measured | Record |
 |---|---|---|---|
-| Main clock at SS, setup | 711 ps, worst slack at least 0 | tile placed -19.2 ps, routed -54.6 ps; top placed -48.3 ps and after its tree -308.7 ps (both through the tile views); flat row placed +1.4 ps, after the tree -273.6 ps | 03, 05, 04, 06, 02 |
-| Hold at FF | at least 0 | tile routed -17.5 ps; top after its tree +4.1 ps; flat row after the tree +4.7 ps | 05, 06 |
-| Clock insertion and skew | at most 650 ps and 120 ps to every flop | 573.3 ps and 62.8 ps at SS (386.8 and 45.0 at FF), from placement estimates | 06 |
-| Tile clock pins, port registers | within 20 ps, within 30 ps of the mean | 1.4 ps, 28.1 ps | 06 |
+| Main clock at SS, setup | 711 ps, worst slack at least 0 | tile placed -19.2 ps, routed -53.7 ps; top placed -48.3 ps and after its tree -73.0 ps (through the tile views); flat row placed +1.4 ps, after the tree -55.4 ps | 03, 05, 07, 04, 06, 02 |
+| Hold at FF | at least 0 | tile routed -17.6 ps; top after its tree +4.1 ps; flat row after the tree +4.6 ps | 05, 07, 06 |
+| Clock insertion and skew | at most 650 ps and 120 ps to every flop | 572.6 ps and 62.4 ps at SS (385.8 and 43.6 at FF), from placement estimates | 06 |
+| Tile clock pins, port registers | within 20 ps, within 30 ps of the mean | 1.4 ps, 27.7 ps at SS and 28.5 ps at FF | 06 |
 | Sample-to-event latency | constant, at most 30 cycles | 29 on every event | testbench, workload run |
 | Throughput | 16 samples a cycle | 16 | testbench, workload run |
 | Tile size | about 19,000 cells (limit 57,000) | 20,032 synthesized, 25,365 routed | 01, 05 |
@@ -28,7 +28,7 @@ target against the latest measured figure and the run record in `runs/` that gav
 | Hold buffers | under 7% of cell area | tile 3.3%, top 0.06% | 05, 06 |
 | Static IR drop | 1.5% a level | not run | |
 | Coverage | 90% of lines and branches | passed | sign-off function run |
-| Mutants | 85% of 30, 70% of 20 in control | 80% (24 of 30) and passed | sign-off function run |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 80% (16 of 20) | sign-off function run |
 
 Open items and their causes stand in `signoff/pending`.
 
