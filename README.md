@@ -40,7 +40,7 @@ The test command, which CI runs, is
 
 It runs the sign-off command's function checks (lock, design, testbench, coverage and mutants) at both levels, the flow
 at full size at both levels as far as each goes, the early sign-off run on each placed level, the project's own checks
-with their failing inputs, and the equivalence of each level's last netlist with the RTL. It takes about 40 minutes on
+with their failing inputs, and the equivalence of each level's last netlist with the RTL. It takes about 25 minutes on
 15 cores. Single steps:
 
 | Command | What it does |
