@@ -37,7 +37,14 @@ def hold_over():
     return placed_def("hold_over", cells)
 
 
-CASES = {"vt_over.def": vt_over, "hold_over.def": hold_over}
+# Four inverters and a cell that no GDS of the kit draws
+def gds_no_layout():
+    cells = [(f"logic{index}", "INVx1_ASAP7_75t_L") for index in range(4)]
+    cells.append(("spare0", "INVx9_ASAP7_75t_L"))
+    return placed_def("gds_no_layout", cells)
+
+
+CASES = {"vt_over.def": vt_over, "hold_over.def": hold_over, "gds_no_layout.def": gds_no_layout}
 
 
 def main():
