@@ -20,8 +20,8 @@ EQUIV_TILE_NETLIST := $(BUILD_DIR)/lane_tile/route/lane_tile.v
 EQUIV_TILE = --top lane_tile --netlist $(EQUIV_TILE_NETLIST) --libs '$(KIT_LIBS_SS)' \
 	--files '$(call equiv_files,designs/lane_tile.json)' --clocks clk $(EQUIV_SCAN)
 
-# Top: the placed netlist, with every tile a black box at its pins
-EQUIV_TOP_NETLIST := $(BUILD_DIR)/lamego_trig/place/lamego_trig.v
+# Top: the routed netlist, with every tile a black box at its pins
+EQUIV_TOP_NETLIST := $(BUILD_DIR)/lamego_trig/route/lamego_trig.v
 EQUIV_TOP = --top lamego_trig --netlist $(EQUIV_TOP_NETLIST) --libs '$(LG_LIBS_SS)' \
 	--files '$(call equiv_files,design.json)' --clocks 'clk reg_clk' --blackbox lane_tile $(EQUIV_SCAN)
 
