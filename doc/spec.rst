@@ -810,25 +810,55 @@ wrap slot 0 from the lane 8 register to lane 0. The budget at SS (0.63 V,
    * - setup uncertainty
      - -21
    * - skew between tile clock pins
-     - -20
-   * - skew between the two boundary registers inside their tiles
-     - -10
-   * - 5% OCV on the unshared tree of tiles eight apart (2 x 360 ps)
-     - -36
+     - -5
+   * - 5% OCV on the top's unshared branches to tiles eight apart (2 x 110 ps)
+     - -12
    * - left for eight boundaries
-     - 527
+     - 576
    * - per boundary
-     - 66
+     - 72
 
-A boundary costs about 59 ps through a 2:1 AND-OR in LVT, which leaves
-7 ps per boundary (56 ps over the leg). With SLVT boundary cells at 49 ps the
-margin is 17 ps per boundary (135 ps over the leg). The boundary cells of the
-wrap buses and of the results bus are therefore SLVT, about 7% of a tile's
-instances, within the limit of 35% SLVT for the design. Every long leg crosses
-the middle of the row, where the clock tree splits, so skew and OCV are taken
-between tiles eight apart and not only between neighbours. Hold across one
-boundary uses the same skew terms with the hold uncertainty of 8 ps, and only
-flat timing across the hierarchy shows both.
+Each tile's own timing counts its port budgets from the mean clock arrival at
+its registers, so the offsets of its boundary registers from that mean and the
+OCV of its own tree are paid inside the tile. Between tiles only the top's
+share is left: the spread of the tile clock pins and the OCV of the top's
+branches below the point where two tiles eight apart part. Every long leg
+crosses the middle of the row, where the top's tree splits, so this OCV is
+taken between tiles eight apart and not only between neighbours.
+
+The 576 ps are split into the port budgets of the tile, which apply to every
+copy:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Share
+     - ps
+     - Count
+   * - feedthrough tile, one 2:1 AND-OR gate and about 43 um of wire
+     - 60
+     - 7
+   * - launching tile, register output through the lane 8 choice and the
+       boundary cell to the pin
+     - 68
+     - 1
+   * - capturing tile, pin through its valid gate to the register input
+     - 88
+     - 1
+
+A boundary costs about 59 ps through a 2:1 AND-OR in LVT and 49 ps in SLVT,
+so the boundary cells of the wrap buses and of the results bus are SLVT,
+about 7% of a tile's instances, within the limit of 35% SLVT for the design.
+A leg of d boundaries gives the (8 - d) feedthroughs that it does not cross
+to its launch and capture in equal parts.
+
+Hold across one boundary at FF takes the top's share at the fast corner:
+5 ps between tile clock pins and 5% OCV on the unshared branches
+(2 x 70 ps), 12 ps in all. A launching scan flop gives its output no earlier
+than 28 ps after its clock (SDFH at FF, early derate), so a tile's inputs
+change no earlier than 16 ps after its mean clock arrival. Only flat timing
+across the hierarchy shows setup and hold of whole legs.
 
 Clock tree
 ----------
@@ -837,7 +867,7 @@ Clock tree
 runs to the middle of the row, and a balanced tree fans out from there to the
 clock pin of each tile (bottom edge, centre) and to the control region. The
 insertion delay is at most 650 ps and the skew at most 120 ps to every flop,
-tiles included. The sixteen tile clock pins are balanced to within 20 ps of
+tiles included. The sixteen tile clock pins are balanced to within 5 ps of
 each other.
 
 .. list-table::
@@ -870,13 +900,13 @@ The segment estimates take about 40 ps per stage for a BUFx12f driving about
    * - Skew item
      - ps
    * - tile clock pins
-     - 20
+     - 5
    * - spread inside a tile, the same in every copy
      - 40
    * - control region registers against the mean of the tiles
      - 30
    * - reserve
-     - 30
+     - 45
    * - total, against a limit of 120
      - 120
 
@@ -970,7 +1000,7 @@ The project's own scripts cover what the sign-off command does not measure.
        crossing-pair wrap and the results path from lane 0 through lane 8.
    * - insertion and skew
      - Insertion at most 650 ps and skew at most 120 ps to every flop, tile
-       clock pins within 20 ps.
+       clock pins within 5 ps.
    * - tile utilization
      - 62% in the tile.
    * - channels
@@ -982,3 +1012,13 @@ The project's own scripts cover what the sign-off command does not measure.
    * - pin edges and layers
      - Every pin on its planned edge and layer, tile-to-tile nets on the same
        track on facing edges.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 014ab38, the last commit that changes ``rtl/``.
+At that commit the testbench runs cover more than 90% of the RTL's lines and
+branches and catch the mutants that sign-off asks for (26 of 30 over all
+modules, 16 of 20 in control logic), in the sign-off command's coverage and
+mutant checks. After the freeze, an RTL change needs a reason from a report,
+a review finding or a failing test, and its commit states that reason.

@@ -15,9 +15,28 @@ proc fail {message} {
     incr ::failures
 }
 
+# Read the keys of the pending list, which names the figures still missed
+set pending_keys {}
+set pending_file [open [setting SKEW_PENDING signoff/pending]]
+foreach line [split [read $pending_file] \n] {
+    if {[regexp {^\s*([^#\s]\S*)} $line -> key]} { lappend pending_keys $key }
+}
+close $pending_file
+
+# Count a miss that the pending list names as open, and any other as a failure
+set missed {}
+proc miss {key message} {
+    lappend ::missed $key
+    if {$key in $::pending_keys} {
+        puts "skew: OPEN $message, listed as $key"
+    } else {
+        fail "$message, and $key is not in the pending list"
+    }
+}
+
 set max_insertion 650.0
 set max_skew 120.0
-set max_pin_spread 20.0
+set max_pin_spread 5.0
 set max_port_offset 30.0
 
 # Read one corner, the tile's netlist for all sixteen copies and the top's
@@ -129,9 +148,27 @@ foreach clock {clk reg_clk} {
     if {![llength $pins]} continue
     set arrivals [lmap pin $pins { late $pin }]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set offset [tcl::mathfunc::max {*}[lmap arrival $arrivals { expr {abs($arrival - $mean)} }]]
-    puts [format "skew: %s, %d port registers, mean %.1f ps, furthest %.1f ps from it (plan %.0f ps)" \
-        $clock [llength $pins] $mean $offset $max_port_offset]
+    set offset 0.0
+    set furthest ""
+    foreach pin $pins arrival $arrivals {
+        if {abs($arrival - $mean) > $offset} {
+            set offset [expr {abs($arrival - $mean)}]
+            set furthest [get_full_name $pin]
+        }
+    }
+    puts [format "skew: %s, %d port registers, mean %.1f ps, furthest %.1f ps from it at %s (plan %.0f ps)" \
+        $clock [llength $pins] $mean $offset $furthest $max_port_offset]
+    if {$offset > $max_port_offset} {
+        miss lamego_trig_port_register_offset_${corner}_ps \
+            [format "port register %s of %s is %.1f ps from the mean" $furthest $clock $offset]
+    }
+}
+
+# A pending row of this check whose figure is met must go
+foreach key $pending_keys {
+    if {[string match lamego_trig_port_register_offset_${corner}_ps $key] && $key ni $missed} {
+        fail "$key is in the pending list, but the figure is met"
+    }
 }
 
 if {$failures} {

@@ -4,7 +4,8 @@ design = "designs/lane_tile.json"
 
 [files]
 synth = "build/lane_tile/synth/lane_tile.v"
-def = "build/lane_tile/place/lane_tile.def"
+def = "build/lane_tile/route/lane_tile.def"
+gds = "build/lane_tile/gds/lane_tile.gds"
 
 [[mode]]
 name = "func"
@@ -20,53 +21,67 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# The plan gives every tile the test pins on its bottom edge. The tile has
+# no reset synchronizer, which is all that test_mode bypasses, so the pin
+# has no load inside the tile.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "tile pin of the plan with no load in the tile: test_mode bypasses only the reset synchronizers, which stand in the control region"
+
+# The lane straps are tied at the top and never switch
+[[crossing]]
+scheme = "static"
+from = ["lane_id"]
+reason = "lane number straps, tied to constants in the top and never switching"
+
 # Partition budgets of the tile's ports, derived from one lateral leg of eight
 # tile boundaries in the specification's section on the floorplan and timing budgets
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.016, 2.0]
 output_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = ["wrap*_in*", "pair_wrap_in*", "result_in*", "chain8_in*"]
 modes = ["func"]
-input_ns = [-0.010, 0.591]
+input_ns = [0.016, 0.575]
 
 [[timing.port]]
 name = ["wrap*_out*", "pair_wrap_out*", "result_out*", "chain8_out*"]
 modes = ["func"]
-output_ns = [-0.020, 0.575]
+output_ns = [-0.020, 0.552]
 
 [[timing.port]]
 name = ["chain4_in*"]
 modes = ["func"]
-input_ns = [-0.010, 0.471]
+input_ns = [0.016, 0.455]
 
 [[timing.port]]
 name = ["chain4_out*"]
 modes = ["func"]
-output_ns = [-0.020, 0.455]
+output_ns = [-0.020, 0.432]
 
 [[timing.port]]
 name = ["chain2_in*"]
 modes = ["func"]
-input_ns = [-0.010, 0.411]
+input_ns = [0.016, 0.395]
 
 [[timing.port]]
 name = ["chain2_out*"]
 modes = ["func"]
-output_ns = [-0.020, 0.395]
+output_ns = [-0.020, 0.372]
 
 [[timing.port]]
 name = ["chain1_in*", "pair_in*", "cfg_*_in*", "scan_in*"]
 modes = ["func"]
-input_ns = [-0.010, 0.381]
+input_ns = [0.016, 0.365]
 
 [[timing.port]]
 name = ["chain1_out*", "pair_out*", "cfg_*_out*", "scan_out*"]
 modes = ["func"]
-output_ns = [-0.020, 0.365]
+output_ns = [-0.020, 0.342]
 
 [[timing.port]]
 name = ["sample*"]
@@ -76,7 +91,7 @@ input_ns = [0.0, 0.327]
 [[timing.port]]
 name = ["rst"]
 modes = ["func"]
-input_ns = [-0.010, 0.250]
+input_ns = [0.016, 0.250]
 
 # A buffer of the top's clock tree drives the clock pin
 [[timing.port]]

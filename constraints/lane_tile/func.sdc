@@ -41,31 +41,31 @@ set outside [at_mean_arrival clk]
 # Lateral budget of one leg. A leg starts at a register, crosses up to eight
 # boundaries (seven feedthrough tiles) and ends at a register, at SS:
 #   711 period - 21 uncertainty - 70 clock to output - 27 setup
-#   - 56 skew (20 between tile clock pins, 36 OCV on the unshared tree of
-#     tiles eight apart) = 537 ps for eight boundaries.
-# The plan's 10 ps between a boundary register and its tile's mean arrival is
-# not a port delay: the port delays count from that mean, so each tile's own
-# timing sees its registers' offsets, and the launch and capture shares below
-# hold it. A feedthrough tile gets 60 ps, one 2:1 gate or buffer and 36 um of
-# wire. The 117 ps left of the eight boundaries go to the edge tiles: 45 ps
-# from the launching register to its pin, and 72 ps from the capturing tile's
-# pin through its valid gate to the register, which has more loads to reach:
-#   launch  = 70 + 45 = 115 ps, from the mean clock arrival to the output pin
-#   capture = 72 + 27 = 99 ps, from the input pin to setup
-#   115 + 7 x 60 + 99 + 56 = 690 ps = period - setup uncertainty.
+#   - 17 skew between the tiles = 576 ps for eight boundaries.
+# Each tile's own timing counts its ports from its mean clock arrival, so it
+# already pays its registers' offsets from that mean and the OCV of its own
+# tree. Between tiles only the top's share is left: 5 ps between tile clock
+# pins and 5% OCV on the top's unshared branches to two tiles eight apart
+# (2 x 110 ps at SS), 12 ps. A feedthrough tile gets 60 ps, one 2:1 gate and
+# 43 um of wire. The 156 ps left of the eight boundaries go to the edge tiles:
+# 68 ps from the launching register's output through the lane 8 choice and
+# the boundary cell to its pin, and 88 ps from the capturing tile's pin
+# through its valid gate to the register:
+#   launch  = 70 + 68 = 138 ps, from the mean clock arrival to the output pin
+#   capture = 88 + 27 = 115 ps, from the input pin to setup
+#   138 + 7 x 60 + 115 + 17 = 690 ps = period - setup uncertainty.
 set feedthrough 60
-set launch 115
-set capture 99
+set launch 138
+set capture 115
 set available [expr {$period - $setup_uncertainty}]
 
-# Hold of one leg at FF takes the same terms at the fast corner: 20 ps
-# between tile clock pins and 5% OCV on the unshared tree, which at FF is
-# about half its 360 ps at SS (2 x 180 x 5% = 18 ps), so 38 ps. The launching
-# flop gives its output no earlier than 28 ps (SDFH clock to output at FF,
-# early derate) after its clock, so inputs arrive from -10 ps on. An output is
-# due 28 ps after the clock, of which the capture tile's check takes the 8 ps
-# of hold uncertainty.
-set hold_skew 38
+# Hold of one leg at FF takes the top's share at the fast corner: 5 ps
+# between tile clock pins and 5% OCV on the unshared branches (2 x 70 ps),
+# 12 ps in all. The launching flop gives its output no earlier than 28 ps
+# (SDFH clock to output at FF, early derate) after its clock, so inputs arrive
+# from 16 ps on. An output is due 28 ps after the clock, of which the capture
+# tile's check takes the 8 ps of hold uncertainty.
+set hold_skew 12
 set earliest_output 28
 set input_min [expr {$earliest_output - $hold_skew}]
 set output_min [expr {$hold_uncertainty - $earliest_output}]

@@ -32,9 +32,9 @@ set outside [at_mean_arrival clk]
 
 # Every port: 2.0 ns outside the tile at the latest. For hold, the neighbour's
 # chain flop gives its output 28 ps after its clock at the earliest, and its
-# clock may run 38 ps ahead of this tile's mean (the hold skew of the
+# clock may run 12 ps ahead of this tile's mean (the hold skew of the
 # functional budget at FF).
-set hold_skew 38
+set hold_skew 12
 set earliest_output 28
 set input_min [expr {$earliest_output - $hold_skew}]
 set output_min [expr {$hold_uncertainty - $earliest_output}]
