@@ -56,3 +56,41 @@ foreach tile [get_cells -hierarchical -filter "ref_name == lane_tile"] {
     }
     if {[llength $tied]} { set_case_analysis 0 $tied }
 }
+
+# Crossings
+# The chains keep to one clock domain, so no scan data crosses between clk
+# and reg_clk. The functional crossings stay bounded to one shift period
+# without clock latency, and their hold check is taken off, since the two
+# tester clocks reach their registers through trees of different length.
+proc crossing_cells {pattern} {
+    set cells [get_cells -hierarchical $pattern]
+    if {![llength $cells]} { error "crossing: nothing matches $pattern" }
+    return $cells
+}
+set crossing_bound 10000
+
+# Request and the register clock's reset state into the main clock synchronizer
+set port_sync [crossing_cells {*u_port_sync.first*}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to $port_sync
+set_false_path -hold -from [get_clocks reg_clk] -to $port_sync
+
+# Acknowledge and the main reset state into the register clock synchronizer
+set main_sync [crossing_cells {*u_main_sync.first*}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $main_sync
+set_false_path -hold -from [get_clocks clk] -to $main_sync
+
+# Held command, sampled in the main clock after the request is seen
+set command [concat [crossing_cells {*u_port.command_write*}] [crossing_cells {*u_port.command_address*}] \
+    [crossing_cells {*u_port.command_data*}]]
+set_max_delay $crossing_bound -ignore_clock_latency -from $command -to [get_clocks clk]
+set_false_path -hold -from $command -to [get_clocks clk]
+
+# Held read data, sampled in the register clock after the acknowledge is seen
+set read_data [crossing_cells {*u_registers.read_data*}]
+set_max_delay $crossing_bound -ignore_clock_latency -from $read_data -to [get_clocks reg_clk]
+set_false_path -hold -from $read_data -to [get_clocks reg_clk]
+
+# Resets
+# The tester holds both reset pins steady while it shifts, so their removal
+# and hold checks at the reset synchronizers do not apply in this mode
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

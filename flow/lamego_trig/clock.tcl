@@ -129,6 +129,10 @@ foreach pin $control_sinks {
 set gated [lmap pin $gate_pins { get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] }]
 set gated_registers [lmap net $gated { get_pins -of_objects $net -filter "direction == input" }]
 set gated_registers [concat {*}$gated_registers]
+set gate_loads [dict create]
+foreach pin $gate_pins net $gated {
+    dict set gate_loads [get_full_name $pin] [get_pins -of_objects $net -filter "direction == input"]
+}
 
 # Drive the control region's clock gates and its other sinks from a buffer
 # each at their centre, split from one buffer between them, and reach that
@@ -280,6 +284,45 @@ puts [format "clock: tile pins at %.1f to %.1f ps, tile registers about %.1f ps,
     [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] [tile_registers] \
     [tcl::mathfunc::min {*}$control] [tcl::mathfunc::max {*}$control] \
     [tcl::mathfunc::min {*}$row] [tcl::mathfunc::max {*}$row]]
+
+# Find the control region's registers on the event ports
+set port_cells {}
+foreach pin [concat [get_fanout -from [get_ports event_ready] -endpoints_only] \
+        [get_fanin -to [get_ports {event_valid event_trigger event_data[*]}] -startpoints_only]] {
+    if {![get_property $pin is_port]} { lappend port_cells [get_full_name [get_cells -of_objects $pin]] }
+}
+proc port_registers {pins} {
+    lmap pin $pins { expr {[get_full_name [get_cells -of_objects $pin]] in $::port_cells ? $pin : [continue]} }
+}
+
+# Delay the clock gates whose event port registers come early. The FIFO's
+# output slot sits behind a gate and the event flags on the plain tree, and
+# the port budgets need both within 5% of the period of their mean.
+set plain_ports [port_registers $plain_registers]
+foreach gate_pin $gate_pins {
+    set gate [get_cells -of_objects $gate_pin]
+    set out [get_pins -of_objects $gate -filter "direction == output"]
+    set net [get_nets -of_objects $out]
+    set loads [port_registers [dict get $gate_loads [get_full_name $gate_pin]]]
+    if {![llength $loads] || ![llength $plain_ports]} continue
+    set added 0
+    estimate_parasitics -placement
+    set gap [expr {[registers $plain_ports] - [registers $loads]}]
+    while {$gap > 10.0 && $added < 8} {
+        set name clock_port_delay_[incr added]_[string map {/ _ . _ [ _ ] _} [get_name $gate]]
+        set buffer [insert_buffer -buffer_cell $delay_cell -net [get_name $net] -location [pin_xy $out] \
+            -buffer_name $name -net_name $name]
+        lappend tree_cells $buffer
+        set net [get_nets -of_objects [get_pins [get_name $buffer]/Y]]
+        estimate_parasitics -placement
+        set gap [expr {[registers $plain_ports] - [registers $loads]}]
+    }
+    if {$added} {
+        puts [format "clock: %s delayed by %d buffers, its %d event port registers %.1f ps before the plain ones at SS" \
+            [get_full_name $gate] $added [llength $loads] $gap]
+    }
+}
+detailed_placement
 
 # Keep the hand-built tree as it is through repair
 set_dont_touch $tree_cells

@@ -17,15 +17,22 @@ LG_LIBS_FF := $(KIT_LIBS_FF) $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_22012
 # clear, which stays barred for every other register
 LG_DONT_USE := $(filter-out DFFASR*,$(KIT_DONT_USE))
 
-# Lane tile views, written here from a stage of the tile: placement until the
-# top has a clock tree of its own
-LG_TILE_STAGE ?= place
-LT_PLACED := $(BUILD_DIR)/lane_tile/$(LG_TILE_STAGE)/lane_tile
-LG_TILE := $(LG_BUILD)/tile
-LG_TILE_LEF := $(LG_TILE)/lane_tile.lef
-LG_TILE_LIB_SS := $(LG_TILE)/lane_tile_ss.lib
-LG_TILE_LIB_FF := $(LG_TILE)/lane_tile_ff.lib
-LG_TILE_LIB_TT := $(LG_TILE)/lane_tile_tt.lib
+# Lane tile views, written from the routed tile with its clock tree and
+# extracted wires, for every stage of the top. Their clocks are propagated,
+# so each arc and the clock pin's tree paths carry the tile's insertion
+# delay.
+LG_TREE_TILE_STAGE ?= route
+LT_TREE := $(BUILD_DIR)/lane_tile/$(LG_TREE_TILE_STAGE)/lane_tile
+LG_TILE_TREE := $(LG_BUILD)/tile_tree
+LG_TREE_LEF := $(LG_TILE_TREE)/lane_tile.lef
+LG_TREE_LIB_SS := $(LG_TILE_TREE)/lane_tile_ss.lib
+LG_TREE_LIB_FF := $(LG_TILE_TREE)/lane_tile_ff.lib
+LG_TREE_LIB_TT := $(LG_TILE_TREE)/lane_tile_tt.lib
+LG_TILE := $(LG_TILE_TREE)
+LG_TILE_LEF := $(LG_TREE_LEF)
+LG_TILE_LIB_SS := $(LG_TREE_LIB_SS)
+LG_TILE_LIB_FF := $(LG_TREE_LIB_FF)
+LG_TILE_LIB_TT := $(LG_TREE_LIB_TT)
 
 LG_SYNTH_ENV := \
 	SYNTH_TOP=lamego_trig \
@@ -47,10 +54,10 @@ LG_PNR_ENV := BLOCK=lamego_trig BLOCK_DIR=$(LG_FLOW) BUILD=$(LG_BUILD) \
 
 .PHONY: lamego_trig lamego_trig-tile lamego_trig-synth lamego_trig-floorplan lamego_trig-place \
 	lamego_trig-check lamego_trig-check-bad lamego_trig-image lamego_trig-flat lamego_trig-flat-bad clean-lamego_trig \
-	lamego_trig-tile-tree lamego_trig-clock lamego_trig-clock-flat lamego_trig-skew lamego_trig-skew-bad
+	lamego_trig-tile-tree lamego_trig-clock lamego_trig-route lamego_trig-gds lamego_trig-route-flat lamego_trig-skew lamego_trig-skew-bad
 all: lamego_trig
 lamego_trig: lamego_trig-tile lamego_trig-place lamego_trig-check lamego_trig-image lamego_trig-flat \
-	lamego_trig-clock lamego_trig-clock-flat lamego_trig-skew
+	lamego_trig-clock lamego_trig-route-flat lamego_trig-skew lamego_trig-route lamego_trig-gds
 lamego_trig-tile: $(LG_TILE_LIB_SS) $(LG_TILE_LIB_FF) $(LG_TILE_LIB_TT)
 lamego_trig-synth: $(LG_BUILD)/synth/lamego_trig.v
 lamego_trig-floorplan: $(LG_BUILD)/floorplan/lamego_trig.odb
@@ -59,33 +66,40 @@ lamego_trig-check: $(LG_BUILD)/check/passed
 lamego_trig-image: $(LG_BUILD)/lamego_trig.png
 lamego_trig-flat: $(LG_FLAT)/passed
 
-# Tile views: abstract, netlist, and a timing view and parasitics estimate
-# for each corner, each corner in a session of its own
-LG_TILE_IN := $(LT_PLACED).odb $(LT_PLACED).sdc $(LG_FLOW)/tile_views.tcl
-LG_TILE_ENV := TILE_DB=$(LT_PLACED).odb VIEW_SDC=$(LG_TILE)/lane_tile_views.sdc VIEW_DIR=$(LG_TILE)
+# Tile views: abstract, netlist, and a timing view and parasitics for each
+# corner, each corner in a session of its own. A routed tile gives its
+# extracted wires, an earlier stage its estimates.
+LG_TREE_SPEF := $(if $(filter route,$(LG_TREE_TILE_STAGE)),$(LT_TREE).spef)
+LG_TREE_IN := $(LT_TREE).odb $(LT_TREE).sdc $(LG_TREE_SPEF) $(LG_FLOW)/tile_views.tcl
+LG_TREE_ENV := TILE_DB=$(LT_TREE).odb TILE_SPEF=$(LG_TREE_SPEF) VIEW_SDC=$(LG_TILE_TREE)/lane_tile_views.sdc \
+	VIEW_DIR=$(LG_TILE_TREE)
 
-$(LG_TILE).sum: $(LT_PLACED).odb FORCE
-	$(call checksum,$(LG_TILE_IN),$(LG_TILE_ENV) $(TOOL_VERSIONS))
+lamego_trig-tile-tree: $(LG_TREE_LIB_SS) $(LG_TREE_LIB_FF) $(LG_TREE_LIB_TT)
 
-$(LG_TILE_LIB_SS): $(LG_TILE).sum
+$(LG_TILE_TREE).sum: $(LT_TREE).odb FORCE
+	$(call checksum,$(LG_TREE_IN),$(LG_TREE_ENV) $(TOOL_VERSIONS))
+
+$(LG_TREE_LIB_SS): $(LG_TILE_TREE).sum
 	@mkdir -p $(@D)
-	@echo "tile views: lane_tile, slow corner"
-	@grep -v '^ *set_driving_cell' $(LT_PLACED).sdc > $(LG_TILE)/lane_tile_views.sdc
-	@$(LG_TILE_ENV) VIEW_CORNER=ss $(PNR) $(LG_FLOW)/tile_views.tcl > $(LG_TILE)/views_ss.log 2>&1 \
-		|| { tail -20 $(LG_TILE)/views_ss.log; exit 1; }
+	@echo "tile views: lane_tile with its clock tree, slow corner"
+	@{ echo 'set ::clock_tree_built 1'; grep -v '^ *set_driving_cell' $(LT_TREE).sdc; \
+		echo 'set_propagated_clock [all_clocks]'; } > $(LG_TILE_TREE)/lane_tile_views.sdc
+	@$(LG_TREE_ENV) VIEW_CORNER=ss $(PNR) $(LG_FLOW)/tile_views.tcl > $(LG_TILE_TREE)/views_ss.log 2>&1 \
+		|| { tail -20 $(LG_TILE_TREE)/views_ss.log; exit 1; }
 
-$(LG_TILE_LEF) $(LG_TILE)/lane_tile.v $(LG_TILE)/lane_tile_ss.spef: $(LG_TILE_LIB_SS)
+$(LG_TREE_LEF) $(LG_TILE_TREE)/lane_tile.v $(LG_TILE_TREE)/lane_tile_ss.spef: $(LG_TREE_LIB_SS)
 
-$(LG_TILE_LIB_FF): $(LG_TILE_LIB_SS)
-	@echo "tile views: lane_tile, fast corner"
-	@$(LG_TILE_ENV) VIEW_CORNER=ff $(PNR) $(LG_FLOW)/tile_views.tcl > $(LG_TILE)/views_ff.log 2>&1 \
-		|| { tail -20 $(LG_TILE)/views_ff.log; exit 1; }
+$(LG_TREE_LIB_FF): $(LG_TREE_LIB_SS)
+	@echo "tile views: lane_tile with its clock tree, fast corner"
+	@$(LG_TREE_ENV) VIEW_CORNER=ff $(PNR) $(LG_FLOW)/tile_views.tcl > $(LG_TILE_TREE)/views_ff.log 2>&1 \
+		|| { tail -20 $(LG_TILE_TREE)/views_ff.log; exit 1; }
 
-# The typical view serves the sign-off's power and typical-corner timing
-$(LG_TILE_LIB_TT): $(LG_TILE_LIB_SS)
-	@echo "tile views: lane_tile, typical corner"
-	@$(LG_TILE_ENV) VIEW_CORNER=tt $(PNR) $(LG_FLOW)/tile_views.tcl > $(LG_TILE)/views_tt.log 2>&1 \
-		|| { tail -20 $(LG_TILE)/views_tt.log; exit 1; }
+$(LG_TILE_TREE)/lane_tile_ff.spef: $(LG_TREE_LIB_FF)
+
+$(LG_TREE_LIB_TT): $(LG_TREE_LIB_FF)
+	@echo "tile views: lane_tile with its clock tree, typical corner"
+	@$(LG_TREE_ENV) VIEW_CORNER=tt $(PNR) $(LG_FLOW)/tile_views.tcl > $(LG_TILE_TREE)/views_tt.log 2>&1 \
+		|| { tail -20 $(LG_TILE_TREE)/views_tt.log; exit 1; }
 
 # Synthesis, with the tile as a hard macro timed by its slow view
 $(LG_BUILD)/synth.sum: $(LG_TILE_LIB_SS) FORCE
@@ -168,11 +182,11 @@ $(LG_BUILD)/lamego_trig.png: $(LG_BUILD)/place/lamego_trig.def scripts/top_pictu
 	@grep '^image:' $(LG_BUILD)/image.log
 
 # Flat timing across the hierarchy on the placed netlists
-LG_FLAT_ENV := FLAT_TOP_NETLIST=$(LG_BUILD)/place/lamego_trig.v FLAT_TOP_SPEF=$(LG_BUILD)/check/lamego_trig_ss.spef \
+LG_FLAT_ENV := FLAT_KEY=lamego_trig_flat_place FLAT_TOP_NETLIST=$(LG_BUILD)/place/lamego_trig.v FLAT_TOP_SPEF=$(LG_BUILD)/check/lamego_trig_ss.spef \
 	FLAT_TILE_NETLIST=$(LG_TILE)/lane_tile.v FLAT_TILE_SPEF=$(LG_TILE)/lane_tile_ss.spef \
 	KIT_LIBS_SS="$(LG_LIBS_SS)"
 LG_FLAT_IN := $(LG_BUILD)/place/lamego_trig.v $(LG_BUILD)/check/lamego_trig_ss.spef \
-	$(LG_TILE)/lane_tile.v $(LG_TILE)/lane_tile_ss.spef $(LG_SDC) scripts/flat_timing.tcl
+	$(LG_TILE)/lane_tile.v $(LG_TILE)/lane_tile_ss.spef $(LG_SDC) scripts/flat_timing.tcl signoff/pending
 
 $(LG_FLAT).sum: $(LG_BUILD)/check/passed $(LG_TILE_LIB_SS) FORCE
 	$(call checksum,$(LG_FLAT_IN),$(LG_FLAT_ENV) $(TOOL_VERSIONS))
@@ -192,41 +206,6 @@ lamego_trig-flat-bad: $(LG_BUILD)/check/passed $(LG_TILE_LIB_SS)
 		$(PNR) scripts/flat_timing.tcl > $(LG_FLAT)/cut_leg/flat.log 2>&1
 	@grep '^flat:' $(LG_FLAT)/cut_leg/flat.log
 	@grep -q 'leg wrap1_lane8_to_lane0: no path found' $(LG_FLAT)/cut_leg/flat.log
-
-# Tile views with the tile's own clock tree, for the top's clock tree stage
-# and later. Their clocks are propagated, so each arc and the clock pin's
-# tree paths carry the tile's insertion delay. The placed views above stay
-# with the stages before the top has a tree.
-LG_TREE_TILE_STAGE ?= route
-LT_TREE := $(BUILD_DIR)/lane_tile/$(LG_TREE_TILE_STAGE)/lane_tile
-LG_TILE_TREE := $(LG_BUILD)/tile_tree
-LG_TREE_LEF := $(LG_TILE_TREE)/lane_tile.lef
-LG_TREE_LIB_SS := $(LG_TILE_TREE)/lane_tile_ss.lib
-LG_TREE_LIB_FF := $(LG_TILE_TREE)/lane_tile_ff.lib
-LG_TREE_IN := $(LT_TREE).odb $(LT_TREE).sdc $(LG_FLOW)/tile_views.tcl
-LG_TREE_ENV := TILE_DB=$(LT_TREE).odb VIEW_SDC=$(LG_TILE_TREE)/lane_tile_views.sdc VIEW_DIR=$(LG_TILE_TREE)
-
-lamego_trig-tile-tree: $(LG_TREE_LIB_SS) $(LG_TREE_LIB_FF)
-
-$(LG_TILE_TREE).sum: $(LT_TREE).odb FORCE
-	$(call checksum,$(LG_TREE_IN),$(LG_TREE_ENV) $(TOOL_VERSIONS))
-
-$(LG_TREE_LIB_SS): $(LG_TILE_TREE).sum
-	@mkdir -p $(@D)
-	@echo "tile views: lane_tile with its clock tree, slow corner"
-	@{ echo 'set ::clock_tree_built 1'; grep -v '^ *set_driving_cell' $(LT_TREE).sdc; \
-		echo 'set_propagated_clock [all_clocks]'; } > $(LG_TILE_TREE)/lane_tile_views.sdc
-	@$(LG_TREE_ENV) VIEW_CORNER=ss $(PNR) $(LG_FLOW)/tile_views.tcl > $(LG_TILE_TREE)/views_ss.log 2>&1 \
-		|| { tail -20 $(LG_TILE_TREE)/views_ss.log; exit 1; }
-
-$(LG_TREE_LEF) $(LG_TILE_TREE)/lane_tile.v $(LG_TILE_TREE)/lane_tile_ss.spef: $(LG_TREE_LIB_SS)
-
-$(LG_TREE_LIB_FF): $(LG_TREE_LIB_SS)
-	@echo "tile views: lane_tile with its clock tree, fast corner"
-	@$(LG_TREE_ENV) VIEW_CORNER=ff $(PNR) $(LG_FLOW)/tile_views.tcl > $(LG_TILE_TREE)/views_ff.log 2>&1 \
-		|| { tail -20 $(LG_TILE_TREE)/views_ff.log; exit 1; }
-
-$(LG_TILE_TREE)/lane_tile_ff.spef: $(LG_TREE_LIB_FF)
 
 # Clock tree: trunk and row tree by hand, the control region's trees,
 # balance, then setup and hold repair with the tree views
@@ -252,21 +231,42 @@ $(LG_BUILD)/clock/lamego_trig.odb: $(LG_BUILD)/clock.sum
 $(LG_BUILD)/clock/lamego_trig.v $(LG_BUILD)/clock/lamego_trig_ss.spef $(LG_BUILD)/clock/lamego_trig_ff.spef: \
 	$(LG_BUILD)/clock/lamego_trig.odb
 
-# Flat timing after the tree: the top's netlist with its tree, and the
-# tile's netlist and parasitics from the tree views in every copy, with hold
-# at the fast corner too
-LG_TREE_FLAT := $(BUILD_DIR)/flat_clock
-LG_TREE_FLAT_ENV := FLAT_TOP_NETLIST=$(LG_BUILD)/clock/lamego_trig.v FLAT_TOP_SPEF=$(LG_BUILD)/clock/lamego_trig_ss.spef \
+# Global and detailed routing on M2 to M7, fill and extracted timing
+LG_ROUTE_IN := $(LG_BUILD)/clock/lamego_trig.def $(LG_TREE_LIB_SS) $(LG_TREE_LIB_FF) $(LG_TREE_LEF) \
+	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/route.tcl \
+	$(LG_FLOW)/setup.tcl $(TOOLS_DIR)/pnr_hooks.tcl
+
+lamego_trig-route: $(LG_BUILD)/route/lamego_trig.odb
+
+$(LG_BUILD)/route.sum: $(LG_BUILD)/clock/lamego_trig.odb FORCE
+	$(call checksum,$(LG_ROUTE_IN),$(LG_CLOCK_ENV) $(TOOL_VERSIONS))
+
+$(LG_BUILD)/route/lamego_trig.odb: $(LG_BUILD)/route.sum
+	@mkdir -p $(@D)
+	@echo "routing: lamego_trig"
+	@$(LG_CLOCK_ENV) STAGE=route $(PNR) $(FLOW_LIB)/route.tcl > $(@D)/route.log 2>&1 \
+		|| { tail -20 $(@D)/route.log; exit 1; }
+	@grep '^flow: stage' $(@D)/route.log
+
+$(LG_BUILD)/route/lamego_trig.def $(LG_BUILD)/route/lamego_trig.v $(LG_BUILD)/route/lamego_trig.spef: \
+	$(LG_BUILD)/route/lamego_trig.odb
+
+# Flat timing of the routed row: the top's netlist and extracted wires, and
+# the routed tile's netlist and extracted wires in every copy, with hold at
+# the fast corner too
+LG_ROUTED := $(LG_BUILD)/route/lamego_trig
+LG_TREE_FLAT := $(BUILD_DIR)/flat_route
+LG_TREE_FLAT_ENV := FLAT_KEY=lamego_trig_flat_route FLAT_TOP_NETLIST=$(LG_ROUTED).v FLAT_TOP_SPEF=$(LG_ROUTED).spef \
 	FLAT_TILE_NETLIST=$(LG_TILE_TREE)/lane_tile.v FLAT_TILE_SPEF=$(LG_TILE_TREE)/lane_tile_ss.spef \
-	FLAT_TOP_SPEF_FF=$(LG_BUILD)/clock/lamego_trig_ff.spef FLAT_TILE_SPEF_FF=$(LG_TILE_TREE)/lane_tile_ff.spef \
+	FLAT_TOP_SPEF_FF=$(LG_ROUTED).spef FLAT_TILE_SPEF_FF=$(LG_TILE_TREE)/lane_tile_ff.spef \
 	KIT_LIBS_SS="$(LG_LIBS_SS)" KIT_LIBS_FF="$(LG_LIBS_FF)" FLAT_PROPAGATED=1
-LG_TREE_FLAT_IN := $(LG_BUILD)/clock/lamego_trig.v $(LG_BUILD)/clock/lamego_trig_ss.spef \
-	$(LG_BUILD)/clock/lamego_trig_ff.spef $(LG_TILE_TREE)/lane_tile.v $(LG_TILE_TREE)/lane_tile_ss.spef \
-	$(LG_TILE_TREE)/lane_tile_ff.spef $(LG_SDC) scripts/flat_timing.tcl
+LG_TREE_FLAT_IN := $(LG_ROUTED).v $(LG_ROUTED).spef \
+	$(LG_ROUTED).spef $(LG_TILE_TREE)/lane_tile.v $(LG_TILE_TREE)/lane_tile_ss.spef \
+	$(LG_TILE_TREE)/lane_tile_ff.spef $(LG_SDC) scripts/flat_timing.tcl signoff/pending
 
-lamego_trig-clock-flat: $(LG_TREE_FLAT)/passed
+lamego_trig-route-flat: $(LG_TREE_FLAT)/passed
 
-$(LG_TREE_FLAT).sum: $(LG_BUILD)/clock/lamego_trig.odb $(LG_TREE_LIB_FF) FORCE
+$(LG_TREE_FLAT).sum: $(LG_ROUTED).odb $(LG_TREE_LIB_FF) FORCE
 	$(call checksum,$(LG_TREE_FLAT_IN),$(LG_TREE_FLAT_ENV) $(TOOL_VERSIONS))
 
 $(LG_TREE_FLAT)/passed: $(LG_TREE_FLAT).sum
@@ -277,19 +277,19 @@ $(LG_TREE_FLAT)/passed: $(LG_TREE_FLAT).sum
 	@grep '^flat:' $(@D)/flat.log
 	@touch $@
 
-# Insertion delay and skew to every register of the row, tiles included,
-# on the flat netlists, one corner a session
+# Insertion delay and skew to every register of the routed row, tiles
+# included, on the flat netlists, one corner a session
 LG_SKEW := $(BUILD_DIR)/skew
-skew_env = FLAT_TOP_NETLIST=$(LG_BUILD)/clock/lamego_trig.v FLAT_TOP_SPEF=$(LG_BUILD)/clock/lamego_trig_$(1).spef \
+skew_env = FLAT_TOP_NETLIST=$(LG_ROUTED).v FLAT_TOP_SPEF=$(LG_ROUTED).spef \
 	FLAT_TILE_NETLIST=$(LG_TILE_TREE)/lane_tile.v FLAT_TILE_SPEF=$(LG_TILE_TREE)/lane_tile_$(1).spef \
 	SKEW_LIBS="$(LG_LIBS_$(2))" SKEW_CORNER=$(1) SKEW_SDC=$(LG_SDC)
-LG_SKEW_IN := $(LG_BUILD)/clock/lamego_trig.v $(LG_BUILD)/clock/lamego_trig_ss.spef $(LG_BUILD)/clock/lamego_trig_ff.spef \
+LG_SKEW_IN := $(LG_ROUTED).v $(LG_ROUTED).spef $(LG_ROUTED).spef \
 	$(LG_TILE_TREE)/lane_tile.v $(LG_TILE_TREE)/lane_tile_ss.spef $(LG_TILE_TREE)/lane_tile_ff.spef \
-	$(LG_SDC) scripts/clock_skew.tcl
+	$(LG_SDC) scripts/clock_skew.tcl signoff/pending
 
 lamego_trig-skew: $(LG_SKEW)/passed
 
-$(LG_SKEW).sum: $(LG_BUILD)/clock/lamego_trig.odb $(LG_TREE_LIB_FF) FORCE
+$(LG_SKEW).sum: $(LG_ROUTED).odb $(LG_TREE_LIB_FF) FORCE
 	$(call checksum,$(LG_SKEW_IN),$(TOOL_VERSIONS))
 
 $(LG_SKEW)/passed: $(LG_SKEW).sum
@@ -304,7 +304,7 @@ $(LG_SKEW)/passed: $(LG_SKEW).sum
 	@touch $@
 
 # Show the skew check failing when one tile's clock pin arrives 150 ps late
-lamego_trig-skew-bad: $(LG_BUILD)/clock/lamego_trig.odb $(LG_TREE_LIB_SS)
+lamego_trig-skew-bad: $(LG_ROUTED).odb $(LG_TREE_LIB_SS)
 	@mkdir -p $(LG_SKEW)/late_tile
 	! $(call skew_env,ss,SS) SKEW_DIR=$(LG_SKEW)/late_tile SKEW_EDIT=tests/cases/lamego_trig_late_tile_clock.tcl \
 		$(PNR) scripts/clock_skew.tcl > $(LG_SKEW)/late_tile/skew.log 2>&1
@@ -313,3 +313,16 @@ lamego_trig-skew-bad: $(LG_BUILD)/clock/lamego_trig.odb $(LG_TREE_LIB_SS)
 
 clean-lamego_trig:
 	rm -rf $(LG_BUILD) $(LG_FLAT) $(LG_TREE_FLAT) $(LG_SKEW)
+
+# GDS: the routed DEF with the kit's cell layouts and the tile's GDS
+LG_GDS := $(LG_BUILD)/gds/lamego_trig.gds
+LG_TILE_GDS := $(BUILD_DIR)/lane_tile/gds/lane_tile.gds
+lamego_trig-gds: $(LG_GDS)
+
+$(LG_BUILD)/gds.sum: $(LG_ROUTED).odb $(LG_TILE_GDS) FORCE
+	$(call checksum,$(LG_ROUTED).def $(LG_TREE_LEF) $(LG_TILE_GDS) scripts/stream_gds.py,$(KIT_CELL_LEFS) $(KLAYOUT_VERSION))
+
+$(LG_GDS): $(LG_BUILD)/gds.sum
+	@mkdir -p $(@D)
+	$(KLAYOUT) -rd def=$(LG_ROUTED).def -rd out=$@ -rd macro_lefs=$(LG_TREE_LEF) -rd macro_gds=$(LG_TILE_GDS) \
+		-r scripts/stream_gds.py 2>&1 | tee $(@D)/gds.log

@@ -88,3 +88,9 @@ stitch_chain [lindex [port_bits scan_in] end] [lindex $outputs end] $port_flops
 
 # Buffer each output at its pin, now that the scan outputs are stitched
 buffer_ports -outputs
+
+# Let the repair that follows buffer the test pins' nets too. The constraints
+# hold scan_en and test_mode by case analysis, so repair would skip them, and
+# test_mode alone reaches all sixteen tiles along the row.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set restore_case_analysis 1

@@ -42,3 +42,12 @@ set scan_unscanned {*u_reset_sync.*}
 set chain_stripes 4
 set place_repair_timing 1
 set place_setup_margin 0
+
+# Routing
+# Fill each flavour's rows with its own fillers and decaps, as in the tile
+set fill_cells {}
+foreach flavour {L SL R} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}

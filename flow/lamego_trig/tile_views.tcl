@@ -20,7 +20,14 @@ read_db [setting TILE_DB]
 # timing model would otherwise count into every arc
 read_sdc [setting VIEW_SDC]
 source [file join [setting PLATFORM_DIR] setRC.tcl]
-estimate_parasitics -placement -spef_file [file join $views lane_tile_$corner.spef]
+set spef [file join $views lane_tile_$corner.spef]
+if {[info exists ::env(TILE_SPEF)] && $::env(TILE_SPEF) ne ""} {
+    # Take the routed tile's extracted wires
+    read_spef $::env(TILE_SPEF)
+    file copy -force $::env(TILE_SPEF) $spef
+} else {
+    estimate_parasitics -placement -spef_file $spef
+}
 
 write_timing_model -library_name lane_tile_$corner -cell_name lane_tile [file join $views lane_tile_$corner.lib]
 puts "tile views: wrote lane_tile_$corner.lib and lane_tile_$corner.spef"

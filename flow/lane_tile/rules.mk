@@ -29,9 +29,9 @@ LT_SYNTH_ENV := \
 # Layout stages run with these
 LT_PNR_ENV := BLOCK=lane_tile BLOCK_DIR=$(LT_FLOW) BUILD=$(LT_BUILD)
 
-.PHONY: lane_tile lane_tile-synth lane_tile-floorplan lane_tile-place lane_tile-clock lane_tile-route lane_tile-shift lane_tile-check lane_tile-check-bad lane_tile-image clean-lane_tile
+.PHONY: lane_tile lane_tile-gds lane_tile-synth lane_tile-floorplan lane_tile-place lane_tile-clock lane_tile-route lane_tile-shift lane_tile-check lane_tile-check-bad lane_tile-image clean-lane_tile
 all: lane_tile
-lane_tile: lane_tile-route lane_tile-shift lane_tile-check lane_tile-image
+lane_tile: lane_tile-route lane_tile-gds lane_tile-shift lane_tile-check lane_tile-image
 lane_tile-synth: $(LT_BUILD)/synth/lane_tile.v
 lane_tile-floorplan: $(LT_BUILD)/floorplan/lane_tile.odb
 lane_tile-place: $(LT_BUILD)/place/lane_tile.odb
@@ -132,3 +132,14 @@ $(LT_BUILD)/place/lane_tile.png: $(LT_BUILD)/place/lane_tile.odb scripts/tile_im
 
 clean-lane_tile:
 	rm -rf $(LT_BUILD)
+
+# GDS: the routed DEF with the kit's cell layouts
+LT_GDS := $(LT_BUILD)/gds/lane_tile.gds
+lane_tile-gds: $(LT_GDS)
+
+$(LT_BUILD)/gds.sum: $(LT_BUILD)/route/lane_tile.odb FORCE
+	$(call checksum,$(LT_BUILD)/route/lane_tile.def scripts/stream_gds.py,$(KIT_CELL_LEFS) $(KLAYOUT_VERSION))
+
+$(LT_GDS): $(LT_BUILD)/gds.sum
+	@mkdir -p $(@D)
+	$(KLAYOUT) -rd def=$(LT_BUILD)/route/lane_tile.def -rd out=$@ -r scripts/stream_gds.py 2>&1 | tee $(@D)/gds.log

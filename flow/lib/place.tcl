@@ -18,6 +18,10 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
+# Hold the test pins by case analysis again, where the block let repair
+# buffer their nets
+if {[info exists restore_case_analysis]} { read_constraints }
+
 # Repair setup on the placed wires, where the block asks for it
 if {$place_repair_timing} {
     estimate_parasitics -placement

@@ -15,19 +15,25 @@ global_route -congestion_report_file $report_dir/congestion.rpt
 # Route on the tracks, with the violations left in a report
 detailed_route -output_drc $report_dir/drc.rpt -droute_end_iter 64
 
-# Fill the rows, then time on the extracted wires
+# Fill the rows and connect the fill to the supplies
 filler_placement $fill_cells
 global_connect
 check_placement -verbose -report_file_name $report_dir/placement.rpt
-extract_parasitics -ext_model_file [file join [setting PLATFORM_DIR] rcx_patterns.rules]
 
-# Load the extracted wires through a SPEF, since timing does not see them
-# until then, and read the constraints again, so that the port budgets count
-# from the mean clock arrival on those wires as they do at sign-off
+# Save the routed database before extraction, which drops the router's
+# patches from the wires
+save_stage
+
+# Time on the extracted wires. Load them through a SPEF for each corner, since
+# timing does not see them until then, and read the constraints again, so that
+# the port budgets count from the mean clock arrival on those wires as they do
+# at sign-off.
+extract_parasitics -ext_model_file [file join [setting PLATFORM_DIR] rcx_patterns.rules]
 write_spef $stage_dir/$block.spef
-read_spef $stage_dir/$block.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $stage_dir/$block.spef
+}
 read_constraints
 set_propagated_clock [all_clocks]
 
 report_stage
-save_stage
