@@ -46,6 +46,10 @@ KIT_HOLD_CELLS := HB*xp67_ASAP7*
 OPENROAD := openroad -no_splash -threads 4 -exit
 OPENROAD_IMAGE := QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$(USER) $(OPENROAD)
 
+# Layout viewer in batch, which streams the GDS
+KLAYOUT := klayout -zz
+KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
+
 # Port budget helper of the sign-off command, sourced by the constraints
 SDC_HELPER_DIR := /opt/signoff
 
@@ -78,10 +82,11 @@ ci-function:
 ci-tile-function:
 	$(call signoff_run,lane_tile,ci_tile_function) --only lock,design,bench
 
-# Both levels at full size, as far as each goes, with the placed checks
+# Both levels at full size through detailed routing and GDS, with the placed
+# and routed checks
 ci-flow:
-	$(MAKE) lane_tile lane_tile-check-bad
-	$(MAKE) lamego_trig lamego_trig-check-bad lamego_trig-flat-bad lamego_trig-skew-bad
+	$(MAKE) lane_tile lane_tile-check-bad lane_tile-route-check
+	$(MAKE) lamego_trig lamego_trig-check-bad lamego_trig-flat-bad lamego_trig-skew-bad lamego_trig-route-check
 
 # Constraints and taps of each placed level
 ci-early: ci-flow
@@ -90,12 +95,25 @@ ci-early: ci-flow
 
 ci-checks: ci-flow
 	$(MAKE) checks checks-bad
+	$(MAKE) -j 3 lane_tile-route-check-bad lamego_trig-route-check-bad
 
 # The test command: the function checks beside the flow, then the checks on
 # its results and the equivalence of the last netlists with the RTL
 ci:
 	$(MAKE) -j 3 --output-sync=target ci-function ci-tile-function ci-flow
 	$(MAKE) ci-early ci-checks ci-equiv
+
+# Whole sign-off of both levels from this checkout, with the project's own
+# checks. The tile runs first, since the top's check of levels reads the
+# tile's run. Outside CI.
+.PHONY: signoff
+signoff:
+	$(MAKE) lane_tile lamego_trig
+	$(MAKE) lane_tile-route-check lamego_trig-route-check checks checks-bad ci-equiv
+	@status=0; \
+	signoff run signoff/lane_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/lane_tile || status=1; \
+	signoff run signoff/lamego_trig.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/lamego_trig || status=1; \
+	exit $$status
 
 help:
 	@echo "Blocks: $(BLOCKS)"

@@ -13,16 +13,19 @@ CHECK_TILE_SYNTH ?= $(BUILD_DIR)/lane_tile/synth/lane_tile.v
 CHECK_TOP_SYNTH ?= $(BUILD_DIR)/lamego_trig/synth/lamego_trig.v
 CHECK_TILE_PLACED ?= $(BUILD_DIR)/lane_tile/place/lane_tile.def
 CHECK_TILE_FINAL ?= $(BUILD_DIR)/lane_tile/route/lane_tile.def
-CHECK_TOP_PLACED ?= $(BUILD_DIR)/lamego_trig/place/lamego_trig.def
-CHECK_TILE_LEF ?= $(BUILD_DIR)/lamego_trig/tile/lane_tile.lef
-CHECK_SLACK_STAGES ?= lane_tile/place lane_tile/place/shift lane_tile/clock lane_tile/route lamego_trig/place lamego_trig/clock
+CHECK_TOP_FINAL ?= $(BUILD_DIR)/lamego_trig/route/lamego_trig.def
+CHECK_TILE_LEF ?= $(BUILD_DIR)/lamego_trig/tile_tree/lane_tile.lef
+CHECK_SLACK_STAGES ?= lane_tile/place lane_tile/place/shift lane_tile/clock lane_tile/route lamego_trig/place \
+	lamego_trig/clock lamego_trig/route
 
 .PHONY: checks checks-bad \
 	checks-xcheck checks-scan-tile checks-scan-top checks-vt checks-holdbuf checks-slack \
-	checks-xcheck-bad checks-scan-tile-bad checks-scan-top-bad checks-vt-bad checks-holdbuf-bad checks-slack-bad
+	checks-xcheck-bad checks-scan-tile-bad checks-scan-top-bad checks-vt-bad checks-holdbuf-bad checks-slack-bad \
+	checks-gds-bad
 
 checks: checks-xcheck checks-scan-tile checks-scan-top checks-vt checks-holdbuf checks-slack
-checks-bad: checks-xcheck-bad checks-scan-tile-bad checks-scan-top-bad checks-vt-bad checks-holdbuf-bad checks-slack-bad
+checks-bad: checks-xcheck-bad checks-scan-tile-bad checks-scan-top-bad checks-vt-bad checks-holdbuf-bad checks-slack-bad \
+	checks-gds-bad
 
 # Cell models. The platform has Verilog models of the RVT cells only, so the
 # LVT and SLVT cells take renamed copies, which have the same function.
@@ -65,11 +68,11 @@ checks-xcheck-bad: $(CHECK_CELLS)
 		--build $(CHECK_XCHECK_BAD) 2>&1 | tee $(CHECKS_DIR)/xcheck-bad.log
 	grep -q 'event_data is unknown while event_valid is high' $(CHECKS_DIR)/xcheck-bad.log
 
-# Scan shift through every chain of the placed tile, four-state
+# Scan shift through every chain of the routed tile, four-state
 CHECK_SCAN_TILE := $(CHECKS_DIR)/scan-tile
 checks-scan-tile: $(CHECK_CELLS)
 	@mkdir -p $(CHECK_SCAN_TILE)
-	SCAN_DEF=$(CHECK_TILE_PLACED) SCAN_NETLIST=$(CHECK_SCAN_TILE)/lane_tile.v \
+	SCAN_DEF=$(CHECK_TILE_FINAL) SCAN_NETLIST=$(CHECK_SCAN_TILE)/lane_tile.v \
 		$(CHECK_OPENROAD) scripts/scan_shift.tcl > $(CHECK_SCAN_TILE)/netlist.log 2>&1 \
 		|| { tail -5 $(CHECK_SCAN_TILE)/netlist.log; exit 1; }
 	SIM_COMMAND='$(SIM_COMMAND)' scripts/scan_shift.py --top lane_tile --netlist $(CHECK_SCAN_TILE)/lane_tile.v \
@@ -83,16 +86,16 @@ checks-scan-tile-bad: checks-scan-tile
 		--models $(CHECK_CELLS) --build $(CHECK_SCAN_TILE)-bad --timeout 300 2>&1 | tee $(CHECKS_DIR)/scan-tile-bad.log
 	grep -q 'FAIL chain 3: the pattern never reaches' $(CHECKS_DIR)/scan-tile-bad.log
 
-# Scan shift through the nine chains of the placed top with its sixteen
+# Scan shift through the nine chains of the routed top with its sixteen
 # tiles. The four-state run takes about six minutes at this size, so the
 # compiled run is used.
 CHECK_SCAN_TOP := $(CHECKS_DIR)/scan-top
 checks-scan-top: $(CHECK_CELLS)
 	@mkdir -p $(CHECK_SCAN_TOP)
-	SCAN_DEF=$(CHECK_TILE_PLACED) SCAN_NETLIST=$(CHECK_SCAN_TOP)/lane_tile.v \
+	SCAN_DEF=$(CHECK_TILE_FINAL) SCAN_NETLIST=$(CHECK_SCAN_TOP)/lane_tile.v \
 		$(CHECK_OPENROAD) scripts/scan_shift.tcl > $(CHECK_SCAN_TOP)/netlist.log 2>&1 \
 		|| { tail -5 $(CHECK_SCAN_TOP)/netlist.log; exit 1; }
-	MACRO_LEFS=$(CHECK_TILE_LEF) SCAN_DEF=$(CHECK_TOP_PLACED) SCAN_NETLIST=$(CHECK_SCAN_TOP)/lamego_trig.v \
+	MACRO_LEFS=$(CHECK_TILE_LEF) SCAN_DEF=$(CHECK_TOP_FINAL) SCAN_NETLIST=$(CHECK_SCAN_TOP)/lamego_trig.v \
 		$(CHECK_OPENROAD) scripts/scan_shift.tcl >> $(CHECK_SCAN_TOP)/netlist.log 2>&1 \
 		|| { tail -5 $(CHECK_SCAN_TOP)/netlist.log; exit 1; }
 	SIM_COMMAND='$(SIM_COMPILED_COMMAND)' scripts/scan_shift.py --top lamego_trig --unscanned '*u_reset_sync.*' \
@@ -109,12 +112,12 @@ checks-scan-top-bad: checks-scan-top
 		--models $(CHECK_CELLS) --build $(CHECK_SCAN_TOP)-bad --timeout 600 2>&1 | tee $(CHECKS_DIR)/scan-top-bad.log
 	grep -q 'FAIL chain 8: the pattern never reaches' $(CHECKS_DIR)/scan-top-bad.log
 
-# SLVT share of the routed tile, and of the placed top with every tile
+# SLVT share of the routed tile, and of the routed top with every tile
 # counted cell by cell
 checks-vt:
 	@mkdir -p $(CHECKS_DIR)
 	CHECK_DEF=$(CHECK_TILE_FINAL) $(CHECK_OPENROAD) scripts/vt_share.tcl 2>&1 | tee $(CHECKS_DIR)/vt-tile.log | grep '^vt:'
-	CHECK_DEF=$(CHECK_TOP_PLACED) MACRO_LEFS=$(CHECK_TILE_LEF) MACRO_DEFS=$(CHECK_TILE_FINAL) \
+	CHECK_DEF=$(CHECK_TOP_FINAL) MACRO_LEFS=$(CHECK_TILE_LEF) MACRO_DEFS=$(CHECK_TILE_FINAL) \
 		$(CHECK_OPENROAD) scripts/vt_share.tcl 2>&1 | tee $(CHECKS_DIR)/vt-top.log | grep '^vt:'
 
 # Fail on a DEF with 40% SLVT cells, and on a missing DEF
@@ -125,11 +128,14 @@ checks-vt-bad:
 	! CHECK_DEF=$(CHECKS_DIR)/missing.def $(CHECK_OPENROAD) scripts/vt_share.tcl 2>&1 | tee $(CHECKS_DIR)/vt-missing.log
 	grep -q 'FAIL missing input' $(CHECKS_DIR)/vt-missing.log
 
-# Hold buffer area of the routed tile. The top is not yet repaired for hold.
+# Hold buffer area of the routed tile and of the top's own cells
 checks-holdbuf:
 	@mkdir -p $(CHECKS_DIR)
 	CHECK_DEF=$(CHECK_TILE_FINAL) $(CHECK_OPENROAD) scripts/hold_buffers.tcl 2>&1 | tee $(CHECKS_DIR)/holdbuf-tile.log \
 		| grep '^hold:'
+	CHECK_DEF=$(CHECK_TOP_FINAL) MACRO_LEFS=$(CHECK_TILE_LEF) MACRO_DEFS=$(CHECK_TILE_FINAL) \
+		$(CHECK_OPENROAD) scripts/hold_buffers.tcl 2>&1 \
+		| tee $(CHECKS_DIR)/holdbuf-top.log | grep '^hold:'
 
 # Fail on a DEF whose hold delay cells take a quarter of the area, and on a
 # missing DEF
@@ -157,3 +163,116 @@ checks-slack-bad:
 	! scripts/check_slack.py lane_tile place --summary tests/cases/checks/slack_summary.txt \
 		--pending tests/cases/checks/slack_pending 2>&1 | tee $(CHECKS_DIR)/slack-bad.log
 	grep -q 'FAIL setup: worst slack -12.4 ps' $(CHECKS_DIR)/slack-bad.log
+
+# Fail to stream a DEF that places a cell with no layout
+checks-gds-bad:
+	@mkdir -p $(CHECKS_DIR)
+	! $(KLAYOUT) -rd def=tests/cases/checks/gds_no_layout.def -rd out=$(CHECKS_DIR)/gds-bad.gds \
+		-r scripts/stream_gds.py 2>&1 | tee $(CHECKS_DIR)/gds-bad.log
+	grep -q 'FAIL gds_no_layout places cells that no given GDS file draws: INVx9_ASAP7_75t_L' $(CHECKS_DIR)/gds-bad.log
+	test ! -e $(CHECKS_DIR)/gds-bad.gds
+# Routed layout check of each level, after detailed routing: constraints,
+# placement, macros, supplies, wires and the router's violations, then the
+# stage's slack against the pending list. Each -bad target passes only when
+# the check fails on every bad input for the expected reason.
+
+ROUTE_CHECK_DIR ?= $(BUILD_DIR)/route_check
+ROUTE_CHECK := scripts/check_route.tcl
+
+.PHONY: lane_tile-route-check lane_tile-route-check-bad lamego_trig-route-check lamego_trig-route-check-bad
+
+# Run the check and the slack of a level's routing stage, and fail after both
+# if either fails: $(call route_check,BLOCK,ENV)
+define route_check
+	@mkdir -p $(ROUTE_CHECK_DIR)/$(1)
+	@status=0; \
+	$(2) $(OPENROAD) $(ROUTE_CHECK) > $(ROUTE_CHECK_DIR)/$(1)/check.log 2>&1 || status=1; \
+	grep '^route_check:' $(ROUTE_CHECK_DIR)/$(1)/check.log || status=1; \
+	grep -q '^route_check: passed$$' $(ROUTE_CHECK_DIR)/$(1)/check.log || status=1; \
+	scripts/check_slack.py $(1) route --build $(BUILD_DIR) || status=1; \
+	exit $$status
+endef
+
+# Bad inputs, each with the check's settings and the line it must print
+route_bad_env.wire_removed := ROUTE_CHECK_EDIT=tests/cases/route_wire_removed.tcl
+route_bad_line.wire_removed := FAIL unrouted 1 signal nets with pins have no wire
+route_bad_env.wire_cut := ROUTE_CHECK_EDIT=tests/cases/route_wire_cut.tcl
+route_bad_line.wire_cut := FAIL opens 1 nets leave pins apart
+route_bad_env.supply_pin_off := ROUTE_CHECK_EDIT=tests/cases/route_supply_pin_off.tcl
+route_bad_line.supply_pin_off := FAIL supply_pins 1 supply pins off VDD and VSS
+route_bad_env.rail_cut := ROUTE_CHECK_EDIT=tests/cases/route_rail_cut.tcl
+route_bad_line.rail_cut := FAIL power_VDD 2 shapes and
+route_bad_env.register_unclocked := ROUTE_CHECK_EDIT=tests/cases/route_register_unclocked.tcl
+route_bad_line.register_unclocked := FAIL setup There is 1 unclocked register/latch pin
+route_bad_env.filler_overlap := ROUTE_CHECK_EDIT=tests/cases/route_filler_overlap.tcl
+route_bad_line.filler_overlap := FAIL placement .*Overlap check failed
+route_bad_env.drc_short := ROUTE_CHECK_DRC=tests/cases/route_drc_short.rpt
+route_bad_line.drc_short := FAIL drc 1 violations in tests/cases/route_drc_short.rpt: 1 Short
+route_bad_env.drc_unreadable := ROUTE_CHECK_DRC=tests/cases/route_unmatched_port.sdc
+route_bad_line.drc_unreadable := FAIL drc cannot read tests/cases/route_unmatched_port.sdc at line 1
+route_bad_env.tile_off_grid := ROUTE_CHECK_EDIT=tests/cases/lamego_trig_tile_off_grid.tcl
+route_bad_line.tile_off_grid := FAIL macros tile.*off the 0.054 by 0.270 um site grid
+route_bad_env.tile_on_tile := ROUTE_CHECK_EDIT=tests/cases/lamego_trig_tile_on_tile.tcl
+route_bad_line.tile_on_tile := FAIL macros tile.*overlaps tile
+
+# Run the check on one bad input: $(call route_check_bad,BLOCK,CASE,ENV)
+define route_check_bad
+	@mkdir -p $(ROUTE_CHECK_DIR)/$(1)/bad
+	! $(3) $(route_bad_env.$(2)) $(OPENROAD) $(ROUTE_CHECK) > $(ROUTE_CHECK_DIR)/$(1)/bad/$(2).log 2>&1
+	@grep '^route_check: FAIL' $(ROUTE_CHECK_DIR)/$(1)/bad/$(2).log
+	@grep -q '^route_check: $(route_bad_line.$(2))' $(ROUTE_CHECK_DIR)/$(1)/bad/$(2).log
+endef
+
+# Lane tile
+LT_ROUTE_CHECK_ENV := ROUTE_CHECK_DEF=$(LT_BUILD)/route/lane_tile.def ROUTE_CHECK_SDC=$(LT_BUILD)/route/lane_tile.sdc \
+	ROUTE_CHECK_DRC=$(LT_BUILD)/route/reports/drc.rpt
+
+lane_tile-route-check: $(LT_BUILD)/route/lane_tile.odb
+	$(call route_check,lane_tile,$(LT_ROUTE_CHECK_ENV))
+
+# One target for each bad input, so that they can run side by side. The
+# unreadable DRC report is a file in another format, the constraints case
+# adds an SDC line whose port matches nothing, and the last case gives no
+# DRC report at all.
+LT_ROUTE_BAD := wire_removed wire_cut supply_pin_off rail_cut register_unclocked filler_overlap drc_short drc_unreadable
+LT_ROUTE_BAD_TARGETS := $(addprefix lane_tile-route-bad-,$(LT_ROUTE_BAD) unmatched_port drc_missing)
+.PHONY: $(LT_ROUTE_BAD_TARGETS)
+lane_tile-route-check-bad: $(LT_ROUTE_BAD_TARGETS)
+
+$(addprefix lane_tile-route-bad-,$(LT_ROUTE_BAD)): lane_tile-route-bad-%: $(LT_BUILD)/route/lane_tile.odb
+	$(call route_check_bad,lane_tile,$*,$(LT_ROUTE_CHECK_ENV))
+
+lane_tile-route-bad-unmatched_port: $(LT_BUILD)/route/lane_tile.odb
+	@mkdir -p $(ROUTE_CHECK_DIR)/lane_tile/bad
+	! $(LT_ROUTE_CHECK_ENV) ROUTE_CHECK_SDC="$(LT_BUILD)/route/lane_tile.sdc tests/cases/route_unmatched_port.sdc" \
+		$(OPENROAD) $(ROUTE_CHECK) > $(ROUTE_CHECK_DIR)/lane_tile/bad/unmatched_port.log 2>&1
+	@grep '^route_check: FAIL' $(ROUTE_CHECK_DIR)/lane_tile/bad/unmatched_port.log
+	@grep -q '^route_check: FAIL sdc 2 warnings while reading: .*lane_strap' $(ROUTE_CHECK_DIR)/lane_tile/bad/unmatched_port.log
+
+lane_tile-route-bad-drc_missing: $(LT_BUILD)/route/lane_tile.odb
+	@mkdir -p $(ROUTE_CHECK_DIR)/lane_tile/bad
+	! $(LT_ROUTE_CHECK_ENV) ROUTE_CHECK_DRC=$(ROUTE_CHECK_DIR)/lane_tile/bad/missing.rpt \
+		$(OPENROAD) $(ROUTE_CHECK) > $(ROUTE_CHECK_DIR)/lane_tile/bad/drc_missing.log 2>&1
+	@grep '^route_check: FAIL' $(ROUTE_CHECK_DIR)/lane_tile/bad/drc_missing.log
+	@grep -q '^route_check: FAIL drc no report' $(ROUTE_CHECK_DIR)/lane_tile/bad/drc_missing.log
+
+# Top, with the tiles as hard macros by their views from the routed tile. The
+# port budgets name an RVT buffer, so the top's Liberty files are read.
+# The reset pins have no input delay, since they are asynchronous, and the
+# functional constraints cut the scan data inputs by a false path; both are
+# explained in the top's SDC.
+LG_ROUTE_EXEMPT := rst_n reg_rst_n tile*/scan_in* *u_main_sync.first*/SI
+LG_ROUTE_CHECK_ENV := ROUTE_CHECK_DEF=$(LG_BUILD)/route/lamego_trig.def ROUTE_CHECK_SDC=$(LG_BUILD)/route/lamego_trig.sdc \
+	ROUTE_CHECK_DRC=$(LG_BUILD)/route/reports/drc.rpt KIT_LIBS_SS="$(LG_LIBS_SS)" \
+	MACRO_LEFS=$(LG_TREE_LEF) MACRO_LIBS_SS=$(LG_TREE_LIB_SS) ROUTE_CHECK_EXEMPT="$(LG_ROUTE_EXEMPT)"
+
+lamego_trig-route-check: $(LG_BUILD)/route/lamego_trig.odb $(LG_TREE_LIB_SS)
+	$(call route_check,lamego_trig,$(LG_ROUTE_CHECK_ENV))
+
+# Tile 5 half a site off the grid, and tile 6 on the right half of tile 5
+LG_ROUTE_BAD := tile_off_grid tile_on_tile
+.PHONY: $(addprefix lamego_trig-route-bad-,$(LG_ROUTE_BAD))
+lamego_trig-route-check-bad: $(addprefix lamego_trig-route-bad-,$(LG_ROUTE_BAD))
+
+$(addprefix lamego_trig-route-bad-,$(LG_ROUTE_BAD)): lamego_trig-route-bad-%: $(LG_BUILD)/route/lamego_trig.odb $(LG_TREE_LIB_SS)
+	$(call route_check_bad,lamego_trig,$*,$(LG_ROUTE_CHECK_ENV))

@@ -91,15 +91,45 @@ if {$sdc_error ne ""} {
 
 # Unconstrained endpoints, unclocked registers, loops. The command returns 1
 # when it finds nothing, and its report must then be empty.
+# The level may exempt names that its constraints leave untimed on purpose
+# (asynchronous reset pins, scan data under a false path), each with its
+# reason in the SDC. A warning is dropped only when every name under it is
+# exempt.
 lassign [quietly {check_setup -verbose}] stopped clean text
 puts -nonewline $text
+set exempt [expr {[info exists ::env(ROUTE_CHECK_EXEMPT)] ? $::env(ROUTE_CHECK_EXEMPT) : ""}]
+proc is_exempt {name} {
+    foreach pattern $::exempt {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+set kept {}
+set header ""
+set names {}
+foreach line [concat [split $text \n] [list "-"]] {
+    if {[regexp {^\s+(\S+)$} $line -> name] && $header ne ""} {
+        lappend names $name
+        continue
+    }
+    if {$header ne ""} {
+        set open [lmap name $names { expr {[is_exempt $name] ? [continue] : $name} }]
+        if {![llength $names] || [llength $open]} { lappend kept "$header [join $open { }]" }
+    }
+    set header ""
+    set names {}
+    if {$line eq "-" || [string trim $line] eq ""} continue
+    set header [regsub {^Warning: } $line ""]
+}
 if {$stopped} {
     verdict setup 0 "check_setup stopped: $clean"
-} elseif {$clean ne "1" || [llength [messages $text]]} {
-    set found [lmap line [messages $text {^\S}] { regsub {^Warning: } $line "" }]
-    verdict setup 0 [expr {[llength $found] ? [join $found " "] : "check_setup returned $clean"}]
+} elseif {[llength $kept]} {
+    verdict setup 0 [join $kept " "]
+} elseif {$clean ne "1" && ![llength $exempt]} {
+    verdict setup 0 "check_setup returned $clean"
 } else {
-    verdict setup 1 "[sta::endpoint_count] endpoints, none unconstrained, no unclocked register or loop"
+    set note [expr {[llength $exempt] ? ", names exempt by the level: $exempt" : ""}]
+    verdict setup 1 "[sta::endpoint_count] endpoints, none unconstrained, no unclocked register or loop$note"
 }
 
 # Legal cell placement
@@ -322,15 +352,18 @@ proc open_pins {net} {
         if {$ax == $bx} { dict lappend lines [list $layer x $ax] [list [expr {min($ay, $by)}] [expr {max($ay, $by)}] $a] }
         if {$ay == $by} { dict lappend lines [list $layer y $ay] [list [expr {min($ax, $bx)}] [expr {max($ax, $bx)}] $a] }
     }
+    # A via's metal reaches past its centre, and a wire past its end point,
+    # so a point within two wire widths of a line's end joins it
     set layer_nodes [dict create]
     foreach node $nodes {
         lassign $node layer x y
         dict lappend layer_nodes $layer $node
+        set reach [expr {2 * [[$::tech findLayer $layer] getWidth]}]
         foreach {axis fixed along} [list x $x $y y $y $x] {
             if {![dict exists $lines [list $layer $axis $fixed]]} continue
             foreach span [dict get $lines [list $layer $axis $fixed]] {
                 lassign $span low high member
-                if {$along >= $low && $along <= $high} { join_nodes $node $member }
+                if {$along >= $low - $reach && $along <= $high + $reach} { join_nodes $node $member }
             }
         }
     }

@@ -13,6 +13,26 @@ proc fail {message} {
     lappend ::failures $message
 }
 
+# Negative slack passes only where the pending list names it, under
+# FLAT_KEY_setup_wns_ps or FLAT_KEY_hold_wns_ps, and a row whose figure is
+# met must go
+set pending_keys {}
+set pending_file [open [expr {[info exists ::env(FLAT_PENDING)] ? $::env(FLAT_PENDING) : "signoff/pending"}]]
+foreach line [split [read $pending_file] \n] {
+    if {[regexp {^\s*([^#\s]\S*)} $line -> key]} { lappend pending_keys $key }
+}
+close $pending_file
+proc judge {kind slack} {
+    set key [setting FLAT_KEY]_${kind}_wns_ps
+    if {$slack < 0 && $key ni $::pending_keys} {
+        fail [format "%s worst slack %.1f ps, and %s is not in the pending list" $kind $slack $key]
+    } elseif {$slack < 0} {
+        puts [format "flat: OPEN %s worst slack %.1f ps, listed as %s" $kind $slack $key]
+    } elseif {$key in $::pending_keys} {
+        fail "$key is in the pending list, but the figure is met"
+    }
+}
+
 # Read the cells at the slow corner, and at the fast one where its
 # parasitics are given, the tile's netlist for all sixteen copies and the
 # top's netlist
@@ -96,6 +116,7 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digit
 set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]
 puts [format "flat: setup worst slack %.1f ps, total negative slack %.1f ps" $setup_wns $setup_tns]
+judge setup $setup_wns
 
 # Report the worst paths that cross a tile boundary
 set boundary {}
@@ -158,6 +179,7 @@ close $legs_report
 # the named legs, where the fast corner is read
 if {"ff" in $corners} {
     puts [format "flat: hold worst slack at FF %.1f ps" [worst_slack -min -scene ff]]
+    judge hold [worst_slack -min -scene ff]
     report_checks -path_delay min -scenes ff -through $boundary -group_path_count 20 -endpoint_path_count 1 \
         -fields {slew capacitance fanout} -digits 1 > $out/boundary_hold.rpt
     set crossing [worst_path [find_timing_paths -path_delay min -scenes ff -through $boundary]]
