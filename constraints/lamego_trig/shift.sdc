@@ -89,8 +89,3 @@ set_false_path -hold -from $command -to [get_clocks clk]
 set read_data [crossing_cells {*u_registers.read_data*}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $read_data -to [get_clocks reg_clk]
 set_false_path -hold -from $read_data -to [get_clocks reg_clk]
-
-# Resets
-# The tester holds both reset pins steady while it shifts, so their removal
-# and hold checks at the reset synchronizers do not apply in this mode
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
