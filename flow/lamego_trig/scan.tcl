@@ -89,6 +89,18 @@ stitch_chain [lindex [port_bits scan_in] end] [lindex $outputs end] $port_flops
 # Buffer each output at its pin, now that the scan outputs are stitched
 buffer_ports -outputs
 
+# Put a delay cell behind the register port's reset pin and the ninth
+# chain's scan input. Their first flops stand beside the pins on reg_clk, and
+# in the shift mode both pins may change as the tester clock rises, which
+# reaches those flops about 70 ps later. The cell is also the scan input's
+# port buffer, since the chain was stitched after the input buffers.
+foreach port {reg_rst_n scan_in[8]} {
+    set name port_delay_[string map {[ _ ] ""} $port]
+    set cell [insert_buffer -buffer_cell HB3xp67_ASAP7_75t_L -net [get_name [get_nets -of_objects [get_ports $port]]] \
+        -buffer_name $name -net_name $name]
+    set_dont_touch $cell
+}
+
 # Let the repair that follows buffer the test pins' nets too. The constraints
 # hold scan_en and test_mode by case analysis, so repair would skip them, and
 # test_mode alone reaches all sixteen tiles along the row.

@@ -39,6 +39,9 @@ set clock_max_skew 40
 set clock_max_slew 60
 set clock_setup_margin 0
 set clock_hold_margin 4
+# Paths under 10 ps of slack after setup repair take SLVT cells, which
+# leaves room for the routed wires
+set vt_swap_margin 10
 
 # Routing
 # Fill each flavour's rows with its own fillers and decaps, since the

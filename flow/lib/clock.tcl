@@ -20,7 +20,14 @@ set_propagated_clock [all_clocks]
 # Repair setup, then hold, and measure the cells that hold repair adds
 estimate_parasitics -placement
 hook clock_repair
+hold_cells 0
 repair_timing -setup -setup_margin $clock_setup_margin
+
+# Swap the paths still short of the block's margin to SLVT, where it asks
+if {[info exists vt_swap_margin]} {
+    puts "flow: [swap_to_slvt $vt_swap_margin 3] cells swapped to SLVT on paths under $vt_swap_margin ps"
+}
+hold_cells 1
 set area_before_hold [cell_area]
 set cells_before_hold [dict create]
 foreach cell [get_cells *] { dict set cells_before_hold [get_full_name $cell] 1 }

@@ -34,6 +34,43 @@ proc read_kit {} {
     if {[setting KIT_HOLD_CELLS ""] ne ""} { unset_dont_use [setting KIT_HOLD_CELLS] }
 }
 
+# Keep the hold delay cells out of setup repair, which would otherwise take
+# them as buffers, or give them back for hold repair
+proc hold_cells {use} {
+    if {[setting KIT_HOLD_CELLS ""] eq ""} return
+    if {$use} { unset_dont_use [setting KIT_HOLD_CELLS] } else { set_dont_use [setting KIT_HOLD_CELLS] }
+}
+
+# Swap the LVT cells of the paths still under the margin at SS for their SLVT
+# twins, which have the same footprint, a few rounds at most, and return the
+# number swapped
+proc swap_to_slvt {margin rounds} {
+    set swapped 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set cells [dict create]
+        foreach path [find_timing_paths -path_delay max -scene ss -group_path_count 2000 -endpoint_path_count 1 \
+                -slack_max $margin] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin is_port]} continue
+                set cell [get_cells -of_objects $pin]
+                set master [get_property $cell ref_name]
+                if {![string match *_ASAP7_75t_L $master]} continue
+                dict set cells [get_full_name $cell] [string map {_ASAP7_75t_L _ASAP7_75t_SL} $master]
+            }
+        }
+        if {![dict size $cells]} break
+        dict for {name master} $cells {
+            if {[llength [get_lib_cells -quiet */$master]]} {
+                replace_cell [get_cells $name] $master
+                incr swapped
+            }
+        }
+        estimate_parasitics -placement
+    }
+    return $swapped
+}
+
 # Open the netlist of synthesis, or the database of an earlier stage
 proc open_netlist {netlist} {
     read_verilog $netlist

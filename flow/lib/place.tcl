@@ -15,6 +15,7 @@ set stitch [file join $block_dir scan.tcl]
 if {[file exists $stitch]} { source $stitch }
 
 estimate_parasitics -placement
+hold_cells 0
 repair_design
 detailed_placement
 
