@@ -352,13 +352,11 @@ proc open_pins {net} {
         if {$ax == $bx} { dict lappend lines [list $layer x $ax] [list [expr {min($ay, $by)}] [expr {max($ay, $by)}] $a] }
         if {$ay == $by} { dict lappend lines [list $layer y $ay] [list [expr {min($ax, $bx)}] [expr {max($ax, $bx)}] $a] }
     }
-    # A via's metal reaches past its centre, and a wire past its end point,
-    # so a point within two wire widths of a line's end joins it
     set layer_nodes [dict create]
     foreach node $nodes {
         lassign $node layer x y
         dict lappend layer_nodes $layer $node
-        set reach [expr {2 * [[$::tech findLayer $layer] getWidth]}]
+        set reach 0
         foreach {axis fixed along} [list x $x $y y $y $x] {
             if {![dict exists $lines [list $layer $axis $fixed]]} continue
             foreach span [dict get $lines [list $layer $axis $fixed]] {
@@ -370,6 +368,7 @@ proc open_pins {net} {
 
     # Join each pin to the wire that touches it
     set open {}
+    set touching {}
     set pieces [dict create]
     foreach pin [pin_shapes $net] {
         lassign $pin name shapes
@@ -404,7 +403,14 @@ proc open_pins {net} {
                 }
             }
         }
-        if {$touched} { dict lappend pieces [root $key] $name } else { lappend open $name }
+        if {$touched} { lappend touching [list $key $name] } else { lappend open $name }
+    }
+
+    # Group the pins by piece once every pin has joined, since a pin can join
+    # two pieces of wire that met no other way
+    foreach entry $touching {
+        lassign $entry key name
+        dict lappend pieces [root $key] $name
     }
     set largest {}
     dict for {piece names} $pieces {
