@@ -188,7 +188,9 @@ Results so far
 ==============
 
 Every testbench run passes on the RTL, in the sign-off command's bench check at
-both levels. The layout figures come from the records in ``runs/``.
+both levels. The layout figures come from the records in ``runs/``, the last
+from record 08 (commit 86cf588), where both levels are routed and the
+sign-off command was run in full on each.
 
 .. list-table::
    :header-rows: 1
@@ -199,12 +201,13 @@ both levels. The layout figures come from the records in ``runs/``.
    * - 1
      - The four-state reset check passes on the RTL, on the RTL with the
        synthesized tile and on the synthesized top: no control output is
-       unknown from cycle 0 on. ``reset_main`` passes. The runs of the
-       netlists from random start states (sign-off gate simulation) have not
-       been run yet. Note that the four-state check still passes when the
-       recursion loop registers lose their reset, because the flush with the
-       configuration at its defaults (all coefficients 0) clears the loop.
-       No test shows that the loop reset is needed.
+       unknown from cycle 0 on. ``reset_main`` passes, and the sign-off gate
+       simulation of the synthesized and routed netlists passes from three
+       random start states and from all ones at both levels. Note that the
+       four-state check still passes when the recursion loop registers lose
+       their reset, because the flush with the configuration at its defaults
+       (all coefficients 0) clears the loop. No test shows that the loop
+       reset is needed.
    * - 2, S6
      - ``fraction`` passes, including the case num = den < 0.
    * - 3, S3
@@ -216,35 +219,36 @@ both levels. The layout figures come from the records in ``runs/``.
      - ``sequence`` passes.
    * - 6, S1
      - ``regcdc``, ``reset_main`` and ``reset_reg`` pass. The sign-off
-       crossing check has not been run yet.
+       crossing check passes at the top with every crossing listed: the
+       request, acknowledge and reset-state synchronizers, the held command
+       and read data, and the two reset pins. The reset assertion into the
+       main domain and the scan data are listed under the scheme that is
+       taken on its reason alone, so their structure is not verified.
    * - 7
-     - The scan shift check passes on the placed top through all nine chains
-       (6,269 to 6,286 flops on each main clock chain, 74 on the register
-       clock chain). Only the four reset synchronizer flops are off the
-       chains. The shift runs in two-state simulation.
+     - The scan shift check passes on the routed top through all nine
+       chains (2,356 of the top's 2,360 flops and all 47,952 tile flops on
+       chains). Only the four reset synchronizer flops are off the chains.
+       The shift runs in two-state simulation.
    * - 8
-     - Flat timing of the placed row at SS with ideal clocks passes every
-       named leg, with the worst boundary path at +24 ps, after each slot was
-       given one SLVT boundary cell (record on the flat wrap legs). After the
-       top's clock tree, with propagated clocks, the crossing-pair leg from
-       lane 8 to lane 0 misses by 52.4 ps and the stage 1 wrap leg by 37.0 ps.
-       The other named legs pass (stage 8 wrap +2.5 ps, results from lane 0
-       +19.0 ps), and every leg holds by 170 ps or more at FF. The clock's
-       share of each leg is within the 56 ps of the budget, so the misses lie
-       in the launch and capture inside the tiles (records 06 and 07). The
-       SLVT share is 21.6%.
+     - Flat timing of the routed row at SS and FF with extracted wires and
+       propagated clocks meets setup (+7.2 ps) and hold (+1.9 ps). The worst
+       path across a tile boundary has +52.3 ps (wrap slot 0 of stage 1,
+       lane 8 to lane 0), the crossing pair +57.5 ps, the stage 8 wrap leg
+       +90.2 ps and the results from lane 0 +94.0 ps. The tile's own port
+       budgets are still missed inside the tile (-14.5 ps output setup and
+       -25.5 ps setup at sign-off), so the tile does not pass slack
+       (record 08).
    * - 9
-     - After the top's clock tree, the port registers lie within 27.7 ps of
-       their mean arrival at SS and 28.5 ps at FF, inside the 30 ps of the
-       specification, and the insertion delay is 572.6 ps with 62.4 ps of
-       skew (placement estimates). The sign-off port skew check has not been
-       run yet.
+     - After routing, the port registers lie within 21.9 ps of their mean
+       arrival at SS and 19.7 ps at FF, inside the 30 ps of the
+       specification, and the insertion delay is 532.7 ps with 62.8 ps of
+       skew at SS. The sign-off port skew check is in the top's run
+       (record 08).
    * - 10
-     - At the tile's placement the worst paths all end at wrap outputs
-       (-19.2 ps), so the gain stage is not among them. ``FIGURE
-       latency_cycles`` is 29.
+     - The gain stage is not among the worst paths of the routed tile, which
+       end at the lateral ports. ``FIGURE latency_cycles`` is 29.
    * - 11
      - ``midstream`` passes.
    * - 12
-     - At the tile's placement the interpolator is not among the worst paths,
-       which all end at wrap outputs.
+     - The interpolator's worst path inside the routed tile has +13.7 ps at
+       SS, after its cells were swapped to SLVT (record 08).

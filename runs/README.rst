@@ -164,6 +164,37 @@ counted as macros at the top. The record of each run says what was learned.
      - 
      - 
 
+   * - 08
+     - 86cf588
+     - lane_tile
+     - detailed routing, extracted
+     - -34.9
+     - -4,459
+     - +0.8
+     - none left
+     - 0
+     - 3,404
+   * - 08
+     - 86cf588
+     - lamego_trig
+     - detailed routing, extracted
+     - +3.2 (tile views)
+     - 0
+     - +3.5
+     - none left
+     - 0
+     - 90,684
+   * - 08
+     - 86cf588
+     - row, flat
+     - detailed routing, extracted
+     - +7.2
+     - 0
+     - +1.9
+     - 
+     - 
+     - 
+
 Records
 -------
 
@@ -179,6 +210,9 @@ Records
   skew, and flat timing with propagated clocks.
 - ``07_tile_hold_feedthroughs.rst``: hold delay cells moved off the tile's
   feedthroughs, and the flat legs after the top's tree.
+- ``08_first_full_pass.rst``: both levels routed and streamed to GDS, the
+  lateral budget on the measured tree, port buffers, and the first full
+  sign-off runs.
 
 Pictures
 --------
@@ -186,7 +220,10 @@ Pictures
 ``img/lane_tile_place.png`` (``scripts/tile_image.tcl``) and
 ``img/lamego_trig_place.png`` (``scripts/top_picture.tcl``) are written by the
 flow from the placed DEF of each level (``make lane_tile-image`` and
-``make lamego_trig-image``) and copied here.
+``make lamego_trig-image``) and copied here. ``img/lane_tile_route.png`` and
+``img/lamego_trig_route.png`` are written by the same scripts from the routed
+DEF of each level (``IMAGE_DEF=build/LEVEL/route/LEVEL.def``), at commit
+86cf588.
 
 Sign-off excerpts
 -----------------
