@@ -14,7 +14,7 @@ from lamego_model import (  # noqa: E402
     MODE_HIGHPASS, REG_APPLY, REG_APPLY_STAMP_HI, REG_APPLY_STAMP_LO, REG_CONTROL,
     REG_DROP_COUNT, REG_FIFO_LEVEL, REG_HOLDOFF, REG_ID, REG_TIME_HI, REG_TIME_LO,
     RESET_CYCLES, SOURCE_BASE, SOURCES, EventFifo, Lamego, Registers, Setting, SourceSetting,
-    apply_boundary, pole_setting, signed16)
+    apply_boundary, mac, pole_setting, signed16)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
@@ -1201,10 +1201,97 @@ def case_reset_reg():
     return case
 
 
+def case_rounding():
+    case = Case("rounding", 1111, 1500, "one slow crossing a cycle with stage 16 operands at a rounding edge")
+    rng = case.rng
+
+    # Stage 16 alone, with a small gain so that one step of the input moves f by about 17 LSB.
+    # f[n] = v0(x[n]) + p(x[n-16]) exactly, which lets the cases be chosen per lane.
+    setting = SourceSetting(g=0x10F, c16=0xF87, high=37, low=37)
+    start = case.epoch_start(0)
+
+    def v0(x):
+        return mac(x * 256, setting.g, 0)
+
+    def residue(x):
+        return (v0(x) * setting.c16 + 2048) % 4096
+
+    def f(x, operand):
+        return mac(v0(operand), setting.c16, v0(x))
+
+    # Operands whose product lies within 1/64 LSB of a rounding edge, on either side, so that an
+    # error of 64 or more in the low partial products moves u.
+    edge = [x for x in range(-128, 128) if residue(x) < 64 or residue(x) >= 4096 - 64]
+    case.fill(0, case.length, constant(127))
+    case.configure({0: setting}, holdoff=16, control=1)
+    first = case.apply()
+
+    # From the apply on, arm in lane L - 1 and fire in lane L of every cycle, each with a
+    # crossing under 40 LSB, and hold the other lanes above the threshold.
+    previous = list(case.samples[first - 1])
+    for g in range(first, case.length - 40):
+        lane = 1 + ((g - start) // 3) % (LANES - 1)
+        row = []
+        for index in range(LANES):
+            above = [x for x in edge if f(x, previous[index]) >= setting.high + 8]
+            row.append(rng.choice(above) if above else 127)
+        pairs = []
+        for choices in (edge, range(-128, 128)):
+            lows = [(x, f(x, previous[lane - 1])) for x in choices]
+            highs = [(x, f(x, previous[lane])) for x in choices]
+            pairs = [(low, high) for low, below in lows if setting.high - 40 < below < setting.high
+                     for high, above in highs if setting.high < above <= below + 40]
+            if pairs:
+                break
+        if not pairs:
+            raise CaseError(f"rounding: no crossing in lane {lane} of cycle {g}")
+        row[lane - 1], row[lane] = rng.choice(pairs)
+        case.samples[g] = row
+        previous = row
+    case.expect_event("in lane 6 with a fraction", lambda event, g: event.lane == 6 and 0 < event.q < 64)
+    return case
+
+
+def case_restart():
+    case = Case("restart", 1212, 2000, "source B disabled with a full recursion and enabled again")
+    rng = case.rng
+    fv = passthrough
+    source_a = replace(PASS, high=fv(30), low=fv(-30))
+    source_b = SourceSetting(g=2048, c32=2048, high=20 * 256, low=10 * 256)
+
+    # B settles at 100 with half of y fed back in its loop
+    case.fill(0, case.length, constant(100))
+    case.configure({0: source_a, 1: source_b}, control=3)
+    case.apply()
+    case.configure(control=1)
+    off = case.apply()
+    case.fill(off + 40, case.length, constant(0))
+
+    # Enable B on a zero input. A arms the sequence in lane 1 of the first cycle, so a B loop
+    # that kept half its old value in any lane from 1 on would fire and make an event.
+    case.configure(control=3)
+    on = case.apply()
+    case.fill(on, on + 1, lambda n: {0: -60, 1: 60}.get(n % 16, 0))
+    _, n_on = epoch_sample(case, on)
+
+    # the first real crossing of B, slow in lane 9
+    crossing = on + 40 + rng.randrange(8)
+    case.fill(crossing, crossing + 1, lambda n: {8: 15, 9: 50}.get(n % 16, 0))
+    _, n_crossing = epoch_sample(case, crossing)
+    case.expect_no_event("of B before its first real crossing",
+                         lambda event, g, low=n_on, high=n_crossing:
+                         event.source == 1 and low <= event.sample < high)
+    case.expect_event("of B at its first real crossing",
+                      lambda event, g, n=n_crossing + 9: event.source == 1 and event.sample == n)
+    case.read(REG_CONTROL)
+    case.trim(120)
+    return case
+
+
 CASES = {"workload": case_workload, "reset_main": case_reset_main, "reset_reg": case_reset_reg,
          "backpressure": case_backpressure, "sequence": case_sequence, "midstream": case_midstream,
          "fraction": case_fraction, "select": case_select, "saturation": case_saturation,
-         "regcdc": case_regcdc}
+         "regcdc": case_regcdc, "rounding": case_rounding, "restart": case_restart}
 
 
 def main():

@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/tb/verilator}
 jobs=${BENCH_JOBS:-4}
 period=${PERIOD_NS:-0.711}
-runs=${*:-"workload reset_main reset_reg backpressure sequence midstream fraction select saturation regcdc"}
+runs=${*:-"workload reset_main reset_reg backpressure sequence midstream fraction select saturation regcdc rounding restart"}
 
 # list the design files, package first
 files="$root/rtl/lamego_pkg.sv"
