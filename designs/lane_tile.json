@@ -65,7 +65,9 @@
       "+test=fraction",
       "+test=select",
       "+test=saturation",
-      "+test=regcdc"
+      "+test=regcdc",
+      "+test=rounding",
+      "+test=restart"
     ],
     "timescale": "1ns/1ps"
   },
