@@ -1017,8 +1017,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 014ab38, the last commit that changes ``rtl/``.
-At that commit the testbench runs cover more than 90% of the RTL's lines and
-branches and catch the mutants that sign-off asks for (26 of 30 over all
-modules, 16 of 20 in control logic), in the sign-off command's coverage and
-mutant checks. After the freeze, an RTL change needs a reason from a report,
+The testbench runs cover 100% of the RTL's lines and 99.5% of its branches
+and catch the mutants that sign-off asks for (27 of 30 over all modules, 17
+of 20 in control logic), in the sign-off command's coverage and mutant
+checks on that RTL with the runs of commit c9374f6. After the freeze, an RTL change needs a reason from a report,
 a review finding or a failing test, and its commit states that reason.
