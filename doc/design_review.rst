@@ -242,8 +242,8 @@ sign-off command was run in full on each.
      - After routing, the port registers lie within 21.9 ps of their mean
        arrival at SS and 19.7 ps at FF, inside the 30 ps of the
        specification, and the insertion delay is 532.7 ps with 62.8 ps of
-       skew at SS. The sign-off port skew check is in the top's run
-       (record 08).
+       skew at SS. The sign-off port skew check passes at the top, with
+       28.6 ps against its limit of 35.6 ps (record 08).
    * - 10
      - The gain stage is not among the worst paths of the routed tile, which
        end at the lateral ports. ``FIGURE latency_cycles`` is 29.

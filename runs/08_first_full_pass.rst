@@ -134,7 +134,7 @@ Results
    * - tile clock pins, port registers (ps)
      - 1.9 spread, 21.9 from the mean at SS (1.6 and 19.7 at FF)
    * - SLVT share, hold buffers
-     - see the CI run's checks (``runs/signoff``)
+     - 20.3% of the row's instances, 2.18% of its cell area (CI run of 3e7d275)
 
 The worst paths across a tile boundary (``build/flat_route/boundary.rpt``
 and ``boundary_hold.rpt``), slack in ps::
@@ -150,17 +150,37 @@ and ``boundary_hold.rpt``), slack in ps::
 Sign-off
 --------
 
-The tile's full run (``runs/signoff/lane_tile.txt``) passes every check but
-two: electrical, on the feedthrough pins above, and slack, on the partition
-budgets (output setup -13.3 ps at SS, setup -10.1 ps at SS, hold -0.2 ps at
-FF). Both are listed in ``signoff/pending``. DRC and LVS pass on the tile's
-GDS. The top's full run is in ``runs/signoff/lamego_trig.txt``.
+Both levels were run in full with ``--record`` (``runs/signoff/``, and the
+figures in ``runs/signoff.csv``).
+
+The tile's run is OPEN: 24 checks pass, DRC (36 of its 70 windows, 0
+violations beside the kit's stock markers), LVS, routing, power, IR drop
+(0.49%), clocks, gate simulation, equivalence, crossings and mutants among
+them. Slack is open on its own port budgets (output setup -14.5 ps and setup
+-25.5 ps at SS, hold -1.6 ps at SS on four lateral captures), and electrical
+on the 772 feedthrough pins without a port buffer.
+
+The top's run is OPEN: 27 checks pass, among them DRC (225 of 1,125 windows,
+0 violations), LVS with the tile traced to its pins, clocks (port skew
+28.6 ps against 35.6 ps), electrical, crossings, IR drop (0.38%) and
+slack in the functional mode (setup +8.5 ps at SS, hold +2.2 ps at FF, timed
+through the tile's views). Slack is open on one hold end in the shift mode
+(-6.0 ps at FF, ``scan_in[0]`` into tile 0), and levels is open because the
+tile's run is. A delay cell behind every scan input fixed that end in a trial
+build, but moved the top's tree so that flat hold inside the tiles fell to
+-2.5 ps, so it was not kept.
+
+The two bench runs added afterwards for surviving mutants (commit 1452183)
+were not part of these two runs; the sign-off function run with them passes
+bench, coverage and mutants (27 of 30, 17 of 20).
 
 What is open
 ------------
 
 The partition budgets are not met inside the tile, although the flat legs
-they stand for pass with 44 ps or more. The feedthrough bound counts from the
+they stand for pass with 52 ps or more. The partition model charges a BUFx2
+driving cell at every boundary, and the lane 8 launch registers sit behind
+their clock gate after the tile's mean arrival. The feedthrough bound counts from the
 mean arrival, while the input delay counts from the reference register's late
 arrival, about 5 ps later, so the flow's check is that much harder than the
 flat one. No ECO was run on the routed tile for the last setup and hold ends.

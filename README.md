@@ -6,29 +6,35 @@ finds threshold crossings with hysteresis, interpolates each crossing to 1/64 of
 events 29 cycles after the sample. It is hardened in ASAP7 as one top level, `lamego_trig`, that holds sixteen copies
 of one hard macro, the lane tile `lane_tile`, in a row.
 
-![The placed top level: sixteen lane tiles from lane 0 (left) to lane 15, the control region at the right end](runs/img/lamego_trig_place.png)
+![The routed top level: sixteen lane tiles from lane 0 (left) to lane 15 under the M7 straps, the clock trunk and sample pins along the bottom, the control region at the right end](runs/img/lamego_trig_route.png)
 
-**The design is not signed off.** Both levels are built at full size from committed files; the tile runs through
-detailed routing and the top through its clock tree. No full sign-off run has been made yet. The table gives each
-target against the figure of the CI run on a clean checkout of commit 42dfc75 (the records in `runs/` give the history).
+**The design is not signed off.** Both levels are built at full size from committed files through detailed routing
+and GDS, and the sign-off command has been run in full on each: the tile is OPEN on its own port budgets and on the
+pins of its feedthrough buses, which have no port buffer, and the top is OPEN on the tile's level and on one hold end
+in the shift mode (`runs/signoff/`, `signoff/pending`). Flat timing of the routed row, every tile included, meets setup
+and hold. The RTL is frozen at commit 014ab38 (see *Lamego-TRIG specification*, section RTL freeze). The table gives
+each target against the figure of the build of commit 86cf588, recorded in `runs/08_first_full_pass.rst` (the other
+records give the history).
 
 | Target | Specification | Measured | Record |
 |---|---|---|---|
-| Main clock at SS, setup | 711 ps, worst slack at least 0 | tile placed -19.2 ps, routed -53.7 ps; top placed -48.3 ps and after its tree -73.0 ps (through the tile views); flat row placed +1.4 ps, after the tree -55.4 ps | 03, 05, 07, 04, 06, 02 |
-| Hold at FF | at least 0 | tile routed -17.6 ps; top after its tree +4.1 ps; flat row after the tree +4.6 ps | 05, 07, 06 |
-| Clock insertion and skew | at most 650 ps and 120 ps to every flop | 572.6 ps and 62.4 ps at SS (385.8 and 43.6 at FF), from placement estimates | 06 |
-| Tile clock pins, port registers | within 20 ps, within 30 ps of the mean | 1.4 ps, 27.7 ps at SS and 28.5 ps at FF | 06 |
+| Main clock at SS, setup | 711 ps, worst slack at least 0 | flat routed row +7.2 ps, +52.3 ps across tile boundaries; top routed +3.2 ps through the tile views (sign-off +8.5 ps); tile routed -34.9 ps against its own port budgets (sign-off -25.5 ps) | 08 |
+| Hold at FF | at least 0 | flat routed row +1.9 ps; top routed +3.5 ps (sign-off +2.2 ps, and -6.0 ps in the shift mode); tile routed +0.8 ps (sign-off -1.6 ps at SS) | 08 |
+| Clock insertion and skew | at most 650 ps and 120 ps to every flop | 532.7 ps and 62.8 ps at SS (364.7 and 51.9 at FF), routed | 08 |
+| Tile clock pins, port registers | within 5 ps, within 30 ps of the mean | 1.9 ps, 21.9 ps at SS and 19.7 ps at FF | 08 |
 | Sample-to-event latency | constant, at most 30 cycles | 29 on every event | testbench, workload run |
 | Throughput | 16 samples a cycle | 16 | testbench, workload run |
-| Tile size | about 19,000 cells (limit 57,000) | 20,032 synthesized, 25,365 routed | 01, 05 |
-| Top's own logic | about 25,000 cells (limit 75,000) | 7,225 synthesized | 01 |
-| Tile utilization | 62% | 61.3% placed, 62.9% routed | 03, 05 |
+| Tile size | about 19,000 cells (limit 57,000) | 24,646 routed | 08 |
+| Top's own logic | about 25,000 cells (limit 75,000) | 13,077 routed | 08 |
+| Tile utilization | 62% | 62.0% routed | 08 |
 | Floorplan | about 5:1, channels at most 10 um | 747.1 x 140.9 um (5.3:1), channels 2.16 um | 04 |
-| SLVT share | at most 35% of instances | tile 20.3% routed, whole row 21.6% placed | 05 |
-| Hold buffers | under 7% of cell area | tile 3.3%, top 0.06% | 05, 06 |
-| Static IR drop | 1.5% a level | not run | |
-| Coverage | 90% of lines and branches | passed | sign-off function run |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 80% (16 of 20) | sign-off function run |
+| SLVT share | at most 35% of instances | 20.3% of the whole row, tile 20.8% | CI run of 3e7d275 |
+| Hold buffers | under 7% of cell area | 2.18% of the whole row, tile 2.11% | CI run of 3e7d275 |
+| Static IR drop | 1.5% a level | tile 0.49%, top 0.38% | full sign-off runs |
+| Router violations | none | 0 at both levels | 08 |
+| DRC and LVS | clean | 0 violations beside the kit's stock markers (tile 36 of 70 windows, top 225 of 1,125); LVS passes at both levels | full sign-off runs |
+| Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | CI run of 3e7d275 |
+| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30) and 85% (17 of 20); the survivors and their reasons are in `tests/README.rst` | sign-off function run of c9374f6 |
 
 Open items and their causes stand in `signoff/pending`.
 
@@ -39,14 +45,16 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's function checks (lock, design, testbench, coverage and mutants) at both levels, the flow
-at full size at both levels as far as each goes, the early sign-off run on each placed level, the project's own checks
-with their failing inputs, and the equivalence of each level's last netlist with the RTL. It takes about 25 minutes on
-15 cores. Single steps:
+at full size at both levels through detailed routing and GDS, the routed layout check of each level with its failing
+inputs, the early sign-off run on each placed level, the project's own checks with their failing inputs, and the
+equivalence of each level's last netlist with the RTL. It takes about 25 minutes on 15 cores. Single steps:
 
 | Command | What it does |
 |---|---|
-| `make lane_tile` | tile: synthesis, floorplan, placement, clock tree, routing, checks and picture under `build/lane_tile/` |
-| `make lamego_trig` | top: tile views, synthesis, floorplan, placement, clock tree, checks, picture, flat timing and the insertion and skew check under `build/lamego_trig/` |
+| `make lane_tile` | tile: synthesis, floorplan, placement, clock tree, routing, GDS, checks and picture under `build/lane_tile/` |
+| `make lamego_trig` | top: tile views, synthesis, floorplan, placement, clock tree, routing, GDS, checks, picture, flat timing and the insertion and skew check under `build/lamego_trig/` |
+| `make lane_tile-route-check lamego_trig-route-check` | the routed layout check of each level and its stage slack |
+| `make signoff` | rebuilds both levels, runs the project's checks and the sign-off command in full on the tile and then the top (about an hour and a half; not in CI) |
 | `make checks` | four-state reset check, scan shift through every chain, SLVT share, hold buffer area, stage slack |
 | `sh tb/run_bench.sh` | every testbench run in Verilator |
 | `signoff run signoff/lane_tile.toml` | sign-off of a level (`--only GROUPS` while working) |
