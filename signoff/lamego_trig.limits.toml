@@ -83,3 +83,9 @@ min = 16
 [[goal]]
 figure = "bench_latency_cycles"
 max = 30
+
+# Outline at the specification's 62% utilization in the tile, set at RTL freeze:
+# sixteen tiles, their channels, the bottom strip and the control region
+[[goal]]
+figure = "die_area_um2"
+max = 110000

@@ -28,3 +28,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+# Outline at the specification's 62% utilization, set at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 5800
