@@ -59,6 +59,7 @@
   "bench": {
     "top": "lamego_tb",
     "files": [
+      "tb/lamego_gating.sv",
       "tb/lamego_tb.sv"
     ],
     "inc": [],

@@ -47,6 +47,7 @@
       "rtl/trig_scan.sv",
       "rtl/trig_select.sv",
       "rtl/lamego_trig.sv",
+      "tb/lamego_gating.sv",
       "tb/lamego_tb.sv"
     ],
     "inc": [],

@@ -52,6 +52,10 @@ module lamego_tb;
   logic [CHAINS:0] scan_in;
   logic [CHAINS:0] scan_out;
 
+  lamego_gating gating (
+    .clk(clk)
+  );
+
   lamego_trig dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -564,6 +568,7 @@ module lamego_tb;
                int'(((last_firing / 16) - (first_firing / 16)) * 16 / (last_trigger - first_trigger)));
       $display("FIGURE latency_cycles %0d", latency_max);
     end
+    gating.finish(test_name);
     $display("BENCH PASS");
     $finish;
   endtask

@@ -39,7 +39,7 @@ done
 echo "building the testbench in $build"
 start=$(date +%s)
 if ! verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --top-module lamego_tb \
-    -Mdir "$build" $files "$root/tb/lamego_tb.sv" > "$build/build.log" 2>&1; then
+    -Mdir "$build" $files "$root/tb/lamego_gating.sv" "$root/tb/lamego_tb.sv" > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
   echo "BENCH FAIL: build"
   exit 1
