@@ -1,0 +1,37 @@
+# Hand-off layout views
+
+proc setting {name {default -required}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    if {$default eq "-required"} { error "handoff: $name is not set" }
+    return $default
+}
+
+set block [setting HANDOFF_BLOCK]
+set out [setting HANDOFF_OUT]
+set database [setting HANDOFF_DB]
+file mkdir $out
+
+# Read the kit, the tiles' views where the block holds them, and the final database
+define_corners ss
+foreach lib [concat [setting HANDOFF_LIBS] [setting MACRO_LIBS ""]] { read_liberty -corner ss $lib }
+foreach lef [concat [setting KIT_TECH_LEF] [setting KIT_CELL_LEFS] [setting MACRO_LEFS ""]] { read_lef $lef }
+read_db $database
+set design [[[ord::get_db] getChip] getBlock]
+if {[$design getName] ne $block} { error "handoff: $database holds [$design getName], not $block" }
+puts "handoff: $block from $database"
+
+# Write the layout, the netlist and the abstract before extraction, which
+# drops the router's patches from the wires
+write_def $out/$block.def
+write_verilog $out/$block.v
+write_abstract_lef -bloat_occupied_layers $out/$block.lef
+
+# Extract the routed wires
+extract_parasitics -ext_model_file [file join [setting PLATFORM_DIR] rcx_patterns.rules]
+write_spef $out/$block.spef
+
+set die [$design getDieArea]
+set units [$design getDefUnits]
+set signals [lmap port [$design getBTerms] { expr {[$port getSigType] in {POWER GROUND} ? [continue] : $port} }]
+puts [format "handoff: %s outline %.3f x %.3f um, %d signal ports, wrote %s.def, .v, .lef and .spef" $block \
+    [expr {double([$die dx]) / $units}] [expr {double([$die dy]) / $units}] [llength $signals] $block]
