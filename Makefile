@@ -71,6 +71,7 @@ include $(TOOLS_DIR)/tools.mk
 include $(wildcard flow/*/rules.mk)
 include checks.mk
 include $(wildcard $(TOOLS_DIR)/equiv.mk)
+include handoff.mk
 
 # Sign-off command runs, each into its own folder
 SIGNOFF_JOBS ?= 4
