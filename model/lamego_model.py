@@ -234,6 +234,7 @@ class Event:
     mode: int
     num: int = 0
     den: int = 0
+    time_base: int = 0
 
     @property
     def lane(self):
@@ -241,7 +242,8 @@ class Event:
 
     @property
     def timestamp(self):
-        return self.sample if self.q == 64 else self.sample - 1
+        before = 0 if self.q == 64 else 1
+        return (16 * self.time_base + self.sample - before) & TIME_MASK
 
     @property
     def trigger_cycle(self):
@@ -255,16 +257,20 @@ class Event:
 
 
 class Lamego:
-    """Main domain from the first cycle after the flush (cycle 0)."""
+    """Main domain from the first cycle after the flush (cycle 0).
 
-    def __init__(self):
+    time_base is the value of the cycle counters in cycle 0, which is 0 after a reset and
+    something else only when the counters were loaded by scan."""
+
+    def __init__(self, time_base=0):
         self.pipes = [SourcePipe() for _ in range(SOURCES)]
         self.cycle = 0
+        self.time_base = time_base
         self.armed = False
+        self.paused = False
         self.holdoff_event = None
         self.holdoff_length = HOLDOFF_MIN
         self.events_made = 0
-        self.ambiguities = []
         self.coverage = Counter()
         self.trace = None
 
@@ -276,14 +282,8 @@ class Lamego:
             return False
         return self.holdoff_event < n < self.holdoff_event + self.holdoff_length
 
-    # Record settings whose outcome the specification leaves open, so that cases avoid them.
-    def note_ambiguities(self, setting):
-        if self.armed and setting.sequence_enable and not setting.trigger_enable:
-            self.ambiguities.append((self.cycle, "trigger enable cleared while the sequence is armed"))
-
     def step(self, samples, setting):
         """Run one cycle of 16 samples under one setting; return the event made, if any."""
-        self.note_ambiguities(setting)
         base = 16 * self.cycle
         flags = [[None] * LANES for _ in range(SOURCES)]
         for lane in range(LANES):
@@ -300,6 +300,17 @@ class Lamego:
             if self.armed:
                 self.coverage["sequence off while armed"] += 1
             self.armed = False
+            self.paused = False
+
+        # With triggering off no trigger reaches the sequencer, which keeps its state.
+        if not setting.trigger_enable and setting.sequence_enable:
+            if self.armed and not self.paused:
+                self.coverage["triggering off while armed"] += 1
+                self.paused = True
+            if not self.armed and any(flags[0][lane][3] for lane in range(LANES)):
+                self.coverage["A trigger while triggering is off"] += 1
+            if self.armed and any(flags[1][lane][3] for lane in range(LANES)):
+                self.coverage["B trigger while triggering is off and armed"] += 1
         if setting.trigger_enable:
             allowed = [not self.masked(base + lane) for lane in range(LANES)]
             triggers_a = [flags[0][lane][3] and allowed[lane] for lane in range(LANES)]
@@ -331,7 +342,10 @@ class Lamego:
                 k = setting.sources[source]
                 event = Event(cycle=self.cycle, sample=n, source=source, q=q,
                               number=self.events_made & 0xFF, previous=previous, value=f,
-                              high=k.high, low=k.low, mode=k.mode, num=num, den=den)
+                              high=k.high, low=k.low, mode=k.mode, num=num, den=den,
+                              time_base=self.time_base)
+                if source == 1 and self.paused:
+                    self.coverage["B event of a sequence armed before triggering was off"] += 1
                 if num <= 0 and num == den:
                     self.coverage["num = den <= 0"] += 1
                 if num <= 0:
@@ -344,6 +358,7 @@ class Lamego:
                 self.holdoff_event = n
                 self.holdoff_length = setting.holdoff
                 self.armed = False
+                self.paused = False
         self.cycle += 1
         return event
 
@@ -379,7 +394,7 @@ class EventFifo:
 def run_epoch(cycles, applies, limit=None):
     """Run one epoch; cycles is a list of 16-sample lists, applies a list of (t_a, Setting).
 
-    Returns the events and the model, which keeps its ambiguity notes."""
+    Returns the events and the model."""
     model = Lamego()
     setting = Setting()
     schedule = sorted(applies, key=lambda item: item[0])
@@ -435,6 +450,9 @@ def self_check_quotient(failures):
                   number=0, previous=0x09FF, value=0x0A00, high=high, low=0, mode=0)
     check(event.timestamp == 17 and (event.word() >> 48) & 0xFF == 0,
           "q = 64 is reported as sample n with fraction 0 and no before flag", failures)
+    event = replace(event, sample=16, q=5, time_base=TIME_MASK >> 4)
+    check(event.timestamp == TIME_MASK, "the sample before a wrap of the counters is the last timestamp",
+          failures)
 
 
 def self_check_filter(failures):
@@ -503,6 +521,35 @@ def self_check_triggers(failures):
                            (6, Setting(sources=[lowered, SourceSetting()], trigger_enable=True))])
     check([(event.sample, event.q) for event in events] == [(96, 0)],
           "threshold lowered below an armed level gives q = 0 at the apply", failures)
+
+
+def self_check_pause(failures):
+    print("triggering off while the sequence is armed")
+    source_a = SourceSetting(g=4095, high=50 * 256, low=10 * 256)
+    source_b = SourceSetting(g=4095, high=-10 * 256, low=-50 * 256, mode=MODE_FALLING)
+    on = Setting(sources=[source_a, source_b], trigger_enable=True, sequence_enable=True)
+    paused = replace(on, trigger_enable=False)
+
+    def cycles(*firings):
+        rows = [[0] * LANES for _ in range(16)]
+        for cycle, lane, value in firings:
+            rows[cycle][lane] = value
+        return rows
+
+    # A arms in cycle 2, B fires while paused and again after triggering is back on
+    events, _ = run_epoch(cycles((2, 3, 60), (7, 5, -60), (12, 7, -60)),
+                          [(0, on), (5, paused), (10, on)])
+    found = [(event.sample, event.source) for event in events]
+    check(found == [(12 * 16 + 7, 1)], f"the armed sequence waits through the pause ({found})", failures)
+
+    # A fires while paused and does not arm
+    events, _ = run_epoch(cycles((7, 3, 60), (12, 7, -60)), [(0, on), (5, paused), (10, on)])
+    check(events == [], f"an A trigger while paused arms nothing ({len(events)} events)", failures)
+
+    # sequencing off in the pause drops the armed sequence
+    events, _ = run_epoch(cycles((2, 3, 60), (12, 7, -60)),
+                          [(0, on), (5, replace(paused, sequence_enable=False)), (10, on)])
+    check(events == [], f"sequencing off drops the armed sequence ({len(events)} events)", failures)
 
 
 def self_check_source_b(failures):
@@ -578,6 +625,20 @@ def broken_masked(self, n):
     return False
 
 
+def enable_ignored(step):
+    def broken_step(self, samples, setting):
+        return step(self, samples, replace(setting, trigger_enable=True))
+    return broken_step
+
+
+def pause_disarms(step):
+    def broken_step(self, samples, setting):
+        if not setting.trigger_enable:
+            self.armed = False
+        return step(self, samples, setting)
+    return broken_step
+
+
 def broken_fifo_step(self, word, ready):
     if self.pop_pending:
         self.entries.popleft()
@@ -596,6 +657,8 @@ FAULTS = {
     "priority": lambda: globals().update(quotient=broken_quotient),
     "holdoff": lambda: setattr(Lamego, "masked", broken_masked),
     "fifo": lambda: setattr(EventFifo, "step", broken_fifo_step),
+    "enable": lambda: setattr(Lamego, "step", enable_ignored(Lamego.step)),
+    "pause": lambda: setattr(Lamego, "step", pause_disarms(Lamego.step)),
 }
 
 
@@ -612,6 +675,7 @@ def main():
     self_check_quotient(failures)
     self_check_filter(failures)
     self_check_triggers(failures)
+    self_check_pause(failures)
     self_check_source_b(failures)
     self_check_fifo(failures)
     self_check_apply(failures)
