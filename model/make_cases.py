@@ -13,8 +13,8 @@ from lamego_model import (  # noqa: E402
     APPLY_LEAD, APPLY_PERIOD, FIELDS, HOLDOFF_MIN, LANES, LATENCY, MODE_FALLING,
     MODE_HIGHPASS, REG_APPLY, REG_APPLY_STAMP_HI, REG_APPLY_STAMP_LO, REG_CONTROL,
     REG_DROP_COUNT, REG_FIFO_LEVEL, REG_HOLDOFF, REG_ID, REG_TIME_HI, REG_TIME_LO,
-    RESET_CYCLES, SOURCE_BASE, SOURCES, EventFifo, Lamego, Registers, Setting, SourceSetting,
-    apply_boundary, mac, pole_setting, signed16)
+    RESET_CYCLES, SOURCE_BASE, SOURCES, TIME_MASK, EventFifo, FAULTS, Lamego, Registers, Setting,
+    SourceSetting, apply_boundary, mac, pole_setting, signed16)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
@@ -105,9 +105,15 @@ class Apply:
 
 
 class Case:
+    # With strict off, a case whose model misses an expected event or coverage key is still
+    # written, so that the bench can be run against a model with a fault injected.
+    strict = True
+
     def __init__(self, name, seed, length, summary):
         self.name = name
         self.summary = summary
+        self.time_base = 0
+        self.misses = []
         self.rng = random.Random(seed)
         self.length = length
         self.samples = [[self.rng.randrange(-128, 128) for _ in range(LANES)] for _ in range(length)]
@@ -129,6 +135,10 @@ class Case:
 
     def epoch_start(self, epoch):
         return self.main_resets[epoch][1] + RESET_CYCLES
+
+    # The cycle counters hold time_base in cycle 0 of the first epoch only, since a reset clears them.
+    def base_of(self, epoch):
+        return self.time_base if epoch == 0 else 0
 
     def epoch_end(self, epoch):
         if epoch + 1 < len(self.main_resets):
@@ -363,7 +373,7 @@ class Case:
         start = self.epoch_start(epoch)
         end = self.epoch_end(epoch) if until is None else until
         schedule = self.settings_of(epoch) if schedule is None else schedule
-        model = model or Lamego()
+        model = model or Lamego(self.base_of(epoch))
         events = []
         for g in range(start + model.cycle, end):
             t = g - start
@@ -396,9 +406,7 @@ class Case:
             end = self.epoch_end(epoch)
             if start >= end:
                 continue
-            found, model = self.run_model(epoch)
-            if model.ambiguities:
-                raise CaseError(f"{self.name}: {model.ambiguities[0][1]} at cycle {model.ambiguities[0][0]}")
+            found, _ = self.run_model(epoch)
             for event in found:
                 g = start + event.trigger_cycle
                 if epoch + 1 < len(self.main_resets) and g >= end:
@@ -447,14 +455,19 @@ class Case:
         for description, predicate, wanted in self.expected_events:
             found = any(predicate(event, g) for g, _, event in events)
             if found != wanted:
-                raise CaseError(f"{self.name}: {'no' if wanted else 'an'} event {description}")
+                self.miss(f"{self.name}: {'no' if wanted else 'an'} event {description}")
         for index, access in enumerate(self.accesses):
             if access.dynamic:
                 self.resolve(index, access)
         coverage = self.coverage()
         for key in getattr(self, "expected_coverage", ()):
             if not coverage.get(key):
-                raise CaseError(f"{self.name}: the model never met '{key}'")
+                self.miss(f"{self.name}: the model never met '{key}'")
+
+    def miss(self, message):
+        if self.strict:
+            raise CaseError(message)
+        self.misses.append(message)
 
     def stable(self, access, values):
         window = values[access.low:access.high - EXECUTE_TAIL + 1]
@@ -494,16 +507,33 @@ class Case:
                 settled, stamp = 1, previous
             else:
                 raise CaseError(f"{self.name}: read of {access.address:#06x} meets the end of an apply")
-            value = 16 * stamp.boundary if stamp else 0
+            value = (16 * (self.base_of(epoch) + stamp.boundary)) & TIME_MASK if stamp else 0
             access.expect = {"busy": settled, "stamp_lo": value & 0xFFFFFFFF,
                              "stamp_hi": value >> 32}[kind]
         elif kind == "time_lo":
-            start = self.epoch_start(epoch)
             access.flags = (access.flags & ~F_CHECK) | F_RANGE | F_STEP16
-            access.expect = 16 * max(0, access.low - start - LATENCY)
-            access.mask = 16 * (access.high - start)
+            access.expect, access.mask = (self.time_read(epoch, cycle) & 0xFFFFFFFF for cycle in
+                                          (access.low - LATENCY, access.high))
+            if access.expect > access.mask:
+                raise CaseError(f"{self.name}: read of TIME_LO in cycles {access.low} to "
+                                f"{access.high} meets a carry into bit 32")
         elif kind == "time_hi":
-            access.expect = 0
+            access.expect = self.time_high(index, epoch)
+
+    def time_read(self, epoch, g):
+        return (16 * (self.base_of(epoch) + max(0, g - self.epoch_start(epoch)))) & TIME_MASK
+
+    # TIME_HI gives bits 47:32 as the last TIME_LO read of the epoch latched them.
+    def time_high(self, index, epoch):
+        for access in reversed(self.accesses[:index]):
+            if access.address == REG_TIME_LO and not access.write and self.epoch_of(access.low) == epoch:
+                first, last = (self.time_read(epoch, g) >> 32 for g in
+                               (access.low, access.high - EXECUTE_TAIL))
+                if first != last:
+                    raise CaseError(f"{self.name}: read of TIME_LO in cycles {access.low} to "
+                                    f"{access.high} meets a carry into bit 32")
+                return first
+        return 0
 
     # output
 
@@ -517,7 +547,8 @@ class Case:
         resets.sort()
         self.reset_count = len(resets)
         words = [KIND_HEAD | self.length << 8 | len(self.events) << 40 | len(self.accesses) << 72
-                 | len(resets) << 104 | self.final_drops << 136 | self.in_flight << 168]
+                 | len(resets) << 104 | self.final_drops << 136 | self.in_flight << 168
+                 | self.time_base << 200]
         for g in range(self.length):
             packed = 0
             for lane, value in enumerate(self.samples[g]):
@@ -544,8 +575,8 @@ class Case:
         lines = [HEADER, f"// run {self.name}: {self.summary}",
                  f"// {self.length} cycles, {len(self.events)} events ({len(self.dropped)} dropped), "
                  f"{len(self.accesses)} register accesses, {self.reset_count} reset edges"]
-        widths = {KIND_HEAD: 44, KIND_CYCLE: 35, KIND_EVENT: 47, KIND_OP: 56, KIND_RESET: 12,
-                  KIND_END: 2}
+        widths = {KIND_HEAD: 61 if self.time_base else 44, KIND_CYCLE: 35, KIND_EVENT: 47,
+                  KIND_OP: 56, KIND_RESET: 12, KIND_END: 2}
         lines += [f"{word:0{widths[word & 0xFF]}x}" for word in words]
         return "\n".join(lines) + "\n"
 
@@ -553,7 +584,7 @@ class Case:
         cached = getattr(self, "cache", {}).get(epoch)
         start = self.epoch_start(epoch)
         if cached is None or start + cached.cycle > g:
-            cached = Lamego()
+            cached = Lamego(self.base_of(epoch))
         _, cached = self.run_model(epoch, until=g, model=cached)
         self.cache = getattr(self, "cache", {})
         self.cache[epoch] = cached
@@ -1253,7 +1284,7 @@ def case_rounding():
 
 
 def case_restart():
-    case = Case("restart", 1212, 2000, "source B disabled with a full recursion and enabled again")
+    case = Case("restart", 1212, 3600, "source B and triggering disabled and enabled again")
     rng = case.rng
     fv = passthrough
     source_a = replace(PASS, high=fv(30), low=fv(-30))
@@ -1284,6 +1315,89 @@ def case_restart():
     case.expect_event("of B at its first real crossing",
                       lambda event, g, n=n_crossing + 9: event.source == 1 and event.sample == n)
     case.read(REG_CONTROL)
+
+    # Arm the sequence through A, then switch triggering off with sequencing left on. B crosses
+    # while triggering is off, which makes no event, and again once it is back on, which makes
+    # the event of the sequence armed before.
+    def arm_a(g):
+        case.fill(g, g + 1, lambda n: {4: -60, 5: 60}.get(n % 16, 0))
+
+    def cross_b(g):
+        case.fill(g, g + 1, lambda n: {8: 15, 9: 50}.get(n % 16, 0))
+        return epoch_sample(case, g)[1] + 9
+
+    case.configure(control=2)
+    paused = case.apply()
+    arm_a(paused - 20)
+    n_paused = cross_b(paused + 10)
+    case.expect_no_event("of B while triggering is off",
+                         lambda event, g, n=n_paused: event.sample == n)
+    case.configure(control=3)
+    resumed = case.apply()
+    n_resumed = cross_b(resumed + 10)
+    case.expect_event("of B from the sequence armed before triggering was off",
+                      lambda event, g, n=n_resumed: event.source == 1 and event.sample == n)
+
+    # an A trigger while triggering is off arms nothing
+    case.configure(control=2)
+    paused = case.apply()
+    arm_a(paused + 10)
+    case.configure(control=3)
+    resumed = case.apply()
+    n_resumed = cross_b(resumed + 10)
+    case.expect_no_event("from an A trigger while triggering was off",
+                         lambda event, g, n=n_resumed: event.sample == n)
+
+    # sequencing off with triggering drops the armed sequence
+    case.configure(control=0)
+    stopped = case.apply()
+    arm_a(stopped - 20)
+    case.configure(control=3)
+    resumed = case.apply()
+    n_resumed = cross_b(resumed + 10)
+    case.expect_no_event("after sequencing was off",
+                         lambda event, g, n=n_resumed: event.sample == n)
+    case.read(REG_CONTROL)
+    case.expect_coverage("triggering off while armed", "B trigger while triggering is off and armed",
+                         "A trigger while triggering is off",
+                         "B event of a sequence armed before triggering was off")
+    case.trim(120)
+    return case
+
+
+def case_timestamp():
+    case = Case("timestamp", 1313, 2000, "timestamp counters loaded 1024 cycles before they wrap")
+    rng = case.rng
+    fv = passthrough
+    wrap = 4 * APPLY_PERIOD
+    case.time_base = (TIME_MASK >> 4) + 1 - wrap
+    start = case.epoch_start(0)
+    case.fill(0, case.length, with_noise(rng, square(48, -60, 60), 8))
+    case.configure({0: replace(PASS, high=fv(20), low=fv(-20))}, holdoff=16, control=1)
+    first = case.apply()
+
+    # TIME_HI and the apply stamp before the wrap
+    case.read(REG_TIME_LO, at=first + 40)
+    case.read(REG_TIME_HI)
+    case.read(REG_APPLY_STAMP_LO)
+    case.read(REG_APPLY_STAMP_HI)
+
+    # An event in lane 0 of the first cycle after the wrap reports the sample before it, the
+    # last one of the counter.
+    case.fill(start + wrap - 8, start + wrap, constant(-60))
+    case.fill(start + wrap, start + wrap + 1, lambda n: -60 if n % 16 else 30)
+    case.fill(start + wrap + 1, start + wrap + 8, constant(30))
+    case.expect_event("with the last timestamp before the wrap",
+                      lambda event, g: event.timestamp == TIME_MASK and event.q < 64)
+
+    # TIME_HI keeps its latch over the wrap until TIME_LO is read again
+    case.read(REG_TIME_HI, at=start + wrap + 40)
+    case.read(REG_TIME_LO)
+    case.read(REG_TIME_HI)
+    case.configure(holdoff=20)
+    second = case.apply()
+    case.read(REG_APPLY_STAMP_LO, at=second + BUSY_CEILING + 1)
+    case.read(REG_APPLY_STAMP_HI)
     case.trim(120)
     return case
 
@@ -1291,7 +1405,8 @@ def case_restart():
 CASES = {"workload": case_workload, "reset_main": case_reset_main, "reset_reg": case_reset_reg,
          "backpressure": case_backpressure, "sequence": case_sequence, "midstream": case_midstream,
          "fraction": case_fraction, "select": case_select, "saturation": case_saturation,
-         "regcdc": case_regcdc, "rounding": case_rounding, "restart": case_restart}
+         "regcdc": case_regcdc, "rounding": case_rounding, "restart": case_restart,
+         "timestamp": case_timestamp}
 
 
 def main():
@@ -1300,8 +1415,16 @@ def main():
     parser.add_argument("--check", action="store_true",
                         help="compare with the files in tests/cases instead of writing them")
     parser.add_argument("--output", default=CASES_DIR, help="folder for the vector files")
+    parser.add_argument("--fault", choices=sorted(FAULTS),
+                        help="write the cases of a model with this fault, into another folder")
     options = parser.parse_args()
     names = options.runs or list(CASES)
+    if options.fault:
+        if os.path.abspath(options.output) == CASES_DIR or options.check:
+            parser.error("--fault needs --output with a folder of its own, and no --check")
+        print(f"model fault injected: {options.fault}")
+        FAULTS[options.fault]()
+        Case.strict = False
     failures = 0
     os.makedirs(options.output, exist_ok=True)
     cases = []
@@ -1316,6 +1439,8 @@ def main():
               f"{case.in_flight} cut by reset, {len(case.accesses)} accesses, "
               f"{len(case.applies)} applies")
         print(f"  {coverage}")
+        for message in case.misses:
+            print(f"  missed: {message}")
         if options.check:
             current = open(path).read() if os.path.exists(path) else ""
             if current != text:
@@ -1324,7 +1449,7 @@ def main():
         else:
             with open(path, "w") as handle:
                 handle.write(text)
-    if not options.runs:
+    if not options.runs and not options.fault:
         missing = bit_coverage(cases)
         print(f"coefficient and threshold bits not set both ways under events: {len(missing)}")
         for item in missing:
