@@ -13,6 +13,7 @@ module lamego_tb;
   localparam int MAIN_RESET_WINDOW = 3;
   localparam int ACCESS_TIMEOUT = 400;
   localparam int PROGRESS_EVERY = 1000;
+  localparam longint TIME_MASK = (longint'(1) << 48) - 1;
 
   // record kinds
   localparam logic [7:0] KIND_HEAD = 8'h01;
@@ -90,6 +91,7 @@ module lamego_tb;
   int access_count;
   int reset_count;
   int final_drops;
+  longint time_base;
   int event_base;
   int access_base;
   int reset_base;
@@ -105,6 +107,7 @@ module lamego_tb;
   bit main_asserted = 1;
   int main_fall_edges = 0;
   int reg_fall_edges = 0;
+  bit counters_preset = 0;
 
   task automatic fail(input string message);
     $display("BENCH FAIL: %s (cycle %0d, run %s)", message, cycle, test_name);
@@ -143,6 +146,7 @@ module lamego_tb;
     access_count = int'(head[103:72]);
     reset_count = int'(head[135:104]);
     final_drops = int'(head[167:136]);
+    time_base = longint'(head[243:200]);
     event_base = 1 + cycles;
     access_base = event_base + event_count;
     reset_base = access_base + access_count;
@@ -150,6 +154,8 @@ module lamego_tb;
       fail($sformatf("vector file %s is cut short", case_path));
     $display("run %s: %0d cycles, %0d events, %0d register accesses, %0d reset edges, clk %0d ps",
              test_name, cycles, event_count, access_count, reset_count, period_ps);
+    if (time_base != 0)
+      $display("run %s: cycle counters at %0h in cycle 0", test_name, time_base);
     loaded = 1;
   end
 
@@ -214,6 +220,7 @@ module lamego_tb;
           end else begin
             main_asserted = 1;
             main_resets = main_resets + 1;
+            time_base = 0;
             main_fall_cycle = cycle;
             main_fall_edges = 0;
             epoch_start = RECORDS * 4;
@@ -249,6 +256,11 @@ module lamego_tb;
   int last_trigger = -1;
   int host_index = 0;
   int host_state = 0;
+
+  // firing sample of an event, counted from cycle 0 of its epoch
+  function automatic longint firing_sample(input logic [63:0] word);
+    return (longint'(word[47:0]) + longint'(word[55]) - 16 * time_base) & TIME_MASK;
+  endfunction
 
   function automatic string describe(input logic [255:0] entry);
     logic [63:0] word;
@@ -307,7 +319,7 @@ module lamego_tb;
     end
     if (expected) begin
       word = entry[103:40];
-      firing = longint'(word[47:0]) + longint'(word[55]);
+      firing = firing_sample(word);
       latency = cycle - epoch_start - int'(firing / 16);
       if (latency != LATENCY)
         fail($sformatf("event_trigger %0d cycles after the firing sample, %s", latency,
@@ -352,7 +364,7 @@ module lamego_tb;
     event_ready = entry[136];
 
     if (event_valid && event_ready) begin
-      firing = longint'(event_data[47:0]) + longint'(event_data[55]);
+      firing = firing_sample(event_data);
       latency = queue_cycle[0] - epoch_start - int'(firing / 16);
       latency_min = latency < latency_min ? latency : latency_min;
       latency_max = latency > latency_max ? latency : latency_max;
@@ -382,6 +394,9 @@ module lamego_tb;
         finish_run();
         break;
       end
+      // A run whose counters start elsewhere than 0 needs them loaded, which this bench cannot do.
+      if (cycle == epoch_start + 1 && main_resets == 0 && time_base != 0 && !counters_preset)
+        fail("the cycle counters were not loaded in cycle 0; run this case in the timestamp bench");
       if (cycle < 2) begin
         entry = vectors[1 + cycle];
         sample_data = entry[135:8];

@@ -5,7 +5,11 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/tb/verilator}
 jobs=${BENCH_JOBS:-4}
 period=${PERIOD_NS:-0.711}
-runs=${*:-"workload reset_main reset_reg backpressure sequence midstream fraction select saturation regcdc rounding restart"}
+runs=${*:-"workload reset_main reset_reg backpressure sequence midstream fraction select saturation regcdc rounding restart timestamp"}
+
+# Runs that need the cycle counters loaded in cycle 0 go through the timestamp testbench, which
+# deposits them. The sign-off runs cannot, since their bench may not reach inside the design.
+loaded_runs="timestamp"
 
 # list the design files, package first
 files="$root/rtl/lamego_pkg.sv"
@@ -35,23 +39,36 @@ for cell in $cells; do
   case " $files " in *" $model "*) ;; *) files="$files $model" ;; esac
 done
 
-# build
-echo "building the testbench in $build"
-start=$(date +%s)
-if ! verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --top-module lamego_tb \
-    -Mdir "$build" $files "$root/tb/lamego_gating.sv" "$root/tb/lamego_tb.sv" > "$build/build.log" 2>&1; then
-  tail -20 "$build/build.log"
-  echo "BENCH FAIL: build"
-  exit 1
-fi
-echo "built in $(($(date +%s) - start)) s"
+# build a testbench top into a folder
+build_bench() {
+  echo "building $1 in $2"
+  start=$(date +%s)
+  mkdir -p "$2"
+  if ! verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --top-module "$1" \
+      -Mdir "$2" $files "$root/tb/lamego_gating.sv" "$root/tb/lamego_tb.sv" $3 > "$2/build.log" 2>&1; then
+    tail -20 "$2/build.log"
+    echo "BENCH FAIL: build of $1"
+    exit 1
+  fi
+  echo "built in $(($(date +%s) - start)) s"
+}
+
+plain=no
+loaded=no
+for run in $runs; do
+  case " $loaded_runs " in *" $run "*) loaded=yes ;; *) plain=yes ;; esac
+done
+[ $plain = no ] || build_bench lamego_tb "$build"
+[ $loaded = no ] || build_bench lamego_timestamp_tb "$build/timestamp" "$root/tests/timestamp_tb.sv"
 
 # run each case from the project root
 failed=0
 total=0
 for run in $runs; do
+  program=$build/Vlamego_tb
+  case " $loaded_runs " in *" $run "*) program=$build/timestamp/Vlamego_timestamp_tb ;; esac
   start=$(date +%s%N)
-  (cd "$root" && "$build/Vlamego_tb" "+test=$run" "+period_ns=$period") > "$build/$run.log" 2>&1
+  (cd "$root" && "$program" "+test=$run" "+period_ns=$period") > "$build/$run.log" 2>&1
   took=$((($(date +%s%N) - start) / 1000000))
   total=$((total + took))
   last=$(grep -v '^- ' "$build/$run.log" | tail -1)
