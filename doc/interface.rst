@@ -353,7 +353,9 @@ returns the staged value, which is not yet in force until it is applied.
 
 CONTROL bit 0 enables triggering. Bit 1 turns on sequence triggering and, with
 it, source B. With sequencing off, every event is an A trigger. With it on, an
-A trigger arms the sequence and the next B trigger makes the event.
+A trigger arms the sequence and the next B trigger makes the event. Clearing
+bit 0 alone pauses the sequencer and keeps its state (see `Cases that meet on
+one resource`_).
 
 
 Apply
@@ -464,8 +466,10 @@ Cases that meet on one resource
    * - trigger enable switched off and on during a running holdoff
      - The window runs on by sample number, so triggers inside it stay masked.
    * - trigger enable switched off while the sequence is armed
-     - Not defined. The sequence may stay armed or wait for A again. Switch
-       sequencing off in the same apply if you need a defined start.
+     - The sequence stays armed while triggering is off, and the first B
+       trigger after trigger enable is set again makes the event, with no new
+       A trigger. A triggers while triggering is off arm nothing. Write
+       CONTROL = 0 and apply it if the sequencer must wait for A again.
    * - sequencing switched off while armed
      - The sequencer returns to waiting for A at the apply boundary, and
        source B is not valid from there on.

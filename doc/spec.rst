@@ -502,6 +502,13 @@ while the sequence is armed. A B trigger at a sample after the arming A trigger
 makes the event, and the sequencer returns to waiting for A. When sequencing is
 switched off the sequencer returns to waiting for A.
 
+Switching trigger enable off with sequencing left on pauses the sequencer. No
+trigger reaches it, so a sequence that is armed stays armed, and a waiting
+sequencer is not armed by A triggers while triggering is off. When triggering
+is switched on again, the first B trigger of an armed sequence makes the event
+without a new A trigger. To have the sequencer wait for A again, you switch
+sequencing off as well, in the same apply or a later one.
+
 Holdoff
 -------
 
@@ -978,6 +985,17 @@ selected with ``+test=NAME``.
      - ``rst_n`` asserted at many offsets after ``reg_req`` rises, for reads
        and writes. One acknowledgement per request, none in reset, data as
        the model says.
+   * - restart
+     - Source B disabled with a full recursion loop and enabled again, with
+       no B event before its first real crossing. Then trigger enable switched
+       off while the sequence is armed and on again. No event is made while it
+       is off, and the armed sequence makes the event at the next B trigger.
+   * - timestamp
+     - The cycle counters loaded 1024 cycles before they wrap, as a scan load
+       after the flush would leave them. Event timestamps, TIME_HI and the
+       apply stamps on both sides of the wrap. This run deposits the counters
+       in the RTL, which the sign-off bench may not do, so it has a testbench
+       of its own and is not among the sign-off runs.
 
 The project's own scripts cover what the sign-off command does not measure.
 
