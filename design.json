@@ -2,7 +2,6 @@
   "top": "lamego_trig",
   "files": [
     "rtl/lamego_pkg.sv",
-    "rtl/lamego_boundary_mux.sv",
     "rtl/lamego_clock_gate.sv",
     "rtl/lamego_reset_sync.sv",
     "rtl/lamego_sync.sv",

@@ -41,6 +41,7 @@ module lamego_trig
   localparam int CHAIN8_W = SOURCES * 8 * VALUE_W;
   localparam int PAIR_W = SOURCES * VALUE_W;
   localparam int RESULT_IN_W = (LANES - 1) * RESULT_W;
+  localparam int HOLD_W = LANES / 2 * RESULT_W;
 
   // Tile outputs, by tile. The outputs that leave the row ends and the last
   // results slot of tiles 0 to 14 are left open.
@@ -56,6 +57,12 @@ module lamego_trig
   logic [LANES-1:0][PAIR_W-1:0]           pair_out;
   logic [LANES-1:0][PAIR_W-1:0]           pair_wrap_out;
   logic [LANES-1:0][LANES*RESULT_W-1:0]   result_out;
+  logic [LANES-1:0][CHAIN1_W-1:0]         hold1_out;
+  logic [LANES-1:0][CHAIN2_W-1:0]         hold2_out;
+  logic [LANES-1:0][CHAIN4_W-1:0]         hold4_out;
+  logic [LANES-1:0][CHAIN8_W-1:0]         hold8_out;
+  logic [LANES-1:0][PAIR_W-1:0]           pair_hold_out;
+  logic [LANES-1:0][HOLD_W-1:0]           result_hold_out;
   logic [LANES-1:0]                       cfg_valid_out;
   logic [LANES-1:0][CFG_ADDR_W-1:0]       cfg_addr_out;
   logic [LANES-1:0][CFG_DATA_W-1:0]       cfg_data_out;
@@ -63,12 +70,60 @@ module lamego_trig
   logic [LANES-1:0][CHAINS-1:0]           chain_scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // What each tile sends to its neighbours
+  logic [LANES-1:0][CHAIN1_W-1:0]         wrap1_left;
+  logic [LANES-1:0][CHAIN2_W-1:0]         wrap2_left;
+  logic [LANES-1:0][CHAIN4_W-1:0]         wrap4_left;
+  logic [LANES-1:0][CHAIN8_W-1:0]         wrap8_left;
+  logic [LANES-1:0][PAIR_W-1:0]           pair_wrap_left;
+  logic [LANES-1:0][RESULT_IN_W-1:0]      result_right;
+
   // control region outputs
   logic [LANES-1:0]                       tile_rst;
   logic                                   cfg_valid;
   logic [CFG_ADDR_W-1:0]                  cfg_addr;
   logic [CFG_DATA_W-1:0]                  cfg_data;
   logic                                   cfg_apply;
+
+  // Join the tiles' outputs by wires alone, so that no gate stands on a slot that passes
+  // through a tile. Lane 8 sends its hold registers both ways. A source lane of a wrap stage
+  // (lanes 16 - d to 15) sends its own value, which its hold port carries in the last slot.
+  for (genvar k = 0; k < LANES; k++) begin : neighbour
+    if (k == 8) begin : lane8
+      assign wrap1_left[k] = hold1_out[k];
+      assign wrap2_left[k] = hold2_out[k];
+      assign wrap4_left[k] = hold4_out[k];
+      assign wrap8_left[k] = hold8_out[k];
+      assign pair_wrap_left[k] = pair_hold_out[k];
+      assign result_right[k] = {result_out[k][RESULT_IN_W-1:9*RESULT_W], result_hold_out[k],
+                                result_out[k][RESULT_W-1:0]};
+    end else begin : pass
+      for (genvar s = 0; s < SOURCES; s++) begin : gen_source
+        localparam int B1 = s * VALUE_W;
+        localparam int B2 = s * 2 * VALUE_W;
+        localparam int B4 = s * 4 * VALUE_W;
+        localparam int B8 = s * 8 * VALUE_W;
+
+        // last slot
+        assign wrap1_left[k][B1 +: VALUE_W] =
+          k >= LANES - 1 ? hold1_out[k][B1 +: VALUE_W] : wrap1_out[k][B1 +: VALUE_W];
+        assign wrap2_left[k][B2 + VALUE_W +: VALUE_W] =
+          k >= LANES - 2 ? hold2_out[k][B2 + VALUE_W +: VALUE_W] : wrap2_out[k][B2 + VALUE_W +: VALUE_W];
+        assign wrap4_left[k][B4 + 3 * VALUE_W +: VALUE_W] =
+          k >= LANES - 4 ? hold4_out[k][B4 + 3 * VALUE_W +: VALUE_W] : wrap4_out[k][B4 + 3 * VALUE_W +: VALUE_W];
+        assign wrap8_left[k][B8 + 7 * VALUE_W +: VALUE_W] =
+          k >= LANES - 8 ? hold8_out[k][B8 + 7 * VALUE_W +: VALUE_W] : wrap8_out[k][B8 + 7 * VALUE_W +: VALUE_W];
+
+        // other slots
+        assign wrap2_left[k][B2 +: VALUE_W] = wrap2_out[k][B2 +: VALUE_W];
+        assign wrap4_left[k][B4 +: 3 * VALUE_W] = wrap4_out[k][B4 +: 3 * VALUE_W];
+        assign wrap8_left[k][B8 +: 7 * VALUE_W] = wrap8_out[k][B8 +: 7 * VALUE_W];
+      end
+
+      assign pair_wrap_left[k] = k == LANES - 1 ? pair_hold_out[k] : pair_wrap_out[k];
+      assign result_right[k] = result_out[k][RESULT_IN_W-1:0];
+    end
+  end
 
   // tile row, lane 0 on the left
   for (genvar k = 0; k < LANES; k++) begin : tile
@@ -111,7 +166,7 @@ module lamego_trig
       assign chain4_in = chain4_out[k-1];
       assign chain8_in = chain8_out[k-1];
       assign pair_in = pair_out[k-1];
-      assign result_in = result_out[k-1][RESULT_IN_W-1:0];
+      assign result_in = result_right[k-1];
       assign scan_chain_in = chain_scan_out[k-1];
     end
 
@@ -128,11 +183,11 @@ module lamego_trig
       assign cfg_data_in = cfg_data;
       assign cfg_apply_in = cfg_apply;
     end else begin : right_join
-      assign wrap1_in = wrap1_out[k+1];
-      assign wrap2_in = wrap2_out[k+1];
-      assign wrap4_in = wrap4_out[k+1];
-      assign wrap8_in = wrap8_out[k+1];
-      assign pair_wrap_in = pair_wrap_out[k+1];
+      assign wrap1_in = wrap1_left[k+1];
+      assign wrap2_in = wrap2_left[k+1];
+      assign wrap4_in = wrap4_left[k+1];
+      assign wrap8_in = wrap8_left[k+1];
+      assign pair_wrap_in = pair_wrap_left[k+1];
       assign cfg_valid_in = cfg_valid_out[k+1];
       assign cfg_addr_in = cfg_addr_out[k+1];
       assign cfg_data_in = cfg_data_out[k+1];
@@ -154,8 +209,13 @@ module lamego_trig
       .wrap2_out     (wrap2_out[k]),
       .wrap4_out     (wrap4_out[k]),
       .wrap8_out     (wrap8_out[k]),
+      .hold1_out     (hold1_out[k]),
+      .hold2_out     (hold2_out[k]),
+      .hold4_out     (hold4_out[k]),
+      .hold8_out     (hold8_out[k]),
       .pair_in       (pair_in),
       .pair_wrap_out (pair_wrap_out[k]),
+      .pair_hold_out (pair_hold_out[k]),
       .result_in     (result_in),
       .cfg_valid_out (cfg_valid_out[k]),
       .cfg_addr_out  (cfg_addr_out[k]),
@@ -173,6 +233,7 @@ module lamego_trig
       .pair_out      (pair_out[k]),
       .pair_wrap_in  (pair_wrap_in),
       .result_out    (result_out[k]),
+      .result_hold_out (result_hold_out[k]),
       .cfg_valid_in  (cfg_valid_in),
       .cfg_addr_in   (cfg_addr_in),
       .cfg_data_in   (cfg_data_in),

@@ -22,8 +22,13 @@ module lane_tile
   output logic [SOURCES*2*VALUE_W-1:0] wrap2_out,
   output logic [SOURCES*4*VALUE_W-1:0] wrap4_out,
   output logic [SOURCES*8*VALUE_W-1:0] wrap8_out,
+  output logic [SOURCES*1*VALUE_W-1:0] hold1_out,
+  output logic [SOURCES*2*VALUE_W-1:0] hold2_out,
+  output logic [SOURCES*4*VALUE_W-1:0] hold4_out,
+  output logic [SOURCES*8*VALUE_W-1:0] hold8_out,
   input  logic [SOURCES*VALUE_W-1:0]   pair_in,
   output logic [SOURCES*VALUE_W-1:0]   pair_wrap_out,
+  output logic [SOURCES*VALUE_W-1:0]   pair_hold_out,
   input  logic [(LANES-1)*RESULT_W-1:0] result_in,
   output logic                         cfg_valid_out,
   output logic [CFG_ADDR_W-1:0]        cfg_addr_out,
@@ -45,6 +50,7 @@ module lane_tile
   output logic [SOURCES*VALUE_W-1:0]   pair_out,
   input  logic [SOURCES*VALUE_W-1:0]   pair_wrap_in,
   output logic [LANES*RESULT_W-1:0]    result_out,
+  output logic [LANES/2*RESULT_W-1:0]  result_hold_out,
   input  logic                         cfg_valid_in,
   input  logic [CFG_ADDR_W-1:0]        cfg_addr_in,
   input  logic [CFG_DATA_W-1:0]        cfg_data_in,
@@ -166,6 +172,7 @@ module lane_tile
       .chain_out   (chain1_out[s*VALUE_W +: VALUE_W]),
       .wrap_in     (wrap1_in[s*VALUE_W +: VALUE_W]),
       .wrap_out    (wrap1_out[s*VALUE_W +: VALUE_W]),
+      .hold_out    (hold1_out[s*VALUE_W +: VALUE_W]),
       .result      (v1)
     );
 
@@ -184,6 +191,7 @@ module lane_tile
       .chain_out   (chain2_out[s*2*VALUE_W +: 2*VALUE_W]),
       .wrap_in     (wrap2_in[s*2*VALUE_W +: 2*VALUE_W]),
       .wrap_out    (wrap2_out[s*2*VALUE_W +: 2*VALUE_W]),
+      .hold_out    (hold2_out[s*2*VALUE_W +: 2*VALUE_W]),
       .result      (v2)
     );
 
@@ -202,6 +210,7 @@ module lane_tile
       .chain_out   (chain4_out[s*4*VALUE_W +: 4*VALUE_W]),
       .wrap_in     (wrap4_in[s*4*VALUE_W +: 4*VALUE_W]),
       .wrap_out    (wrap4_out[s*4*VALUE_W +: 4*VALUE_W]),
+      .hold_out    (hold4_out[s*4*VALUE_W +: 4*VALUE_W]),
       .result      (v4)
     );
 
@@ -220,6 +229,7 @@ module lane_tile
       .chain_out   (chain8_out[s*8*VALUE_W +: 8*VALUE_W]),
       .wrap_in     (wrap8_in[s*8*VALUE_W +: 8*VALUE_W]),
       .wrap_out    (wrap8_out[s*8*VALUE_W +: 8*VALUE_W]),
+      .hold_out    (hold8_out[s*8*VALUE_W +: 8*VALUE_W]),
       .result      (v8)
     );
 
@@ -264,6 +274,7 @@ module lane_tile
       .pair_in           (pair_in[s*VALUE_W +: VALUE_W]),
       .pair_wrap_in      (pair_wrap_in[s*VALUE_W +: VALUE_W]),
       .pair_wrap_out     (pair_wrap_out[s*VALUE_W +: VALUE_W]),
+      .pair_hold_out     (pair_hold_out[s*VALUE_W +: VALUE_W]),
       .filtered          (filtered),
       .current           (current),
       .previous          (previous),
@@ -302,7 +313,8 @@ module lane_tile
     .lane_id    (lane_id),
     .own        (own_result),
     .result_in  (result_in),
-    .result_out (result_out)
+    .result_out (result_out),
+    .hold_out   (result_hold_out)
   );
 
   // tie the scan outputs; the chains are stitched in the layout

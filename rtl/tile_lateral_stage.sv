@@ -19,6 +19,7 @@ module tile_lateral_stage
   output logic [DISTANCE*VALUE_W-1:0]   chain_out,
   input  logic [DISTANCE*VALUE_W-1:0]   wrap_in,
   output logic [DISTANCE*VALUE_W-1:0]   wrap_out,
+  output logic [DISTANCE*VALUE_W-1:0]   hold_out,
   output logic [VALUE_W-1:0]            result
 );
 
@@ -95,7 +96,8 @@ module tile_lateral_stage
     .lane_id  (lane_id),
     .own      (own),
     .wrap_in  (wrap_in),
-    .wrap_out (wrap_out)
+    .wrap_out (wrap_out),
+    .hold_out (hold_out)
   );
 
   // take the remote operand from wrap slot 0 or chain slot DISTANCE

@@ -21,6 +21,7 @@ module tile_output_stage
   input  logic [VALUE_W-1:0]    pair_in,
   input  logic [VALUE_W-1:0]    pair_wrap_in,
   output logic [VALUE_W-1:0]    pair_wrap_out,
+  output logic [VALUE_W-1:0]    pair_hold_out,
   output logic [VALUE_W-1:0]    filtered,
   output logic [VALUE_W-1:0]    current,
   output logic [VALUE_W-1:0]    previous,
@@ -113,7 +114,8 @@ module tile_output_stage
     .lane_id  (lane_id),
     .own      (filtered),
     .wrap_in  (pair_wrap_in),
-    .wrap_out (pair_wrap_out)
+    .wrap_out (pair_wrap_out),
+    .hold_out (pair_hold_out)
   );
 
   // Lane 0 takes f[n-1] from lane 15 of the previous cycle, which reads as zero when that

@@ -12,7 +12,8 @@ module tile_result_bus
   input  logic [3:0]                    lane_id,
   input  logic [RESULT_W-1:0]           own,
   input  logic [(LANES-1)*RESULT_W-1:0] result_in,
-  output logic [LANES*RESULT_W-1:0]     result_out
+  output logic [LANES*RESULT_W-1:0]     result_out,
+  output logic [LANES/2*RESULT_W-1:0]   hold_out
 );
 
   localparam int HELD = LANES / 2;
@@ -84,22 +85,10 @@ module tile_result_bus
     assign held = hold_first;
   end
 
-  // put the own result in slot 0 and shift the others one slot on
+  // Put the own result in slot 0 and shift the others one slot on. Lane 8's registers leave
+  // by a port of their own, which the top puts into slots 1 to 8 towards lane 9.
   assign outgoing[0] = own;
-
-  for (genvar j = 0; j < LANES - 1; j++) begin : gen_slot
-    if (j < HELD) begin : gen_held
-      lamego_boundary_mux #(
-        .WIDTH (RESULT_W)
-      ) slot_gate (
-        .pass        (incoming[j]),
-        .local_value (held[j]),
-        .take_local  (lane8),
-        .value       (outgoing[j+1])
-      );
-    end else begin : gen_pass
-      assign outgoing[j+1] = incoming[j];
-    end
-  end
+  assign outgoing[LANES-1:1] = incoming;
+  assign hold_out = held;
 
 endmodule

@@ -11,7 +11,8 @@ module tile_wrap_bus
   input  logic [3:0]                  lane_id,
   input  logic [VALUE_W-1:0]          own,
   input  logic [SLOTS*VALUE_W-1:0]    wrap_in,
-  output logic [SLOTS*VALUE_W-1:0]    wrap_out
+  output logic [SLOTS*VALUE_W-1:0]    wrap_out,
+  output logic [SLOTS-1:0][VALUE_W-1:0] hold_out
 );
 
   logic                               lane8;
@@ -20,12 +21,10 @@ module tile_wrap_bus
   logic [SLOTS-1:0][VALUE_W-1:0]      incoming;
   logic [SLOTS-1:0][VALUE_W-1:0]      rotated;
   logic [SLOTS-1:0][VALUE_W-1:0]      hold;
-  logic [SLOTS-1:0][VALUE_W-1:0]      outgoing;
 
   assign lane8 = lane_id == 4'd8;
   assign source = lane_id >= 4'(LANES - SLOTS);
   assign incoming = wrap_in;
-  assign wrap_out = outgoing;
 
   // rotate the slots by one place
   for (genvar i = 0; i < SLOTS; i++) begin : gen_rotate
@@ -48,32 +47,14 @@ module tile_wrap_bus
     end
   end
 
-  // Let every slot leave through one 2:1 gate that takes the incoming slot or a local value.
-  // The local value is the lane 8 register there and the own value in a source lane.
-  logic                               take_last;
-  logic [VALUE_W-1:0]                 local_last;
-
-  assign take_last = lane8 | source;
-  assign local_last = lane8 ? hold[SLOTS-1] : own;
-
-  for (genvar i = 0; i < SLOTS - 1; i++) begin : gen_pass
-    lamego_boundary_mux #(
-      .WIDTH (VALUE_W)
-    ) slot_gate (
-      .pass        (rotated[i]),
-      .local_value (hold[i]),
-      .take_local  (lane8),
-      .value       (outgoing[i])
-    );
+  // Pass every slot straight through and give the lane 8 registers a port of their own, which
+  // carries the own value in the last slot of a source lane. The top joins lane 8's hold port,
+  // or a source lane's last hold slot, to the left neighbour, so no gate stands on a slot that
+  // passes through a tile.
+  assign wrap_out = rotated;
+  for (genvar i = 0; i < SLOTS - 1; i++) begin : gen_hold_port
+    assign hold_out[i] = hold[i];
   end
-
-  lamego_boundary_mux #(
-    .WIDTH (VALUE_W)
-  ) last_gate (
-    .pass        (rotated[SLOTS-1]),
-    .local_value (local_last),
-    .take_local  (take_last),
-    .value       (outgoing[SLOTS-1])
-  );
+  assign hold_out[SLOTS-1] = source & ~lane8 ? own : hold[SLOTS-1];
 
 endmodule
