@@ -131,13 +131,17 @@ dict for {name shape} $shapes {
 }
 if {!$pair_faults} { pass "$pair_count facing pairs on one track each" }
 
-# Only the last results slot may lack a partner, and it stays on the right edge
+# Only the last results slot and the hold ports may lack a partner, and each
+# stays on its edge
 set result_inputs [llength [lsearch -all -regexp [dict keys $shapes] {^result_in\[}]]
 dict for {name shape} $shapes {
     regsub {\[\d+\]$} $name {} base
     if {$base in $bottom_ports || [dict exists $paired $name]} continue
     lassign $shape edge layer
     if {[regexp {^result_out\[(\d+)\]$} $name -> index] && $index >= $result_inputs && $edge eq "right" && $layer in $edge_layers} continue
+    # Lane 8's hold ports leave towards the neighbour that they feed
+    if {[regexp {^(hold\d|pair_hold)_out\[} $name] && $edge eq "left" && $layer in $edge_layers} continue
+    if {[regexp {^result_hold_out\[} $name] && $edge eq "right" && $layer in $edge_layers} continue
     fail "$name is not a bottom pin and has no facing partner"
 }
 

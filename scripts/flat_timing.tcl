@@ -135,28 +135,31 @@ if {$crossing eq ""} {
 
 # Report the named legs, each given by the tile pins it passes and, where it
 # ends in lane 8, by the registers there. Wrap slot 0 of stages 1 and 8 and
-# the crossing pair's wrap go from lane 15 to the lane 8 register and on to
-# lane 0. The results of lane 0 reach the lane 8 register in slot 7 and
-# leave it in slot 8 for the control region. The registers are named, since
-# a static select that the straps hold can still leave a timed arc to the
-# register beside them.
+# the crossing pair's wrap go from lane 15 (its own value leaves by the last
+# slot of its hold port) to the lane 8 register, and from that register's
+# hold port on to lane 0. The results of lane 0
+# reach the lane 8 register in slot 7 and leave its hold port in slot 8 for
+# the control region. The registers are named, since a static select that
+# the straps hold can still leave a timed arc to the register beside them.
 set value_bits 16
 set result_bits [expr {[llength [tile_pins 15 result_out]] / 16}]
 set wrap_held [tile_registers 8 *wrap.hold*]
 set results_held [tile_registers 8 *results.hold*]
 set legs [list \
-    wrap1_lane15_to_lane8 [list -through [tile_pins 15 wrap1_out] -through [tile_pins 8 wrap1_in] -to $wrap_held] \
-    wrap1_lane8_to_lane0 [list -through [tile_pins 8 wrap1_out] -through [tile_pins 0 wrap1_in]] \
-    wrap8_lane15_to_lane8 [list -through [tile_pins 15 wrap8_out] -through [tile_pins 8 wrap8_in] -to $wrap_held] \
-    wrap8_lane8_to_lane0 [list -through [tile_pins 8 wrap8_out] \
+    wrap1_lane15_to_lane8 [list -through [tile_pins 15 hold1_out 0 [expr {$value_bits - 1}]] \
+        -through [tile_pins 8 wrap1_in] -to $wrap_held] \
+    wrap1_lane8_to_lane0 [list -through [tile_pins 8 hold1_out] -through [tile_pins 0 wrap1_in]] \
+    wrap8_lane15_to_lane8 [list -through [tile_pins 15 hold8_out [expr {7 * $value_bits}] [expr {8 * $value_bits - 1}]] \
+        -through [tile_pins 8 wrap8_in] -to $wrap_held] \
+    wrap8_lane8_to_lane0 [list -through [tile_pins 8 hold8_out] \
         -through [concat [tile_pins 0 wrap8_in 0 [expr {$value_bits - 1}]] \
             [tile_pins 0 wrap8_in [expr {8 * $value_bits}] [expr {9 * $value_bits - 1}]]]] \
-    pair_lane15_to_lane8 [list -through [tile_pins 15 pair_wrap_out] -through [tile_pins 8 pair_wrap_in] -to $wrap_held] \
-    pair_lane8_to_lane0 [list -through [tile_pins 8 pair_wrap_out] -through [tile_pins 0 pair_wrap_in]] \
+    pair_lane15_to_lane8 [list -through [tile_pins 15 pair_hold_out] -through [tile_pins 8 pair_wrap_in] -to $wrap_held] \
+    pair_lane8_to_lane0 [list -through [tile_pins 8 pair_hold_out] -through [tile_pins 0 pair_wrap_in]] \
     result_lane0_to_lane8 [list -through [tile_pins 0 result_out 0 [expr {$result_bits - 1}]] \
         -through [tile_pins 8 result_in [expr {7 * $result_bits}] [expr {8 * $result_bits - 1}]] -to $results_held] \
     result_lane8_to_control [list -from $results_held \
-        -through [tile_pins 8 result_out [expr {8 * $result_bits}] [expr {9 * $result_bits - 1}]] \
+        -through [tile_pins 8 result_hold_out [expr {7 * $result_bits}] [expr {8 * $result_bits - 1}]] \
         -through [tile_pins 15 result_out]]]
 
 set legs_report [open $out/legs.rpt w]

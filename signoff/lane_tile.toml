@@ -49,7 +49,7 @@ modes = ["func"]
 input_ns = [0.016, 0.575]
 
 [[timing.port]]
-name = ["wrap*_out*", "pair_wrap_out*", "result_out*", "chain8_out*"]
+name = ["wrap*_out*", "pair_wrap_out*", "result_out*", "chain8_out*", "hold*_out*", "pair_hold_out*", "result_hold_out*"]
 modes = ["func"]
 output_ns = [-0.020, 0.552]
 
@@ -98,7 +98,8 @@ input_ns = [0.016, 0.250]
 name = ["clk"]
 driver = "BUFx8_ASAP7_75t_L"
 
+# The neighbour's port buffer drives every other input
 [[timing.port]]
 name = "*"
-driver = "BUFx2_ASAP7_75t_L"
+driver = "BUFx4f_ASAP7_75t_SL"
 load_ff = 2

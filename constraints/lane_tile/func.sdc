@@ -21,10 +21,10 @@ set_timing_derate -late $late_derate -cell_delay
 set_timing_derate -early $early_derate -net_delay
 set_timing_derate -late $late_derate -net_delay
 
-# Drive and load at the edges: a small buffer of the neighbour or the strip
-# drives each input, and each output sees 2 to 4 um of channel and the next
-# tile's pin, about 2 fF
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [delete_from_list [all_inputs] [get_ports clk]]
+# Drive and load at the edges: the neighbour's port buffer drives each input,
+# and each output sees the next tile's port buffer (1.0 fF) behind 2.2 um of
+# channel and its pin wire, about 2 fF in all
+set_driving_cell -lib_cell BUFx4f_ASAP7_75t_SL -pin Y [delete_from_list [all_inputs] [get_ports clk]]
 # A buffer of the top's clock tree drives the clock pin. Partition timing
 # views are written from a copy without this line, which would else count
 # the buffer into every arc.
@@ -82,6 +82,13 @@ set_input_delay {*}$outside -min $input_min $long_inputs
 set_output_delay {*}$outside -max $long_output_delay $long_outputs
 set_output_delay {*}$outside -min $output_min $long_outputs
 
+# Lane 8's hold registers start the legs to lanes 0 to 7 and towards the
+# control region, and a source lane's own value leaves by the last slot of
+# its hold port
+set launch_outputs [get_ports {hold*_out[*] pair_hold_out[*] result_hold_out[*]}]
+set_output_delay {*}$outside -max $long_output_delay $launch_outputs
+set_output_delay {*}$outside -min $output_min $launch_outputs
+
 # Rightward chains: a stage-d leg is exactly d boundaries, from the slot 1
 # output of lane L - d through d - 1 feedthroughs to the slot d input of
 # lane L. The (8 - d) boundaries that the leg does not cross are shared
@@ -116,15 +123,15 @@ set_output_delay {*}$outside -min $output_min $near_outputs
 # Its hold check is set to pass at any delay, because the capture input
 # already takes the earliest arrival with the whole skew:
 #   bound = input minimum + output minimum.
-# Once the tree is built, an input delay counts from the clock arrival at a
-# reference register, which a path delay bound adds to the arrival alone. The
-# bound takes that arrival too: the mean arrival at the late derate, or 0
-# before the tree.
-if {[catch {mean_clock_arrival clk} mean_arrival]} {
-    # With both corners loaded, as in the flow, take the slow one
-    set mean_arrival [mean_clock_arrival clk ss]
+# Once the tree is built, an input delay counts from the late clock arrival
+# at the reference register, which a path delay bound adds to the arrival
+# alone. The bound takes that same arrival, or 0 before the tree. With both
+# corners loaded, as in the flow, the latest arrival is the slow one.
+set reference_arrival 0.0
+set reference [lsearch -exact $outside -reference_pin]
+if {$reference >= 0} {
+    set reference_arrival [get_property [lindex $outside $reference+1] arrival_max_rise]
 }
-set reference_arrival [expr {$late_derate * $mean_arrival}]
 set feedthrough_hold [expr {$input_min + $output_min}]
 
 # Bound the wrap, crossing-pair and results feedthroughs to 60 ps

@@ -20,7 +20,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Drive and load at the edges, as in the functional mode
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [delete_from_list [all_inputs] [get_ports clk]]
+set_driving_cell -lib_cell BUFx4f_ASAP7_75t_SL -pin Y [delete_from_list [all_inputs] [get_ports clk]]
 # A buffer of the top's clock tree drives the clock pin. Partition timing
 # views are written from a copy without this line, which would else count
 # the buffer into every arc.

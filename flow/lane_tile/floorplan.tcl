@@ -41,21 +41,7 @@ pdngen
 
 source [file join $block_dir pins.tcl]
 
-# Put a buffer on every switching port, so that no port meets logic
-# directly, but for the feedthrough buses. A lateral leg crosses up to eight
-# boundaries in one cycle, and two more cells at each boundary cost it about
-# 66 ps in flat timing.
+# Put a buffer on every switching port, the feedthrough buses included, so
+# that the tile's pin capacitance and drive are its own whatever its
+# neighbour does
 buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_SL
-set feedthrough_ports [get_ports {wrap*_in[*] wrap*_out[*] pair_wrap_in[*] pair_wrap_out[*] result_in[*] result_out[*]
-    chain2_in[*] chain2_out[*] chain4_in[*] chain4_out[*] chain8_in[*] chain8_out[*]}]
-set port_buffers {}
-foreach port $feedthrough_ports {
-    foreach pin [get_pins -of_objects [get_nets -of_objects $port]] {
-        set cell [get_cells -of_objects $pin]
-        if {[regexp {^(input|output)[0-9]+$} [get_name $cell]]} { lappend port_buffers [get_name $cell] }
-    }
-}
-# An empty list would take out every buffer
-if {![llength $port_buffers]} { error "floorplan: no port buffer on the feedthrough buses" }
-remove_buffers {*}[lsort -unique $port_buffers]
-puts "floorplan: port buffers kept off [llength $feedthrough_ports] feedthrough ports"

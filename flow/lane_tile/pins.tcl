@@ -74,15 +74,34 @@ foreach in [port_bits scan_in] out [port_bits scan_out] {
 # lane's flags and fraction (18 bits) on the results bus
 set value_bits 16
 set result_bits [expr {[llength [port_bits result_out]] / 16}]
-set bands [list \
-    [list [slot_pairs chain1_in chain1_out $value_bits] [slot_pairs wrap1_out wrap1_in $value_bits]] \
-    [list [slot_pairs chain2_in chain2_out $value_bits] [slot_pairs wrap2_out wrap2_in $value_bits]] \
-    [list [slot_pairs chain4_in chain4_out $value_bits] [slot_pairs wrap4_out wrap4_in $value_bits]] \
-    [list [slot_pairs chain8_in chain8_out $value_bits] [slot_pairs wrap8_out wrap8_in $value_bits]] \
-    [list [bus_pairs pair_in pair_out] [bus_pairs pair_wrap_out pair_wrap_in]] \
-    [list [slot_pairs result_in result_out $result_bits] \
-        [concat [bus_pairs cfg_valid_out cfg_valid_in] [bus_pairs cfg_addr_out cfg_addr_in] \
-             [bus_pairs cfg_data_out cfg_data_in] [bus_pairs cfg_apply_out cfg_apply_in]]]]
+# The hold ports of lane 8's registers have a pin on one edge only. Each
+# takes the track after the pair whose neighbour's input it feeds, on the
+# same layer, so that the top joins the two by a jog of one track: a wrap
+# hold bit feeds the left neighbour's wrap input of the same index, and a
+# results hold bit the right neighbour's results input one slot up.
+proc with_hold {pairs side bus offset} {
+    set bits [port_bits $bus]
+    set merged {}
+    foreach pair $pairs {
+        lappend merged $pair
+        set facing [lindex $pair [expr {$side eq "left" ? 1 : 0}]]
+        if {![regexp {\[(\d+)\]$} $facing -> index]} continue
+        set bit [lindex $bits [expr {$index - $offset}]]
+        if {$index < $offset || $bit eq ""} continue
+        lappend merged [expr {$side eq "left" ? [list $bit ""] : [list "" $bit]}]
+    }
+    return $merged
+}
+set bands {}
+foreach distance {1 2 4 8} {
+    lappend bands [list [slot_pairs chain${distance}_in chain${distance}_out $value_bits] \
+        [with_hold [slot_pairs wrap${distance}_out wrap${distance}_in $value_bits] left hold${distance}_out 0]]
+}
+lappend bands [list [bus_pairs pair_in pair_out] \
+    [with_hold [bus_pairs pair_wrap_out pair_wrap_in] left pair_hold_out 0]]
+lappend bands [list [with_hold [slot_pairs result_in result_out $result_bits] right result_hold_out $result_bits] \
+    [concat [bus_pairs cfg_valid_out cfg_valid_in] [bus_pairs cfg_addr_out cfg_addr_in] \
+         [bus_pairs cfg_data_out cfg_data_in] [bus_pairs cfg_apply_out cfg_apply_in]]]
 
 # Free tracks of each layer, without the scan pins and their neighbours
 foreach layer $edge_layers {
