@@ -1,0 +1,642 @@
+=======================
+Lamego-TRIG integration
+=======================
+
+Lamego-TRIG is the filtered trigger path of one input channel. The
+acquisition ASIC holds four copies of the hard block ``lamego_trig``, one
+for each channel, and each copy takes 16 samples of its channel every cycle
+of the 1.40625 GHz main clock and reports trigger events 29 cycles later.
+This guide gives you what you need to place the four copies, clock them,
+constrain their ports and connect them to the acquisition memory. The
+behaviour behind the ports is given in the *Lamego-TRIG specification* and
+the *Lamego-TRIG interface*.
+
+Every measured figure stands in a table with the run that produced it. The
+runs are listed in `Runs behind the figures`_, and each figure will be
+replaced by that of the closed layout.
+
+
+Hand-off views
+==============
+
+You build the views with ``make handoff``. It reads the final routed
+database of each level and writes one folder for the top and one for the
+tile under ``build/handoff/``. The top's netlist, DEF and SPEF keep the
+sixteen tiles as instances of ``lane_tile``, so the tile's folder is part of
+the hand-off too. Its GDS is already merged into the top's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File (in ``lamego_trig/``, and the same in ``lane_tile/``)
+     - Contents
+   * - ``lamego_trig.gds``
+     - layout, with the sixteen tiles merged and every kit cell drawn
+   * - ``lamego_trig.lef``
+     - abstract: outline, pins, supply straps and the blocked layers
+   * - ``lamego_trig.v``
+     - routed netlist, with fill, tap and decap cells
+   * - ``lamego_trig.def``
+     - placed and routed layout
+   * - ``lamego_trig.spef``
+     - extracted wires of the level's own nets. Read ``lane_tile.spef`` for
+       each tile instance (``tile[0].u_tile`` to ``tile[15].u_tile``).
+   * - ``lamego_trig_func_ss.lib`` and so on
+     - Liberty timing view for each mode (``func``, ``shift``) and corner
+       (``ss``, ``tt``, ``ff``), each written in a session of its own
+   * - ``lamego_trig_func.sdc``, ``lamego_trig_shift.sdc``
+     - clocks and port budgets of each mode, with no internal names
+   * - ``lamego_trig_flat_timing.rpt``
+     - flat timing of the whole block, every tile included (top only)
+   * - ``lamego_trig_pins.rpt``
+     - pins by edge and layer, supply pins, blocked layers and the clock
+       tree paths of the views
+   * - ``lamego_trig_manifest.txt``
+     - checksum of every file, the database it came from and the commit
+
+The corners are those of the ASAP7 Liberty files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Corner
+     - Supply
+     - Temperature
+     - Use
+   * - SS
+     - 0.63 V
+     - 100 C
+     - setup
+   * - TT
+     - 0.70 V
+     - 25 C
+     - power
+   * - FF
+     - 0.77 V
+     - 0 C
+     - hold
+
+Before it writes the manifest, ``make handoff`` checks that the netlist, the
+abstract, every Liberty view and the SPEF have the same ports, that every
+pin reaches the outline, that both SDC files name every port and give every
+output a budget, and that the GDS holds the block, with its tiles, inside
+the outline. ``make handoff-bad``
+shows the hand-off stopping when a level's final database is missing, and
+its checks failing on an output without a budget and on an abstract that
+has lost a pin.
+
+
+Placing the four copies
+=======================
+
+Outline and orientation
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Run
+   * - outline of ``lamego_trig``
+     - 747.144 x 140.940 um
+     - B
+   * - outline of ``lane_tile``
+     - 42.768 x 130.140 um
+     - B
+   * - tile pitch and channel
+     - 44.928 um and 2.160 um
+     - A
+
+Place every copy in R0. The views, the flat timing and the GDS were made
+and checked in R0 only, so a mirrored copy needs its pin tracks and supply
+straps checked against the chip's grid first. Put the origin of each copy on
+a multiple of 1.728 um in x and 8.64 um in y. These steps hold whole
+numbers of the site width and of the M1 to M7 track pitches, so the block's
+tracks and rows fall on the chip's, as the tiles' do inside the top.
+
+The four copies can stand in one column, each with its clock corner at the
+lower left and its event port on the right. The channel between two copies
+then carries the sample bus of the copy above and the register port of the
+copy below.
+
+Keep-outs
+---------
+
+The abstract blocks M1 to M7 and the threshold-voltage implants over the
+whole outline, so the chip's cells and wires must stay outside it on those
+layers. Cut the chip's rows 1.08 um (half a tile channel) from the block's
+left and right edges and one row (0.27 um) from its top and bottom edges,
+as the top does around its own tiles. The chip's tap and end cells then
+stand outside the outline. Keep the chip's own supply straps on M4 and M5
+clear of the pin spans below, because every signal pin sits on one of those
+two layers at the edge.
+
+Pins
+----
+
+The signal pins are on the bottom, right and top edges, and none is on the
+left edge. Positions run from the lower-left corner, along x on the bottom
+and top edges and along y on the right edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 10 8 26 16
+
+   * - Port
+     - Dir
+     - Bits
+     - Edge
+     - Layer
+     - Span (um)
+     - Run
+   * - ``clk``
+     - in
+     - 1
+     - bottom
+     - M5
+     - 0.300
+     - B
+   * - ``rst_n``
+     - in
+     - 1
+     - bottom
+     - M5
+     - 0.780
+     - B
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - bottom
+     - M5
+     - 1.260, 1.740
+     - B
+   * - ``scan_in[7:0]``
+     - in
+     - 8
+     - bottom
+     - M5
+     - 2.220 to 6.588
+     - B
+   * - ``sample_data``
+     - in
+     - 128
+     - bottom
+     - M5
+     - 28.764 to 706.044, lane k under tile k
+     - B
+   * - ``event_ready``, ``event_valid``, ``event_trigger``
+     - in, out, out
+     - 1 each
+     - right
+     - M4
+     - 36.828 to 38.892
+     - B
+   * - ``event_data``
+     - out
+     - 64
+     - right
+     - M4
+     - 39.900 to 104.124
+     - B
+   * - ``scan_in[8]``, ``scan_out``
+     - in, out
+     - 1, 9
+     - top
+     - M5
+     - 724.764 to 726.828
+     - B
+   * - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``
+     - in
+     - 1 each
+     - top
+     - M5
+     - 726.972 to 727.500
+     - B
+   * - ``reg_addr``, ``reg_wdata``
+     - in
+     - 16, 32
+     - top
+     - M5
+     - 727.644 to 738.204
+     - B
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 1, 32
+     - top
+     - M5
+     - 738.396 to 745.356
+     - B
+
+``lamego_trig_pins.rpt`` gives the span of every bus, and the LEF gives
+each pin's shape.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Layers
+     - Use in the block
+     - Run
+   * - M1, M2
+     - cell pins, rails and short wires
+     - B
+   * - M3 to M6
+     - signal routing of the tiles and the top, the top's M5 and M6 straps,
+       and the pins on M4 and M5
+     - B
+   * - M7
+     - top signal routing, the clock trunk and the VDD and VSS straps, which
+       are the block's supply pins
+     - B
+   * - M8, M9
+     - unused, free for the chip's routing and supply grid over the block
+     - B
+
+
+Clocks
+======
+
+``clk`` enters at the lower-left corner, on the bottom edge. A buffer beside
+the pin drives a trunk in the strip under the tiles to the middle of the
+row, where a balanced tree fans out to the sixteen tile clock pins and to
+the control region. ``reg_clk`` enters on the top edge above the control
+region and clocks only the register port side of the control region.
+
+The port budgets below count from the mean clock arrival at the block's
+port registers, not from the clock pin. The chip's tree must therefore reach
+the block's ``clk`` pin earlier, by the block's insertion delay, than it
+reaches the chip's registers that launch ``sample_data`` and capture the
+event port. A tree builder that reads the Liberty views does this by
+itself, because each view holds the clock tree path from each clock pin to
+the registers. The same holds for ``reg_clk`` and the register port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 14 24
+
+   * - Insertion delay (ps)
+     - SS
+     - TT
+     - FF
+     - Run
+   * - ``clk``, earliest to latest register, view, 40 ps slew at the pin
+     - 416.0 to 498.2
+     - 330.7 to 396.2
+     - 285.9 to 344.8
+     - B
+   * - ``reg_clk``, the same
+     - 110.3 to 116.9
+     - 88.5 to 93.1
+     - 76.2 to 81.0
+     - B
+   * - ``clk``, mean at the 199 port registers, flat, BUFx2 at the pin
+     - 510.8
+     -
+     - 344.6
+     - A
+   * - ``reg_clk``, mean at the 67 port registers, the same
+     - 128.9
+     -
+     - 84.7
+     - A
+   * - ``clk``, skew over every register, tiles included, flat
+     - 62.8
+     -
+     - 51.9
+     - A
+
+No signal passes between the four copies, so their ``clk`` pins need no
+balance against each other for timing. Each copy counts its own timestamps
+(see `Resets`_).
+
+
+Port budgets
+============
+
+The budgets are outside the block and count from the mean clock arrival at
+its port registers. Every input is driven by a BUFx2_ASAP7_75t_R cell and
+every output drives 10 fF. The setup uncertainty is 21 ps and the hold
+uncertainty 8 ps on both clocks, in both modes. ``lamego_trig_func.sdc`` and
+``lamego_trig_shift.sdc`` hold these budgets port by port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 12 18 18
+
+   * - Interface
+     - Ports
+     - Clock
+     - ``func``, max and min (ps)
+     - ``shift``, max and min (ps)
+   * - samples
+     - ``sample_data`` in
+     - ``clk``
+     - 300 and 0
+     - 2000 and 0
+   * - events
+     - ``event_ready`` in, ``event_valid``, ``event_trigger``,
+       ``event_data`` out
+     - ``clk``
+     - 350 and 0
+     - 2000 and 0
+   * - register port
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` in,
+       ``reg_ack``, ``reg_rdata`` out
+     - ``reg_clk``
+     - 2000 and 0
+     - 2000 and 0
+   * - scan, main chains
+     - ``scan_in[7:0]`` in, ``scan_out[7:0]`` out
+     - ``clk``
+     - not timed
+     - 2000 and 0
+   * - scan, register chain
+     - ``scan_in[8]`` in, ``scan_out[8]`` out
+     - ``reg_clk``
+     - not timed
+     - 2000 and 0
+   * - resets
+     - ``rst_n``, ``reg_rst_n``
+     - own clock in ``shift``
+     - asynchronous
+     - 2000 and 0
+   * - test pins
+     - ``scan_en``, ``test_mode``
+     -
+     - held at 0
+     - held at 1
+
+The clock periods are 711 ps for ``clk`` and 5.0 ns for ``reg_clk`` in
+``func``, and 10 ns for both in ``shift``. Each SDC file declares the two
+clocks asynchronous, because every crossing between them is synchronized
+inside the block.
+
+The hold budget of the samples is tight. The worst hold path of the flat
+timing (see `Timing at the chip`_) runs from ``sample_data`` to a capture
+register in a tile, with the sample changing at the 0 ps of its budget.
+Check that hold at the chip with the ``func_ff`` view, and do not clock the
+registers that launch the samples ahead of the block's port registers.
+
+
+Resets
+======
+
+Each clock domain has its own active-low reset pin. ``rst_n`` resets the
+main domain and ``reg_rst_n`` the register port side. Each is asserted
+asynchronously and released through a two-flop synchronizer inside the
+block, and each domain learns of the other's reset through a synchronizer
+too. No order between the two is required. Keep both clocks running while
+their resets are asserted, because every flop but the synchronizers takes
+its reset synchronously from the synchronizer's output. After ``rst_n`` is
+released, the tiles flush their pipelines for 32 cycles of ``clk``.
+
+At power-up, assert both pins with both clocks running and release them in
+any order. The register port acknowledges nothing while either domain is in
+reset, and a request held over a reset is executed once both domains are
+out of it. ``reg_rst_n`` alone leaves triggering and the event stream
+running.
+
+Cycle 0, the first cycle whose samples are processed, starts at the 36th
+rising edge of ``clk`` after ``rst_n`` rises, and the timestamp counts from
+there. To make the four channels count the same cycles, release the four
+``rst_n`` pins together from one register on ``clk``, and time that path at
+the chip level. The hand-off SDC leaves ``rst_n`` untimed in ``func``.
+
+In ``shift``, ``test_mode`` bypasses the reset synchronizers, so both reset
+pins are timed as synchronous inputs of their own clock.
+
+
+Register port
+=============
+
+The register port runs on ``reg_clk`` at 200 MHz, asynchronous to ``clk``.
+Software reaches the block by a four-phase handshake on ``reg_req`` and
+``reg_ack``. The request and the acknowledge each cross between the clocks
+through a two-flop synchronizer, and the command and the read data are held
+registers that the other side samples only after the synchronized
+handshake. You therefore need no phase or frequency relation between
+``reg_clk`` and ``clk``, and the chip's STA needs no path between them. The
+handshake and the register map are in the *Lamego-TRIG interface*, sections
+Register port and Register map.
+
+
+Scan
+====
+
+The block has full scan with nine chains, shifted at 100 MHz with both clock
+pins carrying the tester clock and with ``scan_en`` and ``test_mode`` high.
+``test_mode`` bypasses the reset synchronizers, whose four flops are the
+only ones off the chains. No chain mixes the two clock domains. Every scan
+flop has only an inverted output, so a chain of odd length returns its data
+inverted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 24 12 14 10 10 8
+
+   * - Chain
+     - Clock
+     - In and out
+     - Flops in each tile
+     - Flops in the control region
+     - Flops in all
+     - Output
+     - Run
+   * - 0, 2, 5
+     - ``clk``
+     - ``scan_in[k]`` bottom, ``scan_out[k]`` top
+     - 374
+     - 285
+     - 6,269
+     - inverted
+     - A, C
+   * - 1, 4, 6
+     - ``clk``
+     - the same
+     - 375
+     - 285
+     - 6,285
+     - inverted
+     - A, C
+   * - 3, 7
+     - ``clk``
+     - the same
+     - 375
+     - 286
+     - 6,286
+     - as sent
+     - A, C
+   * - 8
+     - ``reg_clk``
+     - ``scan_in[8]``, ``scan_out[8]``, both top
+     -
+     - 74
+     - 74
+     - as sent
+     - A, C
+
+Each main chain runs through all sixteen tiles and ends in the control
+region. The views time the shift itself. ``scan_en`` is held by case
+analysis in both modes, so its change between shift and capture is not
+timed by them.
+
+
+Supply and IR drop
+==================
+
+The supply pins are the M7 straps of ``VDD`` and ``VSS``, 0.544 um wide,
+which run up the block from the strip under the tiles to the top of the
+core. Connect them from M8 straps of the chip that cross the block. Feed
+each strap at more than one point, because the block's IR drop was measured
+with every M7 strap held at the ideal supply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Figure
+     - Value
+     - Run
+   * - M7 straps
+     - 50 of VDD, 51 of VSS
+     - B
+   * - pitch of the VDD and VSS strap pairs
+     - 14.976 um
+     - A
+   * - power of one copy, workload activity, TT
+     - 158.7 mW, about 0.23 A at 0.70 V
+     - D
+   * - power of the four copies
+     - 635 mW
+     - D
+   * - static IR drop in the top, of its 1.5% budget
+     - 0.38%
+     - D
+   * - static IR drop in the tile, of its 1.5% budget
+     - 0.49%
+     - D
+
+The block's budget is 1.5% of the supply a rail at each level, 3% in all,
+because the drops of the tile and the top add. The rest of the chip's budget
+is left to the chip's grid from the bumps to the M7 straps. Against the
+sign-off bar of 5% a rail for a block, that share is 2%.
+
+
+Events and the acquisition memory
+=================================
+
+Each copy sends its events on the right edge through a 16-entry FIFO with
+``event_valid`` and ``event_ready``. ``event_trigger`` is high for one cycle
+for every event, whether it is stored or dropped, exactly 29 cycles
+(``LATENCY``) after the cycle in which the firing sample was on
+``sample_data``. Backpressure delays only ``event_valid``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Bits
+     - Field
+     - Content
+   * - 47:0
+     - timestamp
+     - sample index of the event time
+   * - 53:48
+     - fraction
+     - crossing point in 1/64 of a sample
+   * - 54
+     - source
+     - 0 for source A, 1 for source B
+   * - 55
+     - before
+     - 1 when the timestamp is the sample before the firing sample
+   * - 63:56
+     - event number
+     - events made since reset, modulo 256, dropped ones included
+
+The acquisition memory aligns its trigger position to ``event_trigger``,
+not to ``event_valid``. When ``event_trigger`` is high in cycle T, the
+firing sample was on ``sample_data`` in cycle T - 29, so the memory marks
+the address that it wrote in that cycle. When the event itself arrives, the
+firing sample is ``timestamp + before``, in lane
+``(timestamp + before) mod 16`` of that cycle, and the event time is
+``timestamp + fraction / 64`` samples. A gap in the event numbers shows how
+many events were dropped. Because the trigger is known 29 cycles late, the
+memory's pre-trigger depth must include those 29 cycles (464 samples),
+which it has already written when ``event_trigger`` rises.
+
+
+Timing at the chip
+==================
+
+Time each copy with the ``func`` views in the functional mode and with the
+``shift`` views in the shift mode. Flat timing of one copy, every tile read
+as its netlist with its extracted wires, gives the figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Flat timing of one copy (ps)
+     - Value
+     - Run
+   * - setup, worst slack at SS
+     - +7.2
+     - B
+   * - setup, worst path across a tile boundary
+     - +52.3
+     - B
+   * - hold, worst slack at FF
+     - +1.9
+     - B
+   * - hold, worst path across a tile boundary at FF
+     - +14.6
+     - B
+   * - hold in ``shift`` at FF, ``scan_in[0]`` to tile 0, at the block's
+       own sign-off
+     - -6.0
+     - D
+
+The views hide the inside of the block, so they show only the port paths.
+The one hold end that the block's sign-off leaves open in ``shift`` asks
+``scan_in[0]`` to change later than the 0 ps of its budget, to meet the hold
+of tile 0's first scan flop. The ``shift_ff`` view holds that check, so the
+chip's hold repair on the path into ``scan_in[0]`` covers it.
+
+
+Runs behind the figures
+=======================
+
+The layout that the views were written from is the same at both commits,
+since commit 59cf2cc adds only the hand-off scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Run
+     - Command
+     - Commit
+   * - A
+     - ``make BUILD_DIR=build/h3 lane_tile lamego_trig`` (flow, with the
+       floorplan, clock tree and skew reports)
+     - 5dd8555
+   * - B
+     - ``make BUILD_DIR=build/h3 handoff`` (views, pin report, Liberty clock
+       tree paths and flat timing)
+     - 59cf2cc
+   * - C
+     - ``make BUILD_DIR=build/h3 checks-scan-top`` (scan shift through
+       every chain)
+     - 5dd8555
+   * - D
+     - ``signoff run signoff/lane_tile.toml`` and then
+       ``signoff run signoff/lamego_trig.toml`` (power and IR drop)
+     - 86cf588
