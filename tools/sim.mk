@@ -13,3 +13,12 @@ SIM_COMMAND = $(SIM_TOOL) sim --threads $(SIM_THREADS) --build-threads $(SIM_THR
 SIM_COMPILED_COMMAND = $(SIM_TOOL) verilate --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	--top-module {top} -Mdir {build}/obj -f {files} > {build}/build.log 2>&1 \
 	|| { tail -20 {build}/build.log; exit 1; }; {build}/obj/V{top}
+
+# Compiled two-state build of a bench that dumps activity. The bench opens
+# the dump with $dumpfile and $dumpvars, and the run writes it as SAIF, with
+# the netlist's underscore names kept. The window starts where the bench
+# opens the dump, but DURATION and T0 count from time 0.
+SIM_ACTIVITY_BUILD = $(SIM_TOOL) verilate --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	--trace-saif --trace-underscore --top-module {top} -Mdir {build} -f {files} > {build}/build.log 2>&1 \
+	|| { tail -20 {build}/build.log; exit 1; }
+SIM_ACTIVITY_RUN = {build}/V{top}
