@@ -287,29 +287,29 @@ the registers. The same holds for ``reg_clk`` and the register port.
      - FF
      - Run
    * - ``clk``, earliest to latest register, view, 40 ps slew at the pin
-     - 416.0 to 498.2
-     - 330.7 to 396.2
-     - 285.9 to 344.8
+     - 426.0 to 503.0
+     - 337.7 to 397.6
+     - 291.0 to 343.8
      - B
    * - ``reg_clk``, the same
-     - 110.3 to 116.9
-     - 88.5 to 93.1
-     - 76.2 to 81.0
+     - 85.1 to 91.7
+     - 68.6 to 74.7
+     - 59.7 to 66.1
      - B
    * - ``clk``, mean at the 199 port registers, flat, BUFx2 at the pin
-     - 510.8
+     - 504.7
      -
-     - 344.6
+     - 341.1
      - A
    * - ``reg_clk``, mean at the 67 port registers, the same
-     - 128.9
+     - 101.3
      -
-     - 84.7
+     - 68.9
      - A
    * - ``clk``, skew over every register, tiles included, flat
-     - 62.8
+     - 57.8
      -
-     - 51.9
+     - 48.4
      - A
 
 No signal passes between the four copies, so their ``clk`` pins need no
@@ -378,11 +378,11 @@ The clock periods are 711 ps for ``clk`` and 5.0 ns for ``reg_clk`` in
 clocks asynchronous, because every crossing between them is synchronized
 inside the block.
 
-The hold budget of the samples is tight. The worst hold path of the flat
-timing (see `Timing at the chip`_) runs from ``sample_data`` to a capture
-register in a tile, with the sample changing at the 0 ps of its budget.
-Check that hold at the chip with the ``func_ff`` view, and do not clock the
-registers that launch the samples ahead of the block's port registers.
+The hold budget of the samples is tight. With the samples changing at the
+0 ps of their budget, flat timing leaves little hold at the capture
+registers in the tiles (see `Timing at the chip`_). Check that hold at the
+chip with the ``func_ff`` view, and do not clock the registers that launch
+the samples ahead of the block's port registers.
 
 
 Resets
@@ -588,16 +588,19 @@ as its netlist with its extracted wires, gives the figures below.
      - Value
      - Run
    * - setup, worst slack at SS
-     - +7.2
+     - +10.0
      - B
    * - setup, worst path across a tile boundary
-     - +52.3
+     - +65.2
      - B
    * - hold, worst slack at FF
-     - +1.9
+     - +3.6
+     - B
+   * - hold at FF, ``sample_data`` to the capture registers in the tiles
+     - +3.8
      - B
    * - hold, worst path across a tile boundary at FF
-     - +14.6
+     - +15.1
      - B
    * - hold in ``shift`` at FF, ``scan_in[0]`` to tile 0, at the block's
        own sign-off
@@ -614,8 +617,8 @@ chip's hold repair on the path into ``scan_in[0]`` covers it.
 Runs behind the figures
 =======================
 
-The layout that the views were written from is the same at both commits,
-since commit 59cf2cc adds only the hand-off scripts.
+Runs A to C are of one tree. Run D is the last full sign-off of both
+levels, of an earlier layout of the same floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -625,17 +628,17 @@ since commit 59cf2cc adds only the hand-off scripts.
      - Command
      - Commit
    * - A
-     - ``make BUILD_DIR=build/h3 lane_tile lamego_trig`` (flow, with the
+     - ``make BUILD_DIR=build/h3/head lane_tile lamego_trig`` (flow, with the
        floorplan, clock tree and skew reports)
-     - 5dd8555
+     - 4d564d0
    * - B
-     - ``make BUILD_DIR=build/h3 handoff`` (views, pin report, Liberty clock
-       tree paths and flat timing)
-     - 59cf2cc
+     - ``make BUILD_DIR=build/h3/head handoff`` (views, pin report, Liberty
+       clock tree paths and flat timing)
+     - 4d564d0
    * - C
-     - ``make BUILD_DIR=build/h3 checks-scan-top`` (scan shift through
+     - ``make BUILD_DIR=build/h3/head checks-scan-top`` (scan shift through
        every chain)
-     - 5dd8555
+     - 4d564d0
    * - D
      - ``signoff run signoff/lane_tile.toml`` and then
        ``signoff run signoff/lamego_trig.toml`` (power and IR drop)
