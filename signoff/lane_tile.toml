@@ -46,22 +46,22 @@ output_ns = [0.0, 2.0]
 [[timing.port]]
 name = ["wrap*_in*", "pair_wrap_in*", "result_in*", "chain8_in*"]
 modes = ["func"]
-input_ns = [0.016, 0.575]
+input_ns = [0.016, 0.560]
 
 [[timing.port]]
 name = ["wrap*_out*", "pair_wrap_out*", "result_out*", "chain8_out*", "hold*_out*", "pair_hold_out*", "result_hold_out*"]
 modes = ["func"]
-output_ns = [-0.020, 0.552]
+output_ns = [-0.020, 0.532]
 
 [[timing.port]]
 name = ["chain4_in*"]
 modes = ["func"]
-input_ns = [0.016, 0.455]
+input_ns = [0.016, 0.450]
 
 [[timing.port]]
 name = ["chain4_out*"]
 modes = ["func"]
-output_ns = [-0.020, 0.432]
+output_ns = [-0.020, 0.422]
 
 [[timing.port]]
 name = ["chain2_in*"]
@@ -71,17 +71,17 @@ input_ns = [0.016, 0.395]
 [[timing.port]]
 name = ["chain2_out*"]
 modes = ["func"]
-output_ns = [-0.020, 0.372]
+output_ns = [-0.020, 0.367]
 
 [[timing.port]]
 name = ["chain1_in*", "pair_in*", "cfg_*_in*", "scan_in*"]
 modes = ["func"]
-input_ns = [0.016, 0.365]
+input_ns = [0.016, 0.367]
 
 [[timing.port]]
 name = ["chain1_out*", "pair_out*", "cfg_*_out*", "scan_out*"]
 modes = ["func"]
-output_ns = [-0.020, 0.342]
+output_ns = [-0.020, 0.339]
 
 [[timing.port]]
 name = ["sample*"]

@@ -40,23 +40,25 @@ set outside [at_mean_arrival clk]
 
 # Lateral budget of one leg. A leg starts at a register, crosses up to eight
 # boundaries (seven feedthrough tiles) and ends at a register, at SS:
-#   711 period - 21 uncertainty - 70 clock to output - 27 setup
-#   - 17 skew between the tiles = 576 ps for eight boundaries.
+#   711 period - 21 uncertainty - 17 skew between the tiles = 673 ps.
 # Each tile's own timing counts its ports from its mean clock arrival, so it
 # already pays its registers' offsets from that mean and the OCV of its own
 # tree. Between tiles only the top's share is left: 5 ps between tile clock
 # pins and 5% OCV on the top's unshared branches to two tiles eight apart
-# (2 x 110 ps at SS), 12 ps. A feedthrough tile gets 60 ps, one 2:1 gate and
-# 43 um of wire. The 156 ps left of the eight boundaries go to the edge tiles:
-# 68 ps from the launching register's output through the lane 8 choice and
-# the boundary cell to its pin, and 88 ps from the capturing tile's pin
-# through its valid gate to the register:
-#   launch  = 70 + 68 = 138 ps, from the mean clock arrival to the output pin
-#   capture = 88 + 27 = 115 ps, from the input pin to setup
-#   138 + 7 x 60 + 115 + 17 = 690 ps = period - setup uncertainty.
-set feedthrough 60
-set launch 138
-set capture 115
+# (2 x 110 ps at SS), 12 ps. Every tile pin has a port buffer, and a slot
+# that passes through a tile meets no gate, so a feedthrough tile gets 55 ps
+# for its two port buffers and 43 um of wire (51 ps measured on the routed
+# tile). The edge tiles share the rest. A launch starts from lane 8's hold
+# registers or a source lane's results, which sit behind one or two clock
+# gates about 22 ps after the tile's mean arrival, and passes the source
+# select of a hold port's last slot and the port buffer. A capture passes the
+# port buffer and the valid gate or the remote operand's select:
+#   launch  = 22 late clock + 67 clock to output + 69 to the pin = 158 ps
+#   capture = 114 from the pin + 16 setup = 130 ps
+#   158 + 7 x 55 + 130 + 17 = 690 ps = period - setup uncertainty.
+set feedthrough 55
+set launch 158
+set capture 130
 set available [expr {$period - $setup_uncertainty}]
 
 # Hold of one leg at FF takes the top's share at the fast corner: 5 ps
@@ -115,11 +117,11 @@ set_output_delay {*}$outside -max $chain_output_delay(1) $near_outputs
 set_output_delay {*}$outside -min $output_min $near_outputs
 
 # Feedthroughs. A port delay holds for every path of its port, so it cannot
-# give one feedthrough 60 ps and also leave the launch and capture on that
+# give one feedthrough 55 ps and also leave the launch and capture on that
 # port their shares. Each feedthrough is therefore bounded by set_max_delay
 # without clock latency, whose check counts the two port delays but neither
 # clock latency nor uncertainty:
-#   bound = input delay + 60 + output delay.
+#   bound = input delay + 55 + output delay.
 # Its hold check is set to pass at any delay, because the capture input
 # already takes the earliest arrival with the whole skew:
 #   bound = input minimum + output minimum.
@@ -134,14 +136,14 @@ if {$reference >= 0} {
 }
 set feedthrough_hold [expr {$input_min + $output_min}]
 
-# Bound the wrap, crossing-pair and results feedthroughs to 60 ps
+# Bound the wrap, crossing-pair and results feedthroughs to 55 ps
 set_max_delay [expr {$long_input_delay + $feedthrough + $long_output_delay + $reference_arrival}] \
     -from $long_inputs -to $long_outputs -ignore_clock_latency
 # Let the same feedthroughs pass hold at any delay
 set_min_delay $feedthrough_hold -from $long_inputs -to $long_outputs -ignore_clock_latency
 
 foreach distance {2 4 8} {
-    # Bound the chain feedthroughs of stage d to 60 ps
+    # Bound the chain feedthroughs of stage d to 55 ps
     set_max_delay [expr {$chain_input_delay($distance) + $feedthrough + $chain_output_delay($distance) + $reference_arrival}] \
         -from [get_ports chain${distance}_in[*]] -to [get_ports chain${distance}_out[*]] -ignore_clock_latency
     # Let the same feedthroughs pass hold at any delay

@@ -45,3 +45,18 @@ source [file join $block_dir pins.tcl]
 # that the tile's pin capacitance and drive are its own whatever its
 # neighbour does
 buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_SL
+
+# Keep each buffered port's net to its pin and port buffer alone, so that
+# later repairs put their cells behind the port buffer and a weak hold delay
+# cell never drives a pin. The scan ports stay free for the stitching.
+set port_nets {}
+foreach port [concat [all_inputs] [all_outputs]] {
+    if {[string match scan_* [get_name $port]]} continue
+    set net [get_nets -of_objects $port]
+    set loads [get_pins -of_objects $net]
+    if {[llength $loads] == 1 && [string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} {
+        lappend port_nets $net
+    }
+}
+set_dont_touch $port_nets
+puts "floorplan: [llength $port_nets] port nets kept to their port buffers"

@@ -64,7 +64,7 @@ $(LT_BUILD)/floorplan/lane_tile.odb: $(LT_BUILD)/floorplan.sum
 # Timing-driven global placement, scan stitching, repair and legal placement
 LT_PLACE_IN := $(LT_BUILD)/floorplan/lane_tile.def $(LT_BUILD)/synth/lane_tile.sdc $(TOOLS_DIR)/pnr_hooks.tcl \
 	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/place.tcl \
-	$(LT_FLOW)/setup.tcl $(LT_FLOW)/scan.tcl
+	$(LT_FLOW)/setup.tcl $(LT_FLOW)/scan.tcl $(LT_FLOW)/floorplan.tcl
 
 $(LT_BUILD)/place.sum: $(LT_BUILD)/floorplan/lane_tile.odb FORCE
 	$(call checksum,$(LT_PLACE_IN),$(LT_PNR_ENV) $(TOOL_VERSIONS))
