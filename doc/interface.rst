@@ -533,7 +533,14 @@ on the facing edges. The widths are for ``SOURCES = 2``.
      - ``wrap1_out`` to ``wrap8_out``
      - out
      - 32 to 256
-     - wrap slots to the left neighbour
+     - wrap slots passed through to the left neighbour
+   * - left
+     - ``hold1_out`` to ``hold8_out``
+     - out
+     - 32 to 256
+     - wrap hold registers, and the own value in a source lane's last slot,
+       which the top joins to the left neighbour at lane 8 and the source
+       lanes
    * - left
      - ``pair_in``
      - in
@@ -543,7 +550,12 @@ on the facing edges. The widths are for ``SOURCES = 2``.
      - ``pair_wrap_out``
      - out
      - 32
-     - crossing-pair wrap slot to the left neighbour
+     - crossing-pair wrap slot passed through to the left neighbour
+   * - left
+     - ``pair_hold_out``
+     - out
+     - 32
+     - crossing-pair hold register, and ``f`` itself in lane 15
    * - left
      - ``result_in``
      - in
@@ -585,6 +597,12 @@ on the facing edges. The widths are for ``SOURCES = 2``.
      - out
      - 288
      - 16 result slots, the tile's own in slot 0
+   * - right
+     - ``result_hold_out``
+     - out
+     - 144
+     - results hold registers of lanes 0 to 7, which the top joins to
+       slots 1 to 8 of lane 9
    * - right
      - ``cfg_valid_in``, ``cfg_addr_in``, ``cfg_data_in``, ``cfg_apply_in``
      - in

@@ -273,10 +273,14 @@ choice, pin placement or the clock tree, never by an added register.
 Lateral transport
 =================
 
-One cycle carries a signal across at most eight tile boundaries. A leg may pass
-one 2:1 gate per boundary, and never a wider select, because a 2:1 AND-OR costs
-about 59 ps per boundary at SS in LVT (49 ps in SLVT, and 49 ps through a
-buffer). The budget behind this rule is derived in `Lateral timing budget`_.
+One cycle carries a signal across at most eight tile boundaries. Every tile
+pin has a port buffer, so that the tile's pin capacitance and drive are its own
+whatever its neighbour does, and a slot that passes through a tile meets no
+gate at all: it enters through the input port buffer, crosses the tile as a
+wire and leaves through the output port buffer, about 51 ps at SS. The choices
+that lane 8 and the source lanes make are taken off the pass-through slots and
+made by the top's wiring instead. The budget behind this rule is derived in
+`Lateral timing budget`_.
 
 Rightward chains
 ----------------
@@ -298,11 +302,24 @@ The tile with ``lane_id == 8`` registers every wrap slot once. Every value
 passes lane 8, because the source lane 16 - d + s and the destination lane s
 satisfy ``16 - d + s >= 8 > s`` for d <= 8. Each leg therefore crosses at most
 eight boundaries, and the wrap uses exactly the one cycle that it gains from
-being the previous cycle's value. Each slot leaves a tile through one 2:1 gate
-that takes either the incoming slot or a local value, and the local value is
-either the tile's own or the lane 8 register. All selects are static and come
-from ``lane_id``. The wrap registers of the other fifteen tiles are clock-gated
-off.
+being the previous cycle's value.
+
+Every tile passes the rotated slots straight through on ``wrapd_out`` and
+drives its wrap registers on a hold port of its own, ``holdd_out``. In a source
+lane other than lane 8, the last slot of the hold port carries the tile's own
+value in place of the register, through a 2:1 select that ``lane_id`` holds
+and that lies on no pass-through path. The top joins each tile's left
+neighbour to ``hold8_out`` of lane 8 (``holdd_out`` for stage d), to the last
+hold slot and the other pass-through slots of a source lane, and to the
+pass-through slots of every other lane, by wires alone. The wrap registers of
+the other fifteen tiles are clock-gated off.
+
+Lane 8 is only a position in the row, and the sixteen tiles are copies of one
+hardened block, so every tile carries the full set of lateral hold registers:
+30 wrap slots of 16 bits for the two sources (1 + 2 + 4 + 8 slots each, 480
+flops), 2 crossing-pair slots (32 flops) and 8 results slots of 18 bits (144
+flops), 656 flops in all, of which only lane 8 clocks any. Each has a pin on
+a hold port, 656 pins in all.
 
 Crossing pair
 -------------
@@ -310,7 +327,8 @@ Crossing pair
 ``f`` of each source travels one lane to the right in the same way, in slot 1
 of a rightward bus (``pair_in``, ``pair_out``). Lane 0 takes ``f`` of lane 15
 from the previous cycle through a one-slot wrap (``pair_wrap_in``,
-``pair_wrap_out``), registered in lane 8 like the other wraps.
+``pair_wrap_out``), registered in lane 8 like the other wraps, with its own
+hold port ``pair_hold_out``, which carries ``f`` itself in lane 15.
 
 Results bus
 -----------
@@ -322,8 +340,9 @@ s, bit ``9s`` is arm, bit ``9s + 1`` is fire and bits ``9s + 2`` to
 the right, with its own result in slot 0. At the right edge of tile 15, slot j
 carries lane 15 - j.
 
-Lane 8 registers the slots of lanes 0 to 7 as they pass, through one 2:1 bypass
-per boundary. The flags of lanes 8 to 15 for the samples of cycle c are at the
+Lane 8 registers the slots of lanes 0 to 7 as they pass and drives them on its
+hold port ``result_hold_out``, which the top joins to slots 1 to 8 of lane 9's
+input, so that no gate stands on a passing slot. The flags of lanes 8 to 15 for the samples of cycle c are at the
 right edge of tile 15 during c+20 and those of lanes 0 to 7 during c+21. The q
 values follow four cycles later. The control region registers the bus and
 delays lanes 8 to 15 by one more cycle, so that it has all sixteen lanes of one
@@ -773,13 +792,23 @@ The counts follow from the tile ports and the package widths.
      - 8
      - 8
      - 8
+   * - hold ports of the wrap buses and the crossing pair
+     - 2 x (1 + 2 + 4 + 8 + 1) x 16
+     - 512
+     -
+   * - hold port of the results bus
+     - 8 x 18
+     -
+     - 144
    * - total
      -
-     - 1,325
-     - 1,343
+     - 1,837
+     - 1,487
 
 Of the 288 result outputs, 270 join the next tile, so 1,325 nets cross each
-boundary. The bottom edge has 16 pins (``clk``, ``rst``, ``lane_id``,
+boundary. A hold port replaces the pass-through slots it stands beside at the
+boundaries of lane 8 and of the source lanes, so no boundary has more nets.
+The bottom edge has 16 pins (``clk``, ``rst``, ``lane_id``,
 ``sample``, ``scan_en``, ``test_mode``). At ``SOURCES = 1`` the count drops to
 678 nets.
 
@@ -788,9 +817,11 @@ Pin tracks
 
 Side-edge pins go on the horizontal layers M4 (pitch 0.048 um) and M6 (pitch
 0.064 um). Along a 130 um edge this gives 2,708 tracks on M4 and 2,031 on M6,
-4,739 in all, so the 1,343 pins of the right edge take 28% of them. If you keep
+4,739 in all, so the 1,837 pins of the left edge take 39% of them. If you keep
 every second track free for pin access, the tile's own routing and the M6
-supply straps, 2,369 pin sites remain and the pins fill 57% of them. The nets
+supply straps, 2,369 pin sites remain and the pins fill 78% of them. Each
+hold pin takes the track after the pass-through pair whose neighbour input it
+feeds, on the same layer, so the top joins the two by a jog of one track. The nets
 that run through a tile (chain slots passed on, wrap slots, results, the pair
 wrap and the configuration stream) take about 1,160 horizontal tracks, about a
 quarter of those on M4 and M6.
@@ -799,7 +830,7 @@ Lateral timing budget
 ---------------------
 
 The longest lateral leg crosses eight boundaries in one cycle, for example
-wrap slot 0 from the lane 8 register to lane 0. The budget at SS (0.63 V,
+wrap slot 0 from the lane 8 register to lane 0. Its budget at SS (0.63 V,
 100 C) is set out below.
 
 .. list-table::
@@ -810,20 +841,14 @@ wrap slot 0 from the lane 8 register to lane 0. The budget at SS (0.63 V,
      - ps
    * - clock period
      - 711
-   * - clock to output of the launching scan flop (SDFHx1, LVT)
-     - -70
-   * - setup of the capturing scan flop
-     - -27
    * - setup uncertainty
      - -21
    * - skew between tile clock pins
      - -5
    * - 5% OCV on the top's unshared branches to tiles eight apart (2 x 110 ps)
      - -12
-   * - left for eight boundaries
-     - 576
-   * - per boundary
-     - 72
+   * - left for the launch, seven feedthroughs and the capture
+     - 673
 
 Each tile's own timing counts its port budgets from the mean clock arrival at
 its registers, so the offsets of its boundary registers from that mean and the
@@ -833,7 +858,7 @@ branches below the point where two tiles eight apart part. Every long leg
 crosses the middle of the row, where the top's tree splits, so this OCV is
 taken between tiles eight apart and not only between neighbours.
 
-The 576 ps are split into the port budgets of the tile, which apply to every
+The 673 ps are split into the port budgets of the tile, which apply to every
 copy:
 
 .. list-table::
@@ -843,22 +868,34 @@ copy:
    * - Share
      - ps
      - Count
-   * - feedthrough tile, one 2:1 AND-OR gate and about 43 um of wire
-     - 60
+   * - launching tile: clock of lane 8's hold registers or a source lane's
+       results, behind one or two clock gates about 22 ps after the mean
+       arrival, clock to output (67 ps), the source select of a hold port's
+       last slot and the output port buffer to the pin
+     - 158
+     - 1
+   * - feedthrough tile: input port buffer, about 43 um of wire and output
+       port buffer (51 ps measured on the routed tile)
+     - 55
      - 7
-   * - launching tile, register output through the lane 8 choice and the
-       boundary cell to the pin
-     - 68
+   * - capturing tile: input port buffer, valid gate or remote operand
+       select, and the setup of the capturing scan flop (16 ps)
+     - 130
      - 1
-   * - capturing tile, pin through its valid gate to the register input
-     - 88
-     - 1
+   * - sum
+     - 673
+     -
 
-A boundary costs about 59 ps through a 2:1 AND-OR in LVT and 49 ps in SLVT,
-so the boundary cells of the wrap buses and of the results bus are SLVT,
-about 7% of a tile's instances, within the limit of 35% SLVT for the design.
-A leg of d boundaries gives the (8 - d) feedthroughs that it does not cross
-to its launch and capture in equal parts.
+The sum along the longest leg is therefore 158 + 7 x 55 + 130 + 17 = 690 ps,
+the period less the setup uncertainty. A leg of d boundaries gives the
+(8 - d) feedthroughs that it does not cross to its launch and capture in equal
+parts, 27.5 ps each. A port's input delay and the bound of a feedthrough both
+count from the late clock arrival at the register that the port budgets refer
+to. The partition model of the tile drives each input with the neighbour's
+output port buffer (BUFx4f, SLVT) and loads each output with 2 fF, the next
+tile's input port buffer (1.0 fF) behind 2.2 um of channel and its pin wire.
+The flat timing of the routed row shows every leg with room in hand (see the
+README's table of targets for the figure and its run).
 
 Hold across one boundary at FF takes the top's share at the fast corner:
 5 ps between tile clock pins and 5% OCV on the unshared branches
