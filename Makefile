@@ -72,6 +72,7 @@ include $(wildcard flow/*/rules.mk)
 include checks.mk
 include $(wildcard $(TOOLS_DIR)/equiv.mk)
 include handoff.mk
+include power.mk
 
 # Sign-off command runs, each into its own folder
 SIGNOFF_JOBS ?= 4

@@ -1,0 +1,91 @@
+# Power of the routed row under the workload
+
+POWER_DIR := $(BUILD_DIR)/power
+POWER_RUNS := off on
+POWER_SIM := $(POWER_DIR)/sim
+POWER_TOP := $(BUILD_DIR)/lamego_trig/route/lamego_trig
+POWER_TILE := $(BUILD_DIR)/lamego_trig/tile_tree/lane_tile
+
+# The typical corner, which sign-off takes for power. The SDC's driving
+# cell outside the ports is an RVT buffer, so its Liberty is read too.
+POWER_CORNER := tt
+POWER_LIBS := $(KIT_LIBS_TT) $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
+
+# Bench files of the sign-off description, with the package they import
+POWER_BENCH := $(shell python3 -c 'import json; entry = json.load(open("design.json")); \
+	print(" ".join([name for name in entry["files"] if name.endswith("_pkg.sv")] + entry["bench"]["files"]))') \
+	scripts/power_activity.sv
+POWER_NETLISTS := $(POWER_TOP).v $(POWER_TILE).v
+
+sim_activity = $(subst {top},lamego_tb,$(subst {build},$(POWER_SIM),$(subst {files},$(POWER_SIM)/files.f,$(1))))
+
+.PHONY: power power-bad
+
+# Both runs side by side, each on one thread, then the power of each
+power:
+	$(MAKE) -j 2 $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run)/activity.saif)
+	$(MAKE) $(POWER_DIR)/passed
+
+# Bench on the routed netlists of both levels, with the kit's cell models.
+# The layouts are read as they are and never rebuilt here.
+$(POWER_SIM)/built: $(POWER_BENCH) $(CHECK_CELLS)
+	@for file in $(POWER_NETLISTS); do test -f $$file || { echo "power: FAIL no netlist $$file"; exit 1; }; done
+	@mkdir -p $(@D)
+	@rm -f $@
+	@{ printf '%s\n' $(filter %_pkg.sv,$(POWER_BENCH)); cat $(CHECK_CELLS); printf '%s\n' $(POWER_NETLISTS) \
+		$(filter-out %_pkg.sv,$(POWER_BENCH)); } > $(@D)/files.f
+	@echo "power: building the bench on $(POWER_TOP).v and 16 copies of $(POWER_TILE).v"
+	@$(call sim_activity,$(SIM_ACTIVITY_BUILD))
+	@touch $@
+
+# Workload vectors with sequencing held, and the first cycle of the window
+.SECONDARY: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run)/cases/workload.hex)
+$(POWER_DIR)/%/cases/workload.hex: scripts/power_cases.py model/make_cases.py model/lamego_model.py
+	@python3 scripts/power_cases.py --sequencing $* --output $(@D)
+
+# Run the bench and keep the activity of the window. The dump holds every
+# net of both levels, so only its windowed copy is kept.
+$(POWER_DIR)/%/activity.saif: $(POWER_SIM)/built $(POWER_DIR)/%/cases/workload.hex scripts/saif_window.py
+	@echo "power: workload with sequencing $*"
+	@$(call sim_activity,$(SIM_ACTIVITY_RUN)) +test=workload +cases=$(@D)/cases \
+		+activity_from=$$(cat $(@D)/cases/window.txt) +activity_file=$(@D)/dump.saif > $(@D)/run.log 2>&1 \
+		|| { grep 'BENCH FAIL' $(@D)/run.log; tail -5 $(@D)/run.log; exit 1; }
+	@grep -q '^BENCH PASS' $(@D)/run.log || { echo "power: FAIL the bench gave no verdict"; exit 1; }
+	@grep '^run workload:' $(@D)/run.log | tail -1
+	@python3 scripts/saif_window.py --log $(@D)/run.log --input $(@D)/dump.saif --output $@ --clock lamego_tb/dut/clk
+	@rm -f $(@D)/dump.saif
+
+POWER_ENV := POWER_CORNER=$(POWER_CORNER) POWER_LIBS="$(POWER_LIBS)" POWER_SDC=$(LG_SDC) POWER_SCOPE=lamego_tb/dut \
+	POWER_TOP_NETLIST=$(POWER_TOP).v POWER_TOP_SPEF=$(POWER_TOP).spef \
+	POWER_TILE_NETLIST=$(POWER_TILE).v POWER_TILE_SPEF=$(POWER_TILE)_$(POWER_CORNER).spef
+
+$(POWER_DIR)/passed: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run)/activity.saif) scripts/power.tcl
+	@rm -f $@
+	@$(POWER_ENV) POWER_DIR=$(POWER_DIR) POWER_RUNS="$(foreach run,$(POWER_RUNS),$(run) $(POWER_DIR)/$(run)/activity.saif)" \
+		$(PNR) scripts/power.tcl > $(POWER_DIR)/power.log 2>&1 \
+		|| { grep '^power:' $(POWER_DIR)/power.log; tail -5 $(POWER_DIR)/power.log; exit 1; }
+	@grep '^power:' $(POWER_DIR)/power.log
+	@touch $@
+
+# Show each step failing on a bad input: a workload that also flips the
+# trigger enable, a run log whose window is ten cycles long, and activity
+# read under a scope that the dump does not have
+POWER_BAD := $(POWER_DIR)/bad
+power-bad: $(POWER_DIR)/off/activity.saif
+	@rm -rf $(POWER_BAD)
+	@mkdir -p $(POWER_BAD)
+	@cp -r model $(POWER_BAD)/model
+	@sed -i 's/control ^= 2/control ^= 3/' $(POWER_BAD)/model/make_cases.py
+	! cmp -s model/make_cases.py $(POWER_BAD)/model/make_cases.py
+	! python3 scripts/power_cases.py --sequencing on --output $(POWER_BAD)/cases --model $(POWER_BAD)/model \
+		2>&1 | tee $(POWER_BAD)/cases.log
+	@grep -q 'FAIL triggering is off at the apply' $(POWER_BAD)/cases.log
+	@sed -n '/^(DURATION/{s/^(DURATION \([0-9]*\))$$/activity: from cycle 0 at 0 ps\nactivity: to cycle 10 at \1 ps/p;q}' \
+		$(POWER_DIR)/off/activity.saif > $(POWER_BAD)/short_window.log
+	! python3 scripts/saif_window.py --log $(POWER_BAD)/short_window.log --input $(POWER_DIR)/off/activity.saif \
+		--output $(POWER_BAD)/short_window.saif --clock lamego_tb/dut/clk 2>&1 | tee $(POWER_BAD)/window.log
+	@grep -q 'FAIL lamego_tb/dut/clk toggles .* times in 10 cycles' $(POWER_BAD)/window.log
+	! $(POWER_ENV) POWER_SCOPE=lamego_tb/u_dut POWER_DIR=$(POWER_BAD) POWER_RUNS="off $(POWER_DIR)/off/activity.saif" \
+		$(PNR) scripts/power.tcl > $(POWER_BAD)/power.log 2>&1
+	@grep '^power:' $(POWER_BAD)/power.log
+	@grep -q 'FAIL off: only .* of the pins have activity' $(POWER_BAD)/power.log
