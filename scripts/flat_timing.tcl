@@ -111,12 +111,23 @@ proc worst_path {paths} {
     return $worst
 }
 
-# Report the setup slack overall
+# Report the setup slack overall, and judge it between registers. The top's
+# port budgets count from the mean clock arrival of the top's own registers,
+# as sign-off times them with the tiles as macros, while here the tiles'
+# registers move that mean, so the top's own timing judges its ports.
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 > $out/setup.rpt
 set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]
 puts [format "flat: setup worst slack %.1f ps, total negative slack %.1f ps" $setup_wns $setup_tns]
-judge setup $setup_wns
+set registers [all_registers]
+set internal [worst_path [find_timing_paths -path_delay max -from $registers -to $registers]]
+if {$internal eq ""} {
+    fail "no path between registers"
+} else {
+    puts [format "flat: setup worst slack between registers %.1f ps, from %s to %s" [get_property $internal slack] \
+        [get_full_name [get_property $internal startpoint]] [get_full_name [get_property $internal endpoint]]]
+    judge setup [get_property $internal slack]
+}
 
 # Report the worst paths that cross a tile boundary
 set boundary {}
@@ -182,7 +193,15 @@ close $legs_report
 # the named legs, where the fast corner is read
 if {"ff" in $corners} {
     puts [format "flat: hold worst slack at FF %.1f ps" [worst_slack -min -scene ff]]
-    judge hold [worst_slack -min -scene ff]
+    set internal [worst_path [find_timing_paths -path_delay min -scenes ff -from $registers -to $registers]]
+    if {$internal eq ""} {
+        fail "no hold path between registers"
+    } else {
+        puts [format "flat: hold worst slack between registers at FF %.1f ps, from %s to %s" \
+            [get_property $internal slack] [get_full_name [get_property $internal startpoint]] \
+            [get_full_name [get_property $internal endpoint]]]
+        judge hold [get_property $internal slack]
+    }
     report_checks -path_delay min -scenes ff -through $boundary -group_path_count 20 -endpoint_path_count 1 \
         -fields {slew capacitance fanout} -digits 1 > $out/boundary_hold.rpt
     set crossing [worst_path [find_timing_paths -path_delay min -scenes ff -through $boundary]]

@@ -13,7 +13,10 @@ set delay_cell BUFx4_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_slew 60
 set control_max_skew 20
-set clock_setup_margin 0
+# Keep 10 ps of setup in hand after the tree: the routed wires, and the
+# port budgets counted from the flat row's mean arrival, took up to 7 ps from
+# the control region's paths against the estimate here
+set clock_setup_margin 10
 set clock_hold_margin 4
 
 # Find the row, the strip under it and the clock sinks
