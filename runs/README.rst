@@ -195,6 +195,77 @@ counted as macros at the top. The record of each run says what was learned.
      - 
      - 
 
+   * - 09 (failed)
+     - 295327c, first wiring
+     - lamego_trig
+     - global routing
+     - 
+     - 
+     - 
+     - 308 nets between lanes 14 and 15
+     - 
+     - 
+   * - 09 (failed)
+     - 295327c, hold pins on M4
+     - lamego_trig
+     - detailed routing
+     - 
+     - 
+     - 
+     - none left
+     - 3 shorts
+     - 
+   * - 09
+     - c214905
+     - lane_tile
+     - detailed routing, extracted
+     - -10.1
+     - -103
+     - +0.4
+     - none left
+     - 0
+     - 3,425
+   * - 09
+     - c214905
+     - row, flat
+     - detailed routing, extracted
+     - +10.0
+     - 0
+     - +3.6
+     - 
+     - 
+     - 
+   * - 10
+     - cbc1071
+     - lane_tile
+     - detailed routing, extracted
+     - +0.1
+     - 0
+     - -0.7
+     - none left
+     - 0
+     - 3,473
+   * - 10
+     - 12d9e53
+     - lamego_trig
+     - detailed routing, extracted
+     - +2.5 (tile views)
+     - 0
+     - +4.4
+     - none left
+     - 0
+     - 90,674
+   * - 10
+     - 12d9e53
+     - row, flat
+     - detailed routing, extracted
+     - +11.7 (between registers)
+     - 0
+     - -0.4
+     - 
+     - 
+     - 
+
 Records
 -------
 
@@ -213,6 +284,10 @@ Records
 - ``08_first_full_pass.rst``: both levels routed and streamed to GDS, the
   lateral budget on the measured tree, port buffers, and the first full
   sign-off runs.
+- ``09_port_buffers.rst``: a port buffer on every tile pin, with the lane 8
+  choice taken off the pass-through slots into hold ports.
+- ``10_partition_budgets.rst``: the tile's partition model and lateral budgets
+  for buffered pins.
 
 Pictures
 --------
