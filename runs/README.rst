@@ -194,7 +194,6 @@ counted as macros at the top. The record of each run says what was learned.
      - 
      - 
      - 
-
    * - 09 (failed)
      - 295327c, first wiring
      - lamego_trig
