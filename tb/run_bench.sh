@@ -39,13 +39,15 @@ for cell in $cells; do
   case " $files " in *" $model "*) ;; *) files="$files $model" ;; esac
 done
 
-# build a testbench top into a folder
+# Build a testbench top into a folder, with the probes of the clock gating checks. The probes
+# reach inside the design, so the sign-off testbench goes without them.
 build_bench() {
   echo "building $1 in $2"
   start=$(date +%s)
   mkdir -p "$2"
   if ! verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --top-module "$1" \
-      -Mdir "$2" $files "$root/tb/lamego_gating.sv" "$root/tb/lamego_tb.sv" $3 > "$2/build.log" 2>&1; then
+      -Mdir "$2" $files "$root/tb/lamego_gating.sv" "$root/tb/lamego_gating_probe.sv" "$root/tb/lamego_tb.sv" $3 \
+      > "$2/build.log" 2>&1; then
     tail -20 "$2/build.log"
     echo "BENCH FAIL: build of $1"
     exit 1
@@ -68,7 +70,7 @@ for run in $runs; do
   program=$build/Vlamego_tb
   case " $loaded_runs " in *" $run "*) program=$build/timestamp/Vlamego_timestamp_tb ;; esac
   start=$(date +%s%N)
-  (cd "$root" && "$program" "+test=$run" "+period_ns=$period") > "$build/$run.log" 2>&1
+  (cd "$root" && "$program" "+test=$run" "+period_ns=$period" +gating) > "$build/$run.log" 2>&1
   took=$((($(date +%s%N) - start) / 1000000))
   total=$((total + took))
   last=$(grep -v '^- ' "$build/$run.log" | tail -1)
