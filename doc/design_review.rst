@@ -206,8 +206,11 @@ sign-off command was run in full on each.
        random start states and from all ones at both levels. Note that the
        four-state check still passes when the recursion loop registers lose
        their reset, because the flush with the configuration at its defaults
-       (all coefficients 0) clears the loop. No test shows that the loop
-       reset is needed.
+       (all coefficients 0) clears the loop. It was run at commit 4d564d0 on
+       a copy of the RTL without the reset of ``sum_q``, ``carry_q`` and
+       ``result`` in ``tile_recursion`` and passed, with 3,391 cycles checked
+       and no unknown output. No test shows that the loop reset is needed,
+       and this stays a known weakness of the check.
    * - 2, S6
      - ``fraction`` passes, including the case num = den < 0.
    * - 3, S3
