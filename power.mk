@@ -69,7 +69,8 @@ $(POWER_DIR)/passed: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run)/activity.sa
 
 # Show each step failing on a bad input: a workload that also flips the
 # trigger enable, a run log whose window is ten cycles long, and activity
-# read under a scope that the dump does not have
+# read from the dump's scope of the window signals, which holds no net of
+# the design
 POWER_BAD := $(POWER_DIR)/bad
 power-bad: $(POWER_DIR)/off/activity.saif
 	@rm -rf $(POWER_BAD)
@@ -85,7 +86,7 @@ power-bad: $(POWER_DIR)/off/activity.saif
 	! python3 scripts/saif_window.py --log $(POWER_BAD)/short_window.log --input $(POWER_DIR)/off/activity.saif \
 		--output $(POWER_BAD)/short_window.saif --clock lamego_tb/dut/clk 2>&1 | tee $(POWER_BAD)/window.log
 	@grep -q 'FAIL lamego_tb/dut/clk toggles .* times in 10 cycles' $(POWER_BAD)/window.log
-	! $(POWER_ENV) POWER_SCOPE=lamego_tb/u_dut POWER_DIR=$(POWER_BAD) POWER_RUNS="off $(POWER_DIR)/off/activity.saif" \
+	! $(POWER_ENV) POWER_SCOPE=lamego_tb/activity POWER_DIR=$(POWER_BAD) POWER_RUNS="off $(POWER_DIR)/off/activity.saif" \
 		$(PNR) scripts/power.tcl > $(POWER_BAD)/power.log 2>&1
 	@grep '^power:' $(POWER_BAD)/power.log
 	@grep -q 'FAIL off: only .* of the pins have activity' $(POWER_BAD)/power.log

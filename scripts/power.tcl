@@ -80,14 +80,16 @@ if {![llength $source_b_pins]} { fail "no register below the gates of source B" 
 proc gated_share {pins} {
     set clock_density [expr {2.0 / ($::clock_period * 1e-12)}]
     set missed 0.0
+    set unread {}
     foreach pin $pins {
         lassign [get_property $pin activity] density duty origin
         if {$origin ni {saif clock}} {
-            fail "clock pin [get_full_name $pin] has activity from $origin"
+            lappend unread "[get_full_name $pin] ($origin)"
             continue
         }
         set missed [expr {$missed + 1.0 - $density / $clock_density}]
     }
+    if {[llength $unread]} { fail "[llength $unread] register clock pins have no activity read, such as [lindex $unread 0]" }
     return [expr {100.0 * $missed / max(1, [llength $pins])}]
 }
 
@@ -110,7 +112,10 @@ proc power_groups {file} {
 
 set figures {}
 foreach {run activity} [setting POWER_RUNS] {
-    read_saif -scope [setting POWER_SCOPE] $activity
+    if {[catch {read_saif -scope [setting POWER_SCOPE] $activity} message]} {
+        fail "$run: $message"
+        continue
+    }
 
     # Insist on the activity of 95% of the pins, clock pins included
     sta::with_output_to_variable annotation { report_activity_annotation }
