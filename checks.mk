@@ -12,11 +12,11 @@ CHECK_OPENROAD := openroad -no_splash -threads $(CHECK_THREADS) -exit
 CHECK_TILE_SYNTH ?= $(BUILD_DIR)/lane_tile/synth/lane_tile.v
 CHECK_TOP_SYNTH ?= $(BUILD_DIR)/lamego_trig/synth/lamego_trig.v
 CHECK_TILE_PLACED ?= $(BUILD_DIR)/lane_tile/place/lane_tile.def
-CHECK_TILE_FINAL ?= $(BUILD_DIR)/lane_tile/route/lane_tile.def
-CHECK_TOP_FINAL ?= $(BUILD_DIR)/lamego_trig/route/lamego_trig.def
+CHECK_TILE_FINAL ?= $(BUILD_DIR)/lane_tile/eco/lane_tile.def
+CHECK_TOP_FINAL ?= $(BUILD_DIR)/lamego_trig/eco/lamego_trig.def
 CHECK_TILE_LEF ?= $(BUILD_DIR)/lamego_trig/tile_tree/lane_tile.lef
-CHECK_SLACK_STAGES ?= lane_tile/place lane_tile/place/shift lane_tile/clock lane_tile/route lamego_trig/place \
-	lamego_trig/clock lamego_trig/route
+CHECK_SLACK_STAGES ?= lane_tile/place lane_tile/place/shift lane_tile/clock lane_tile/route lane_tile/eco lane_tile/eco/shift \
+	lamego_trig/place lamego_trig/clock lamego_trig/route lamego_trig/eco lamego_trig/eco/shift
 
 .PHONY: checks checks-bad \
 	checks-xcheck checks-scan-tile checks-scan-top checks-vt checks-holdbuf checks-slack \
@@ -157,12 +157,17 @@ checks-slack:
 		scripts/check_slack.py $$1 $$2 $${3:+--mode $$3} --build $(BUILD_DIR) || status=1; \
 	done; exit $$status ) 2>&1 | tee $(CHECKS_DIR)/slack.log
 
-# Fail on a summary with negative setup slack that the pending list lacks
+# Fail on a summary with negative setup slack that the pending list lacks,
+# and on an ECO summary with negative hold slack at SS
 checks-slack-bad:
 	@mkdir -p $(CHECKS_DIR)
 	! scripts/check_slack.py lane_tile place --summary tests/cases/checks/slack_summary.txt \
 		--pending tests/cases/checks/slack_pending 2>&1 | tee $(CHECKS_DIR)/slack-bad.log
 	grep -q 'FAIL setup: worst slack -12.4 ps' $(CHECKS_DIR)/slack-bad.log
+	! scripts/check_slack.py lane_tile eco --summary tests/cases/checks/slack_summary_eco.txt \
+		--pending tests/cases/checks/slack_pending 2>&1 | tee $(CHECKS_DIR)/slack-bad-eco.log
+	grep -q 'FAIL hold_ss: worst slack -1.6 ps, and tests/cases/checks/slack_pending has no row lane_tile_eco_hold_ss_wns_ps' \
+		$(CHECKS_DIR)/slack-bad-eco.log
 
 # Fail to stream a DEF that places a cell with no layout
 checks-gds-bad:
@@ -171,10 +176,11 @@ checks-gds-bad:
 		-r scripts/stream_gds.py 2>&1 | tee $(CHECKS_DIR)/gds-bad.log
 	grep -q 'FAIL gds_no_layout places cells that no given GDS file draws: INVx9_ASAP7_75t_L' $(CHECKS_DIR)/gds-bad.log
 	test ! -e $(CHECKS_DIR)/gds-bad.gds
-# Routed layout check of each level, after detailed routing: constraints,
-# placement, macros, supplies, wires and the router's violations, then the
-# stage's slack against the pending list. Each -bad target passes only when
-# the check fails on every bad input for the expected reason.
+# Routed layout check of each level, on the final layout after the hold ECO:
+# constraints, placement, macros, supplies, wires and the router's
+# violations, then the stage's slack in both modes against the pending list.
+# Each -bad target passes only when the check fails on every bad input for
+# the expected reason.
 
 ROUTE_CHECK_DIR ?= $(BUILD_DIR)/route_check
 ROUTE_CHECK := scripts/check_route.tcl
@@ -189,7 +195,8 @@ define route_check
 	$(2) $(OPENROAD) $(ROUTE_CHECK) > $(ROUTE_CHECK_DIR)/$(1)/check.log 2>&1 || status=1; \
 	grep '^route_check:' $(ROUTE_CHECK_DIR)/$(1)/check.log || status=1; \
 	grep -q '^route_check: passed$$' $(ROUTE_CHECK_DIR)/$(1)/check.log || status=1; \
-	scripts/check_slack.py $(1) route --build $(BUILD_DIR) || status=1; \
+	scripts/check_slack.py $(1) eco --build $(BUILD_DIR) || status=1; \
+	scripts/check_slack.py $(1) eco --mode shift --build $(BUILD_DIR) || status=1; \
 	exit $$status
 endef
 
@@ -224,32 +231,33 @@ define route_check_bad
 endef
 
 # Lane tile
-LT_ROUTE_CHECK_ENV := ROUTE_CHECK_DEF=$(LT_BUILD)/route/lane_tile.def ROUTE_CHECK_SDC=$(LT_BUILD)/route/lane_tile.sdc \
-	ROUTE_CHECK_DRC=$(LT_BUILD)/route/reports/drc.rpt
+LT_ROUTE_CHECK_ENV := ROUTE_CHECK_DEF=$(LT_BUILD)/eco/lane_tile.def ROUTE_CHECK_SDC=$(LT_BUILD)/eco/lane_tile.sdc \
+	ROUTE_CHECK_DRC=$(LT_BUILD)/eco/reports/drc.rpt
 
-lane_tile-route-check: $(LT_BUILD)/route/lane_tile.odb
+lane_tile-route-check: $(LT_BUILD)/eco/lane_tile.odb
 	$(call route_check,lane_tile,$(LT_ROUTE_CHECK_ENV))
 
 # One target for each bad input, so that they can run side by side. The
 # unreadable DRC report is a file in another format, the constraints case
 # adds an SDC line whose port matches nothing, and the last case gives no
-# DRC report at all.
+# DRC report at all. The ECO's own checks of the clock tree and the kept
+# cells run with them.
 LT_ROUTE_BAD := wire_removed wire_cut supply_pin_off rail_cut register_unclocked filler_overlap drc_short drc_unreadable
 LT_ROUTE_BAD_TARGETS := $(addprefix lane_tile-route-bad-,$(LT_ROUTE_BAD) unmatched_port drc_missing)
 .PHONY: $(LT_ROUTE_BAD_TARGETS)
-lane_tile-route-check-bad: $(LT_ROUTE_BAD_TARGETS)
+lane_tile-route-check-bad: $(LT_ROUTE_BAD_TARGETS) lane_tile-eco-bad
 
-$(addprefix lane_tile-route-bad-,$(LT_ROUTE_BAD)): lane_tile-route-bad-%: $(LT_BUILD)/route/lane_tile.odb
+$(addprefix lane_tile-route-bad-,$(LT_ROUTE_BAD)): lane_tile-route-bad-%: $(LT_BUILD)/eco/lane_tile.odb
 	$(call route_check_bad,lane_tile,$*,$(LT_ROUTE_CHECK_ENV))
 
-lane_tile-route-bad-unmatched_port: $(LT_BUILD)/route/lane_tile.odb
+lane_tile-route-bad-unmatched_port: $(LT_BUILD)/eco/lane_tile.odb
 	@mkdir -p $(ROUTE_CHECK_DIR)/lane_tile/bad
-	! $(LT_ROUTE_CHECK_ENV) ROUTE_CHECK_SDC="$(LT_BUILD)/route/lane_tile.sdc tests/cases/route_unmatched_port.sdc" \
+	! $(LT_ROUTE_CHECK_ENV) ROUTE_CHECK_SDC="$(LT_BUILD)/eco/lane_tile.sdc tests/cases/route_unmatched_port.sdc" \
 		$(OPENROAD) $(ROUTE_CHECK) > $(ROUTE_CHECK_DIR)/lane_tile/bad/unmatched_port.log 2>&1
 	@grep '^route_check: FAIL' $(ROUTE_CHECK_DIR)/lane_tile/bad/unmatched_port.log
 	@grep -q '^route_check: FAIL sdc 2 warnings while reading: .*lane_strap' $(ROUTE_CHECK_DIR)/lane_tile/bad/unmatched_port.log
 
-lane_tile-route-bad-drc_missing: $(LT_BUILD)/route/lane_tile.odb
+lane_tile-route-bad-drc_missing: $(LT_BUILD)/eco/lane_tile.odb
 	@mkdir -p $(ROUTE_CHECK_DIR)/lane_tile/bad
 	! $(LT_ROUTE_CHECK_ENV) ROUTE_CHECK_DRC=$(ROUTE_CHECK_DIR)/lane_tile/bad/missing.rpt \
 		$(OPENROAD) $(ROUTE_CHECK) > $(ROUTE_CHECK_DIR)/lane_tile/bad/drc_missing.log 2>&1
@@ -262,11 +270,11 @@ lane_tile-route-bad-drc_missing: $(LT_BUILD)/route/lane_tile.odb
 # functional constraints cut the scan data inputs by a false path; both are
 # explained in the top's SDC.
 LG_ROUTE_EXEMPT := rst_n reg_rst_n tile*/scan_in* *u_main_sync.first*/SI
-LG_ROUTE_CHECK_ENV := ROUTE_CHECK_DEF=$(LG_BUILD)/route/lamego_trig.def ROUTE_CHECK_SDC=$(LG_BUILD)/route/lamego_trig.sdc \
-	ROUTE_CHECK_DRC=$(LG_BUILD)/route/reports/drc.rpt KIT_LIBS_SS="$(LG_LIBS_SS)" \
+LG_ROUTE_CHECK_ENV := ROUTE_CHECK_DEF=$(LG_BUILD)/eco/lamego_trig.def ROUTE_CHECK_SDC=$(LG_BUILD)/eco/lamego_trig.sdc \
+	ROUTE_CHECK_DRC=$(LG_BUILD)/eco/reports/drc.rpt KIT_LIBS_SS="$(LG_LIBS_SS)" \
 	MACRO_LEFS=$(LG_TREE_LEF) MACRO_LIBS_SS=$(LG_TREE_LIB_SS) ROUTE_CHECK_EXEMPT="$(LG_ROUTE_EXEMPT)"
 
-lamego_trig-route-check: $(LG_BUILD)/route/lamego_trig.odb $(LG_TREE_LIB_SS)
+lamego_trig-route-check: $(LG_BUILD)/eco/lamego_trig.odb $(LG_TREE_LIB_SS)
 	$(call route_check,lamego_trig,$(LG_ROUTE_CHECK_ENV))
 
 # Tile 5 half a site off the grid, and tile 6 on the right half of tile 5
@@ -274,5 +282,5 @@ LG_ROUTE_BAD := tile_off_grid tile_on_tile
 .PHONY: $(addprefix lamego_trig-route-bad-,$(LG_ROUTE_BAD))
 lamego_trig-route-check-bad: $(addprefix lamego_trig-route-bad-,$(LG_ROUTE_BAD))
 
-$(addprefix lamego_trig-route-bad-,$(LG_ROUTE_BAD)): lamego_trig-route-bad-%: $(LG_BUILD)/route/lamego_trig.odb $(LG_TREE_LIB_SS)
+$(addprefix lamego_trig-route-bad-,$(LG_ROUTE_BAD)): lamego_trig-route-bad-%: $(LG_BUILD)/eco/lamego_trig.odb $(LG_TREE_LIB_SS)
 	$(call route_check_bad,lamego_trig,$*,$(LG_ROUTE_CHECK_ENV))

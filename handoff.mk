@@ -2,8 +2,8 @@
 
 # Final stage of each level. The views are written from this stage's
 # database, so a later stage takes over by a change of this line.
-HANDOFF_TILE_STAGE ?= route
-HANDOFF_TOP_STAGE ?= route
+HANDOFF_TILE_STAGE ?= eco
+HANDOFF_TOP_STAGE ?= eco
 
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_MODES := func shift

@@ -11,8 +11,12 @@ import sys
 SLACK_LINES = {
     "setup": ("setup_wns_ss_ps", "setup_wns_ps"),
     "hold": ("hold_wns_ff_ps",),
+    "hold_ss": ("hold_wns_ss_ps",),
 }
 NOT_TIMED = {"synth": {"hold"}}
+
+# Hold at the slow corner is reported by the hold ECO alone
+TIMED_ONLY = {"hold_ss": {"eco"}}
 
 
 def say(text):
@@ -84,6 +88,8 @@ def main():
         found = [name for name in names if name in figures]
         if kind in NOT_TIMED.get(options.stage, set()):
             say(f"{kind}: not timed at this stage")
+            continue
+        if options.stage not in TIMED_ONLY.get(kind, {options.stage}):
             continue
         if not found:
             say(f"FAIL {kind}: the summary has no {' or '.join(names)}")

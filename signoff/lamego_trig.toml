@@ -5,7 +5,7 @@ patience = 3
 
 [files]
 synth = "build/lamego_trig/synth/lamego_trig.v"
-def = "build/lamego_trig/route/lamego_trig.def"
+def = "build/lamego_trig/eco/lamego_trig.def"
 gds = "build/lamego_trig/gds/lamego_trig.gds"
 
 [[mode]]

@@ -4,7 +4,7 @@ design = "designs/lane_tile.json"
 
 [files]
 synth = "build/lane_tile/synth/lane_tile.v"
-def = "build/lane_tile/route/lane_tile.def"
+def = "build/lane_tile/eco/lane_tile.def"
 gds = "build/lane_tile/gds/lane_tile.gds"
 
 [[mode]]

@@ -17,11 +17,11 @@ LG_LIBS_FF := $(KIT_LIBS_FF) $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_22012
 # clear, which stays barred for every other register
 LG_DONT_USE := $(filter-out DFFASR*,$(KIT_DONT_USE))
 
-# Lane tile views, written from the routed tile with its clock tree and
-# extracted wires, for every stage of the top. Their clocks are propagated,
-# so each arc and the clock pin's tree paths carry the tile's insertion
-# delay.
-LG_TREE_TILE_STAGE ?= route
+# Lane tile views, written from the final tile (after its hold ECO) with its
+# clock tree and extracted wires, for every stage of the top. Their clocks
+# are propagated, so each arc and the clock pin's tree paths carry the tile's
+# insertion delay.
+LG_TREE_TILE_STAGE ?= eco
 LT_TREE := $(BUILD_DIR)/lane_tile/$(LG_TREE_TILE_STAGE)/lane_tile
 LG_TILE_TREE := $(LG_BUILD)/tile_tree
 LG_TREE_LEF := $(LG_TILE_TREE)/lane_tile.lef
@@ -54,10 +54,11 @@ LG_PNR_ENV := BLOCK=lamego_trig BLOCK_DIR=$(LG_FLOW) BUILD=$(LG_BUILD) \
 
 .PHONY: lamego_trig lamego_trig-tile lamego_trig-synth lamego_trig-floorplan lamego_trig-place \
 	lamego_trig-check lamego_trig-check-bad lamego_trig-image lamego_trig-flat lamego_trig-flat-bad clean-lamego_trig \
-	lamego_trig-tile-tree lamego_trig-clock lamego_trig-route lamego_trig-gds lamego_trig-route-flat lamego_trig-skew lamego_trig-skew-bad
+	lamego_trig-tile-tree lamego_trig-clock lamego_trig-route lamego_trig-eco lamego_trig-gds lamego_trig-route-flat \
+	lamego_trig-skew lamego_trig-skew-bad lamego_trig-final-image
 all: lamego_trig
 lamego_trig: lamego_trig-tile lamego_trig-place lamego_trig-check lamego_trig-image lamego_trig-flat \
-	lamego_trig-clock lamego_trig-route-flat lamego_trig-skew lamego_trig-route lamego_trig-gds
+	lamego_trig-clock lamego_trig-route-flat lamego_trig-skew lamego_trig-eco lamego_trig-gds lamego_trig-final-image
 lamego_trig-tile: $(LG_TILE_LIB_SS) $(LG_TILE_LIB_FF) $(LG_TILE_LIB_TT)
 lamego_trig-synth: $(LG_BUILD)/synth/lamego_trig.v
 lamego_trig-floorplan: $(LG_BUILD)/floorplan/lamego_trig.odb
@@ -69,7 +70,7 @@ lamego_trig-flat: $(LG_FLAT)/passed
 # Tile views: abstract, netlist, and a timing view and parasitics for each
 # corner, each corner in a session of its own. A routed tile gives its
 # extracted wires, an earlier stage its estimates.
-LG_TREE_SPEF := $(if $(filter route,$(LG_TREE_TILE_STAGE)),$(LT_TREE).spef)
+LG_TREE_SPEF := $(if $(filter route eco,$(LG_TREE_TILE_STAGE)),$(LT_TREE).spef)
 LG_TREE_IN := $(LT_TREE).odb $(LT_TREE).sdc $(LG_TREE_SPEF) $(LG_FLOW)/tile_views.tcl
 LG_TREE_ENV := TILE_DB=$(LT_TREE).odb TILE_SPEF=$(LG_TREE_SPEF) VIEW_SDC=$(LG_TILE_TREE)/lane_tile_views.sdc \
 	VIEW_DIR=$(LG_TILE_TREE)
@@ -251,12 +252,36 @@ $(LG_BUILD)/route/lamego_trig.odb: $(LG_BUILD)/route.sum
 $(LG_BUILD)/route/lamego_trig.def $(LG_BUILD)/route/lamego_trig.v $(LG_BUILD)/route/lamego_trig.spef: \
 	$(LG_BUILD)/route/lamego_trig.odb
 
-# Flat timing of the routed row: the top's netlist and extracted wires, and
-# the routed tile's netlist and extracted wires in every copy, with hold at
-# the fast corner too
-LG_ROUTED := $(LG_BUILD)/route/lamego_trig
+# Hold ECO on the routed database, in both modes at both corners, with the
+# clock tree kept as routed
+LG_SHIFT_SDC := constraints/lamego_trig/shift.sdc
+LG_ECO_ENV := $(LG_CLOCK_ENV) SHIFT_SDC=$(LG_SHIFT_SDC)
+LG_ECO_IN := $(LG_BUILD)/route/lamego_trig.def $(LG_BUILD)/route/lamego_trig.spef $(LG_SHIFT_SDC) \
+	$(LG_TREE_LIB_SS) $(LG_TREE_LIB_FF) $(LG_TREE_LEF) \
+	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/eco.tcl \
+	$(LG_FLOW)/setup.tcl $(TOOLS_DIR)/pnr_hooks.tcl
+
+lamego_trig-eco: $(LG_BUILD)/eco/lamego_trig.odb
+
+$(LG_BUILD)/eco.sum: $(LG_BUILD)/route/lamego_trig.odb FORCE
+	$(call checksum,$(LG_ECO_IN),$(LG_ECO_ENV) $(TOOL_VERSIONS))
+
+$(LG_BUILD)/eco/lamego_trig.odb: $(LG_BUILD)/eco.sum
+	@mkdir -p $(@D)
+	@echo "hold ECO: lamego_trig"
+	@$(LG_ECO_ENV) STAGE=eco $(PNR) $(FLOW_LIB)/eco.tcl > $(@D)/eco.log 2>&1 \
+		|| { grep '^eco:' $(@D)/eco.log; tail -20 $(@D)/eco.log; exit 1; }
+	@grep '^eco:\|^flow: stage' $(@D)/eco.log
+
+$(LG_BUILD)/eco/lamego_trig.def $(LG_BUILD)/eco/lamego_trig.v $(LG_BUILD)/eco/lamego_trig.spef \
+	$(LG_BUILD)/eco/lamego_trig.sdc: $(LG_BUILD)/eco/lamego_trig.odb
+
+# Flat timing of the routed row after the ECO: the top's netlist and
+# extracted wires, and the final tile's netlist and extracted wires in every
+# copy, with hold at the fast corner too
+LG_ROUTED := $(LG_BUILD)/eco/lamego_trig
 LG_TREE_FLAT := $(BUILD_DIR)/flat_route
-LG_TREE_FLAT_ENV := FLAT_KEY=lamego_trig_flat_route FLAT_TOP_NETLIST=$(LG_ROUTED).v FLAT_TOP_SPEF=$(LG_ROUTED).spef \
+LG_TREE_FLAT_ENV := FLAT_KEY=lamego_trig_flat_eco FLAT_TOP_NETLIST=$(LG_ROUTED).v FLAT_TOP_SPEF=$(LG_ROUTED).spef \
 	FLAT_TILE_NETLIST=$(LG_TILE_TREE)/lane_tile.v FLAT_TILE_SPEF=$(LG_TILE_TREE)/lane_tile_ss.spef \
 	FLAT_TOP_SPEF_FF=$(LG_ROUTED).spef FLAT_TILE_SPEF_FF=$(LG_TILE_TREE)/lane_tile_ff.spef \
 	KIT_LIBS_SS="$(LG_LIBS_SS)" KIT_LIBS_FF="$(LG_LIBS_FF)" FLAT_PROPAGATED=1
@@ -314,7 +339,8 @@ lamego_trig-skew-bad: $(LG_ROUTED).odb $(LG_TREE_LIB_SS)
 clean-lamego_trig:
 	rm -rf $(LG_BUILD) $(LG_FLAT) $(LG_TREE_FLAT) $(LG_SKEW)
 
-# GDS: the routed DEF with the kit's cell layouts and the tile's GDS
+# GDS: the final DEF, after the ECO, with the kit's cell layouts and the
+# tile's GDS
 LG_GDS := $(LG_BUILD)/gds/lamego_trig.gds
 LG_TILE_GDS := $(BUILD_DIR)/lane_tile/gds/lane_tile.gds
 lamego_trig-gds: $(LG_GDS)
@@ -326,3 +352,13 @@ $(LG_GDS): $(LG_BUILD)/gds.sum
 	@mkdir -p $(@D)
 	$(KLAYOUT) -rd def=$(LG_ROUTED).def -rd out=$@ -rd macro_lefs=$(LG_TREE_LEF) -rd macro_gds=$(LG_TILE_GDS) \
 		-r scripts/stream_gds.py 2>&1 | tee $(@D)/gds.log
+
+# Picture of the final top, after the ECO
+lamego_trig-final-image: $(LG_BUILD)/eco/lamego_trig.png
+
+$(LG_BUILD)/eco/lamego_trig.png: $(LG_ROUTED).odb scripts/top_picture.tcl
+	@KIT_TECH_LEF=$(KIT_TECH_LEF) KIT_CELL_LEFS="$(KIT_CELL_LEFS)" MACRO_LEFS=$(LG_TREE_LEF) \
+		IMAGE_DEF=$(LG_ROUTED).def IMAGE_FILE=$@ IMAGE_WIDTH=1600 \
+		$(OPENROAD_IMAGE) scripts/top_picture.tcl > $(@D)/image.log 2>&1 \
+		|| { tail -20 $(@D)/image.log; exit 1; }
+	@grep '^image:' $(@D)/image.log

@@ -51,3 +51,7 @@ foreach flavour {L SL R} {
         lappend fill_cells ${cell}_ASAP7_75t_$flavour
     }
 }
+
+# Hold ECO
+set eco_hold_margin 2
+set eco_setup_margin 0

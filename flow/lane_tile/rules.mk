@@ -29,14 +29,16 @@ LT_SYNTH_ENV := \
 # Layout stages run with these
 LT_PNR_ENV := BLOCK=lane_tile BLOCK_DIR=$(LT_FLOW) BUILD=$(LT_BUILD)
 
-.PHONY: lane_tile lane_tile-gds lane_tile-synth lane_tile-floorplan lane_tile-place lane_tile-clock lane_tile-route lane_tile-shift lane_tile-check lane_tile-check-bad lane_tile-image clean-lane_tile
+.PHONY: lane_tile lane_tile-gds lane_tile-synth lane_tile-floorplan lane_tile-place lane_tile-clock lane_tile-route lane_tile-eco \
+	lane_tile-eco-bad lane_tile-shift lane_tile-check lane_tile-check-bad lane_tile-image lane_tile-final-image clean-lane_tile
 all: lane_tile
-lane_tile: lane_tile-route lane_tile-gds lane_tile-shift lane_tile-check lane_tile-image
+lane_tile: lane_tile-eco lane_tile-gds lane_tile-shift lane_tile-check lane_tile-image lane_tile-final-image
 lane_tile-synth: $(LT_BUILD)/synth/lane_tile.v
 lane_tile-floorplan: $(LT_BUILD)/floorplan/lane_tile.odb
 lane_tile-place: $(LT_BUILD)/place/lane_tile.odb
 lane_tile-clock: $(LT_BUILD)/clock/lane_tile.odb
 lane_tile-route: $(LT_BUILD)/route/lane_tile.odb
+lane_tile-eco: $(LT_BUILD)/eco/lane_tile.odb
 
 # Synthesis
 $(LT_BUILD)/synth.sum: FORCE
@@ -97,6 +99,42 @@ $(LT_BUILD)/route/lane_tile.odb: $(LT_BUILD)/route.sum
 	@mkdir -p $(@D)
 	$(LT_PNR_ENV) STAGE=route $(PNR) $(FLOW_LIB)/route.tcl 2>&1 | tee $(@D)/route.log
 
+$(LT_BUILD)/route/lane_tile.def $(LT_BUILD)/route/lane_tile.spef: $(LT_BUILD)/route/lane_tile.odb
+
+# Hold ECO on the routed database, in both modes at both corners, with the
+# clock tree kept as routed
+LT_SHIFT_SDC := constraints/lane_tile/shift.sdc
+LT_ECO_ENV := $(LT_PNR_ENV) SHIFT_SDC=$(LT_SHIFT_SDC)
+LT_ECO_IN := $(LT_BUILD)/route/lane_tile.def $(LT_BUILD)/route/lane_tile.spef $(LT_BUILD)/synth/lane_tile.sdc \
+	$(LT_SHIFT_SDC) $(TOOLS_DIR)/pnr_hooks.tcl \
+	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/eco.tcl \
+	$(LT_FLOW)/setup.tcl
+
+$(LT_BUILD)/eco.sum: $(LT_BUILD)/route/lane_tile.odb FORCE
+	$(call checksum,$(LT_ECO_IN),$(LT_ECO_ENV) $(TOOL_VERSIONS))
+
+$(LT_BUILD)/eco/lane_tile.odb: $(LT_BUILD)/eco.sum
+	@mkdir -p $(@D)
+	$(LT_ECO_ENV) STAGE=eco $(PNR) $(FLOW_LIB)/eco.tcl 2>&1 | tee $(@D)/eco.log
+
+$(LT_BUILD)/eco/lane_tile.def $(LT_BUILD)/eco/lane_tile.v $(LT_BUILD)/eco/lane_tile.spef $(LT_BUILD)/eco/lane_tile.sdc: \
+	$(LT_BUILD)/eco/lane_tile.odb
+
+# Show the ECO stopping on a clock buffer resized after the repair, and on a
+# cell that the repair kept moved before legalization
+LT_ECO_BAD := $(LT_BUILD)/eco_bad
+lane_tile-eco-bad: $(LT_BUILD)/route/lane_tile.odb
+	@mkdir -p $(LT_ECO_BAD)
+	! $(LT_ECO_ENV) STAGE=eco_bad ECO_EDIT=tests/cases/eco_clock_buffer_resized.tcl \
+		$(PNR) $(FLOW_LIB)/eco.tcl > $(LT_ECO_BAD)/clock_buffer_resized.log 2>&1
+	grep '^eco: FAIL' $(LT_ECO_BAD)/clock_buffer_resized.log
+	grep -q '^eco: FAIL clock 1 clock nets or cells changed after legalization: cell ' $(LT_ECO_BAD)/clock_buffer_resized.log
+	! $(LT_ECO_ENV) STAGE=eco_bad ECO_EDIT=tests/cases/eco_kept_cell_moved.tcl \
+		$(PNR) $(FLOW_LIB)/eco.tcl > $(LT_ECO_BAD)/kept_cell_moved.log 2>&1
+	grep '^eco: FAIL' $(LT_ECO_BAD)/kept_cell_moved.log
+	grep -q '^eco: FAIL placement 1 kept cells moved: ' $(LT_ECO_BAD)/kept_cell_moved.log
+	test ! -e $(LT_ECO_BAD)/lane_tile.odb
+
 # Placed timing in the shift mode
 LT_SHIFT_IN := $(LT_BUILD)/place/lane_tile.def constraints/lane_tile/shift.sdc \
 	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/mode.tcl $(LT_FLOW)/setup.tcl
@@ -130,16 +168,21 @@ lane_tile-image: $(LT_BUILD)/place/lane_tile.png
 $(LT_BUILD)/place/lane_tile.png: $(LT_BUILD)/place/lane_tile.odb scripts/tile_image.tcl
 	IMAGE_DEF=$(LT_BUILD)/place/lane_tile.def IMAGE_FILE=$@ IMAGE_WIDTH=200 $(OPENROAD_IMAGE) scripts/tile_image.tcl
 
+# Picture of the final tile, after the ECO
+lane_tile-final-image: $(LT_BUILD)/eco/lane_tile.png
+$(LT_BUILD)/eco/lane_tile.png: $(LT_BUILD)/eco/lane_tile.odb scripts/tile_image.tcl
+	IMAGE_DEF=$(LT_BUILD)/eco/lane_tile.def IMAGE_FILE=$@ IMAGE_WIDTH=200 $(OPENROAD_IMAGE) scripts/tile_image.tcl
+
 clean-lane_tile:
 	rm -rf $(LT_BUILD)
 
-# GDS: the routed DEF with the kit's cell layouts
+# GDS: the final DEF, after the ECO, with the kit's cell layouts
 LT_GDS := $(LT_BUILD)/gds/lane_tile.gds
 lane_tile-gds: $(LT_GDS)
 
-$(LT_BUILD)/gds.sum: $(LT_BUILD)/route/lane_tile.odb FORCE
-	$(call checksum,$(LT_BUILD)/route/lane_tile.def scripts/stream_gds.py,$(KIT_CELL_LEFS) $(KLAYOUT_VERSION))
+$(LT_BUILD)/gds.sum: $(LT_BUILD)/eco/lane_tile.odb FORCE
+	$(call checksum,$(LT_BUILD)/eco/lane_tile.def scripts/stream_gds.py,$(KIT_CELL_LEFS) $(KLAYOUT_VERSION))
 
 $(LT_GDS): $(LT_BUILD)/gds.sum
 	@mkdir -p $(@D)
-	$(KLAYOUT) -rd def=$(LT_BUILD)/route/lane_tile.def -rd out=$@ -r scripts/stream_gds.py 2>&1 | tee $(@D)/gds.log
+	$(KLAYOUT) -rd def=$(LT_BUILD)/eco/lane_tile.def -rd out=$@ -r scripts/stream_gds.py 2>&1 | tee $(@D)/gds.log
