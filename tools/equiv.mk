@@ -15,13 +15,14 @@ equiv_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(ope
 # ties low, on neither side
 EQUIV_SCAN := --hold 'scan_en test_mode' --remove-port scan_out
 
-# Lane tile: the routed netlist
-EQUIV_TILE_NETLIST := $(BUILD_DIR)/lane_tile/route/lane_tile.v
+# Lane tile: the final netlist, after the hold ECO
+EQUIV_TILE_NETLIST := $(BUILD_DIR)/lane_tile/eco/lane_tile.v
 EQUIV_TILE = --top lane_tile --netlist $(EQUIV_TILE_NETLIST) --libs '$(KIT_LIBS_SS)' \
 	--files '$(call equiv_files,designs/lane_tile.json)' --clocks clk $(EQUIV_SCAN)
 
-# Top: the routed netlist, with every tile a black box at its pins
-EQUIV_TOP_NETLIST := $(BUILD_DIR)/lamego_trig/route/lamego_trig.v
+# Top: the final netlist, after the hold ECO, with every tile a black box at
+# its pins
+EQUIV_TOP_NETLIST := $(BUILD_DIR)/lamego_trig/eco/lamego_trig.v
 EQUIV_TOP = --top lamego_trig --netlist $(EQUIV_TOP_NETLIST) --libs '$(LG_LIBS_SS)' \
 	--files '$(call equiv_files,design.json)' --clocks 'clk reg_clk' --blackbox lane_tile $(EQUIV_SCAN)
 
@@ -35,10 +36,10 @@ equiv: equiv-lane_tile equiv-lamego_trig
 equiv-bad: equiv-lane_tile-bad equiv-lamego_trig-bad
 ci-equiv: equiv equiv-bad
 
-equiv-lane_tile: $(BUILD_DIR)/lane_tile/route/lane_tile.odb
+equiv-lane_tile: $(BUILD_DIR)/lane_tile/eco/lane_tile.odb
 	@$(EQUIV_PROVE) --dir $(EQUIV_DIR)/lane_tile $(EQUIV_TILE)
 
-equiv-lane_tile-bad: $(BUILD_DIR)/lane_tile/route/lane_tile.odb
+equiv-lane_tile-bad: $(BUILD_DIR)/lane_tile/eco/lane_tile.odb
 	@$(EQUIV_PROVE) --dir $(EQUIV_DIR)/lane_tile-bad $(EQUIV_TILE) $(EQUIV_TILE_BAD) --expect different
 
 equiv-lamego_trig: $(EQUIV_TOP_NETLIST)
