@@ -3,8 +3,8 @@
 POWER_DIR := $(BUILD_DIR)/power
 POWER_RUNS := off on
 POWER_SIM := $(POWER_DIR)/sim
-POWER_TOP := $(BUILD_DIR)/lamego_trig/route/lamego_trig
-POWER_TILE := $(BUILD_DIR)/lamego_trig/tile_tree/lane_tile
+POWER_TOP := $(LG_ROUTED)
+POWER_TILE := $(LG_TILE_TREE)/lane_tile
 
 # The typical corner, which sign-off takes for power. The SDC's driving
 # cell outside the ports is an RVT buffer, so its Liberty is read too.
