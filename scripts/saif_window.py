@@ -78,7 +78,7 @@ def main():
                 nets += 1
             target.write(line)
 
-    # The clock must toggle twice in every cycle of the window
+    # Insist on two toggles of the clock in every cycle of the window
     cycles = last_cycle - first_cycle
     if clock_toggles is None:
         failures.append(f"no net {options.clock}")
