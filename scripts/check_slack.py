@@ -18,6 +18,11 @@ NOT_TIMED = {"synth": {"hold"}}
 # Hold at the slow corner is reported by the hold ECO alone
 TIMED_ONLY = {"hold_ss": {"eco"}}
 
+# Hold is closed on the routed database by the hold ECO, so the earlier
+# stages' hold figures, on estimated wires or before that repair, are only
+# reported
+JUDGED_ONLY = {"hold": {"eco"}}
+
 
 def say(text):
     print(f"slack: {text}", flush=True)
@@ -100,6 +105,12 @@ def main():
         except ValueError:
             say(f"FAIL {kind}: cannot read {found[0]} {figures[found[0]]}")
             failures += 1
+            continue
+        if options.stage not in JUDGED_ONLY.get(kind, {options.stage}):
+            say(f"{kind}: worst slack {slack:.1f} ps, closed by the hold ECO, so not judged at this stage")
+            if key in rows:
+                say(f"FAIL {kind}: {key} is pending, but this stage's {kind} is not judged")
+                failures += 1
             continue
         if slack >= 0:
             say(f"{kind}: worst slack {slack:.1f} ps, met")

@@ -56,3 +56,7 @@ foreach flavour {L SL R} {
 # Hold ECO
 set eco_hold_margin 2
 set eco_setup_margin 0
+# Cells for the ends that the hold repair leaves, each with the setup room
+# in both modes that it needs at SS with its new wire: a delay cell where
+# setup has 40 ps, else the smallest buffer where it has 20 ps
+set eco_pad_cells {HB1xp67_ASAP7_75t_L 40 BUFx2_ASAP7_75t_L 20}

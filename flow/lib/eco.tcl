@@ -180,6 +180,53 @@ if {[llength $costly]} {
     puts "eco: after taking back, [slack_line]"
 }
 
+# Put a delay cell in front of each end that the repair left under the hold
+# margin, where setup has room at that end in both modes. The repair gives up
+# on some ends (RSZ-0064), such as a lateral capture whose input buffer also
+# drives another load.
+proc hold_misses {} {
+    set ends [dict create]
+    dict for {mode scenes} $::mode_scenes {
+        set_mode $mode
+        foreach scene $scenes {
+            foreach path [find_timing_paths -path_delay min -scene $scene -slack_max $::eco_hold_margin \
+                    -group_path_count 200 -endpoint_path_count 1] {
+                set pin [get_property $path endpoint]
+                if {![get_property $pin is_port]} { dict set ends [get_full_name $pin] $pin }
+            }
+        }
+    }
+    return $ends
+}
+
+proc setup_room {pin} {
+    set room 1e9
+    dict for {mode scenes} $::mode_scenes {
+        set_mode $mode
+        set room [expr {min($room, [get_property $pin slack_max])}]
+    }
+    return $room
+}
+
+for {set round 0} {$round < 3} {incr round} {
+    set padded 0
+    dict for {name pin} [hold_misses] {
+        set room [setup_room $pin]
+        set cell ""
+        foreach {candidate needs} $eco_pad_cells {
+            if {$room >= $needs} { set cell $candidate; break }
+        }
+        if {$cell eq ""} {
+            puts [format "eco: %s misses hold, but setup has only %.1f ps of room" $name $room]
+            continue
+        }
+        insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name eco_hold -net_name eco_hold
+        incr padded
+    }
+    if {!$padded} break
+    puts "eco: padded $padded ends, [slack_line]"
+}
+
 # Apply a test's edit
 if {[setting ECO_EDIT ""] ne ""} {
     puts "eco: applying [setting ECO_EDIT]"
