@@ -107,14 +107,14 @@ ci:
 
 # Whole sign-off of both levels from this checkout, with the project's own
 # checks. The tile runs first, since the top's check of levels reads the
-# tile's run. Outside CI.
+# tile's run. SIGNOFF_FLAGS=--release applies the release bars. Outside CI.
 .PHONY: signoff
 signoff:
 	$(MAKE) lane_tile lamego_trig
 	$(MAKE) lane_tile-route-check lamego_trig-route-check checks checks-bad ci-equiv
 	@status=0; \
-	signoff run signoff/lane_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/lane_tile || status=1; \
-	signoff run signoff/lamego_trig.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/lamego_trig || status=1; \
+	signoff run signoff/lane_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/lane_tile || status=1; \
+	signoff run signoff/lamego_trig.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/lamego_trig || status=1; \
 	exit $$status
 
 help:
