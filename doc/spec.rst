@@ -639,11 +639,14 @@ At stage level, each pipeline stage of source B has one gate, enabled by the
 valid bit that enters the stage. With sequencing off, B holds no valid value
 and its whole pipeline is idle. At register level, a stage whose registers take
 operands of different samples gates each group by the valid bit of its own
-operand. The remote register of a lateral stage is enabled by the valid bit of
-the remote value, and the local register by that of the local value. The first
-and last sample of a B run are then captured exactly. A gated register keeps a
-stale value, which is why every B operand is forced to zero while its valid bit
-is clear.
+operand. The remote and local registers of a lateral stage share one transport
+gate, enabled by the valid bit of the local value, and so do lane 0's ``f[n-1]``
+register and the crossing-pair register beside it. In lanes 0 to d - 1 the
+remote operand comes from the wrap and belongs to the previous cycle, so at the
+first and last sample of a B run the remote register can take or keep a value
+whose valid bit is clear. That value never reaches an output, because every B
+operand is forced to zero while its valid bit is clear, which is also why a
+gated register may keep a stale value.
 
 The wrap and results-bus registers are used only in lane 8. In the other
 fifteen tiles their gates are held off by ``lane_id``.
