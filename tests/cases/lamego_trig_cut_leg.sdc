@@ -6,6 +6,6 @@ source constraints/lamego_trig/func.sdc
 # lane 0 has no path left
 foreach tile $row_tiles {
     if {[tile_lane $tile] == 8} {
-        set_false_path -through [get_pins -of_objects $tile -filter "name =~ wrap1_out*"]
+        set_false_path -through [get_pins -of_objects $tile -filter "name =~ hold1_out*"]
     }
 }
