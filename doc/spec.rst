@@ -1074,9 +1074,18 @@ The project's own scripts cover what the sign-off command does not measure.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 014ab38, the last commit that changes ``rtl/``.
-The testbench runs cover 100% of the RTL's lines and 99.5% of its branches
-and catch the mutants that sign-off asks for (27 of 30 over all modules, 17
-of 20 in control logic), in the sign-off command's coverage and mutant
-checks on that RTL with the runs of commit c9374f6. After the freeze, an RTL change needs a reason from a report,
-a review finding or a failing test, and its commit states that reason.
+The RTL was frozen at commit 014ab38. After the freeze, an RTL change needs
+a reason from a report, a review finding or a failing test, and its commit
+states that reason. One change followed: commit 295327c takes the lane 8
+choice off the pass-through slots of the lateral buses into hold ports, for
+the tile's sign-off report, which failed electrical port_buffers on 772
+feedthrough pins without a buffer (section Wrap buses). Behaviour and latency
+are unchanged, and 295327c is the last commit that changes ``rtl/``.
+
+On that RTL the testbench runs cover 100% of its lines and 217 of its 218
+branches, and catch the mutants that sign-off asks for: 28 of 30 over all
+modules and 17 of 20 in control logic at the top, 28 of 30 and 15 of 20 at
+the tile, in the sign-off command's coverage and mutant checks at commit
+c9e39b8. The runs of ``tb/run_bench.sh`` add the clock gating checks and the
+timestamp run, which catch ten of the surviving gate-enable mutants and the
+TIME_HI latch outside the sign-off command (see the testbench's README).
