@@ -12,9 +12,12 @@ sequencing held on, where B is valid in every cycle after the first apply.
 Method
 ------
 
-The figures come from ``make BUILD_DIR=build/h4/latest power`` at commit
-983b04f, on the layout that ``make lane_tile lamego_trig`` built from the same
-commit. The target took 14 minutes and 2.9 GB.
+The figures come from ``make BUILD_DIR=build/h4/eco power`` at commit
+b46c870, on the layout that ``make lane_tile lamego_trig`` built from the same
+commit and that ends with the hold ECO stage at both levels. That layout
+passes flat timing (+11.7 ps of setup between registers at SS, +3.7 ps of
+hold at FF), the skew check and the stream-out. The target took 14 minutes
+and 2.9 GB.
 
 The two runs keep the workload of the testbench and change one thing. CONTROL
 is written at the same cycles as in the workload, with the sequencing bit held
@@ -29,13 +32,13 @@ The 3,289 cycles then hold one setting in every stage.
 
 Power is taken at TT (0.7 V, 25 C), the typical corner, which sign-off's
 power check takes because the top's configuration names no other. Every one
-of the 1,334,275 pins has its activity from the dump::
+of the 1,334,741 pins has its activity from the dump::
 
-   power: 800453 instances, 16 tiles read as netlists, corner tt
-   power: 1233 clock gates, 641 of them of source B,  37233 pins below them, 21677 below those of source B
+   power: 800984 instances, 16 tiles read as netlists, corner tt
+   power: 1233 clock gates, 641 of them of source B,  37203 pins below them, 21671 below those of source B
    power: 50236 registers on clk, 18696 of them below the gates of source B
-   power: off, activity of 1334275 of 1334275 pins read (100.0%)
-   power: on against off, total +122.280 mW (+98.7%), clock +14.849 mW
+   power: off, activity of 1334741 of 1334741 pins read (100.0%)
+   power: on against off, total +122.310 mW (+98.8%), clock +14.843 mW
 
 The gates of source B are found by their names from synthesis
 (``gen_source[1]``, ``gen_source_b`` and the control region's
@@ -53,19 +56,19 @@ Results
      - Sequencing off
      - Sequencing on
    * - Total power (mW)
-     - 123.83
-     - 246.11
+     - 123.78
+     - 246.09
    * - Internal, switching, leakage (mW)
-     - 78.87, 42.67, 2.29
-     - 157.29, 86.81, 2.01
+     - 78.85, 42.64, 2.28
+     - 157.29, 86.79, 2.01
    * - Sequential, combinational (mW)
-     - 48.77, 55.16
-     - 89.46, 121.90
+     - 48.77, 55.14
+     - 89.46, 121.92
    * - Clock network (mW)
-     - 19.90
-     - 34.75
+     - 19.86
+     - 34.70
    * - Clock network share of total
-     - 16.1%
+     - 16.0%
      - 14.1%
    * - Clock edges removed, all 50,236 registers on ``clk``
      - 64.0%
@@ -74,16 +77,16 @@ Results
      - 100.0%
      - 26.3%
    * - Power with the gates of source B held open (mW, estimate)
-     - 175.63
-     - 258.12
+     - 175.58
+     - 258.10
    * - Power saved by the gates of source B (mW, estimate)
      - 51.80
      - 12.01
    * - Power with every clock gate held open (mW, estimate)
-     - 211.03
-     - 293.55
+     - 211.20
+     - 293.76
    * - Gating efficiency (estimate)
-     - 41.3%
+     - 41.4%
      - 16.2%
 
 The clock network is the report's clock group, that is the tree's buffers and
@@ -92,10 +95,10 @@ power is part of the sequential group. With sequencing off the group table
 reads::
 
    Group                  Internal  Switching    Leakage      Total
-   Sequential           4.2001e-02 6.3008e-03 4.7303e-04 4.8774e-02  39.4%
-   Combinational        2.9315e-02 2.4159e-02 1.6835e-03 5.5157e-02  44.5%
-   Clock                7.5543e-03 1.2211e-02 1.3543e-04 1.9901e-02  16.1%
-   Total                7.8870e-02 4.2671e-02 2.2919e-03 1.2383e-01 100.0%
+   Sequential           4.2000e-02 6.3016e-03 4.7292e-04 4.8774e-02  39.4%
+   Combinational        2.9303e-02 2.4166e-02 1.6744e-03 5.5144e-02  44.6%
+   Clock                7.5474e-03 1.2177e-02 1.3662e-04 1.9861e-02  16.0%
+   Total                7.8850e-02 4.2644e-02 2.2840e-03 1.2378e-01 100.0%
 
 With sequencing off, the gates of source B remove every clock edge from its
 registers. Held open, they would cost 51.8 mW, which is 29.5% of the 175.6 mW
@@ -111,16 +114,16 @@ and its results flags and fractions) in the fifteen other tiles, which the
 straps hold off. Register-level gating saves clock edges only as a B run
 starts and ends, which the held runs do not contain. The power doubles
 because the datapath of source B runs, and the combinational group alone
-rises by 66.7 mW.
+rises by 66.8 mW.
 
 The gating efficiency is the one of *Stretching the Limits of Clock-Gating
 Efficiency in Server-Class Processors*, section 2.5, 1 - (power as gated) /
 (power with every gate open), for the same run.
 
-The same target on the layout of commit b3b7957 gave 123.79 and 246.08 mW,
-with every other figure within 0.1 mW or 0.1 point of those above. That
-layout has the same tile, and its top was repaired after the tree without
-the 10 ps of setup that later commits keep in hand.
+The same target on two earlier layouts with the same tile, which end at the
+routing stage, gave 123.79 and 246.08 mW (commit b3b7957) and 123.83 and
+246.11 mW (commit 983b04f), with every other figure within 0.3 mW or 0.1
+point of those above.
 
 Testbench figure
 ----------------
@@ -130,8 +133,8 @@ c9e39b8. It counts the pulses of source B's leaf gates on the RTL, a gate and
 a cycle at a time, over the whole run from the end of the flush, and leaves
 out the lane 8 gates outside lane 8. Its probes bind to the gate cell that the
 RTL instantiates, so it does not run on the netlists. Built by
-``sh tb/run_bench.sh workload`` at commit 983b04f and run with ``+gating``, it
-gives these shares.
+``sh tb/run_bench.sh workload`` at commit 983b04f, whose testbench and model
+commit b46c870 keeps, and run with ``+gating``, it gives these shares.
 
 .. list-table::
    :header-rows: 1
@@ -140,9 +143,9 @@ gives these shares.
      - ``source_b_edges_gated_pct``
    * - workload as committed, sequencing toggled
      - 68.3
-   * - ``+cases=build/h4/latest/power/off/cases``, sequencing held off
+   * - ``+cases=build/h4/eco/power/off/cases``, sequencing held off
      - 100.0
-   * - ``+cases=build/h4/latest/power/on/cases``, sequencing held on
+   * - ``+cases=build/h4/eco/power/on/cases``, sequencing held on
      - 31.9
 
 With sequencing held on, source B is off in 1,536 of the 4,885 cycles that
@@ -164,10 +167,8 @@ sign-off's power check. The decap, fill and tap cells have no Liberty view in
 the kit, so their leakage is missing. The dump counts one transition on each
 net that is high when it opens, which is at most one in 3,289 cycles.
 
-The flat timing check of this layout fails on hold by 0.4 ps at FF (setup
-between registers passes by 11.7 ps), so the top's make stopped before the
-skew check and the GDS. Neither bears on power at TT, but the layout is not
-signed off. Sign-off's own power check, the other corners, the toggled
-workload on the netlists and the IR drop at these figures were not run.
-``make power-bad`` passes at commit 983b04f, with each of its three bad
-inputs failing for its own reason.
+Sign-off's own power check, the other corners, the toggled workload on the
+netlists and the IR drop at these figures were not run. ``make power-bad``
+passed at commit 983b04f, with each of its three bad inputs failing for its
+own reason. Commit b46c870 changes only the files that ``make power`` reads
+the layout from.
