@@ -651,6 +651,61 @@ gated register may keep a stale value.
 The wrap and results-bus registers are used only in lane 8. In the other
 fifteen tiles their gates are held off by ``lane_id``.
 
+Measured gating
+---------------
+
+The gating of source B was measured on the routed row, with the top and all
+sixteen tiles as netlists on the extracted wires of both levels, at TT
+(0.7 V, 25 C). The workload ran once with sequencing held off and once with
+it held on, and activity was counted over the 3,289 cycles after the first
+apply had reached every stage. You reproduce the figures with ``make power``
+at commit b46c870. The run record *Clock gating of source B* gives the method
+and the estimates behind them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Sequencing off
+     - Sequencing on
+   * - total power (mW)
+     - 123.8
+     - 246.1
+   * - clock network power (mW)
+     - 19.9
+     - 34.7
+   * - clock network share of total
+     - 16.0%
+     - 14.1%
+   * - clock edges removed at the registers below the gates of source B
+     - 100%
+     - 26.3%
+   * - clock edges removed at all registers on ``clk``
+     - 64.0%
+     - 36.6%
+   * - power saved by the gates of source B (mW, estimate)
+     - 51.8
+     - 12.0
+   * - gating efficiency (estimate)
+     - 41.4%
+     - 16.2%
+
+With sequencing off, the gates of source B stop its clock in every cycle and
+save about 52 mW, which is 30% of what the row would draw with B clocked and
+idle. With sequencing on, B is valid in every cycle and its valid-bit gates
+pass every edge. Only the lane 8 registers of source B in the other fifteen
+tiles stay gated, and register-level gating removes edges only where a B run
+starts or ends. For the workload itself, whose sequencing toggles, the
+testbench prints ``FIGURE source_b_edges_gated_pct 68.3`` (``sh
+tb/run_bench.sh workload`` at commit c9e39b8, on the RTL).
+
+The gating efficiency is the one of *Stretching the Limits of Clock-Gating
+Efficiency in Server-Class Processors*, section 2.5, taken as one minus the
+ratio of the power as gated to the power of the same run with every gate
+open. The open power and the savings keep the simulated data activity, so
+they are estimates and lower bounds. Glitches are not counted.
+
 Scan
 ----
 
