@@ -18,16 +18,16 @@ lamego_trig,wire_length_um,110820
 lane_tile,bench_cycles,4900
 lane_tile,bench_latency_cycles,29
 lane_tile,bench_samples_per_cycle,16
-lane_tile,cell_area_um2,3368.56
+lane_tile,cell_area_um2,3438.49
 lane_tile,core_area_um2,5486.75
 lane_tile,die_area_um2,5565.83
-lane_tile,excepted_endpoints,8222
+lane_tile,excepted_endpoints,6238
 lane_tile,exceptions,13
-lane_tile,hold_slack_ns,-0.001603
-lane_tile,max_delays_ns,15.5276
+lane_tile,hold_slack_ns,0.003462
+lane_tile,max_delays_ns,15.4802
 lane_tile,period_ns,0.711
-lane_tile,power_mw,9.63793
-lane_tile,setup_slack_ns,-0.025516
-lane_tile,synth_cells,19960
-lane_tile,timed_endpoints,14654
-lane_tile,wire_length_um,114142
+lane_tile,power_mw,9.88432
+lane_tile,setup_slack_ns,0.004769
+lane_tile,synth_cells,19977
+lane_tile,timed_endpoints,15966
+lane_tile,wire_length_um,116916
