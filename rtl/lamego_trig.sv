@@ -150,19 +150,14 @@ module lamego_trig
       .value (lane_id)
     );
 
-    // Tie the left inputs of tile 0, else join the left neighbour. The results
-    // input of tile 0 and the wrap inputs of tile 15 pass through the tiles to
-    // slots that no lane uses, so they take the row-end tile's own hold ports,
-    // whose registers never clock there, in place of ties. Constants would
-    // leave the pass-through pins downstream with no clocked arrival.
+    // tie the left inputs of tile 0, else join the left neighbour
     if (k == 0) begin : left_end
       lamego_tie #(.WIDTH(CHAIN1_W)) u_chain1 (.value(chain1_in));
       lamego_tie #(.WIDTH(CHAIN2_W)) u_chain2 (.value(chain2_in));
       lamego_tie #(.WIDTH(CHAIN4_W)) u_chain4 (.value(chain4_in));
       lamego_tie #(.WIDTH(CHAIN8_W)) u_chain8 (.value(chain8_in));
       lamego_tie #(.WIDTH(PAIR_W)) u_pair (.value(pair_in));
-
-      assign result_in = {result_hold_out[k][7*RESULT_W-1:0], result_hold_out[k]};
+      lamego_tie #(.WIDTH(RESULT_IN_W)) u_result (.value(result_in));
 
       assign scan_chain_in = scan_in[CHAINS-1:0];
     end else begin : left_join
@@ -175,14 +170,13 @@ module lamego_trig
       assign scan_chain_in = chain_scan_out[k-1];
     end
 
-    // close the right inputs of tile 15 on its own hold ports, else join the
-    // right neighbour
+    // tie the right inputs of tile 15, else join the right neighbour
     if (k == LANES - 1) begin : right_end
-      assign wrap1_in = hold1_out[k];
-      assign wrap2_in = hold2_out[k];
-      assign wrap4_in = hold4_out[k];
-      assign wrap8_in = hold8_out[k];
-      assign pair_wrap_in = pair_hold_out[k];
+      lamego_tie #(.WIDTH(CHAIN1_W)) u_wrap1 (.value(wrap1_in));
+      lamego_tie #(.WIDTH(CHAIN2_W)) u_wrap2 (.value(wrap2_in));
+      lamego_tie #(.WIDTH(CHAIN4_W)) u_wrap4 (.value(wrap4_in));
+      lamego_tie #(.WIDTH(CHAIN8_W)) u_wrap8 (.value(wrap8_in));
+      lamego_tie #(.WIDTH(PAIR_W)) u_pair_wrap (.value(pair_wrap_in));
 
       assign cfg_valid_in = cfg_valid;
       assign cfg_addr_in = cfg_addr;
