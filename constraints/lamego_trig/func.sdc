@@ -91,41 +91,31 @@ set row_tiles [get_cells -hierarchical -filter "ref_name == lane_tile"]
 set row_lanes [lsort -integer [lmap tile $row_tiles { tile_lane $tile }]]
 if {$row_lanes ne {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}} { error "tile row: tiles for lanes $row_lanes" }
 
-# Tile 0's chain inputs are tied low, and each chain slot passes to the next
-# slot of the next tile as a plain feedthrough, so slot j of tile k carries
-# that tie value wherever j > k. Tiles 1 to d - 1 take their stage-d operand
-# from the wrap and never from these pins. Holding the pins at the tie value
-# keeps the timer from reporting them as endpoints that no clock launches.
+# Tile 0's chain and results inputs and tile 15's wrap inputs are tied low,
+# and their slots pass through the tiles as plain wires, so these slots carry
+# the tie value. A chain slot j of tile k does wherever j > k, a results slot
+# j of tile k wherever j >= k, and the lowest d - 15 + k wrap slots of stage
+# d in tile k. Every source lane puts its own value in the last wrap slot, and
+# lane 8's hold port takes the place of results slots 1 to 8 towards lane 9,
+# so no tie value reaches a lane that uses it. Holding those pins at the tie
+# value keeps the timer from reporting them as endpoints that no clock
+# launches.
 foreach tile $row_tiles {
     if {[get_property $tile is_hierarchical]} continue
     set lane [tile_lane $tile]
+    set result_bits [expr {[llength [get_pins -of_objects $tile -filter "direction == output && name =~ result_out*"]] / 16}]
     set tied {}
     foreach pin [get_pins -of_objects $tile -filter "direction == input"] {
-        if {![regexp {^chain(\d+)_in\[(\d+)\]$} [get_property $pin name] -> distance bit]} continue
-        if {($bit / 16) % $distance + 1 > $lane} { lappend tied $pin }
-    }
-    if {[llength $tied]} { set_case_analysis 0 $tied }
-}
-
-# The tile with lane_id 8 passes on every wrap slot, the crossing pair's wrap
-# and the results of lanes 0 to 7 from its own registers, by a select that
-# its tied straps hold. The tile's timing view serves all sixteen copies and
-# keeps the feedthrough arcs, so they are disabled in that copy alone. Paths
-# across more than eight boundaries, which the select never lets through,
-# then drop out. Flat timing reads the tile's gates, where the straps
-# resolve the select, so it skips this.
-foreach tile $row_tiles {
-    if {[get_property $tile is_hierarchical] || [tile_lane $tile] != 8} continue
-    set held_bits [expr {[llength [get_pins -of_objects $tile -filter "direction == output && name =~ result_out*"]] / 2}]
-    set disabled 0
-    foreach pin [get_pins -of_objects $tile -filter "direction == input"] {
         set name [get_property $pin name]
-        if {[regexp {^(wrap\d+|pair_wrap)_in\[} $name] || ([regexp {^result_in\[(\d+)\]$} $name -> bit] && $bit < $held_bits)} {
-            set_disable_timing -from $name $tile
-            incr disabled
+        if {[regexp {^chain(\d+)_in\[(\d+)\]$} $name -> distance bit]} {
+            if {($bit / 16) % $distance + 1 > $lane} { lappend tied $pin }
+        } elseif {[regexp {^wrap(\d+)_in\[(\d+)\]$} $name -> distance bit]} {
+            if {($bit / 16) % $distance < $distance - 15 + $lane} { lappend tied $pin }
+        } elseif {[regexp {^result_in\[(\d+)\]$} $name -> bit]} {
+            if {$bit / $result_bits >= $lane} { lappend tied $pin }
         }
     }
-    if {!$disabled} { error "tile row: no feedthrough arcs found in [get_full_name $tile]" }
+    if {[llength $tied]} { set_case_analysis 0 $tied }
 }
 
 # Crossings

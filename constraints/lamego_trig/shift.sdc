@@ -43,21 +43,28 @@ set_input_delay {*}$register_port -min 0 $port_inputs
 set_output_delay {*}$register_port -max 2000 $port_outputs
 set_output_delay {*}$register_port -min 0 $port_outputs
 
-# Tile 0's chain inputs are tied low and pass through the chain slots as plain
-# feedthroughs, so slot j of tile k carries the tie value wherever j > k.
-# Holding those pins keeps them from reading as endpoints without a clock.
+# Tile 0's chain and results inputs and tile 15's wrap inputs are tied low
+# and pass through the tiles as plain wires, as in the functional mode.
+# Holding the pins that carry the tie value keeps them from reading as
+# endpoints without a clock.
 foreach tile [get_cells -hierarchical -filter "ref_name == lane_tile"] {
     if {[get_property $tile is_hierarchical]} continue
     if {![regexp {tile\[(\d+)\]} [get_full_name $tile] -> lane]} { error "tile row: [get_full_name $tile] has no lane in its name" }
+    set result_bits [expr {[llength [get_pins -of_objects $tile -filter "direction == output && name =~ result_out*"]] / 16}]
     set tied {}
     foreach pin [get_pins -of_objects $tile -filter "direction == input"] {
-        if {![regexp {^chain(\d+)_in\[(\d+)\]$} [get_property $pin name] -> distance bit]} continue
-        if {($bit / 16) % $distance + 1 > $lane} { lappend tied $pin }
+        set name [get_property $pin name]
+        if {[regexp {^chain(\d+)_in\[(\d+)\]$} $name -> distance bit]} {
+            if {($bit / 16) % $distance + 1 > $lane} { lappend tied $pin }
+        } elseif {[regexp {^wrap(\d+)_in\[(\d+)\]$} $name -> distance bit]} {
+            if {($bit / 16) % $distance < $distance - 15 + $lane} { lappend tied $pin }
+        } elseif {[regexp {^result_in\[(\d+)\]$} $name -> bit]} {
+            if {$bit / $result_bits >= $lane} { lappend tied $pin }
+        }
     }
     if {[llength $tied]} { set_case_analysis 0 $tied }
 }
 
-# Crossings
 # The chains keep to one clock domain, so no scan data crosses between clk
 # and reg_clk. The functional crossings stay bounded to one shift period
 # without clock latency, and their hold check is taken off, since the two
