@@ -264,6 +264,66 @@ counted as macros at the top. The record of each run says what was learned.
      - 
      - 
      - 
+   * - 11
+     - 7766fd2
+     - lane_tile
+     - hold ECO, extracted
+     - +0.0
+     - 0
+     - -0.7 (sign-off +3.5)
+     - none left
+     - 0
+     - 3,473
+   * - 11
+     - 7766fd2
+     - lamego_trig
+     - hold ECO, extracted
+     - -5.8 (tile views)
+     - -10.5
+     - +3.7 (shift -14.9 to +3.7)
+     - none left
+     - 0
+     - 90,677
+   * - 11
+     - 859b04a
+     - lane_tile
+     - hold ECO with padding, extracted
+     - +0.1
+     - 0
+     - +0.6 (sign-off +3.5)
+     - none left
+     - 0
+     - 3,474
+   * - 12
+     - c9e39b8
+     - lamego_trig, lane_tile
+     - RTL testbench and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 13
+     - 24ca829 (figures of 4d564d0)
+     - lamego_trig
+     - RTL testbench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 14
+     - b46c870
+     - row, flat
+     - hold ECO, extracted, workload power at TT
+     - +11.7 (between registers)
+     - 0
+     - +3.7
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -287,6 +347,15 @@ Records
   choice taken off the pass-through slots into hold ports.
 - ``10_partition_budgets.rst``: the tile's partition model and lateral budgets
   for buffered pins.
+- ``11_hold_eco.rst``: hold repair in both modes at both corners on the routed
+  database of each level, with the clock tree kept.
+- ``12_clock_gating_checks.rst``: the testbench's clock gating checks of
+  source B, and the mutant figures after them.
+- ``13_verification_items.rst``: the timestamp run with loaded cycle counters,
+  trigger enable off while armed, and two listed weaknesses of the checks.
+- ``14_clock_gating_power.rst``: power of the routed row under the workload
+  with sequencing held off and on, the clock share, the clock edges that the
+  gates remove, and what the gates of source B save.
 
 Pictures
 --------
