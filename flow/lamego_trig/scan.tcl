@@ -106,3 +106,28 @@ foreach port {reg_rst_n scan_in[8]} {
 # test_mode alone reaches all sixteen tiles along the row.
 unset_case_analysis [get_ports {scan_en test_mode}]
 set restore_case_analysis 1
+
+# Keep the buffer trees that this repair builds on the test pins. Once the
+# case analysis holds those nets again, no later timing repair sees their
+# slew, and its sizing for area shrank their buffers until the scan enable
+# pins of the event registers saw 384 ps at SS, over the 320 ps limit.
+proc after_design_repair {} {
+    set kept 0
+    foreach port {scan_en test_mode} {
+        set nets [list [get_nets -of_objects [get_ports $port]]]
+        while {[llength $nets]} {
+            set next {}
+            foreach net $nets {
+                foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                    set cell [get_cells -of_objects $pin]
+                    if {![string match BUF* [get_property $cell ref_name]]} continue
+                    set_dont_touch $cell
+                    incr kept
+                    lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+                }
+            }
+            set nets $next
+        }
+    }
+    puts "scan: $kept buffers of the test pins kept"
+}

@@ -56,6 +56,9 @@ foreach flavour {L SL R} {
 # Hold ECO
 set eco_hold_margin 2
 set eco_setup_margin 0
+# Setup repair on the routed wires aims 3 ps above zero, since sign-off's
+# own extraction and reference registers move the slack by a few ps
+set eco_setup_target 3
 # Cells for the ends that the hold repair leaves, each with the setup room
 # in both modes that it needs at SS with its new wire: a delay cell where
 # setup has 40 ps, else the smallest buffer where it has 20 ps

@@ -151,9 +151,15 @@ foreach net [$design getNets] {
     if {[$net getSigType] ni {POWER GROUND}} { dict set nets_before [$net getName] [net_pins $net] }
 }
 
-# Repair hold in both modes
+# Repair the setup that routing left under the target in either mode, by
+# sizing and buffering without moving a placed cell
 remove_fillers
 global_route -start_incremental
+hold_cells 0
+repair_timing -setup -setup_margin $eco_setup_target -skip_cell_moves
+puts "eco: after setup repair, [slack_line]"
+
+# Repair hold in both modes
 hold_cells 1
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin {*}[hook eco_hold_options]
 puts "eco: after repair, [slack_line]"

@@ -21,6 +21,7 @@ detailed_placement
 
 # Hold the test pins by case analysis again, where the block let repair
 # buffer their nets
+if {[info commands after_design_repair] ne ""} { after_design_repair }
 if {[info exists restore_case_analysis]} { read_constraints }
 
 # Repair setup on the placed wires, where the block asks for it
