@@ -29,11 +29,7 @@ if {[info exists vt_swap_margin]} {
 }
 hold_cells 1
 set area_before_hold [cell_area]
-set cells_before_hold [dict create]
-foreach cell [get_cells *] { dict set cells_before_hold [get_full_name $cell] 1 }
 repair_timing -hold -hold_margin $clock_hold_margin
-# Block steps on the cells that hold repair added
-if {[info commands after_hold_repair] ne ""} { after_hold_repair }
 set hold_area [expr {[cell_area] - $area_before_hold}]
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/placement.rpt
