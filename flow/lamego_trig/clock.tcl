@@ -299,9 +299,13 @@ proc port_registers {pins} {
 }
 
 # Delay the clock gates whose event port registers come early. The FIFO's
-# output slot sits behind a gate and the event flags on the plain tree, and
-# the port budgets need both within 5% of the period of their mean.
+# output slot sits behind a gate and the event flags on the plain tree. The
+# port budgets count from the mean arrival at all of the top's registers, and
+# every port register must lie within 5% of the period of it, so the gated
+# ones are brought to that mean and not to the plain port registers, which
+# the plain tree already puts 20 to 30 ps after it.
 set plain_ports [port_registers $plain_registers]
+set top_registers [concat $control_registers $row_pins]
 foreach gate_pin $gate_pins {
     set gate [get_cells -of_objects $gate_pin]
     set out [get_pins -of_objects $gate -filter "direction == output"]
@@ -310,7 +314,7 @@ foreach gate_pin $gate_pins {
     if {![llength $loads] || ![llength $plain_ports]} continue
     set added 0
     estimate_parasitics -placement
-    set gap [expr {[registers $plain_ports] - [registers $loads]}]
+    set gap [expr {[registers $top_registers] - [registers $loads]}]
     while {$gap > 10.0 && $added < 8} {
         set name clock_port_delay_[incr added]_[string map {/ _ . _ [ _ ] _} [get_name $gate]]
         set buffer [insert_buffer -buffer_cell $delay_cell -net [get_name $net] -location [pin_xy $out] \
@@ -318,10 +322,10 @@ foreach gate_pin $gate_pins {
         lappend tree_cells $buffer
         set net [get_nets -of_objects [get_pins [get_name $buffer]/Y]]
         estimate_parasitics -placement
-        set gap [expr {[registers $plain_ports] - [registers $loads]}]
+        set gap [expr {[registers $top_registers] - [registers $loads]}]
     }
     if {$added} {
-        puts [format "clock: %s delayed by %d buffers, its %d event port registers %.1f ps before the plain ones at SS" \
+        puts [format "clock: %s delayed by %d buffers, its %d event port registers %.1f ps before the mean at SS" \
             [get_full_name $gate] $added [llength $loads] $gap]
     }
 }

@@ -151,12 +151,14 @@ foreach net [$design getNets] {
     if {[$net getSigType] ni {POWER GROUND}} { dict set nets_before [$net getName] [net_pins $net] }
 }
 
-# Repair the setup that routing left under the target in either mode, by
-# sizing and buffering without moving a placed cell
+# Repair the setup that routing left under the target in either mode by
+# swapping cells for others of the same footprint, such as a twin of another
+# Vt or a buffer for a delay cell. Sizing and buffering moved cells on the
+# top and made the router redo wires of the clock tree.
 remove_fillers
 global_route -start_incremental
 hold_cells 0
-repair_timing -setup -setup_margin $eco_setup_target -skip_cell_moves
+repair_timing -setup -setup_margin $eco_setup_target -sequence {vt_swap} -match_cell_footprint -skip_placing_again
 puts "eco: after setup repair, [slack_line]"
 
 # Repair hold in both modes
@@ -233,21 +235,33 @@ for {set round 0} {$round < 3} {incr round} {
     puts "eco: padded $padded ends, [slack_line]"
 }
 
+# Find the cells that the repairs added, resized or moved. A twin of another
+# Vt in place keeps its pins and wires, and needs neither legalizing nor
+# routing again.
+proc vt_base {master} { regsub {_ASAP7_75t_[A-Z]+$} $master "" }
+set changed [dict create]
+set swapped 0
+foreach inst [$design getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] ne $now} {
+        lassign [dict get $cells_before $name] master location
+        if {$location eq [lindex $now 1] && [vt_base $master] eq [vt_base [lindex $now 0]]} {
+            incr swapped
+            continue
+        }
+    }
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
+        dict set changed $name $inst
+    }
+}
+puts "eco: [dict size $changed] cells new, resized or moved by the repairs, $swapped swapped to another Vt in place"
+
 # Apply a test's edit
 if {[setting ECO_EDIT ""] ne ""} {
     puts "eco: applying [setting ECO_EDIT]"
     source [setting ECO_EDIT]
 }
-
-# Find new and resized cells
-set changed [dict create]
-foreach inst [$design getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-        dict set changed $name $inst
-    }
-}
-puts "eco: [dict size $changed] cells new or resized"
 
 # Legalize the changed cells alone
 set locked {}
