@@ -12,16 +12,17 @@ behaviour behind the ports is given in the *Lamego-TRIG specification* and
 the *Lamego-TRIG interface*.
 
 Every measured figure stands in a table with the run that produced it. The
-runs are listed in `Runs behind the figures`_, and each figure will be
-replaced by that of the closed layout.
+runs are listed in `Runs behind the figures`_. They are of the layout whose
+last stage at both levels is the hold ECO on the routed database.
 
 
 Hand-off views
 ==============
 
-You build the views with ``make handoff``. It reads the final routed
-database of each level and writes one folder for the top and one for the
-tile under ``build/handoff/``. The top's netlist, DEF and SPEF keep the
+You build the views with ``make handoff``. It reads the database of each
+level's last stage, the hold ECO after routing (``build/lane_tile/eco/`` and
+``build/lamego_trig/eco/``), and writes one folder for the top and one for
+the tile under ``build/handoff/``. The top's netlist, DEF and SPEF keep the
 sixteen tiles as instances of ``lane_tile``, so the tile's folder is part of
 the hand-off too. Its GDS is already merged into the top's.
 
@@ -110,6 +111,9 @@ Outline and orientation
    * - tile pitch and channel
      - 44.928 um and 2.160 um
      - A
+   * - signal pins of ``lamego_trig`` and of ``lane_tile``
+     - 302 and 3,340
+     - B
 
 Place every copy in R0. The views, the flat timing and the GDS were made
 and checked in R0 only, so a mirrored copy needs its pin tracks and supply
@@ -270,7 +274,7 @@ the control region. ``reg_clk`` enters on the top edge above the control
 region and clocks only the register port side of the control region.
 
 The port budgets below count from the mean clock arrival at the block's
-port registers, not from the clock pin. The chip's tree must therefore reach
+registers, not from the clock pin. The chip's tree must therefore reach
 the block's ``clk`` pin earlier, by the block's insertion delay, than it
 reaches the chip's registers that launch ``sample_data`` and capture the
 event port. A tree builder that reads the Liberty views does this by
@@ -287,29 +291,29 @@ the registers. The same holds for ``reg_clk`` and the register port.
      - FF
      - Run
    * - ``clk``, earliest to latest register, view, 40 ps slew at the pin
-     - 426.0 to 503.0
-     - 337.7 to 397.6
-     - 291.0 to 343.8
+     - 421.6 to 488.1
+     - 335.8 to 386.4
+     - 289.8 to 335.3
      - B
    * - ``reg_clk``, the same
-     - 85.1 to 91.7
-     - 68.6 to 74.7
-     - 59.7 to 66.1
+     - 114.6 to 119.9
+     - 90.8 to 98.1
+     - 78.1 to 86.8
      - B
    * - ``clk``, mean at the 199 port registers, flat, BUFx2 at the pin
-     - 504.7
+     - 510.2
      -
-     - 341.1
+     - 344.7
      - A
    * - ``reg_clk``, mean at the 67 port registers, the same
-     - 101.3
+     - 131.7
      -
-     - 68.9
+     - 86.6
      - A
    * - ``clk``, skew over every register, tiles included, flat
-     - 57.8
+     - 53.8
      -
-     - 48.4
+     - 40.0
      - A
 
 No signal passes between the four copies, so their ``clk`` pins need no
@@ -321,7 +325,7 @@ Port budgets
 ============
 
 The budgets are outside the block and count from the mean clock arrival at
-its port registers. Every input is driven by a BUFx2_ASAP7_75t_R cell and
+its registers. Every input is driven by a BUFx2_ASAP7_75t_R cell and
 every output drives 10 fF. The setup uncertainty is 21 ps and the hold
 uncertainty 8 ps on both clocks, in both modes. ``lamego_trig_func.sdc`` and
 ``lamego_trig_shift.sdc`` hold these budgets port by port.
@@ -378,11 +382,12 @@ The clock periods are 711 ps for ``clk`` and 5.0 ns for ``reg_clk`` in
 clocks asynchronous, because every crossing between them is synchronized
 inside the block.
 
-The hold budget of the samples is tight. With the samples changing at the
-0 ps of their budget, flat timing leaves little hold at the capture
-registers in the tiles (see `Timing at the chip`_). Check that hold at the
-chip with the ``func_ff`` view, and do not clock the registers that launch
-the samples ahead of the block's port registers.
+The setup budget of ``event_ready`` is tight. The block's own timing leaves
+0.9 ps at SS on its path to the fill level of the event FIFO (see `Timing
+at the chip`_), so the chip must deliver ``event_ready`` within its 350 ps
+at that corner. Check the path with the ``func_ss`` view. The hold budget
+of every input is 0 ps, so do not clock the registers that launch the
+samples ahead of the block's port registers.
 
 
 Resets
@@ -511,22 +516,24 @@ with every M7 strap held at the ideal supply.
      - 14.976 um
      - A
    * - power of one copy, workload activity, TT
-     - 158.7 mW, about 0.23 A at 0.70 V
+     - 162.7 mW, about 0.23 A at 0.70 V
      - D
    * - power of the four copies
-     - 635 mW
+     - 651 mW
      - D
-   * - static IR drop in the top, of its 1.5% budget
-     - 0.38%
+   * - static IR drop in the top, of its 1.5% budget, VDD and VSS
+     - 0.34% and 0.28%
      - D
-   * - static IR drop in the tile, of its 1.5% budget
-     - 0.49%
+   * - static IR drop in the tile, of its 1.5% budget, VDD and VSS
+     - 0.51% and 0.40%
      - D
 
-The block's budget is 1.5% of the supply a rail at each level, 3% in all,
-because the drops of the tile and the top add. The rest of the chip's budget
-is left to the chip's grid from the bumps to the M7 straps. Against the
-sign-off bar of 5% a rail for a block, that share is 2%.
+The block may drop 3% of the supply on each rail, shared equally between
+the top and the tiles (1.5% each), because the drops of the two levels add
+(*Lamego-TRIG specification*, section Layers and power). The drops above are
+measured with the M7 straps held at the ideal supply, so the drop of the
+chip's own grid from the bumps to those straps comes on top of them and must
+be budgeted at the chip.
 
 
 Events and the acquisition memory
@@ -577,48 +584,81 @@ Timing at the chip
 ==================
 
 Time each copy with the ``func`` views in the functional mode and with the
-``shift`` views in the shift mode. Flat timing of one copy, every tile read
-as its netlist with its extracted wires, gives the figures below.
+``shift`` views in the shift mode. The views hold the block's own timing,
+with each tile read as its timing view, as the block's sign-off reads it.
+Flat timing of one copy reads every tile as its netlist with its extracted
+wires, and shows the paths inside and across the tiles.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 20 20
 
-   * - Flat timing of one copy (ps)
+   * - Timing of one copy (ps)
      - Value
      - Run
-   * - setup, worst slack at SS
-     - +10.0
+   * - setup at SS, worst slack between registers, flat
+     - +11.7
      - B
-   * - setup, worst path across a tile boundary
-     - +65.2
+   * - setup at SS, worst path across a tile boundary, flat
+     - +102.5
      - B
-   * - hold, worst slack at FF
+   * - setup at SS, ``event_ready`` to the event FIFO, block's own timing
+     - +0.9
+     - A
+   * - the same path at the block's sign-off
+     - +4.2
+     - D
+   * - the same path, flat
+     - -8.2
+     - B
+   * - hold at FF, worst slack, flat
      - +3.6
      - B
-   * - hold at FF, ``sample_data`` to the capture registers in the tiles
-     - +3.8
+   * - hold at FF, worst slack at the block's sign-off, both modes
+     - +1.5
+     - D
+   * - hold at FF, ``sample_data`` to the capture registers in the tiles,
+       flat
+     - +14.2
+     - E
+   * - hold at FF, worst path across a tile boundary, flat
+     - +10.8
      - B
-   * - hold, worst path across a tile boundary at FF
-     - +15.1
-     - B
-   * - hold in ``shift`` at FF, ``scan_in[0]`` to tile 0, at the block's
-       own sign-off
-     - -6.0
+   * - hold in ``shift`` at FF, ``scan_in[7:0]`` to tile 0, block's own
+       timing
+     - +4.5
+     - A
+   * - removal in ``shift`` at FF, ``reg_rst_n`` at its synchronizer, block's
+       sign-off
+     - +2.1
      - D
 
 The views hide the inside of the block, so they show only the port paths.
-The one hold end that the block's sign-off leaves open in ``shift`` asks
-``scan_in[0]`` to change later than the 0 ps of its budget, to meet the hold
-of tile 0's first scan flop. The ``shift_ff`` view holds that check, so the
-chip's hold repair on the path into ``scan_in[0]`` covers it.
+Flat timing takes the mean clock arrival over every register on ``clk``,
+the 47,952 in the tiles included, and at SS that mean is 9.2 ps later than
+the one over the block's own registers, from which the views and the
+block's sign-off count the budgets. Flat timing therefore shows
+``event_ready`` 9.1 ps worse than the block's own timing does, and the
+hand-off judges flat setup and hold between registers only. Take the figure
+of the ``func_ss`` view for ``event_ready``.
+
+In the shift mode the routed block missed hold at FF by up to 20.8 ps, from
+the scan inputs to the first scan flops of tile 0. The hold ECO padded
+those paths, so the ``shift`` views meet hold at every port with the 0 ps
+of its budget. The smallest margins left at the ports are those of
+``reg_rst_n`` and the scan inputs in the table above.
+
+Note that the block's sign-off fails its slew limit of 320 ps at SS on 46
+scan enable (SE) pins of flops in the control region, which reach 384 ps in
+both modes (run D). The views hold ``scan_en`` by case analysis, so they do
+not show these pins.
 
 
 Runs behind the figures
 =======================
 
-Runs A to C are of one tree. Run D is the last full sign-off of both
-levels, of an earlier layout of the same floorplan.
+Every run is of one tree, a clean export of commit 00ad7ba built in a
+folder of its own with 4 threads.
 
 .. list-table::
    :header-rows: 1
@@ -628,18 +668,26 @@ levels, of an earlier layout of the same floorplan.
      - Command
      - Commit
    * - A
-     - ``make BUILD_DIR=build/h3/head lane_tile lamego_trig`` (flow, with the
-       floorplan, clock tree and skew reports)
-     - 4d564d0
+     - ``make lane_tile lamego_trig`` (flow through the hold ECO, with the
+       floorplan, clock tree, skew and the ECO's timing reports)
+     - 00ad7ba
    * - B
-     - ``make BUILD_DIR=build/h3/head handoff`` (views, pin report, Liberty
-       clock tree paths and flat timing)
-     - 4d564d0
+     - ``make handoff`` (views, pin report, Liberty clock tree paths and
+       flat timing)
+     - 00ad7ba
    * - C
-     - ``make BUILD_DIR=build/h3/head checks-scan-top`` (scan shift through
-       every chain)
-     - 4d564d0
+     - ``make checks-scan-top`` (scan shift through every chain)
+     - 00ad7ba
    * - D
-     - ``signoff run signoff/lane_tile.toml`` and then
-       ``signoff run signoff/lamego_trig.toml`` (power and IR drop)
-     - 86cf588
+     - ``signoff run signoff/lamego_trig.toml -j 4 --only slack,power,ir``
+       and ``--only electrical`` (slack and electrical checks of the top),
+       ``signoff run signoff/lane_tile.toml -j 4`` (whole sign-off of the
+       tile, which passes) and then ``signoff run signoff/lamego_trig.toml
+       -j 4 --only levels,power,ir`` (power and IR drop of the top, each
+       tile counted with the power of its own run)
+     - 00ad7ba
+   * - E
+     - flat timing of run B's netlists and extracted wires, as
+       ``make handoff`` runs it, followed by ``report_checks -path_delay min
+       -scenes ff -from [get_ports {sample_data[*]}]``
+     - 00ad7ba
