@@ -18,10 +18,10 @@ NOT_TIMED = {"synth": {"hold"}}
 # Hold at the slow corner is reported by the hold ECO alone
 TIMED_ONLY = {"hold_ss": {"eco"}}
 
-# Hold is closed on the routed database by the hold ECO, so the earlier
-# stages' hold figures, on estimated wires or before that repair, are only
-# reported
-JUDGED_ONLY = {"hold": {"eco"}}
+# The ECO closes hold, and the last setup misses of routing, on the routed
+# database, so the earlier stages' figures before that repair are only
+# reported: hold before the ECO, and setup of the routed database
+JUDGED_ONLY = {"hold": {"eco"}, "setup": {"synth", "floorplan", "place", "clock", "eco"}}
 
 
 def say(text):
@@ -107,7 +107,7 @@ def main():
             failures += 1
             continue
         if options.stage not in JUDGED_ONLY.get(kind, {options.stage}):
-            say(f"{kind}: worst slack {slack:.1f} ps, closed by the hold ECO, so not judged at this stage")
+            say(f"{kind}: worst slack {slack:.1f} ps, closed by the ECO, so not judged at this stage")
             if key in rows:
                 say(f"FAIL {kind}: {key} is pending, but this stage's {kind} is not judged")
                 failures += 1
