@@ -18,14 +18,21 @@ CHECK_TILE_LEF ?= $(BUILD_DIR)/lamego_trig/tile_tree/lane_tile.lef
 CHECK_SLACK_STAGES ?= lane_tile/place lane_tile/place/shift lane_tile/clock lane_tile/route lane_tile/eco lane_tile/eco/shift \
 	lamego_trig/place lamego_trig/clock lamego_trig/route lamego_trig/eco lamego_trig/eco/shift
 
-.PHONY: checks checks-bad \
+.PHONY: checks checks-bad checks-bench \
 	checks-xcheck checks-scan-tile checks-scan-top checks-vt checks-holdbuf checks-slack \
 	checks-xcheck-bad checks-scan-tile-bad checks-scan-top-bad checks-vt-bad checks-holdbuf-bad checks-slack-bad \
 	checks-gds-bad
 
-checks: checks-xcheck checks-scan-tile checks-scan-top checks-vt checks-holdbuf checks-slack
+checks: checks-bench checks-xcheck checks-scan-tile checks-scan-top checks-vt checks-holdbuf checks-slack
 checks-bad: checks-xcheck-bad checks-scan-tile-bad checks-scan-top-bad checks-vt-bad checks-holdbuf-bad checks-slack-bad \
 	checks-gds-bad
+
+# Run every testbench run in Verilator with the clock gating checks and the
+# timestamp run, which reach inside the design and so stay out of the
+# sign-off command's bench
+checks-bench:
+	@mkdir -p $(CHECKS_DIR)/bench
+	BENCH_BUILD=$(abspath $(CHECKS_DIR)/bench) BENCH_JOBS=4 sh tb/run_bench.sh 2>&1 | tee $(CHECKS_DIR)/bench.log
 
 # Cell models. The platform has Verilog models of the RVT cells only, so the
 # LVT and SLVT cells take renamed copies, which have the same function.
