@@ -12,19 +12,21 @@ behaviour behind the ports is given in the *Lamego-TRIG specification* and
 the *Lamego-TRIG interface*.
 
 Every measured figure stands in a table with the run that produced it. The
-runs are listed in `Runs behind the figures`_. They are of the layout whose
-last stage at both levels is the hold ECO on the routed database.
+runs are listed in `Runs behind the figures`_. They are of the release
+layout, whose last stage at both levels is the ECO that repairs setup and hold
+on the routed database.
 
 
 Hand-off views
 ==============
 
 You build the views with ``make handoff``. It reads the database of each
-level's last stage, the hold ECO after routing (``build/lane_tile/eco/`` and
-``build/lamego_trig/eco/``), and writes one folder for the top and one for
-the tile under ``build/handoff/``. The top's netlist, DEF and SPEF keep the
-sixteen tiles as instances of ``lane_tile``, so the tile's folder is part of
-the hand-off too. Its GDS is already merged into the top's.
+level's last stage, the setup and hold ECO after routing
+(``build/lane_tile/eco/`` and ``build/lamego_trig/eco/``), and writes one
+folder for the top and one for the tile under ``build/handoff/``. The top's
+netlist, DEF and SPEF keep the sixteen tiles as instances of ``lane_tile``,
+so the tile's folder is part of the hand-off too. Its GDS is already merged
+into the top's.
 
 .. list-table::
    :header-rows: 1
@@ -291,30 +293,57 @@ the registers. The same holds for ``reg_clk`` and the register port.
      - FF
      - Run
    * - ``clk``, earliest to latest register, view, 40 ps slew at the pin
-     - 421.6 to 488.1
-     - 335.8 to 386.4
-     - 289.8 to 335.3
+     - 425.7 to 498.7
+     - 337.2 to 395.6
+     - 290.6 to 343.4
      - B
    * - ``reg_clk``, the same
-     - 114.6 to 119.9
-     - 90.8 to 98.1
-     - 78.1 to 86.8
+     - 88.9 to 99.4
+     - 70.0 to 81.2
+     - 59.8 to 72.1
      - B
    * - ``clk``, mean at the 199 port registers, flat, BUFx2 at the pin
-     - 510.2
+     - 504.9
      -
-     - 344.7
+     - 340.9
      - A
-   * - ``reg_clk``, mean at the 67 port registers, the same
-     - 131.7
+   * - ``clk``, furthest port register from that mean, flat
+     - 22.0
      -
-     - 86.6
+     - 20.0
+     - A
+   * - ``clk``, furthest of the 71 event port registers from the mean,
+       block's sign-off
+     - 25.4
+     - 21.8
+     - 19.9
+     - D
+   * - ``reg_clk``, mean at the 67 port registers, flat, BUFx2 at the pin
+     - 117.3
+     -
+     - 79.1
+     - A
+   * - ``reg_clk``, furthest port register from that mean, flat
+     - 1.1
+     -
+     - 1.6
      - A
    * - ``clk``, skew over every register, tiles included, flat
-     - 53.8
+     - 53.4
      -
-     - 40.0
+     - 45.7
      - A
+
+The port registers of ``clk`` are the 128 sample capture registers in the
+tiles and the 71 event port registers in the control region. The 64 registers
+of the FIFO's output slot sit behind a clock gate, which the clock stage
+delays until they come within 10 ps of the mean arrival at the block's own
+registers. The event flags and the fill level of the FIFO are on the plain
+tree and arrive later. In flat timing at SS, the output slot lies 4.5 to
+6.9 ps before the mean of the 199 port registers, the flags and the fill
+level 22.0 ps after it, and the sample capture registers within 2.7 ps of
+it. The block's sign-off measures the event port registers against its own
+mean and allows each of them 5% of the period (35.6 ps).
 
 No signal passes between the four copies, so their ``clk`` pins need no
 balance against each other for timing. Each copy counts its own timestamps
@@ -382,12 +411,14 @@ The clock periods are 711 ps for ``clk`` and 5.0 ns for ``reg_clk`` in
 clocks asynchronous, because every crossing between them is synchronized
 inside the block.
 
-The setup budget of ``event_ready`` is tight. The block's own timing leaves
-0.9 ps at SS on its path to the fill level of the event FIFO (see `Timing
-at the chip`_), so the chip must deliver ``event_ready`` within its 350 ps
-at that corner. Check the path with the ``func_ss`` view. The hold budget
-of every input is 0 ps, so do not clock the registers that launch the
-samples ahead of the block's port registers.
+The setup budget of ``event_ready`` is the tightest. Its paths into the
+event FIFO, to the fill level and to the clock gates of the slots, are the
+worst setup paths of the block. The block's own timing leaves 9.7 ps on them
+at SS and the block's sign-off 9.4 ps (see `Timing at the chip`_), so the
+chip must deliver ``event_ready`` within its 350 ps at that corner. Check
+the paths with the ``func_ss`` view. The hold budget of every input is 0 ps,
+so do not clock the registers that launch the samples ahead of the block's
+port registers.
 
 
 Resets
@@ -522,7 +553,7 @@ with every M7 strap held at the ideal supply.
      - 651 mW
      - D
    * - static IR drop in the top, of its 1.5% budget, VDD and VSS
-     - 0.34% and 0.28%
+     - 0.31% and 0.25%
      - D
    * - static IR drop in the tile, of its 1.5% budget, VDD and VSS
      - 0.51% and 0.40%
@@ -600,65 +631,67 @@ wires, and shows the paths inside and across the tiles.
      - +11.7
      - B
    * - setup at SS, worst path across a tile boundary, flat
-     - +102.5
+     - +104.2
      - B
    * - setup at SS, ``event_ready`` to the event FIFO, block's own timing
-     - +0.9
+     - +9.7
      - A
-   * - the same path at the block's sign-off
-     - +4.2
+   * - the same paths at the block's sign-off
+     - +9.4
      - D
-   * - the same path, flat
-     - -8.2
+   * - the same paths, flat
+     - +6.6
      - B
    * - hold at FF, worst slack, flat
-     - +3.6
+     - +3.7
      - B
    * - hold at FF, worst slack at the block's sign-off, both modes
-     - +1.5
+     - +3.8
      - D
    * - hold at FF, ``sample_data`` to the capture registers in the tiles,
        flat
-     - +14.2
+     - +10.5
      - E
    * - hold at FF, worst path across a tile boundary, flat
-     - +10.8
+     - +15.9
      - B
    * - hold in ``shift`` at FF, ``scan_in[7:0]`` to tile 0, block's own
        timing
-     - +4.5
+     - +2.9
      - A
    * - removal in ``shift`` at FF, ``reg_rst_n`` at its synchronizer, block's
        sign-off
-     - +2.1
+     - +3.7
      - D
 
 The views hide the inside of the block, so they show only the port paths.
 Flat timing takes the mean clock arrival over every register on ``clk``,
-the 47,952 in the tiles included, and at SS that mean is 9.2 ps later than
+the 47,952 in the tiles included, and at SS that mean is 3.1 ps later than
 the one over the block's own registers, from which the views and the
 block's sign-off count the budgets. Flat timing therefore shows
-``event_ready`` 9.1 ps worse than the block's own timing does, and the
+``event_ready`` 3.1 ps worse than the block's own timing does, and the
 hand-off judges flat setup and hold between registers only. Take the figure
 of the ``func_ss`` view for ``event_ready``.
 
-In the shift mode the routed block missed hold at FF by up to 20.8 ps, from
-the scan inputs to the first scan flops of tile 0. The hold ECO padded
+In the shift mode the routed block missed hold at FF by up to 17.0 ps, from
+the scan inputs to the first scan flops of tile 0. The ECO padded
 those paths, so the ``shift`` views meet hold at every port with the 0 ps
 of its budget. The smallest margins left at the ports are those of
 ``reg_rst_n`` and the scan inputs in the table above.
 
-Note that the block's sign-off fails its slew limit of 320 ps at SS on 46
-scan enable (SE) pins of flops in the control region, which reach 384 ps in
-both modes (run D). The views hold ``scan_en`` by case analysis, so they do
-not show these pins.
+Every pin of the block meets the sign-off's slew limit of 320 ps in both
+modes. Note that the scan enable (SE) pins of the FIFO's flops in the
+control region come closest, at 294.9 ps at SS (run D). The views hold
+``scan_en`` by case analysis, so they do not show these pins.
 
 
 Runs behind the figures
 =======================
 
-Every run is of one tree, a clean export of commit 00ad7ba built in a
-folder of its own with 4 threads.
+Runs A, B, C and E are of one tree, a clean export of commit 9c5f157 built
+in a folder of its own with 4 threads. Run D is the release sign-off of a
+clean checkout of the same commit, whose layout at both levels is identical
+to that of run A (the same DEF, netlist and extracted wires).
 
 .. list-table::
    :header-rows: 1
@@ -668,26 +701,23 @@ folder of its own with 4 threads.
      - Command
      - Commit
    * - A
-     - ``make lane_tile lamego_trig`` (flow through the hold ECO, with the
-       floorplan, clock tree, skew and the ECO's timing reports)
-     - 00ad7ba
+     - ``make lane_tile lamego_trig`` (flow through the setup and hold ECO,
+       with the floorplan, clock tree, skew and the ECO's timing reports)
+     - 9c5f157
    * - B
      - ``make handoff`` (views, pin report, Liberty clock tree paths and
        flat timing)
-     - 00ad7ba
+     - 9c5f157
    * - C
      - ``make checks-scan-top`` (scan shift through every chain)
-     - 00ad7ba
+     - 9c5f157
    * - D
-     - ``signoff run signoff/lamego_trig.toml -j 4 --only slack,power,ir``
-       and ``--only electrical`` (slack and electrical checks of the top),
-       ``signoff run signoff/lane_tile.toml -j 4`` (whole sign-off of the
-       tile, which passes) and then ``signoff run signoff/lamego_trig.toml
-       -j 4 --only levels,power,ir`` (power and IR drop of the top, each
-       tile counted with the power of its own run)
-     - 00ad7ba
+     - ``make signoff SIGNOFF_FLAGS=--release`` (whole sign-off of the tile
+       and of the top, which both pass, with each tile counted in the top's
+       power at the 9.884 mW of its own run)
+     - 9c5f157
    * - E
      - flat timing of run B's netlists and extracted wires, as
        ``make handoff`` runs it, followed by ``report_checks -path_delay min
        -scenes ff -from [get_ports {sample_data[*]}]``
-     - 00ad7ba
+     - 9c5f157
