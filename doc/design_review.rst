@@ -189,7 +189,8 @@ Results so far
 
 Every testbench run passes on the RTL, in the sign-off command's bench check at
 both levels. The layout figures come from the records in ``runs/``, the last
-from record 08 (commit 86cf588), where both levels are routed and the
+from the release run of record 15 (``make signoff SIGNOFF_FLAGS=--release`` on
+a clean checkout of commit 9c5f157), where both levels are rebuilt and the
 sign-off command was run in full on each.
 
 .. list-table::
@@ -233,20 +234,22 @@ sign-off command was run in full on each.
        chains). Only the four reset synchronizer flops are off the chains.
        The shift runs in two-state simulation.
    * - 8
-     - Flat timing of the routed row at SS and FF with extracted wires and
-       propagated clocks meets setup (+7.2 ps) and hold (+1.9 ps). The worst
-       path across a tile boundary has +52.3 ps (wrap slot 0 of stage 1,
-       lane 8 to lane 0), the crossing pair +57.5 ps, the stage 8 wrap leg
-       +90.2 ps and the results from lane 0 +94.0 ps. The tile's own port
-       budgets are still missed inside the tile (-14.5 ps output setup and
-       -25.5 ps setup at sign-off), so the tile does not pass slack
-       (record 08).
+     - Every tile pin has a port buffer, and a slot that passes through a
+       tile meets no gate, since lane 8 and the source lanes reach their
+       neighbour through hold ports (records 09 and 10). Flat timing of the
+       routed row at SS and FF with extracted wires and propagated clocks
+       meets setup between registers (+11.7 ps) and hold (+3.7 ps). The
+       worst path across a tile boundary has +104.2 ps (the crossing pair,
+       lane 8 to lane 0), wrap slot 0 of stage 1 from lane 8 to lane 0
+       +120.8 ps, the stage 8 wrap leg +123.8 ps and the results from
+       lane 0 +113.3 ps. The tile passes its own port budgets at sign-off
+       (record 15).
    * - 9
-     - After routing, the port registers lie within 21.9 ps of their mean
-       arrival at SS and 19.7 ps at FF, inside the 30 ps of the
-       specification, and the insertion delay is 532.7 ps with 62.8 ps of
-       skew at SS. The sign-off port skew check passes at the top, with
-       28.6 ps against its limit of 35.6 ps (record 08).
+     - After routing, the port registers lie within 22.0 ps of their mean
+       arrival at SS and 20.0 ps at FF, inside the 30 ps of the
+       specification, and the insertion delay is 533.4 ps with 53.4 ps of
+       skew at SS. The sign-off clocks check, port skew included, passes at
+       both levels (record 15).
    * - 10
      - The gain stage is not among the worst paths of the routed tile, which
        end at the lateral ports. ``FIGURE latency_cycles`` is 29.

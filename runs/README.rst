@@ -324,7 +324,36 @@ counted as macros at the top. The record of each run says what was learned.
      - 
      - 
      - 
-
+   * - 15
+     - 9c5f157
+     - lane_tile
+     - release run, ECO, extracted
+     - +0.1 (sign-off +4.8)
+     - 0
+     - +0.6 (sign-off +3.5)
+     - none left
+     - 0
+     - 3,474
+   * - 15
+     - 9c5f157
+     - lamego_trig
+     - release run, ECO, extracted
+     - +9.7 (sign-off +9.4)
+     - 0
+     - +3.7 (sign-off +3.7)
+     - none left
+     - 0
+     - 90,678
+   * - 15
+     - 9c5f157
+     - row, flat
+     - release run, ECO, extracted
+     - +11.7 (between registers)
+     - 0
+     - +3.7
+     - 
+     - 
+     - 
 Records
 -------
 
@@ -356,6 +385,8 @@ Records
 - ``14_clock_gating_power.rst``: power of the routed row under the workload
   with sequencing held off and on, the clock share, the clock edges that the
   gates remove, and what the gates of source B save.
+- ``15_release.rst``: the release run of 1.0 from a clean checkout, with the
+  sign-off verdicts and figures of both levels.
 
 Pictures
 --------
@@ -363,13 +394,16 @@ Pictures
 ``img/lane_tile_place.png`` (``scripts/tile_image.tcl``) and
 ``img/lamego_trig_place.png`` (``scripts/top_picture.tcl``) are written by the
 flow from the placed DEF of each level (``make lane_tile-image`` and
-``make lamego_trig-image``) and copied here. ``img/lane_tile_route.png`` and
-``img/lamego_trig_route.png`` are written by the same scripts from the routed
-DEF of each level (``IMAGE_DEF=build/LEVEL/route/LEVEL.def``), at commit
-86cf588.
+``make lamego_trig-image``) and copied here, at commit 86cf588.
+``img/lane_tile_route.png`` and ``img/lamego_trig_route.png`` are the final
+layout of each level after the ECO (``make lane_tile-final-image`` and
+``make lamego_trig-final-image``), from the release run of record 15 at commit
+9c5f157.
 
 Sign-off excerpts
 -----------------
 
 ``signoff/`` holds the closing lines of the sign-off command's runs, copied
-from ``build/signoff/*/`` logs.
+from their logs: ``lane_tile.txt`` and ``lamego_trig.txt`` from the release run
+(record 15), the ``*_function.txt`` and ``*_early.txt`` files from the CI run on
+a clean checkout of 9c5f157.
