@@ -31,16 +31,25 @@ set core [$block getCoreArea]
 puts "check: [$block getName] from $::env(CHECK_DEF)"
 
 # Check utilization
+# The target holds for the logic. Spare cells come on top of it.
 set cell_area 0.0
+set spare_area 0.0
 set unplaced 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "CORE_SPACER"} continue
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
     if {![$inst isPlaced]} { incr unplaced }
 }
-set utilization [expr {100.0 * $cell_area / (double([$core dx]) * [$core dy])}]
-set text [format "utilization %.1f%% against %.0f%% +- %.0f" $utilization $utilization_target $utilization_tolerance]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set utilization [expr {100.0 * $cell_area / $core_area}]
+set text [format "utilization %.1f%% against %.0f%% +- %.0f, %.1f%% with the spare cells" $utilization \
+    $utilization_target $utilization_tolerance [expr {100.0 * ($cell_area + $spare_area) / $core_area}]]
 if {abs($utilization - $utilization_target) > $utilization_tolerance} { fail $text } else { pass $text }
 if {$unplaced} { fail "$unplaced cells are not placed" } else { pass "every cell placed" }
 
@@ -166,16 +175,19 @@ if {$high_shapes} { fail "$high_shapes shapes above $top_route_layer" } else { p
 # input to the scan output of the same index, through buffers and inverters
 set flops {}
 set plain 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^SDFH} $master]} {
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops [regexp {^SDFH} $master]
+    } elseif {[regexp {^SDFH} $master]} {
         dict set flops [$inst getName] 0
     } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
         fail "[$inst getName] is a $master, not a scan flop"
         incr plain
     }
 }
-if {!$plain} { pass "[dict size $flops] flops, every one a scan flop" }
+if {!$plain} { pass "[dict size $flops] flops, every one a scan flop, and $spare_flops spare flops off the chains" }
 
 proc is_repeater {inst} { regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] }
 

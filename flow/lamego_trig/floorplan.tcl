@@ -94,3 +94,18 @@ foreach cell [lsort -unique [lmap inst [$design getInsts] {
 # Buffer each input at its pin, so that the samples' buffers stand in the
 # strip under their own tiles
 buffer_ports -inputs
+
+# Place the spare sets: a grid over the control region, where most of the
+# top's registers stand, and one set under every second tile in the strip,
+# for the registers along the row
+set centres {}
+for {set row 0} {$row < $spare_control_rows} {incr row} {
+    for {set column 0} {$column < $spare_control_columns} {incr column} {
+        lappend centres [list [expr {$control_x + $control_width * ($column + 0.5) / $spare_control_columns}] \
+            [expr {$core_y + $core_height * ($row + 0.5) / $spare_control_rows}]]
+    }
+}
+for {set pair 0} {$pair < $lanes / 2} {incr pair} {
+    lappend centres [list [expr {$tile_x0 + (2 * $pair + 1) * $tile_pitch - $halo}] [expr {($core_y + $tile_y) / 2}]]
+}
+place_spare_sets $centres clk

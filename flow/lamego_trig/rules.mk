@@ -116,7 +116,7 @@ $(LG_BUILD)/synth/lamego_trig.v: $(LG_BUILD)/synth.sum
 # Floorplan: scan swap, tiles, blockages, taps, grid, pins and port buffers
 LG_FLOORPLAN_IN := $(LG_BUILD)/synth/lamego_trig.v $(LG_BUILD)/synth/lamego_trig.sdc $(LG_TILE_LEF) \
 	$(LG_TILE_LIB_SS) $(LG_TILE_LIB_FF) \
-	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/floorplan.tcl \
+	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/floorplan.tcl \
 	$(LG_FLOW)/setup.tcl $(LG_FLOW)/tiles.tcl $(LG_FLOW)/floorplan.tcl $(LG_FLOW)/grid.tcl $(LG_FLOW)/pins.tcl $(TOOLS_DIR)/pnr_hooks.tcl
 
 $(LG_BUILD)/floorplan.sum: $(LG_BUILD)/synth/lamego_trig.v $(LG_TILE_LIB_FF) FORCE
@@ -134,7 +134,7 @@ $(LG_BUILD)/floorplan/lamego_trig.def: $(LG_BUILD)/floorplan/lamego_trig.odb
 # Timing-driven global placement of the top's cells, scan stitching, repair
 # and legal placement
 LG_PLACE_IN := $(LG_BUILD)/floorplan/lamego_trig.def \
-	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/place.tcl \
+	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/place.tcl \
 	$(LG_FLOW)/setup.tcl $(LG_FLOW)/tiles.tcl $(LG_FLOW)/scan.tcl $(TOOLS_DIR)/pnr_hooks.tcl
 
 $(LG_BUILD)/place.sum: $(LG_BUILD)/floorplan/lamego_trig.odb FORCE
@@ -151,7 +151,7 @@ $(LG_BUILD)/place/lamego_trig.def $(LG_BUILD)/place/lamego_trig.v: $(LG_BUILD)/p
 
 # Placed design against the floorplan (tiles, channels, pins), placed
 # timing, and the parasitics estimate of the top's nets for flat timing
-LG_CHECK_IN := $(LG_BUILD)/place/lamego_trig.def $(FLOW_LIB)/common.tcl $(LG_FLOW)/setup.tcl $(LG_FLOW)/tiles.tcl $(LG_FLOW)/check.tcl
+LG_CHECK_IN := $(LG_BUILD)/place/lamego_trig.def $(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(LG_FLOW)/setup.tcl $(LG_FLOW)/tiles.tcl $(LG_FLOW)/check.tcl
 
 $(LG_BUILD)/check.sum: $(LG_BUILD)/place/lamego_trig.odb FORCE
 	$(call checksum,$(LG_CHECK_IN),$(LG_PNR_ENV) $(TOOL_VERSIONS))
@@ -214,7 +214,7 @@ LG_CLOCK_ENV := BLOCK=lamego_trig BLOCK_DIR=$(LG_FLOW) BUILD=$(LG_BUILD) \
 	KIT_LIBS_SS="$(LG_LIBS_SS)" KIT_LIBS_FF="$(LG_LIBS_FF)" \
 	MACRO_LEFS=$(LG_TREE_LEF) MACRO_LIBS_SS=$(LG_TREE_LIB_SS) MACRO_LIBS_FF=$(LG_TREE_LIB_FF)
 LG_CLOCK_IN := $(LG_BUILD)/place/lamego_trig.def $(LG_TREE_LIB_SS) $(LG_TREE_LIB_FF) $(LG_TREE_LEF) \
-	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/clock.tcl \
+	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/clock.tcl \
 	$(LG_FLOW)/setup.tcl $(LG_FLOW)/tiles.tcl $(LG_FLOW)/clock.tcl $(TOOLS_DIR)/pnr_hooks.tcl
 
 lamego_trig-clock: $(LG_BUILD)/clock/lamego_trig.odb
@@ -234,7 +234,7 @@ $(LG_BUILD)/clock/lamego_trig.v $(LG_BUILD)/clock/lamego_trig_ss.spef $(LG_BUILD
 
 # Global and detailed routing on M2 to M7, fill and extracted timing
 LG_ROUTE_IN := $(LG_BUILD)/clock/lamego_trig.def $(LG_TREE_LIB_SS) $(LG_TREE_LIB_FF) $(LG_TREE_LEF) \
-	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/route.tcl \
+	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/route.tcl \
 	$(LG_FLOW)/setup.tcl $(TOOLS_DIR)/pnr_hooks.tcl
 
 lamego_trig-route: $(LG_BUILD)/route/lamego_trig.odb
@@ -258,7 +258,7 @@ LG_SHIFT_SDC := constraints/lamego_trig/shift.sdc
 LG_ECO_ENV := $(LG_CLOCK_ENV) SHIFT_SDC=$(LG_SHIFT_SDC)
 LG_ECO_IN := $(LG_BUILD)/route/lamego_trig.def $(LG_BUILD)/route/lamego_trig.spef $(LG_SHIFT_SDC) \
 	$(LG_TREE_LIB_SS) $(LG_TREE_LIB_FF) $(LG_TREE_LEF) \
-	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/eco.tcl \
+	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/eco.tcl \
 	$(LG_FLOW)/setup.tcl $(TOOLS_DIR)/pnr_hooks.tcl
 
 lamego_trig-eco: $(LG_BUILD)/eco/lamego_trig.odb

@@ -19,6 +19,12 @@ set control_utilization 0.50
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
+# Spare cells: 20 sets of 1.40 um2 (1.8% of the cell area), twelve on a grid
+# of two columns and six rows over the control region and eight in the strip
+set spare_control_columns 2
+set spare_control_rows 6
+set spare_sets [expr {$spare_control_columns * $spare_control_rows + $lanes / 2}]
+
 # Grid
 set grid_top_layer M7
 set m7_straps_per_tile 3

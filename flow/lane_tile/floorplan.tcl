@@ -60,3 +60,19 @@ foreach port [concat [all_inputs] [all_outputs]] {
 }
 set_dont_touch $port_nets
 puts "floorplan: [llength $port_nets] port nets kept to their port buffers"
+
+# Place the spare sets on an even grid over the core, so that every register
+# has a whole set near it
+set core [[ord::get_db_block] getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_y0 [ord::dbu_to_microns [$core yMin]]
+set core_dx [ord::dbu_to_microns [$core dx]]
+set core_dy [ord::dbu_to_microns [$core dy]]
+set centres {}
+for {set row 0} {$row < $spare_rows} {incr row} {
+    for {set column 0} {$column < $spare_columns} {incr column} {
+        lappend centres [list [expr {$core_x0 + $core_dx * ($column + 0.5) / $spare_columns}] \
+            [expr {$core_y0 + $core_dy * ($row + 0.5) / $spare_rows}]]
+    }
+}
+place_spare_sets $centres clk

@@ -53,7 +53,7 @@ $(LT_BUILD)/synth/lane_tile.v: $(LT_BUILD)/synth.sum
 
 # Floorplan, scan swap, taps, grid and pins
 LT_FLOORPLAN_IN := $(LT_BUILD)/synth/lane_tile.v $(LT_BUILD)/synth/lane_tile.sdc \
-	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/floorplan.tcl \
+	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/floorplan.tcl \
 	$(LT_FLOW)/setup.tcl $(LT_FLOW)/floorplan.tcl $(LT_FLOW)/pins.tcl
 
 $(LT_BUILD)/floorplan.sum: $(LT_BUILD)/synth/lane_tile.v FORCE
@@ -65,7 +65,7 @@ $(LT_BUILD)/floorplan/lane_tile.odb: $(LT_BUILD)/floorplan.sum
 
 # Timing-driven global placement, scan stitching, repair and legal placement
 LT_PLACE_IN := $(LT_BUILD)/floorplan/lane_tile.def $(LT_BUILD)/synth/lane_tile.sdc $(TOOLS_DIR)/pnr_hooks.tcl \
-	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/place.tcl \
+	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/place.tcl \
 	$(LT_FLOW)/setup.tcl $(LT_FLOW)/scan.tcl $(LT_FLOW)/floorplan.tcl
 
 $(LT_BUILD)/place.sum: $(LT_BUILD)/floorplan/lane_tile.odb FORCE
@@ -77,7 +77,7 @@ $(LT_BUILD)/place/lane_tile.odb: $(LT_BUILD)/place.sum
 
 # Clock tree, with setup and hold repair on the built tree
 LT_CLOCK_IN := $(LT_BUILD)/place/lane_tile.def $(LT_BUILD)/synth/lane_tile.sdc $(TOOLS_DIR)/pnr_hooks.tcl \
-	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/clock.tcl \
+	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/clock.tcl \
 	$(LT_FLOW)/setup.tcl $(LT_FLOW)/clock.tcl
 
 $(LT_BUILD)/clock.sum: $(LT_BUILD)/place/lane_tile.odb FORCE
@@ -89,7 +89,7 @@ $(LT_BUILD)/clock/lane_tile.odb: $(LT_BUILD)/clock.sum
 
 # Global and detailed routing, fill and extracted timing
 LT_ROUTE_IN := $(LT_BUILD)/clock/lane_tile.def $(LT_BUILD)/synth/lane_tile.sdc $(TOOLS_DIR)/pnr_hooks.tcl \
-	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/route.tcl \
+	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/route.tcl \
 	$(LT_FLOW)/setup.tcl
 
 $(LT_BUILD)/route.sum: $(LT_BUILD)/clock/lane_tile.odb FORCE
@@ -107,7 +107,7 @@ LT_SHIFT_SDC := constraints/lane_tile/shift.sdc
 LT_ECO_ENV := $(LT_PNR_ENV) SHIFT_SDC=$(LT_SHIFT_SDC)
 LT_ECO_IN := $(LT_BUILD)/route/lane_tile.def $(LT_BUILD)/route/lane_tile.spef $(LT_BUILD)/synth/lane_tile.sdc \
 	$(LT_SHIFT_SDC) $(TOOLS_DIR)/pnr_hooks.tcl \
-	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/eco.tcl \
+	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/eco.tcl \
 	$(LT_FLOW)/setup.tcl
 
 $(LT_BUILD)/eco.sum: $(LT_BUILD)/route/lane_tile.odb FORCE
@@ -137,7 +137,7 @@ lane_tile-eco-bad: $(LT_BUILD)/route/lane_tile.odb
 
 # Placed timing in the shift mode
 LT_SHIFT_IN := $(LT_BUILD)/place/lane_tile.def constraints/lane_tile/shift.sdc \
-	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/mode.tcl $(LT_FLOW)/setup.tcl
+	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/mode.tcl $(LT_FLOW)/setup.tcl
 
 $(LT_BUILD)/shift.sum: $(LT_BUILD)/place/lane_tile.odb FORCE
 	$(call checksum,$(LT_SHIFT_IN),$(LT_PNR_ENV) $(TOOL_VERSIONS))

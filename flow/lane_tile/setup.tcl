@@ -13,6 +13,12 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set route_layers M2-M6
 
+# Spare cells: 36 sets of 1.40 um2 (1.5% of the cell area) on a grid of
+# three columns 14.1 um apart and twelve rows 10.8 um apart
+set spare_columns 3
+set spare_rows 12
+set spare_sets [expr {$spare_columns * $spare_rows}]
+
 # Grid
 set strap_pitch 5.376
 
@@ -37,7 +43,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_gate_cell ICGx2_ASAP7_75t_SL
 set clock_max_skew 40
 set clock_max_slew 60
-set clock_setup_margin 0
+set clock_setup_margin 6
 set clock_hold_margin 4
 # Paths under 10 ps of slack after setup repair take SLVT cells, which
 # leaves room for the routed wires

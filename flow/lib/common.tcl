@@ -93,6 +93,7 @@ proc read_wire_rc {} {
 
 # Save the database, DEF, netlist and constraints of this stage
 proc save_stage {} {
+    check_spares
     set base [file join $::stage_dir $::block]
     write_db $base.odb
     write_def $base.def
@@ -108,6 +109,7 @@ proc hook {name} {
 if {[setting PNR_HOOKS ""] ne ""} { source [setting PNR_HOOKS] }
 
 source [file join $flow_lib scan.tcl]
+source [file join $flow_lib spares.tcl]
 source [file join $flow_lib pins.tcl]
 source [file join $flow_lib reports.tcl]
 source [file join $block_dir setup.tcl]

@@ -71,6 +71,7 @@ proc swap_scan_flops {enable_port {unscanned {}}} {
 proc scan_flops {} {
     set flops {}
     foreach inst [[scan_block] getInsts] {
+        if {[string match spare_* [$inst getName]]} continue
         if {[regexp $::scan_flop_pattern [[$inst getMaster] getName]]} { lappend flops $inst }
     }
     return $flops
