@@ -73,6 +73,7 @@ include checks.mk
 include $(wildcard $(TOOLS_DIR)/equiv.mk)
 include handoff.mk
 include power.mk
+include $(wildcard eco/*.mk)
 
 # Sign-off command runs, each into its own folder
 SIGNOFF_JOBS ?= 4
