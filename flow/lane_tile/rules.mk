@@ -163,15 +163,23 @@ lane_tile-check-bad: $(LT_BUILD)/place/lane_tile.odb
 		2>&1 | tee $(LT_BUILD)/check/moved_pin.log | grep '^check:'
 	grep -q 'FAIL wrap4_out\[5\]' $(LT_BUILD)/check/moved_pin.log
 
+# Pictures of the tile with its port buffers marked, at two sites a pixel,
+# which keeps cell edges on pixel edges and the PNG small. The highlights
+# need the viewer's window, which runs off screen.
+LT_IMAGE_RESOLUTION := 0.108
+LT_IMAGE_IN := scripts/tile_image.tcl scripts/image_view.tcl
+
 # Picture of the placed tile
 lane_tile-image: $(LT_BUILD)/place/lane_tile.png
-$(LT_BUILD)/place/lane_tile.png: $(LT_BUILD)/place/lane_tile.odb scripts/tile_image.tcl
-	IMAGE_DEF=$(LT_BUILD)/place/lane_tile.def IMAGE_FILE=$@ IMAGE_WIDTH=200 $(OPENROAD_IMAGE) scripts/tile_image.tcl
+$(LT_BUILD)/place/lane_tile.png: $(LT_BUILD)/place/lane_tile.odb $(LT_IMAGE_IN)
+	IMAGE_DEF=$(LT_BUILD)/place/lane_tile.def IMAGE_FILE=$@ IMAGE_RESOLUTION=$(LT_IMAGE_RESOLUTION) \
+		$(OPENROAD_IMAGE) -gui scripts/tile_image.tcl
 
 # Picture of the final tile, after the ECO
 lane_tile-final-image: $(LT_BUILD)/eco/lane_tile.png
-$(LT_BUILD)/eco/lane_tile.png: $(LT_BUILD)/eco/lane_tile.odb scripts/tile_image.tcl
-	IMAGE_DEF=$(LT_BUILD)/eco/lane_tile.def IMAGE_FILE=$@ IMAGE_WIDTH=200 $(OPENROAD_IMAGE) scripts/tile_image.tcl
+$(LT_BUILD)/eco/lane_tile.png: $(LT_BUILD)/eco/lane_tile.odb $(LT_IMAGE_IN)
+	IMAGE_DEF=$(LT_BUILD)/eco/lane_tile.def IMAGE_FILE=$@ IMAGE_RESOLUTION=$(LT_IMAGE_RESOLUTION) \
+		$(OPENROAD_IMAGE) -gui scripts/tile_image.tcl
 
 clean-lane_tile:
 	rm -rf $(LT_BUILD)
