@@ -74,6 +74,7 @@ include $(wildcard $(TOOLS_DIR)/equiv.mk)
 include handoff.mk
 include power.mk
 include $(wildcard eco/*.mk)
+include images.mk
 
 # Sign-off command runs, each into its own folder
 SIGNOFF_JOBS ?= 4
