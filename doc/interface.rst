@@ -270,8 +270,8 @@ reset column are set by the main reset.
    * - 0x0000
      - ID
      - RO
-     - 0x4C540001
-     - block identifier
+     - 0x4C540002
+     - block identifier, with the register revision in bits 15:0
    * - 0x0001
      - CONTROL
      - RW, staged
@@ -317,8 +317,9 @@ reset column are set by the main reset.
    * - 0x0009
      - FIFO_LEVEL
      - RO
-     - 0
-     - events stored, 0 to 16, in bits 4:0
+     - 0x100
+     - events stored, 0 to 16, in bits 4:0, bit 8 empty (no event stored),
+       bit 9 full (16 events stored)
    * - 0x0010 to 0x0016
      - A_G, A_C1, A_C2, A_C4, A_C8, A_C16, A_C32
      - RW, staged
@@ -356,6 +357,17 @@ it, source B. With sequencing off, every event is an A trigger. With it on, an
 A trigger arms the sequence and the next B trigger makes the event. Clearing
 bit 0 alone pauses the sequencer and keeps its state (see `Cases that meet on
 one resource`_).
+
+Register revisions
+------------------
+
+The map above is register revision 2. Revision 1 differs in two places only.
+Its ID reads 0x4C540001, and bits 9:8 of FIFO_LEVEL read 0 at every level.
+Release 1.1 comes as two layouts with the same ports. The base layout, which
+is the function of release 1.0 with spare cells added, has revision 1. The
+metal-only ECO layout has revision 2. Read ID before you use the FIFO flags,
+because on a revision 1 part an empty FIFO does not set bit 8. Software that
+reads only bits 4:0 of FIFO_LEVEL works on both.
 
 
 Apply

@@ -553,6 +553,10 @@ register is one of the 16 (the head). The FIFO is drained over
 ``event_valid`` and ``event_ready``. Full is judged at the start of the cycle.
 A new event that meets 16 stored entries is dropped and counted, even if an
 entry leaves in the same cycle, and ``event_trigger`` still pulses for it.
+Software reads the number of stored events in FIFO_LEVEL. Register revision
+2, which the metal-only ECO layout of release 1.1 has, adds an empty flag (no
+event stored) and a full flag (16 events stored) to it. Both are given in
+*Lamego-TRIG interface*, section Register map.
 
 Source B and the valid bits
 ---------------------------
@@ -1057,7 +1061,9 @@ selected with ``+test=NAME``.
        executed once.
    * - backpressure
      - Random ``event_ready``. Event order, drops and the drop count, and the
-       latency at ``event_trigger`` on every event, dropped ones included.
+       latency at ``event_trigger`` on every event, dropped ones included. In
+       register revision 2, FIFO_LEVEL and its flags with 0, 1, 15 and 16
+       events stored, and at 16 after a dropped event.
    * - sequence
      - Sequencing switched on and off, and source B enabled after the input
        has moved far from its level at the last disable. No B trigger comes
