@@ -25,6 +25,12 @@ set spare_control_columns 2
 set spare_control_rows 6
 set spare_sets [expr {$spare_control_columns * $spare_control_rows + $lanes / 2}]
 
+# Setup kept in hand at the register file's read data, where changes of
+# the register map land as metal-only ECOs: room for a spare gate in front
+# of each D pin and for the loads that the patch adds to the address
+set eco_reserve_cells {u_control.u_registers.read_data*}
+set eco_reserve_ps 120
+
 # Grid
 set grid_top_layer M7
 set m7_straps_per_tile 3

@@ -23,6 +23,17 @@ hook clock_repair
 hold_cells 0
 repair_timing -setup -setup_margin $clock_setup_margin
 
+# Keep setup in hand at the register inputs where the block expects its
+# metal-only ECOs, so that a patch gate in front of them still meets the
+# clock: swap the paths to them that are short of the reserve to SLVT
+if {[info exists eco_reserve_cells]} {
+    set ends [get_pins -of_objects [get_cells $eco_reserve_cells] -filter "direction == input && lib_pin_name == D"]
+    set swapped [swap_to_slvt $eco_reserve_ps 3 $ends]
+    set worst [lindex [lsort -real [lmap pin $ends { get_property $pin slack_max }]] 0]
+    puts [format "flow: %d cells swapped to SLVT, %d ECO endpoints kept at %.1f ps of setup or more, against %.1f ps asked" \
+        $swapped [llength $ends] $worst $eco_reserve_ps]
+}
+
 # Swap the paths still short of the block's margin to SLVT, where it asks
 if {[info exists vt_swap_margin]} {
     puts "flow: [swap_to_slvt $vt_swap_margin 3] cells swapped to SLVT on paths under $vt_swap_margin ps"

@@ -43,12 +43,14 @@ proc hold_cells {use} {
 
 # Swap the LVT cells of the paths still under the margin at SS for their SLVT
 # twins, which have the same footprint, a few rounds at most, and return the
-# number swapped
-proc swap_to_slvt {margin rounds} {
+# number swapped. With endpoints given, only the paths to them. On routed
+# wires, which a swap in place keeps, the estimate is left out.
+proc swap_to_slvt {margin rounds {ends {}} {estimate 1}} {
     set swapped 0
+    set to [expr {[llength $ends] ? [list -to $ends -endpoint_path_count 20] : [list -endpoint_path_count 1]}]
     for {set round 0} {$round < $rounds} {incr round} {
         set cells [dict create]
-        foreach path [find_timing_paths -path_delay max -scene ss -group_path_count 2000 -endpoint_path_count 1 \
+        foreach path [find_timing_paths -path_delay max -scene ss -group_path_count 2000 {*}$to \
                 -slack_max $margin] {
             foreach point [get_property $path points] {
                 set pin [get_property $point pin]
@@ -66,7 +68,7 @@ proc swap_to_slvt {margin rounds} {
                 incr swapped
             }
         }
-        estimate_parasitics -placement
+        if {$estimate} { estimate_parasitics -placement }
     }
     return $swapped
 }

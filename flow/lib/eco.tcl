@@ -161,6 +161,17 @@ hold_cells 0
 repair_timing -setup -setup_margin $eco_setup_target -sequence {vt_swap} -match_cell_footprint -skip_placing_again
 puts "eco: after setup repair, [slack_line]"
 
+# Keep the block's setup reserve at its ECO endpoints on the routed wires,
+# by swaps to SLVT in place
+if {[info exists eco_reserve_cells]} {
+    set_mode func
+    set ends [get_pins -of_objects [get_cells $eco_reserve_cells] -filter "direction == input && lib_pin_name == D"]
+    set swapped [swap_to_slvt $eco_reserve_ps 3 $ends 0]
+    set worst [lindex [lsort -real [lmap pin $ends { get_property $pin slack_max }]] 0]
+    puts [format "eco: %d cells swapped to SLVT, %d ECO endpoints at %.1f ps of setup or more, against %.1f ps asked" \
+        $swapped [llength $ends] $worst $eco_reserve_ps]
+}
+
 # Repair hold in both modes
 hold_cells 1
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin {*}[hook eco_hold_options]

@@ -145,6 +145,8 @@ proc check_spares {} {
         if {![is_spare $inst]} continue
         incr count
         if {![$inst isFixed]} { lappend problems "[$inst getName] is not fixed" }
+        # A metal-only ECO rewires the spares that it uses
+        if {[info exists ::spare_eco]} continue
         regexp {^(spare_s\d+)_} [$inst getName] -> prefix
         foreach term [$inst getITerms] {
             set mterm [$term getMTerm]
@@ -163,6 +165,7 @@ proc check_spares {} {
         }
     }
     foreach net [$block getNets] {
+        if {[info exists ::spare_eco]} break
         if {![string match spare_s*_low [$net getName]]} continue
         foreach term [$net getITerms] {
             if {![is_spare [$term getInst]]} { lappend problems "[$net getName] reaches [[$term getInst] getName]" }
