@@ -47,3 +47,17 @@ equiv-lamego_trig: $(EQUIV_TOP_NETLIST)
 
 equiv-lamego_trig-bad: $(EQUIV_TOP_NETLIST)
 	@$(EQUIV_PROVE) --dir $(EQUIV_DIR)/lamego_trig-bad $(EQUIV_TOP) $(EQUIV_TOP_BAD) --expect different
+
+# Register revision 2: the metal-only ECO's netlist against the patched RTL,
+# and, as the bad input, the base's netlist against the same RTL, which
+# differs in the ID and FIFO_LEVEL read values
+EQUIV_REV2_NETLIST := $(BUILD_DIR)/rev2/eco/lamego_trig.v
+EQUIV_REV2 = --top lamego_trig --libs '$(LG_LIBS_SS)' --files '$(REV2_RTL)' --clocks 'clk reg_clk' \
+	--blackbox lane_tile $(EQUIV_SCAN)
+
+.PHONY: equiv-rev2 equiv-rev2-bad
+equiv-rev2: $(EQUIV_REV2_NETLIST) $(BUILD_DIR)/rev2/design.json
+	@$(EQUIV_PROVE) --dir $(EQUIV_DIR)/rev2 --netlist $(EQUIV_REV2_NETLIST) $(EQUIV_REV2)
+
+equiv-rev2-bad: $(EQUIV_TOP_NETLIST) $(BUILD_DIR)/rev2/design.json
+	@$(EQUIV_PROVE) --dir $(EQUIV_DIR)/rev2-bad --netlist $(EQUIV_TOP_NETLIST) $(EQUIV_REV2) --expect different
