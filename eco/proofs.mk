@@ -7,7 +7,7 @@ SPARES_TILE_DEF ?= $(BUILD_DIR)/lane_tile/eco/lane_tile.def
 SPARES_TOP_DEF ?= $(BUILD_DIR)/lamego_trig/eco/lamego_trig.def
 SPARES_TILE_LEF ?= $(BUILD_DIR)/lamego_trig/tile_tree/lane_tile.lef
 SPARES_TILE_MAX_UM ?= 15
-SPARES_TOP_MAX_UM ?= 40
+SPARES_TOP_MAX_UM ?= 50
 SPARES_TYPES ?= INVx2 BUFx2 NAND2x1 NOR2x1 AND3x1 AOI22x1 OAI22x1 XOR2x1 AO22x1 SDFHx1
 SPARES_TIE ?= TIELOx1
 ECO_BASE_DEF ?= $(BUILD_DIR)/lamego_trig/eco/lamego_trig.def

@@ -109,8 +109,8 @@ proc place_spare_sets {centres clock_net {reach 20.0}} {
             lappend cells $inst
             foreach term [$inst getITerms] {
                 set mterm [$term getMTerm]
-                if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
-                if {[$mterm getName] eq "CLK"} { $term connect $clock } else { $term connect $low_net }
+                if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
+                if {[$mterm getSigType] eq "CLOCK"} { $term connect $clock } else { $term connect $low_net }
             }
         }
         set left $x
@@ -150,16 +150,20 @@ proc check_spares {} {
         regexp {^(spare_s\d+)_} [$inst getName] -> prefix
         foreach term [$inst getITerms] {
             set mterm [$term getMTerm]
-            if {[$mterm getSigType] ne "SIGNAL"} continue
             set net [$term getNet]
             set name [expr {$net eq "NULL" ? "" : [$net getName]}]
+            if {[$mterm getSigType] eq "CLOCK"} {
+                if {$name eq ""} { lappend problems "[$inst getName]/[$mterm getName] has no clock" }
+                continue
+            }
+            if {[$mterm getSigType] ne "SIGNAL"} continue
             if {[$mterm getIoType] eq "OUTPUT"} {
                 if {[string match *_tie [$inst getName]]} {
                     if {$name ne "${prefix}_low"} { lappend problems "[$inst getName] drives $name" }
                 } elseif {$name ne ""} {
                     lappend problems "[$inst getName]/[$mterm getName] drives $name"
                 }
-            } elseif {[$mterm getName] ne "CLK" && $name ne "${prefix}_low"} {
+            } elseif {$name ne "${prefix}_low"} {
                 lappend problems "[$inst getName]/[$mterm getName] is on $name"
             }
         }
