@@ -5,6 +5,10 @@
 HANDOFF_TILE_STAGE ?= eco
 HANDOFF_TOP_STAGE ?= eco
 
+# The top is handed off from register revision 2's metal-only ECO, which
+# reads the base's stage above
+HANDOFF_TOP_DIR ?= $(BUILD_DIR)/rev2/$(HANDOFF_TOP_STAGE)
+
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss ff tt
@@ -21,7 +25,7 @@ TILE_LIBS_tt := $(KIT_LIBS_TT)
 
 # Top, which reads the tile's abstract and views from the tile's folder
 TOP_OUT := $(HANDOFF_DIR)/lamego_trig
-TOP_FINAL := $(BUILD_DIR)/lamego_trig/$(HANDOFF_TOP_STAGE)/lamego_trig.odb
+TOP_FINAL := $(HANDOFF_TOP_DIR)/lamego_trig.odb
 TOP_VIEW := $(TOP_OUT)/lamego_trig
 TOP_ENV := HANDOFF_BLOCK=lamego_trig HANDOFF_OUT=$(TOP_OUT) HANDOFF_DB=$(TOP_FINAL) MACRO_LEFS=$(TILE_VIEW).lef
 TOP_LIBS_ss := $(LG_LIBS_SS)

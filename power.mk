@@ -3,8 +3,14 @@
 POWER_DIR := $(BUILD_DIR)/power
 POWER_RUNS := off on
 POWER_SIM := $(POWER_DIR)/sim
-POWER_TOP := $(LG_ROUTED)
 POWER_TILE := $(LG_TILE_TREE)/lane_tile
+
+# The released layout: register revision 2 by its metal-only ECO, run with
+# the bench and model of the patched copy, since the frozen bench reads the
+# ID and FIFO_LEVEL of revision 1
+POWER_TOP := $(BUILD_DIR)/rev2/eco/lamego_trig
+POWER_SRC := $(BUILD_DIR)/rev2/src
+POWER_SOURCES := $(BUILD_DIR)/rev2/design.json
 
 # The typical corner, which sign-off takes for power. The SDC's driving
 # cell outside the ports is an RVT buffer, so its Liberty is read too.
@@ -12,8 +18,8 @@ POWER_CORNER := tt
 POWER_LIBS := $(KIT_LIBS_TT) $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 
 # Bench files of the sign-off description, with the package they import
-POWER_BENCH := $(shell python3 -c 'import json; entry = json.load(open("design.json")); \
-	print(" ".join([name for name in entry["files"] if name.endswith("_pkg.sv")] + entry["bench"]["files"]))') \
+POWER_BENCH := $(addprefix $(POWER_SRC)/,$(shell python3 -c 'import json; entry = json.load(open("design.json")); \
+	print(" ".join([name for name in entry["files"] if name.endswith("_pkg.sv")] + entry["bench"]["files"]))')) \
 	scripts/power_activity.sv
 POWER_NETLISTS := $(POWER_TOP).v $(POWER_TILE).v
 
@@ -28,7 +34,7 @@ power:
 
 # Bench on the routed netlists of both levels, with the kit's cell models.
 # The layouts are read as they are and never rebuilt here.
-$(POWER_SIM)/built: $(POWER_BENCH) $(CHECK_CELLS)
+$(POWER_SIM)/built: $(POWER_SOURCES) scripts/power_activity.sv $(CHECK_CELLS)
 	@for file in $(POWER_NETLISTS); do test -f $$file || { echo "power: FAIL no netlist $$file"; exit 1; }; done
 	@mkdir -p $(@D)
 	@rm -f $@
@@ -40,8 +46,8 @@ $(POWER_SIM)/built: $(POWER_BENCH) $(CHECK_CELLS)
 
 # Workload vectors with sequencing held, and the first cycle of the window
 .SECONDARY: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run)/cases/workload.hex)
-$(POWER_DIR)/%/cases/workload.hex: scripts/power_cases.py model/make_cases.py model/lamego_model.py
-	@python3 scripts/power_cases.py --sequencing $* --output $(@D)
+$(POWER_DIR)/%/cases/workload.hex: scripts/power_cases.py $(POWER_SOURCES)
+	@python3 scripts/power_cases.py --sequencing $* --output $(@D) --model $(POWER_SRC)/model
 
 # Run the bench and keep the activity of the window. The dump holds every
 # net of both levels, so only its windowed copy is kept.
@@ -75,9 +81,9 @@ POWER_BAD := $(POWER_DIR)/bad
 power-bad: $(POWER_DIR)/off/activity.saif
 	@rm -rf $(POWER_BAD)
 	@mkdir -p $(POWER_BAD)
-	@cp -r model $(POWER_BAD)/model
+	@cp -r $(POWER_SRC)/model $(POWER_BAD)/model
 	@sed -i 's/control ^= 2/control ^= 3/' $(POWER_BAD)/model/make_cases.py
-	! cmp -s model/make_cases.py $(POWER_BAD)/model/make_cases.py
+	! cmp -s $(POWER_SRC)/model/make_cases.py $(POWER_BAD)/model/make_cases.py
 	! python3 scripts/power_cases.py --sequencing on --output $(POWER_BAD)/cases --model $(POWER_BAD)/model \
 		2>&1 | tee $(POWER_BAD)/cases.log
 	@grep -q 'FAIL triggering is off at the apply' $(POWER_BAD)/cases.log

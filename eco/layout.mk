@@ -77,3 +77,20 @@ $(RV_ECO).png: $(RV_ECO).odb scripts/top_picture.tcl
 		$(OPENROAD_IMAGE) scripts/top_picture.tcl > $(@D)/image.log 2>&1 \
 		|| { tail -20 $(@D)/image.log; exit 1; }
 	@grep '^image:' $(@D)/image.log
+
+# Routed checks of the ECO layout, as for the base: wires, supplies, the
+# router's DRC report and the constraints, and the slack of both modes
+.PHONY: rev2-route-check
+RV_ROUTE_CHECK_ENV := ROUTE_CHECK_DEF=$(RV_ECO).def ROUTE_CHECK_SDC=$(RV_ECO).sdc \
+	ROUTE_CHECK_DRC=$(RV_BUILD)/eco/reports/drc.rpt KIT_LIBS_SS="$(LG_LIBS_SS)" \
+	MACRO_LEFS=$(LG_TREE_LEF) MACRO_LIBS_SS=$(LG_TREE_LIB_SS) ROUTE_CHECK_EXEMPT="$(LG_ROUTE_EXEMPT)"
+
+rev2-route-check: $(RV_ECO).odb $(LG_TREE_LIB_SS)
+	@mkdir -p $(ROUTE_CHECK_DIR)/rev2
+	@status=0; \
+	$(RV_ROUTE_CHECK_ENV) $(OPENROAD) $(ROUTE_CHECK) > $(ROUTE_CHECK_DIR)/rev2/check.log 2>&1 || status=1; \
+	grep '^route_check:' $(ROUTE_CHECK_DIR)/rev2/check.log || status=1; \
+	grep -q '^route_check: passed$$' $(ROUTE_CHECK_DIR)/rev2/check.log || status=1; \
+	scripts/check_slack.py lamego_trig eco --summary $(RV_BUILD)/eco/reports/summary.txt || status=1; \
+	scripts/check_slack.py lamego_trig eco --mode shift --summary $(RV_BUILD)/eco/reports/shift_summary.txt || status=1; \
+	exit $$status

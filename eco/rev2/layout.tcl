@@ -287,6 +287,10 @@ dict for {mode scenes} $mode_scenes {
     report_stage $prefix $scenes
     set name [expr {$prefix eq "" ? "" : "${prefix}_"}]
     lassign $scenes slow fast
+    set summary [open $report_dir/${name}summary.txt a]
+    puts $summary [format "hold_wns_ss_ps %.1f" [worst_slack -min -scene $slow]]
+    puts $summary "patch_gates [llength $patch_gates]"
+    close $summary
     report_checks -path_delay max -scenes $slow -through $patch_pins -group_path_count 10 -endpoint_path_count 1 \
         -fields {slew capacitance fanout} -digits 1 > $report_dir/${name}patch_setup_ss.rpt
     report_checks -path_delay min -scenes $fast -through $patch_pins -group_path_count 10 -endpoint_path_count 1 \
