@@ -811,11 +811,16 @@ up to 36 um. The tile outline is about 36 x 130 um (4,680 um2).
 Die
 ---
 
-The top adds about 25,000 cells, most of them in the control region. At the
-same average area and utilization the control region needs about 6,000 um2,
-which is about 48 um at the tile height. Across the row this gives
-2 + 16 x 36 + 15 x 3 + 3 + 48 + 2 = 676 um, and up the die
-2 + 6 + 130 + 2 = 140 um. The die is about 676 x 140 um, which is 4.8:1.
+The first plan put about 25,000 cells in the top. Synthesis gives 7,698
+cells, 2,376 of them registers, because the lateral transport that the plan
+counted in the top lives in the tiles: the wrap buses, the crossing pair and
+the results bus are tile ports joined edge to edge, with their hold registers
+inside the tiles. The top keeps the register file, the hysteresis scan and
+select, the sequencer, the timestamp, the event FIFO, the resets and the scan
+ports. At the floorplan these are 1,318 um2 of cells, and at 50% utilization
+the control region is 20.7 x 136.6 um. With the tile of 42.8 x 130.1 um, a tile
+pitch of 44.9 um, a left region of 4.1 um and a strip of 6.5 um, the die is
+747.1 x 140.9 um (105,302 um2), which is 5.3:1.
 
 Signals across a tile boundary
 ------------------------------
@@ -1032,6 +1037,112 @@ and drops M7 straps over the tiles onto those pins. The static IR drop budget
 is 1.5% at each level, 3% per rail in total, because the drops of the two
 levels add. Hold buffers must stay under 7% of the cell area.
 
+
+ECO readiness
+=============
+
+Both levels carry spare cells in their base layers, so that a fix after
+tape-out can be made in metal and vias alone. Every spare set has one cell of
+each kind below and one tie cell. All are LVT, the design's main flavour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cell
+     - Use
+   * - INVx2, BUFx2
+     - Inversion, a repeater on a new long wire, and delay for a hold fix
+   * - NAND2x1, NOR2x1
+     - Any two-input function, with an inverter
+   * - AND3x1
+     - Address and count decoding, which register map changes need most
+   * - AOI22x1, OAI22x1
+     - An AND-OR or OR-AND in one stage. An AOI22 with one pair left on the
+       tie cell is a NAND2.
+   * - XOR2x1
+     - Comparison and parity, and a bit flipped under a condition where its
+       old value is known
+   * - AO22x1
+     - A 2:1 multiplexer with both selects (the kit has no MUX2 cell), and
+       with one pair left tied, an AND2
+   * - SDFHx1
+     - A register, as the design's own. The kit has no scan flop with a
+       reset, so a synchronous reset is a spare NOR2 or AND3 in front of D,
+       as the design's registers have it.
+   * - TIELOx1
+     - Holds every input of the set low
+
+A set is 5.18 um long in one row, 1.40 um2. The tile has 36 sets on a grid of
+three columns and twelve rows (14.1 x 10.8 um), 50.4 um2 or 1.41% of its routed
+cell area. The top has 20 sets, 28.0 um2 or 1.78% of its own: twelve on a
+grid of two columns and six rows over the control region, where almost all of
+its registers stand, and eight in the strip, one under every second tile, for
+the registers along the row. Every register has a spare of every kind within
+15 um in the tile and within 50 um at the top, counted from cell centre to
+cell centre along the axes. The measured worst cases are 13.6 um and 46.9 um
+(``make spares-lane_tile spares-lamego_trig``, record 16). The tile keeps its
+62% utilization target at placement, where its cells fill 60.8% of the core
+without the spares and 61.7% with them. Routed, with the clock tree and the
+hold buffers, they fill 64.1% and 65.0% of its rows. The outlines are those of
+release 1.0.
+
+The sets are placed at the floorplan, ahead of global placement, each fixed in
+the free row slot nearest its grid point, away from taps, end caps and port
+buffers. Every input is on the set's tie cell and every output is open, except
+the flop's clock pin. That joins the main clock net before the clock tree is
+built, so the tree builder clocks the spare flop as any register: in the
+tile's own tree, and at the top on the control region's bands or on the row
+branch. The flop's D, SE and SI stay on the tie cell and it is on no scan
+chain, since the stitcher skips spare cells. Every spare cell but the flop,
+and every tie net, is dont_touch, so that repair, the clock tree, the stitcher
+and the hold ECO neither use nor remove them. The flop stays free, because a
+dont_touch flop stops the tree builder, and it has no timing path to repair.
+Each saved stage of the flow checks that every spare stands where it was
+placed, with its master, its tie connections and its clock.
+
+Register map changes land in front of the D pins of the register file's read
+data. A patch there adds a gate after the read multiplexer and new loads on
+the address registers, which together cost about 100 ps at SS on paths that
+had 20 to 30 ps of slack. The top therefore keeps 120 ps of setup at those 32
+D pins, by swapping the paths to them that are short of it to SLVT, once after
+the clock tree and once on the routed wires.
+
+Metal-only ECO
+--------------
+
+A metal-only ECO runs on the signed-off base database and changes
+connections only. Register revision 2 of release 1.1 is the example.
+
+1. The RTL and testbench change is a patch in ``eco/`` (``eco/rev2/function.patch``),
+   which make applies to a copy of the frozen sources (``make rev2-src``).
+   Its bench runs (``make rev2-bench``) and function sign-off
+   (``make rev2-function``) run on that copy.
+2. The gate-level patch is written by hand in spare kinds
+   (``eco/rev2/patch.tcl``), from the QN pins of named registers and the nets
+   now on their D pins. Where a bit changes only in a case in which its old
+   value is known, the new D pin is the old one exclusive-or the case.
+3. The ECO stage (``eco/rev2/layout.tcl``, ``make rev2``) takes the free spare
+   nearest to each gate's inputs, or to the register that it drives, and
+   rewires it. It reroutes the changed nets alone, checks that every cell
+   keeps its master, place and orientation, extracts, and times both modes at
+   SS and FF, the patch's own paths included.
+4. Make then proves the change: the netlist against the patched RTL
+   (``make equiv-rev2``), every component against the base
+   (``make eco-instances``), and the GDS layer by layer, where nothing up to
+   M1 may change (``make eco-gds-layers``). Each proof has a bad input that it
+   fails on. The ECO's own sign-off configuration (``signoff/lamego_trig_rev2.toml``)
+   holds the cells, the clock tree, the ports and M1 frozen.
+
+A tile ECO is made once and reaches all sixteen copies, since the tile is one
+macro. The tile's stage rewires its own spares in the same way, and the tile
+is signed off again. Its abstract stays as long as no pin changes, but its
+timing views, netlist and GDS are written again, and the top is timed again
+with them and streamed again with the new tile GDS. The top's own layers do not
+change, and the top's GDS comparison then shows the tile's cell changed above
+M1 alone. The tile has thin setup margins on its ports (the partition budgets
+of section Lateral timing budget), so a tile patch on a port path must be
+checked against those budgets.
 
 Verification plan
 =================

@@ -96,8 +96,10 @@ foreach cell [lsort -unique [lmap inst [$design getInsts] {
 buffer_ports -inputs
 
 # Place the spare sets: a grid over the control region, where most of the
-# top's registers stand, and one set under every second tile in the strip,
-# for the registers along the row
+# top's registers stand, and one set under the middle of every second tile in
+# the strip, for the registers along the row. The channels are kept free for
+# the buffers of the tile clock tree, which stand halfway between tile pins:
+# sets there pushed them off their places and spread the tile clock pins.
 set centres {}
 for {set row 0} {$row < $spare_control_rows} {incr row} {
     for {set column 0} {$column < $spare_control_columns} {incr column} {
@@ -106,6 +108,6 @@ for {set row 0} {$row < $spare_control_rows} {incr row} {
     }
 }
 for {set pair 0} {$pair < $lanes / 2} {incr pair} {
-    lappend centres [list [expr {$tile_x0 + (2 * $pair + 1) * $tile_pitch - $halo}] [expr {($core_y + $tile_y) / 2}]]
+    lappend centres [list [expr {$tile_x0 + 2 * $pair * $tile_pitch + $tile_width / 2}] [expr {($core_y + $tile_y) / 2}]]
 }
 place_spare_sets $centres clk
