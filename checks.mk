@@ -82,14 +82,16 @@ checks-scan-tile: $(CHECK_CELLS)
 	SCAN_DEF=$(CHECK_TILE_FINAL) SCAN_NETLIST=$(CHECK_SCAN_TILE)/lane_tile.v \
 		$(CHECK_OPENROAD) scripts/scan_shift.tcl > $(CHECK_SCAN_TILE)/netlist.log 2>&1 \
 		|| { tail -5 $(CHECK_SCAN_TILE)/netlist.log; exit 1; }
-	SIM_COMMAND='$(SIM_COMMAND)' scripts/scan_shift.py --top lane_tile --netlist $(CHECK_SCAN_TILE)/lane_tile.v \
+	SIM_COMMAND='$(SIM_COMMAND)' scripts/scan_shift.py --top lane_tile --unscanned 'spare_*' \
+		--netlist $(CHECK_SCAN_TILE)/lane_tile.v \
 		--models $(CHECK_CELLS) --build $(CHECK_SCAN_TILE) --timeout 300 2>&1 | tee $(CHECKS_DIR)/scan-tile.log
 
 # Fail on the tile netlist with chain 3 cut in the middle
 checks-scan-tile-bad: checks-scan-tile
 	scripts/scan_shift.py --top lane_tile --netlist $(CHECK_SCAN_TILE)/lane_tile.v --models $(CHECK_CELLS) \
 		--build $(CHECK_SCAN_TILE)-bad --break-chain 3 --out $(CHECK_SCAN_TILE)/lane_tile_cut.v
-	! SIM_COMMAND='$(SIM_COMMAND)' scripts/scan_shift.py --top lane_tile --netlist $(CHECK_SCAN_TILE)/lane_tile_cut.v \
+	! SIM_COMMAND='$(SIM_COMMAND)' scripts/scan_shift.py --top lane_tile --unscanned 'spare_*' \
+		--netlist $(CHECK_SCAN_TILE)/lane_tile_cut.v \
 		--models $(CHECK_CELLS) --build $(CHECK_SCAN_TILE)-bad --timeout 300 2>&1 | tee $(CHECKS_DIR)/scan-tile-bad.log
 	grep -q 'FAIL chain 3: the pattern never reaches' $(CHECKS_DIR)/scan-tile-bad.log
 
@@ -105,7 +107,7 @@ checks-scan-top: $(CHECK_CELLS)
 	MACRO_LEFS=$(CHECK_TILE_LEF) SCAN_DEF=$(CHECK_TOP_FINAL) SCAN_NETLIST=$(CHECK_SCAN_TOP)/lamego_trig.v \
 		$(CHECK_OPENROAD) scripts/scan_shift.tcl >> $(CHECK_SCAN_TOP)/netlist.log 2>&1 \
 		|| { tail -5 $(CHECK_SCAN_TOP)/netlist.log; exit 1; }
-	SIM_COMMAND='$(SIM_COMPILED_COMMAND)' scripts/scan_shift.py --top lamego_trig --unscanned '*u_reset_sync.*' \
+	SIM_COMMAND='$(SIM_COMPILED_COMMAND)' scripts/scan_shift.py --top lamego_trig --unscanned '*u_reset_sync.* spare_*' \
 		--netlist $(CHECK_SCAN_TOP)/lamego_trig.v --netlist $(CHECK_SCAN_TOP)/lane_tile.v \
 		--models $(CHECK_CELLS) --build $(CHECK_SCAN_TOP) --timeout 600 2>&1 | tee $(CHECKS_DIR)/scan-top.log
 
@@ -114,7 +116,7 @@ checks-scan-top-bad: checks-scan-top
 	scripts/scan_shift.py --top lamego_trig --netlist $(CHECK_SCAN_TOP)/lamego_trig.v \
 		--netlist $(CHECK_SCAN_TOP)/lane_tile.v --models $(CHECK_CELLS) --build $(CHECK_SCAN_TOP)-bad \
 		--break-chain 8 --out $(CHECK_SCAN_TOP)/lamego_trig_cut.v
-	! SIM_COMMAND='$(SIM_COMPILED_COMMAND)' scripts/scan_shift.py --top lamego_trig --unscanned '*u_reset_sync.*' \
+	! SIM_COMMAND='$(SIM_COMPILED_COMMAND)' scripts/scan_shift.py --top lamego_trig --unscanned '*u_reset_sync.* spare_*' \
 		--netlist $(CHECK_SCAN_TOP)/lamego_trig_cut.v --netlist $(CHECK_SCAN_TOP)/lane_tile.v \
 		--models $(CHECK_CELLS) --build $(CHECK_SCAN_TOP)-bad --timeout 600 2>&1 | tee $(CHECKS_DIR)/scan-top-bad.log
 	grep -q 'FAIL chain 8: the pattern never reaches' $(CHECKS_DIR)/scan-top-bad.log
