@@ -12,17 +12,26 @@ behaviour behind the ports is given in the *Lamego-TRIG specification* and
 the *Lamego-TRIG interface*.
 
 Every measured figure stands in a table with the run that produced it. The
-runs are listed in `Runs behind the figures`_. They are of the release
-layout, whose last stage at both levels is the ECO that repairs setup and hold
-on the routed database.
+runs are listed in `Runs behind the figures`_. They are of the layout of
+release 1.0, whose last stage at both levels is the ECO that repairs setup and
+hold on the routed database.
+
+Release 1.1 has the same ports, pins, outline, clock entry and constraints.
+Its top is the layout of register revision 2, made by a metal-only ECO on a
+base layout that adds spare cells to both levels. The figures of this guide
+were not measured again on release 1.1. The *Lamego-TRIG release notes* give
+the sign-off figures of release 1.1, and the *Lamego-TRIG interface*, section
+Register revisions, tells software how to tell the two register revisions
+apart.
 
 
 Hand-off views
 ==============
 
 You build the views with ``make handoff``. It reads the database of each
-level's last stage, the setup and hold ECO after routing
-(``build/lane_tile/eco/`` and ``build/lamego_trig/eco/``), and writes one
+level's last stage: the setup and hold ECO after routing for the tile
+(``build/lane_tile/eco/``), and for the top the metal-only ECO of register
+revision 2 (``build/rev2/eco/``) in release 1.1. It writes one
 folder for the top and one for the tile under ``build/handoff/``. The top's
 netlist, DEF and SPEF keep the sixteen tiles as instances of ``lane_tile``,
 so the tile's folder is part of the hand-off too. Its GDS is already merged

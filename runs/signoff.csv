@@ -2,32 +2,48 @@ name,figure,value
 lamego_trig,bench_cycles,4900
 lamego_trig,bench_latency_cycles,29
 lamego_trig,bench_samples_per_cycle,16
-lamego_trig,cell_area_um2,1562.36
+lamego_trig,cell_area_um2,1555.1
 lamego_trig,core_area_um2,101603
 lamego_trig,die_area_um2,105302
 lamego_trig,excepted_endpoints,306
 lamego_trig,exceptions,28
-lamego_trig,hold_slack_ns,0.001481
+lamego_trig,hold_slack_ns,0.000402
 lamego_trig,max_delays_ns,10.711
 lamego_trig,period_ns,0.711
-lamego_trig,power_mw,162.672
-lamego_trig,setup_slack_ns,0.004204
-lamego_trig,synth_cells,7274
+lamego_trig,power_mw,171.251
+lamego_trig,setup_slack_ns,0.006575
+lamego_trig,synth_cells,7682
 lamego_trig,timed_endpoints,31476
-lamego_trig,wire_length_um,112010
+lamego_trig,wire_length_um,105790
+lamego_trig-rev2,bench_cycles,4900
+lamego_trig-rev2,bench_latency_cycles,29
+lamego_trig-rev2,bench_samples_per_cycle,16
+lamego_trig-rev2,cell_area_um2,1555.1
+lamego_trig-rev2,core_area_um2,101603
+lamego_trig-rev2,die_area_um2,105302
+lamego_trig-rev2,excepted_endpoints,306
+lamego_trig-rev2,exceptions,28
+lamego_trig-rev2,hold_slack_ns,0.000316
+lamego_trig-rev2,max_delays_ns,10.711
+lamego_trig-rev2,period_ns,0.711
+lamego_trig-rev2,power_mw,171.252
+lamego_trig-rev2,setup_slack_ns,0.007355
+lamego_trig-rev2,synth_cells,7732
+lamego_trig-rev2,timed_endpoints,31476
+lamego_trig-rev2,wire_length_um,106900
 lane_tile,bench_cycles,4900
 lane_tile,bench_latency_cycles,29
 lane_tile,bench_samples_per_cycle,16
-lane_tile,cell_area_um2,3438.49
+lane_tile,cell_area_um2,3566.94
 lane_tile,core_area_um2,5486.75
 lane_tile,die_area_um2,5565.83
 lane_tile,excepted_endpoints,6238
 lane_tile,exceptions,13
-lane_tile,hold_slack_ns,0.003462
-lane_tile,max_delays_ns,15.4802
+lane_tile,hold_slack_ns,0.003741
+lane_tile,max_delays_ns,15.4627
 lane_tile,period_ns,0.711
-lane_tile,power_mw,9.88432
-lane_tile,setup_slack_ns,0.004769
+lane_tile,power_mw,10.4162
+lane_tile,setup_slack_ns,0.008021
 lane_tile,synth_cells,19977
 lane_tile,timed_endpoints,15966
-lane_tile,wire_length_um,116916
+lane_tile,wire_length_um,119469
