@@ -1080,7 +1080,7 @@ grid of two columns and six rows over the control region, where almost all of
 its registers stand, and eight in the strip, one under every second tile, for
 the registers along the row. Every register has a spare of every kind within
 15 um in the tile and within 50 um at the top, counted from cell centre to
-cell centre along the axes. The measured worst cases are 13.6 um and 46.9 um
+cell centre along the axes. The measured worst cases are 13.6 um and 47.3 um
 (``make spares-lane_tile spares-lamego_trig``, record 16). The tile keeps its
 62% utilization target at placement, where its cells fill 60.8% of the core
 without the spares and 61.7% with them. Routed, with the clock tree and the
