@@ -193,6 +193,18 @@ from the release run of record 15 (``make signoff SIGNOFF_FLAGS=--release`` on
 a clean checkout of commit 9c5f157), where both levels are rebuilt and the
 sign-off command was run in full on each.
 
+Release 1.1 adds spare cells to both levels and register revision 2 as a
+metal-only ECO. Its release run (record 18, commit fe0850c) passes the same
+checks on the tile, the base top and the ECO top. These figures of the table
+changed with it. Row 7: the scan shift check passes through all nine chains
+with 2,356 of the top's 2,380 flops on chains, the 20 spare flops and the
+four reset synchronizer flops off them. Row 8: flat timing of the ECO row
+meets setup between registers by +6.1 ps and hold by +3.7 ps, and the worst
+path across a tile boundary has +137.5 ps (``make handoff`` at fe0850c).
+Row 9: the port registers lie within 12.6 ps of their mean at SS and 9.4 ps
+at FF, and the insertion delay is 519.3 ps with 62.5 ps of skew at SS
+(``make lamego_trig`` at fe0850c, base layout).
+
 .. list-table::
    :header-rows: 1
    :widths: 8 92

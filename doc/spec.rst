@@ -658,13 +658,14 @@ fifteen tiles their gates are held off by ``lane_id``.
 Measured gating
 ---------------
 
-The gating of source B was measured on the routed row, with the top and all
-sixteen tiles as netlists on the extracted wires of both levels, at TT
-(0.7 V, 25 C). The workload ran once with sequencing held off and once with
-it held on, and activity was counted over the 3,289 cycles after the first
-apply had reached every stage. You reproduce the figures with ``make power``
-at commit b46c870. The run record *Clock gating of source B* gives the method
-and the estimates behind them.
+The gating of source B was measured on the routed row of release 1.1, the
+ECO layout of the top with all sixteen tiles as netlists on the extracted
+wires of both levels, at TT (0.7 V, 25 C). The workload ran once with
+sequencing held off and once with it held on, and activity was counted over
+the 3,289 cycles after the first apply had reached every stage. You reproduce
+the figures with ``make power`` at commit fe0850c. The run record *Clock
+gating of source B* gives the method and the estimates behind them, and the
+figures of release 1.0 (commit b46c870).
 
 .. list-table::
    :header-rows: 1
@@ -674,30 +675,32 @@ and the estimates behind them.
      - Sequencing off
      - Sequencing on
    * - total power (mW)
-     - 123.8
-     - 246.1
+     - 131.4
+     - 258.1
    * - clock network power (mW)
-     - 19.9
-     - 34.7
+     - 22.2
+     - 36.7
    * - clock network share of total
-     - 16.0%
-     - 14.1%
+     - 16.9%
+     - 14.2%
    * - clock edges removed at the registers below the gates of source B
      - 100%
      - 26.3%
    * - clock edges removed at all registers on ``clk``
-     - 64.0%
-     - 36.6%
+     - 63.3%
+     - 36.2%
    * - power saved by the gates of source B (mW, estimate)
-     - 51.8
-     - 12.0
+     - 51.7
+     - 12.2
    * - gating efficiency (estimate)
-     - 41.4%
-     - 16.2%
+     - 39.7%
+     - 15.4%
 
 With sequencing off, the gates of source B stop its clock in every cycle and
-save about 52 mW, which is 30% of what the row would draw with B clocked and
-idle. With sequencing on, B is valid in every cycle and its valid-bit gates
+save about 52 mW, which is 28% of what the row would draw with B clocked and
+idle. The 7.6 mW that release 1.1 adds over release 1.0 with sequencing off
+was not split by cause. It includes the clocks of the 596 spare flops, which
+run in every cycle, and of their part of the tree. With sequencing on, B is valid in every cycle and its valid-bit gates
 pass every edge. Only the lane 8 registers of source B in the other fifteen
 tiles stay gated, and register-level gating removes edges only where a B run
 starts or ends. For the workload itself, whose sequencing toggles, the

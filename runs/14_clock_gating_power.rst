@@ -172,3 +172,49 @@ netlists and the IR drop at these figures were not run. ``make power-bad``
 passed at commit 983b04f, with each of its three bad inputs failing for its
 own reason. Commit b46c870 changes only the files that ``make power`` reads
 the layout from.
+
+Release 1.1
+-----------
+
+``make power`` at commit fe0850c runs on the ECO layout of release 1.1,
+with the bench and model of the patched copy of register revision 2. It took
+15 minutes beside the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0, off
+     - 1.1, off
+     - 1.0, on
+     - 1.1, on
+   * - total power (mW)
+     - 123.8
+     - 131.4
+     - 246.1
+     - 258.1
+   * - clock network (mW)
+     - 19.9
+     - 22.2
+     - 34.7
+     - 36.7
+   * - clock share
+     - 16.0%
+     - 16.9%
+     - 14.1%
+     - 14.2%
+   * - power saved by the gates of source B (mW, estimate)
+     - 51.8
+     - 51.7
+     - 12.0
+     - 12.2
+
+::
+
+   power: off, total_mw 131.430, internal_mw 84.351, switching_mw 44.309, leakage_mw 2.774, sequential_mw 49.765, combinational_mw 59.494, clock_mw 22.175, clock_pct 16.872, gated_edges_pct 63.286, gated_edges_b_pct 100.000, open_b_mw 183.100, gating_b_saves_mw 51.670, open_mw 217.840, gating_efficiency_pct 39.667
+   power: on, total_mw 258.080, internal_mw 166.040, switching_mw 89.621, leakage_mw 2.421, sequential_mw 90.604, combinational_mw 130.770, clock_mw 36.707, clock_pct 14.223, gated_edges_pct 36.201, gated_edges_b_pct 26.305, open_b_mw 270.240, gating_b_saves_mw 12.160, open_mw 305.000, gating_efficiency_pct 15.384
+
+The spare flops of both levels are clocked in every cycle, which adds to the
+clock network. The rise of 7.6 mW with sequencing off was not split by
+cause. ``make power-bad`` passed again at commit fe0850c, each of its three
+bad inputs failing for its own reason.

@@ -356,6 +356,56 @@ counted as macros at the top. The record of each run says what was learned.
      - 
 Records
 -------
+   * - 16
+     - e7b0c50
+     - lane_tile
+     - ECO, extracted, with spares
+     - +0.7 (sign-off +8.0)
+     - 0
+     - +2.6 (sign-off +3.7)
+     - none left
+     - 0
+     - 3,602
+   * - 16
+     - e7b0c50
+     - lamego_trig
+     - ECO, extracted, with spares
+     - +5.2 (sign-off +6.6)
+     - 0
+     - +3.1 (sign-off +0.4)
+     - none left
+     - 0
+     - 90,677
+   * - 17 (trial)
+     - before 6825f38
+     - lamego_trig, revision 2
+     - metal-only ECO, extracted
+     - -43.0 on the patch
+     - -44.1
+     - +3.2
+     - none left
+     - 0
+     - 90,670
+   * - 17
+     - e7b0c50
+     - lamego_trig, revision 2
+     - metal-only ECO, extracted
+     - +5.0 (patch +54.8; sign-off +7.4)
+     - 0
+     - +3.1 (sign-off +0.3)
+     - none left
+     - 0
+     - 90,677
+   * - 17
+     - fe0850c
+     - row, flat, revision 2
+     - metal-only ECO, extracted
+     - +6.1 (between registers)
+     - 0
+     - +3.0
+     -
+     -
+     -
 
 - ``01_first_synthesis.rst``: cell counts against the estimates, and the
   choice of ``SOURCES``.
@@ -387,18 +437,29 @@ Records
   gates remove, and what the gates of source B save.
 - ``15_release.rst``: the release run of 1.0 from a clean checkout, with the
   sign-off verdicts and figures of both levels.
+- ``16_spare_cells.rst``: spare cells in both levels, and the three faults
+  that their first placement showed.
+- ``17_metal_eco.rst``: register revision 2 as a metal-only ECO on the base
+  top, its timing and its proofs.
+- ``18_release.rst``: the release run of 1.1 from a clean checkout, with the
+  locked files beside it, at the tile, the base top and the ECO top.
 
 Pictures
 --------
 
-``img/lane_tile_place.png`` (``scripts/tile_image.tcl``) and
-``img/lamego_trig_place.png`` (``scripts/top_picture.tcl``) are written by the
-flow from the placed DEF of each level (``make lane_tile-image`` and
-``make lamego_trig-image``) and copied here, at commit 86cf588.
-``img/lane_tile_route.png`` and ``img/lamego_trig_route.png`` are the final
-layout of each level after the ECO (``make lane_tile-final-image`` and
-``make lamego_trig-final-image``), from the release run of record 15 at commit
-9c5f157.
+The pictures are of release 1.1, copied from the build of commit e7b0c50,
+whose layouts the release run of record 18 rebuilt unchanged.
+``img/lane_tile_place.png`` and ``img/lane_tile_route.png`` are the placed and
+final tile at 416 x 1245 pixels, with the port buffers in red and the pins of
+each layer marked beside the die (``make lane_tile-image lane_tile-final-image``).
+``img/lane_tile_edge.png`` is a strip of the tile's right edge with its port
+buffer rows and pins (``make lane_tile-edge-image``).
+``img/lane_tile_spares.png``, ``img/lamego_trig_spares.png`` and
+``img/lamego_trig_spares_control.png`` mark the spare cells of each level in
+green and their tie cells in yellow (``make images``).
+``img/lamego_trig_place.png`` is the placed base top
+(``make lamego_trig-image``) and ``img/lamego_trig_route.png`` the final ECO
+layout of the top (``make rev2-image``).
 
 Sign-off excerpts
 -----------------
