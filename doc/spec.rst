@@ -1080,8 +1080,8 @@ A set is 5.18 um long in one row, 1.40 um2. The tile has 36 sets on a grid of
 three columns and twelve rows (14.1 x 10.8 um), 50.4 um2 or 1.41% of its routed
 cell area. The top has 20 sets, 28.0 um2 or 1.78% of its own: twelve on a
 grid of two columns and six rows over the control region, where almost all of
-its registers stand, and eight in the strip, one under every second tile, for
-the registers along the row. Every register has a spare of every kind within
+its registers stand, and eight in the strip, one under the middle of every second
+tile, for the registers along the row. Every register has a spare of every kind within
 15 um in the tile and within 50 um at the top, counted from cell centre to
 cell centre along the axes. The measured worst cases are 13.6 um and 47.3 um
 (``make spares-lane_tile spares-lamego_trig``, record 16). The tile keeps its
@@ -1097,9 +1097,10 @@ the flop's clock pin. That joins the main clock net before the clock tree is
 built, so the tree builder clocks the spare flop as any register: in the
 tile's own tree, and at the top on the control region's bands or on the row
 branch. The flop's D, SE and SI stay on the tie cell and it is on no scan
-chain, since the stitcher skips spare cells. Every spare cell but the flop,
-and every tie net, is dont_touch, so that repair, the clock tree, the stitcher
-and the hold ECO neither use nor remove them. The flop stays free, because a
+chain, since the stitcher skips spare cells. Synthesis runs before the spares
+exist. Every spare cell but the flop, and every tie net, is dont_touch, so
+that repair, the clock tree, the stitcher and the hold ECO neither use nor
+remove them. The flop stays free, because a
 dont_touch flop stops the tree builder, and it has no timing path to repair.
 Each saved stage of the flow checks that every spare stands where it was
 placed, with its master, its tie connections and its clock.
@@ -1107,7 +1108,7 @@ placed, with its master, its tie connections and its clock.
 Register map changes land in front of the D pins of the register file's read
 data. A patch there adds a gate after the read multiplexer and new loads on
 the address registers, which together cost about 100 ps at SS on paths that
-had 20 to 30 ps of slack. The top therefore keeps 120 ps of setup at those 32
+had 20 to 35 ps of slack. The top therefore keeps 120 ps of setup at those 32
 D pins, by swapping the paths to them that are short of it to SLVT, once after
 the clock tree and once on the routed wires.
 

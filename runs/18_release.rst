@@ -8,7 +8,8 @@ run. It rebuilt both levels, the base top and the ECO of register revision 2,
 ran the project's checks (``make checks checks-bad ci-equiv ci-rev2`` and the
 routed checks of all three layouts) and then the sign-off command with the
 release bars: the tile first, then the base top and the ECO top side by side.
-@TIME@
+The run took 92 minutes on 15 cores: 16 minutes to build and check, 21 for the
+tile and 55 for the two tops side by side.
 
 Verdicts
 --------
@@ -23,17 +24,35 @@ Verdicts
      - Power at TT
      - IR drop
    * - ``signoff/lane_tile.toml``
-     - @TILE@
+     - PASS, 28 checks
+     - +8.0 ps
+     - +3.7 ps
+     - 10.42 mW
+     - 0.47%
    * - ``signoff/lamego_trig.toml`` (base)
-     - @BASE@
+     - PASS, 30 checks
+     - +6.6 ps
+     - +0.4 ps
+     - 171.3 mW
+     - 0.33%
    * - ``signoff/lamego_trig_rev2.toml`` (ECO)
-     - @REV2@
+     - PASS, 31 checks
+     - +7.4 ps
+     - +0.3 ps
+     - 171.3 mW
+     - 0.33%
 
 The lock check compared the locked limits beside the checkout and passed at
 every configuration. The ECO's frozen check found no cell added, removed,
 resized or moved, and 63 nets rerouted. Its levels check read the tile's run
 of the same release run. The excerpts are in ``signoff/lane_tile.txt``,
 ``signoff/lamego_trig.txt`` and ``signoff/lamego_trig_rev2.txt``.
+
+The layouts of the release run are the same files as those of the project's
+build of commit e7b0c50: the DEF of each level and of the ECO, the ECO's
+netlist, the base top's SPEF and the three GDS files have equal checksums. So
+the pictures in ``img/``, ``make power`` and ``make handoff`` of that build
+(records 14 and 17) are of the released layouts.
 
 The same three configurations had passed on the build of commit e7b0c50 in the
 project (the tile and the base top at 27 and 29 checks, the ECO top at every

@@ -1,0 +1,132 @@
+========================
+Lamego-TRIG release notes
+========================
+
+Each release is named by its commit. A clone of the repository shows
+branch main alone, with no tags.
+
+Release 1.1
+===========
+
+Release 1.1 is commit fe0850c. It has two layouts of the top with the same
+tile, the same ports and the same outline.
+
+- The base layout is the function of release 1.0 with spare cells in both
+  levels. Its RTL is the frozen RTL in ``rtl/``, which no commit has changed
+  since 295327c, and make proves its netlist equal to that RTL
+  (``make equiv-lamego_trig``).
+- The ECO layout makes register revision 2 on the base layout by a
+  metal-only ECO. This is the layout that is handed off.
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of fe0850c beside the locked limits, with an empty build folder and
+four sign-off jobs for each run, took 92 minutes. It gives SIGNOFF PASS at the
+tile (28 checks), the base top (30) and the ECO top (31), lock and record
+included, with no pending item. Its record is ``runs/18_release.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Setup at SS
+     - Hold at FF
+     - Power at TT
+     - IR drop
+   * - tile
+     - +8.0 ps
+     - +3.7 ps
+     - 10.42 mW
+     - 0.47%
+   * - base top
+     - +6.6 ps
+     - +0.4 ps
+     - 171.3 mW
+     - 0.33%
+   * - ECO top
+     - +7.4 ps
+     - +0.3 ps
+     - 171.3 mW
+     - 0.33%
+
+Changes from release 1.0
+------------------------
+
+- Spare cells (*Lamego-TRIG specification*, section ECO readiness): 36 sets
+  in the tile and 20 at the top, each an INVx2, BUFx2, NAND2x1, NOR2x1,
+  AND3x1, AOI22x1, OAI22x1, XOR2x1, AO22x1 and SDFHx1 with a TIELOx1, fixed
+  at the floorplan, 1.41% of the tile's cell area and 1.78% of the top's.
+  Every register has a spare of every kind within 15 um in the tile (13.6 um
+  measured) and within 50 um at the top (47.3 um). Spare flops are clocked by
+  the main clock's tree and stand off the scan chains.
+- Register revision 2 (*Lamego-TRIG interface*, section Register
+  revisions): ID reads 0x4C540002, and FIFO_LEVEL gains bit 8 (empty) and bit 9
+  (full). The RTL, model, vectors and testbench change as a patch
+  (``eco/rev2/function.patch``) that make applies to a copy of the frozen
+  sources.
+- The top keeps 120 ps of setup at the register file's read data, where
+  register map changes land, by SLVT swaps on the paths to those 32 D pins.
+- The tile's repair after the clock tree keeps a setup margin of 6 ps, which
+  the tile needed with its spares in place.
+- Power, the flat timing of the hand-off and the hand-off views come from the
+  ECO layout.
+- The review of release 1.0 found the planned size of the top's own logic
+  wrong (25,000 cells, where synthesis gives 7,698), the tile pictures too small
+  to read and the README's sign-off time without its job count. All three are
+  corrected, and the README no longer names a tag.
+
+The metal-only ECO
+------------------
+
+The ECO uses 24 spare gates from ten sets of the control region: ten AND3,
+four NOR2, four XOR2, two NAND2, two AO22, one AOI22 and one INV. It rewires
+63 nets, and the router rerouted no other net. No cell is added, removed,
+moved, resized or swapped, and the fill is unchanged. The patch's own paths
+meet setup at SS by +54.8 ps and hold at FF by +38.7 ps (record 17).
+
+Layers that the ECO changed, by ``make eco-gds-layers``, which compares the
+base and the ECO GDS layer by layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Change
+   * - wells, fins, gates, gate cut, active, implants, LIG, LISD, V0, M1, the
+       Vt layers, cell boundaries and the die area
+     - none
+   * - V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7
+     - changed
+
+Base and ECO are proved against their RTL: the base netlist against the
+frozen RTL, the ECO netlist against the patched RTL (``make equiv-rev2``).
+Every component of the ECO layout keeps its name, master, place, orientation
+and status (``make eco-instances``).
+
+The next metal-only ECO
+-----------------------
+
+Follow *Lamego-TRIG specification*, section Metal-only ECO, with a new
+folder beside ``eco/rev2/``:
+
+1. Write the RTL and testbench change as a patch of the frozen sources, and
+   a make include that applies it to a copy, as ``eco/source.mk`` does.
+2. Write the gate-level patch in spare kinds, from register QN pins and the
+   nets on the D pins that change, as ``eco/rev2/patch.tcl`` does. Start
+   from the layout that is signed off last, which is the ECO layout of 1.1 for
+   the next change: its free spares are those that ``eco/rev2/layout.tcl``
+   reports as unused.
+3. Run the stage, then the proofs and the ECO's sign-off configuration with
+   ``[frozen]`` on the layout that it starts from.
+
+A change that the spares cannot carry, or a tile change, takes the steps of
+the same section for the tile, which reach all sixteen copies.
+
+Release 1.0
+===========
+
+Release 1.0 is commit 9c5f157. Its release run, ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of that commit with an empty
+build folder, gave SIGNOFF PASS at the tile (27 checks) and the top (29
+checks). That checkout had no locked files beside it, so the lock check read
+not applicable, and ``signoff run --only lock`` on the same commit passed at
+both levels. Its record is ``runs/15_release.rst``.

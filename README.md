@@ -7,75 +7,87 @@ events 29 cycles after the sample. It is hardened in ASAP7 as one top level, `la
 of one hard macro, the lane tile `lane_tile`, in a row. The chip places four copies of the top, one for each input
 channel.
 
-![The routed top level: sixteen lane tiles from lane 0 (left) to lane 15 under the M7 straps, the clock trunk and sample pins along the bottom, the control region at the right end](runs/img/lamego_trig_route.png)
+![The routed top level of release 1.1: sixteen lane tiles from lane 0 (left) to lane 15 under the M7 straps, the clock trunk and sample pins along the bottom, the control region at the right end](runs/img/lamego_trig_route.png)
 
-**Release 1.0 is signed off.** The sign-off command gives SIGNOFF PASS at both levels, with the release bars, in the
-release run on a clean checkout of commit 9c5f157 (tag `v1.0`): the tile with 27 checks passed and the top with 29,
-every check that applies. No item is pending (`signoff/pending`). Flat timing of the routed row, every tile included,
-meets setup and hold at SS and FF. The sample-to-event latency is 29 cycles on every event, unchanged since the RTL
-freeze (`FIGURE latency_cycles 29` of the workload run in that release run, and the latency goal of the top's sign-off).
+**Release 1.1 is signed off.** Release 1.1 is commit fe0850c. It adds spare cells to both levels (the base layout, with
+the function of release 1.0) and makes register revision 2 on the base top by a metal-only ECO (the ECO layout, which is
+the one handed off). The release run, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of fe0850c with an empty
+build folder and the locked limits beside it, gives SIGNOFF PASS at the tile (28 checks), the base top
+(30) and the ECO top (31), lock included. No item is pending (`signoff/pending`). The sample-to-event
+latency is 29 cycles on every event, unchanged since the RTL freeze. The release notes are in `doc/release.rst`.
 
-The table gives each target against the figure of the release run: `make signoff SIGNOFF_FLAGS=--release` on a clean
-checkout of commit 9c5f157 (tag `v1.0`) with an empty build folder, which rebuilds both levels, runs the project's checks
-and runs the sign-off command in full, with the release bars, on the tile and then the top. Its excerpts are in
-`runs/signoff/` and its record is `runs/15_release.rst`.
+The table gives each target against the release run (record 18, `runs/18_release.rst`, excerpts in `runs/signoff/`).
+Flat figures are from `make lamego_trig` and `make handoff` at commit fe0850c, on the layouts that the release run
+rebuilt unchanged.
 
-| Target | Specification | Release run |
+| Target | Specification | Release 1.1 |
 |---|---|---|
-| Main clock at SS, setup | 711 ps, worst slack at least 0 | sign-off +9.4 ps at the top and +4.8 ps at the tile against its port budgets; flat routed row +11.7 ps between registers, +104.2 ps on the worst path across a tile boundary |
-| Hold at FF | at least 0 | sign-off +3.7 ps at the top (shift mode) and +3.5 ps at the tile; flat routed row +3.7 ps |
-| Clock insertion and skew | at most 650 ps and 120 ps to every flop | 533.4 ps and 53.4 ps at SS (363.3 and 45.7 ps at FF), flat |
-| Tile clock pins, port registers | within 5 ps, within 30 ps of the mean | 2.5 ps; 22.0 ps at SS and 20.0 ps at FF, flat; sign-off port skew 25.4 ps against 35.6 ps |
+| Main clock at SS, setup | 711 ps, worst slack at least 0 | sign-off +7.4 ps at the ECO top, +6.6 ps at the base top, +8.0 ps at the tile against its port budgets; flat routed row +6.1 ps between registers, +137.5 ps on the worst path across a tile boundary |
+| Hold at FF | at least 0 | sign-off +0.3 ps at the ECO top, +0.4 ps at the base top, +3.7 ps at the tile; flat routed row +3.0 ps |
+| Clock insertion and skew | at most 650 ps and 120 ps to every flop | 519.3 ps and 62.5 ps at SS (350.0 and 46.4 ps at FF), flat |
+| Tile clock pins, port registers | within 5 ps, within 30 ps of the mean | 1.8 ps; 12.6 ps at SS and 9.4 ps at FF, flat; sign-off port skew 16.1 ps against 35.6 ps |
 | Sample-to-event latency | constant, at most 30 cycles | 29 on every event |
 | Throughput | 16 samples a cycle | 16 |
-| Tile size | about 19,000 cells (limit 57,000) | 18,806 logic cells at sign-off, 25,915 cells routed with buffers included |
-| Top's own logic | about 25,000 cells (limit 75,000) | 7,173 synthesized, 12,711 routed with buffers included |
-| Tile utilization | 62% | 63.3% routed |
-| Die area | tile at most 5,800 um2, top at most 110,000 um2 | 5,565.8 um2 and 105,302 um2 (747.1 x 140.9 um, 5.3:1, channels 2.16 um) |
-| SLVT share | at most 35% of instances | 23.1% of the whole row, tile 23.6% |
-| Hold buffers | under 7% of cell area | 2.84% of the whole row, tile 2.82% |
-| Static IR drop | 1.5% a level | tile 0.51%, top 0.31% |
-| Port buffers | a buffer at every switching tile pin | every pin of the tile, the feedthrough buses included |
-| Router violations | none | 0 at both levels |
-| DRC and LVS | clean | 0 violations beside the kit's stock markers; LVS passes at both levels |
-| Power at TT under the workload | not set | 162.7 mW for one copy, each tile 9.88 mW |
-| Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches (217 of 218) |
-| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 17 of 20, tile 28 of 30 and 15 of 20 |
+| Tile size | about 19,000 cells (limit 57,000) | 18,806 logic cells at sign-off, 26,085 cells routed with buffers and spares included |
+| Top's own logic | planned 25,000 cells (limit 75,000); the lateral transport lives in the tiles | 7,682 at sign-off, 13,049 routed with buffers and spares included |
+| Tile utilization | 62% | 60.8% at placement without the spares, 61.7% with them; 65.0% routed |
+| Die area | tile at most 5,800 um2, top at most 110,000 um2 | 5,565.8 um2 and 105,302 um2 (747.1 x 140.9 um, 5.3:1, channels 2.16 um), as in release 1.0 |
+| Spare cells | about 1 to 2% of each level's cell area, a whole set near every register | tile 36 sets, 1.41%, every register within 13.6 um of each kind (limit 15 um); top 20 sets, 1.78%, within 47.3 um (limit 50 um) |
+| Metal-only ECO | no cell added, removed, moved, resized or swapped; nothing up to M1 changed | none of each, fill unchanged; M2 to M7 and V1 to V6 changed; the patch's paths +54.8 ps setup at SS and +38.7 ps hold at FF |
+| SLVT share | at most 35% of instances | 22.3% of the whole row, tile 22.8% |
+| Hold buffers | under 7% of cell area | 2.53% of the whole row, tile 2.54% |
+| Static IR drop | 1.5% a level | tile 0.47%, top 0.33% |
+| Router violations | none | 0 at both levels and in the ECO |
+| DRC and LVS | clean | 0 violations beside the kit's stock markers; LVS passes at every level |
+| Power at TT under the workload | not set | 171.3 mW for one copy, each tile 10.42 mW (sign-off); 131.4 and 258.1 mW with sequencing off and on (`make power`) |
+| Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches (217 of 218), in both register revisions |
+| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 17 of 20 in both register revisions, tile 28 of 30 and 15 of 20 |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 9c5f157, tagged `v1.0`. It contains:
+Release 1.1 is commit fe0850c. Compared with release 1.0 it has:
 
-- the RTL of both levels, frozen at 014ab38 with one later change (295327c, the hold ports, for the tile's sign-off
-  report on its port buffers; see *Lamego-TRIG specification*, section RTL freeze), the bit-exact model, the testbench
-  with twelve sign-off runs and the timestamp run and clock gating checks of `tb/run_bench.sh`;
-- the specification, the interface description, the design review and the integration guide (`doc/`), whose
-  figures later commits bring to the release run, as they do the records and excerpts in `runs/`;
-- the flow of both levels from RTL to GDS: synthesis, floorplan, placement with scan stitching, clock tree, routing,
-  and a setup and hold ECO on the routed database that keeps the clock tree, with the project's checks of each stage;
-- the sign-off configuration of both levels and the hand-off views (`make handoff`, below).
+- spare cells in both levels, placed at the floorplan and kept by every later stage (*Lamego-TRIG specification*,
+  section ECO readiness), and 120 ps of setup kept at the register file's read data for register map changes;
+- register revision 2 (ID 0x4C540002, FIFO_LEVEL with an empty and a full flag; *Lamego-TRIG interface*, section Register
+  revisions), made as a metal-only ECO: an RTL and testbench patch in `eco/rev2/function.patch` that make applies to a
+  copy of the frozen sources, a gate-level patch of 24 spare gates in `eco/rev2/patch.tcl`, the ECO stage
+  `eco/rev2/layout.tcl`, its proofs and its own sign-off configuration `signoff/lamego_trig_rev2.toml`;
+- power and the hand-off views from the ECO layout.
 
-Closed in this release: a port buffer on every tile pin, with the lane 8 choice taken off the pass-through slots into
-hold ports (record 09); the tile's partition budgets for buffered pins (record 10); hold at both corners and in both
-modes, closed on the routed database (record 11); testbench checks of clock gating (record 12); the TIME_HI read across
-the timestamp wrap, trigger enable off while armed (record 13); and the measured clock gating of source B (record 14,
-*Lamego-TRIG specification*, section Measured gating).
+The frozen RTL in `rtl/` is that of release 1.0. Make proves the base netlist equal to it and the ECO netlist equal to
+the patched RTL.
 
 Open items: none. `signoff/pending` lists no row.
 
-Known weaknesses, each listed with what was run in `tests/README.rst` and `doc/design_review.rst`:
+Known weaknesses, each listed with what was run:
 
-- The sign-off mutant check counts survivors 23, 28, 90, 93 and 104 at the top and 12, 27, 91, 92, 107, 109 and 111 at the tile. Ten gate-enable survivors are caught by the clock gating checks and the
-  TIME_HI latch by the timestamp run of `tb/run_bench.sh`, outside the sign-off command, whose bench may not reach inside
-  the design. Mutant 93 changes no output at the specified clocks.
-- The four-state check does not show that the recursion loop reset is needed: it still passes with that reset removed.
-- The equivalence checker gave no answer on a deep fault at the top (the flop `event_source` in `u_control.u_select`).
-- The clock gating checks do not judge the configuration and FIFO gates, and the RTL gates a lateral stage's remote
-  register by the local value's valid bit (*Lamego-TRIG specification*, section Clock gating).
+- The sign-off mutant check counts survivors 23, 28, 90, 93 and 104 at the top and 12, 27, 91, 92, 107, 109 and 111 at
+  the tile, as in release 1.0. The clock gating checks and the timestamp run of `tb/run_bench.sh` catch the gate-enable
+  survivors and the TIME_HI latch outside the sign-off command, whose bench may not reach inside the design. Mutant 93
+  changes no output at the specified clocks.
+- The four-state check does not show that the recursion loop reset is needed, and the equivalence checker gave no answer
+  on a deep fault at the top (`event_source` in `u_control.u_select`), as in release 1.0.
+- Hold at the top has +0.3 ps at FF at sign-off, on the scan path between two tile reset registers in the strip
+  (`u_control.u_reset.tile_rst[12]` to `tile_rst[13]`), where the flow's own timing gave +3.1 ps.
+- Flat timing of the row counts the input budget of `event_ready` from the mean clock arrival of every register of the
+  row, the tiles' included, and then misses it by 16.9 ps into the FIFO level. The block's sign-off and its timing views
+  count from the top's own registers, as the specification's port convention says, and pass it at +7.4 ps. Release 1.0
+  had +6.6 ps flat.
+- The sign-off configuration of the ECO does not hold M1 frozen, because its check counts a new V1 via on a spare's M1
+  pin as an M1 change. The layer by layer GDS comparison shows the M1 mask unchanged.
+- No tile ECO was made. The tile's spares and the steps for a tile ECO are in the specification, section Metal-only ECO.
 
 Not run for this release: corners other than SS, TT and FF; power at corners other than TT; IR drop with the chip's
-bumps (the sign-off command feeds each rail over all of its M7 pin shapes); mirrored placements of the top; and the
-flat timing of four copies on the chip.
+bumps; mirrored placements of the top; the flat timing of four copies on the chip; and the integration guide's figures,
+which are of release 1.0.
+
+## Release 1.0
+
+Release 1.0 is commit 9c5f157. Its release run, `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=6` on a clean
+checkout of that commit with an empty build folder, gave SIGNOFF PASS at the tile (27 checks) and the top (29 checks).
+That checkout had no locked files beside it, so its lock check read not applicable. Its record is
+`runs/15_release.rst`. Release 1.0 had no spare cells and register revision 1.
 
 ## Using the repository
 
@@ -83,10 +95,13 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, testbench, coverage and mutants) at both levels, the flow
-at full size at both levels through detailed routing, the ECO and GDS, the routed layout check of each level with its
-failing inputs, the early sign-off run on each placed level, the project's own checks with their failing inputs, and
-the equivalence of each level's last netlist with the RTL. It took 26 minutes on 15 cores at commit 9c5f157.
+It runs the sign-off command's function checks (lock, design, testbench, coverage and mutants) at both levels and on
+the patched copy of register revision 2, the flow at full size at both levels through detailed routing, the ECO and
+GDS, the routed layout check of each level with its failing inputs, the early sign-off run on each placed level, the
+project's own checks with their failing inputs, and the equivalence of each level's last netlist with the RTL. It then
+makes the metal-only ECO of register revision 2 and runs its routed check, its proofs with their bad inputs, the spare
+cell checks of both levels and every testbench run on the patched copy. It took 33 minutes on 15 cores at commit
+389cecd, beside two sign-off runs.
 Single steps:
 
 | Command | What it does |
@@ -94,10 +109,14 @@ Single steps:
 | `make lane_tile` | tile: synthesis, floorplan, placement, clock tree, routing, ECO, GDS, checks and pictures under `build/lane_tile/` |
 | `make lamego_trig` | top: tile views, synthesis, floorplan, placement, clock tree, routing, ECO, GDS, checks, pictures, flat timing and the insertion and skew check under `build/lamego_trig/` |
 | `make lane_tile-route-check lamego_trig-route-check` | the routed layout check of each level and its stage slack |
-| `make signoff` | rebuilds both levels, runs the project's checks and the sign-off command in full on the tile and then the top (`SIGNOFF_FLAGS=--release` for the release bars; about an hour and a half; not in CI) |
+| `make rev2` | register revision 2: the patched copy, its synthesis, the metal-only ECO on the base top, its GDS and picture under `build/rev2/` |
+| `make equiv-rev2 eco-instances eco-gds-layers` | the ECO's proofs: its netlist against the patched RTL, every cell against the base, the GDS layer by layer (each with a `-bad` target) |
+| `make spares-lane_tile spares-lamego_trig` | the largest distance from a register to a spare of each kind, at each level |
+| `make signoff` | rebuilds both levels and the ECO, runs the project's checks and the sign-off command in full on the tile, then on the base top and the ECO top side by side (`SIGNOFF_FLAGS=--release` for the release bars; 92 minutes for release 1.1 on 15 cores with the Makefile's default of four sign-off jobs for each run, `SIGNOFF_JOBS`; not in CI) |
 | `make checks` | four-state reset check, scan shift through every chain, SLVT share, hold buffer area, stage slack |
 | `make handoff` | the hand-off views of both levels (below) |
-| `make power` | power of the routed row under the workload with sequencing held off and on (about 15 minutes) |
+| `make power` | power of the routed row of the ECO layout under the workload with sequencing held off and on (about 15 minutes) |
+| `make images` | pictures of the tile's edge and of the spare cells of both levels |
 | `sh tb/run_bench.sh` | every testbench run in Verilator, with the clock gating checks and the timestamp run |
 | `signoff run signoff/lane_tile.toml` | sign-off of a level (`--only GROUPS` while working) |
 
@@ -111,9 +130,9 @@ needs with
 
     make handoff
 
-It reads the database of each level's last layout stage, the setup and hold ECO after routing (`build/lane_tile/eco/` and
-`build/lamego_trig/eco/`, named by `HANDOFF_TILE_STAGE` and `HANDOFF_TOP_STAGE` in `handoff.mk`), and writes one folder
-for each level under `build/handoff/`. It takes about 2 minutes on built layouts, and builds the layouts first where
+It reads the database of each level's last layout stage: the tile's setup and hold ECO after routing
+(`build/lane_tile/eco/`) and the top's metal-only ECO of register revision 2 (`build/rev2/eco/`), named by
+`HANDOFF_TILE_STAGE` and `HANDOFF_TOP_DIR` in `handoff.mk`. It writes one folder for each level under `build/handoff/`. It takes about 2 minutes on built layouts, and builds the layouts first where
 they are missing or out of date. CI needs none of these files, and none is committed.
 
 | File in `build/handoff/lamego_trig/` (and the same in `lane_tile/`) | Contents |
@@ -141,13 +160,14 @@ integration* tells the chip integrator how to place, clock and connect the four 
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review, integration guide |
+| `doc/` | specification, interface, design review, integration guide, release notes |
 | `rtl/` | RTL, one module per file; `lamego_pkg.sv` holds `SOURCES` |
 | `model/` | bit-exact reference model and the vector generator |
 | `tb/`, `tests/` | top-level testbench, its vectors and the project's check benches |
 | `constraints/` | constraints by level and mode |
 | `flow/` | Tcl flow library and the scripts of each level |
 | `scripts/`, `checks.mk`, `handoff.mk`, `power.mk` | the project's own checks, pictures, hand-off and power runs |
+| `eco/` | register revision 2: its RTL and testbench patch, its gate-level patch, the metal-only ECO stage and its make files |
 | `signoff/`, `design.json`, `designs/` | sign-off configuration and the specification's locked limits |
 | `runs/` | run table, run records, pictures and sign-off excerpts |
 | `tools/` | everything that names the installed tools |
