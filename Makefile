@@ -80,13 +80,11 @@ include images.mk
 SIGNOFF_JOBS ?= 4
 signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(2)
 
-.PHONY: ci ci-function ci-tile-function ci-rev2-function ci-flow ci-early ci-checks ci-rev2
+.PHONY: ci ci-function ci-tile-function ci-flow ci-early ci-checks ci-spares
 ci-function:
 	$(call signoff_run,lamego_trig,ci_top_function) --only lock,design,bench,coverage,mutants
 ci-tile-function:
 	$(call signoff_run,lane_tile,ci_tile_function) --only lock,design,bench
-ci-rev2-function: $(BUILD_DIR)/rev2/design.json
-	$(call signoff_run,lamego_trig_rev2,ci_rev2_function) --only lock,design,bench,coverage,mutants
 
 # Both levels at full size through detailed routing and GDS, with the placed
 # and routed checks
@@ -103,40 +101,29 @@ ci-checks: ci-flow
 	$(MAKE) checks checks-bad
 	$(MAKE) -j 3 lane_tile-route-check-bad lamego_trig-route-check-bad
 
-# Register revision 2: the metal-only ECO on the base top with its proofs
-# (equivalence with the patched RTL, every cell kept, the layers up to M1
-# unchanged), the routed checks, the spare cells of both levels, and every
-# testbench run on the patched copy, each proof with its bad input
-ci-rev2: ci-flow
-	$(MAKE) rev2 rev2-route-check rev2-bench rev2-bench-bad
-	$(MAKE) -j 3 spares-lane_tile spares-lamego_trig spares-bad eco-instances eco-instances-bad \
-		eco-gds-layers eco-gds-layers-bad equiv-rev2 equiv-rev2-bad
+# Spare cells of both levels, and the metal-only ECO checks on their bad
+# inputs, which are edited copies of the base top. The ECO itself and the
+# proofs that compare it with its base are the procedure of the next ECO and
+# do not run on main (eco/README.rst).
+ci-spares: ci-flow
+	$(MAKE) -j 3 spares-lane_tile spares-lamego_trig spares-bad eco-instances-bad eco-gds-layers-bad
 
 # The test command: the function checks beside the flow, then the checks on
 # its results and the equivalence of the last netlists with the RTL
 ci:
-	$(MAKE) -j 4 --output-sync=target ci-function ci-tile-function ci-rev2-function ci-flow
-	$(MAKE) ci-early ci-checks ci-equiv ci-rev2
+	$(MAKE) -j 4 --output-sync=target ci-function ci-tile-function ci-flow
+	$(MAKE) ci-early ci-checks ci-equiv ci-spares
 
-# Whole sign-off from this checkout, with the project's own checks: the tile,
-# the base top and the top of register revision 2, its metal-only ECO. The
-# tile runs first, since the tops' check of levels reads the tile's run, and
-# the two tops then run side by side. SIGNOFF_FLAGS=--release applies the
-# release bars. Outside CI.
+# Whole sign-off from this checkout, with the project's own checks. The tile
+# runs first, since the top's check of levels reads the tile's run.
+# SIGNOFF_FLAGS=--release applies the release bars. Outside CI.
 .PHONY: signoff
 signoff:
-	$(MAKE) lane_tile lamego_trig rev2
-	$(MAKE) lane_tile-route-check lamego_trig-route-check rev2-route-check checks checks-bad ci-equiv ci-rev2
+	$(MAKE) lane_tile lamego_trig
+	$(MAKE) lane_tile-route-check lamego_trig-route-check checks checks-bad ci-equiv ci-spares
 	@mkdir -p $(BUILD_DIR)/signoff
-	@status=0; \
-	signoff run signoff/lane_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/lane_tile || status=1; \
-	signoff run signoff/lamego_trig.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/lamego_trig \
-		> $(BUILD_DIR)/signoff/lamego_trig.log 2>&1 & base=$$!; \
-	signoff run signoff/lamego_trig_rev2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/lamego_trig_rev2 \
-		|| status=1; \
-	wait $$base || status=1; \
-	cat $(BUILD_DIR)/signoff/lamego_trig.log; \
-	exit $$status
+	signoff run signoff/lane_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/lane_tile
+	signoff run signoff/lamego_trig.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/lamego_trig
 
 help:
 	@echo "Blocks: $(BLOCKS)"

@@ -5,9 +5,9 @@
 HANDOFF_TILE_STAGE ?= eco
 HANDOFF_TOP_STAGE ?= eco
 
-# The top is handed off from register revision 2's metal-only ECO, which
-# reads the base's stage above
-HANDOFF_TOP_DIR ?= $(BUILD_DIR)/rev2/$(HANDOFF_TOP_STAGE)
+# The top is handed off from its own final stage, which carries register
+# revision 2 in its RTL
+HANDOFF_TOP_DIR ?= $(BUILD_DIR)/lamego_trig/$(HANDOFF_TOP_STAGE)
 
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_MODES := func shift
@@ -141,7 +141,7 @@ TOP_FLAT_ENV := FLAT_KEY=lamego_trig_flat_$(HANDOFF_TOP_STAGE) FLAT_DIR=$(TOP_FL
 	KIT_LIBS_SS="$(LG_LIBS_SS)" KIT_LIBS_FF="$(LG_LIBS_FF)"
 
 $(TOP_VIEW)_flat_timing.rpt: $(TOP_VIEW).spef $(TOP_VIEW).v $(TILE_VIEW).spef $(TILE_VIEW).v $(LG_SDC) \
-		scripts/flat_timing.tcl scripts/handoff_flat.tcl signoff/pending
+		scripts/flat_timing.tcl scripts/handoff_flat.tcl tb/pending
 	@mkdir -p $(TOP_FLAT)
 	@echo "handoff: flat timing of lamego_trig"
 	@$(TOP_FLAT_ENV) $(PNR) scripts/handoff_flat.tcl > $(TOP_FLAT)/flat.log 2>&1 \

@@ -5,12 +5,11 @@ POWER_RUNS := off on
 POWER_SIM := $(POWER_DIR)/sim
 POWER_TILE := $(LG_TILE_TREE)/lane_tile
 
-# The released layout: register revision 2 by its metal-only ECO, run with
-# the bench and model of the patched copy, since the frozen bench reads the
-# ID and FIFO_LEVEL of revision 1
-POWER_TOP := $(BUILD_DIR)/rev2/eco/lamego_trig
-POWER_SRC := $(BUILD_DIR)/rev2/src
-POWER_SOURCES := $(BUILD_DIR)/rev2/design.json
+# The released layout of the top, whose RTL carries register revision 2, run
+# with the project's own bench and model
+POWER_TOP := $(BUILD_DIR)/lamego_trig/eco/lamego_trig
+POWER_SRC := .
+POWER_SOURCES := design.json
 
 # The typical corner, which sign-off takes for power. The SDC's driving
 # cell outside the ports is an RVT buffer, so its Liberty is read too.

@@ -365,7 +365,8 @@ The map above is register revision 2. Revision 1 differs in two places only.
 Its ID reads 0x4C540001, and bits 9:8 of FIFO_LEVEL read 0 at every level.
 Release 1.1 comes as two layouts with the same ports. The base layout, which
 is the function of release 1.0 with spare cells added, has revision 1. The
-metal-only ECO layout has revision 2. Read ID before you use the FIFO flags,
+metal-only ECO layout has revision 2. From release 1.2 the RTL carries
+revision 2, and every layout of both speed grades has it. Read ID before you use the FIFO flags,
 because on a revision 1 part an empty FIFO does not set bit 8. Software that
 reads only bits 4:0 of FIFO_LEVEL works on both.
 

@@ -15,7 +15,7 @@ FIFO_DEPTH = 16
 APPLY_PERIOD = 256
 APPLY_LEAD = 40
 HOLDOFF_MIN = 16
-ID_VALUE = 0x4C540001
+ID_VALUE = 0x4C540002
 TIME_MASK = (1 << 48) - 1
 DROP_MAX = (1 << 32) - 1
 
@@ -391,6 +391,11 @@ class EventFifo:
         return valid, head, dropped
 
 
+def level_register(level):
+    """FIFO_LEVEL as read: the level in bits 4:0, empty in bit 8 and full in bit 9."""
+    return level | (level == 0) << 8 | (level == FIFO_DEPTH) << 9
+
+
 def run_epoch(cycles, applies, limit=None):
     """Run one epoch; cycles is a list of 16-sample lists, applies a list of (t_a, Setting).
 
@@ -590,6 +595,8 @@ def self_check_fifo(failures):
     fifo = EventFifo()
     valid, head, dropped = fifo.step(7, False)
     check(valid and head == 7, "an empty FIFO shows the event in its write cycle", failures)
+    check([level_register(level) for level in (0, 1, 15, 16)] == [0x100, 0x001, 0x00F, 0x210],
+          "FIFO_LEVEL reads empty at 0 and full at 16", failures)
 
 
 def self_check_apply(failures):

@@ -14,7 +14,7 @@ from lamego_model import (  # noqa: E402
     MODE_HIGHPASS, REG_APPLY, REG_APPLY_STAMP_HI, REG_APPLY_STAMP_LO, REG_CONTROL,
     REG_DROP_COUNT, REG_FIFO_LEVEL, REG_HOLDOFF, REG_ID, REG_TIME_HI, REG_TIME_LO,
     RESET_CYCLES, SOURCE_BASE, SOURCES, TIME_MASK, EventFifo, FAULTS, Lamego, Registers, Setting,
-    SourceSetting, apply_boundary, mac, pole_setting, signed16)
+    SourceSetting, apply_boundary, level_register, mac, pole_setting, signed16)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
@@ -196,6 +196,14 @@ class Case:
         self.length = min(self.length, self.port_free + tail)
         del self.samples[self.length:]
         del self.ready[self.length:]
+
+    # Lengthen the run without drawing new random samples, so that the cycles before stay as they were.
+    def extend(self, cycles, wave):
+        start = self.length
+        self.length += cycles
+        self.samples += [[0] * LANES for _ in range(cycles)]
+        self.ready += [1] * cycles
+        self.fill(start, self.length, wave)
 
     def set_ready(self, g0, g1, value):
         for g in range(max(0, g0), min(g1, self.length)):
@@ -489,7 +497,7 @@ class Case:
         access.flags |= F_CHECK
         kind = access.dynamic
         if kind == "level":
-            access.expect = self.stable(access, self.level)
+            access.expect = level_register(self.stable(access, self.level))
         elif kind == "drops":
             access.expect = self.stable(access, self.drops)
         elif kind in ("busy", "stamp_lo", "stamp_hi"):
@@ -766,7 +774,7 @@ def case_workload():
 
 
 def case_backpressure():
-    case = Case("backpressure", 202, 2400, "random event_ready, FIFO full, drops and drop count")
+    case = Case("backpressure", 202, 2400, "random event_ready, FIFO full, drops, drop count and level flags")
     rng = case.rng
     source = replace(PASS, high=passthrough(30), low=passthrough(-30))
     case.configure({0: source}, holdoff=16, control=1)
@@ -799,6 +807,27 @@ def case_backpressure():
     case.fill(stop, case.length, constant(-60))
     case.read(REG_DROP_COUNT, at=stop + 60)
     case.read(REG_FIFO_LEVEL)
+
+    # FIFO_LEVEL flags with 1, 15 and 16 events held, and after an event dropped at 16
+    def burst(events):
+        g = case.port_free + 10
+        case.fill(g - LATENCY, g + events - LATENCY, square(16, -60, 60))
+        return g + events + 10
+
+    case.extend(800, constant(-60))
+    case.set_ready(case.port_free, case.length, 0)
+    case.read(REG_FIFO_LEVEL, at=burst(1))
+    case.read(REG_FIFO_LEVEL, at=burst(14))
+    case.read(REG_DROP_COUNT)
+    case.read(REG_FIFO_LEVEL, at=burst(1))
+    case.read(REG_FIFO_LEVEL, at=burst(1))
+    case.read(REG_DROP_COUNT)
+
+    # drain to empty
+    g = case.port_free + 10
+    case.set_ready(g, case.length, 1)
+    case.read(REG_FIFO_LEVEL, at=g + 40)
+    case.trim(120)
     case.expect_coverage("drop while an entry leaves")
     return case
 

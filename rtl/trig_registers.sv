@@ -34,7 +34,7 @@ module trig_registers
   output logic [LANES-1:0]      holdoff_lanes
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4C54_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4C54_0002;
   localparam logic [15:0] HOLDOFF_MIN = 16'd16;
 
   // The token leads the apply boundary by one cycle a tile. Its register is
@@ -232,7 +232,7 @@ module trig_registers
       16'h0006: read_value = {now[27:0], 4'd0};
       16'h0007: read_value = {16'd0, time_high};
       16'h0008: read_value = drop_count;
-      16'h0009: read_value = {27'd0, fifo_level};
+      16'h0009: read_value = {22'd0, fifo_level[4], fifo_level == 5'd0, 3'd0, fifo_level};
       default: begin
         for (int s = 0; s < SOURCES; s++) begin
           if (source_hit[s]) begin

@@ -65,7 +65,7 @@ def main():
     parser.add_argument("--build", default="build", help="build folder of the flow")
     parser.add_argument("--mode", help="a second mode, whose summary is MODE_summary.txt")
     parser.add_argument("--summary", help="summary file, in place of BUILD/BLOCK/STAGE/reports/summary.txt")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     options = parser.parse_args()
 
     name = f"{options.mode}_summary.txt" if options.mode else "summary.txt"

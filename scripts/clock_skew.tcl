@@ -17,7 +17,7 @@ proc fail {message} {
 
 # Read the keys of the pending list, which names the figures still missed
 set pending_keys {}
-set pending_file [open [setting SKEW_PENDING signoff/pending]]
+set pending_file [open [setting SKEW_PENDING tb/pending]]
 foreach line [split [read $pending_file] \n] {
     if {[regexp {^\s*([^#\s]\S*)} $line -> key]} { lappend pending_keys $key }
 }

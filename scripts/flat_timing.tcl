@@ -17,7 +17,7 @@ proc fail {message} {
 # FLAT_KEY_setup_wns_ps or FLAT_KEY_hold_wns_ps, and a row whose figure is
 # met must go
 set pending_keys {}
-set pending_file [open [expr {[info exists ::env(FLAT_PENDING)] ? $::env(FLAT_PENDING) : "signoff/pending"}]]
+set pending_file [open [expr {[info exists ::env(FLAT_PENDING)] ? $::env(FLAT_PENDING) : "tb/pending"}]]
 foreach line [split [read $pending_file] \n] {
     if {[regexp {^\s*([^#\s]\S*)} $line -> key]} { lappend pending_keys $key }
 }

@@ -15,6 +15,11 @@ module lamego_tb;
   localparam int PROGRESS_EVERY = 1000;
   localparam longint TIME_MASK = (longint'(1) << 48) - 1;
 
+  // registers checked on the port alone
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_FIFO_LEVEL = 16'h0009;
+  localparam logic [31:0] ID_VALUE = 32'h4C54_0002;
+
   // record kinds
   localparam logic [7:0] KIND_HEAD = 8'h01;
   localparam logic [7:0] KIND_CYCLE = 8'h02;
@@ -256,6 +261,9 @@ module lamego_tb;
   int last_trigger = -1;
   int host_index = 0;
   int host_state = 0;
+  bit dropped_since_level = 0;
+  int level_reads [FIFO_DEPTH + 1];
+  int full_reads_after_drop = 0;
 
   // firing sample of an event, counted from cycle 0 of its epoch
   function automatic longint firing_sample(input logic [63:0] word);
@@ -293,6 +301,7 @@ module lamego_tb;
       pop_pending = 0;
       last_valid = 0;
       drops = 0;
+      dropped_since_level = 0;
     end
     if ($isunknown(event_valid) || $isunknown(event_trigger))
       fail($sformatf("event_valid %b or event_trigger %b unknown", event_valid, event_trigger));
@@ -327,9 +336,10 @@ module lamego_tb;
       if (full != entry[104])
         fail($sformatf("model %s the event but the queue holds %0d entries",
                        entry[104] ? "drops" : "keeps", count_before));
-      if (full)
+      if (full) begin
         drops = drops + 1;
-      else begin
+        dropped_since_level = 1;
+      end else begin
         queue.push_back(word);
         queue_cycle.push_back(cycle);
       end
@@ -442,6 +452,24 @@ module lamego_tb;
     end
   endtask
 
+  // FIFO_LEVEL: empty in bit 8 and full in bit 9 must agree with the level in bits 4:0
+  task automatic check_level(input logic [31:0] value);
+    int level;
+    level = int'(value[4:0]);
+    if (level > FIFO_DEPTH)
+      fail($sformatf("FIFO_LEVEL reads %h, a level over %0d", value, FIFO_DEPTH));
+    if (value[8] != (level == 0))
+      fail($sformatf("FIFO_LEVEL reads %h, empty %b at level %0d", value, value[8], level));
+    if (value[9] != (level == FIFO_DEPTH))
+      fail($sformatf("FIFO_LEVEL reads %h, full %b at level %0d", value, value[9], level));
+    if (value[31:10] != '0 || value[7:5] != '0)
+      fail($sformatf("FIFO_LEVEL reads %h, with bits set outside the level and flags", value));
+    level_reads[level] = level_reads[level] + 1;
+    if (level == FIFO_DEPTH && dropped_since_level)
+      full_reads_after_drop = full_reads_after_drop + 1;
+    dropped_since_level = 0;
+  endtask
+
   task automatic check_read(input bit after_reset);
     logic [31:0] expect_value;
     logic [31:0] mask;
@@ -452,6 +480,10 @@ module lamego_tb;
     end
     if ($isunknown(reg_rdata))
       fail($sformatf("reg_rdata unknown (%h) for a read of %h", reg_rdata, access[95:80]));
+    if (access[95:80] == REG_ID && reg_rdata !== ID_VALUE)
+      fail($sformatf("ID reads %h, not %h", reg_rdata, ID_VALUE));
+    if (access[95:80] == REG_FIFO_LEVEL)
+      check_level(reg_rdata);
     expect_value = access[159:128];
     mask = access[191:160];
     if ((access[72 + F_ALT] && !after_reset) || (access[72 + F_USE_LAST] && alt_last))
@@ -573,6 +605,18 @@ module lamego_tb;
       fail($sformatf("%0d events dropped, model %0d", drops, final_drops));
     if (events_checked > 0 && (latency_min != LATENCY || latency_max != LATENCY))
       fail($sformatf("latency from %0d to %0d cycles", latency_min, latency_max));
+
+    // The backpressure run must read the flags at both ends of the FIFO and at a drop.
+    if (test_name == "backpressure") begin
+      foreach (level_reads[level])
+        if ((level <= 1 || level >= FIFO_DEPTH - 1) && level_reads[level] == 0)
+          fail($sformatf("no FIFO_LEVEL read with %0d events stored", level));
+      if (full_reads_after_drop == 0)
+        fail("no FIFO_LEVEL read with 16 events stored after a drop");
+      $display("run %s: FIFO_LEVEL read %0d, %0d, %0d and %0d times with 0, 1, 15 and 16 events, %0d after a drop",
+               test_name, level_reads[0], level_reads[1], level_reads[FIFO_DEPTH - 1],
+               level_reads[FIFO_DEPTH], full_reads_after_drop);
+    end
     $display("run %s: %0d events made, %0d delivered and compared, %0d dropped, %0d register accesses",
              test_name, events_seen, events_checked, drops, host_index);
     $display("FIGURE cycles %0d", cycles);

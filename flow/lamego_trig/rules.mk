@@ -187,7 +187,7 @@ LG_FLAT_ENV := FLAT_KEY=lamego_trig_flat_place FLAT_TOP_NETLIST=$(LG_BUILD)/plac
 	FLAT_TILE_NETLIST=$(LG_TILE)/lane_tile.v FLAT_TILE_SPEF=$(LG_TILE)/lane_tile_ss.spef \
 	KIT_LIBS_SS="$(LG_LIBS_SS)"
 LG_FLAT_IN := $(LG_BUILD)/place/lamego_trig.v $(LG_BUILD)/check/lamego_trig_ss.spef \
-	$(LG_TILE)/lane_tile.v $(LG_TILE)/lane_tile_ss.spef $(LG_SDC) scripts/flat_timing.tcl signoff/pending
+	$(LG_TILE)/lane_tile.v $(LG_TILE)/lane_tile_ss.spef $(LG_SDC) scripts/flat_timing.tcl tb/pending
 
 $(LG_FLAT).sum: $(LG_BUILD)/check/passed $(LG_TILE_LIB_SS) FORCE
 	$(call checksum,$(LG_FLAT_IN),$(LG_FLAT_ENV) $(TOOL_VERSIONS))
@@ -287,7 +287,7 @@ LG_TREE_FLAT_ENV := FLAT_KEY=lamego_trig_flat_eco FLAT_TOP_NETLIST=$(LG_ROUTED).
 	KIT_LIBS_SS="$(LG_LIBS_SS)" KIT_LIBS_FF="$(LG_LIBS_FF)" FLAT_PROPAGATED=1
 LG_TREE_FLAT_IN := $(LG_ROUTED).v $(LG_ROUTED).spef \
 	$(LG_ROUTED).spef $(LG_TILE_TREE)/lane_tile.v $(LG_TILE_TREE)/lane_tile_ss.spef \
-	$(LG_TILE_TREE)/lane_tile_ff.spef $(LG_SDC) scripts/flat_timing.tcl signoff/pending
+	$(LG_TILE_TREE)/lane_tile_ff.spef $(LG_SDC) scripts/flat_timing.tcl tb/pending
 
 lamego_trig-route-flat: $(LG_TREE_FLAT)/passed
 
@@ -310,7 +310,7 @@ skew_env = FLAT_TOP_NETLIST=$(LG_ROUTED).v FLAT_TOP_SPEF=$(LG_ROUTED).spef \
 	SKEW_LIBS="$(LG_LIBS_$(2))" SKEW_CORNER=$(1) SKEW_SDC=$(LG_SDC)
 LG_SKEW_IN := $(LG_ROUTED).v $(LG_ROUTED).spef $(LG_ROUTED).spef \
 	$(LG_TILE_TREE)/lane_tile.v $(LG_TILE_TREE)/lane_tile_ss.spef $(LG_TILE_TREE)/lane_tile_ff.spef \
-	$(LG_SDC) scripts/clock_skew.tcl signoff/pending
+	$(LG_SDC) scripts/clock_skew.tcl tb/pending
 
 lamego_trig-skew: $(LG_SKEW)/passed
 

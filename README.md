@@ -9,11 +9,21 @@ channel.
 
 ![The routed top level of release 1.1: sixteen lane tiles from lane 0 (left) to lane 15 under the M7 straps, the clock trunk and sample pins along the bottom, the control region at the right end](runs/img/lamego_trig_route.png)
 
+**Main is on the way to release 1.2.** Its sources carry register revision 2 in the RTL, model, testbench and vectors,
+the function that release 1.1 hands off, and both levels are rebuilt from them. The locked testbench and the limits of
+the 1.5 GHz speed grade (`signoff/lane_tile_1500.limits.toml`, `signoff/lamego_trig_1500.limits.toml`) stand beside
+those of the 1.40625 GHz grade, and the pending list is `tb/pending`. Release 1.1 below is history until 1.2 is
+released.
+
+Release 1.1 is rebuilt from its commit fe0850c beside the lock of that release, which held only the two 1.40625 GHz
+limits files. Beside today's lock its lock check fails, because that commit carries the testbench of register revision
+1 and `signoff/pending`, and its sign-off run stops there.
+
 **Release 1.1 is signed off.** Release 1.1 is commit fe0850c. It adds spare cells to both levels (the base layout, with
 the function of release 1.0) and makes register revision 2 on the base top by a metal-only ECO (the ECO layout, which is
 the one handed off). The release run, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of fe0850c with an empty
 build folder and the locked limits beside it, gives SIGNOFF PASS at the tile (28 checks), the base top
-(30) and the ECO top (31), lock included. No item is pending (`signoff/pending`). The sample-to-event
+(30) and the ECO top (31), lock included. No item was pending (`signoff/pending` at that commit). The sample-to-event
 latency is 29 cycles on every event, unchanged since the RTL freeze. The release notes are in `doc/release.rst`.
 
 The table gives each target against the release run (record 18, `runs/18_release.rst`, excerpts in `runs/signoff/`).
@@ -58,7 +68,7 @@ Release 1.1 is commit fe0850c. Compared with release 1.0 it has:
 The frozen RTL in `rtl/` is that of release 1.0. Make proves the base netlist equal to it and the ECO netlist equal to
 the patched RTL.
 
-Open items: none. `signoff/pending` lists no row.
+Open items of release 1.1: none. Its `signoff/pending` listed no row.
 
 Known weaknesses, each listed with what was run:
 
@@ -95,13 +105,12 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, testbench, coverage and mutants) at both levels and on
-the patched copy of register revision 2, the flow at full size at both levels through detailed routing, the ECO and
-GDS, the routed layout check of each level with its failing inputs, the early sign-off run on each placed level, the
-project's own checks with their failing inputs, and the equivalence of each level's last netlist with the RTL. It then
-makes the metal-only ECO of register revision 2 and runs its routed check, its proofs with their bad inputs, the spare
-cell checks of both levels and every testbench run on the patched copy. It took 33 minutes on 15 cores at commit
-389cecd, beside two sign-off runs.
+It runs the sign-off command's function checks (lock, design, testbench, coverage and mutants) at both levels, the
+flow at full size at both levels through detailed routing, the ECO and GDS, the routed layout check of each level with
+its failing inputs, the early sign-off run on each placed level, the project's own checks with their failing inputs,
+the equivalence of each level's last netlist with the RTL, the spare cell checks of both levels, and the metal-only ECO
+checkers on their bad inputs. The metal-only ECO of register revision 2 no longer runs on main, since the sources carry
+it; `eco/README.rst` says which of its targets still run and why the others do not.
 Single steps:
 
 | Command | What it does |
@@ -109,13 +118,12 @@ Single steps:
 | `make lane_tile` | tile: synthesis, floorplan, placement, clock tree, routing, ECO, GDS, checks and pictures under `build/lane_tile/` |
 | `make lamego_trig` | top: tile views, synthesis, floorplan, placement, clock tree, routing, ECO, GDS, checks, pictures, flat timing and the insertion and skew check under `build/lamego_trig/` |
 | `make lane_tile-route-check lamego_trig-route-check` | the routed layout check of each level and its stage slack |
-| `make rev2` | register revision 2: the patched copy, its synthesis, the metal-only ECO on the base top, its GDS and picture under `build/rev2/` |
-| `make equiv-rev2 eco-instances eco-gds-layers` | the ECO's proofs: its netlist against the patched RTL, every cell against the base, the GDS layer by layer (each with a `-bad` target) |
+| `make eco-instances-bad eco-gds-layers-bad` | the metal-only ECO's component and GDS layer checks failing on their bad inputs (`eco/README.rst`) |
 | `make spares-lane_tile spares-lamego_trig` | the largest distance from a register to a spare of each kind, at each level |
-| `make signoff` | rebuilds both levels and the ECO, runs the project's checks and the sign-off command in full on the tile, then on the base top and the ECO top side by side (`SIGNOFF_FLAGS=--release` for the release bars; 92 minutes for release 1.1 on 15 cores with the Makefile's default of four sign-off jobs for each run, `SIGNOFF_JOBS`; not in CI) |
+| `make signoff` | rebuilds both levels, runs the project's checks and the sign-off command in full on the tile, then on the top (`SIGNOFF_FLAGS=--release` for the release bars; four sign-off jobs for each run by default, `SIGNOFF_JOBS`; not in CI) |
 | `make checks` | four-state reset check, scan shift through every chain, SLVT share, hold buffer area, stage slack |
 | `make handoff` | the hand-off views of both levels (below) |
-| `make power` | power of the routed row of the ECO layout under the workload with sequencing held off and on (about 15 minutes) |
+| `make power` | power of the routed row under the workload with sequencing held off and on (about 15 minutes) |
 | `make images` | pictures of the tile's edge and of the spare cells of both levels |
 | `sh tb/run_bench.sh` | every testbench run in Verilator, with the clock gating checks and the timestamp run |
 | `signoff run signoff/lane_tile.toml` | sign-off of a level (`--only GROUPS` while working) |
@@ -131,7 +139,7 @@ needs with
     make handoff
 
 It reads the database of each level's last layout stage: the tile's setup and hold ECO after routing
-(`build/lane_tile/eco/`) and the top's metal-only ECO of register revision 2 (`build/rev2/eco/`), named by
+(`build/lane_tile/eco/`) and the top's (`build/lamego_trig/eco/`), named by
 `HANDOFF_TILE_STAGE` and `HANDOFF_TOP_DIR` in `handoff.mk`. It writes one folder for each level under `build/handoff/`. It takes about 2 minutes on built layouts, and builds the layouts first where
 they are missing or out of date. CI needs none of these files, and none is committed.
 
@@ -167,7 +175,7 @@ integration* tells the chip integrator how to place, clock and connect the four 
 | `constraints/` | constraints by level and mode |
 | `flow/` | Tcl flow library and the scripts of each level |
 | `scripts/`, `checks.mk`, `handoff.mk`, `power.mk` | the project's own checks, pictures, hand-off and power runs |
-| `eco/` | register revision 2: its RTL and testbench patch, its gate-level patch, the metal-only ECO stage and its make files |
+| `eco/` | the metal-only ECO procedure of register revision 2, kept for the next ECO: its patches, ECO stage, proofs and make files (`eco/README.rst`) |
 | `signoff/`, `design.json`, `designs/` | sign-off configuration and the specification's locked limits |
 | `runs/` | run table, run records, pictures and sign-off excerpts |
 | `tools/` | everything that names the installed tools |
