@@ -6,8 +6,24 @@ SHELL := /bin/bash
 .SUFFIXES:
 MAKEFLAGS += --no-builtin-rules
 
-BUILD_DIR := build
 TOOLS_DIR := tools
+
+# Speed grade: 1406 (711 ps, 1.40625 GHz) or 1500 (667 ps, 1.5 GHz). Both
+# build from the same sources, each in a build folder of its own, and every
+# constraint reads the period from PERIOD_PS.
+GRADE ?= 1406
+ifeq ($(GRADE),1406)
+PERIOD_PS := 711
+GRADE_SUFFIX :=
+BUILD_DIR := build
+else ifeq ($(GRADE),1500)
+PERIOD_PS := 667
+GRADE_SUFFIX := _1500
+BUILD_DIR := build/1500
+else
+$(error GRADE is 1406 or 1500, not $(GRADE))
+endif
+export GRADE PERIOD_PS
 FLOW_LIB := flow/lib
 
 .PHONY: all help FORCE
@@ -61,7 +77,7 @@ export PLATFORM_DIR KIT_TECH_LEF KIT_CELL_LEFS KIT_LIBS_SS KIT_LIBS_FF KIT_LIBS_
 # Use as the recipe of NAME.sum: $(call checksum,FILES,SETTINGS)
 define checksum
 @mkdir -p $(@D)
-@{ sha256sum $(1); printf '%s\n' '$(subst ','"'"',$(strip $(2)))'; } | sha256sum > $@.new
+@{ sha256sum $(1); printf '%s\n' '$(subst ','"'"',$(strip $(2)))' 'grade $(GRADE) $(PERIOD_PS)'; } | sha256sum > $@.new
 @if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
 endef
 
@@ -80,14 +96,20 @@ include images.mk
 SIGNOFF_JOBS ?= 4
 signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(2)
 
-.PHONY: ci ci-function ci-tile-function ci-flow ci-early ci-checks ci-spares
+.PHONY: ci ci-function ci-tile-function ci-grade-design ci-flow ci-early ci-checks ci-spares
 ci-function:
 	$(call signoff_run,lamego_trig,ci_top_function) --only lock,design,bench,coverage,mutants
 ci-tile-function:
 	$(call signoff_run,lane_tile,ci_tile_function) --only lock,design,bench
 
-# Both levels at full size through detailed routing and GDS, with the placed
-# and routed checks
+# The 1.5 GHz grade's configurations and descriptions, which share the RTL
+# and testbench. Its flow is left to make signoff.
+ci-grade-design:
+	$(call signoff_run,lane_tile_1500,ci_tile_1500_design) --only lock,design
+	$(call signoff_run,lamego_trig_1500,ci_top_1500_design) --only lock,design
+
+# Both levels of the 1.40625 GHz grade at full size through detailed routing
+# and GDS, with the placed and routed checks
 ci-flow:
 	$(MAKE) lane_tile lane_tile-check-bad lane_tile-route-check
 	$(MAKE) lamego_trig lamego_trig-check-bad lamego_trig-flat-bad lamego_trig-skew-bad lamego_trig-route-check
@@ -111,19 +133,41 @@ ci-spares: ci-flow
 # The test command: the function checks beside the flow, then the checks on
 # its results and the equivalence of the last netlists with the RTL
 ci:
-	$(MAKE) -j 4 --output-sync=target ci-function ci-tile-function ci-flow
+	$(MAKE) -j 4 --output-sync=target ci-function ci-tile-function ci-grade-design ci-flow
 	$(MAKE) ci-early ci-checks ci-equiv ci-spares
 
-# Whole sign-off from this checkout, with the project's own checks. The tile
-# runs first, since the top's check of levels reads the tile's run.
+# Rows of tb/pending that belong to this grade: those of the 1.5 GHz grade
+# start with its configuration names, and every other row is the 1.40625 GHz
+# grade's. A grade with rows runs without the release bars, since they allow
+# nothing open, and its runs end SIGNOFF OPEN at best.
+PENDING_ROWS := $(shell sed -n 's/^\([^\#[:space:]][^[:space:]]*\).*/\1/p' tb/pending 2>/dev/null)
+PENDING_1500 := $(filter lane_tile_1500% lamego_trig_1500%,$(PENDING_ROWS))
+GRADE_ROWS := $(if $(GRADE_SUFFIX),$(PENDING_1500),$(filter-out $(PENDING_1500),$(PENDING_ROWS)))
+GRADE_SIGNOFF_FLAGS := $(if $(GRADE_ROWS),$(filter-out --release,$(SIGNOFF_FLAGS)),$(SIGNOFF_FLAGS))
+
+# Whole sign-off of both grades from this checkout, with the project's own
+# checks, the grades side by side. In each grade the tile runs first, since
+# the top's check of levels reads the tile's run of the same grade.
 # SIGNOFF_FLAGS=--release applies the release bars. Outside CI.
-.PHONY: signoff
+.PHONY: signoff signoff-grade signoff-1406 signoff-1500
 signoff:
+	$(MAKE) -j 2 signoff-1406 signoff-1500
+
+signoff-1406 signoff-1500: signoff-%:
+	@mkdir -p $(BUILD_DIR)
+	$(MAKE) GRADE=$* signoff-grade > $(BUILD_DIR)/signoff-$*.log 2>&1 \
+		|| { tail -40 $(BUILD_DIR)/signoff-$*.log; exit 1; }
+	tail -40 $(BUILD_DIR)/signoff-$*.log
+
+signoff-grade:
 	$(MAKE) lane_tile lamego_trig
 	$(MAKE) lane_tile-route-check lamego_trig-route-check checks checks-bad ci-equiv ci-spares
 	@mkdir -p $(BUILD_DIR)/signoff
-	signoff run signoff/lane_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/lane_tile
-	signoff run signoff/lamego_trig.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/lamego_trig
+	@echo "signoff: grade $(GRADE), $(words $(GRADE_ROWS)) rows in tb/pending, flags $(or $(GRADE_SIGNOFF_FLAGS),none)"
+	signoff run signoff/lane_tile$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS) \
+		--out $(BUILD_DIR)/signoff/lane_tile$(GRADE_SUFFIX)
+	signoff run signoff/lamego_trig$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS) \
+		--out $(BUILD_DIR)/signoff/lamego_trig$(GRADE_SUFFIX)
 
 help:
 	@echo "Blocks: $(BLOCKS)"

@@ -163,7 +163,7 @@ checks-slack:
 	@( status=0; \
 	for stage in $(CHECK_SLACK_STAGES); do \
 		set -- $${stage//\// }; \
-		scripts/check_slack.py $$1 $$2 $${3:+--mode $$3} --build $(BUILD_DIR) || status=1; \
+		scripts/check_slack.py $$1 $$2 $${3:+--mode $$3} --build $(BUILD_DIR) --name $$1$(GRADE_SUFFIX) || status=1; \
 	done; exit $$status ) 2>&1 | tee $(CHECKS_DIR)/slack.log
 
 # Fail on a summary with negative setup slack that the pending list lacks,
@@ -204,8 +204,8 @@ define route_check
 	$(2) $(OPENROAD) $(ROUTE_CHECK) > $(ROUTE_CHECK_DIR)/$(1)/check.log 2>&1 || status=1; \
 	grep '^route_check:' $(ROUTE_CHECK_DIR)/$(1)/check.log || status=1; \
 	grep -q '^route_check: passed$$' $(ROUTE_CHECK_DIR)/$(1)/check.log || status=1; \
-	scripts/check_slack.py $(1) eco --build $(BUILD_DIR) || status=1; \
-	scripts/check_slack.py $(1) eco --mode shift --build $(BUILD_DIR) || status=1; \
+	scripts/check_slack.py $(1) eco --build $(BUILD_DIR) --name $(1)$(GRADE_SUFFIX) || status=1; \
+	scripts/check_slack.py $(1) eco --mode shift --build $(BUILD_DIR) --name $(1)$(GRADE_SUFFIX) || status=1; \
 	exit $$status
 endef
 

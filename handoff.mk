@@ -135,7 +135,7 @@ $(TOP_VIEW).gds: $(TOP_VIEW).def $(TILE_VIEW).lef $(TILE_VIEW).gds scripts/strea
 # Flat timing of the row at SS and FF, every tile read as its netlist with
 # its extracted wires. A negative slack stops the hand-off unless the pending
 # list names it under the final stage.
-TOP_FLAT_ENV := FLAT_KEY=lamego_trig_flat_$(HANDOFF_TOP_STAGE) FLAT_DIR=$(TOP_FLAT) FLAT_SDC=$(LG_SDC) FLAT_PROPAGATED=1 \
+TOP_FLAT_ENV := FLAT_KEY=lamego_trig$(GRADE_SUFFIX)_flat_$(HANDOFF_TOP_STAGE) FLAT_DIR=$(TOP_FLAT) FLAT_SDC=$(LG_SDC) FLAT_PROPAGATED=1 \
 	FLAT_TOP_NETLIST=$(TOP_VIEW).v FLAT_TOP_SPEF=$(TOP_VIEW).spef FLAT_TOP_SPEF_FF=$(TOP_VIEW).spef \
 	FLAT_TILE_NETLIST=$(TILE_VIEW).v FLAT_TILE_SPEF=$(TILE_VIEW).spef FLAT_TILE_SPEF_FF=$(TILE_VIEW).spef \
 	KIT_LIBS_SS="$(LG_LIBS_SS)" KIT_LIBS_FF="$(LG_LIBS_FF)"

@@ -66,11 +66,12 @@ def main():
     parser.add_argument("--mode", help="a second mode, whose summary is MODE_summary.txt")
     parser.add_argument("--summary", help="summary file, in place of BUILD/BLOCK/STAGE/reports/summary.txt")
     parser.add_argument("--pending", default="tb/pending")
+    parser.add_argument("--name", help="name of the figures in the pending list, in place of BLOCK (BLOCK_1500 for the 1.5 GHz grade)")
     options = parser.parse_args()
 
     name = f"{options.mode}_summary.txt" if options.mode else "summary.txt"
     summary = options.summary or os.path.join(options.build, options.block, options.stage, "reports", name)
-    figure = "_".join(filter(None, (options.block, options.stage, options.mode)))
+    figure = "_".join(filter(None, (options.name or options.block, options.stage, options.mode)))
     title = " ".join(filter(None, (options.block, options.stage, options.mode)))
     if not os.path.isfile(summary):
         say(f"FAIL no summary {summary}")

@@ -159,14 +159,14 @@ foreach clock {clk reg_clk} {
     puts [format "skew: %s, %d port registers, mean %.1f ps, furthest %.1f ps from it at %s (plan %.0f ps)" \
         $clock [llength $pins] $mean $offset $furthest $max_port_offset]
     if {$offset > $max_port_offset} {
-        miss lamego_trig_port_register_offset_${corner}_ps \
+        miss [setting SKEW_KEY lamego_trig]_port_register_offset_${corner}_ps \
             [format "port register %s of %s is %.1f ps from the mean" $furthest $clock $offset]
     }
 }
 
 # A pending row of this check whose figure is met must go
 foreach key $pending_keys {
-    if {[string match lamego_trig_port_register_offset_${corner}_ps $key] && $key ni $missed} {
+    if {[string match [setting SKEW_KEY lamego_trig]_port_register_offset_${corner}_ps $key] && $key ni $missed} {
         fail "$key is in the pending list, but the figure is met"
     }
 }

@@ -189,6 +189,56 @@ dict for {leg options} $legs {
 }
 close $legs_report
 
+# Sort the worst setup path of every endpoint into the design's path classes
+# and report each class's worst slack, with FLAT_CLASSES set
+proc path_class {from to} {
+    set tile_name {^tile\[(\d+)\]\.u_tile/gen_source\[\d+\]\.(\w+)}
+    set from_tile [regexp $tile_name $from -> from_lane from_unit]
+    set to_tile [regexp $tile_name $to -> to_lane to_unit]
+    if {$from eq "event_ready"} { return event_ready }
+    if {[string match sample_data* $from]} { return sample_port }
+    if {[string match event_* $to]} { return event_port }
+    if {[string match reg_* $from] || [string match reg_* $to]} { return register_port }
+    if {$from_tile && $to_tile} {
+        if {$from_lane != $to_lane} {
+            if {[string match *.results.* $to] || $to_unit eq "output_select"} { return results_across_tiles }
+            if {$from_lane > $to_lane || [string match *.wrap.* $to]} { return wrap_legs }
+            return lateral_across_tiles
+        }
+        if {$to_unit eq "recursion"} { return recursion_loop }
+        if {$to_unit eq "interpolator"} { return interpolator }
+        if {[regexp {^stage\d+$} $to_unit] || $to_unit eq "gain_stage"} { return lateral_within_tile }
+        return tile_other
+    }
+    if {$from_tile} { return tile_to_control }
+    if {$to_tile} { return control_to_tile }
+    if {[string match u_control.u_fifo* $to]} { return control_fifo }
+    return control
+}
+
+if {[info exists ::env(FLAT_CLASSES)] && $::env(FLAT_CLASSES) ne ""} {
+    set classes [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count $::env(FLAT_CLASSES) -endpoint_path_count 1] {
+        set from [get_full_name [get_property $path startpoint]]
+        set to [get_full_name [get_property $path endpoint]]
+        set class [path_class $from $to]
+        dict lappend classes $class [list [get_property $path slack] $from $to]
+    }
+    set classes_report [open $out/classes.rpt w]
+    dict for {class paths} $classes {
+        set paths [lsort -real -index 0 $paths]
+        lassign [lindex $paths 0] slack from to
+        set line [format "flat: class %s worst slack %.1f ps over %d endpoints, from %s to %s" \
+            $class $slack [llength $paths] $from $to]
+        puts $line
+        puts $classes_report $line
+        foreach entry [lrange $paths 0 9] {
+            puts $classes_report [format "    %.1f %s -> %s" {*}$entry]
+        }
+    }
+    close $classes_report
+}
+
 # Report hold at the fast corner overall, across tile boundaries and on
 # the named legs, where the fast corner is read
 if {"ff" in $corners} {

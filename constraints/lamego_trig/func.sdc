@@ -1,8 +1,11 @@
 # Lamego-TRIG top level, functional mode
 # Times in ps, capacitance in fF.
 
-# Main clock, 1.40625 GHz
-create_clock -name clk -period 711 [get_ports clk]
+# Main clock of the speed grade: 711 ps (1.40625 GHz), or PERIOD_PS (667 ps
+# for the 1.5 GHz grade)
+set period 711
+if {[info exists ::env(PERIOD_PS)]} { set period $::env(PERIOD_PS) }
+create_clock -name clk -period $period [get_ports clk]
 
 # Register port clock, 200 MHz, asynchronous to the main clock
 create_clock -name reg_clk -period 5000 [get_ports reg_clk]
@@ -132,7 +135,7 @@ proc crossing_cells {pattern} {
 # settle, and a held word is settled at least a period before the
 # synchronized request or acknowledge lets the other side sample it. Hold
 # cannot apply between asynchronous clocks and is taken off the same paths.
-set crossing_bound 711
+set crossing_bound $period
 
 # Request and the register clock's reset state into the main clock synchronizer
 set port_sync [crossing_cells {*u_port_sync.first*}]

@@ -1,8 +1,10 @@
 # Lane tile, functional mode
 # Times in ps, capacitance in fF.
 
-# Main clock
+# Main clock of the speed grade: 711 ps (1.40625 GHz), or PERIOD_PS (667 ps
+# for the 1.5 GHz grade)
 set period 711
+if {[info exists ::env(PERIOD_PS)]} { set period $::env(PERIOD_PS) }
 set setup_uncertainty 21
 set hold_uncertainty 8
 create_clock -name clk -period $period [get_ports clk]
@@ -56,9 +58,24 @@ set outside [at_mean_arrival clk]
 #   launch  = 22 late clock + 67 clock to output + 69 to the pin = 158 ps
 #   capture = 114 from the pin + 16 setup = 130 ps
 #   158 + 7 x 55 + 130 + 17 = 690 ps = period - setup uncertainty.
-set feedthrough 55
-set launch 158
-set capture 130
+# At 667 ps the leg has 629 ps. A feedthrough keeps its measured 51 ps, and
+# launch and capture give up 8 ps each:
+#   150 + 7 x 51 + 122 + 17 = 646 ps = period - setup uncertainty.
+switch -- $period {
+    711 {
+        set feedthrough 55
+        set launch 158
+        set capture 130
+    }
+    667 {
+        set feedthrough 51
+        set launch 150
+        set capture 122
+    }
+    default {
+        error "no lateral budget for a period of $period ps"
+    }
+}
 set available [expr {$period - $setup_uncertainty}]
 
 # Hold of one leg at FF takes the top's share at the fast corner: 5 ps

@@ -183,7 +183,7 @@ $(LG_BUILD)/lamego_trig.png: $(LG_BUILD)/place/lamego_trig.def scripts/top_pictu
 	@grep '^image:' $(LG_BUILD)/image.log
 
 # Flat timing across the hierarchy on the placed netlists
-LG_FLAT_ENV := FLAT_KEY=lamego_trig_flat_place FLAT_TOP_NETLIST=$(LG_BUILD)/place/lamego_trig.v FLAT_TOP_SPEF=$(LG_BUILD)/check/lamego_trig_ss.spef \
+LG_FLAT_ENV := FLAT_KEY=lamego_trig$(GRADE_SUFFIX)_flat_place FLAT_TOP_NETLIST=$(LG_BUILD)/place/lamego_trig.v FLAT_TOP_SPEF=$(LG_BUILD)/check/lamego_trig_ss.spef \
 	FLAT_TILE_NETLIST=$(LG_TILE)/lane_tile.v FLAT_TILE_SPEF=$(LG_TILE)/lane_tile_ss.spef \
 	KIT_LIBS_SS="$(LG_LIBS_SS)"
 LG_FLAT_IN := $(LG_BUILD)/place/lamego_trig.v $(LG_BUILD)/check/lamego_trig_ss.spef \
@@ -281,7 +281,7 @@ $(LG_BUILD)/eco/lamego_trig.def $(LG_BUILD)/eco/lamego_trig.v $(LG_BUILD)/eco/la
 # copy, with hold at the fast corner too
 LG_ROUTED := $(LG_BUILD)/eco/lamego_trig
 LG_TREE_FLAT := $(BUILD_DIR)/flat_route
-LG_TREE_FLAT_ENV := FLAT_KEY=lamego_trig_flat_eco FLAT_TOP_NETLIST=$(LG_ROUTED).v FLAT_TOP_SPEF=$(LG_ROUTED).spef \
+LG_TREE_FLAT_ENV := FLAT_KEY=lamego_trig$(GRADE_SUFFIX)_flat_eco FLAT_TOP_NETLIST=$(LG_ROUTED).v FLAT_TOP_SPEF=$(LG_ROUTED).spef \
 	FLAT_TILE_NETLIST=$(LG_TILE_TREE)/lane_tile.v FLAT_TILE_SPEF=$(LG_TILE_TREE)/lane_tile_ss.spef \
 	FLAT_TOP_SPEF_FF=$(LG_ROUTED).spef FLAT_TILE_SPEF_FF=$(LG_TILE_TREE)/lane_tile_ff.spef \
 	KIT_LIBS_SS="$(LG_LIBS_SS)" KIT_LIBS_FF="$(LG_LIBS_FF)" FLAT_PROPAGATED=1
@@ -307,7 +307,7 @@ $(LG_TREE_FLAT)/passed: $(LG_TREE_FLAT).sum
 LG_SKEW := $(BUILD_DIR)/skew
 skew_env = FLAT_TOP_NETLIST=$(LG_ROUTED).v FLAT_TOP_SPEF=$(LG_ROUTED).spef \
 	FLAT_TILE_NETLIST=$(LG_TILE_TREE)/lane_tile.v FLAT_TILE_SPEF=$(LG_TILE_TREE)/lane_tile_$(1).spef \
-	SKEW_LIBS="$(LG_LIBS_$(2))" SKEW_CORNER=$(1) SKEW_SDC=$(LG_SDC)
+	SKEW_LIBS="$(LG_LIBS_$(2))" SKEW_CORNER=$(1) SKEW_SDC=$(LG_SDC) SKEW_KEY=lamego_trig$(GRADE_SUFFIX)
 LG_SKEW_IN := $(LG_ROUTED).v $(LG_ROUTED).spef $(LG_ROUTED).spef \
 	$(LG_TILE_TREE)/lane_tile.v $(LG_TILE_TREE)/lane_tile_ss.spef $(LG_TILE_TREE)/lane_tile_ff.spef \
 	$(LG_SDC) scripts/clock_skew.tcl tb/pending
