@@ -192,7 +192,7 @@ close $legs_report
 # Sort the worst setup path of every endpoint into the design's path classes
 # and report each class's worst slack, with FLAT_CLASSES set
 proc path_class {from to} {
-    set tile_name {^tile\[(\d+)\]\.u_tile/gen_source\[\d+\]\.(\w+)}
+    set tile_name {^tile\[(\d+)\]\.u_tile/(?:gen_source\[\d+\]\.)?(\w+)}
     set from_tile [regexp $tile_name $from -> from_lane from_unit]
     set to_tile [regexp $tile_name $to -> to_lane to_unit]
     if {$from eq "event_ready"} { return event_ready }
