@@ -234,7 +234,7 @@ $(LG_BUILD)/clock/lamego_trig.v $(LG_BUILD)/clock/lamego_trig_ss.spef $(LG_BUILD
 
 # Global and detailed routing on M2 to M7, fill and extracted timing
 LG_ROUTE_IN := $(LG_BUILD)/clock/lamego_trig.def $(LG_TREE_LIB_SS) $(LG_TREE_LIB_FF) $(LG_TREE_LEF) \
-	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/route.tcl \
+	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/route.tcl \
 	$(LG_FLOW)/setup.tcl $(TOOLS_DIR)/pnr_hooks.tcl
 
 lamego_trig-route: $(LG_BUILD)/route/lamego_trig.odb
@@ -258,7 +258,7 @@ LG_SHIFT_SDC := constraints/lamego_trig/shift.sdc
 LG_ECO_ENV := $(LG_CLOCK_ENV) SHIFT_SDC=$(LG_SHIFT_SDC)
 LG_ECO_IN := $(LG_BUILD)/route/lamego_trig.def $(LG_BUILD)/route/lamego_trig.spef $(LG_SHIFT_SDC) \
 	$(LG_TREE_LIB_SS) $(LG_TREE_LIB_FF) $(LG_TREE_LEF) \
-	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/eco.tcl \
+	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/eco.tcl \
 	$(LG_FLOW)/setup.tcl $(TOOLS_DIR)/pnr_hooks.tcl
 
 lamego_trig-eco: $(LG_BUILD)/eco/lamego_trig.odb

@@ -89,7 +89,7 @@ $(LT_BUILD)/clock/lane_tile.odb: $(LT_BUILD)/clock.sum
 
 # Global and detailed routing, fill and extracted timing
 LT_ROUTE_IN := $(LT_BUILD)/clock/lane_tile.def $(LT_BUILD)/synth/lane_tile.sdc $(TOOLS_DIR)/pnr_hooks.tcl \
-	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/route.tcl \
+	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/route.tcl \
 	$(LT_FLOW)/setup.tcl
 
 $(LT_BUILD)/route.sum: $(LT_BUILD)/clock/lane_tile.odb FORCE
@@ -107,7 +107,7 @@ LT_SHIFT_SDC := constraints/lane_tile/shift.sdc
 LT_ECO_ENV := $(LT_PNR_ENV) SHIFT_SDC=$(LT_SHIFT_SDC)
 LT_ECO_IN := $(LT_BUILD)/route/lane_tile.def $(LT_BUILD)/route/lane_tile.spef $(LT_BUILD)/synth/lane_tile.sdc \
 	$(LT_SHIFT_SDC) $(TOOLS_DIR)/pnr_hooks.tcl \
-	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/eco.tcl \
+	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/eco.tcl \
 	$(LT_FLOW)/setup.tcl
 
 $(LT_BUILD)/eco.sum: $(LT_BUILD)/route/lane_tile.odb FORCE

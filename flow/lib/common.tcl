@@ -93,6 +93,18 @@ proc read_wire_rc {} {
     source [file join [setting PLATFORM_DIR] setRC.tcl]
 }
 
+# Extract the wires of the stage's saved DEF in OpenROAD, as sign-off does.
+# The router's own extraction spreads the coupling of a long wire along it,
+# where sign-off's lumps it at the ends of few segments, so the router read
+# less delay on the top's long clock wires and missed hold that sign-off saw.
+proc extract_wires {spef} {
+    set ::env(EXTRACT_DEF) [file join $::stage_dir $::block.def]
+    set ::env(EXTRACT_SPEF) $spef
+    file delete -force $spef
+    exec openroad -no_splash -threads 4 -exit [file join $::flow_lib extract.tcl] >@ stdout 2>@ stderr
+    if {![file exists $spef]} { error "flow: extraction wrote no $spef" }
+}
+
 # Save the database, DEF, netlist and constraints of this stage
 proc save_stage {} {
     check_spares

@@ -324,12 +324,11 @@ global_connect
 check_placement -verbose -report_file_name $report_dir/placement.rpt
 check_clock_tree "after routing"
 
-# Save before extraction, which drops the router's patches from the wires
+# Save the database and the DEF that the extraction reads
 save_stage
 
 # Time the extracted wires
-extract_parasitics -ext_model_file [file join [setting PLATFORM_DIR] rcx_patterns.rules]
-write_spef $stage_dir/$block.spef
+extract_wires $stage_dir/$block.spef
 read_wires $stage_dir/$block.spef
 read_modes
 puts "eco: after routing, [slack_line]"

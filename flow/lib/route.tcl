@@ -20,16 +20,14 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose -report_file_name $report_dir/placement.rpt
 
-# Save the routed database before extraction, which drops the router's
-# patches from the wires
+# Save the routed database and the DEF that the extraction reads
 save_stage
 
 # Time on the extracted wires. Load them through a SPEF for each corner, since
 # timing does not see them until then, and read the constraints again, so that
 # the port budgets count from the mean clock arrival on those wires as they do
 # at sign-off.
-extract_parasitics -ext_model_file [file join [setting PLATFORM_DIR] rcx_patterns.rules]
-write_spef $stage_dir/$block.spef
+extract_wires $stage_dir/$block.spef
 foreach corner {ss ff} {
     read_spef -corner $corner $stage_dir/$block.spef
 }
