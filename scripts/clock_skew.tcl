@@ -90,7 +90,17 @@ foreach clock {clk reg_clk} {
         if {$latest eq "" || $arrival > [late $latest]} { set latest $pin }
         if {$earliest eq "" || $arrival < [late $earliest]} { set earliest $pin }
     }
+    flush $report
     set inside [llength [lmap pin $pins { expr {[string match tile* [get_full_name $pin]] ? $pin : [continue]} }]]
+    # Report the mean arrival of the row's registers and of the top's own,
+    # from which flat timing and the top's own timing count the port budgets
+    set own [lmap line [split [read [set channel [open $out/arrivals.txt r]]] \n] {
+        expr {[lindex $line 0] eq $clock && ![string match tile* [lindex $line 2]] ? [lindex $line 1] : [continue]} }]
+    close $channel
+    if {[llength $arrivals] && [llength $own]} {
+        puts [format "skew: %s, mean arrival %.1f ps over the row's registers, %.1f ps over the top's own" $clock \
+            [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]]
+    }
     puts [format "skew: %s, %d registers (%d in tiles), insertion %.1f ps at %s" \
         $clock [llength $pins] $inside [late $latest] [get_full_name $latest]]
     puts [format "skew: %s, skew %.1f ps, earliest %.1f ps at %s" \

@@ -73,7 +73,7 @@ set eco_pad_cells {HB1xp67_ASAP7_75t_L 40 BUFx2_ASAP7_75t_L 20}
 # 1.5 GHz grade. At 667 ps the port paths lost 7 ps from placement to the
 # built tree and ended the ECO at -0.1 ps with the margins above, so the tree
 # stage repairs with more room and swaps more of the near paths to SLVT.
-if {[setting GRADE 1406] eq "1500"} {
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "1500"} {
     set clock_setup_margin 12
     set vt_swap_margin 16
 }
