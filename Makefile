@@ -111,7 +111,7 @@ ci-grade-design:
 # Both levels of the 1.40625 GHz grade at full size through detailed routing
 # and GDS, with the placed and routed checks
 ci-flow:
-	$(MAKE) lane_tile lane_tile-check-bad lane_tile-route-check
+	$(MAKE) lane_tile lane_tile-check-bad lane_tile-spares-bad lane_tile-route-check
 	$(MAKE) lamego_trig lamego_trig-check-bad lamego_trig-flat-bad lamego_trig-skew-bad lamego_trig-route-check
 
 # Constraints and taps of each placed level

@@ -30,7 +30,7 @@ LT_SYNTH_ENV := \
 LT_PNR_ENV := BLOCK=lane_tile BLOCK_DIR=$(LT_FLOW) BUILD=$(LT_BUILD)
 
 .PHONY: lane_tile lane_tile-gds lane_tile-synth lane_tile-floorplan lane_tile-place lane_tile-clock lane_tile-route lane_tile-eco \
-	lane_tile-eco-bad lane_tile-shift lane_tile-check lane_tile-check-bad lane_tile-image lane_tile-final-image clean-lane_tile
+	lane_tile-eco-bad lane_tile-shift lane_tile-check lane_tile-check-bad lane_tile-spares-bad lane_tile-image lane_tile-final-image clean-lane_tile
 all: lane_tile
 lane_tile: lane_tile-eco lane_tile-gds lane_tile-shift lane_tile-check lane_tile-image lane_tile-final-image
 lane_tile-synth: $(LT_BUILD)/synth/lane_tile.v
@@ -162,6 +162,19 @@ lane_tile-check-bad: $(LT_BUILD)/place/lane_tile.odb
 	! $(LT_CHECK_ENV) CHECK_DEF=$(LT_BUILD)/check/moved_pin.def $(OPENROAD) scripts/check_floorplan.tcl \
 		2>&1 | tee $(LT_BUILD)/check/moved_pin.log | grep '^check:'
 	grep -q 'FAIL wrap4_out\[5\]' $(LT_BUILD)/check/moved_pin.log
+
+# Show the spare check failing on the final tile with a spare flop moved
+# to the clock port's net, and with the idle clock gate's enable moved to
+# another tie net
+lane_tile-spares-bad: $(LT_BUILD)/eco/lane_tile.odb
+	@mkdir -p $(LT_BUILD)/check
+	for edit in clock enable; do \
+		! $(LT_PNR_ENV) STAGE=check SPARES_EDIT=$$edit $(PNR) scripts/spares_bad.tcl \
+			> $(LT_BUILD)/check/spares_$$edit.log 2>&1 || exit 1; \
+		grep '^spares:' $(LT_BUILD)/check/spares_$$edit.log; \
+	done
+	grep -q 'spares: FAIL spare_s05_flop/CLK is not on the idle clock' $(LT_BUILD)/check/spares_clock.log
+	grep -q 'spares: FAIL idle_clock_off reaches' $(LT_BUILD)/check/spares_enable.log
 
 # Pictures of the tile with its port buffers marked, at two sites a pixel,
 # which keeps cell edges on pixel edges and the PNG small. The highlights

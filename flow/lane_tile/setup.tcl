@@ -18,6 +18,9 @@ set route_layers M2-M6
 set spare_columns 3
 set spare_rows 12
 set spare_sets [expr {$spare_columns * $spare_rows}]
+# The spare flops stand behind one clock gate with its enable tied low, so
+# that they draw no clock power until an ECO uses them
+set spare_clock_gate_cell ICGx2_ASAP7_75t_SL
 
 # Grid
 set strap_pitch 5.376
@@ -43,7 +46,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_gate_cell ICGx2_ASAP7_75t_SL
 set clock_max_skew 40
 set clock_max_slew 60
-set clock_setup_margin 6
+set clock_setup_margin 0
 set clock_hold_margin 4
 # Paths under 10 ps of slack after setup repair take SLVT cells, which
 # leaves room for the routed wires
