@@ -48,6 +48,39 @@ Levels and names
      - sixteen tiles in one row, the control region, the port buffers and the
        clock tree
 
+Speed grades
+------------
+
+The same RTL is built in two speed grades. They have the same function bit
+for bit, the same latency of 29 cycles, the same pins and pin order and the
+same outlines, so one drops into the chip's floorplan in place of the other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 30 30
+
+   * - Grade
+     - Period
+     - Samples
+     - Sign-off names
+     - Build
+   * - 1.40625 GHz
+     - 711 ps
+     - 22.5 GS/s
+     - ``lane_tile``, ``lamego_trig``
+     - ``make`` (``GRADE=1406``), in ``build/``
+   * - 1.5 GHz
+     - 667 ps
+     - 24 GS/s
+     - ``lane_tile_1500``, ``lamego_trig_1500``
+     - ``make GRADE=1500``, in ``build/1500/``
+
+Every constraint reads the period from ``PERIOD_PS``, which make sets from
+the grade. The grades differ only where the period does: the split of the
+tile's lateral budget (section Lateral timing budget), the tile's setup
+margin at the clock tree and its swaps to SLVT, and the cells that synthesis
+and repair choose. The top of each grade holds the tile of the same grade.
+
 The sixteen tiles are identical. A tile learns its lane number from the strap
 pins ``lane_id[3:0]``, which the top ties to a constant through the tie-off
 wrapper ``lamego_tie``. Tile 0 (lane 0) stands at the left end of the row and
@@ -554,8 +587,9 @@ register is one of the 16 (the head). The FIFO is drained over
 A new event that meets 16 stored entries is dropped and counted, even if an
 entry leaves in the same cycle, and ``event_trigger`` still pulses for it.
 Software reads the number of stored events in FIFO_LEVEL. Register revision
-2, which the metal-only ECO layout of release 1.1 has, adds an empty flag (no
-event stored) and a full flag (16 events stored) to it. Both are given in
+2, which the RTL carries from release 1.2 on (and the metal-only ECO layout of
+release 1.1), adds an empty flag (no event stored) and a full flag (16 events
+stored) to it. Both are given in
 *Lamego-TRIG interface*, section Register map.
 
 Source B and the valid bits
@@ -957,9 +991,11 @@ copy:
      -
 
 The sum along the longest leg is therefore 158 + 7 x 55 + 130 + 17 = 690 ps,
-the period less the setup uncertainty. A leg of d boundaries gives the
+the period less the setup uncertainty. At 667 ps, in the 1.5 GHz grade, the
+leg has 629 ps. A feedthrough keeps its measured 51 ps, and launch and
+capture give up 8 ps each, so 150 + 7 x 51 + 122 + 17 = 646 ps. A leg of d boundaries gives the
 (8 - d) feedthroughs that it does not cross to its launch and capture in equal
-parts, 27.5 ps each. A port's input delay and the bound of a feedthrough both
+parts, 27.5 ps each (25.5 ps at 667 ps). A port's input delay and the bound of a feedthrough both
 count from the late clock arrival at the register that the port budgets refer
 to. The partition model of the tile drives each input with the neighbour's
 output port buffer (BUFx4f, SLVT) and loads each output with 2 fF, the next
@@ -1093,17 +1129,27 @@ release 1.0.
 The sets are placed at the floorplan, ahead of global placement, each fixed in
 the free row slot nearest its grid point, away from taps, end caps and port
 buffers. Every input is on the set's tie cell and every output is open, except
-the flop's clock pin. That joins the main clock net before the clock tree is
-built, so the tree builder clocks the spare flop as any register: in the
-tile's own tree, and at the top on the control region's bands or on the row
-branch. The flop's D, SE and SI stay on the tie cell and it is on no scan
+the flop's clock pin. At the top that pin joins the main clock net before
+the clock tree is built, so the tree builder clocks the spare flop as any
+register, on the control region's bands or on the row branch. In the tile
+the 36 spare flops sit behind one clock gate of their own
+(``idle_clock_gate``), whose enable is held low by its own tie cell, so the
+tree reaches them but that branch never switches. Clocked from the live
+tree, they and the tree built for them cost about 0.2 mW a tile (record 20).
+An ECO that uses a tile's spare flop gives it a clock, either by raising the
+gate's enable from a spare cell, which wakes all 36 for about 0.1 mW, or by
+moving that one flop's clock pin to a nearby live clock wire, which changes
+a sink of the frozen clock tree and needs its reason in the ECO's
+configuration. The flop's D, SE and SI stay on the tie cell and it is on no scan
 chain, since the stitcher skips spare cells. Synthesis runs before the spares
 exist. Every spare cell but the flop, and every tie net, is dont_touch, so
 that repair, the clock tree, the stitcher and the hold ECO neither use nor
 remove them. The flop stays free, because a
 dont_touch flop stops the tree builder, and it has no timing path to repair.
 Each saved stage of the flow checks that every spare stands where it was
-placed, with its master, its tie connections and its clock.
+placed, with its master, its tie connections and its clock, and in the tile
+that the spare flops are clocked through the idle gate and that its enable
+stays on its own tie cell.
 
 Register map changes land in front of the D pins of the register file's read
 data. A patch there adds a gate after the read multiplexer and new loads on
@@ -1136,7 +1182,9 @@ connections only. Register revision 2 of release 1.1 is the example.
    (``make eco-instances``), and the GDS layer by layer, where nothing up to
    M1 may change (``make eco-gds-layers``). Each proof has a bad input that it
    fails on. The ECO's own sign-off configuration (``signoff/lamego_trig_rev2.toml``)
-   holds the cells, the clock tree, the ports and M1 frozen.
+   holds the cells, the clock tree, the ports and M1 frozen. Release 1.2
+   carries register revision 2 in its RTL, so these steps are kept as the
+   procedure of the next ECO and no longer run on main (``eco/README.rst``).
 
 A tile ECO is made once and reaches all sixteen copies, since the tile is one
 macro. The tile's stage rewires its own spares in the same way, and the tile
