@@ -206,8 +206,10 @@ def write_constraints(arguments):
     if unconstrained:
         fail(f"{len(unconstrained)} outputs have no output delay, such as {unconstrained[0]}")
 
-    lines = [f"# {arguments.block}, {arguments.mode} mode, at the block's ports",
-             "# Times in ps, capacitance in fF.", ""]
+    lines = [f"# {arguments.block}, {arguments.mode} mode, at the block's ports", "# Times in ps, capacitance in fF."]
+    if arguments.grade:
+        lines.append(f"# Speed grade {arguments.grade}, main clock period {arguments.period:g} ps")
+    lines.append("")
     for template, names in groups.items():
         lines.append(wrapped(template, names) if names else template)
     if loose:
@@ -251,14 +253,21 @@ def digest(path):
     return hasher.hexdigest()
 
 
+# Return the period of a clock as a constraint file or report gives it
+def clock_period(path, pattern):
+    found = re.search(pattern, read_text(path), re.M)
+    return float(found.group(1)) if found else None
+
+
 def check_views(arguments):
     block, folder = arguments.block, arguments.dir
-    ports = netlist_ports(os.path.join(folder, f"{block}.v"), block)
+    view = arguments.name or block
+    ports = netlist_ports(os.path.join(folder, f"{view}.v"), block)
     say(f"{block}: {len(ports)} ports in the netlist")
     problems = []
 
     # Abstract
-    width, height, pins, blocked = lef_macro(os.path.join(folder, f"{block}.lef"), block)
+    width, height, pins, blocked = lef_macro(os.path.join(folder, f"{view}.lef"), block)
     signals = {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
     supplies = {name: pin for name, pin in pins.items() if pin["use"] in ("POWER", "GROUND")}
     for name in ports:
@@ -277,11 +286,11 @@ def check_views(arguments):
         sides[name] = (",".join(found), ",".join(sorted({shape[0] for shape in pin["shapes"]})))
 
     # Timing views
-    libraries = sorted(name for name in os.listdir(folder) if name.startswith(f"{block}_") and name.endswith(".lib"))
+    libraries = sorted(name for name in os.listdir(folder) if name.startswith(f"{view}_") and name.endswith(".lib"))
     for mode in arguments.modes:
         for corner in arguments.corners:
-            if f"{block}_{mode}_{corner}.lib" not in libraries:
-                problems.append(f"no timing view {block}_{mode}_{corner}.lib")
+            if f"{view}_{mode}_{corner}.lib" not in libraries:
+                problems.append(f"no timing view {view}_{mode}_{corner}.lib")
     trees = {}
     for library in libraries:
         lib_pins, lib_trees = liberty_pins(os.path.join(folder, library), block)
@@ -298,27 +307,40 @@ def check_views(arguments):
         trees[library] = lib_trees
 
     # Parasitics
-    design, spef_names = spef_ports(os.path.join(folder, f"{block}.spef"))
+    design, spef_names = spef_ports(os.path.join(folder, f"{view}.spef"))
     if design != block:
-        problems.append(f"{block}.spef is for design {design or 'none'}")
+        problems.append(f"{view}.spef is for design {design or 'none'}")
     missing = [name for name in ports if name not in spef_names]
     if missing:
-        problems.append(f"{block}.spef lacks {len(missing)} ports, such as {missing[0]}")
+        problems.append(f"{view}.spef lacks {len(missing)} ports, such as {missing[0]}")
 
     # Constraints for the level above
     for mode in arguments.modes:
-        path = os.path.join(folder, f"{block}_{mode}.sdc")
+        path = os.path.join(folder, f"{view}_{mode}.sdc")
         text = read_text(path)
         named = {name for group in PORT_OBJECT.findall(text) for name in group.split() if name != "\\"}
         unknown = sorted(named - set(ports))
         if unknown:
-            problems.append(f"{block}_{mode}.sdc names {unknown[0]}, which is no port")
+            problems.append(f"{view}_{mode}.sdc names {unknown[0]}, which is no port")
         silent = [name for name in ports if name not in named]
         if silent:
-            problems.append(f"{block}_{mode}.sdc leaves {len(silent)} ports out, such as {silent[0]}")
+            problems.append(f"{view}_{mode}.sdc leaves {len(silent)} ports out, such as {silent[0]}")
+
+    # Main clock of the grade, in the functional constraints and the flat
+    # timing report where the level has one
+    if arguments.period:
+        timed = [(f"{view}_func.sdc", r"^create_clock -name clk -period (\S+)")]
+        if os.path.isfile(os.path.join(folder, f"{view}_flat_timing.rpt")):
+            timed.append((f"{view}_flat_timing.rpt", r"^Clock clk period (\S+) ps"))
+        for name, pattern in timed:
+            period = clock_period(os.path.join(folder, name), pattern)
+            if period is None:
+                problems.append(f"{name} gives no period for clk")
+            elif abs(period - arguments.period) > 0.05:
+                problems.append(f"{name} times clk at {period:g} ps, not the {arguments.period:g} ps of grade {arguments.grade}")
 
     # Layout
-    gds = os.path.join(folder, f"{block}.gds")
+    gds = os.path.join(folder, f"{view}.gds")
     try:
         import klayout.db as db
     except ImportError:
@@ -329,15 +351,15 @@ def check_views(arguments):
     layout.read(gds)
     tops = [cell.name for cell in layout.top_cells()]
     if tops != [block]:
-        problems.append(f"{block}.gds has the top cells {' '.join(tops) or 'none'}")
+        problems.append(f"{view}.gds has the top cells {' '.join(tops) or 'none'}")
     else:
         called = {layout.cell(index).name for index in layout.cell(block).called_cells()}
         for macro in arguments.macros:
             if macro not in called:
-                problems.append(f"{block}.gds places no {macro}")
+                problems.append(f"{view}.gds places no {macro}")
         box = layout.cell(block).dbbox()
         if box.left < -1e-6 or box.bottom < -1e-6 or box.right > width + 1e-6 or box.top > height + 1e-6:
-            problems.append(f"{block}.gds spans {box}, beyond the outline of {width} x {height} um")
+            problems.append(f"{view}.gds spans {box}, beyond the outline of {width} x {height} um")
 
     for problem in problems:
         say(f"FAIL {problem}")
@@ -372,14 +394,16 @@ def check_views(arguments):
             if "min" in kinds and "max" in kinds:
                 report.append(f"{library} {pin}: " + ", ".join(
                     f"{slew:g}: {early:.1f} to {late:.1f}" for (slew, early), (_, late) in zip(kinds["min"], kinds["max"])))
-    with open(os.path.join(folder, f"{block}_pins.rpt"), "w") as handle:
+    with open(os.path.join(folder, f"{view}_pins.rpt"), "w") as handle:
         handle.write("\n".join(report) + "\n")
 
     # Manifest
     names = sorted(name for name in os.listdir(folder)
                    if os.path.isfile(os.path.join(folder, name)) and not name.endswith("manifest.txt"))
-    with open(os.path.join(folder, f"{block}_manifest.txt"), "w") as handle:
+    with open(os.path.join(folder, f"{view}_manifest.txt"), "w") as handle:
         handle.write(f"{block} hand-off from {arguments.source}, commit {arguments.commit}\n")
+        if arguments.grade:
+            handle.write(f"Speed grade {arguments.grade}, main clock clk period {arguments.period:g} ps\n")
         for name in names:
             path = os.path.join(folder, name)
             handle.write(f"{digest(path)}  {os.path.getsize(path):>10}  {name}\n")
@@ -396,6 +420,8 @@ def main():
     sdc.add_argument("--raw", required=True)
     sdc.add_argument("--netlist", required=True)
     sdc.add_argument("--out", required=True)
+    sdc.add_argument("--grade", default="")
+    sdc.add_argument("--period", type=float)
     check = commands.add_parser("check")
     check.add_argument("--block", required=True)
     check.add_argument("--dir", required=True)
@@ -404,6 +430,9 @@ def main():
     check.add_argument("--macros", nargs="*", default=[])
     check.add_argument("--source", default="")
     check.add_argument("--commit", default="")
+    check.add_argument("--name", default="")
+    check.add_argument("--grade", default="")
+    check.add_argument("--period", type=float)
     arguments = parser.parse_args()
     if arguments.command == "sdc":
         write_constraints(arguments)

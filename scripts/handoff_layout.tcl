@@ -7,6 +7,7 @@ proc setting {name {default -required}} {
 }
 
 set block [setting HANDOFF_BLOCK]
+set name [setting HANDOFF_NAME $block]
 set out [setting HANDOFF_OUT]
 set database [setting HANDOFF_DB]
 file mkdir $out
@@ -20,18 +21,14 @@ set design [[[ord::get_db] getChip] getBlock]
 if {[$design getName] ne $block} { error "handoff: $database holds [$design getName], not $block" }
 puts "handoff: $block from $database"
 
-# Write the layout, the netlist and the abstract before extraction, which
-# drops the router's patches from the wires
-write_def $out/$block.def
-write_verilog $out/$block.v
-write_abstract_lef -bloat_occupied_layers $out/$block.lef
-
-# Extract the routed wires
-extract_parasitics -ext_model_file [file join [setting PLATFORM_DIR] rcx_patterns.rules]
-write_spef $out/$block.spef
+# Write the layout, the netlist and the abstract. The wires are extracted
+# from this DEF afterwards, in OpenROAD as the flow does.
+write_def $out/$name.def
+write_verilog $out/$name.v
+write_abstract_lef -bloat_occupied_layers $out/$name.lef
 
 set die [$design getDieArea]
 set units [$design getDefUnits]
 set signals [lmap port [$design getBTerms] { expr {[$port getSigType] in {POWER GROUND} ? [continue] : $port} }]
-puts [format "handoff: %s outline %.3f x %.3f um, %d signal ports, wrote %s.def, .v, .lef and .spef" $block \
-    [expr {double([$die dx]) / $units}] [expr {double([$die dy]) / $units}] [llength $signals] $block]
+puts [format "handoff: %s outline %.3f x %.3f um, %d signal ports, wrote %s.def, .v and .lef" $block \
+    [expr {double([$die dx]) / $units}] [expr {double([$die dy]) / $units}] [llength $signals] $name]

@@ -7,10 +7,11 @@ proc setting {name {default -required}} {
 }
 
 set block [setting HANDOFF_BLOCK]
+set view [setting HANDOFF_NAME $block]
 set out [setting HANDOFF_OUT]
 set mode [setting HANDOFF_MODE]
 set corner [setting HANDOFF_CORNER]
-set spef $out/$block.spef
+set spef $out/$view.spef
 if {![file exists $spef]} { error "handoff: missing input $spef" }
 
 # Read one corner only. With several loaded, every view takes the slow
@@ -26,6 +27,8 @@ read_sdc [setting HANDOFF_SDC]
 source [file join [setting PLATFORM_DIR] setRC.tcl]
 read_spef $spef
 
-set name ${block}_${mode}_$corner
+# Name the library by grade and keep the cell's name, so that either grade
+# drops into the same instances
+set name ${view}_${mode}_$corner
 write_timing_model -library_name $name -cell_name $block $out/$name.lib
 puts "handoff: wrote $name.lib"
