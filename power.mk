@@ -1,6 +1,10 @@
 # Power of the routed row under the workload
 
+# Each grade's row is measured in its own build folder, with the bench
+# clocked at the grade's period. The power check takes the period from the
+# constraints and stops where the bench's clock differs.
 POWER_DIR := $(BUILD_DIR)/power
+POWER_PERIOD_NS := $(shell awk 'BEGIN { print $(PERIOD_PS) / 1000 }')
 POWER_RUNS := off on
 POWER_SIM := $(POWER_DIR)/sim
 POWER_TILE := $(LG_TILE_TREE)/lane_tile
@@ -9,7 +13,7 @@ POWER_TILE := $(LG_TILE_TREE)/lane_tile
 # with the project's own bench and model
 POWER_TOP := $(BUILD_DIR)/lamego_trig/eco/lamego_trig
 POWER_SRC := .
-POWER_SOURCES := design.json
+POWER_SOURCES := design$(GRADE_SUFFIX).json
 
 # The typical corner, which sign-off takes for power. The SDC's driving
 # cell outside the ports is an RVT buffer, so its Liberty is read too.
@@ -17,7 +21,7 @@ POWER_CORNER := tt
 POWER_LIBS := $(KIT_LIBS_TT) $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 
 # Bench files of the sign-off description, with the package they import
-POWER_BENCH := $(addprefix $(POWER_SRC)/,$(shell python3 -c 'import json; entry = json.load(open("design.json")); \
+POWER_BENCH := $(addprefix $(POWER_SRC)/,$(shell python3 -c 'import json; entry = json.load(open("$(POWER_SOURCES)")); \
 	print(" ".join([name for name in entry["files"] if name.endswith("_pkg.sv")] + entry["bench"]["files"]))')) \
 	scripts/power_activity.sv
 POWER_NETLISTS := $(POWER_TOP).v $(POWER_TILE).v
@@ -51,8 +55,8 @@ $(POWER_DIR)/%/cases/workload.hex: scripts/power_cases.py $(POWER_SOURCES)
 # Run the bench and keep the activity of the window. The dump holds every
 # net of both levels, so only its windowed copy is kept.
 $(POWER_DIR)/%/activity.saif: $(POWER_SIM)/built $(POWER_DIR)/%/cases/workload.hex scripts/saif_window.py
-	@echo "power: workload with sequencing $*"
-	@$(call sim_activity,$(SIM_ACTIVITY_RUN)) +test=workload +cases=$(@D)/cases \
+	@echo "power: workload with sequencing $*, clk $(PERIOD_PS) ps"
+	@$(call sim_activity,$(SIM_ACTIVITY_RUN)) +test=workload +cases=$(@D)/cases +period_ns=$(POWER_PERIOD_NS) \
 		+activity_from=$$(cat $(@D)/cases/window.txt) +activity_file=$(@D)/dump.saif > $(@D)/run.log 2>&1 \
 		|| { grep 'BENCH FAIL' $(@D)/run.log; tail -5 $(@D)/run.log; exit 1; }
 	@grep -q '^BENCH PASS' $(@D)/run.log || { echo "power: FAIL the bench gave no verdict"; exit 1; }
@@ -73,10 +77,11 @@ $(POWER_DIR)/passed: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run)/activity.sa
 	@touch $@
 
 # Show each step failing on a bad input: a workload that also flips the
-# trigger enable, a run log whose window is ten cycles long, and activity
-# read from the dump's scope of the window signals, which holds no net of
-# the design
+# trigger enable, a run log whose window is ten cycles long, activity read
+# from the dump's scope of the window signals, which holds no net of the
+# design, and constraints of another period than the bench's clock
 POWER_BAD := $(POWER_DIR)/bad
+POWER_BAD_PERIOD := $(if $(filter 1500,$(GRADE)),711,667)
 power-bad: $(POWER_DIR)/off/activity.saif
 	@rm -rf $(POWER_BAD)
 	@mkdir -p $(POWER_BAD)
@@ -95,3 +100,7 @@ power-bad: $(POWER_DIR)/off/activity.saif
 		$(PNR) scripts/power.tcl > $(POWER_BAD)/power.log 2>&1
 	@grep '^power:' $(POWER_BAD)/power.log
 	@grep -q 'FAIL off: only .* of the pins have activity' $(POWER_BAD)/power.log
+	! $(POWER_ENV) PERIOD_PS=$(POWER_BAD_PERIOD) POWER_DIR=$(POWER_BAD)/period \
+		POWER_RUNS="off $(POWER_DIR)/off/activity.saif" $(PNR) scripts/power.tcl > $(POWER_BAD)/period.log 2>&1
+	@grep '^power:' $(POWER_BAD)/period.log
+	@grep -q 'FAIL off: the bench clocked clk at .* ps, the constraints at $(POWER_BAD_PERIOD) ps' $(POWER_BAD)/period.log

@@ -110,6 +110,34 @@ proc power_groups {file} {
     return $groups
 }
 
+# Return the bench's clock period in ps, from the dump's length and the
+# toggles of the clock net in the scope. The timer takes the constraints'
+# clock over the dump on the ungated clock pins, so it cannot tell.
+proc saif_clock_period {file scope net} {
+    set channel [open $file]
+    set path {}
+    set duration 0
+    set toggles 0
+    while {[gets $channel line] >= 0} {
+        set text [string trim $line]
+        if {[regexp {^\(DURATION\s+(\d+)} $text -> duration]} continue
+        if {[regexp {^\(INSTANCE\s+(\S+)} $text -> name]} {
+            lappend path $name
+        } elseif {[regexp {^\((NET|PORT)\M} $text]} {
+            lappend path ""
+        } elseif {$text eq ")"} {
+            set path [lrange $path 0 end-1]
+        } elseif {[regexp {^\((\S+)\s.*\(TC\s+(\d+)\)} $text -> name count]} {
+            if {[join [concat [lsearch -all -inline -not -exact $path ""] $name] /] eq "$scope/$net"} {
+                set toggles $count
+                break
+            }
+        }
+    }
+    close $channel
+    return [expr {$toggles ? 2.0 * $duration / $toggles : 0.0}]
+}
+
 set figures {}
 foreach {run activity} [setting POWER_RUNS] {
     if {[catch {read_saif -scope [setting POWER_SCOPE] $activity} message]} {
@@ -128,6 +156,17 @@ foreach {run activity} [setting POWER_RUNS] {
     set annotated [expr {$total_pins ? 100.0 * $read_pins / $total_pins : 0.0}]
     puts [format "power: %s, activity of %d of %d pins read (%.1f%%)" $run $read_pins $total_pins $annotated]
     if {$annotated < 95.0} { fail [format "%s: only %.1f%% of the pins have activity from %s" $run $annotated $activity] }
+
+    # Insist on a bench clock of the constraints' period
+    set bench_period [saif_clock_period $activity [setting POWER_SCOPE] clk]
+    if {$bench_period == 0} {
+        fail "$run: $activity has no toggles of clk in [setting POWER_SCOPE]"
+        continue
+    } elseif {abs($bench_period - $clock_period) > 0.005 * $clock_period} {
+        fail [format "%s: the bench clocked clk at %.1f ps, the constraints at %g ps" $run $bench_period $clock_period]
+        continue
+    }
+    puts [format "power: %s, clk at %.1f ps in the bench and %g ps in the constraints" $run $bench_period $clock_period]
 
     # Report the groups and the instances of highest power
     report_power -digits 4 > $out/${run}_power.rpt
@@ -168,6 +207,10 @@ foreach {run activity} [setting POWER_RUNS] {
 }
 
 # Compare each run with the first
+if {![dict size $figures]} {
+    puts "power: no run measured, [llength $failures] failures"
+    exit 1
+}
 set runs [dict keys $figures]
 set first [lindex $runs 0]
 set table [open $out/figures.tsv w]
