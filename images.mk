@@ -32,8 +32,8 @@ IMAGE_TOP_DIR := $(LG_BUILD)/$(IMAGE_TOP_STAGE)
 IMAGE_SPARE_ENV := SPARE_PATTERN='$(IMAGE_SPARES)' SPARE_TIE_CELL='$(IMAGE_SPARE_TIES)'
 IMAGE_SCRIPTS := scripts/image_view.tcl
 
-.PHONY: images lane_tile-edge-image lane_tile-spare-image lamego_trig-spare-image
-images: lane_tile-edge-image lane_tile-spare-image lamego_trig-spare-image
+.PHONY: images layout-images lane_tile-edge-image lane_tile-spare-image lamego_trig-spare-image
+images: layout-images lane_tile-edge-image lane_tile-spare-image lamego_trig-spare-image
 lane_tile-edge-image: $(IMAGE_TILE_DIR)/lane_tile_edge.png
 lane_tile-spare-image: $(IMAGE_TILE_DIR)/lane_tile_spares.png
 lamego_trig-spare-image: $(IMAGE_TOP_DIR)/lamego_trig_spares.png $(IMAGE_TOP_DIR)/lamego_trig_spares_control.png
@@ -61,3 +61,47 @@ $(IMAGE_TOP_DIR)/lamego_trig_spares_control.png: $(IMAGE_TOP_DEF) $(LG_TILE_LEF)
 		IMAGE_AREA='$(IMAGE_TOP_CONTROL)' IMAGE_RESOLUTION=$(IMAGE_CONTROL_RESOLUTION) \
 		$(OPENROAD_PICTURE) scripts/spare_image.tcl > $(@:.png=.log) 2>&1 || { tail -20 $(@:.png=.log); exit 1; }
 	@grep '^image:' $(@:.png=.log)
+
+# Placed and routed pictures of each level, named by grade, in the grade's
+# build folder. The routed pictures show the final stages named above. The
+# tile is drawn at two sites a pixel, 1245 pixels high, and the top at the
+# width of the flow's own top pictures.
+IMAGE_GRADE_DIR := $(BUILD_DIR)/images
+IMAGE_LAYOUT_WIDTH ?= 1600
+IMAGE_LAYOUTS := $(foreach block,lane_tile lamego_trig,$(foreach stage,place route,$(IMAGE_GRADE_DIR)/$(block)_$(GRADE)_$(stage).png))
+
+layout-images: $(IMAGE_LAYOUTS)
+
+# Report the size of a picture
+define image_size
+@python3 -c 'import os, struct, sys; width, height = struct.unpack(">II", open(sys.argv[1], "rb").read()[16:24]); \
+	print(f"image: {os.path.basename(sys.argv[1])} {width} x {height} pixels, {os.path.getsize(sys.argv[1]) // 1024} kB")' $@
+endef
+
+# Tile, with its port buffers and pins marked
+define tile_layout_image
+@mkdir -p $(@D)
+@IMAGE_DEF=$(1) IMAGE_FILE=$@ IMAGE_RESOLUTION=$(LT_IMAGE_RESOLUTION) \
+	$(OPENROAD_PICTURE) scripts/tile_image.tcl > $(@:.png=.log) 2>&1 || { tail -20 $(@:.png=.log); exit 1; }
+$(image_size)
+endef
+
+$(IMAGE_GRADE_DIR)/lane_tile_$(GRADE)_place.png: $(LT_BUILD)/place/lane_tile.odb $(LT_IMAGE_IN)
+	$(call tile_layout_image,$(LT_BUILD)/place/lane_tile.def)
+
+$(IMAGE_GRADE_DIR)/lane_tile_$(GRADE)_route.png: $(IMAGE_TILE_DEF) $(LT_IMAGE_IN)
+	$(call tile_layout_image,$(IMAGE_TILE_DEF))
+
+# Top, with the tiles drawn as their abstract
+define top_layout_image
+@mkdir -p $(@D)
+@MACRO_LEFS=$(LG_TILE_LEF) IMAGE_DEF=$(1) IMAGE_FILE=$@ IMAGE_WIDTH=$(IMAGE_LAYOUT_WIDTH) \
+	$(OPENROAD_IMAGE) scripts/top_picture.tcl > $(@:.png=.log) 2>&1 || { tail -20 $(@:.png=.log); exit 1; }
+$(image_size)
+endef
+
+$(IMAGE_GRADE_DIR)/lamego_trig_$(GRADE)_place.png: $(LG_BUILD)/place/lamego_trig.def $(LG_TILE_LEF) scripts/top_picture.tcl
+	$(call top_layout_image,$<)
+
+$(IMAGE_GRADE_DIR)/lamego_trig_$(GRADE)_route.png: $(IMAGE_TOP_DEF) $(LG_TILE_LEF) scripts/top_picture.tcl
+	$(call top_layout_image,$<)
