@@ -122,9 +122,9 @@ Single steps:
 | `make spares-lane_tile spares-lamego_trig` | the largest distance from a register to a spare of each kind, at each level |
 | `make signoff` | rebuilds both levels, runs the project's checks and the sign-off command in full on the tile, then on the top (`SIGNOFF_FLAGS=--release` for the release bars; four sign-off jobs for each run by default, `SIGNOFF_JOBS`; not in CI) |
 | `make checks` | four-state reset check, scan shift through every chain, SLVT share, hold buffer area, stage slack |
-| `make handoff` | the hand-off views of both levels (below) |
-| `make power` | power of the routed row under the workload with sequencing held off and on (about 15 minutes) |
-| `make images` | pictures of the tile's edge and of the spare cells of both levels |
+| `make handoff` | the hand-off views of both levels of the 1.40625 GHz grade, or of the 1.5 GHz grade with `GRADE=1500` (below) |
+| `make power` | power of the grade's routed row under the workload with sequencing held off and on, the bench clocked at the grade's period, in `build/power/` or with `GRADE=1500` in `build/1500/power/` (about 15 minutes each) |
+| `make images` | pictures of the tile's edge and of the spare cells of both levels, and the placed and final picture of each level named by grade in `build/images/` or with `GRADE=1500` in `build/1500/images/` (those alone with `make layout-images`) |
 | `sh tb/run_bench.sh` | every testbench run in Verilator, with the clock gating checks and the timestamp run |
 | `signoff run signoff/lane_tile.toml` | sign-off of a level (`--only GROUPS` while working) |
 
@@ -134,28 +134,36 @@ writes about 5 GB).
 ## Hand-off views
 
 The chip places four copies of `lamego_trig`, one for each input channel. You build the views that chip integration
-needs with
+needs for each speed grade with
 
     make handoff
+    make GRADE=1500 handoff
 
-It reads the database of each level's last layout stage: the tile's setup and hold ECO after routing
-(`build/lane_tile/eco/`) and the top's (`build/lamego_trig/eco/`), named by
-`HANDOFF_TILE_STAGE` and `HANDOFF_TOP_DIR` in `handoff.mk`. It writes one folder for each level under `build/handoff/`. It takes about 2 minutes on built layouts, and builds the layouts first where
-they are missing or out of date. CI needs none of these files, and none is committed.
+The target reads the database of each level's last layout stage in the grade's build folder: the tile's setup and hold
+ECO after routing (`build/lane_tile/eco/`) and the top's (`build/lamego_trig/eco/`), or the same under `build/1500/`
+for the 1.5 GHz grade. `HANDOFF_TILE_STAGE` and `HANDOFF_TOP_DIR` in `handoff.mk` name these stages. It writes one
+folder for each level, and every folder and file is named by the grade: `build/handoff/lamego_trig_1406/` and
+`lane_tile_1406/` for the 1.40625 GHz grade (711 ps), and `build/1500/handoff/lamego_trig_1500/` and `lane_tile_1500/`
+for the 1.5 GHz grade (667 ps). The LEF macros, Liberty cells and netlist modules keep the names `lamego_trig` and
+`lane_tile` in both grades, so either grade drops into the same instances. The target takes about 5 minutes on built
+layouts, and builds the layouts first where they are missing or out of date. CI needs none of these files, and none is
+committed.
 
-| File in `build/handoff/lamego_trig/` (and the same in `lane_tile/`) | Contents |
+| File in `build/handoff/lamego_trig_1406/` (the same in `lane_tile_1406/`, and with `1500` for the other grade) | Contents |
 |---|---|
-| `lamego_trig.gds` | layout, with the sixteen tiles merged |
-| `lamego_trig.lef`, `lamego_trig.def` | abstract and routed layout |
-| `lamego_trig.v`, `lamego_trig.spef` | routed netlist and extracted wires; the tile instances take the tile's |
-| `lamego_trig_MODE_CORNER.lib` | Liberty timing views of `func` and `shift` at SS, TT and FF, each corner written in a session of its own |
-| `lamego_trig_func.sdc`, `lamego_trig_shift.sdc` | clocks and port budgets of each mode, with no internal names |
-| `lamego_trig_flat_timing.rpt` | flat timing of the whole block at SS and FF, every tile included (top only) |
-| `lamego_trig_pins.rpt`, `lamego_trig_manifest.txt` | pins by edge and layer, and the checksum and source of every file |
+| `lamego_trig_1406.gds` | layout, with the sixteen tiles merged |
+| `lamego_trig_1406.lef`, `lamego_trig_1406.def` | abstract and routed layout |
+| `lamego_trig_1406.v`, `lamego_trig_1406.spef` | routed netlist, and its wires extracted in OpenROAD as in the routed and ECO stages; the tile instances take the tile's |
+| `lamego_trig_1406_MODE_CORNER.lib` | Liberty timing views of `func` and `shift` at SS, TT and FF, each corner written in a session of its own |
+| `lamego_trig_1406_func.sdc`, `lamego_trig_1406_shift.sdc` | clocks and port budgets of each mode at the grade's period, with no internal names |
+| `lamego_trig_1406_flat_timing.rpt` | flat timing of the whole block at SS and FF at the grade's period, every tile included (top only) |
+| `lamego_trig_1406_pins.rpt`, `lamego_trig_1406_manifest.txt` | pins by edge and layer, and the grade, its clock period and the checksum and source of every file |
 
-Before it writes the manifest, the target checks that the views agree on every port. `make handoff-bad` shows it
-stopping on a missing final database and failing on a port without a budget or a pin. The document *Lamego-TRIG
-integration* tells the chip integrator how to place, clock and connect the four copies.
+Before it writes the manifest, the target checks that the views agree on every port, and that the functional
+constraints and the flat timing report clock `clk` at the grade's period. `make handoff-bad` (with `GRADE=1500` for
+that grade) shows it stopping on a missing final database and failing on a port without a budget or a pin, and on the
+top's views checked against the other grade's period. The document *Lamego-TRIG integration* tells the chip integrator
+how to place, clock and connect the four copies.
 
 ## What you need
 
