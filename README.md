@@ -145,7 +145,7 @@ for the 1.5 GHz grade. `HANDOFF_TILE_STAGE` and `HANDOFF_TOP_DIR` in `handoff.mk
 folder for each level, and every folder and file is named by the grade: `build/handoff/lamego_trig_1406/` and
 `lane_tile_1406/` for the 1.40625 GHz grade (711 ps), and `build/1500/handoff/lamego_trig_1500/` and `lane_tile_1500/`
 for the 1.5 GHz grade (667 ps). The LEF macros, Liberty cells and netlist modules keep the names `lamego_trig` and
-`lane_tile` in both grades, so either grade drops into the same instances. The target takes about 5 minutes on built
+`lane_tile` in both grades, so either grade drops into the same instances. The target takes about 3 minutes on built
 layouts, and builds the layouts first where they are missing or out of date. CI needs none of these files, and none is
 committed.
 
