@@ -582,8 +582,13 @@ Event FIFO
 ----------
 
 Events wait in a FIFO of 16 entries in flip-flops, and the event output
-register is one of the 16 (the head). The FIFO is drained over
-``event_valid`` and ``event_ready``. Full is judged at the start of the cycle.
+register is one of the 16 (the head). The other 15 entries form a ring behind
+the head. A new event is written at the ring's write slot, and a read moves
+the oldest ring entry into the head, so stored events never shift. The FIFO is
+drained over ``event_valid`` and ``event_ready``. Because ``event_ready``
+arrives late in the cycle, it reaches only the level, ``event_valid`` and the
+head's clock gate, each through a last 2:1 select. Full is judged at the start
+of the cycle.
 A new event that meets 16 stored entries is dropped and counted, even if an
 entry leaves in the same cycle, and ``event_trigger`` still pulses for it.
 Software reads the number of stored events in FIFO_LEVEL. Register revision

@@ -24,50 +24,84 @@ module trig_fifo (
   localparam int DEPTH = 16;
 
   logic [63:0] entry [DEPTH];
-  logic        pop;
   logic        full;
   logic        store;
   logic        drop;
+  logic        to_ring;
+  logic [3:0]  write_slot;
+  logic [4:0]  read_offset;
+  logic [3:0]  read_slot;
+  logic [4:0]  level_on_wait;
+  logic [4:0]  level_on_ready;
+  logic        valid_on_wait;
+  logic        valid_on_ready;
   logic [4:0]  level_next;
+  logic        valid_next;
 
-  assign pop = event_valid & event_ready;
   assign full = level[4];
   assign store = push & ~full;
   assign drop = push & full;
-  assign level_next = level + 5'(store) - 5'(pop);
 
-  // Entry 0 is the event output register. Entries move one place towards
-  // it on each read, and a new event goes to the first free place after
-  // that move. Each entry has its own clock gate. The data select depends
-  // on the level alone and event_ready reaches only the gate enables,
-  // because the port leaves little of the cycle.
+  // Entry 0 is the event output register (the head), and entries 1 to 15
+  // form a ring behind it. A new event goes to the head when the FIFO is
+  // empty and to the ring's write slot otherwise, and a read moves the
+  // oldest ring entry to the head. With one event stored, a new event is
+  // written to the ring even when a read at the same edge takes it straight
+  // to the head, and the read slot, which follows from the level, then
+  // passes over it. The ring's enables and write slot thus never depend on
+  // event_ready, which arrives late in the cycle.
+  assign to_ring = store & (level != 5'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_slot <= 4'd1;
+    end else if (to_ring) begin
+      write_slot <= (write_slot == 4'(DEPTH - 1)) ? 4'd1 : write_slot + 1'b1;
+    end
+  end
+
+  // find the oldest ring entry, level - 1 slots behind the write slot
+  assign read_offset = 5'(write_slot) - level + 5'd1;
+  assign read_slot = (read_offset[4] | (read_offset == 5'd0)) ? 4'(read_offset + 5'(DEPTH - 1)) : read_offset[3:0];
+
+  // Each register and gate that event_ready reaches has both next values
+  // made from registers, and event_ready picks one in a last 2:1 select,
+  // built from cells so that synthesis cannot move event_ready further in.
+  // Reset is folded into both values to keep it off that select.
+  assign level_on_wait = reset ? 5'd0 : level + 5'(store);
+  assign level_on_ready = reset ? 5'd0 : level + 5'(store) - 5'(event_valid);
+  assign valid_on_wait = ~reset & (push | (level != 5'd0));
+  assign valid_on_ready = ~reset & (push | (level > 5'd1));
+
   for (genvar i = 0; i < DEPTH; i++) begin : slot
     logic        entry_clk;
-    logic        load_on_read;
-    logic        load_on_hold;
-    logic        load;
     logic [63:0] entry_next;
     logic [63:0] stored;
 
-    assign load_on_hold = store & (level == 5'(i));
-
-    if (i < DEPTH - 1) begin : inner
-      logic take_new;
-
-      assign take_new = (level == 5'(i)) | (level == 5'(i + 1));
-      assign load_on_read = (level > 5'(i + 1)) | (store & (level == 5'(i + 1)));
-      assign entry_next = take_new ? push_word : entry[i+1];
-    end else begin : last
-      assign load_on_read = store & (level == 5'(i + 1));
-      assign entry_next = push_word;
-    end
-
-    assign load = pop ? load_on_read : load_on_hold;
-
     if (i == 0) begin : head
+      logic take_new;
+      logic enable_on_wait;
+      logic enable_on_ready;
+      logic enable;
+
+      assign take_new = (level == 5'd0) | (level == 5'd1);
+      assign entry_next = take_new ? push_word : entry[read_slot];
+
+      // Load on a push into an empty FIFO, and on a read that leaves an
+      // event. A read needs event_valid, which is high whenever the level is.
+      assign enable_on_wait = reset | (store & (level == 5'd0));
+      assign enable_on_ready = enable_on_wait | store | (level > 5'd1);
+
+      trig_late_select u_enable_select (
+        .select    (event_ready),
+        .when_high (enable_on_ready),
+        .when_low  (enable_on_wait),
+        .out       (enable)
+      );
+
       lamego_clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (load | reset),
+        .enable      (enable),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -81,9 +115,14 @@ module trig_fifo (
         end
       end
     end else begin : body
+      logic enable;
+
+      assign entry_next = push_word;
+      assign enable = to_ring & (write_slot == 4'(i));
+
       lamego_clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (load),
+        .enable      (enable),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -98,15 +137,32 @@ module trig_fifo (
 
   assign event_data = entry[0];
 
-  // track the fill level
+  // pick the next level and valid on event_ready
+  for (genvar b = 0; b < 5; b++) begin : level_bit
+    trig_late_select u_select (
+      .select    (event_ready),
+      .when_high (level_on_ready[b]),
+      .when_low  (level_on_wait[b]),
+      .out       (level_next[b])
+    );
+  end
+
+  trig_late_select u_valid_select (
+    .select    (event_ready),
+    .when_high (valid_on_ready),
+    .when_low  (valid_on_wait),
+    .out       (valid_next)
+  );
+
+  always_ff @(posedge clk) begin
+    level <= level_next;
+    event_valid <= valid_next;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      level <= '0;
-      event_valid <= 1'b0;
       event_trigger <= 1'b0;
     end else begin
-      level <= level_next;
-      event_valid <= (level_next != 5'd0);
       event_trigger <= push;
     end
   end
