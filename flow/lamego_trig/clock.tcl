@@ -331,6 +331,42 @@ foreach gate_pin $gate_pins {
 }
 detailed_placement
 
+# Clock the registers that event_ready reaches ahead of the mean arrival.
+# Its minimum input delay is 0 from that mean, so a capture register clocked
+# after it needs hold padding at FF, which costs about three times as much
+# delay at SS. Each register moves up its clock path, a buffer at a time,
+# while its arrival stays inside the port register window.
+set ready_early 10.0
+set ready_window 25.0
+set ready_registers {}
+foreach pin [get_fanout -from [get_ports event_ready] -endpoints_only] {
+    if {[get_property $pin is_port]} continue
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]]} continue
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $clock_pin] && $clock_pin ni $ready_registers} { lappend ready_registers $clock_pin }
+}
+estimate_parasitics -placement
+set mean_arrival [registers $top_registers]
+foreach clock_pin $ready_registers {
+    set term [sta::sta_to_db_pin $clock_pin]
+    set moves 0
+    while {[clock_arrival $clock_pin] > $mean_arrival - $ready_early} {
+        set driver [[$term getNet] getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] getMaster] eq "" } break
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set upstream [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]
+        if {$upstream < $mean_arrival - $ready_window} break
+        $term disconnect
+        $term connect [$input getNet]
+        incr moves
+        estimate_parasitics -placement
+    }
+    puts [format "clock: %s moved up %d buffers, %.1f ps from the mean at SS" \
+        [get_full_name $clock_pin] $moves [expr {[clock_arrival $clock_pin] - $mean_arrival}]]
+}
+
 # Keep the hand-built tree as it is through repair
 set_dont_touch $tree_cells
 foreach cell $tree_cells {
