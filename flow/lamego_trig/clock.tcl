@@ -298,7 +298,9 @@ proc port_registers {pins} {
     lmap pin $pins { expr {[get_full_name [get_cells -of_objects $pin]] in $::port_cells ? $pin : [continue]} }
 }
 
-# Delay the clock gates whose event port registers come early. The FIFO's
+# Delay the clock gates whose event port registers come early, by buffers
+# ahead of the gate's clock pin, so that the gate's enable, which event_ready
+# drives for the head slot, gets the same later edge. The FIFO's
 # output slot sits behind a gate and the event flags on the plain tree. The
 # port budgets count from the mean arrival at all of the top's registers, and
 # every port register must lie within 5% of the period of it, so the gated
@@ -308,8 +310,6 @@ set plain_ports [port_registers $plain_registers]
 set top_registers [concat $control_registers $row_pins]
 foreach gate_pin $gate_pins {
     set gate [get_cells -of_objects $gate_pin]
-    set out [get_pins -of_objects $gate -filter "direction == output"]
-    set net [get_nets -of_objects $out]
     set loads [port_registers [dict get $gate_loads [get_full_name $gate_pin]]]
     if {![llength $loads] || ![llength $plain_ports]} continue
     set added 0
@@ -317,10 +317,9 @@ foreach gate_pin $gate_pins {
     set gap [expr {[registers $top_registers] - [registers $loads]}]
     while {$gap > 10.0 && $added < 8} {
         set name clock_port_delay_[incr added]_[string map {/ _ . _ [ _ ] _} [get_name $gate]]
-        set buffer [insert_buffer -buffer_cell $delay_cell -net [get_name $net] -location [pin_xy $out] \
+        set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $gate_pin -location [pin_xy $gate_pin] \
             -buffer_name $name -net_name $name]
         lappend tree_cells $buffer
-        set net [get_nets -of_objects [get_pins [get_name $buffer]/Y]]
         estimate_parasitics -placement
         set gap [expr {[registers $top_registers] - [registers $loads]}]
     }
@@ -334,26 +333,33 @@ detailed_placement
 # Clock the registers that event_ready reaches ahead of the mean arrival.
 # Its minimum input delay is 0 from that mean, so a capture register clocked
 # after it needs hold padding at FF, which costs about three times as much
-# delay at SS. Each register moves up its clock path, a buffer at a time,
-# while its arrival stays inside the port register window.
-set ready_early 10.0
+# delay at SS. Bring the plain registers that launch the event outputs within
+# 15 ps after the mean, which the port register window needs. Each register
+# moves up its clock path, a buffer at a time, while its arrival stays within
+# 25 ps before the mean.
 set ready_window 25.0
-set ready_registers {}
+set port_targets [dict create]
 foreach pin [get_fanout -from [get_ports event_ready] -endpoints_only] {
     if {[get_property $pin is_port]} continue
-    set cell [get_cells -of_objects $pin]
-    if {[string match ICG* [get_property $cell ref_name]]} continue
-    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
-    if {[llength $clock_pin] && $clock_pin ni $ready_registers} { lappend ready_registers $clock_pin }
+    dict set port_targets [get_full_name [get_cells -of_objects $pin]] -10.0
+}
+foreach pin [get_fanin -to [get_ports {event_valid event_trigger event_data[*]}] -startpoints_only] {
+    if {[get_property $pin is_port]} continue
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {![dict exists $port_targets $name]} { dict set port_targets $name 15.0 }
 }
 estimate_parasitics -placement
 set mean_arrival [registers $top_registers]
-foreach clock_pin $ready_registers {
+dict for {name target} $port_targets {
+    if {[string match ICG* [get_property [get_cells $name] ref_name]]} continue
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {![llength $clock_pin] || $clock_pin in $gated_registers} continue
+    if {[clock_arrival $clock_pin] <= $mean_arrival + $target} continue
     set term [sta::sta_to_db_pin $clock_pin]
     set moves 0
-    while {[clock_arrival $clock_pin] > $mean_arrival - $ready_early} {
+    while {[clock_arrival $clock_pin] > $mean_arrival + $target} {
         set driver [[$term getNet] getFirstOutput]
-        if {$driver eq "NULL" || [[$driver getInst] getMaster] eq "" } break
+        if {$driver eq "NULL"} break
         set input [[$driver getInst] findITerm A]
         if {$input eq "NULL" || [$input getNet] eq "NULL"} break
         set upstream [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]
