@@ -184,7 +184,16 @@ tree_buffer [list $trunk] $trunk_start clock_port
 # longer.
 set tree_nets [lmap cell $tree_cells { get_nets -of_objects [get_pins [get_name $cell]/Y] }]
 lappend tree_nets [get_nets -of_objects [get_ports clk]]
-set_net_routing -layers M6-M7 [lmap net $tree_nets { expr {$net in [concat $plain_nets $row_net] ? [continue] : $net} }]
+set trunk_nets [lmap net $tree_nets { expr {$net in [concat $plain_nets $row_net] ? [continue] : $net} }]
+set_net_routing -layers M6-M7 $trunk_nets
+
+# Route the trunk and the tile tree at three times the spacing, since the
+# coupling of their neighbours, which extraction lumps at a few nodes, had
+# spread the sixteen tile clock pins over 6 to 12 ps
+create_ndr -name clock_trunk_spacing -spacing {M6:M7 *3}
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk_spacing -net [get_full_name $net]
+}
 detailed_placement
 puts [format "clock: trunk from %.1f um to the middle at %.1f um, %d buffers by hand" \
     [lindex $trunk_start 0] $middle [llength $tree_cells]]
