@@ -242,11 +242,19 @@ proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values
 set control_registers [off_tiles [all_registers -clock_pins -edge_triggered -clock clk]]
 set control_registers [lmap pin $control_registers { expr {$pin in $row_pins ? [continue] : $pin} }]
 set plain_registers [lmap pin $control_registers { expr {$pin in $gated_registers ? [continue] : $pin} }]
+# The tile's views give only its earliest and latest register, so take the
+# mean where the tile's own timing puts it between the two. The midpoint had
+# put the tiles' registers 13 to 16 ps early after routing.
+set tile_clock [read [set file [open [setting TILE_CLOCK]]]]
+close $file
+if {![regexp {share ([0-9.]+)} $tile_clock -> tile_share]} { error "clock: [setting TILE_CLOCK] gives no share" }
+puts "clock: the tile's mean register arrival lies [format %.2f $tile_share] of the way from its earliest to its latest"
 proc tile_registers {} {
     set pins [lmap pin $::tile_pins { clock_arrival $pin }]
     set slew [tcl::mathfunc::max {*}[lmap pin $::tile_pins { get_property $pin slew_max_rise }]]
-    set inside [expr {$::late_derate * ([tile_tree_delay min $slew] / $::early_derate \
-        + [tile_tree_delay max $slew] / $::late_derate) / 2}]
+    set earliest [expr {[tile_tree_delay min $slew] / $::early_derate}]
+    set latest [expr {[tile_tree_delay max $slew] / $::late_derate}]
+    set inside [expr {$::late_derate * ($earliest + $::tile_share * ($latest - $earliest))}]
     expr {[mean $pins] + $inside}
 }
 proc registers {pins} { mean [lmap pin $pins { clock_arrival $pin }] }

@@ -88,7 +88,7 @@ $(LG_TREE_LIB_SS): $(LG_TILE_TREE).sum
 	@$(LG_TREE_ENV) VIEW_CORNER=ss $(PNR) $(LG_FLOW)/tile_views.tcl > $(LG_TILE_TREE)/views_ss.log 2>&1 \
 		|| { tail -20 $(LG_TILE_TREE)/views_ss.log; exit 1; }
 
-$(LG_TREE_LEF) $(LG_TILE_TREE)/lane_tile.v $(LG_TILE_TREE)/lane_tile_ss.spef: $(LG_TREE_LIB_SS)
+$(LG_TREE_LEF) $(LG_TILE_TREE)/lane_tile.v $(LG_TILE_TREE)/lane_tile_ss.spef $(LG_TILE_TREE)/lane_tile_clock.txt: $(LG_TREE_LIB_SS)
 
 $(LG_TREE_LIB_FF): $(LG_TREE_LIB_SS)
 	@echo "tile views: lane_tile with its clock tree, fast corner"
@@ -212,8 +212,10 @@ lamego_trig-flat-bad: $(LG_BUILD)/check/passed $(LG_TILE_LIB_SS)
 # balance, then setup and hold repair with the tree views
 LG_CLOCK_ENV := BLOCK=lamego_trig BLOCK_DIR=$(LG_FLOW) BUILD=$(LG_BUILD) \
 	KIT_LIBS_SS="$(LG_LIBS_SS)" KIT_LIBS_FF="$(LG_LIBS_FF)" \
-	MACRO_LEFS=$(LG_TREE_LEF) MACRO_LIBS_SS=$(LG_TREE_LIB_SS) MACRO_LIBS_FF=$(LG_TREE_LIB_FF)
+	MACRO_LEFS=$(LG_TREE_LEF) MACRO_LIBS_SS=$(LG_TREE_LIB_SS) MACRO_LIBS_FF=$(LG_TREE_LIB_FF) \
+	TILE_CLOCK=$(LG_TILE_TREE)/lane_tile_clock.txt
 LG_CLOCK_IN := $(LG_BUILD)/place/lamego_trig.def $(LG_TREE_LIB_SS) $(LG_TREE_LIB_FF) $(LG_TREE_LEF) \
+	$(LG_TILE_TREE)/lane_tile_clock.txt \
 	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/clock.tcl \
 	$(LG_FLOW)/setup.tcl $(LG_FLOW)/tiles.tcl $(LG_FLOW)/clock.tcl $(TOOLS_DIR)/pnr_hooks.tcl
 

@@ -32,8 +32,25 @@ if {[info exists ::env(TILE_SPEF)] && $::env(TILE_SPEF) ne ""} {
 write_timing_model -library_name lane_tile_$corner -cell_name lane_tile [file join $views lane_tile_$corner.lib]
 puts "tile views: wrote lane_tile_$corner.lib and lane_tile_$corner.spef"
 
-# Abstract and netlist once, with the slow corner
+# Abstract and netlist once, with the slow corner, and where the tile's mean
+# register clock arrival lies between its earliest and latest, which the
+# top's tree balances against
 if {$corner eq "ss"} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins -edge_triggered -clock clk] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "inf" && $arrival ne "-inf" && abs($arrival) < 1e9} { lappend arrivals $arrival }
+    }
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    set share [expr {($mean - $earliest) / ($latest - $earliest)}]
+    set channel [open [file join $views lane_tile_clock.txt] w]
+    puts $channel [format "share %.4f mean %.1f earliest %.1f latest %.1f registers %d" \
+        $share $mean $earliest $latest [llength $arrivals]]
+    close $channel
+    puts [format "tile views: mean register clock arrival %.1f ps, %.2f of the way from %.1f to %.1f ps" \
+        $mean $share $earliest $latest]
     write_abstract_lef -bloat_occupied_layers [file join $views lane_tile.lef]
     write_verilog [file join $views lane_tile.v]
     puts "tile views: wrote lane_tile.lef and lane_tile.v"
