@@ -29,6 +29,16 @@ switch $edit {
         $low setDoNotTouch 0
         $term connect $low
     }
+    scan {
+        # Tie the idle clock gate's test enable low with its enable
+        set gate [$design findInst idle_clock_gate]
+        $gate setDoNotTouch 0
+        set term [$gate findITerm SE]
+        $term disconnect
+        set off [$design findNet idle_clock_off]
+        $off setDoNotTouch 0
+        $term connect $off
+    }
     default { error "spares: unknown edit $edit" }
 }
 puts "spares: edit $edit applied"

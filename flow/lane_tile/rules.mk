@@ -164,17 +164,18 @@ lane_tile-check-bad: $(LT_BUILD)/place/lane_tile.odb
 	grep -q 'FAIL wrap4_out\[5\]' $(LT_BUILD)/check/moved_pin.log
 
 # Show the spare check failing on the final tile with a spare flop moved
-# to the clock port's net, and with the idle clock gate's enable moved to
-# another tie net
+# to the clock port's net, with the idle clock gate's enable moved to
+# another tie net, and with its test enable tied low
 lane_tile-spares-bad: $(LT_BUILD)/eco/lane_tile.odb
 	@mkdir -p $(LT_BUILD)/check
-	for edit in clock enable; do \
+	for edit in clock enable scan; do \
 		! $(LT_PNR_ENV) STAGE=check SPARES_EDIT=$$edit $(PNR) scripts/spares_bad.tcl \
 			> $(LT_BUILD)/check/spares_$$edit.log 2>&1 || exit 1; \
 		grep '^spares:' $(LT_BUILD)/check/spares_$$edit.log; \
 	done
 	grep -q 'spares: FAIL spare_s05_flop/CLK is not on the idle clock' $(LT_BUILD)/check/spares_clock.log
 	grep -q 'spares: FAIL idle_clock_off reaches' $(LT_BUILD)/check/spares_enable.log
+	grep -q 'spares: FAIL idle_clock_gate/SE does not follow scan_en' $(LT_BUILD)/check/spares_scan.log
 
 # Pictures of the tile with its port buffers marked, at two sites a pixel,
 # which keeps cell edges on pixel edges and the PNG small. The highlights

@@ -107,10 +107,15 @@ proc place_spare_sets {centres clock_net {reach 20.0}} {
         set gate_tie [odb::dbInst_create $block $tie_master idle_clock_tie]
         [$gate_tie findITerm $::spare_tie_pin] connect $off_net
         set gate [odb::dbInst_create $block $gate_master idle_clock_gate]
+        # Its test enable follows scan_en as every clock gate's does, so
+        # that shift clocks the spare flops too; they stay off the chains
+        set scan_net [[$block findBTerm $::scan_enable_port] getNet]
         foreach term [$gate getITerms] {
             set mterm [$term getMTerm]
             if {[$mterm getSigType] eq "CLOCK"} {
                 $term connect $clock
+            } elseif {[$mterm getName] eq "SE"} {
+                $term connect $scan_net
             } elseif {[$mterm getSigType] eq "SIGNAL"} {
                 $term connect [expr {[$mterm getIoType] eq "OUTPUT" ? $flop_clock : $off_net}]
             }
@@ -264,8 +269,19 @@ proc check_spares {} {
                 lappend problems "idle_clock_gate is a [[$gate getMaster] getName]"
             }
             set on_off [lsort [lmap term [$off getITerms] { string cat [[$term getInst] getName]/[[$term getMTerm] getName] }]]
-            if {![info exists ::spare_eco] && $on_off ne {idle_clock_gate/ENA idle_clock_gate/SE idle_clock_tie/L}} {
+            if {![info exists ::spare_eco] && $on_off ne {idle_clock_gate/ENA idle_clock_tie/L}} {
                 lappend problems "idle_clock_off reaches $on_off"
+            }
+            # Follow the test enable back through repair's buffers to its port
+            set test_enable [[$gate findITerm SE] getNet]
+            for {set depth 0} {$depth < 12 && $test_enable ne "NULL" && ![llength [$test_enable getBTerms]]} {incr depth} {
+                set driver [$test_enable getFirstOutput]
+                set input [expr {$driver eq "NULL" ? "NULL" : [[$driver getInst] findITerm A]}]
+                set test_enable [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+            }
+            if {$test_enable eq "NULL" || ![llength [$test_enable getBTerms]]
+                    || [[lindex [$test_enable getBTerms] 0] getName] ne $::scan_enable_port} {
+                lappend problems "idle_clock_gate/SE does not follow $::scan_enable_port"
             }
         }
     }
