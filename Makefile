@@ -103,8 +103,17 @@ ci-tile-function:
 	$(call signoff_run,lane_tile,ci_tile_function) --only lock,design,bench
 
 # The 1.5 GHz grade's configurations and descriptions, which share the RTL
-# and testbench. Its flow is left to make signoff.
+# and testbench. The descriptions must be the base ones with the 667 ps
+# clock (scripts/grade_design.py writes them), shown failing on a copy whose
+# tile description lacks a file. Its flow is left to make signoff.
 ci-grade-design:
+	scripts/grade_design.py --check
+	rm -rf $(BUILD_DIR)/checks/grade_design && mkdir -p $(BUILD_DIR)/checks/grade_design/designs
+	cp design.json design_1500.json $(BUILD_DIR)/checks/grade_design/
+	cp designs/lane_tile.json designs/lane_tile_1500.json $(BUILD_DIR)/checks/grade_design/designs/
+	sed -i '/"rtl\/tile_config.sv",/d' $(BUILD_DIR)/checks/grade_design/designs/lane_tile_1500.json
+	! scripts/grade_design.py --check --root $(BUILD_DIR)/checks/grade_design > $(BUILD_DIR)/checks/grade_design.log
+	grep -q 'FAIL designs/lane_tile_1500.json differs' $(BUILD_DIR)/checks/grade_design.log
 	$(call signoff_run,lane_tile_1500,ci_tile_1500_design) --only lock,design
 	$(call signoff_run,lamego_trig_1500,ci_top_1500_design) --only lock,design
 

@@ -39,6 +39,7 @@
       "rtl/trig_control.sv",
       "rtl/trig_event.sv",
       "rtl/trig_fifo.sv",
+      "rtl/trig_late_select.sv",
       "rtl/trig_port.sv",
       "rtl/trig_registers.sv",
       "rtl/trig_reset.sv",
