@@ -295,6 +295,32 @@ balance gates_branch plain_branch [list registers $gated_registers] [list regist
 balance row_branch tile_branch [list registers $row_pins] tile_registers [list $middle $strip_y]
 set row_side_branch [concat $tile_branch $row_branch]
 balance row_side_branch control_branch tile_registers [list registers $control_registers] [list $middle $strip_y]
+
+# Trim the last delay buffer between the row and the control region by its
+# size. A whole buffer there moves the control region by 20 to 50 ps, which
+# had left it up to 26 ps off the tiles' registers, and so the row's mean as
+# far from the top's own, from which flat timing and sign-off count the port
+# budgets.
+set trim_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+    BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set delays [lsort [lmap cell $tree_cells { expr {[string match clock_delay_row_side_branch* [get_name $cell]]
+    || [string match clock_delay_control_branch* [get_name $cell]] ? [get_name $cell] : [continue]} }]]
+if {[llength $delays]} {
+    set last [lindex $delays end]
+    proc control_gap {} { expr {[registers $::control_registers] - [tile_registers]} }
+    estimate_parasitics -placement
+    set best [list [get_property [get_cells $last] ref_name] [control_gap]]
+    foreach master $trim_cells {
+        replace_cell [get_cells $last] $master
+        estimate_parasitics -placement
+        set gap [control_gap]
+        if {abs($gap) < abs([lindex $best 1])} { set best [list $master $gap] }
+    }
+    replace_cell [get_cells $last] [lindex $best 0]
+    estimate_parasitics -placement
+    puts [format "clock: %s trimmed to %s, the control region %.1f ps from the tiles' registers at SS" \
+        $last [lindex $best 0] [control_gap]]
+}
 detailed_placement
 estimate_parasitics -placement
 set pins [lmap pin $tile_pins { clock_arrival $pin }]
@@ -353,8 +379,8 @@ detailed_placement
 # delay at SS. Bring the plain registers that launch the event outputs within
 # 15 ps after the mean, which the port register window needs. Each register
 # moves up its clock path, a buffer at a time, while its arrival stays within
-# 25 ps before the mean.
-set ready_window 25.0
+# 20 ps before the mean.
+set ready_window 20.0
 set port_targets [dict create]
 foreach pin [get_fanout -from [get_ports event_ready] -endpoints_only] {
     if {[get_property $pin is_port]} continue
