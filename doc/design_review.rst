@@ -6,7 +6,9 @@ The plan was reviewed before any design work, from the requirements and the
 plan alone. Every finding is a concrete case that was worked through the plan
 and shown to fail, and the plan was fixed before the specification was written.
 The last column names the testbench run (``+test=NAME``) or the project check
-that covers the finding. The results so far follow the two tables.
+that covers the finding. The results of the first two reviews follow their
+tables. The plan of the 1.5 GHz grade was reviewed in the same way, and its
+table and results close the document.
 
 
 First review
@@ -270,3 +272,94 @@ at FF, and the insertion delay is 519.3 ps with 62.5 ps of skew at SS
    * - 12
      - The interpolator's worst path inside the routed tile has +13.7 ps at
        SS, after its cells were swapped to SLVT (record 08).
+
+
+Review of the 1.5 GHz grade
+===========================
+
+The plan of the 1.5 GHz grade (667 ps, release 1.2) was reviewed from the
+requirements and the state of release 1.1 by tracing limits, errors, mode
+changes and budgets. Rows 13 to 17 are its findings. Rows G1 to G5 are the
+grade's own risks, found while the grade was measured and closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 38 24
+
+   * - #
+     - Failing case
+     - Resolution
+     - Test or run
+   * - 13
+     - Folding register revision 2 into the sources leaves CI running the
+       targets that apply the revision's patch, which then finds it applied
+       and stops. Hand-off and power read the ECO build, and moving the
+       pending list breaks every rule and check that reads it.
+     - Fixed in one commit: the revision is in the sources, the patch
+       targets are out of CI and sign-off, hand-off and power read the base
+       top, and every reader of the pending list reads ``tb/pending``.
+       ``eco/README.rst`` says which ECO targets no longer run on main.
+     - CI on a clean checkout with an empty HOME
+   * - 14
+     - A target that the 1.5 GHz grade misses stays pending, but the release
+       bars allow nothing open, so the release run fails for both grades.
+     - Fixed. ``make signoff`` runs each grade on its own and drops the
+       release bars for a grade with rows in ``tb/pending``. Rows of the
+       1.5 GHz grade start with its configuration names.
+     - Release run record with each grade's verdict
+   * - 15
+     - The clock gating checker finds gates by instance name and gives each
+       gated group fixed cycles, so a retimed design fails a checker that a
+       lock would make unchangeable.
+     - Settled. The lock holds only what checks function at the ports. The
+       gating checker and the timestamp bench stay the project's and follow
+       an RTL change in the same commit.
+     - ``make checks`` with the gating checks on every RTL change
+   * - 16
+     - ``event_ready`` into the FIFO level passes at 711 ps by 7.4 ps, so it
+       misses by about 37 ps at 667 ps. Flat timing counts the port's budget
+       from the row's mean arrival and misses already at 711 ps.
+     - Fixed. The logic from the port is cut to one late select, the
+       registers it reaches are clocked ahead of the mean, and the tree
+       brings the control region to the tiles' mean arrival.
+     - Sign-off and flat slack of the path at both grades, ``backpressure``
+   * - 17
+     - Release 1.1's commit carries the revision 1 testbench and
+       ``signoff/pending``, so beside the new lock its lock check fails.
+     - The README says that 1.1 is rebuilt from its commit beside the lock
+       of that release.
+     - None beyond the README
+   * - G1
+     - At 667 ps the tile's interpolator, multiply-add and recursion loop
+       miss by 20 to 38 ps on the layouts of the 1.40625 GHz grade.
+     - Synthesis and repair aim at the grade's period. No RTL change.
+     - Records 22 and 23, tile sign-off at 667 ps
+   * - G2
+     - The tile's lateral budget (158 + 7 x 55 + 130 + 17 ps) is longer
+       than 667 ps less the uncertainty.
+     - Split again for 667 ps: 150 + 7 x 51 + 122 + 17 = 646 ps.
+     - Tile sign-off against its budgets, flat timing across boundaries
+   * - G3
+     - The flow read hold on the top's scan path ``tile_rst[12]`` to
+       ``tile_rst[13]`` 9.5 ps better than sign-off, so its repair left too
+       little.
+     - Fixed. The routed and ECO stages extract with the same tool and
+       rules as sign-off.
+     - Record 19, top hold at sign-off in both grades
+   * - G4
+     - Sign-off power rose 8.6 mW from 1.0 to 1.1 for spares of under 2% of
+       area.
+     - The tile's spare flops sit behind a clock gate held off, and the
+       tile's tree margin that upsized 1,650 buffers went back to 0.
+     - Record 20, power at sign-off in both grades
+   * - G5
+     - Under sign-off's extraction the sixteen tile clock pins spread over
+       6.7 ps at 711 ps and 12.1 ps at 667 ps, against 5 ps in the lateral
+       budget.
+     - Fixed. The trunk and tile tree route at three times the spacing.
+     - Flat insertion and skew check of both grades
+
+Results of the 1.5 GHz review
+-----------------------------
+
+RESULTS_1500
