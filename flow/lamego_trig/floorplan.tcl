@@ -38,7 +38,13 @@ foreach inst [$design getInsts] {
         set cell_area [expr {$cell_area + [to_microns [$cell getWidth]] * [to_microns [$cell getHeight]]}]
     }
 }
-set control_width [snap_up [expr {$cell_area / $control_utilization / $core_height}] $grid_x]
+# The control region's width is frozen with the outline. Its cells must
+# still fit at the planned utilization.
+set control_width $control_region_width
+if {$cell_area / ($control_width * $core_height) > $control_utilization} {
+    error [format "floorplan: %.1f um2 of cells over %.0f%% of the %.3f um control region" \
+        $cell_area [expr {100 * $control_utilization}] $control_width]
+}
 set core_right [expr {$control_x + $control_width}]
 set die_width [expr {$core_right + $die_margin_x}]
 set die_height [expr {$core_top + $die_margin_y}]

@@ -16,6 +16,10 @@ set strip_density 20
 set left_region_width 5.0
 set channel_min 2.0
 set control_utilization 0.50
+# Width of the control region, frozen with the outline at 1,317 um2 of the
+# top's cells at 50%. The event FIFO of release 1.2 has fewer cells, and the
+# outline, pins and pin order stay those of release 1.1.
+set control_region_width 20.736
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
