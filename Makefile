@@ -161,6 +161,22 @@ GRADE_SIGNOFF_FLAGS := $(if $(GRADE_ROWS),$(filter-out --release,$(SIGNOFF_FLAGS
 .PHONY: signoff signoff-grade signoff-1406 signoff-1500
 signoff:
 	$(MAKE) -j 2 signoff-1406 signoff-1500
+	$(MAKE) grade-pins grade-pins-bad
+
+# Outline, pins and pin order of the two grades' final layouts, which must
+# be the same, since either grade drops in for the other; shown failing on a
+# copy of the tile with one pin moved by a track
+.PHONY: grade-pins grade-pins-bad
+grade-pins:
+	scripts/compare_pins.py build/lane_tile/eco/lane_tile.def build/1500/lane_tile/eco/lane_tile.def
+	scripts/compare_pins.py build/lamego_trig/eco/lamego_trig.def build/1500/lamego_trig/eco/lamego_trig.def
+
+grade-pins-bad:
+	@mkdir -p build/checks
+	scripts/move_pin.py build/lane_tile/eco/lane_tile.def 'wrap4_out[5]' 48 > build/checks/grade_moved_pin.def
+	! scripts/compare_pins.py build/lane_tile/eco/lane_tile.def build/checks/grade_moved_pin.def \
+		> build/checks/grade_pins_bad.log
+	grep -q 'pins: FAIL 1 pins differ in direction, layer, shape or place, first wrap4_out\[5\]' build/checks/grade_pins_bad.log
 
 signoff-1406 signoff-1500: signoff-%:
 	@mkdir -p $(BUILD_DIR)
