@@ -76,5 +76,6 @@ set eco_setup_margin 0
 set eco_setup_target 3
 # Cells for the ends that the hold repair leaves, each with the setup room
 # in both modes that it needs at SS with its new wire: a delay cell where
-# setup has 40 ps, else the smallest buffer where it has 20 ps
-set eco_pad_cells {HB1xp67_ASAP7_75t_L 40 BUFx2_ASAP7_75t_L 20}
+# setup has 40 ps, else the smallest buffer where it has 30 ps. A buffer
+# padded at 20 ps of room took an event_ready path from +10.4 to -0.6 ps.
+set eco_pad_cells {HB1xp67_ASAP7_75t_L 40 BUFx2_ASAP7_75t_L 30}
