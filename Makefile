@@ -147,12 +147,15 @@ ci:
 
 # Rows of tb/pending that belong to this grade: those of the 1.5 GHz grade
 # start with its configuration names, and every other row is the 1.40625 GHz
-# grade's. A grade with rows runs without the release bars, since they allow
-# nothing open, and its runs end SIGNOFF OPEN at best.
+# grade's. A grade with rows of the sign-off command (NAME:CHECK) runs
+# without the release bars, since they allow nothing open, and its runs end
+# SIGNOFF OPEN at best. Rows without a colon are the project's own figures,
+# which the sign-off command does not read; the project's checks judge them.
 PENDING_ROWS := $(shell sed -n 's/^\([^\#[:space:]][^[:space:]]*\).*/\1/p' tb/pending 2>/dev/null)
 PENDING_1500 := $(filter lane_tile_1500% lamego_trig_1500%,$(PENDING_ROWS))
 GRADE_ROWS := $(if $(GRADE_SUFFIX),$(PENDING_1500),$(filter-out $(PENDING_1500),$(PENDING_ROWS)))
-GRADE_SIGNOFF_FLAGS := $(if $(GRADE_ROWS),$(filter-out --release,$(SIGNOFF_FLAGS)),$(SIGNOFF_FLAGS))
+GRADE_SIGNOFF_ROWS := $(foreach row,$(GRADE_ROWS),$(if $(findstring :,$(row)),$(row)))
+GRADE_SIGNOFF_FLAGS := $(if $(GRADE_SIGNOFF_ROWS),$(filter-out --release,$(SIGNOFF_FLAGS)),$(SIGNOFF_FLAGS))
 
 # Whole sign-off of both grades from this checkout, with the project's own
 # checks, the grades side by side. In each grade the tile runs first, since
@@ -188,7 +191,7 @@ signoff-grade:
 	$(MAKE) lane_tile lamego_trig
 	$(MAKE) lane_tile-route-check lamego_trig-route-check checks checks-bad ci-equiv ci-spares
 	@mkdir -p $(BUILD_DIR)/signoff
-	@echo "signoff: grade $(GRADE), $(words $(GRADE_ROWS)) rows in tb/pending, flags $(or $(GRADE_SIGNOFF_FLAGS),none)"
+	@echo "signoff: grade $(GRADE), $(words $(GRADE_ROWS)) rows in tb/pending, $(words $(GRADE_SIGNOFF_ROWS)) of the sign-off command, flags $(or $(GRADE_SIGNOFF_FLAGS),none)"
 	signoff run signoff/lane_tile$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS) \
 		--out $(BUILD_DIR)/signoff/lane_tile$(GRADE_SUFFIX)
 	signoff run signoff/lamego_trig$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS) \

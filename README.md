@@ -106,21 +106,24 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's function checks (lock, design, testbench, coverage and mutants) at both levels, the
-flow at full size at both levels through detailed routing, the ECO and GDS, the routed layout check of each level with
-its failing inputs, the early sign-off run on each placed level, the project's own checks with their failing inputs,
-the equivalence of each level's last netlist with the RTL, the spare cell checks of both levels, and the metal-only ECO
-checkers on their bad inputs. The metal-only ECO of register revision 2 no longer runs on main, since the sources carry
-it; `eco/README.rst` says which of its targets still run and why the others do not.
+flow of the 1.40625 GHz grade at full size at both levels through detailed routing, the ECO and GDS, the routed layout
+check of each level with its failing inputs, the early sign-off run on each placed level, the project's own checks with
+their failing inputs, the equivalence of each level's last netlist with the RTL, the spare cell checks of both levels,
+and the metal-only ECO checkers on their bad inputs. Of the 1.5 GHz grade it checks only the configurations and the
+design descriptions, which share the RTL and testbench; its flow, its layout checks and the comparison of the two
+grades' pins are left to `make signoff`. The metal-only ECO of register revision 2 no longer runs on main, since the
+sources carry it; `eco/README.rst` says which of its targets still run and why the others do not.
 Single steps:
 
 | Command | What it does |
 |---|---|
+| `make GRADE=1500 TARGET` | any target below for the 1.5 GHz grade, in `build/1500/` |
 | `make lane_tile` | tile: synthesis, floorplan, placement, clock tree, routing, ECO, GDS, checks and pictures under `build/lane_tile/` |
 | `make lamego_trig` | top: tile views, synthesis, floorplan, placement, clock tree, routing, ECO, GDS, checks, pictures, flat timing and the insertion and skew check under `build/lamego_trig/` |
 | `make lane_tile-route-check lamego_trig-route-check` | the routed layout check of each level and its stage slack |
 | `make eco-instances-bad eco-gds-layers-bad` | the metal-only ECO's component and GDS layer checks failing on their bad inputs (`eco/README.rst`) |
 | `make spares-lane_tile spares-lamego_trig` | the largest distance from a register to a spare of each kind, at each level |
-| `make signoff` | rebuilds both levels, runs the project's checks and the sign-off command in full on the tile, then on the top (`SIGNOFF_FLAGS=--release` for the release bars; four sign-off jobs for each run by default, `SIGNOFF_JOBS`; not in CI) |
+| `make signoff` | both grades side by side: rebuilds both levels, runs the project's checks and the sign-off command in full on the tile, then on the top, and compares the two grades' outlines, pins and pin order (`SIGNOFF_FLAGS=--release` for the release bars, which a grade with rows in `tb/pending` runs without; four sign-off jobs for each run by default, `SIGNOFF_JOBS`; not in CI) |
 | `make checks` | four-state reset check, scan shift through every chain, SLVT share, hold buffer area, stage slack |
 | `make handoff` | the hand-off views of both levels of the 1.40625 GHz grade, or of the 1.5 GHz grade with `GRADE=1500` (below) |
 | `make power` | power of the grade's routed row under the workload with sequencing held off and on, the bench clocked at the grade's period, in `build/power/` or with `GRADE=1500` in `build/1500/power/` (about 15 minutes each) |
