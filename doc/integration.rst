@@ -5,67 +5,86 @@ Lamego-TRIG integration
 Lamego-TRIG is the filtered trigger path of one input channel. The
 acquisition ASIC holds four copies of the hard block ``lamego_trig``, one
 for each channel, and each copy takes 16 samples of its channel every cycle
-of the 1.40625 GHz main clock and reports trigger events 29 cycles later.
-This guide gives you what you need to place the four copies, clock them,
-constrain their ports and connect them to the acquisition memory. The
-behaviour behind the ports is given in the *Lamego-TRIG specification* and
-the *Lamego-TRIG interface*.
+of the main clock and reports trigger events 29 cycles later. Release 1.2
+comes in two speed grades of the same block, one for a main clock of
+1.40625 GHz (711 ps) and one for 1.5 GHz (667 ps). The grades have the same
+function, latency, ports, pin order, pins and outlines, so either drops into
+the same four instances. They differ in the clock period, in the clock
+insertion delay behind ``clk`` and ``reg_clk``, and therefore in the port
+timing that the chip sees. This guide gives you what you need to place the
+four copies, clock them, constrain their ports and connect them to the
+acquisition memory. The behaviour behind the ports is given in the
+*Lamego-TRIG specification* and the *Lamego-TRIG interface*.
 
-Every measured figure stands in a table with the run that produced it. The
-runs are listed in `Runs behind the figures`_. They are of the layout of
-release 1.0, whose last stage at both levels is the ECO that repairs setup and
-hold on the routed database.
-
-Release 1.1 has the same ports, pins, outline, clock entry and constraints.
-Its top is the layout of register revision 2, made by a metal-only ECO on a
-base layout that adds spare cells to both levels. The figures of this guide
-were not measured again on release 1.1. The *Lamego-TRIG release notes* give
-the sign-off figures of release 1.1, and the *Lamego-TRIG interface*, section
-Register revisions, tells software how to tell the two register revisions
-apart.
+Every measured figure names the run that produced it, and every table of
+figures has a column for each grade. The runs are listed in `Runs behind the
+figures`_. They are of the layouts of both grades at commit 2d9337a, whose
+last stage at both levels is the ECO that repairs setup and hold on the
+routed database. The register map is that of register revision 2
+(*Lamego-TRIG interface*, section Register revisions).
 
 
 Hand-off views
 ==============
 
-You build the views with ``make handoff``. It reads the database of each
-level's last stage: the setup and hold ECO after routing for the tile
-(``build/lane_tile/eco/``), and for the top the metal-only ECO of register
-revision 2 (``build/rev2/eco/``) in release 1.1. It writes one
-folder for the top and one for the tile under ``build/handoff/``. The top's
-netlist, DEF and SPEF keep the sixteen tiles as instances of ``lane_tile``,
-so the tile's folder is part of the hand-off too. Its GDS is already merged
-into the top's.
+You build the views of each grade in its own build folder, the 1.40625 GHz
+grade under ``build/`` and the 1.5 GHz grade under ``build/1500/``::
+
+   make handoff
+   make GRADE=1500 handoff
+
+Each run reads the database of each level's last stage, the setup and hold
+ECO after routing (``build/lane_tile/eco/`` and ``build/lamego_trig/eco/``,
+or the same under ``build/1500/``). It writes one folder for the top and
+one for the tile, named by the grade: ``lamego_trig_1406/`` and
+``lane_tile_1406/`` under ``build/handoff/``, and ``lamego_trig_1500/`` and
+``lane_tile_1500/`` under ``build/1500/handoff/``. Every file in them
+carries the grade in its name. The LEF macros, the Liberty cells and the
+netlist modules keep the names ``lamego_trig`` and ``lane_tile`` in both
+grades, so you swap a grade by reading the other grade's files and change
+no instance. The top's netlist, DEF and SPEF keep the sixteen tiles as
+instances of ``lane_tile``, so the tile's folder of the same grade is part
+of the hand-off too. Its GDS is already merged into the top's.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 66
 
-   * - File (in ``lamego_trig/``, and the same in ``lane_tile/``)
+   * - File (in ``lamego_trig_1406/``, the same in ``lane_tile_1406/``,
+       and with ``1500`` for the other grade)
      - Contents
-   * - ``lamego_trig.gds``
+   * - ``lamego_trig_1406.gds``
      - layout, with the sixteen tiles merged and every kit cell drawn
-   * - ``lamego_trig.lef``
+   * - ``lamego_trig_1406.lef``
      - abstract: outline, pins, supply straps and the blocked layers
-   * - ``lamego_trig.v``
+   * - ``lamego_trig_1406.v``
      - routed netlist, with fill, tap and decap cells
-   * - ``lamego_trig.def``
+   * - ``lamego_trig_1406.def``
      - placed and routed layout
-   * - ``lamego_trig.spef``
-     - extracted wires of the level's own nets. Read ``lane_tile.spef`` for
-       each tile instance (``tile[0].u_tile`` to ``tile[15].u_tile``).
-   * - ``lamego_trig_func_ss.lib`` and so on
+   * - ``lamego_trig_1406.spef``
+     - extracted wires of the level's own nets. Read the tile's SPEF of the
+       same grade for each tile instance (``tile[0].u_tile`` to
+       ``tile[15].u_tile``).
+   * - ``lamego_trig_1406_func_ss.lib`` and so on
      - Liberty timing view for each mode (``func``, ``shift``) and corner
-       (``ss``, ``tt``, ``ff``), each written in a session of its own
-   * - ``lamego_trig_func.sdc``, ``lamego_trig_shift.sdc``
-     - clocks and port budgets of each mode, with no internal names
-   * - ``lamego_trig_flat_timing.rpt``
-     - flat timing of the whole block, every tile included (top only)
-   * - ``lamego_trig_pins.rpt``
+       (``ss``, ``tt``, ``ff``), each written in a session of its own. The
+       library is named by the grade and the cell is ``lamego_trig``.
+   * - ``lamego_trig_1406_func.sdc``, ``lamego_trig_1406_shift.sdc``
+     - clocks and port budgets of each mode at the grade's period, with no
+       internal names
+   * - ``lamego_trig_1406_flat_timing.rpt``
+     - flat timing of the whole block at the grade's period, every tile
+       included (top only)
+   * - ``lamego_trig_1406_pins.rpt``
      - pins by edge and layer, supply pins, blocked layers and the clock
        tree paths of the views
-   * - ``lamego_trig_manifest.txt``
-     - checksum of every file, the database it came from and the commit
+   * - ``lamego_trig_1406_manifest.txt``
+     - the grade and its clock period, the database each file came from,
+       the commit and the checksum of every file
+
+Check the first two lines of the manifest before you read a grade's views.
+They name the grade and the period of ``clk`` (711 ps or 667 ps), and the
+``func`` SDC file and the flat timing report carry the same period.
 
 The corners are those of the ASAP7 Liberty files.
 
@@ -93,11 +112,13 @@ The corners are those of the ASAP7 Liberty files.
 Before it writes the manifest, ``make handoff`` checks that the netlist, the
 abstract, every Liberty view and the SPEF have the same ports, that every
 pin reaches the outline, that both SDC files name every port and give every
-output a budget, and that the GDS holds the block, with its tiles, inside
-the outline. ``make handoff-bad``
-shows the hand-off stopping when a level's final database is missing, and
-its checks failing on an output without a budget and on an abstract that
-has lost a pin.
+output a budget, that the GDS holds the block, with its tiles, inside the
+outline, and that the ``func`` constraints and the flat timing time ``clk``
+at the grade's period. ``make handoff-bad`` (with ``GRADE=1500`` for that
+grade) shows the hand-off stopping when a level's final database is
+missing, and its checks failing on an output without a budget, on an
+abstract that has lost a pin and on the top's views checked against the
+other grade's period.
 
 
 Placing the four copies
@@ -108,21 +129,26 @@ Outline and orientation
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 27 27 12
 
    * - Figure
-     - Value
+     - 1.40625 GHz
+     - 1.5 GHz
      - Run
    * - outline of ``lamego_trig``
-     - 747.144 x 140.940 um
+     - 745.416 x 140.940 um
+     - 745.416 x 140.940 um
      - B
    * - outline of ``lane_tile``
+     - 42.768 x 130.140 um
      - 42.768 x 130.140 um
      - B
    * - tile pitch and channel
      - 44.928 um and 2.160 um
-     - A
+     - 44.928 um and 2.160 um
+     - B
    * - signal pins of ``lamego_trig`` and of ``lane_tile``
+     - 302 and 3,340
      - 302 and 3,340
      - B
 
@@ -155,99 +181,101 @@ Pins
 
 The signal pins are on the bottom, right and top edges, and none is on the
 left edge. Positions run from the lower-left corner, along x on the bottom
-and top edges and along y on the right edge.
+and top edges and along y on the right edge. The abstracts of the two
+grades are the same from their first macro line on, and the netlists
+declare the ports in the same order (run B).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 8 8 10 8 26 16
+   :widths: 22 8 8 8 6 24 24
 
    * - Port
      - Dir
      - Bits
      - Edge
      - Layer
-     - Span (um)
-     - Run
+     - Span (um), 1.40625 GHz
+     - Span (um), 1.5 GHz
    * - ``clk``
      - in
      - 1
      - bottom
      - M5
      - 0.300
-     - B
+     - 0.300
    * - ``rst_n``
      - in
      - 1
      - bottom
      - M5
      - 0.780
-     - B
+     - 0.780
    * - ``scan_en``, ``test_mode``
      - in
      - 1 each
      - bottom
      - M5
      - 1.260, 1.740
-     - B
+     - 1.260, 1.740
    * - ``scan_in[7:0]``
      - in
      - 8
      - bottom
      - M5
      - 2.220 to 6.588
-     - B
+     - 2.220 to 6.588
    * - ``sample_data``
      - in
      - 128
      - bottom
      - M5
      - 28.764 to 706.044, lane k under tile k
-     - B
+     - 28.764 to 706.044, lane k under tile k
    * - ``event_ready``, ``event_valid``, ``event_trigger``
      - in, out, out
      - 1 each
      - right
      - M4
-     - 36.828 to 38.892
-     - B
+     - 36.828, 37.836, 38.892
+     - 36.828, 37.836, 38.892
    * - ``event_data``
      - out
      - 64
      - right
      - M4
      - 39.900 to 104.124
-     - B
+     - 39.900 to 104.124
    * - ``scan_in[8]``, ``scan_out``
      - in, out
      - 1, 9
      - top
      - M5
-     - 724.764 to 726.828
-     - B
+     - 724.764, 724.908 to 726.156
+     - 724.764, 724.908 to 726.156
    * - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``
      - in
      - 1 each
      - top
      - M5
-     - 726.972 to 727.500
-     - B
+     - 726.828 to 727.308
+     - 726.828 to 727.308
    * - ``reg_addr``, ``reg_wdata``
      - in
      - 16, 32
      - top
      - M5
-     - 727.644 to 738.204
-     - B
+     - 727.452 to 736.764
+     - 727.452 to 736.764
    * - ``reg_ack``, ``reg_rdata``
      - out
      - 1, 32
      - top
      - M5
-     - 738.396 to 745.356
-     - B
+     - 736.956 to 743.436
+     - 736.956 to 743.436
 
-``lamego_trig_pins.rpt`` gives the span of every bus, and the LEF gives
-each pin's shape.
+Every span is from run B. The pin report of the top gives the span of every
+bus, and the LEF gives each pin's shape.
 
 Layers
 ------
@@ -292,67 +320,90 @@ event port. A tree builder that reads the Liberty views does this by
 itself, because each view holds the clock tree path from each clock pin to
 the registers. The same holds for ``reg_clk`` and the register port.
 
+The insertion delays are where the two grades differ at the chip. At SS the
+1.5 GHz grade reaches its registers about 20 to 33 ps sooner from ``clk``
+and about 57 ps sooner from ``reg_clk``. If you change the grade of the
+copies, build the chip's clock tree again from the new grade's views,
+because a tree balanced for one grade leaves the other's port registers
+off their budget by that much.
+
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 14 14 24
+   :widths: 46 20 20 14
 
    * - Insertion delay (ps)
-     - SS
-     - TT
-     - FF
+     - 1.40625 GHz
+     - 1.5 GHz
      - Run
-   * - ``clk``, earliest to latest register, view, 40 ps slew at the pin
-     - 425.7 to 498.7
-     - 337.2 to 395.6
-     - 290.6 to 343.4
+   * - ``clk``, earliest to latest register, view, 40 ps slew at the pin,
+       SS
+     - 439.2 to 510.2
+     - 406.3 to 490.6
      - B
-   * - ``reg_clk``, the same
-     - 88.9 to 99.4
-     - 70.0 to 81.2
-     - 59.8 to 72.1
+   * - the same, TT
+     - 346.9 to 411.7
+     - 322.2 to 398.1
      - B
-   * - ``clk``, mean at the 199 port registers, flat, BUFx2 at the pin
-     - 504.9
-     -
-     - 340.9
-     - A
-   * - ``clk``, furthest port register from that mean, flat
-     - 22.0
-     -
-     - 20.0
-     - A
-   * - ``clk``, furthest of the 71 event port registers from the mean,
-       block's sign-off
-     - 25.4
-     - 21.8
-     - 19.9
-     - D
-   * - ``reg_clk``, mean at the 67 port registers, flat, BUFx2 at the pin
-     - 117.3
-     -
-     - 79.1
-     - A
-   * - ``reg_clk``, furthest port register from that mean, flat
-     - 1.1
-     -
-     - 1.6
-     - A
-   * - ``clk``, skew over every register, tiles included, flat
-     - 53.4
-     -
-     - 45.7
-     - A
+   * - the same, FF
+     - 295.6 to 360.2
+     - 276.8 to 349.7
+     - B
+   * - ``reg_clk``, earliest to latest register, view, 40 ps slew at the
+       pin, SS
+     - 115.0 to 126.0
+     - 57.8 to 63.9
+     - B
+   * - the same, TT
+     - 90.3 to 99.4
+     - 45.6 to 50.3
+     - B
+   * - the same, FF
+     - 75.3 to 88.0
+     - 38.8 to 42.7
+     - B
+   * - ``clk``, mean at the 199 port registers, flat, BUFx2 at the pin,
+       SS and FF
+     - 502.3 and 337.9
+     - 484.9 and 332.4
+     - C
+   * - ``clk``, furthest port register from that mean, flat, SS and FF
+     - 10.2 and 20.7
+     - 13.2 and 16.0
+     - C
+   * - ``clk``, mean over the top's own registers, flat, SS and FF
+     - 510.1 and 349.8
+     - 485.6 and 337.8
+     - C
+   * - ``clk``, mean over every register, tiles included, flat, SS and FF
+     - 507.8 and 339.9
+     - 484.5 and 330.3
+     - C
+   * - ``clk``, skew over every register, tiles included, flat, SS and FF
+     - 54.1 and 60.4
+     - 75.9 and 69.3
+     - C
+   * - ``clk``, spread of the sixteen tile clock pins, flat, SS and FF
+     - 5.3 and 5.0
+     - 2.1 and 2.2
+     - C
+   * - ``reg_clk``, mean at the 67 port registers, flat, BUFx2 at the pin,
+       SS and FF
+     - 136.9 and 84.0
+     - 85.5 and 50.2
+     - C
+   * - ``reg_clk``, furthest port register from that mean, flat, SS and FF
+     - 0.8 and 0.9
+     - 1.9 and 1.4
+     - C
 
 The port registers of ``clk`` are the 128 sample capture registers in the
-tiles and the 71 event port registers in the control region. The 64 registers
-of the FIFO's output slot sit behind a clock gate, which the clock stage
-delays until they come within 10 ps of the mean arrival at the block's own
+tiles and the 71 event port registers in the control region. The 64
+registers of the FIFO's output slot sit behind a clock gate, which the clock
+stage delays until they come close to the mean arrival at the block's own
 registers. The event flags and the fill level of the FIFO are on the plain
-tree and arrive later. In flat timing at SS, the output slot lies 4.5 to
-6.9 ps before the mean of the 199 port registers, the flags and the fill
-level 22.0 ps after it, and the sample capture registers within 2.7 ps of
-it. The block's sign-off measures the event port registers against its own
-mean and allows each of them 5% of the period (35.6 ps).
+tree. In the 1.40625 GHz grade the furthest port register is
+``event_trigger`` at both corners. In the 1.5 GHz grade it is a bit of the
+output slot at SS and ``event_trigger`` at FF.
 
 No signal passes between the four copies, so their ``clk`` pins need no
 balance against each other for timing. Each copy counts its own timestamps
@@ -365,8 +416,9 @@ Port budgets
 The budgets are outside the block and count from the mean clock arrival at
 its registers. Every input is driven by a BUFx2_ASAP7_75t_R cell and
 every output drives 10 fF. The setup uncertainty is 21 ps and the hold
-uncertainty 8 ps on both clocks, in both modes. ``lamego_trig_func.sdc`` and
-``lamego_trig_shift.sdc`` hold these budgets port by port.
+uncertainty 8 ps on both clocks, in both modes. The budgets are the same in
+both grades, and the grade's ``func`` and ``shift`` SDC files hold them port
+by port.
 
 .. list-table::
    :header-rows: 1
@@ -415,19 +467,24 @@ uncertainty 8 ps on both clocks, in both modes. ``lamego_trig_func.sdc`` and
      - held at 0
      - held at 1
 
-The clock periods are 711 ps for ``clk`` and 5.0 ns for ``reg_clk`` in
-``func``, and 10 ns for both in ``shift``. Each SDC file declares the two
+The period of ``clk`` in ``func`` is 711 ps in the 1.40625 GHz grade and
+667 ps in the 1.5 GHz grade, and it is the only line in which the SDC files
+of the two grades differ. ``reg_clk`` runs at 5.0 ns in ``func``, and both
+clocks at 10 ns in ``shift``. Each SDC file declares the two
 clocks asynchronous, because every crossing between them is synchronized
 inside the block.
 
-The setup budget of ``event_ready`` is the tightest. Its paths into the
-event FIFO, to the fill level and to the clock gates of the slots, are the
-worst setup paths of the block. The block's own timing leaves 9.7 ps on them
-at SS and the block's sign-off 9.4 ps (see `Timing at the chip`_), so the
-chip must deliver ``event_ready`` within its 350 ps at that corner. Check
-the paths with the ``func_ss`` view. The hold budget of every input is 0 ps,
-so do not clock the registers that launch the samples ahead of the block's
-port registers.
+The setup budget of ``event_ready`` is the tightest, since the same 350 ps
+outside the block leave less of the period inside it in the 1.5 GHz grade.
+Its paths into the event FIFO's fill level are among the worst setup paths
+of the block. The block's own timing leaves 18.2 ps on them at SS in the
+1.40625 GHz grade and 21.0 ps in the 1.5 GHz grade, where they are the
+worst paths of the block (see `Timing at the chip`_). The chip must deliver
+``event_ready`` within its 350 ps at that corner. Check the paths with the
+grade's ``func_ss`` view. The hold budget of every input is 0 ps, and the
+1.5 GHz grade keeps only 2.0 ps of hold at FF on ``event_ready``, so do not
+clock the registers that launch the samples or ``event_ready`` ahead of the
+block's port registers.
 
 
 Resets
@@ -484,40 +541,48 @@ inverted.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 12 24 12 14 10 10 8
+   :widths: 10 10 24 12 14 12 10 8
 
    * - Chain
      - Clock
      - In and out
      - Flops in each tile
      - Flops in the control region
-     - Flops in all
+     - Flops in all, each grade
      - Output
      - Run
-   * - 0, 2, 5
+   * - 0
      - ``clk``
      - ``scan_in[k]`` bottom, ``scan_out[k]`` top
      - 374
      - 285
      - 6,269
      - inverted
-     - A, C
-   * - 1, 4, 6
+     - D
+   * - 2, 5
+     - ``clk``
+     - the same
+     - 374
+     - 286
+     - 6,270
+     - as sent
+     - D
+   * - 4
      - ``clk``
      - the same
      - 375
      - 285
      - 6,285
      - inverted
-     - A, C
-   * - 3, 7
+     - D
+   * - 1, 3, 6, 7
      - ``clk``
      - the same
      - 375
      - 286
      - 6,286
      - as sent
-     - A, C
+     - D
    * - 8
      - ``reg_clk``
      - ``scan_in[8]``, ``scan_out[8]``, both top
@@ -525,7 +590,12 @@ inverted.
      - 74
      - 74
      - as sent
-     - A, C
+     - D
+
+Run D traces the chains of both grades from their netlists and shifts a
+pattern through every chain in simulation. The chains, their lengths and
+their polarity are the same in both grades, so one set of tester patterns
+serves either.
 
 Each main chain runs through all sixteen tiles and ends in the control
 region. The views time the shift itself. ``scan_en`` is held by case
@@ -544,36 +614,31 @@ with every M7 strap held at the ideal supply.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 30 20
+   :widths: 46 20 20 14
 
    * - Figure
-     - Value
+     - 1.40625 GHz
+     - 1.5 GHz
      - Run
    * - M7 straps
-     - 50 of VDD, 51 of VSS
+     - 50 of VDD, 50 of VSS
+     - 50 of VDD, 50 of VSS
      - B
    * - pitch of the VDD and VSS strap pairs
      - 14.976 um
-     - A
-   * - power of one copy, workload activity, TT
-     - 162.7 mW, about 0.23 A at 0.70 V
-     - D
-   * - power of the four copies
-     - 651 mW
-     - D
-   * - static IR drop in the top, of its 1.5% budget, VDD and VSS
-     - 0.31% and 0.25%
-     - D
-   * - static IR drop in the tile, of its 1.5% budget, VDD and VSS
-     - 0.51% and 0.40%
-     - D
+     - 14.976 um
+     - B
 
 The block may drop 3% of the supply on each rail, shared equally between
 the top and the tiles (1.5% each), because the drops of the two levels add
-(*Lamego-TRIG specification*, section Layers and power). The drops above are
-measured with the M7 straps held at the ideal supply, so the drop of the
-chip's own grid from the bumps to those straps comes on top of them and must
-be budgeted at the chip.
+(*Lamego-TRIG specification*, section Layers and power). The block's
+sign-off measures these drops with the M7 straps held at the ideal supply,
+so the drop of the chip's own grid from the bumps to those straps comes on
+top of them and must be budgeted at the chip.
+
+Neither the power nor the IR drop was measured for this guide. Take the
+power of each grade under the workload at TT, and the static IR drop of
+each level, from the table of targets in the *Lamego-TRIG* README.
 
 
 Events and the acquisition memory
@@ -631,76 +696,91 @@ wires, and shows the paths inside and across the tiles.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 52 17 17 14
 
    * - Timing of one copy (ps)
-     - Value
+     - 1.40625 GHz
+     - 1.5 GHz
      - Run
    * - setup at SS, worst slack between registers, flat
-     - +11.7
+     - +11.8
+     - +18.9
      - B
    * - setup at SS, worst path across a tile boundary, flat
-     - +104.2
+     - +91.5
+     - +64.3
      - B
-   * - setup at SS, ``event_ready`` to the event FIFO, block's own timing
-     - +9.7
+   * - setup at SS, worst slack, block's own timing
+     - +11.8
+     - +21.0
      - A
-   * - the same paths at the block's sign-off
-     - +9.4
-     - D
-   * - the same paths, flat
-     - +6.6
+   * - setup at SS, ``event_ready`` to the FIFO's fill level, block's own
+       timing
+     - +18.2
+     - +21.0
+     - A
+   * - hold at FF, worst slack between registers, flat
+     - +2.4
+     - +3.2
      - B
-   * - hold at FF, worst slack, flat
-     - +3.7
+   * - hold at FF, worst slack with the ports included, flat
+     - +2.4
+     - -3.3 (``event_ready``)
      - B
-   * - hold at FF, worst slack at the block's sign-off, both modes
-     - +3.8
-     - D
-   * - hold at FF, ``sample_data`` to the capture registers in the tiles,
-       flat
-     - +10.5
-     - E
    * - hold at FF, worst path across a tile boundary, flat
-     - +15.9
+     - +10.6
+     - +11.8
      - B
+   * - hold at FF, worst slack, block's own timing, both modes
+     - +2.4
+     - +2.0
+     - A
+   * - hold at FF, worst slack at an input port, block's own timing
+     - +2.5 (``reg_addr[10]``)
+     - +2.0 (``event_ready``)
+     - A
    * - hold in ``shift`` at FF, ``scan_in[7:0]`` to tile 0, block's own
        timing
-     - +2.9
+     - +3.0
+     - above +6.7
      - A
-   * - removal in ``shift`` at FF, ``reg_rst_n`` at its synchronizer, block's
-       sign-off
-     - +3.7
-     - D
+   * - removal in ``shift`` at FF, worst reset pin, block's own timing
+     - +75.9 (``rst_n``)
+     - +24.3 (``reg_rst_n``)
+     - A
 
 The views hide the inside of the block, so they show only the port paths.
 Flat timing takes the mean clock arrival over every register on ``clk``,
-the 47,952 in the tiles included, and at SS that mean is 3.1 ps later than
-the one over the block's own registers, from which the views and the
-block's sign-off count the budgets. Flat timing therefore shows
-``event_ready`` 3.1 ps worse than the block's own timing does, and the
-hand-off judges flat setup and hold between registers only. Take the figure
-of the ``func_ss`` view for ``event_ready``.
+the 48,528 in the tiles included, while the views and the block's own
+timing count the budgets from the mean over the top's own registers. The
+mean over every register is the earlier one, by 2.3 ps at SS and 9.9 ps at
+FF in the 1.40625 GHz grade and by 1.1 ps and 7.5 ps in the 1.5 GHz grade
+(run C). Flat timing therefore shows the input ports a little better at
+setup and worse at hold than the block's own timing does. In the 1.5 GHz
+grade this puts ``event_ready`` at -3.3 ps of hold at FF in flat timing,
+where the block's own timing gives it +2.0 ps. The hand-off judges flat
+setup and hold between registers only. Take the figures of the grade's
+views for every port.
 
-In the shift mode the routed block missed hold at FF by up to 17.0 ps, from
-the scan inputs to the first scan flops of tile 0. The ECO padded
-those paths, so the ``shift`` views meet hold at every port with the 0 ps
-of its budget. The smallest margins left at the ports are those of
-``reg_rst_n`` and the scan inputs in the table above.
+In the shift mode the routed block missed hold at FF by up to 10.1 ps in
+the 1.40625 GHz grade and 9.0 ps in the 1.5 GHz grade. The ECO padded those
+paths, so the ``shift`` views meet hold at every port with the 0 ps of its
+budget. In the 1.5 GHz grade the scan inputs are not among the 40 worst
+hold paths of the ECO's report, whose last path has 6.7 ps.
 
-Every pin of the block meets the sign-off's slew limit of 320 ps in both
-modes. Note that the scan enable (SE) pins of the FIFO's flops in the
-control region come closest, at 294.9 ps at SS (run D). The views hold
-``scan_en`` by case analysis, so they do not show these pins.
+The final stage's limit report lists no slew or capacitance violation in
+either grade (run A). The views hold ``scan_en`` by case analysis, so they
+do not show its pins.
 
 
 Runs behind the figures
 =======================
 
-Runs A, B, C and E are of one tree, a clean export of commit 9c5f157 built
-in a folder of its own with 4 threads. Run D is the release sign-off of a
-clean checkout of the same commit, whose layout at both levels is identical
-to that of run A (the same DEF, netlist and extracted wires).
+Every run is of the working tree of commit 2d9337a, built with 4 threads,
+the 1.40625 GHz grade in ``build/`` and the 1.5 GHz grade in
+``build/1500/``. The hand-off manifests of both grades name the same
+commit. The block's sign-off, ``make power`` and the IR drop were not run
+for this guide, so it gives no sign-off, power or IR drop figure.
 
 .. list-table::
    :header-rows: 1
@@ -710,23 +790,23 @@ to that of run A (the same DEF, netlist and extracted wires).
      - Command
      - Commit
    * - A
-     - ``make lane_tile lamego_trig`` (flow through the setup and hold ECO,
-       with the floorplan, clock tree, skew and the ECO's timing reports)
-     - 9c5f157
+     - ``make lane_tile lamego_trig`` and ``make GRADE=1500 lane_tile
+       lamego_trig`` (flow through the setup and hold ECO, with the ECO's
+       timing and limit reports). The layouts of this build carry their
+       stage checksums, which match the inputs of this commit, so make
+       rebuilt no stage for runs B to D.
+     - 2d9337a
    * - B
-     - ``make handoff`` (views, pin report, Liberty clock tree paths and
-       flat timing)
-     - 9c5f157
+     - ``make handoff`` and ``make GRADE=1500 handoff`` (views, pin report,
+       Liberty clock tree paths and flat timing)
+     - 2d9337a
    * - C
-     - ``make checks-scan-top`` (scan shift through every chain)
-     - 9c5f157
+     - ``make lamego_trig-skew LG_SKEW=build/skew_integ`` and ``make
+       GRADE=1500 lamego_trig-skew LG_SKEW=build/1500/skew_integ`` (the
+       insertion and skew check of ``make lamego_trig``, redone into a
+       folder of its own)
+     - 2d9337a
    * - D
-     - ``make signoff SIGNOFF_FLAGS=--release`` (whole sign-off of the tile
-       and of the top, which both pass, with each tile counted in the top's
-       power at the 9.884 mW of its own run)
-     - 9c5f157
-   * - E
-     - flat timing of run B's netlists and extracted wires, as
-       ``make handoff`` runs it, followed by ``report_checks -path_delay min
-       -scenes ff -from [get_ports {sample_data[*]}]``
-     - 9c5f157
+     - ``make checks-scan-top`` and ``make GRADE=1500 checks-scan-top``
+       (scan shift through every chain, which passes in both grades)
+     - 2d9337a
