@@ -10,17 +10,18 @@ comes in two speed grades of the same block, one for a main clock of
 1.40625 GHz (711 ps) and one for 1.5 GHz (667 ps). The grades have the same
 function, latency, ports, pin order, pins and outlines, so either drops into
 the same four instances. They differ in the clock period, in the clock
-insertion delay behind ``clk`` and ``reg_clk``, and therefore in the port
-timing that the chip sees. This guide gives you what you need to place the
-four copies, clock them, constrain their ports and connect them to the
-acquisition memory. The behaviour behind the ports is given in the
-*Lamego-TRIG specification* and the *Lamego-TRIG interface*.
+insertion delay behind ``reg_clk`` (and by a few picoseconds behind
+``clk``), and therefore in the port timing that the chip sees. This guide
+gives you what you need to place the four copies, clock them, constrain
+their ports and connect them to the acquisition memory. The behaviour
+behind the ports is given in the *Lamego-TRIG specification* and the
+*Lamego-TRIG interface*.
 
 Every measured figure names the run that produced it, and every table of
 figures has a column for each grade. The runs are listed in `Runs behind the
-figures`_. They are of the layouts of both grades at commit 2d9337a, whose
-last stage at both levels is the ECO that repairs setup and hold on the
-routed database. The register map is that of register revision 2
+figures`_. They are of the final layouts of both grades at commit f0d0d51,
+whose last stage at both levels is the ECO that repairs setup and hold on
+the routed database. The register map is that of register revision 2
 (*Lamego-TRIG interface*, section Register revisions).
 
 
@@ -136,8 +137,8 @@ Outline and orientation
      - 1.5 GHz
      - Run
    * - outline of ``lamego_trig``
-     - 745.416 x 140.940 um
-     - 745.416 x 140.940 um
+     - 747.144 x 140.940 um
+     - 747.144 x 140.940 um
      - B
    * - outline of ``lane_tile``
      - 42.768 x 130.140 um
@@ -182,8 +183,8 @@ Pins
 The signal pins are on the bottom, right and top edges, and none is on the
 left edge. Positions run from the lower-left corner, along x on the bottom
 and top edges and along y on the right edge. The abstracts of the two
-grades are the same from their first macro line on, and the netlists
-declare the ports in the same order (run B).
+grades are identical byte for byte, and the netlists declare the ports in
+the same order (run B).
 
 .. list-table::
    :header-rows: 1
@@ -250,29 +251,29 @@ declare the ports in the same order (run B).
      - 1, 9
      - top
      - M5
-     - 724.764, 724.908 to 726.156
-     - 724.764, 724.908 to 726.156
+     - 724.764, 724.956 to 726.828
+     - 724.764, 724.956 to 726.828
    * - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``
      - in
      - 1 each
      - top
      - M5
-     - 726.828 to 727.308
-     - 726.828 to 727.308
+     - 726.972 to 727.500
+     - 726.972 to 727.500
    * - ``reg_addr``, ``reg_wdata``
      - in
      - 16, 32
      - top
      - M5
-     - 727.452 to 736.764
-     - 727.452 to 736.764
+     - 727.644 to 738.204
+     - 727.644 to 738.204
    * - ``reg_ack``, ``reg_rdata``
      - out
      - 1, 32
      - top
      - M5
-     - 736.956 to 743.436
-     - 736.956 to 743.436
+     - 738.396 to 745.356
+     - 738.396 to 745.356
 
 Every span is from run B. The pin report of the top gives the span of every
 bus, and the LEF gives each pin's shape.
@@ -309,8 +310,11 @@ Clocks
 ``clk`` enters at the lower-left corner, on the bottom edge. A buffer beside
 the pin drives a trunk in the strip under the tiles to the middle of the
 row, where a balanced tree fans out to the sixteen tile clock pins and to
-the control region. ``reg_clk`` enters on the top edge above the control
-region and clocks only the register port side of the control region.
+the control region. The trunk and the tile tree are routed on M6 and M7 at
+three times the normal spacing, which keeps coupling from the neighbouring
+wires off the tile clock pins. ``reg_clk`` enters on the top edge above the
+control region and clocks only the register port side of the control
+region.
 
 The port budgets below count from the mean clock arrival at the block's
 registers, not from the clock pin. The chip's tree must therefore reach
@@ -320,12 +324,13 @@ event port. A tree builder that reads the Liberty views does this by
 itself, because each view holds the clock tree path from each clock pin to
 the registers. The same holds for ``reg_clk`` and the register port.
 
-The insertion delays are where the two grades differ at the chip. At SS the
-1.5 GHz grade reaches its registers about 20 to 33 ps sooner from ``clk``
-and about 57 ps sooner from ``reg_clk``. If you change the grade of the
-copies, build the chip's clock tree again from the new grade's views,
-because a tree balanced for one grade leaves the other's port registers
-off their budget by that much.
+The insertion delays are where the two grades differ at the chip. From
+``clk`` the views of the two grades lie within 2.5 ps of each other at every
+corner, but from ``reg_clk`` the 1.5 GHz grade reaches its registers about
+39 to 44 ps sooner at SS. If you change the grade of the copies, build the
+chip's clock tree again from the new grade's views, because a tree balanced
+for one grade leaves the other's register port off its budget by that
+much.
 
 .. list-table::
    :header-rows: 1
@@ -337,73 +342,80 @@ off their budget by that much.
      - Run
    * - ``clk``, earliest to latest register, view, 40 ps slew at the pin,
        SS
-     - 439.2 to 510.2
-     - 406.3 to 490.6
+     - 409.5 to 475.2
+     - 407.2 to 475.3
      - B
    * - the same, TT
-     - 346.9 to 411.7
-     - 322.2 to 398.1
+     - 323.0 to 380.3
+     - 322.5 to 381.9
      - B
    * - the same, FF
-     - 295.6 to 360.2
-     - 276.8 to 349.7
+     - 276.9 to 330.7
+     - 276.6 to 333.0
      - B
    * - ``reg_clk``, earliest to latest register, view, 40 ps slew at the
        pin, SS
-     - 115.0 to 126.0
-     - 57.8 to 63.9
+     - 97.3 to 108.0
+     - 58.6 to 64.5
      - B
    * - the same, TT
-     - 90.3 to 99.4
-     - 45.6 to 50.3
+     - 76.1 to 85.0
+     - 46.3 to 51.4
      - B
    * - the same, FF
-     - 75.3 to 88.0
-     - 38.8 to 42.7
+     - 64.4 to 72.4
+     - 39.3 to 44.4
      - B
    * - ``clk``, mean at the 199 port registers, flat, BUFx2 at the pin,
        SS and FF
-     - 502.3 and 337.9
-     - 484.9 and 332.4
+     - 479.7 and 324.1
+     - 485.3 and 330.1
      - C
    * - ``clk``, furthest port register from that mean, flat, SS and FF
-     - 10.2 and 20.7
-     - 13.2 and 16.0
+     - 4.0 and 8.9
+     - 11.3 and 6.4
      - C
    * - ``clk``, mean over the top's own registers, flat, SS and FF
-     - 510.1 and 349.8
-     - 485.6 and 337.8
+     - 483.1 and 328.8
+     - 482.7 and 330.1
      - C
    * - ``clk``, mean over every register, tiles included, flat, SS and FF
-     - 507.8 and 339.9
-     - 484.5 and 330.3
+     - 489.1 and 330.2
+     - 486.2 and 329.4
      - C
    * - ``clk``, skew over every register, tiles included, flat, SS and FF
-     - 54.1 and 60.4
-     - 75.9 and 69.3
+     - 57.1 and 48.7
+     - 59.8 and 52.2
      - C
    * - ``clk``, spread of the sixteen tile clock pins, flat, SS and FF
-     - 5.3 and 5.0
-     - 2.1 and 2.2
+     - 2.3 and 2.0
+     - 3.3 and 2.8
      - C
    * - ``reg_clk``, mean at the 67 port registers, flat, BUFx2 at the pin,
        SS and FF
-     - 136.9 and 84.0
-     - 85.5 and 50.2
+     - 114.0 and 72.8
+     - 85.2 and 50.1
      - C
    * - ``reg_clk``, furthest port register from that mean, flat, SS and FF
-     - 0.8 and 0.9
-     - 1.9 and 1.4
+     - 1.2 and 1.7
+     - 0.7 and 0.7
      - C
 
 The port registers of ``clk`` are the 128 sample capture registers in the
 tiles and the 71 event port registers in the control region. The 64
-registers of the FIFO's output slot sit behind a clock gate, which the clock
-stage delays until they come close to the mean arrival at the block's own
-registers. The event flags and the fill level of the FIFO are on the plain
-tree. In the 1.40625 GHz grade the furthest port register is
-``event_trigger`` at both corners. In the 1.5 GHz grade it is a bit of the
-output slot at SS and ``event_trigger`` at FF.
+registers of the FIFO's output slot sit behind a clock gate. In the
+1.5 GHz grade the clock stage delays that gate by one buffer, which brings
+the slot to 10 ps before the mean arrival at the block's own registers at
+SS. The clock stage moves ``event_valid``, ``event_trigger`` and the five
+registers of the FIFO's fill level up their clock path by one buffer, so
+that they are clocked a few picoseconds before the mean arrival at the
+block's own registers (``event_trigger`` just after it in the
+1.40625 GHz grade). A register that ``event_ready`` reaches is kept off the
+late side of the mean, because hold padding at FF would cost it about three
+times as much setup at SS. In the 1.40625 GHz grade the furthest port
+register is a bit of the output slot at SS and ``event_trigger`` at FF. In
+the 1.5 GHz grade it is a bit of the fill level at SS and a bit of the
+output slot at FF.
 
 No signal passes between the four copies, so their ``clk`` pins need no
 balance against each other for timing. Each copy counts its own timestamps
@@ -476,15 +488,15 @@ inside the block.
 
 The setup budget of ``event_ready`` is the tightest, since the same 350 ps
 outside the block leave less of the period inside it in the 1.5 GHz grade.
-Its paths into the event FIFO's fill level are among the worst setup paths
-of the block. The block's own timing leaves 18.2 ps on them at SS in the
-1.40625 GHz grade and 21.0 ps in the 1.5 GHz grade, where they are the
-worst paths of the block (see `Timing at the chip`_). The chip must deliver
-``event_ready`` within its 350 ps at that corner. Check the paths with the
-grade's ``func_ss`` view. The hold budget of every input is 0 ps, and the
-1.5 GHz grade keeps only 2.0 ps of hold at FF on ``event_ready``, so do not
-clock the registers that launch the samples or ``event_ready`` ahead of the
-block's port registers.
+In both grades the worst setup paths of the block's own timing start at
+``event_ready``. At SS they leave 32.1 ps in the 1.40625 GHz grade, on the
+enable of the output slot's clock gate, and 10.4 ps in the 1.5 GHz grade,
+on the fill level and ``event_valid`` (see `Timing at the chip`_). The chip
+must deliver ``event_ready`` within its 350 ps at that corner. Check the
+paths with the grade's ``func_ss`` view. The hold budget of every input is
+0 ps, and the 1.5 GHz grade keeps only 1.4 ps of hold at FF on
+``event_ready``, so do not clock the registers that launch the samples or
+``event_ready`` ahead of the block's port registers.
 
 
 Resets
@@ -621,8 +633,8 @@ with every M7 strap held at the ideal supply.
      - 1.5 GHz
      - Run
    * - M7 straps
-     - 50 of VDD, 50 of VSS
-     - 50 of VDD, 50 of VSS
+     - 50 of VDD, 51 of VSS
+     - 50 of VDD, 51 of VSS
      - B
    * - pitch of the VDD and VSS strap pairs
      - 14.976 um
@@ -703,70 +715,73 @@ wires, and shows the paths inside and across the tiles.
      - 1.5 GHz
      - Run
    * - setup at SS, worst slack between registers, flat
-     - +11.8
+     - +15.4
      - +18.9
      - B
    * - setup at SS, worst path across a tile boundary, flat
-     - +91.5
-     - +64.3
+     - +86.1
+     - +63.8
      - B
    * - setup at SS, worst slack, block's own timing
-     - +11.8
-     - +21.0
+     - +32.1 (``event_ready``)
+     - +10.4 (``event_ready``)
      - A
    * - setup at SS, ``event_ready`` to the FIFO's fill level, block's own
        timing
-     - +18.2
-     - +21.0
+     - +39.6
+     - +10.4
      - A
    * - hold at FF, worst slack between registers, flat
-     - +2.4
-     - +3.2
+     - +2.8
+     - +4.5
      - B
    * - hold at FF, worst slack with the ports included, flat
-     - +2.4
-     - -3.3 (``event_ready``)
+     - +2.8
+     - +4.5
      - B
    * - hold at FF, worst path across a tile boundary, flat
-     - +10.6
-     - +11.8
+     - +20.3
+     - +18.6
      - B
    * - hold at FF, worst slack, block's own timing, both modes
-     - +2.4
-     - +2.0
+     - +2.7
+     - +1.4
      - A
    * - hold at FF, worst slack at an input port, block's own timing
-     - +2.5 (``reg_addr[10]``)
-     - +2.0 (``event_ready``)
+     - +2.7 (``sample_data[70]``)
+     - +1.4 (``event_ready``)
      - A
    * - hold in ``shift`` at FF, ``scan_in[7:0]`` to tile 0, block's own
        timing
-     - +3.0
-     - above +6.7
+     - above +3.6
+     - above +3.1
      - A
    * - removal in ``shift`` at FF, worst reset pin, block's own timing
-     - +75.9 (``rst_n``)
-     - +24.3 (``reg_rst_n``)
+     - +5.2 (``reg_rst_n``)
+     - +27.0 (``reg_rst_n``)
      - A
 
 The views hide the inside of the block, so they show only the port paths.
 Flat timing takes the mean clock arrival over every register on ``clk``,
 the 48,528 in the tiles included, while the views and the block's own
 timing count the budgets from the mean over the top's own registers. The
-mean over every register is the earlier one, by 2.3 ps at SS and 9.9 ps at
-FF in the 1.40625 GHz grade and by 1.1 ps and 7.5 ps in the 1.5 GHz grade
-(run C). Flat timing therefore shows the input ports a little better at
-setup and worse at hold than the block's own timing does. In the 1.5 GHz
-grade this puts ``event_ready`` at -3.3 ps of hold at FF in flat timing,
-where the block's own timing gives it +2.0 ps. The hand-off judges flat
-setup and hold between registers only. Take the figures of the grade's
-views for every port.
+two means lie close together. The mean over every register is later by
+6.0 ps at SS and 1.4 ps at FF in the 1.40625 GHz grade, and later by 3.5 ps
+at SS and earlier by 0.7 ps at FF in the 1.5 GHz grade (run C). Flat timing
+therefore gives the ports slightly different figures than the block's own
+timing does. In the 1.5 GHz grade, for example, it gives ``event_ready``
+12.0 ps of setup at SS and no port among the ten worst hold paths on
+``clk`` at FF, where the block's own timing gives +10.4 ps and +1.4 ps. The
+hand-off judges flat setup and hold between registers only. Take the
+figures of the grade's views for every port.
 
-In the shift mode the routed block missed hold at FF by up to 10.1 ps in
-the 1.40625 GHz grade and 9.0 ps in the 1.5 GHz grade. The ECO padded those
-paths, so the ``shift`` views meet hold at every port with the 0 ps of its
-budget. In the 1.5 GHz grade the scan inputs are not among the 40 worst
-hold paths of the ECO's report, whose last path has 6.7 ps.
+In the shift mode the routed block missed hold at FF by up to 17.7 ps in
+the 1.40625 GHz grade and 14.3 ps in the 1.5 GHz grade, worst at
+``scan_in[0]`` into tile 0. The ECO padded those paths, so the ``shift``
+views meet hold at every port with the 0 ps of its budget. In neither grade
+are the scan inputs among the 20 worst hold paths on ``clk`` in the ECO's
+``shift`` report, whose last path has 3.6 ps in the 1.40625 GHz grade and
+3.1 ps in the 1.5 GHz grade.
 
 The final stage's limit report lists no slew or capacitance violation in
 either grade (run A). The views hold ``scan_en`` by case analysis, so they
@@ -776,7 +791,7 @@ do not show its pins.
 Runs behind the figures
 =======================
 
-Every run is of the working tree of commit 2d9337a, built with 4 threads,
+Every run is of the working tree of commit f0d0d51, built with 4 threads,
 the 1.40625 GHz grade in ``build/`` and the 1.5 GHz grade in
 ``build/1500/``. The hand-off manifests of both grades name the same
 commit. The block's sign-off, ``make power`` and the IR drop were not run
@@ -792,21 +807,21 @@ for this guide, so it gives no sign-off, power or IR drop figure.
    * - A
      - ``make lane_tile lamego_trig`` and ``make GRADE=1500 lane_tile
        lamego_trig`` (flow through the setup and hold ECO, with the ECO's
-       timing and limit reports). The layouts of this build carry their
-       stage checksums, which match the inputs of this commit, so make
-       rebuilt no stage for runs B to D.
-     - 2d9337a
+       timing and limit reports). These layouts were built in another
+       working tree and copied here with their stage checksums, which match
+       the inputs of this commit, so make rebuilt no stage for runs B to D.
+     - f0d0d51
    * - B
      - ``make handoff`` and ``make GRADE=1500 handoff`` (views, pin report,
        Liberty clock tree paths and flat timing)
-     - 2d9337a
+     - f0d0d51
    * - C
      - ``make lamego_trig-skew LG_SKEW=build/skew_integ`` and ``make
        GRADE=1500 lamego_trig-skew LG_SKEW=build/1500/skew_integ`` (the
        insertion and skew check of ``make lamego_trig``, redone into a
        folder of its own)
-     - 2d9337a
+     - f0d0d51
    * - D
      - ``make checks-scan-top`` and ``make GRADE=1500 checks-scan-top``
        (scan shift through every chain, which passes in both grades)
-     - 2d9337a
+     - f0d0d51
