@@ -362,4 +362,54 @@ grade's own risks, found while the grade was measured and closed.
 Results of the 1.5 GHz review
 -----------------------------
 
-RESULTS_1500
+The figures are from the project's build of commit e555952 (``make
+lane_tile lamego_trig`` and ``make GRADE=1500 lane_tile lamego_trig``, then
+``make checks`` and the sign-off command on each level); the release run of
+record 27 rebuilds the same layouts and gives the sign-off verdicts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - #
+     - Result
+   * - 13
+     - The first commit of the release (86daebc) passed the lock, design and
+       bench checks and ``make ci-checks ci-equiv ci-spares`` in the
+       project's build. CI on a clean checkout ran on the release commit
+       (record 27), not on that commit alone.
+   * - 14
+     - ``make signoff`` runs the grades side by side, each with the release
+       bars unless ``tb/pending`` lists a row of the sign-off command for it.
+       The 1.5 GHz grade has one row of the project's own (the tile's setup
+       after the clock tree), which the sign-off command does not read, so
+       both grades ran with the release bars (record 27).
+   * - 15
+     - The event FIFO's rework moved no gated register group and renamed no
+       gate, so the gating checker, its probe and the timestamp bench are
+       unchanged and pass in ``sh tb/run_bench.sh`` and ``make checks``.
+   * - 16
+     - ``event_ready`` has +10.4 ps of setup at SS in the top's own timing
+       after the ECO at 667 ps (+32.1 ps at 711 ps, against +7.4 ps in
+       release 1.1), and the whole routed row, ``event_ready`` included, has
+       +12.0 ps in flat timing at 667 ps (+15.4 ps at 711 ps). The row's mean clock arrival lies 3.5 ps
+       (1.5 GHz) and 6.0 ps (1.40625 GHz) after the top's own at SS.
+       ``backpressure`` passes. Sign-off slack: record 27.
+   * - 17
+     - The README says so in its opening section.
+   * - G1
+     - The tile of the 1.5 GHz grade passes sign-off at 667 ps with +1.1 ps
+       of setup and +4.6 ps of hold, 24.7% SLVT.
+   * - G2
+     - Flat timing at 667 ps meets every path across a tile boundary, the
+       worst with +63.8 ps.
+   * - G3
+     - The flow's hold on the scan path matches sign-off's within 0.04 ps on
+       the layout of release 1.1 (record 19). Sign-off hold of the tops:
+       record 27.
+   * - G4
+     - The tile draws 9.69 mW at sign-off at 711 ps against 10.42 mW in
+       release 1.1, and 11.10 mW at 667 ps.
+   * - G5
+     - The tile clock pins lie within 2.3 ps (1.40625 GHz) and 3.3 ps
+       (1.5 GHz) at SS, and within 2.0 and 2.8 ps at FF.

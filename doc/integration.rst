@@ -19,7 +19,7 @@ behind the ports is given in the *Lamego-TRIG specification* and the
 
 Every measured figure names the run that produced it, and every table of
 figures has a column for each grade. The runs are listed in `Runs behind the
-figures`_. They are of the final layouts of both grades at commit f0d0d51,
+figures`_. They are of the final layouts of both grades at commit e555952,
 whose last stage at both levels is the ECO that repairs setup and hold on
 the routed database. The register map is that of register revision 2
 (*Lamego-TRIG interface*, section Register revisions).
@@ -791,10 +791,10 @@ do not show its pins.
 Runs behind the figures
 =======================
 
-Every run is of the working tree of commit f0d0d51, built with 4 threads,
+Every run is of the working tree of commit e555952, built with 4 threads,
 the 1.40625 GHz grade in ``build/`` and the 1.5 GHz grade in
-``build/1500/``. The hand-off manifests of both grades name the same
-commit. The block's sign-off, ``make power`` and the IR drop were not run
+``build/1500/``. The hand-off manifests name a commit that differed from
+it only in this document. The block's sign-off, ``make power`` and the IR drop were not run
 for this guide, so it gives no sign-off, power or IR drop figure.
 
 .. list-table::
@@ -810,18 +810,18 @@ for this guide, so it gives no sign-off, power or IR drop figure.
        timing and limit reports). These layouts were built in another
        working tree and copied here with their stage checksums, which match
        the inputs of this commit, so make rebuilt no stage for runs B to D.
-     - f0d0d51
+     - e555952
    * - B
      - ``make handoff`` and ``make GRADE=1500 handoff`` (views, pin report,
        Liberty clock tree paths and flat timing)
-     - f0d0d51
+     - e555952
    * - C
      - ``make lamego_trig-skew LG_SKEW=build/skew_integ`` and ``make
        GRADE=1500 lamego_trig-skew LG_SKEW=build/1500/skew_integ`` (the
        insertion and skew check of ``make lamego_trig``, redone into a
        folder of its own)
-     - f0d0d51
+     - e555952
    * - D
      - ``make checks-scan-top`` and ``make GRADE=1500 checks-scan-top``
        (scan shift through every chain, which passes in both grades)
-     - f0d0d51
+     - e555952

@@ -5,6 +5,56 @@ Lamego-TRIG release notes
 Each release is named by its commit. A clone of the repository shows
 branch main alone, with no tags.
 
+Release 1.2
+===========
+
+Release 1.2 is commit RELEASE_COMMIT. It has two speed grades of the same
+block, built from the same sources: the 1.40625 GHz grade (711 ps, 22.5 GS/s)
+and the 1.5 GHz grade (667 ps, 24 GS/s). They have the same function bit for
+bit, the same latency of 29 cycles, the same pins and pin order and the same
+outlines, so either drops into the chip's floorplan in place of the other
+(*Lamego-TRIG specification*, section Speed grades). Both carry register
+revision 2 in their RTL.
+
+RELEASE_RUN
+
+Changes from release 1.1
+------------------------
+
+- Register revision 2 is folded into the RTL, model, testbench and vectors,
+  as the function that release 1.1 hands off. The metal-only ECO of 1.1 is
+  kept in ``eco/`` as the procedure of the next ECO and no longer runs on
+  main (``eco/README.rst``). The pending list is ``tb/pending``.
+- The 1.5 GHz grade: ``make GRADE=1500`` builds both levels at 667 ps in
+  ``build/1500/``, with its own sign-off configurations
+  (``signoff/lane_tile_1500.toml``, ``signoff/lamego_trig_1500.toml``) and
+  design descriptions. Every constraint reads the period from
+  ``PERIOD_PS``. The tile's lateral budget is split again for 667 ps (150,
+  51 and 122 ps), and its tree stage repairs with 12 ps of margin and swaps
+  paths under 16 ps to SLVT.
+- The event FIFO keeps its 16 entries and its head, but the 15 entries behind
+  the head form a ring, and ``event_ready`` reaches only the level, the
+  valid flag and the head's gate, through one late select
+  (*Lamego-TRIG specification*, section Event FIFO). The registers it
+  reaches are clocked just ahead of the top's mean arrival. The port's
+  behaviour is unchanged cycle for cycle.
+- The routed and ECO stages, and the hand-off, extract their wires as
+  sign-off does. The router's own extraction had read the top's clock tree
+  9.5 ps faster at FF than sign-off and hid hold on a scan path (record 19).
+- The tile's 36 spare flops sit behind one clock gate held off, and the
+  tile's setup margin after the tree is 0 again: 0.5 mW less a tile at
+  sign-off (record 20).
+- The top's trunk and tile tree route at three times the spacing, and the
+  control region's branch is trimmed to the tiles' mean arrival (record 26).
+- The control region's width is frozen with the outline.
+- Hand-off views, power and pictures are built for each grade and named by
+  it.
+
+Open items
+----------
+
+OPEN_ITEMS
+
 Release 1.1
 ===========
 

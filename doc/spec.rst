@@ -697,49 +697,65 @@ fifteen tiles their gates are held off by ``lane_id``.
 Measured gating
 ---------------
 
-The gating of source B was measured on the routed row of release 1.1, the
-ECO layout of the top with all sixteen tiles as netlists on the extracted
+The gating of source B was measured on the routed row of release 1.2 in both
+speed grades, the top with all sixteen tiles as netlists on the extracted
 wires of both levels, at TT (0.7 V, 25 C). The workload ran once with
-sequencing held off and once with it held on, and activity was counted over
-the 3,289 cycles after the first apply had reached every stage. You reproduce
-the figures with ``make power`` at commit fe0850c. The run record *Clock
-gating of source B* gives the method and the estimates behind them, and the
-figures of release 1.0 (commit b46c870).
+sequencing held off and once with it held on, with the testbench clocked at
+the grade's period, and activity was counted over the 3,289 cycles after the
+first apply had reached every stage. You reproduce the figures with ``make
+power`` and ``make GRADE=1500 power`` at commit e555952. The run record
+*Clock gating of source B* gives the method and the estimates behind them,
+and the figures of releases 1.0 and 1.1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 15 15 15 15
 
    * - Figure
-     - Sequencing off
-     - Sequencing on
+     - 711 ps, off
+     - 711 ps, on
+     - 667 ps, off
+     - 667 ps, on
    * - total power (mW)
-     - 131.4
-     - 258.1
+     - 119.4
+     - 239.6
+     - 137.8
+     - 271.9
    * - clock network power (mW)
-     - 22.2
-     - 36.7
+     - 17.6
+     - 32.2
+     - 23.5
+     - 38.4
    * - clock network share of total
-     - 16.9%
-     - 14.2%
+     - 14.7%
+     - 13.4%
+     - 17.0%
+     - 14.1%
    * - clock edges removed at the registers below the gates of source B
      - 100%
      - 26.3%
+     - 100%
+     - 26.3%
    * - clock edges removed at all registers on ``clk``
-     - 63.3%
-     - 36.2%
+     - 64.4%
+     - 37.3%
+     - 64.4%
+     - 37.3%
    * - power saved by the gates of source B (mW, estimate)
-     - 51.7
-     - 12.2
+     - 51.8
+     - 12.3
+     - 54.1
+     - 12.3
    * - gating efficiency (estimate)
-     - 39.7%
-     - 15.4%
+     - 42.6%
+     - 17.0%
+     - 40.2%
+     - 15.7%
 
 With sequencing off, the gates of source B stop its clock in every cycle and
-save about 52 mW, which is 28% of what the row would draw with B clocked and
-idle. The 7.6 mW that release 1.1 adds over release 1.0 with sequencing off
-was not split by cause. It includes the clocks of the 596 spare flops, which
-run in every cycle, and of their part of the tree. With sequencing on, B is valid in every cycle and its valid-bit gates
+save about 52 mW at 711 ps, which is 30% of what the row would draw with B
+clocked and idle. The tile's spare flops sit behind a gate held off (section
+ECO readiness), and only the top's 20 spare flops run in every cycle. With sequencing on, B is valid in every cycle and its valid-bit gates
 pass every edge. Only the lane 8 registers of source B in the other fifteen
 tiles stay gated, and register-level gating removes edges only where a B run
 starts or ends. For the workload itself, whose sequencing toggles, the

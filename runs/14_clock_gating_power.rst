@@ -218,3 +218,52 @@ The spare flops of both levels are clocked in every cycle, which adds to the
 clock network. The rise of 7.6 mW with sequencing off was not split by
 cause. ``make power-bad`` passed again at commit fe0850c, each of its three
 bad inputs failing for its own reason.
+
+Release 1.2, both grades
+------------------------
+
+``make power`` and ``make GRADE=1500 power`` on the final layouts of commit
+e555952, which the release run of record 27 rebuilds, with the bench clocked
+at each grade's period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 711 ps, off
+     - 711 ps, on
+     - 667 ps, off
+     - 667 ps, on
+   * - total power (mW)
+     - 119.4
+     - 239.6
+     - 137.8
+     - 271.9
+   * - clock network (mW)
+     - 17.6
+     - 32.2
+     - 23.5
+     - 38.4
+   * - clock share
+     - 14.7%
+     - 13.4%
+     - 17.0%
+     - 14.1%
+   * - power saved by the gates of source B (mW, estimate)
+     - 51.8
+     - 12.3
+     - 54.1
+     - 12.3
+   * - gating efficiency (estimate)
+     - 42.6%
+     - 17.0%
+     - 40.2%
+     - 15.7%
+
+At 711 ps the row draws 12.0 mW less with sequencing off than in release
+1.1 and 18.5 mW less with it on. The tile's spare flops no longer switch
+(record 20), the tile's tree margin no longer upsizes its port buffers, and
+the event FIFO no longer shifts its stored entries on a read. The 1.5 GHz
+grade draws 15% more with sequencing off and 13.5% more with it on, close to
+the ratio of the clock frequencies (6.7%) plus the larger and faster cells
+that 667 ps takes (the tile has 3,583 um2 of cells against 3,467 um2).

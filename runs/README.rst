@@ -447,19 +447,19 @@ Records
 Pictures
 --------
 
-The pictures are of release 1.1, copied from the build of commit e7b0c50,
-whose layouts the release run of record 18 rebuilt unchanged.
-``img/lane_tile_place.png`` and ``img/lane_tile_route.png`` are the placed and
-final tile at 416 x 1245 pixels, with the port buffers in red and the pins of
-each layer marked beside the die (``make lane_tile-image lane_tile-final-image``).
-``img/lane_tile_edge.png`` is a strip of the tile's right edge with its port
-buffer rows and pins (``make lane_tile-edge-image``).
+The pictures are of release 1.2, copied from the build of commit e555952,
+whose layouts the release run of record 27 rebuilds. ``img/lane_tile_GRADE_place.png``
+and ``img/lane_tile_GRADE_route.png`` are the placed and final tile of each
+grade (1406 or 1500) at 416 x 1245 pixels, with the port buffers in red and the
+pins of each layer marked beside the die, and ``img/lamego_trig_GRADE_place.png``
+and ``img/lamego_trig_GRADE_route.png`` the placed and final top at 1600
+pixels wide (``make layout-images`` and ``make GRADE=1500 layout-images``).
+``img/lane_tile_edge.png`` is a strip of the 1.40625 GHz tile's right edge
+with its port buffer rows and pins (``make lane_tile-edge-image``).
 ``img/lane_tile_spares.png``, ``img/lamego_trig_spares.png`` and
-``img/lamego_trig_spares_control.png`` mark the spare cells of each level in
-green and their tie cells in yellow (``make images``).
-``img/lamego_trig_place.png`` is the placed base top
-(``make lamego_trig-image``) and ``img/lamego_trig_route.png`` the final ECO
-layout of the top (``make rev2-image``).
+``img/lamego_trig_spares_control.png`` mark the spare cells of each level of
+the 1.40625 GHz grade in green and their tie cells in yellow
+(``make images``); the spares stand in the same places in both grades.
 
 Sign-off excerpts
 -----------------

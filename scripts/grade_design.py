@@ -8,10 +8,18 @@ PAIRS = (("design.json", "design_1500.json"), ("designs/lane_tile.json", "design
 
 
 def grade_text(text):
-    # Take the 1.40625 GHz description with the main clock at 667 ps
+    # Take the 1.40625 GHz description with the main clock at 667 ps, and the
+    # register port clock, where there is one, at the testbench's seven main
+    # clock periods (4.669 ns), which covers the specification's 5 ns
     if text.count('"period_ns": 0.711') != 1 or text.count('"target_ns": 0.711') != 1:
         raise ValueError("the main clock's period_ns and target_ns of 0.711 are not found once each")
-    return text.replace('"period_ns": 0.711', '"period_ns": 0.667').replace('"target_ns": 0.711', '"target_ns": 0.667')
+    text = text.replace('"period_ns": 0.711', '"period_ns": 0.667').replace('"target_ns": 0.711', '"target_ns": 0.667')
+    register = '"port": "reg_clk",\n      "period_ns": 5.0,\n      "target_ns": 5.0'
+    if '"reg_clk"' in text:
+        if text.count(register) != 1:
+            raise ValueError("the register port clock's period_ns and target_ns of 5.0 are not found once")
+        text = text.replace(register, '"port": "reg_clk",\n      "period_ns": 4.669,\n      "target_ns": 4.669')
+    return text
 
 
 def main():

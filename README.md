@@ -1,59 +1,47 @@
 # Lamego-TRIG
 
 Lamego-TRIG is the filtered trigger path of a real-time oscilloscope acquisition ASIC. It takes sixteen 8-bit samples
-every cycle of a 1.40625 GHz clock (22.5 GS/s), runs two first-order filters on every sample as a look-ahead recursion,
-finds threshold crossings with hysteresis, interpolates each crossing to 1/64 of a sample, and reports time-stamped
-events 29 cycles after the sample. It is hardened in ASAP7 as one top level, `lamego_trig`, that holds sixteen copies
-of one hard macro, the lane tile `lane_tile`, in a row. The chip places four copies of the top, one for each input
-channel.
+every cycle, runs two first-order filters on every sample as a look-ahead recursion, finds threshold crossings with
+hysteresis, interpolates each crossing to 1/64 of a sample, and reports time-stamped events 29 cycles after the sample.
+It is hardened in ASAP7 as one top level, `lamego_trig`, that holds sixteen copies of one hard macro, the lane tile
+`lane_tile`, in a row. The chip places four copies of the top, one for each input channel. Two speed grades are built
+from the same sources: 1.40625 GHz (711 ps, 22.5 GS/s) and 1.5 GHz (667 ps, 24 GS/s). They have the same function, the
+same latency, the same pins and pin order and the same outlines, so either drops in for the other.
 
-![The routed top level of release 1.1: sixteen lane tiles from lane 0 (left) to lane 15 under the M7 straps, the clock trunk and sample pins along the bottom, the control region at the right end](runs/img/lamego_trig_route.png)
+![The routed top level of the 1.5 GHz grade in release 1.2: sixteen lane tiles from lane 0 (left) to lane 15 under the M7 straps, the clock trunk and sample pins along the bottom, the control region at the right end](runs/img/lamego_trig_1500_route.png)
 
-**Main is on the way to release 1.2.** Its sources carry register revision 2 in the RTL, model, testbench and vectors,
-the function that release 1.1 hands off, and both levels are rebuilt from them. The locked testbench and the limits of
-the 1.5 GHz speed grade (`signoff/lane_tile_1500.limits.toml`, `signoff/lamego_trig_1500.limits.toml`) stand beside
-those of the 1.40625 GHz grade, and the pending list is `tb/pending`. Release 1.1 below is history until 1.2 is
-released.
+@@STATUS@@
+
+The table gives each target against the release run (record 27, `runs/27_release.rst`, excerpts in `runs/signoff/`).
+Flat, skew and project check figures are from the same run's `make signoff`, whose layouts are built from the release
+commit.
+
+@@TABLE@@
+
+## Release 1.2
+
+Release 1.2 is commit RELEASE_COMMIT. Compared with release 1.1 it has:
+
+- the 1.5 GHz grade, built by `make GRADE=1500` in `build/1500/` from the same sources, with its own sign-off
+  configurations `signoff/lane_tile_1500.toml` and `signoff/lamego_trig_1500.toml` beside its locked limits;
+- register revision 2 in the RTL, model, testbench and vectors, where release 1.1 made it by a metal-only ECO; that ECO
+  is kept in `eco/` as the procedure of the next one (`eco/README.rst`);
+- an event FIFO whose entries behind the head form a ring, so that `event_ready` passes one late select, with the
+  registers it reaches clocked just ahead of the mean (records 21 and 25);
+- wires extracted as sign-off extracts them in the routed and ECO stages and the hand-off (record 19), the tile's spare
+  flops behind a clock gate held off (record 20), and the top's tile tree routed at three times the spacing and balanced
+  to the tiles' mean arrival (record 26);
+- hand-off views, power and pictures for each grade, named by grade.
+
+The release notes are in `doc/release.rst`, and the design review's rows for this release in `doc/design_review.rst`.
+
+@@OPEN@@
 
 Release 1.1 is rebuilt from its commit fe0850c beside the lock of that release, which held only the two 1.40625 GHz
 limits files. Beside today's lock its lock check fails, because that commit carries the testbench of register revision
 1 and `signoff/pending`, and its sign-off run stops there.
 
-**Release 1.1 is signed off.** Release 1.1 is commit fe0850c. It adds spare cells to both levels (the base layout, with
-the function of release 1.0) and makes register revision 2 on the base top by a metal-only ECO (the ECO layout, which is
-the one handed off). The release run, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of fe0850c with an empty
-build folder and the locked limits beside it, gives SIGNOFF PASS at the tile (28 checks), the base top
-(30) and the ECO top (31), lock included. No item was pending (`signoff/pending` at that commit). The sample-to-event
-latency is 29 cycles on every event, unchanged since the RTL freeze. The release notes are in `doc/release.rst`.
-
-The table gives each target against the release run (record 18, `runs/18_release.rst`, excerpts in `runs/signoff/`).
-Flat figures are from `make lamego_trig` and `make handoff` at commit fe0850c, on the layouts that the release run
-rebuilt unchanged.
-
-| Target | Specification | Release 1.1 |
-|---|---|---|
-| Main clock at SS, setup | 711 ps, worst slack at least 0 | sign-off +7.4 ps at the ECO top, +6.6 ps at the base top, +8.0 ps at the tile against its port budgets; flat routed row +6.1 ps between registers, +137.5 ps on the worst path across a tile boundary |
-| Hold at FF | at least 0 | sign-off +0.3 ps at the ECO top, +0.4 ps at the base top, +3.7 ps at the tile; flat routed row +3.0 ps |
-| Clock insertion and skew | at most 650 ps and 120 ps to every flop | 519.3 ps and 62.5 ps at SS (350.0 and 46.4 ps at FF), flat |
-| Tile clock pins, port registers | within 5 ps, within 30 ps of the mean | 1.8 ps; 12.6 ps at SS and 9.4 ps at FF, flat; sign-off port skew 16.1 ps against 35.6 ps |
-| Sample-to-event latency | constant, at most 30 cycles | 29 on every event |
-| Throughput | 16 samples a cycle | 16 |
-| Tile size | about 19,000 cells (limit 57,000) | 18,806 logic cells at sign-off, 26,085 cells routed with buffers and spares included |
-| Top's own logic | planned 25,000 cells (limit 75,000); the lateral transport lives in the tiles | 7,682 at sign-off, 13,049 routed with buffers and spares included |
-| Tile utilization | 62% | 60.8% at placement without the spares, 61.7% with them; 65.0% routed |
-| Die area | tile at most 5,800 um2, top at most 110,000 um2 | 5,565.8 um2 and 105,302 um2 (747.1 x 140.9 um, 5.3:1, channels 2.16 um), as in release 1.0 |
-| Spare cells | about 1 to 2% of each level's cell area, a whole set near every register | tile 36 sets, 1.41%, every register within 13.6 um of each kind (limit 15 um); top 20 sets, 1.78%, within 47.3 um (limit 50 um) |
-| Metal-only ECO | no cell added, removed, moved, resized or swapped; nothing up to M1 changed | none of each, fill unchanged; M2 to M7 and V1 to V6 changed; the patch's paths +54.8 ps setup at SS and +38.7 ps hold at FF |
-| SLVT share | at most 35% of instances | 22.3% of the whole row, tile 22.8% |
-| Hold buffers | under 7% of cell area | 2.53% of the whole row, tile 2.54% |
-| Static IR drop | 1.5% a level | tile 0.47%, top 0.33% |
-| Router violations | none | 0 at both levels and in the ECO |
-| DRC and LVS | clean | 0 violations beside the kit's stock markers; LVS passes at every level |
-| Power at TT under the workload | not set | 171.3 mW for one copy, each tile 10.42 mW (sign-off); 131.4 and 258.1 mW with sequencing off and on (`make power`) |
-| Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches (217 of 218), in both register revisions |
-| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 17 of 20 in both register revisions, tile 28 of 30 and 15 of 20 |
-
-## Release 1.1
+## Release 1.1 (history)
 
 Release 1.1 is commit fe0850c. Compared with release 1.0 it has:
 
@@ -68,7 +56,8 @@ Release 1.1 is commit fe0850c. Compared with release 1.0 it has:
 The frozen RTL in `rtl/` is that of release 1.0. Make proves the base netlist equal to it and the ECO netlist equal to
 the patched RTL.
 
-Open items of release 1.1: none. Its `signoff/pending` listed no row.
+Open items of release 1.1: none. Its `signoff/pending` listed no row. Its targets against its release run are in
+record 18 (`runs/18_release.rst`).
 
 Known weaknesses, each listed with what was run:
 
@@ -92,7 +81,7 @@ Not run for this release: corners other than SS, TT and FF; power at corners oth
 bumps; mirrored placements of the top; the flat timing of four copies on the chip; and the integration guide's figures,
 which are of release 1.0.
 
-## Release 1.0
+## Release 1.0 (history)
 
 Release 1.0 is commit 9c5f157. Its release run, `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=6` on a clean
 checkout of that commit with an empty build folder, gave SIGNOFF PASS at the tile (27 checks) and the top (29 checks).
