@@ -358,6 +358,14 @@ grade's own risks, found while the grade was measured and closed.
        budget.
      - Fixed. The trunk and tile tree route at three times the spacing.
      - Flat insertion and skew check of both grades
+   * - G6
+     - The locked testbench runs the register port clock at seven main clock
+       periods, 4.98 ns at 711 ps but 4.669 ns at 667 ps, so the 1.5 GHz
+       grade's bench check failed against 5 ns and its power and IR drop
+       could not be judged.
+     - The 1.5 GHz grade times the register port clock at 4.669 ns, faster
+       than the specification's 200 MHz, which covers it.
+     - Sign-off bench, power and IR drop of the 1.5 GHz top
 
 Results of the 1.5 GHz review
 -----------------------------
@@ -413,3 +421,6 @@ record 27 rebuilds the same layouts and gives the sign-off verdicts.
    * - G5
      - The tile clock pins lie within 2.3 ps (1.40625 GHz) and 3.3 ps
        (1.5 GHz) at SS, and within 2.0 and 2.8 ps at FF.
+   * - G6
+     - The 1.5 GHz top's bench, power and IR drop checks pass with the
+       register port clock at 4.669 ns (record 27).

@@ -91,7 +91,7 @@ Results
 -------
 
 The 1.1 ECO layout was re-timed as the stage times it, on the SPEF of
-``extract.tcl`` at commit da173fa, which equals sign-off's
+``extract.tcl`` at commit c44f31d, which equals sign-off's
 ``parasitics/FF.spef`` but for its header. The ECO stage was then run again
 at that commit on a copy of the 1.1 routed top, whose DEF ``extract.tcl``
 extracted as the routing stage now does, and sign-off timed its output

@@ -102,7 +102,7 @@ The figures are from ``make lane_tile`` and then ``signoff run
 signoff/lane_tile.toml --only power`` and ``--only
 slack,clocks,constrained,structure,electrical``, each with its own ``--out``.
 The last column was built from a copy of the work tree whose flow files equal
-those of commit 3c5692f. The column with the gate alone differs from it only
+those of commit 8c58e91. The column with the gate alone differs from it only
 in the margin, which was still 6 ps.
 
 .. list-table:: Tile at sign-off

@@ -443,6 +443,116 @@ Records
   top, its timing and its proofs.
 - ``18_release.rst``: the release run of 1.1 from a clean checkout, with the
   locked files beside it, at the tile, the base top and the ECO top.
+   * - 19
+     - fe0850c
+     - lamego_trig, 1.1 layout re-timed
+     - ECO, OpenROAD extraction
+     - (hold study)
+     - 
+     - +0.44 on the scan path (flow), +0.40 sign-off
+     - 
+     - 
+     - 
+   * - 20
+     - 8c58e91
+     - lane_tile, idle gate
+     - ECO, sign-off
+     - +5.4 (sign-off)
+     - 0
+     - +2.6 (sign-off)
+     - none left
+     - 0
+     - 3,501.9
+   * - 21
+     - 4efc059
+     - lamego_trig, event FIFO ring
+     - ECO, extracted
+     - +12.2
+     - 0
+     - 
+     - none left
+     - 0
+     - 11,900 cells
+   * - 22
+     - 86daebc
+     - row, flat, timed at 667 ps
+     - routed layouts of 711 ps
+     - -51.4 (event_ready), -37.9 between registers
+     - -111,000.7
+     - +2.7
+     - 
+     - 
+     - 
+   * - 23
+     - 4714c98
+     - lane_tile_1500
+     - ECO, extracted
+     - -0.1
+     - -0.1
+     - +1.4
+     - none left
+     - 0
+     - 3,648.5
+   * - 23
+     - 4714c98
+     - lamego_trig_1500
+     - ECO, extracted
+     - -24.1
+     - -199.6
+     - +2.8
+     - none left
+     - 0
+     - 90,679.5
+   * - 24
+     - d92a942
+     - lane_tile_1500
+     - ECO, extracted
+     - +3.0
+     - 0
+     - +2.7
+     - none left
+     - 0
+     - 3,631.8
+   * - 24
+     - d92a942
+     - lamego_trig_1500
+     - ECO, extracted
+     - -16.1
+     - -197.6
+     - -12.1
+     - none left
+     - 0
+     - 90,675.4
+   * - 25
+     - 74c864b
+     - lamego_trig_1500
+     - ECO, extracted
+     - +10.3
+     - 0
+     - +2.7
+     - none left
+     - 0
+     - 90,686.5
+   * - 26
+     - e555952
+     - lamego_trig_1500
+     - ECO, extracted
+     - +10.4
+     - 0
+     - +1.4
+     - none left
+     - 0
+     - 90,607.6
+   * - 26
+     - e555952
+     - lamego_trig
+     - ECO, extracted
+     - +32.1
+     - 0
+     - +2.7
+     - none left
+     - 0
+     - 90,618.3
 
 Pictures
 --------

@@ -133,7 +133,7 @@ $(LG_BUILD)/floorplan/lamego_trig.def: $(LG_BUILD)/floorplan/lamego_trig.odb
 
 # Timing-driven global placement of the top's cells, scan stitching, repair
 # and legal placement
-LG_PLACE_IN := $(LG_BUILD)/floorplan/lamego_trig.def \
+LG_PLACE_IN := $(LG_BUILD)/synth/lamego_trig.sdc $(LG_BUILD)/floorplan/lamego_trig.def \
 	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/place.tcl \
 	$(LG_FLOW)/setup.tcl $(LG_FLOW)/tiles.tcl $(LG_FLOW)/scan.tcl $(TOOLS_DIR)/pnr_hooks.tcl
 
@@ -214,7 +214,7 @@ LG_CLOCK_ENV := BLOCK=lamego_trig BLOCK_DIR=$(LG_FLOW) BUILD=$(LG_BUILD) \
 	KIT_LIBS_SS="$(LG_LIBS_SS)" KIT_LIBS_FF="$(LG_LIBS_FF)" \
 	MACRO_LEFS=$(LG_TREE_LEF) MACRO_LIBS_SS=$(LG_TREE_LIB_SS) MACRO_LIBS_FF=$(LG_TREE_LIB_FF) \
 	TILE_CLOCK=$(LG_TILE_TREE)/lane_tile_clock.txt
-LG_CLOCK_IN := $(LG_BUILD)/place/lamego_trig.def $(LG_TREE_LIB_SS) $(LG_TREE_LIB_FF) $(LG_TREE_LEF) \
+LG_CLOCK_IN := $(LG_BUILD)/synth/lamego_trig.sdc $(LG_BUILD)/place/lamego_trig.def $(LG_TREE_LIB_SS) $(LG_TREE_LIB_FF) $(LG_TREE_LEF) \
 	$(LG_TILE_TREE)/lane_tile_clock.txt \
 	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/clock.tcl \
 	$(LG_FLOW)/setup.tcl $(LG_FLOW)/tiles.tcl $(LG_FLOW)/clock.tcl $(TOOLS_DIR)/pnr_hooks.tcl
@@ -235,7 +235,7 @@ $(LG_BUILD)/clock/lamego_trig.v $(LG_BUILD)/clock/lamego_trig_ss.spef $(LG_BUILD
 	$(LG_BUILD)/clock/lamego_trig.odb
 
 # Global and detailed routing on M2 to M7, fill and extracted timing
-LG_ROUTE_IN := $(LG_BUILD)/clock/lamego_trig.def $(LG_TREE_LIB_SS) $(LG_TREE_LIB_FF) $(LG_TREE_LEF) \
+LG_ROUTE_IN := $(LG_BUILD)/synth/lamego_trig.sdc $(LG_BUILD)/clock/lamego_trig.def $(LG_TREE_LIB_SS) $(LG_TREE_LIB_FF) $(LG_TREE_LEF) \
 	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/route.tcl \
 	$(LG_FLOW)/setup.tcl $(TOOLS_DIR)/pnr_hooks.tcl
 
@@ -258,7 +258,7 @@ $(LG_BUILD)/route/lamego_trig.def $(LG_BUILD)/route/lamego_trig.v $(LG_BUILD)/ro
 # clock tree kept as routed
 LG_SHIFT_SDC := constraints/lamego_trig/shift.sdc
 LG_ECO_ENV := $(LG_CLOCK_ENV) SHIFT_SDC=$(LG_SHIFT_SDC)
-LG_ECO_IN := $(LG_BUILD)/route/lamego_trig.def $(LG_BUILD)/route/lamego_trig.spef $(LG_SHIFT_SDC) \
+LG_ECO_IN := $(LG_BUILD)/synth/lamego_trig.sdc $(LG_BUILD)/route/lamego_trig.def $(LG_BUILD)/route/lamego_trig.spef $(LG_SHIFT_SDC) \
 	$(LG_TREE_LIB_SS) $(LG_TREE_LIB_FF) $(LG_TREE_LEF) \
 	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/eco.tcl \
 	$(LG_FLOW)/setup.tcl $(TOOLS_DIR)/pnr_hooks.tcl
