@@ -370,7 +370,8 @@ grade's own risks, found while the grade was measured and closed.
 Results of the 1.5 GHz review
 -----------------------------
 
-The figures are from the project's build of commit e555952 (``make
+The figures are from the project's build of commit e555952 and, for the
+1.5 GHz top, of commit e3b9461 (``make
 lane_tile lamego_trig`` and ``make GRADE=1500 lane_tile lamego_trig``, then
 ``make checks`` and the sign-off command on each level); the release run of
 record 27 rebuilds the same layouts and gives the sign-off verdicts.
@@ -397,11 +398,12 @@ record 27 rebuilds the same layouts and gives the sign-off verdicts.
        gate, so the gating checker, its probe and the timestamp bench are
        unchanged and pass in ``sh tb/run_bench.sh`` and ``make checks``.
    * - 16
-     - ``event_ready`` has +10.4 ps of setup at SS in the top's own timing
+     - ``event_ready`` has +22.8 ps of setup at SS in the top's own timing
        after the ECO at 667 ps (+32.1 ps at 711 ps, against +7.4 ps in
        release 1.1), and the whole routed row, ``event_ready`` included, has
-       +12.0 ps in flat timing at 667 ps (+15.4 ps at 711 ps). The row's mean clock arrival lies 3.5 ps
-       (1.5 GHz) and 6.0 ps (1.40625 GHz) after the top's own at SS.
+       +18.9 ps in flat timing at 667 ps (+15.4 ps at 711 ps). The row's
+       mean clock arrival lies 7.3 ps (1.5 GHz) and 6.0 ps (1.40625 GHz)
+       after the top's own at SS.
        ``backpressure`` passes. Sign-off slack: record 27.
    * - 17
      - The README says so in its opening section.
@@ -410,7 +412,7 @@ record 27 rebuilds the same layouts and gives the sign-off verdicts.
        of setup and +4.6 ps of hold, 24.7% SLVT.
    * - G2
      - Flat timing at 667 ps meets every path across a tile boundary, the
-       worst with +63.8 ps.
+       worst with +63.5 ps.
    * - G3
      - The flow's hold on the scan path matches sign-off's within 0.04 ps on
        the layout of release 1.1 (record 19). Sign-off hold of the tops:
@@ -419,8 +421,8 @@ record 27 rebuilds the same layouts and gives the sign-off verdicts.
      - The tile draws 9.69 mW at sign-off at 711 ps against 10.42 mW in
        release 1.1, and 11.10 mW at 667 ps.
    * - G5
-     - The tile clock pins lie within 2.3 ps (1.40625 GHz) and 3.3 ps
-       (1.5 GHz) at SS, and within 2.0 and 2.8 ps at FF.
+     - The tile clock pins lie within 2.3 ps (1.40625 GHz) and 2.8 ps
+       (1.5 GHz) at SS, and within 2.0 and 2.5 ps at FF.
    * - G6
      - The 1.5 GHz top's bench, power and IR drop checks pass with the
        register port clock at 4.669 ns (record 27).

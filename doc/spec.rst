@@ -1087,7 +1087,18 @@ capture in the tiles, and the event and register-port registers in the control
 region) must be clocked within 30 ps of that mean at every corner. The sample
 path then has 711 - 300 - 27 - 21 - 30 = 333 ps from the bottom pin to the
 capture register, and the event path 711 - 350 - 70 - 21 - 30 = 240 ps from
-the event registers to the right-edge pins.
+the event registers to the right-edge pins (196 ps at 667 ps).
+
+The trunk and the tile tree route on M6 and M7 at three times the spacing,
+which keeps the tile clock pins within the 5 ps of the lateral budget under
+sign-off's extraction. The control region is balanced against the mean
+arrival of the tiles' registers, which the tile's own timing measures, and
+the last delay buffer between them is sized to the least gap. The registers
+that ``event_ready`` reaches are clocked up to 20 ps before the top's mean
+arrival, because the port's minimum input delay is 0 from that mean and
+hold padding at FF costs about three times its delay at SS. The head
+slot's clock gate is delayed ahead of its clock pin, so that its enable
+from ``event_ready`` sees the same later edge as its registers.
 
 Layers and power
 ----------------

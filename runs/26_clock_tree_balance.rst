@@ -65,21 +65,28 @@ tile tree's root, gave a larger gap and a wider pin spread and was dropped.
      - 3.3
      - +16.5
      - -0.0 (``event_ready``)
-   * - trimmed
+   * - trimmed, width frozen
      - 1.5 GHz
-     - 2.1
-     - -1.1
+     - 2.8
+     - +7.3
      - +18.9
    * - trimmed
      - 1.40625 GHz
      - 5.3
      - -2.3
      - +11.8
+   * - trimmed, width frozen
+     - 1.40625 GHz
+     - 2.3
+     - +6.0
+     - +15.4
 
 With the trim both grades count their port budgets from within 2.3 ps of the
 same mean in flat timing and at sign-off, inside the 30 ps of the port
-register window. The tile pins of the 1.40625 GHz grade lie within 5.3 ps at
-SS and 5.0 ps at FF, 0.3 ps over the budget at SS, from the same coupling on
-a routing that differs from the faster grade's. Every lateral leg across the
-row keeps more than 100 ps of setup in flat timing, so the lateral budget is
-not at risk, but the figure stays listed.
+register window. The first trimmed build still read 5.3 ps between the tile
+pins of the 1.40625 GHz grade at SS. Once the control region's width was
+frozen with the outline (the smaller event FIFO had narrowed it), the final
+builds read 2.3 ps (1.40625 GHz) and 2.8 ps (1.5 GHz) at SS, and the row's
+mean lies 6.0 and 7.3 ps after the top's own. The spread still moves by a
+few picoseconds from one routing of the tree to the next, which the flat
+skew check reports at every build.
