@@ -8,7 +8,7 @@ branch main alone, with no tags.
 Release 1.2
 ===========
 
-Release 1.2 is commit RELEASE_COMMIT. It has two speed grades of the same
+Release 1.2 is the commit that record 27 names. It has two speed grades of the same
 block, built from the same sources: the 1.40625 GHz grade (711 ps, 22.5 GS/s)
 and the 1.5 GHz grade (667 ps, 24 GS/s). They have the same function bit for
 bit, the same latency of 29 cycles, the same pins and pin order and the same
@@ -16,7 +16,8 @@ outlines, so either drops into the chip's floorplan in place of the other
 (*Lamego-TRIG specification*, section Speed grades). Both carry register
 revision 2 in their RTL.
 
-RELEASE_RUN
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout beside the locked files with an empty build folder, is record 27.
 
 Changes from release 1.1
 ------------------------
@@ -53,7 +54,11 @@ Changes from release 1.1
 Open items
 ----------
 
-OPEN_ITEMS
+``tb/pending`` lists one row, the project's own figure
+``lane_tile_1500_clock_setup_wns_ps``: after its clock tree the 1.5 GHz tile
+reads -3.8 ps on its port budgets on placement parasitics, and routing and
+the ECO close it to +0.4 ps on extracted wires. The sign-off command does not
+read project rows, so both grades run with the release bars.
 
 Release 1.1
 ===========
