@@ -9,19 +9,21 @@ of the main clock and reports trigger events 29 cycles later. Release 1.2
 comes in two speed grades of the same block, one for a main clock of
 1.40625 GHz (711 ps) and one for 1.5 GHz (667 ps). The grades have the same
 function, latency, ports, pin order, pins and outlines, so either drops into
-the same four instances. They differ in the clock period, in the clock
-insertion delay behind ``reg_clk`` (and by a few picoseconds behind
-``clk``), and therefore in the port timing that the chip sees. This guide
-gives you what you need to place the four copies, clock them, constrain
-their ports and connect them to the acquisition memory. The behaviour
+the same four instances. They differ in the periods of ``clk`` and
+``reg_clk``, in the clock insertion delay behind ``reg_clk`` (and by up to
+8.4 ps behind ``clk``), and therefore in the port timing that the chip
+sees. This guide gives you what you need to place the four copies, clock
+them, constrain their ports and connect them to the acquisition memory. The behaviour
 behind the ports is given in the *Lamego-TRIG specification* and the
 *Lamego-TRIG interface*.
 
 Every measured figure names the run that produced it, and every table of
 figures has a column for each grade. The runs are listed in `Runs behind the
-figures`_. They are of the final layouts of both grades at commit e555952,
-whose last stage at both levels is the ECO that repairs setup and hold on
-the routed database. The register map is that of register revision 2
+figures`_. The figures of the 1.40625 GHz grade are of its final layouts at
+commit e555952, and those of the 1.5 GHz grade of its final layouts at
+commit e29b598, in which its register port clock is timed at 4.669 ns. The
+last stage at both levels is the ECO that repairs setup and hold on the
+routed database. The register map is that of register revision 2
 (*Lamego-TRIG interface*, section Register revisions).
 
 
@@ -325,9 +327,9 @@ itself, because each view holds the clock tree path from each clock pin to
 the registers. The same holds for ``reg_clk`` and the register port.
 
 The insertion delays are where the two grades differ at the chip. From
-``clk`` the views of the two grades lie within 2.5 ps of each other at every
+``clk`` the views of the two grades lie within 8.4 ps of each other at every
 corner, but from ``reg_clk`` the 1.5 GHz grade reaches its registers about
-39 to 44 ps sooner at SS. If you change the grade of the copies, build the
+28 to 31 ps sooner at SS. If you change the grade of the copies, build the
 chip's clock tree again from the new grade's views, because a tree balanced
 for one grade leaves the other's register port off its budget by that
 much.
@@ -343,76 +345,79 @@ much.
    * - ``clk``, earliest to latest register, view, 40 ps slew at the pin,
        SS
      - 409.5 to 475.2
-     - 407.2 to 475.3
+     - 412.7 to 466.8
      - B
    * - the same, TT
      - 323.0 to 380.3
-     - 322.5 to 381.9
+     - 330.1 to 375.3
      - B
    * - the same, FF
      - 276.9 to 330.7
-     - 276.6 to 333.0
+     - 282.9 to 327.8
      - B
    * - ``reg_clk``, earliest to latest register, view, 40 ps slew at the
        pin, SS
      - 97.3 to 108.0
-     - 58.6 to 64.5
+     - 69.0 to 76.7
      - B
    * - the same, TT
      - 76.1 to 85.0
-     - 46.3 to 51.4
+     - 54.8 to 60.9
      - B
    * - the same, FF
      - 64.4 to 72.4
-     - 39.3 to 44.4
+     - 46.9 to 52.3
      - B
    * - ``clk``, mean at the 199 port registers, flat, BUFx2 at the pin,
        SS and FF
      - 479.7 and 324.1
-     - 485.3 and 330.1
+     - 484.2 and 329.2
      - C
    * - ``clk``, furthest port register from that mean, flat, SS and FF
      - 4.0 and 8.9
-     - 11.3 and 6.4
+     - 14.0 and 5.7
      - C
    * - ``clk``, mean over the top's own registers, flat, SS and FF
      - 483.1 and 328.8
-     - 482.7 and 330.1
+     - 478.6 and 327.5
      - C
    * - ``clk``, mean over every register, tiles included, flat, SS and FF
      - 489.1 and 330.2
-     - 486.2 and 329.4
+     - 485.9 and 328.9
      - C
    * - ``clk``, skew over every register, tiles included, flat, SS and FF
      - 57.1 and 48.7
-     - 59.8 and 52.2
+     - 40.5 and 39.5
      - C
    * - ``clk``, spread of the sixteen tile clock pins, flat, SS and FF
      - 2.3 and 2.0
-     - 3.3 and 2.8
+     - 2.8 and 2.5
      - C
    * - ``reg_clk``, mean at the 67 port registers, flat, BUFx2 at the pin,
        SS and FF
      - 114.0 and 72.8
-     - 85.2 and 50.1
+     - 84.7 and 54.2
      - C
    * - ``reg_clk``, furthest port register from that mean, flat, SS and FF
      - 1.2 and 1.7
-     - 0.7 and 0.7
+     - 2.6 and 2.2
      - C
 
 The port registers of ``clk`` are the 128 sample capture registers in the
 tiles and the 71 event port registers in the control region. The 64
 registers of the FIFO's output slot sit behind a clock gate. In the
-1.5 GHz grade the clock stage delays that gate by one buffer, which brings
-the slot to 10 ps before the mean arrival at the block's own registers at
-SS. The clock stage moves ``event_valid``, ``event_trigger`` and the five
-registers of the FIFO's fill level up their clock path by one buffer, so
-that they are clocked a few picoseconds before the mean arrival at the
-block's own registers (``event_trigger`` just after it in the
-1.40625 GHz grade). A register that ``event_ready`` reaches is kept off the
-late side of the mean, because hold padding at FF would cost it about three
-times as much setup at SS. In the 1.40625 GHz grade the furthest port
+1.5 GHz grade the clock stage delays that gate by one buffer, which its
+own estimate put 7.9 ps before the mean arrival at the block's own
+registers at SS. The routed block clocks the slot 11.9 to 14.3 ps after
+that mean at SS and 4.9 to 7.4 ps after it at FF (run C). The clock stage
+moves ``event_valid``, ``event_trigger`` and the five registers of the
+FIFO's fill level up their clock path by one buffer, so that they are
+clocked before the mean arrival at the block's own registers
+(``event_trigger`` just after it in the 1.40625 GHz grade). In the
+1.5 GHz grade these seven registers are clocked 7.5 to 8.4 ps before that
+mean at SS and within 0.7 ps of it at FF (run C). A register that
+``event_ready`` reaches is kept off the late side of the mean, because hold
+padding at FF would cost it about three times as much setup at SS. In the 1.40625 GHz grade the furthest port
 register is a bit of the output slot at SS and ``event_trigger`` at FF. In
 the 1.5 GHz grade it is a bit of the fill level at SS and a bit of the
 output slot at FF.
@@ -479,24 +484,27 @@ by port.
      - held at 0
      - held at 1
 
-The period of ``clk`` in ``func`` is 711 ps in the 1.40625 GHz grade and
-667 ps in the 1.5 GHz grade, and it is the only line in which the SDC files
-of the two grades differ. ``reg_clk`` runs at 5.0 ns in ``func``, and both
-clocks at 10 ns in ``shift``. Each SDC file declares the two
-clocks asynchronous, because every crossing between them is synchronized
-inside the block.
+In ``func`` the period of ``clk`` is 711 ps in the 1.40625 GHz grade and
+667 ps in the 1.5 GHz grade, and the period of ``reg_clk`` is 5.0 ns and
+4.669 ns. The 1.5 GHz grade times ``reg_clk`` at seven periods of ``clk``,
+as the block's testbench runs it, and this also covers 200 MHz. Apart from
+the comment that names the grade, these two clock periods are the only
+lines in which the SDC files of the two grades differ. Both clocks run at
+10 ns in ``shift``. Each SDC file declares the two clocks asynchronous,
+because every crossing between them is synchronized inside the block.
 
 The setup budget of ``event_ready`` is the tightest, since the same 350 ps
 outside the block leave less of the period inside it in the 1.5 GHz grade.
 In both grades the worst setup paths of the block's own timing start at
-``event_ready``. At SS they leave 32.1 ps in the 1.40625 GHz grade, on the
-enable of the output slot's clock gate, and 10.4 ps in the 1.5 GHz grade,
-on the fill level and ``event_valid`` (see `Timing at the chip`_). The chip
-must deliver ``event_ready`` within its 350 ps at that corner. Check the
-paths with the grade's ``func_ss`` view. The hold budget of every input is
-0 ps, and the 1.5 GHz grade keeps only 1.4 ps of hold at FF on
-``event_ready``, so do not clock the registers that launch the samples or
-``event_ready`` ahead of the block's port registers.
+``event_ready``. At SS they leave 32.1 ps in the 1.40625 GHz grade and
+22.8 ps in the 1.5 GHz grade, both on the enable of the output slot's clock
+gate (see `Timing at the chip`_). The chip must deliver ``event_ready``
+within its 350 ps at that corner. Check the paths with the grade's
+``func_ss`` view. The hold budget of every input is 0 ps. At FF the
+1.40625 GHz grade keeps only 2.7 ps of hold on ``sample_data``, and the
+1.5 GHz grade 2.4 ps on ``reg_addr`` and 3.3 ps on ``event_ready``, so do
+not clock the registers that launch these inputs ahead of the block's port
+registers.
 
 
 Resets
@@ -531,6 +539,8 @@ Register port
 =============
 
 The register port runs on ``reg_clk`` at 200 MHz, asynchronous to ``clk``.
+The 1.40625 GHz grade is timed with ``reg_clk`` at 5.0 ns and the 1.5 GHz
+grade at 4.669 ns, so either grade runs at 200 MHz or slower.
 Software reaches the block by a four-phase handshake on ``reg_req`` and
 ``reg_ack``. The request and the acknowledge each cross between the clocks
 through a two-flop synchronizer, and the command and the read data are held
@@ -720,45 +730,45 @@ wires, and shows the paths inside and across the tiles.
      - B
    * - setup at SS, worst path across a tile boundary, flat
      - +86.1
-     - +63.8
+     - +63.5
      - B
    * - setup at SS, worst slack, block's own timing
      - +32.1 (``event_ready``)
-     - +10.4 (``event_ready``)
+     - +22.8 (``event_ready``)
      - A
    * - setup at SS, ``event_ready`` to the FIFO's fill level, block's own
        timing
      - +39.6
-     - +10.4
+     - +24.0
      - A
    * - hold at FF, worst slack between registers, flat
      - +2.8
-     - +4.5
+     - +3.2
      - B
    * - hold at FF, worst slack with the ports included, flat
      - +2.8
-     - +4.5
+     - +1.3 (``reg_addr[14]``)
      - B
    * - hold at FF, worst path across a tile boundary, flat
      - +20.3
-     - +18.6
+     - +14.6
      - B
    * - hold at FF, worst slack, block's own timing, both modes
      - +2.7
-     - +1.4
+     - +2.4
      - A
    * - hold at FF, worst slack at an input port, block's own timing
      - +2.7 (``sample_data[70]``)
-     - +1.4 (``event_ready``)
+     - +2.4 (``reg_addr[14]``)
      - A
    * - hold in ``shift`` at FF, ``scan_in[7:0]`` to tile 0, block's own
        timing
      - above +3.6
-     - above +3.1
+     - above +4.5
      - A
    * - removal in ``shift`` at FF, worst reset pin, block's own timing
      - +5.2 (``reg_rst_n``)
-     - +27.0 (``reg_rst_n``)
+     - +32.9 (``reg_rst_n``)
      - A
 
 The views hide the inside of the block, so they show only the port paths.
@@ -766,22 +776,24 @@ Flat timing takes the mean clock arrival over every register on ``clk``,
 the 48,528 in the tiles included, while the views and the block's own
 timing count the budgets from the mean over the top's own registers. The
 two means lie close together. The mean over every register is later by
-6.0 ps at SS and 1.4 ps at FF in the 1.40625 GHz grade, and later by 3.5 ps
-at SS and earlier by 0.7 ps at FF in the 1.5 GHz grade (run C). Flat timing
-therefore gives the ports slightly different figures than the block's own
-timing does. In the 1.5 GHz grade, for example, it gives ``event_ready``
-12.0 ps of setup at SS and no port among the ten worst hold paths on
-``clk`` at FF, where the block's own timing gives +10.4 ps and +1.4 ps. The
-hand-off judges flat setup and hold between registers only. Take the
-figures of the grade's views for every port.
+6.0 ps at SS and 1.4 ps at FF in the 1.40625 GHz grade, and by 7.3 ps at SS
+and 1.4 ps at FF in the 1.5 GHz grade (run C). Flat timing therefore gives
+the ports slightly different figures than the block's own timing does. In
+the 1.5 GHz grade, for example, it puts no port among the ten worst setup
+paths on ``clk`` at SS (all at +18.9 ps) or the ten worst hold paths on
+``clk`` at FF, where the block's own timing gives ``event_ready`` +22.8 ps
+and +3.3 ps, and it gives ``reg_addr[14]`` 1.3 ps of hold at FF, where the
+block's own timing gives 2.4 ps. The hand-off judges flat setup and hold
+between registers only. Take the figures of the grade's views for every
+port.
 
 In the shift mode the routed block missed hold at FF by up to 17.7 ps in
-the 1.40625 GHz grade and 14.3 ps in the 1.5 GHz grade, worst at
+the 1.40625 GHz grade and 16.0 ps in the 1.5 GHz grade, worst at
 ``scan_in[0]`` into tile 0. The ECO padded those paths, so the ``shift``
 views meet hold at every port with the 0 ps of its budget. In neither grade
 are the scan inputs among the 20 worst hold paths on ``clk`` in the ECO's
 ``shift`` report, whose last path has 3.6 ps in the 1.40625 GHz grade and
-3.1 ps in the 1.5 GHz grade.
+4.5 ps in the 1.5 GHz grade.
 
 The final stage's limit report lists no slew or capacitance violation in
 either grade (run A). The views hold ``scan_en`` by case analysis, so they
@@ -791,11 +803,13 @@ do not show its pins.
 Runs behind the figures
 =======================
 
-Every run is of the working tree of commit e555952, built with 4 threads,
-the 1.40625 GHz grade in ``build/`` and the 1.5 GHz grade in
-``build/1500/``. The hand-off manifests name a commit that differed from
-it only in this document. The block's sign-off, ``make power`` and the IR drop were not run
-for this guide, so it gives no sign-off, power or IR drop figure.
+Every run is built with 4 threads, the 1.40625 GHz grade in ``build/``
+from the working tree of commit e555952 and the 1.5 GHz grade in
+``build/1500/`` from the working tree of commit e29b598. The 1.40625 GHz
+hand-off manifests name a commit that differed from e555952 only in this
+document, and the 1.5 GHz manifests name e29b598. The block's sign-off,
+``make power`` and the IR drop were not run for this guide, so it gives no
+sign-off, power or IR drop figure.
 
 .. list-table::
    :header-rows: 1
@@ -809,19 +823,22 @@ for this guide, so it gives no sign-off, power or IR drop figure.
        lamego_trig`` (flow through the setup and hold ECO, with the ECO's
        timing and limit reports). These layouts were built in another
        working tree and copied here with their stage checksums, which match
-       the inputs of this commit, so make rebuilt no stage for runs B to D.
-     - e555952
+       the inputs of the commit named for each grade, so make rebuilt no
+       stage for runs B to D.
+     - e555952 (1.40625 GHz), e29b598 (1.5 GHz)
    * - B
      - ``make handoff`` and ``make GRADE=1500 handoff`` (views, pin report,
-       Liberty clock tree paths and flat timing)
-     - e555952
+       Liberty clock tree paths and flat timing). At e29b598 the abstract of
+       the 1.40625 GHz grade was written again from its final database, in
+       the same way, to compare it with that of the 1.5 GHz grade.
+     - e555952 (1.40625 GHz), e29b598 (1.5 GHz)
    * - C
      - ``make lamego_trig-skew LG_SKEW=build/skew_integ`` and ``make
-       GRADE=1500 lamego_trig-skew LG_SKEW=build/1500/skew_integ`` (the
+       GRADE=1500 lamego_trig-skew LG_SKEW=build/1500/skew_integ2`` (the
        insertion and skew check of ``make lamego_trig``, redone into a
        folder of its own)
-     - e555952
+     - e555952 (1.40625 GHz), e29b598 (1.5 GHz)
    * - D
      - ``make checks-scan-top`` and ``make GRADE=1500 checks-scan-top``
        (scan shift through every chain, which passes in both grades)
-     - e555952
+     - e555952 (1.40625 GHz), e29b598 (1.5 GHz)
