@@ -37,7 +37,7 @@ power:
 
 # Bench on the routed netlists of both levels, with the kit's cell models.
 # The layouts are read as they are and never rebuilt here.
-$(POWER_SIM)/built: $(POWER_SOURCES) scripts/power_activity.sv $(CHECK_CELLS)
+$(POWER_SIM)/built: $(POWER_SOURCES) scripts/power_activity.sv $(CHECK_CELLS) $(POWER_NETLISTS)
 	@for file in $(POWER_NETLISTS); do test -f $$file || { echo "power: FAIL no netlist $$file"; exit 1; }; done
 	@mkdir -p $(@D)
 	@rm -f $@
@@ -68,7 +68,8 @@ POWER_ENV := POWER_CORNER=$(POWER_CORNER) POWER_LIBS="$(POWER_LIBS)" POWER_SDC=$
 	POWER_TOP_NETLIST=$(POWER_TOP).v POWER_TOP_SPEF=$(POWER_TOP).spef \
 	POWER_TILE_NETLIST=$(POWER_TILE).v POWER_TILE_SPEF=$(POWER_TILE)_$(POWER_CORNER).spef
 
-$(POWER_DIR)/passed: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run)/activity.saif) scripts/power.tcl
+$(POWER_DIR)/passed: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run)/activity.saif) scripts/power.tcl \
+		$(POWER_TOP).spef $(POWER_TILE)_$(POWER_CORNER).spef
 	@rm -f $@
 	@$(POWER_ENV) POWER_DIR=$(POWER_DIR) POWER_RUNS="$(foreach run,$(POWER_RUNS),$(run) $(POWER_DIR)/$(run)/activity.saif)" \
 		$(PNR) scripts/power.tcl > $(POWER_DIR)/power.log 2>&1 \
