@@ -703,7 +703,7 @@ wires of both levels, at TT (0.7 V, 25 C). The workload ran once with
 sequencing held off and once with it held on, with the testbench clocked at
 the grade's period, and activity was counted over the 3,289 cycles after the
 first apply had reached every stage. You reproduce the figures with ``make
-power`` and ``make GRADE=1500 power`` at commit e555952. The run record
+power`` and ``make GRADE=1500 power`` at commit 82796f9. The run record
 *Clock gating of source B* gives the method and the estimates behind them,
 and the figures of releases 1.0 and 1.1.
 

@@ -222,9 +222,11 @@ bad inputs failing for its own reason.
 Release 1.2, both grades
 ------------------------
 
-``make power`` and ``make GRADE=1500 power`` on the final layouts of commit
-e555952, which the release run of record 27 rebuilds, with the bench clocked
-at each grade's period:
+``make power`` on the final layouts of the 1.40625 GHz grade (commit
+e555952) and ``make GRADE=1500 power`` on those of the 1.5 GHz grade (commit
+e29b598, run again at commit 82796f9, whose power rule follows the layouts), with
+the bench clocked at each grade's period. The release run of record 27
+rebuilt both grades' layouts to the same files.
 
 .. list-table::
    :header-rows: 1

@@ -37,7 +37,7 @@ skew of `make lamego_trig`, `make power`, each for both grades).
 | Hold buffers | under 7% of cell area | 2.73% of the whole row, tile 2.71% | 2.17% of the whole row, tile 2.14% |
 | Static IR drop | 1.5% a level | tile 0.45%, top 0.38% | tile 0.38%, top: record 27 |
 | Router violations, DRC and LVS | none, clean | 0; clean beside the kit's stock markers; LVS passes at both levels | the same |
-| Power at TT under the workload | not set | 159.6 mW for one copy at sign-off, each tile 9.69 mW; 119.4 and 239.6 mW with sequencing off and on (`make power`) | 182.6 mW at sign-off, each tile 11.10 mW; 137.8 and 271.9 mW (`make GRADE=1500 power` at e555952, before the register port clock moved to 4.669 ns) |
+| Power at TT under the workload | not set | 159.6 mW for one copy at sign-off, each tile 9.69 mW; 119.4 and 239.6 mW with sequencing off and on (`make power`) | 182.6 mW at sign-off, each tile 11.10 mW; 137.8 and 271.9 mW (`make GRADE=1500 power`) |
 | Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | 100% of lines, 99.6% of branches (226 of 227); mutants 28 of 30 and 17 of 20 at the top, 28 of 30 and 15 of 20 at the tile | the same RTL and testbench |
 
 ## Release 1.2
@@ -64,9 +64,11 @@ with the release bars.
 
 Known weaknesses, each listed with what was run:
 
-- The sign-off mutant check counts the same survivors as release 1.1. The clock gating checks and the timestamp run of
-  `tb/run_bench.sh` catch the gate-enable survivors and the TIME_HI latch outside the sign-off command, whose bench may
-  not reach inside the design.
+- The sign-off mutant check counts survivors 24, 29, 90, 93 and 105 at the top and 12, 27, 91, 92, 107, 109 and 111 at
+  the tile, of the same kinds as in release 1.1: clock gate enables, which change power but no output, a constant in the
+  register file's reset, and the TIME_HI latch. The clock gating checks and the timestamp run of `tb/run_bench.sh` catch
+  the gate-enable survivors and the TIME_HI latch outside the sign-off command, whose bench may not reach inside the
+  design.
 - The four-state check does not show that the recursion loop reset is needed, and the equivalence checker gave no answer
   on a deep fault at the top, as in release 1.0.
 - The 1.5 GHz tile passes its port budgets at sign-off with +1.1 ps of setup. The budgets at 667 ps (150, 51 and 122
