@@ -575,6 +575,10 @@ Sign-off excerpts
 -----------------
 
 ``signoff/`` holds the closing lines of the sign-off command's runs, copied
-from their logs: ``lane_tile.txt`` and ``lamego_trig.txt`` from the release run
-(record 15), the ``*_function.txt`` and ``*_early.txt`` files from the CI run on
-a clean checkout of 9c5f157.
+from their logs. ``lane_tile.txt``, ``lamego_trig.txt``, ``lane_tile_1500.txt``
+and ``lamego_trig_1500.txt`` are from the release run of release 1.2 (record
+27). The ``*_function.txt``, ``*_early.txt`` and ``*_1500_design.txt`` files
+are from the CI run on a clean checkout of the same commit, e29b598.
+``lamego_trig_rev2.txt`` and ``lamego_trig_rev2_function.txt`` are those of
+release 1.1's metal-only ECO (record 18), whose configuration no longer runs
+on main.

@@ -144,7 +144,8 @@ their failing inputs, the equivalence of each level's last netlist with the RTL,
 and the metal-only ECO checkers on their bad inputs. Of the 1.5 GHz grade it checks only the configurations and the
 design descriptions, which share the RTL and testbench; its flow, its layout checks and the comparison of the two
 grades' pins are left to `make signoff`. The metal-only ECO of register revision 2 no longer runs on main, since the
-sources carry it; `eco/README.rst` says which of its targets still run and why the others do not.
+sources carry it; `eco/README.rst` says which of its targets still run and why the others do not. It took 30 minutes on
+15 cores at commit e29b598, beside the release run.
 Single steps:
 
 | Command | What it does |
