@@ -371,10 +371,12 @@ Results of the 1.5 GHz review
 -----------------------------
 
 The figures are from the project's build of commit e555952 and, for the
-1.5 GHz top, of commit e3b9461 (``make
-lane_tile lamego_trig`` and ``make GRADE=1500 lane_tile lamego_trig``, then
-``make checks`` and the sign-off command on each level); the release run of
-record 27 rebuilds the same layouts and gives the sign-off verdicts.
+1.5 GHz top, of commit e3b9461 (``make lane_tile lamego_trig`` and ``make
+GRADE=1500 lane_tile lamego_trig``, then ``make checks`` and the sign-off
+command on each level). The release run of record 27 rebuilt the same
+layouts at commit e29b598 and gives SIGNOFF PASS with the release bars at
+both levels of both grades: setup +36.2 ps and +25.4 ps and hold +2.8 ps and
++2.4 ps at the tops of the 1.40625 GHz and 1.5 GHz grades.
 
 .. list-table::
    :header-rows: 1

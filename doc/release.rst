@@ -8,7 +8,7 @@ branch main alone, with no tags.
 Release 1.2
 ===========
 
-Release 1.2 is the commit that record 27 names. It has two speed grades of the same
+Release 1.2 is commit e29b598. It has two speed grades of the same
 block, built from the same sources: the 1.40625 GHz grade (711 ps, 22.5 GS/s)
 and the 1.5 GHz grade (667 ps, 24 GS/s). They have the same function bit for
 bit, the same latency of 29 cycles, the same pins and pin order and the same
@@ -17,7 +17,38 @@ outlines, so either drops into the chip's floorplan in place of the other
 revision 2 in their RTL.
 
 The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
-checkout beside the locked files with an empty build folder, is record 27.
+checkout of e29b598 beside the locked files with an empty build folder, took
+101 minutes and gives SIGNOFF PASS with the release bars at both levels of
+both grades, lock and record included (record 27).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Setup at SS
+     - Hold at FF
+     - Power at TT
+     - IR drop
+   * - tile, 711 ps
+     - +4.8 ps
+     - +2.7 ps
+     - 9.69 mW
+     - 0.45%
+   * - top, 711 ps
+     - +36.2 ps
+     - +2.8 ps
+     - 159.6 mW
+     - 0.38%
+   * - tile, 667 ps
+     - +1.1 ps
+     - +4.6 ps
+     - 11.10 mW
+     - 0.38%
+   * - top, 667 ps
+     - +25.4 ps
+     - +2.4 ps
+     - 182.6 mW
+     - 0.37%
 
 Changes from release 1.1
 ------------------------

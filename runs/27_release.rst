@@ -9,7 +9,7 @@ project's checks (``make checks checks-bad ci-equiv ci-spares`` and the
 routed checks of both levels) and then the sign-off command with the release
 bars, the tile first and then the top. The two grades' outlines, pins and pin
 order were then compared (``make grade-pins grade-pins-bad``). The run took
-@MINUTES@ minutes on 15 cores, while a CI run on another clean checkout of the
+101 minutes on 15 cores, while a CI run on another clean checkout of the
 same commit shared the machine for its first 30 minutes.
 
 ``tb/pending`` lists one row, the project's own figure
@@ -36,11 +36,11 @@ Verdicts
      - 9.69 mW
      - 0.45%
    * - ``signoff/lamego_trig.toml`` (711 ps)
-     - @V6@
-     - @S6@
-     - @H6@
-     - @P6@
-     - @I6@
+     - PASS, 30 checks
+     - +36.2 ps
+     - +2.8 ps
+     - 159.6 mW
+     - 0.38%
    * - ``signoff/lane_tile_1500.toml`` (667 ps)
      - PASS, 28 checks
      - +1.1 ps
@@ -48,11 +48,11 @@ Verdicts
      - 11.10 mW
      - 0.38%
    * - ``signoff/lamego_trig_1500.toml`` (667 ps)
-     - @V5@
-     - @S5@
-     - @H5@
-     - @P5@
-     - @I5@
+     - PASS, 30 checks
+     - +25.4 ps
+     - +2.4 ps
+     - 182.6 mW
+     - 0.37%
 
 Every run passed the lock check against the locked files beside the
 checkout and the record check against ``signoff.csv``. Each top's levels

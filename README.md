@@ -10,19 +10,20 @@ same latency, the same pins and pin order and the same outlines, so either drops
 
 ![The routed top level of the 1.5 GHz grade in release 1.2: sixteen lane tiles from lane 0 (left) to lane 15 under the M7 straps, the clock trunk and sample pins along the bottom, the control region at the right end](runs/img/lamego_trig_1500_route.png)
 
-**Release 1.2 is this commit, ahead of its release run.** Both grades pass the sign-off command in the project's build
-of the same flow: SIGNOFF PASS at the tile and the top of the 1.40625 GHz grade, SIGNOFF PASS at the 1.5 GHz tile, and
-every figure check of the 1.5 GHz top (`--only` the checks that give the recorded figures). The release run, `make
-signoff SIGNOFF_FLAGS=--release` on a clean checkout with an empty build folder and the locked files beside it, follows
-as record 27. The sample-to-event latency is 29 cycles on every event in both grades.
+**Release 1.2 is signed off in both speed grades.** Release 1.2 is commit e29b598. The release run, `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of that commit with an empty build folder and the locked files beside it,
+gives SIGNOFF PASS with the release bars at the tile (28 checks) and the top (30) of the 1.40625 GHz grade and at the
+tile (28) and the top (30) of the 1.5 GHz grade, lock and record included, in 101 minutes at four sign-off jobs
+for each run (record 27). The sample-to-event latency is 29 cycles on every event in both grades.
 
-The table gives each target against the project's build (sign-off runs of each level, `make checks`, flat timing and
-skew of `make lamego_trig`, `make power`, each for both grades).
+The table gives each target against the release run (record 27, `runs/27_release.rst`, excerpts in `runs/signoff/`).
+Flat timing, skew, the project's checks, power and the spare distances are from the project's build, whose DEF, netlist
+and GDS files the release run rebuilt unchanged.
 
 | Target | Specification | 1.40625 GHz (711 ps) | 1.5 GHz (667 ps) |
 |---|---|---|---|
 | Main clock at SS, setup | worst slack at least 0 | sign-off +36.2 ps at the top, +4.8 ps at the tile against its port budgets; flat routed row +15.4 ps between registers, +86.1 ps on the worst path across a tile boundary | sign-off +25.4 ps at the top, +1.1 ps at the tile; flat +18.9 ps between registers and on the whole row, +63.5 ps across a tile boundary |
-| Hold at FF, both modes | at least 0 | sign-off +2.7 ps at the top, +2.7 ps at the tile; flat +2.8 ps | sign-off +2.4 ps at the top, +4.6 ps at the tile; flat +3.2 ps |
+| Hold at FF, both modes | at least 0 | sign-off +2.8 ps at the top, +2.7 ps at the tile; flat +2.8 ps | sign-off +2.4 ps at the top, +4.6 ps at the tile; flat +3.2 ps |
 | Clock insertion and skew | at most 650 ps and 120 ps to every flop | 508.7 ps and 57.1 ps at SS (349.9 and 48.7 ps at FF), flat | 499.8 ps and 40.5 ps at SS (347.0 and 39.5 ps at FF), flat |
 | Tile clock pins | within 5 ps | 2.3 ps at SS, 2.0 ps at FF | 2.8 ps at SS, 2.5 ps at FF |
 | Port registers | within 30 ps of the mean | 4.0 ps at SS, 8.9 ps at FF, flat | 14.0 ps at SS, 5.7 ps at FF, flat |
@@ -35,14 +36,14 @@ skew of `make lamego_trig`, `make power`, each for both grades).
 | Spare cells | a whole set near every register | tile within 13.6 um of each kind (limit 15 um), top within 46.4 um (limit 50 um) | tile within 13.6 um, top within 47.4 um |
 | SLVT share | at most 35% of instances | 23.7% of the whole row, tile 24.2% | 24.2% of the whole row, tile 24.7% |
 | Hold buffers | under 7% of cell area | 2.73% of the whole row, tile 2.71% | 2.17% of the whole row, tile 2.14% |
-| Static IR drop | 1.5% a level | tile 0.45%, top 0.38% | tile 0.38%, top: record 27 |
+| Static IR drop | 1.5% a level | tile 0.45%, top 0.38% | tile 0.38%, top 0.37% |
 | Router violations, DRC and LVS | none, clean | 0; clean beside the kit's stock markers; LVS passes at both levels | the same |
 | Power at TT under the workload | not set | 159.6 mW for one copy at sign-off, each tile 9.69 mW; 119.4 and 239.6 mW with sequencing off and on (`make power`) | 182.6 mW at sign-off, each tile 11.10 mW; 137.8 and 271.9 mW (`make GRADE=1500 power`) |
 | Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | 100% of lines, 99.6% of branches (226 of 227); mutants 28 of 30 and 17 of 20 at the top, 28 of 30 and 15 of 20 at the tile | the same RTL and testbench |
 
 ## Release 1.2
 
-Release 1.2 is the commit that record 27 names. Compared with release 1.1 it has:
+Release 1.2 is commit e29b598. Compared with release 1.1 it has:
 
 - the 1.5 GHz grade, built by `make GRADE=1500` in `build/1500/` from the same sources, with its own sign-off
   configurations `signoff/lane_tile_1500.toml` and `signoff/lamego_trig_1500.toml` beside its locked limits;
