@@ -89,6 +89,7 @@ include checks.mk
 include $(wildcard $(TOOLS_DIR)/equiv.mk)
 include handoff.mk
 include power.mk
+include release.mk
 include $(wildcard eco/*.mk)
 include images.mk
 
@@ -96,7 +97,7 @@ include images.mk
 SIGNOFF_JOBS ?= 4
 signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(2)
 
-.PHONY: ci ci-function ci-tile-function ci-grade-design ci-flow ci-early ci-checks ci-spares
+.PHONY: ci ci-function ci-tile-function ci-grade-design ci-flow ci-early ci-checks ci-spares ci-release
 ci-function:
 	$(call signoff_run,lamego_trig,ci_top_function) --only lock,design,bench,coverage,mutants
 ci-tile-function:
@@ -139,11 +140,17 @@ ci-checks: ci-flow
 ci-spares: ci-flow
 	$(MAKE) -j 3 spares-lane_tile spares-lamego_trig spares-bad eco-instances-bad eco-gds-layers-bad
 
+# Outline, pins and pin order of both levels against release 1.2, with
+# their failing inputs. The hand-off views and the 1.5 GHz layouts are left
+# out, since CI builds neither.
+ci-release: ci-flow
+	$(MAKE) release-pins release-pins-bad
+
 # The test command: the function checks beside the flow, then the checks on
 # its results and the equivalence of the last netlists with the RTL
 ci:
 	$(MAKE) -j 4 --output-sync=target ci-function ci-tile-function ci-grade-design ci-flow
-	$(MAKE) ci-early ci-checks ci-equiv ci-spares
+	$(MAKE) ci-early ci-checks ci-equiv ci-spares ci-release
 
 # Rows of tb/pending that belong to this grade: those of the 1.5 GHz grade
 # start with its configuration names, and every other row is the 1.40625 GHz

@@ -1,0 +1,49 @@
+# Drop-in checks against release 1.2
+
+# Each grade of this release must drop in for the same grade of release 1.2,
+# with the same outlines, pins and pin order. The figures of release 1.2 are
+# generated from its build into RELEASE_REF.
+RELEASE := 1.2
+RELEASE_COMMIT := e29b598
+RELEASE_REF := tests/cases/release_$(RELEASE)
+
+.PHONY: release-pins release-pins-bad release-reference
+
+# Outline, pins and pin order of each level's final layout. Both levels are
+# checked before the target fails.
+release-pins:
+	@status=0; \
+	scripts/release_pins.py check $(CHECK_TILE_FINAL) $(RELEASE_REF)/pins_lane_tile_$(GRADE).tsv || status=1; \
+	scripts/release_pins.py check $(CHECK_TOP_FINAL) $(RELEASE_REF)/pins_lamego_trig_$(GRADE).tsv || status=1; \
+	exit $$status
+
+# Fail on a copy of each level with one pin moved by a track: a tile pin on
+# M6 (64 nm) and a top pin on M4 (48 nm)
+RELEASE_PINS_BAD := $(CHECKS_DIR)/release_pins_bad
+release-pins-bad:
+	@rm -rf $(RELEASE_PINS_BAD) && mkdir -p $(RELEASE_PINS_BAD)
+	scripts/move_pin.py $(CHECK_TILE_FINAL) 'wrap4_out[5]' 64 > $(RELEASE_PINS_BAD)/lane_tile.def
+	! scripts/release_pins.py check $(RELEASE_PINS_BAD)/lane_tile.def $(RELEASE_REF)/pins_lane_tile_$(GRADE).tsv \
+		2>&1 | tee $(RELEASE_PINS_BAD)/lane_tile.log
+	grep -q 'FAIL 1 pins differ in direction, layer, shape or place, first wrap4_out\[5\]' $(RELEASE_PINS_BAD)/lane_tile.log
+	scripts/move_pin.py $(CHECK_TOP_FINAL) 'event_data[0]' 48 > $(RELEASE_PINS_BAD)/lamego_trig.def
+	! scripts/release_pins.py check $(RELEASE_PINS_BAD)/lamego_trig.def $(RELEASE_REF)/pins_lamego_trig_$(GRADE).tsv \
+		2>&1 | tee $(RELEASE_PINS_BAD)/lamego_trig.log
+	grep -q 'FAIL 1 pins differ in direction, layer, shape or place, first event_data\[0\]' $(RELEASE_PINS_BAD)/lamego_trig.log
+
+# Write the references from a build of release 1.2 with both grades
+# (RELEASE_BUILD)
+release_grade_dir = $(1)$(if $(filter 1500,$(2)),/1500)
+define release_reference_grade
+	for level in lane_tile lamego_trig; do \
+		scripts/release_pins.py write $(call release_grade_dir,$(RELEASE_BUILD),$(1))/$$level/eco/$$level.def --grade $(1) \
+			--release $(RELEASE) --commit $(RELEASE_COMMIT) --out $(RELEASE_REF)/pins_$${level}_$(1).tsv; \
+	done
+
+endef
+
+release-reference:
+	@test -n "$(RELEASE_BUILD)" || { echo "release-reference: RELEASE_BUILD must name a build folder of release $(RELEASE)"; exit 1; }
+	@mkdir -p $(RELEASE_REF)
+	$(call release_reference_grade,1406)
+	$(call release_reference_grade,1500)
