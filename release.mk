@@ -1,13 +1,14 @@
 # Drop-in checks against release 1.2
 
 # Each grade of this release must drop in for the same grade of release 1.2,
-# with the same outlines, pins and pin order. The figures of release 1.2 are
-# generated from its build into RELEASE_REF.
+# with the same outlines, pins and pin order and the clock insertion delays
+# of the top's views within 10 ps. The figures of release 1.2 are generated
+# from its build into RELEASE_REF.
 RELEASE := 1.2
 RELEASE_COMMIT := e29b598
 RELEASE_REF := tests/cases/release_$(RELEASE)
 
-.PHONY: release-pins release-pins-bad release-reference
+.PHONY: release-pins release-pins-bad release-views release-views-bad release-reference
 
 # Outline, pins and pin order of each level's final layout. Both levels are
 # checked before the target fails.
@@ -31,14 +32,35 @@ release-pins-bad:
 		2>&1 | tee $(RELEASE_PINS_BAD)/lamego_trig.log
 	grep -q 'FAIL 1 pins differ in direction, layer, shape or place, first event_data\[0\]' $(RELEASE_PINS_BAD)/lamego_trig.log
 
-# Write the references from a build of release 1.2 with both grades
-# (RELEASE_BUILD)
+# Insertion delays of clk and reg_clk at SS and FF: the earliest and latest
+# register in the top's functional views, and the port registers' mean in
+# the flat skew check
+RELEASE_VIEWS := scripts/clock_views.py check --build $(BUILD_DIR) --grade $(GRADE) --skew $(LG_SKEW) \
+	--reference $(RELEASE_REF)/clock_views_$(GRADE).tsv
+release-views: handoff-lamego_trig lamego_trig-skew
+	$(RELEASE_VIEWS) --handoff $(TOP_OUT)
+
+# Fail on a copy of the slow view whose clk tree paths come 12 ps later
+RELEASE_VIEWS_BAD := $(CHECKS_DIR)/release_views_bad
+release-views-bad: handoff-lamego_trig lamego_trig-skew
+	@rm -rf $(RELEASE_VIEWS_BAD) && mkdir -p $(RELEASE_VIEWS_BAD)
+	awk -v delay=12 -f tests/cases/clock_view_late.awk $(TOP_VIEW)_func_ss.lib > $(RELEASE_VIEWS_BAD)/$(TOP_NAME)_func_ss.lib
+	ln -s $(abspath $(TOP_VIEW)_func_ff.lib) $(RELEASE_VIEWS_BAD)/
+	! $(RELEASE_VIEWS) --handoff $(RELEASE_VIEWS_BAD) 2>&1 | tee $(RELEASE_VIEWS_BAD)/check.log
+	grep -q 'FAIL clk_earliest_ss moved by +12.00 ps' $(RELEASE_VIEWS_BAD)/check.log
+	grep -q 'FAIL clk_latest_ss moved by +12.00 ps' $(RELEASE_VIEWS_BAD)/check.log
+	test $$(grep -c '^views: FAIL' $(RELEASE_VIEWS_BAD)/check.log) -eq 2
+
+# Write the references from a build of release 1.2 with both grades, their
+# hand-off views and skew checks (RELEASE_BUILD)
 release_grade_dir = $(1)$(if $(filter 1500,$(2)),/1500)
 define release_reference_grade
 	for level in lane_tile lamego_trig; do \
 		scripts/release_pins.py write $(call release_grade_dir,$(RELEASE_BUILD),$(1))/$$level/eco/$$level.def --grade $(1) \
 			--release $(RELEASE) --commit $(RELEASE_COMMIT) --out $(RELEASE_REF)/pins_$${level}_$(1).tsv; \
 	done
+	scripts/clock_views.py write --build $(call release_grade_dir,$(RELEASE_BUILD),$(1)) --grade $(1) \
+		--release $(RELEASE) --commit $(RELEASE_COMMIT) --out $(RELEASE_REF)/clock_views_$(1).tsv
 
 endef
 
