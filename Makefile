@@ -141,10 +141,11 @@ ci-spares: ci-flow
 	$(MAKE) -j 3 spares-lane_tile spares-lamego_trig spares-bad eco-instances-bad eco-gds-layers-bad
 
 # Outline, pins and pin order of both levels against release 1.2, with
-# their failing inputs. The hand-off views and the 1.5 GHz layouts are left
-# out, since CI builds neither.
+# their failing inputs, and the power bars on their failing input, which
+# the committed figures of release 1.2 give. The power runs, the hand-off
+# views and the 1.5 GHz layouts are left out, since CI builds none of them.
 ci-release: ci-flow
-	$(MAKE) release-pins release-pins-bad
+	$(MAKE) release-pins release-pins-bad power-bars-bad
 
 # The test command: the function checks beside the flow, then the checks on
 # its results and the equivalence of the last netlists with the RTL

@@ -1,14 +1,14 @@
 # Drop-in checks against release 1.2
 
-# Each grade of this release must drop in for the same grade of release 1.2,
-# with the same outlines, pins and pin order and the clock insertion delays
-# of the top's views within 10 ps. The figures of release 1.2 are generated
-# from its build into RELEASE_REF.
+# Each grade of this release must drop in for the same grade of release 1.2:
+# the same outlines, pins and pin order, the clock insertion delays of the
+# top's views within 10 ps, and the power bars. The figures of release 1.2
+# are generated from its build into RELEASE_REF.
 RELEASE := 1.2
 RELEASE_COMMIT := e29b598
 RELEASE_REF := tests/cases/release_$(RELEASE)
 
-.PHONY: release-pins release-pins-bad release-views release-views-bad release-reference
+.PHONY: release-pins release-pins-bad release-views release-views-bad power-bars power-bars-bad release-reference
 
 # Outline, pins and pin order of each level's final layout. Both levels are
 # checked before the target fails.
@@ -51,9 +51,34 @@ release-views-bad: handoff-lamego_trig lamego_trig-skew
 	grep -q 'FAIL clk_latest_ss moved by +12.00 ps' $(RELEASE_VIEWS_BAD)/check.log
 	test $$(grep -c '^views: FAIL' $(RELEASE_VIEWS_BAD)/check.log) -eq 2
 
+# Power of make power and of the sign-off runs against the bars. A level
+# without a sign-off report in the build folder is listed as not checked.
+power_bars_check = scripts/power_bars.py check --grade $(GRADE) --reference $(RELEASE_REF)/power_bars_$(GRADE).tsv \
+	--figures $(1)/figures.tsv --tile-report $(2)/lane_tile$(GRADE_SUFFIX)/report.json \
+	--top-report $(2)/lamego_trig$(GRADE_SUFFIX)/report.json
+power-bars:
+	$(call power_bars_check,$(POWER_DIR),$(BUILD_DIR)/signoff)
+
+# Fail on figures at their bars and floors, with the sequenced run's total
+# and the top's sign-off power 0.01 mW over their bars
+POWER_BARS_BAD := $(CHECKS_DIR)/power_bars_bad
+power-bars-bad:
+	@rm -rf $(POWER_BARS_BAD) && mkdir -p $(POWER_BARS_BAD)/lane_tile$(GRADE_SUFFIX) $(POWER_BARS_BAD)/lamego_trig$(GRADE_SUFFIX)
+	awk -v dir=$(POWER_BARS_BAD) -v over='power/on/total_mw signoff/lamego_trig/power_mw' -f tests/cases/power_bars_over.awk \
+		$(RELEASE_REF)/power_bars_$(GRADE).tsv
+	mv $(POWER_BARS_BAD)/lane_tile.json $(POWER_BARS_BAD)/lane_tile$(GRADE_SUFFIX)/report.json
+	mv $(POWER_BARS_BAD)/lamego_trig.json $(POWER_BARS_BAD)/lamego_trig$(GRADE_SUFFIX)/report.json
+	! $(call power_bars_check,$(POWER_BARS_BAD),$(POWER_BARS_BAD)) 2>&1 | tee $(POWER_BARS_BAD)/check.log
+	grep -q 'FAIL power/on/total_mw is .* mW, over its bar' $(POWER_BARS_BAD)/check.log
+	grep -q 'FAIL signoff/lamego_trig/power_mw is .* mW, over its bar' $(POWER_BARS_BAD)/check.log
+	test $$(grep -c '^power bars: FAIL' $(POWER_BARS_BAD)/check.log) -eq 2
+
 # Write the references from a build of release 1.2 with both grades, their
-# hand-off views and skew checks (RELEASE_BUILD)
+# hand-off views, skew checks and sign-off runs (RELEASE_BUILD), and the
+# power runs of both grades (RELEASE_POWER_BUILD, by default the same)
+RELEASE_POWER_BUILD ?= $(RELEASE_BUILD)
 release_grade_dir = $(1)$(if $(filter 1500,$(2)),/1500)
+release_suffix = $(if $(filter 1500,$(1)),_1500)
 define release_reference_grade
 	for level in lane_tile lamego_trig; do \
 		scripts/release_pins.py write $(call release_grade_dir,$(RELEASE_BUILD),$(1))/$$level/eco/$$level.def --grade $(1) \
@@ -61,6 +86,10 @@ define release_reference_grade
 	done
 	scripts/clock_views.py write --build $(call release_grade_dir,$(RELEASE_BUILD),$(1)) --grade $(1) \
 		--release $(RELEASE) --commit $(RELEASE_COMMIT) --out $(RELEASE_REF)/clock_views_$(1).tsv
+	scripts/power_bars.py write --grade $(1) --figures $(call release_grade_dir,$(RELEASE_POWER_BUILD),$(1))/power/figures.tsv \
+		--tile-report $(call release_grade_dir,$(RELEASE_BUILD),$(1))/signoff/lane_tile$(call release_suffix,$(1))/report.json \
+		--top-report $(call release_grade_dir,$(RELEASE_BUILD),$(1))/signoff/lamego_trig$(call release_suffix,$(1))/report.json \
+		--release $(RELEASE) --commit $(RELEASE_COMMIT) --out $(RELEASE_REF)/power_bars_$(1).tsv
 
 endef
 
