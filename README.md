@@ -138,15 +138,16 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, testbench, coverage and mutants) at both levels, the
-flow of the 1.40625 GHz grade at full size at both levels through detailed routing, the ECO and GDS, the routed layout
-check of each level with its failing inputs, the early sign-off run on each placed level, the project's own checks with
-their failing inputs, the equivalence of each level's last netlist with the RTL, the spare cell checks of both levels,
-and the metal-only ECO checkers on their bad inputs. Of the 1.5 GHz grade it checks only the configurations and the
-design descriptions, which share the RTL and testbench; its flow, its layout checks and the comparison of the two
-grades' pins are left to `make signoff`. The metal-only ECO of register revision 2 no longer runs on main, since the
-sources carry it; `eco/README.rst` says which of its targets still run and why the others do not. It took 30 minutes on
-15 cores at commit e29b598, beside the release run.
+It runs the sign-off command's function checks (lock, design, testbench, coverage and mutants) at both levels, the flow
+of the 1.40625 GHz grade at full size at both levels through detailed routing, the ECO and GDS, the routed layout check
+of each level with its failing inputs, the early sign-off run on each placed level, the project's own checks with their
+failing inputs, the equivalence of each level's last netlist with the RTL, the spare cell checks of both levels, the
+metal-only ECO checkers on their bad inputs, the outline, pins and pin order of both levels against release 1.2 with
+their failing inputs, and the power bars' check on its failing input. Of the 1.5 GHz grade it checks only the
+configurations and the design descriptions, which share the RTL and testbench; its flow, its layout checks and the
+comparison of the two grades' pins are left to `make signoff`. The metal-only ECO of register revision 2 no longer runs
+on main, since the sources carry it; `eco/README.rst` says which of its targets still run and why the others do not. It
+took 30 minutes on 15 cores at commit e29b598, beside the release run.
 Single steps:
 
 | Command | What it does |
@@ -161,6 +162,10 @@ Single steps:
 | `make checks` | four-state reset check, scan shift through every chain, SLVT share, hold buffer area, stage slack |
 | `make handoff` | the hand-off views of both levels of the 1.40625 GHz grade, or of the 1.5 GHz grade with `GRADE=1500` (below) |
 | `make power` | power of the grade's routed row under the workload with sequencing held off and on, the bench clocked at the grade's period, in `build/power/` or with `GRADE=1500` in `build/1500/power/` (about 15 minutes each) |
+| `make release-pins` | the outline, pins and pin order of both levels' final layouts against those of release 1.2 in the same grade, listed in `tests/cases/release_1.2/` (`release-pins-bad` shows it failing on a pin moved by a track) |
+| `make release-views` | the `clk` and `reg_clk` insertion delays at SS and FF against release 1.2, each within 10 ps: the earliest and latest register in the top's functional views at 40 ps of slew at the pin, and the port registers' mean in the skew check; builds the grade's hand-off views first (`release-views-bad` fails on a view 12 ps late) |
+| `make power-bars` | the grade's `make power` figures and, where the build has them, its sign-off power against the power bars: 0.92 of release 1.2's figure rounded down to 0.01 mW where lower is better, and release 1.2's figure as a floor for the gating figures where higher is better; prints the table of bars and figures (`power-bars-bad` fails on figures 0.01 mW over their bars) |
+| `make release-reference RELEASE_BUILD=DIR` | writes the pin lists, clock figures and power bars of `tests/cases/release_1.2/` again from a build of release 1.2 with both grades, their hand-off views and sign-off runs, and its power runs in `RELEASE_POWER_BUILD` if they lie elsewhere |
 | `make images` | pictures of the tile's edge and of the spare cells of both levels, and the placed and final picture of each level named by grade in `build/images/` or with `GRADE=1500` in `build/1500/images/` (those alone with `make layout-images`) |
 | `sh tb/run_bench.sh` | every testbench run in Verilator, with the clock gating checks and the timestamp run |
 | `signoff run signoff/lane_tile.toml` | sign-off of a level (`--only GROUPS` while working) |
