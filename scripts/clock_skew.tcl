@@ -50,6 +50,8 @@ link_design lamego_trig
 # Time the built tree: port delays count from the mean arrival, and clocks
 # are propagated through the top's tree and every tile's own
 set ::clock_tree_built 1
+source [file join [file dirname [file normalize [info script]]] .. flow lib idle_clock.tcl]
+cut_idle_clock
 read_sdc [setting SKEW_SDC]
 set_propagated_clock [all_clocks]
 read_spef -corner $corner [setting FLAT_TOP_SPEF]

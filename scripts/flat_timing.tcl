@@ -52,6 +52,8 @@ link_design lamego_trig
 # and every tile's own.
 set propagated [expr {[info exists ::env(FLAT_PROPAGATED)] && $::env(FLAT_PROPAGATED)}]
 if {$propagated} { set ::clock_tree_built 1 }
+source [file join [file dirname [file normalize [info script]]] .. flow lib idle_clock.tcl]
+cut_idle_clock
 read_sdc [setting FLAT_SDC]
 if {$propagated} { set_propagated_clock [all_clocks] }
 

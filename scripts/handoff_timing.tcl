@@ -23,6 +23,8 @@ read_db [setting HANDOFF_DB]
 
 # Time the mode's constraints on the built tree, without the driving cells,
 # which the model would otherwise count into every arc
+source [file join [file dirname [file normalize [info script]]] .. flow lib idle_clock.tcl]
+cut_idle_clock
 read_sdc [setting HANDOFF_SDC]
 source [file join [setting PLATFORM_DIR] setRC.tcl]
 read_spef $spef

@@ -18,6 +18,8 @@ read_db [setting TILE_DB]
 
 # Time the tile from its own constraints without the driving cell, which the
 # timing model would otherwise count into every arc
+source [file join [file dirname [file normalize [info script]]] .. lib idle_clock.tcl]
+cut_idle_clock
 read_sdc [setting VIEW_SDC]
 source [file join [setting PLATFORM_DIR] setRC.tcl]
 set spef [file join $views lane_tile_$corner.spef]

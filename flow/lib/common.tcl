@@ -85,6 +85,7 @@ proc open_stage {name} {
 
 # Read the constraints that synthesis used
 proc read_constraints {} {
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} { cut_idle_clock }
     read_sdc [file join $::build_dir synth $::block.sdc]
 }
 
@@ -122,6 +123,7 @@ proc hook {name} {
 }
 if {[setting PNR_HOOKS ""] ne ""} { source [setting PNR_HOOKS] }
 
+source [file join $flow_lib idle_clock.tcl]
 source [file join $flow_lib scan.tcl]
 source [file join $flow_lib spares.tcl]
 source [file join $flow_lib pins.tcl]

@@ -33,6 +33,7 @@ proc read_wires {spef} {
 proc read_modes {} {
     dict for {mode sdc} $::mode_sdcs {
         set_mode $mode
+        cut_idle_clock
         read_sdc $sdc
         set_propagated_clock [all_clocks]
     }

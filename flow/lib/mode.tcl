@@ -7,6 +7,7 @@ open_stage $stage
 set mode [setting MODE]
 set tree_built [expr {$stage ni {floorplan place}}]
 set ::clock_tree_built $tree_built
+if {$tree_built} { cut_idle_clock }
 read_sdc [setting MODE_SDC]
 if {$tree_built} { set_propagated_clock [all_clocks] }
 read_wire_rc
