@@ -138,6 +138,37 @@ proc saif_clock_period {file scope net} {
     return [expr {$toggles ? 2.0 * $duration / $toggles : 0.0}]
 }
 
+# Write the power of every leaf instance of both levels in W, in the
+# columns of the sign-off power table
+proc write_instance_power {file} {
+    set corner [sta::cmd_corner]
+    set channel [open $file w]
+    puts $channel "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+    set count 0
+    foreach instance [sta::network_leaf_instances] {
+        puts $channel [join [list [string map {\\ {}} [get_full_name $instance]] [get_property $instance ref_name] \
+            {*}[sta::instance_power $instance $corner]] \t]
+        incr count
+    }
+    close $channel
+    return $count
+}
+
+# Write the activity that the power was computed with, in toggles a second
+# and duty, of every port and pin, with where the timer took it from
+proc write_pin_activity {file} {
+    set channel [open $file w]
+    puts $channel "pin\tdensity\tduty\torigin"
+    set count 0
+    foreach object [concat [get_ports *] [get_pins -hierarchical *]] {
+        lassign [get_property $object activity] density duty origin
+        puts $channel [join [list [string map {\\ {}} [get_full_name $object]] $density $duty $origin] \t]
+        incr count
+    }
+    close $channel
+    return $count
+}
+
 set figures {}
 foreach {run activity} [setting POWER_RUNS] {
     if {[catch {read_saif -scope [setting POWER_SCOPE] $activity} message]} {
@@ -171,6 +202,12 @@ foreach {run activity} [setting POWER_RUNS] {
     # Report the groups and the instances of highest power
     report_power -digits 4 > $out/${run}_power.rpt
     report_power -highest_power_instances 20 > $out/${run}_instances.rpt
+
+    # Keep each instance's power and each pin's activity for the breakdown
+    # by unit, before the gates are opened below
+    set instances [write_instance_power $out/${run}_instances.tsv]
+    set pins [write_pin_activity $out/${run}_activity.tsv]
+    puts "power: $run, $instances instances in ${run}_instances.tsv, $pins ports and pins in ${run}_activity.tsv"
     set groups [power_groups $out/${run}_power.rpt]
     set gated_edges [gated_share $clock_pins]
     set gated_edges_b [gated_share $source_b_pins]
