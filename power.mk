@@ -105,3 +105,61 @@ power-bad: $(POWER_DIR)/off/activity.saif
 		POWER_RUNS="off $(POWER_DIR)/off/activity.saif" $(PNR) scripts/power.tcl > $(POWER_BAD)/period.log 2>&1
 	@grep '^power:' $(POWER_BAD)/period.log
 	@grep -q 'FAIL off: the bench clocked clk at .* ps, the constraints at $(POWER_BAD_PERIOD) ps' $(POWER_BAD)/period.log
+
+# Power by unit: each instance of a run sorted into the unit of its name, or
+# of the registers and ports that it reaches, from the run's instance table,
+# pin activity and netlists. power-units reads both runs of make power, and
+# power-units-signoff the sign-off power folders of both levels, the top
+# with its tiles as macros at the tile's own figure.
+POWER_UNITS_DIR := $(POWER_DIR)/units
+POWER_UNITS = python3 scripts/power_units.py --liberty $(KIT_LIBS_TT)
+POWER_SIGNOFF_DIR := $(BUILD_DIR)/signoff
+POWER_SIGNOFF_TILE := $(POWER_SIGNOFF_DIR)/lane_tile$(GRADE_SUFFIX)
+POWER_SIGNOFF_TOP := $(POWER_SIGNOFF_DIR)/lamego_trig$(GRADE_SUFFIX)
+
+# Use as: $(call power_units,NAME,TABLE,ACTIVITY,REFERENCE,NETLIST,TILE NETLIST)
+define power_units
+@mkdir -p $(POWER_UNITS_DIR)
+@$(POWER_UNITS) --name $(1) --table $(2) --activity $(3) --reference $(4) --netlist $(5) $(if $(6),--tile-netlist $(6)) \
+	--output $(POWER_UNITS_DIR)/$(1) > $(POWER_UNITS_DIR)/$(1).log 2>&1 \
+	|| { grep '^power-units:' $(POWER_UNITS_DIR)/$(1).log; exit 1; }
+@grep '^power-units:' $(POWER_UNITS_DIR)/$(1).log
+endef
+
+.PHONY: power-units power-units-signoff power-units-bad
+power_units_run = $(call power_units,$(1),$(POWER_DIR)/$(1)_instances.tsv,$(POWER_DIR)/$(1)_activity.tsv,\
+	$(POWER_DIR)/$(1)_power.rpt,$(POWER_TOP).v,$(POWER_TILE).v)
+
+power-units:
+	$(call power_units_run,off)
+	$(call power_units_run,on)
+
+power-units-signoff:
+	$(call power_units,signoff_tile,$(POWER_SIGNOFF_TILE)/power/instances.tsv,$(POWER_SIGNOFF_TILE)/activity/activity.tcl,\
+		$(POWER_SIGNOFF_TILE)/report.json,$(POWER_SIGNOFF_TILE)/layout/final.v)
+	$(call power_units,signoff_top,$(POWER_SIGNOFF_TOP)/power/instances.tsv,$(POWER_SIGNOFF_TOP)/activity/activity.tcl,\
+		$(POWER_SIGNOFF_TOP)/report.json,$(POWER_SIGNOFF_TOP)/layout/final.v,$(POWER_SIGNOFF_TILE)/layout/final.v)
+
+# Show the breakdown failing on copies of the tile's sign-off inputs: a
+# table without its instance of highest power, a table with an instance
+# that the netlist lacks, half of the activity, and a missing netlist
+POWER_UNITS_BAD := $(POWER_DIR)/units_bad
+power_units_bad = $(POWER_UNITS) --name bad --table $(or $(1),$(POWER_SIGNOFF_TILE)/power/instances.tsv) \
+	--activity $(or $(2),$(POWER_SIGNOFF_TILE)/activity/activity.tcl) --reference $(POWER_SIGNOFF_TILE)/report.json \
+	--netlist $(or $(3),$(POWER_SIGNOFF_TILE)/layout/final.v) --output $(POWER_UNITS_BAD)/units
+power-units-bad:
+	@rm -rf $(POWER_UNITS_BAD)
+	@mkdir -p $(POWER_UNITS_BAD)
+	awk -F'\t' 'NR == FNR { if (FNR > 1 && $$6 > most) { most = $$6; row = FNR }; next } FNR != row' \
+		$(POWER_SIGNOFF_TILE)/power/instances.tsv $(POWER_SIGNOFF_TILE)/power/instances.tsv > $(POWER_UNITS_BAD)/dropped.tsv
+	@! $(call power_units_bad,$(POWER_UNITS_BAD)/dropped.tsv) > $(POWER_UNITS_BAD)/dropped.log 2>&1
+	grep 'FAIL bad: the units sum to .* the run.s total is' $(POWER_UNITS_BAD)/dropped.log
+	awk -F'\t' '!done && /^_[0-9]+_\t/ { sub(/^_/, "_renamed"); done = 1 } 1' \
+		$(POWER_SIGNOFF_TILE)/power/instances.tsv > $(POWER_UNITS_BAD)/renamed.tsv
+	@! $(call power_units_bad,$(POWER_UNITS_BAD)/renamed.tsv) > $(POWER_UNITS_BAD)/renamed.log 2>&1
+	grep 'FAIL bad: 1 instances of the table are not in the netlists, such as _renamed' $(POWER_UNITS_BAD)/renamed.log
+	awk 'NR % 2' $(POWER_SIGNOFF_TILE)/activity/activity.tcl > $(POWER_UNITS_BAD)/activity.tcl
+	@! $(call power_units_bad,,$(POWER_UNITS_BAD)/activity.tcl) > $(POWER_UNITS_BAD)/activity.log 2>&1
+	grep 'FAIL bad: only .* of the pins have activity' $(POWER_UNITS_BAD)/activity.log
+	@! $(call power_units_bad,,,$(POWER_UNITS_BAD)/final.v) > $(POWER_UNITS_BAD)/netlist.log 2>&1
+	grep 'FAIL missing input $(POWER_UNITS_BAD)/final.v' $(POWER_UNITS_BAD)/netlist.log
