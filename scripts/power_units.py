@@ -648,6 +648,7 @@ def main():
                     for index, value in enumerate(values):
                         masters[(target, unit, master)][index] += value
     for level, (count, power, ties, tie_power) in sorted(several.items()):
+        level = "sixteen tiles" if row and level == "tile" else level
         say(f"{options.name}: {count} cells of the {level} reach several units ({power:.3f} mW), "
             f"{ties} of them tied between units ({tie_power:.3f} mW)")
 
