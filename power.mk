@@ -110,18 +110,29 @@ power-bad: $(POWER_DIR)/off/activity.saif
 # of the registers and ports that it reaches, from the run's instance table,
 # pin activity and netlists. power-units reads both runs of make power, and
 # power-units-signoff the sign-off power folders of both levels, the top
-# with its tiles as macros at the tile's own figure.
+# with its tiles as macros at the tile's own figure. Neither reruns power.
 POWER_UNITS_DIR := $(POWER_DIR)/units
 POWER_UNITS = python3 scripts/power_units.py --liberty $(KIT_LIBS_TT)
 POWER_SIGNOFF_DIR := $(BUILD_DIR)/signoff
 POWER_SIGNOFF_TILE := $(POWER_SIGNOFF_DIR)/lane_tile$(GRADE_SUFFIX)
 POWER_SIGNOFF_TOP := $(POWER_SIGNOFF_DIR)/lamego_trig$(GRADE_SUFFIX)
 
+# Setup slack at SS of the tile's SLVT cells on its final netlist and wires,
+# from which the breakdown gives what LVT would save in cells of 16 ps or more
+POWER_SLACK := $(POWER_UNITS_DIR)/lane_tile_slack.tsv
+POWER_SLACK_TILE := $(LT_BUILD)/eco/lane_tile
+$(POWER_SLACK): $(POWER_SLACK_TILE).v $(POWER_SLACK_TILE).spef $(LT_SDC) scripts/slvt_slack.tcl
+	@mkdir -p $(@D)
+	@SLACK_LIBS="$(KIT_LIBS_SS)" SLACK_NETLIST=$(POWER_SLACK_TILE) SLACK_SDC=$(LT_SDC) SLACK_OUT=$@ \
+		$(PNR) scripts/slvt_slack.tcl > $(@D)/lane_tile_slack.log 2>&1 \
+		|| { grep '^slack:' $(@D)/lane_tile_slack.log; tail -3 $(@D)/lane_tile_slack.log; exit 1; }
+	@grep '^slack:' $(@D)/lane_tile_slack.log
+
 # Use as: $(call power_units,NAME,TABLE,ACTIVITY,REFERENCE,NETLIST,TILE NETLIST)
 define power_units
 @mkdir -p $(POWER_UNITS_DIR)
 @$(POWER_UNITS) --name $(1) --table $(2) --activity $(3) --reference $(4) --netlist $(5) $(if $(6),--tile-netlist $(6)) \
-	--output $(POWER_UNITS_DIR)/$(1) > $(POWER_UNITS_DIR)/$(1).log 2>&1 \
+	--slack $(POWER_SLACK) --output $(POWER_UNITS_DIR)/$(1) > $(POWER_UNITS_DIR)/$(1).log 2>&1 \
 	|| { grep '^power-units:' $(POWER_UNITS_DIR)/$(1).log; exit 1; }
 @grep '^power-units:' $(POWER_UNITS_DIR)/$(1).log
 endef
@@ -130,11 +141,11 @@ endef
 power_units_run = $(call power_units,$(1),$(POWER_DIR)/$(1)_instances.tsv,$(POWER_DIR)/$(1)_activity.tsv,\
 	$(POWER_DIR)/$(1)_power.rpt,$(POWER_TOP).v,$(POWER_TILE).v)
 
-power-units:
+power-units: $(POWER_SLACK)
 	$(call power_units_run,off)
 	$(call power_units_run,on)
 
-power-units-signoff:
+power-units-signoff: $(POWER_SLACK)
 	$(call power_units,signoff_tile,$(POWER_SIGNOFF_TILE)/power/instances.tsv,$(POWER_SIGNOFF_TILE)/activity/activity.tcl,\
 		$(POWER_SIGNOFF_TILE)/report.json,$(POWER_SIGNOFF_TILE)/layout/final.v)
 	$(call power_units,signoff_top,$(POWER_SIGNOFF_TOP)/power/instances.tsv,$(POWER_SIGNOFF_TOP)/activity/activity.tcl,\

@@ -75,7 +75,8 @@ CLOCK_TREES = ("clock tree", "own clock tree", "tile clock tree")
 # Sums kept for each unit
 COLUMNS = ["instances", "registers", "clock_mw", "sequential_mw", "combinational_mw", "leakage_mw",
            "internal_mw", "switching_mw", "total_mw", "slvt_cells", "slvt_mw", "slvt_to_lvt_saves_mw",
-           "clock_share_mw"]
+           "slvt_in_slack_saves_mw", "clock_share_mw"]
+SLACK_CLASSES = [0.0, 16.0, 21.0, 40.0]
 ACTIVITY = ["timed_registers", "q_changes", "clock_edges"]
 
 
@@ -446,6 +447,14 @@ def read_liberty(paths):
     return cells
 
 
+# Return the setup slack in ps of each SLVT cell of the tile
+def read_slack(path):
+    lines = read_text(path).splitlines()
+    if not lines or lines[0].split("\t") != ["instance", "cell", "slack_ps"]:
+        fail(f"{path} is no slack table")
+    return {fields[0]: float(fields[2]) for fields in (line.split("\t") for line in lines[1:])}
+
+
 # Return each pin's (INSTANCE/PIN) and port's density, and whether it was read
 def read_activity(path):
     text = read_text(path)
@@ -509,12 +518,15 @@ def main():
     parser.add_argument("--tile-netlist", help="tile netlist, where the table holds the tiles' cells")
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files of the corner")
     parser.add_argument("--min-activity", type=float, default=95.0, help="least share of pins with activity, in percent")
+    parser.add_argument("--slack", help="setup slack of the tile's SLVT cells, from scripts/slvt_slack.tcl")
+    parser.add_argument("--slack-floor", type=float, default=16.0, help="least slack of an SLVT cell to swap, in ps")
     parser.add_argument("--output", required=True, help="folder for the unit tables")
     options = parser.parse_args()
 
     # Read the inputs
     for path in [options.table, options.activity, options.reference, options.netlist] + \
-            ([options.tile_netlist] if options.tile_netlist else []) + options.liberty:
+            ([options.tile_netlist] if options.tile_netlist else []) + ([options.slack] if options.slack else []) + \
+            options.liberty:
         if not os.path.isfile(path):
             fail(f"missing input {path}")
     say(f"{options.name}: reading {options.netlist}" + (f" and {options.tile_netlist}" if options.tile_netlist else ""))
@@ -546,6 +558,7 @@ def main():
 
     activity = read_activity(options.activity)
     reference, macro_mw, tolerance = read_reference(options.reference)
+    slack = read_slack(options.slack) if options.slack else None
     say(f"{options.name}: {len(rows)} instances in {options.table}, {len(activity)} pins with activity")
 
     # Check the activity's cover of the netlists' pins and ports
@@ -580,6 +593,8 @@ def main():
     masters = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
     unknown = []
     several = collections.defaultdict(lambda: [0, 0.0, 0, 0.0])
+    slack_classes = collections.Counter()
+    no_slack = []
     table_mw = 0.0
     for name, master, internal, switching, leakage, total in rows:
         table_mw += 1e3 * total
@@ -615,7 +630,15 @@ def main():
             internal_ratio, leakage_ratio = slvt_ratio[master]
             figures["slvt_cells"] += 1
             figures["slvt_mw"] += 1e3 * total
-            figures["slvt_to_lvt_saves_mw"] += 1e3 * (internal * (1 - internal_ratio) + leakage * (1 - leakage_ratio))
+            saves = 1e3 * (internal * (1 - internal_ratio) + leakage * (1 - leakage_ratio))
+            figures["slvt_to_lvt_saves_mw"] += saves
+            if slack is not None and design.level == "tile":
+                if cell not in slack:
+                    no_slack.append(name)
+                else:
+                    slack_classes[sum(slack[cell] >= edge for edge in SLACK_CLASSES)] += saves
+                    if slack[cell] >= options.slack_floor:
+                        figures["slvt_in_slack_saves_mw"] += saves
         for share_unit, fraction in design.clock_share.get(cell, {}).items():
             sums[(scope, share_unit)]["clock_share_mw"] += 1e3 * total * fraction
         if kind == "register":
@@ -634,6 +657,13 @@ def main():
             masters[(scope, unit, master)][index] += 1e3 * value
     if unknown:
         fail(f"{options.name}: {len(unknown)} instances of the table are not in the netlists, such as {unknown[0]}")
+    if no_slack:
+        fail(f"{options.name}: {len(no_slack)} SLVT cells of the tile have no slack in {options.slack}, such as {no_slack[0]}")
+    if slack is not None and (row or designs[""].level == "tile"):
+        edges = ["below 0 ps"] + [f"{low:g} to {high:g} ps" for low, high in zip(SLACK_CLASSES, SLACK_CLASSES[1:])] + \
+            [f"{SLACK_CLASSES[-1]:g} ps or more"]
+        say(f"{options.name}: LVT would save in the tile's SLVT cells of setup slack "
+            + ", ".join(f"{edge} {slack_classes[index]:.3f} mW" for index, edge in enumerate(edges)))
 
     # Add the scopes of the row: all lanes, lane 8 and the fifteen others
     if row:
