@@ -153,12 +153,13 @@ power-units-signoff: $(POWER_SLACK)
 
 # Show the breakdown failing on copies of the tile's sign-off inputs: a
 # table without its instance of highest power, a table with an instance
-# that the netlist lacks, half of the activity, and a missing netlist
+# that the netlist lacks, half of the activity, a missing netlist, and the
+# slack of only the first hundred SLVT cells
 POWER_UNITS_BAD := $(POWER_DIR)/units_bad
 power_units_bad = $(POWER_UNITS) --name bad --table $(or $(1),$(POWER_SIGNOFF_TILE)/power/instances.tsv) \
 	--activity $(or $(2),$(POWER_SIGNOFF_TILE)/activity/activity.tcl) --reference $(POWER_SIGNOFF_TILE)/report.json \
 	--netlist $(or $(3),$(POWER_SIGNOFF_TILE)/layout/final.v) --output $(POWER_UNITS_BAD)/units
-power-units-bad:
+power-units-bad: $(POWER_SLACK)
 	@rm -rf $(POWER_UNITS_BAD)
 	@mkdir -p $(POWER_UNITS_BAD)
 	awk -F'\t' 'NR == FNR { if (FNR > 1 && $$6 > most) { most = $$6; row = FNR }; next } FNR != row' \
@@ -174,3 +175,6 @@ power-units-bad:
 	grep 'FAIL bad: only .* of the pins have activity' $(POWER_UNITS_BAD)/activity.log
 	@! $(call power_units_bad,,,$(POWER_UNITS_BAD)/final.v) > $(POWER_UNITS_BAD)/netlist.log 2>&1
 	grep 'FAIL missing input $(POWER_UNITS_BAD)/final.v' $(POWER_UNITS_BAD)/netlist.log
+	head -101 $(POWER_SLACK) > $(POWER_UNITS_BAD)/slack.tsv
+	@! $(call power_units_bad) --slack $(POWER_UNITS_BAD)/slack.tsv > $(POWER_UNITS_BAD)/slack.log 2>&1
+	grep 'FAIL bad: .* SLVT cells of the tile have no slack in $(POWER_UNITS_BAD)/slack.tsv' $(POWER_UNITS_BAD)/slack.log
