@@ -101,7 +101,6 @@ counted as macros at the top. The record of each run says what was learned.
      - 
      - 
      - 90,566
-
    * - 05
      - 79f19c2
      - lane_tile
@@ -132,7 +131,6 @@ counted as macros at the top. The record of each run says what was learned.
      - 
      - 
      - 
-
    * - 07
      - 42dfc75
      - lane_tile
@@ -163,7 +161,6 @@ counted as macros at the top. The record of each run says what was learned.
      - 
      - 
      - 
-
    * - 08
      - 86cf588
      - lane_tile
@@ -354,8 +351,6 @@ counted as macros at the top. The record of each run says what was learned.
      - 
      - 
      - 
-Records
--------
    * - 16
      - e7b0c50
      - lane_tile
@@ -406,43 +401,6 @@ Records
      -
      -
      -
-
-- ``01_first_synthesis.rst``: cell counts against the estimates, and the
-  choice of ``SOURCES``.
-- ``02_flat_wrap_legs.rst``: flat timing of the lateral legs, and the boundary
-  cell that fixed them.
-- ``03_tile_layout.rst``: the tile from placement to detailed routing.
-- ``04_top_placement.rst``: the top at placement, and the tile's timing views.
-- ``05_tile_clock_closure.rst``: the tile after its clock tree and routing, on
-  extracted wires, with an SLVT tree and clock gates.
-- ``06_top_clock_tree.rst``: the top's clock trunk and tree, insertion and
-  skew, and flat timing with propagated clocks.
-- ``07_tile_hold_feedthroughs.rst``: hold delay cells moved off the tile's
-  feedthroughs, and the flat legs after the top's tree.
-- ``08_first_full_pass.rst``: both levels routed and streamed to GDS, the
-  lateral budget on the measured tree, port buffers, and the first full
-  sign-off runs.
-- ``09_port_buffers.rst``: a port buffer on every tile pin, with the lane 8
-  choice taken off the pass-through slots into hold ports.
-- ``10_partition_budgets.rst``: the tile's partition model and lateral budgets
-  for buffered pins.
-- ``11_hold_eco.rst``: hold repair in both modes at both corners on the routed
-  database of each level, with the clock tree kept.
-- ``12_clock_gating_checks.rst``: the testbench's clock gating checks of
-  source B, and the mutant figures after them.
-- ``13_verification_items.rst``: the timestamp run with loaded cycle counters,
-  trigger enable off while armed, and two listed weaknesses of the checks.
-- ``14_clock_gating_power.rst``: power of the routed row under the workload
-  with sequencing held off and on, the clock share, the clock edges that the
-  gates remove, and what the gates of source B save.
-- ``15_release.rst``: the release run of 1.0 from a clean checkout, with the
-  sign-off verdicts and figures of both levels.
-- ``16_spare_cells.rst``: spare cells in both levels, and the three faults
-  that their first placement showed.
-- ``17_metal_eco.rst``: register revision 2 as a metal-only ECO on the base
-  top, its timing and its proofs.
-- ``18_release.rst``: the release run of 1.1 from a clean checkout, with the
-  locked files beside it, at the tile, the base top and the ECO top.
    * - 19
      - fe0850c
      - lamego_trig, 1.1 layout re-timed
@@ -553,6 +511,46 @@ Records
      - none left
      - 0
      - 90,618.3
+
+Records
+-------
+
+- ``01_first_synthesis.rst``: cell counts against the estimates, and the
+  choice of ``SOURCES``.
+- ``02_flat_wrap_legs.rst``: flat timing of the lateral legs, and the boundary
+  cell that fixed them.
+- ``03_tile_layout.rst``: the tile from placement to detailed routing.
+- ``04_top_placement.rst``: the top at placement, and the tile's timing views.
+- ``05_tile_clock_closure.rst``: the tile after its clock tree and routing, on
+  extracted wires, with an SLVT tree and clock gates.
+- ``06_top_clock_tree.rst``: the top's clock trunk and tree, insertion and
+  skew, and flat timing with propagated clocks.
+- ``07_tile_hold_feedthroughs.rst``: hold delay cells moved off the tile's
+  feedthroughs, and the flat legs after the top's tree.
+- ``08_first_full_pass.rst``: both levels routed and streamed to GDS, the
+  lateral budget on the measured tree, port buffers, and the first full
+  sign-off runs.
+- ``09_port_buffers.rst``: a port buffer on every tile pin, with the lane 8
+  choice taken off the pass-through slots into hold ports.
+- ``10_partition_budgets.rst``: the tile's partition model and lateral budgets
+  for buffered pins.
+- ``11_hold_eco.rst``: hold repair in both modes at both corners on the routed
+  database of each level, with the clock tree kept.
+- ``12_clock_gating_checks.rst``: the testbench's clock gating checks of
+  source B, and the mutant figures after them.
+- ``13_verification_items.rst``: the timestamp run with loaded cycle counters,
+  trigger enable off while armed, and two listed weaknesses of the checks.
+- ``14_clock_gating_power.rst``: power of the routed row under the workload
+  with sequencing held off and on, the clock share, the clock edges that the
+  gates remove, and what the gates of source B save.
+- ``15_release.rst``: the release run of 1.0 from a clean checkout, with the
+  sign-off verdicts and figures of both levels.
+- ``16_spare_cells.rst``: spare cells in both levels, and the three faults
+  that their first placement showed.
+- ``17_metal_eco.rst``: register revision 2 as a metal-only ECO on the base
+  top, its timing and its proofs.
+- ``18_release.rst``: the release run of 1.1 from a clean checkout, with the
+  locked files beside it, at the tile, the base top and the ECO top.
 
 Pictures
 --------
