@@ -511,6 +511,16 @@ counted as macros at the top. The record of each run says what was learned.
      - none left
      - 0
      - 90,618.3
+   * - 28
+     - e29b598
+     - lane_tile, lamego_trig and row, both grades
+     - final layouts, workload power at TT by unit
+     - (power study)
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -551,6 +561,9 @@ Records
   top, its timing and its proofs.
 - ``18_release.rst``: the release run of 1.1 from a clean checkout, with the
   locked files beside it, at the tile, the base top and the ECO top.
+- ``28_power_measurement.rst``: the power of release 1.2 by unit of the tile
+  and the top in both grades, at sign-off and under ``make power``, and the
+  candidates of release 1.3 ranked by what they can remove.
 
 Pictures
 --------
