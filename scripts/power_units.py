@@ -540,7 +540,7 @@ def main():
                           {tile.module: tile.ports} if tile else {})}
     if row:
         designs["tile"] = Design(tile, "tile", {})
-    for key, design in designs.items():
+    for design in designs.values():
         design.assign()
         hows = collections.Counter(design.how.values())
         say(f"{options.name}: {design.netlist.module}, {len(design.unit)} instances assigned, "
