@@ -18,21 +18,61 @@ CHECK_TILE_LEF ?= $(BUILD_DIR)/lamego_trig/tile_tree/lane_tile.lef
 CHECK_SLACK_STAGES ?= lane_tile/place lane_tile/place/shift lane_tile/clock lane_tile/route lane_tile/eco lane_tile/eco/shift \
 	lamego_trig/place lamego_trig/clock lamego_trig/route lamego_trig/eco lamego_trig/eco/shift
 
-.PHONY: checks checks-bad checks-bench \
+.PHONY: checks checks-bad checks-bench checks-gating-bad \
 	checks-xcheck checks-scan-tile checks-scan-top checks-vt checks-holdbuf checks-slack \
 	checks-xcheck-bad checks-scan-tile-bad checks-scan-top-bad checks-vt-bad checks-holdbuf-bad checks-slack-bad \
 	checks-gds-bad
 
 checks: checks-bench checks-xcheck checks-scan-tile checks-scan-top checks-vt checks-holdbuf checks-slack
-checks-bad: checks-xcheck-bad checks-scan-tile-bad checks-scan-top-bad checks-vt-bad checks-holdbuf-bad checks-slack-bad \
-	checks-gds-bad
+checks-bad: checks-gating-bad checks-xcheck-bad checks-scan-tile-bad checks-scan-top-bad checks-vt-bad checks-holdbuf-bad \
+	checks-slack-bad checks-gds-bad
 
 # Run every testbench run in Verilator with the clock gating checks and the
 # timestamp run, which reach inside the design and so stay out of the
-# sign-off command's bench
+# sign-off command's bench. The highpass run, which sets highpass on each
+# source alone, runs here too, since the sign-off bench takes no more runs.
+BENCH_RUNS := workload reset_main reset_reg backpressure sequence midstream fraction select saturation regcdc \
+	rounding restart timestamp highpass
 checks-bench:
 	@mkdir -p $(CHECKS_DIR)/bench
-	BENCH_BUILD=$(abspath $(CHECKS_DIR)/bench) BENCH_JOBS=4 sh tb/run_bench.sh 2>&1 | tee $(CHECKS_DIR)/bench.log
+	BENCH_BUILD=$(abspath $(CHECKS_DIR)/bench) BENCH_JOBS=4 sh tb/run_bench.sh $(BENCH_RUNS) 2>&1 | tee $(CHECKS_DIR)/bench.log
+
+# Fail the clock gating checks on copies of the RTL with one gate enable
+# forced open or shut. Each case names the file, the gate and its new enable,
+# and the start of the failure that the workload must end with.
+GATING_BAD_DIR := $(CHECKS_DIR)/gating-bad
+GATING_BAD := load_open delay_shut staged_shut word_open
+gating_bad_file.load_open := rtl/tile_interpolator.sv
+gating_bad_gate.load_open := first_load_gate
+gating_bad_enable.load_open := 1'b1
+gating_bad_line.load_open := crossing gating: .*gen_source\[0\]\.interpolator\.first_load_gate.* pulses with no valid sample
+gating_bad_file.delay_shut := rtl/lane_tile.sv
+gating_bad_gate.delay_shut := delay_gate
+gating_bad_enable.delay_shut := rst
+gating_bad_line.delay_shut := delay line: .*delay_gate.* stays off while a highpass output select will read
+gating_bad_file.staged_shut := rtl/trig_registers.sv
+gating_bad_gate.staged_shut := staged_gate
+gating_bad_enable.staged_shut := reset
+gating_bad_line.staged_shut := register file: .*staged_gate.* pulses 0 times in the write of
+gating_bad_file.word_open := rtl/trig_event.sv
+gating_bad_gate.word_open := word_gate
+gating_bad_enable.word_open := 1'b1
+gating_bad_line.word_open := event word: .*word_gate.* pulses with no event_trigger in the cycle after it
+
+checks-gating-bad: $(addprefix checks-gating-bad-,$(GATING_BAD))
+
+.PHONY: $(addprefix checks-gating-bad-,$(GATING_BAD))
+$(addprefix checks-gating-bad-,$(GATING_BAD)): checks-gating-bad-%:
+	rm -rf $(GATING_BAD_DIR)/$*
+	mkdir -p $(GATING_BAD_DIR)/$*/src/tests/cases
+	cp -r rtl tb $(GATING_BAD_DIR)/$*/src/
+	cp tests/cases/workload.hex $(GATING_BAD_DIR)/$*/src/tests/cases/
+	sed -i "/ $(gating_bad_gate.$*) (/,/);/s/\.enable *(.*)/.enable ($(gating_bad_enable.$*))/" \
+		$(GATING_BAD_DIR)/$*/src/$(gating_bad_file.$*)
+	! cmp -s $(gating_bad_file.$*) $(GATING_BAD_DIR)/$*/src/$(gating_bad_file.$*)
+	! BENCH_BUILD=$(abspath $(GATING_BAD_DIR)/$*/bench) BENCH_JOBS=4 sh $(GATING_BAD_DIR)/$*/src/tb/run_bench.sh workload \
+		2>&1 | tee $(GATING_BAD_DIR)/$*.log
+	grep -q '^FAIL  workload .*BENCH FAIL: $(gating_bad_line.$*)' $(GATING_BAD_DIR)/$*.log
 
 # Cell models. The platform has Verilog models of the RVT cells only, so the
 # LVT and SLVT cells take renamed copies, which have the same function.
@@ -75,6 +115,11 @@ checks-xcheck-bad: $(CHECK_CELLS)
 		--build $(CHECK_XCHECK_BAD) 2>&1 | tee $(CHECKS_DIR)/xcheck-bad.log
 	grep -q 'event_data is unknown while event_valid is high' $(CHECKS_DIR)/xcheck-bad.log
 
+# Clock gate cells that the scan check must find with their SE on scan_en:
+# every gate of the RTL, and in the tile the idle gate of the spare flops
+SCAN_TILE_GATES := 85
+SCAN_TOP_GATES := 23
+
 # Scan shift through every chain of the routed tile, four-state
 CHECK_SCAN_TILE := $(CHECKS_DIR)/scan-tile
 checks-scan-tile: $(CHECK_CELLS)
@@ -83,10 +128,11 @@ checks-scan-tile: $(CHECK_CELLS)
 		$(CHECK_OPENROAD) scripts/scan_shift.tcl > $(CHECK_SCAN_TILE)/netlist.log 2>&1 \
 		|| { tail -5 $(CHECK_SCAN_TILE)/netlist.log; exit 1; }
 	SIM_COMMAND='$(SIM_COMMAND)' scripts/scan_shift.py --top lane_tile --unscanned 'spare_*' \
-		--netlist $(CHECK_SCAN_TILE)/lane_tile.v \
+		--gates lane_tile=$(SCAN_TILE_GATES) --netlist $(CHECK_SCAN_TILE)/lane_tile.v \
 		--models $(CHECK_CELLS) --build $(CHECK_SCAN_TILE) --timeout 300 2>&1 | tee $(CHECKS_DIR)/scan-tile.log
 
-# Fail on the tile netlist with chain 3 cut in the middle
+# Fail on the tile netlist with chain 3 cut in the middle, and on the tile
+# netlist without the delay line's clock gate
 checks-scan-tile-bad: checks-scan-tile
 	scripts/scan_shift.py --top lane_tile --netlist $(CHECK_SCAN_TILE)/lane_tile.v --models $(CHECK_CELLS) \
 		--build $(CHECK_SCAN_TILE)-bad --break-chain 3 --out $(CHECK_SCAN_TILE)/lane_tile_cut.v
@@ -94,6 +140,13 @@ checks-scan-tile-bad: checks-scan-tile
 		--netlist $(CHECK_SCAN_TILE)/lane_tile_cut.v \
 		--models $(CHECK_CELLS) --build $(CHECK_SCAN_TILE)-bad --timeout 300 2>&1 | tee $(CHECKS_DIR)/scan-tile-bad.log
 	grep -q 'FAIL chain 3: the pattern never reaches' $(CHECKS_DIR)/scan-tile-bad.log
+	scripts/scan_shift.py --top lane_tile --netlist $(CHECK_SCAN_TILE)/lane_tile.v --models $(CHECK_CELLS) \
+		--build $(CHECK_SCAN_TILE)-bad --remove-gate delay_gate.gate --out $(CHECK_SCAN_TILE)/lane_tile_ungated.v
+	! SIM_COMMAND='$(SIM_COMMAND)' scripts/scan_shift.py --top lane_tile --unscanned 'spare_*' \
+		--gates lane_tile=$(SCAN_TILE_GATES) --netlist $(CHECK_SCAN_TILE)/lane_tile_ungated.v \
+		--models $(CHECK_CELLS) --build $(CHECK_SCAN_TILE)-bad --timeout 300 2>&1 | tee $(CHECKS_DIR)/scan-tile-gate-bad.log
+	grep -q 'FAIL lane_tile has $(shell expr $(SCAN_TILE_GATES) - 1) clock gates, where $(SCAN_TILE_GATES) are expected' \
+		$(CHECKS_DIR)/scan-tile-gate-bad.log
 
 # Scan shift through the nine chains of the routed top with its sixteen
 # tiles. The four-state run takes about six minutes at this size, so the
@@ -108,6 +161,7 @@ checks-scan-top: $(CHECK_CELLS)
 		$(CHECK_OPENROAD) scripts/scan_shift.tcl >> $(CHECK_SCAN_TOP)/netlist.log 2>&1 \
 		|| { tail -5 $(CHECK_SCAN_TOP)/netlist.log; exit 1; }
 	SIM_COMMAND='$(SIM_COMPILED_COMMAND)' scripts/scan_shift.py --top lamego_trig --unscanned '*u_reset_sync.* spare_*' \
+		--gates lane_tile=$(SCAN_TILE_GATES) --gates lamego_trig=$(SCAN_TOP_GATES) \
 		--netlist $(CHECK_SCAN_TOP)/lamego_trig.v --netlist $(CHECK_SCAN_TOP)/lane_tile.v \
 		--models $(CHECK_CELLS) --build $(CHECK_SCAN_TOP) --timeout 600 2>&1 | tee $(CHECKS_DIR)/scan-top.log
 

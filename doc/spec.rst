@@ -694,6 +694,67 @@ gated register may keep a stale value.
 The wrap and results-bus registers are used only in lane 8. In the other
 fifteen tiles their gates are held off by ``lane_id``.
 
+Registers that only some samples or some accesses need are gated by register
+on the condition under which they load, in both sources and in the control
+region, again as *Stretching the Limits of Clock-Gating Efficiency in
+Server-Class Processors*, section 3.1, describes. The table lists these gates.
+For source B each gate of the interpolator also needs the sample's valid bit.
+The gates of the tiles, the write and read gates and the staged gates open in
+reset as well, so that the registers behind them are flushed or reset. The
+held command and the event word have no reset, and their gates stay shut in
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Gate
+     - Registers
+     - Opens for the edge at which
+   * - interpolator, first to third load, in each source
+     - remainder, divisor, q = 64 flag and digits of the division step
+     - the step takes a sample that fires and whose ``f[n-1]`` lies below the
+       threshold on the slope's side (num > 0)
+   * - interpolator result, in each source
+     - q
+     - the result takes a sample that fires
+   * - delay line, in each tile
+     - the 17 stages of the gain-free input
+     - a source selects highpass in the setting in force or in its pending
+       copy, and for source B a valid sample is in the capture register or
+       in the first 16 stages
+   * - command
+     - held command (write flag, address, data)
+     - a command is accepted
+   * - write
+     - CONTROL, HOLDOFF and the word of the configuration stream
+     - a write is executed
+   * - read
+     - read data and the TIME_HI latch
+     - a read is executed
+   * - staged, one for each source
+     - the source's staged registers
+     - a write to one of them is executed
+   * - event word
+     - the event word
+     - an event leaves the fraction select
+
+The control region reads q only for a sample that fires. A firing sample with
+num <= 0 takes q = 0 from its zero flag, so the division steps need not load
+for it. The zero and fire flags of each step are clocked on their own, in
+source B by the step gates of the valid bits. The result register of a sample
+that does not fire keeps its last value, which the results bus carries and the
+control region never selects.
+
+The output select reads the gain-free input beside ``y`` in cycle c+18 for the
+sample of cycle c, and the line takes that sample from the capture register at
+the edge that starts c+2, so it must shift at all 17 edges from c+2 to c+18.
+The first samples of a new setting enter the line 16 cycles before the output
+select switches to it, so the gate follows the pending copy as well. The
+pending copy holds the value written before the APPLY, since the register port
+holds writes until every stage has switched. A write is in the pending copy of
+every tile no later than 18 cycles after the cycle in which it is executed.
+
 Measured gating
 ---------------
 

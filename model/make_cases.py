@@ -1431,11 +1431,32 @@ def case_timestamp():
     return case
 
 
+def case_highpass():
+    case = Case("highpass", 1414, 3600, "highpass on each source alone and on both, switched at applies")
+    rng = case.rng
+    highpass_a = jitter(rng, replace(pole_setting(0.9), high=int(0.9 * 256), low=int(-1.5 * 256),
+                                     mode=MODE_HIGHPASS))
+    highpass_b = jitter(rng, replace(highpass_a, high=int(1.2 * 256), low=int(-1.2 * 256)))
+    lowpass_a = replace(highpass_a, high=13 * 256, low=int(11.5 * 256), mode=0)
+    lowpass_b = replace(highpass_b, high=13 * 256, low=int(11.5 * 256), mode=0)
+    case.fill(0, case.length, with_noise(rng, sines(rng, 110, (37, 89, 211)), 12))
+
+    # A alone in highpass with B off, then B in highpass behind a lowpass A, then both, then B
+    # switched off while in highpass
+    plans = [({0: highpass_a, 1: lowpass_b}, 1), ({0: lowpass_a, 1: highpass_b}, 3),
+             ({0: highpass_a}, 3), ({0: lowpass_a}, 1)]
+    for sources, control in plans:
+        case.configure(sources, holdoff=16, control=control)
+        case.apply()
+    case.read(REG_CONTROL)
+    return case
+
+
 CASES = {"workload": case_workload, "reset_main": case_reset_main, "reset_reg": case_reset_reg,
          "backpressure": case_backpressure, "sequence": case_sequence, "midstream": case_midstream,
          "fraction": case_fraction, "select": case_select, "saturation": case_saturation,
          "regcdc": case_regcdc, "rounding": case_rounding, "restart": case_restart,
-         "timestamp": case_timestamp}
+         "timestamp": case_timestamp, "highpass": case_highpass}
 
 
 def main():

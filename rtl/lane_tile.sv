@@ -67,6 +67,9 @@ module lane_tile
   logic [DELAY-1:0][SAMPLE_W-1:0]       sample_delay;
   logic [SOURCES-1:0][6:0][COEF_W-1:0]  coefficients;
   logic [SOURCES-1:0]                   highpass;
+  logic [SOURCES-1:0]                   highpass_pending;
+  logic                                 delay_needed;
+  logic                                 delay_clk;
   logic [SOURCES-1:0][VALUE_W-1:0]      compare_high;
   logic [SOURCES-1:0][VALUE_W-1:0]      compare_low;
   logic [SOURCES-1:0]                   compare_falling;
@@ -83,8 +86,24 @@ module lane_tile
     end
   end
 
-  // delay the gain-free input to meet y
-  always_ff @(posedge clk) begin
+  // Delay the gain-free input to meet y. Only the highpass output reads the delay line, so it
+  // shifts only while a source selects highpass, in the setting in force or the one written
+  // for the next apply, and for source B only while a valid sample of B is in the line.
+  always_comb begin
+    delay_needed = highpass_pending[0] | highpass[0];
+    for (int s = 1; s < SOURCES; s++) begin
+      delay_needed = delay_needed | ((highpass_pending[s] | highpass[s]) & (|valid[s][DELAY:1]));
+    end
+  end
+
+  lamego_clock_gate delay_gate (
+    .clk         (clk),
+    .enable      (delay_needed | rst),
+    .test_enable (scan_en),
+    .gated_clk   (delay_clk)
+  );
+
+  always_ff @(posedge delay_clk) begin
     sample_delay <= {sample_delay[DELAY-2:0], captured};
   end
 
@@ -103,6 +122,7 @@ module lane_tile
     .cfg_apply_out      (cfg_apply_out),
     .coefficients       (coefficients),
     .highpass           (highpass),
+    .highpass_pending   (highpass_pending),
     .compare_high       (compare_high),
     .compare_low        (compare_low),
     .compare_falling    (compare_falling),
@@ -297,6 +317,7 @@ module lane_tile
       .threshold (threshold),
       .falling   (threshold_falling),
       .reaches   (reaches),
+      .fire      (fire),
       .current   (current),
       .previous  (previous),
       .fraction  (fraction)

@@ -19,6 +19,7 @@ module tile_config
 
   output logic [SOURCES-1:0][6:0][COEF_W-1:0]   coefficients,
   output logic [SOURCES-1:0]                    highpass,
+  output logic [SOURCES-1:0]                    highpass_pending,
   output logic [SOURCES-1:0][VALUE_W-1:0]       compare_high,
   output logic [SOURCES-1:0][VALUE_W-1:0]       compare_low,
   output logic [SOURCES-1:0]                    compare_falling,
@@ -172,6 +173,10 @@ module tile_config
     .test_enable (scan_en),
     .gated_clk   (compare_clk)
   );
+
+  for (genvar s = 0; s < SOURCES; s++) begin : gen_highpass
+    assign highpass_pending[s] = pending_mode[s][0];
+  end
 
   always_ff @(posedge highpass_clk) begin
     for (int s = 0; s < SOURCES; s++) begin

@@ -14,6 +14,7 @@ module tile_interpolator
   input  logic [VALUE_W-1:0]    threshold,
   input  logic                  falling,
   input  logic                  reaches,
+  input  logic                  fire,
   input  logic [VALUE_W-1:0]    current,
   input  logic [VALUE_W-1:0]    previous,
   output logic [Q_W-1:0]        fraction
@@ -67,32 +68,39 @@ module tile_interpolator
   logic                 first_clk;
   logic                 second_clk;
   logic                 third_clk;
+  logic                 stage_clk;
+  logic [3:0]           live;
+  logic                 first_load_clk;
+  logic                 second_load_clk;
+  logic                 third_load_clk;
   logic                 result_clk;
   logic [VALUE_W-1:0]   numerator;
   logic [VALUE_W-1:0]   denominator;
   logic                 empty;
+  logic                 reaches_from_below;
   logic [VALUE_W-1:0]   first_remainder;
   logic [VALUE_W-1:0]   first_divisor;
   logic                 first_zero;
+  logic                 first_fire;
   logic                 first_full;
   logic [1:0]           first_digit;
   logic [VALUE_W-1:0]   second_remainder;
   logic [VALUE_W-1:0]   second_divisor;
   logic                 second_zero;
+  logic                 second_fire;
   logic                 second_full;
   logic [1:0]           second_digits;
   logic [1:0]           second_digit;
   logic [VALUE_W-1:0]   third_remainder;
   logic [VALUE_W-1:0]   third_divisor;
   logic                 third_zero;
+  logic                 third_fire;
   logic                 third_full;
   logic [3:0]           third_digits;
   logic [1:0]           third_digit;
 
   // gate source B by its valid bits
   if (GATED) begin : gen_gated
-    logic stage_clk;
-
     lamego_clock_gate stage_gate (
       .clk         (clk),
       .enable      ((|valid) | rst),
@@ -121,17 +129,13 @@ module tile_interpolator
       .gated_clk   (third_clk)
     );
 
-    lamego_clock_gate result_gate (
-      .clk         (stage_clk),
-      .enable      (valid[3] | rst),
-      .test_enable (scan_en),
-      .gated_clk   (result_clk)
-    );
+    assign live = valid;
   end else begin : gen_free
+    assign stage_clk = clk;
     assign first_clk = clk;
     assign second_clk = clk;
     assign third_clk = clk;
-    assign result_clk = clk;
+    assign live = '1;
   end
 
   // Form num and den, and decide q = 0 (num <= 0) by a comparison. Between q = 0 and
@@ -148,10 +152,47 @@ module tile_interpolator
     end
   end
 
+  assign reaches_from_below = fire & ~empty;
+
+  // The division steps clock only for a sample that fires from below its threshold, and the
+  // result only for a sample that fires. The fraction of a sample that does not fire is never
+  // read, so it keeps the last one.
+  lamego_clock_gate first_load_gate (
+    .clk         (stage_clk),
+    .enable      ((live[0] & reaches_from_below) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (first_load_clk)
+  );
+
+  lamego_clock_gate second_load_gate (
+    .clk         (stage_clk),
+    .enable      ((live[1] & first_fire & ~first_zero) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (second_load_clk)
+  );
+
+  lamego_clock_gate third_load_gate (
+    .clk         (stage_clk),
+    .enable      ((live[2] & second_fire & ~second_zero) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (third_load_clk)
+  );
+
+  lamego_clock_gate result_gate (
+    .clk         (stage_clk),
+    .enable      ((live[3] & third_fire) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
   always_ff @(posedge first_clk) begin
+    first_zero <= empty;
+    first_fire <= fire;
+  end
+
+  always_ff @(posedge first_load_clk) begin
     first_remainder <= numerator;
     first_divisor <= denominator;
-    first_zero <= empty;
     first_full <= reaches;
   end
 
@@ -159,9 +200,13 @@ module tile_interpolator
   assign first_digit = step_digit(step_signs(first_remainder, first_divisor));
 
   always_ff @(posedge second_clk) begin
+    second_zero <= first_zero;
+    second_fire <= first_fire;
+  end
+
+  always_ff @(posedge second_load_clk) begin
     second_remainder <= step_remainder(first_remainder, first_divisor, first_digit);
     second_divisor <= first_divisor;
-    second_zero <= first_zero;
     second_full <= first_full;
     second_digits <= first_digit;
   end
@@ -170,9 +215,13 @@ module tile_interpolator
   assign second_digit = step_digit(step_signs(second_remainder, second_divisor));
 
   always_ff @(posedge third_clk) begin
+    third_zero <= second_zero;
+    third_fire <= second_fire;
+  end
+
+  always_ff @(posedge third_load_clk) begin
     third_remainder <= step_remainder(second_remainder, second_divisor, second_digit);
     third_divisor <= second_divisor;
-    third_zero <= second_zero;
     third_full <= second_full;
     third_digits <= {second_digits, second_digit};
   end

@@ -109,6 +109,7 @@ module trig_control
   trig_registers u_registers (
     .clk             (clk),
     .reset           (reset),
+    .scan_en         (scan_en),
     .port_in_reset   (port_in_reset),
     .request         (request),
     .command_write   (command_write),
@@ -182,6 +183,7 @@ module trig_control
   trig_event u_event (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .select_valid  (select_valid),
     .select_source (select_source),
     .select_lane   (select_lane),

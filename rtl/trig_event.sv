@@ -5,6 +5,7 @@ module trig_event
 (
   input  logic                         clk,
   input  logic                         reset,
+  input  logic                         scan_en,
   input  logic                         select_valid,
   input  logic                         select_source,
   input  logic [LANES-1:0]             select_lane,
@@ -33,6 +34,7 @@ module trig_event
   logic [Q_W-1:0]     pick_q;
 
   logic               sample_before;
+  logic               word_clk;
   logic [TIME_W-1:0]  timestamp;
 
   // wait two cycles for the fractions
@@ -104,7 +106,15 @@ module trig_event
     end
   end
 
-  always_ff @(posedge clk) begin
+  // clock the event word only with an event
+  lamego_clock_gate word_gate (
+    .clk         (clk),
+    .enable      (pick_valid),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (pick_valid) begin
       event_word <= {event_number, sample_before, pick_source, pick_q[5:0], timestamp};
     end

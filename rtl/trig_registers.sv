@@ -5,6 +5,7 @@ module trig_registers
 (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  scan_en,
 
   // command from the register clock side
   input  logic                  port_in_reset,
@@ -73,6 +74,10 @@ module trig_registers
   logic               read_exec;
   logic               busy;
 
+  logic               command_clk;
+  logic               write_clk;
+  logic               read_clk;
+
   logic               write;
   logic [15:0]        address;
   logic [15:0]        data;
@@ -139,8 +144,31 @@ module trig_registers
     end
   end
 
+  // Clock the registers that take a new value only at an access through gates of their own.
+  // Each gate opens in the cycles in which its registers may load, and in reset.
+  lamego_clock_gate command_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  lamego_clock_gate write_gate (
+    .clk         (clk),
+    .enable      (write_exec | reset),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  lamego_clock_gate read_gate (
+    .clk         (clk),
+    .enable      (read_exec | reset),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
   // capture the held command
-  always_ff @(posedge clk) begin
+  always_ff @(posedge command_clk) begin
     if (take) begin
       write <= command_write;
       address <= command_address;
@@ -155,10 +183,19 @@ module trig_registers
   assign apply_hit = (address == 16'h0003);
 
   for (genvar s = 0; s < SOURCES; s++) begin : source
+    logic staged_clk;
+
     assign source_hit[s] = (address[15:4] == 12'(s + 1)) && (field <= 4'd9);
 
+    lamego_clock_gate staged_gate (
+      .clk         (clk),
+      .enable      ((write_exec & source_hit[s]) | reset),
+      .test_enable (scan_en),
+      .gated_clk   (staged_clk)
+    );
+
     // write the staged filter settings
-    always_ff @(posedge clk) begin
+    always_ff @(posedge staged_clk) begin
       if (reset) begin
         for (int k = 0; k < 7; k++) begin
           coef_staged[s][k] <= '0;
@@ -205,7 +242,7 @@ module trig_registers
   end
 
   // write the staged control settings
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (reset) begin
       control_staged <= '0;
       holdoff_staged <= HOLDOFF_MIN;
@@ -244,14 +281,14 @@ module trig_registers
   end
 
   // hold the read data for the register clock side
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (read_exec) begin
       read_data <= read_value;
     end
   end
 
   // latch the upper time with a read of the lower
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (reset) begin
       time_high <= '0;
     end else if (read_exec && address == 16'h0006) begin
@@ -288,7 +325,7 @@ module trig_registers
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (write_exec && control_hit) begin
       cfg_addr <= 5'd31;
       cfg_data <= {15'd0, data[1]};

@@ -342,20 +342,26 @@ def trace_module(netlist, sub_chains, enable_port, unscanned):
                 failures.append(f"{name}: its chain from {entry} is on no chain of {module.name}")
 
     # Take the enable of every scan flop, clock gate and block from the
-    # enable port without inversion
+    # enable port without inversion, and count the clock gates
+    gates = 0
+    gates_off = 0
     for cell, name, pins in module.instances:
-        if name not in on_chain and cell not in netlist.blocks and not cell.startswith("ICG"):
+        gate = cell.startswith("ICG")
+        if name not in on_chain and cell not in netlist.blocks and not gate:
             continue
         pin = enable_port if cell in netlist.blocks else "SE"
         bits = pins.get(pin, [])
         port, parity = netlist.source_port(netlist.root(bits[0])) if len(bits) == 1 else (None, 0)
+        gates += gate
         if port != enable_port or parity:
             failures.append(f"{name}: {pin} does not follow {enable_port}")
+            gates_off += gate
 
     inside = sum(sum(entry[1] for entry in sub_chains[block].values()) for block in blocks.values())
     say(f"{module.name}: {len(flops)} flops of its own, {len(on_chain)} of them on chains, "
         f"{len(blocks)} block instances, {len(on_chain) + inside} flops on chains in all")
-    return chains, failures
+    say(f"{module.name}: {gates} clock gates, {gates - gates_off} of them with SE on {enable_port}")
+    return chains, failures, gates
 
 
 # Write the bench that shifts a random pattern through every chain
@@ -498,6 +504,22 @@ def break_chain(netlist_paths, out_path, top, chain, directions):
     say(f"chain {chain} cut at flop {len(flops) // 2} of {len(flops)}: {victim} shifts in a constant")
 
 
+# Leave one clock gate out of a copy of the first netlist, for the bad input
+def remove_gate(netlist_paths, out_path, gate):
+    with open(netlist_paths[0]) as handle:
+        text = handle.read()
+    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", gate):
+        name = re.escape(gate) + r"\s*\("
+    else:
+        name = re.escape("\\" + gate) + r"\s+\("
+    matches = list(re.finditer(r"\n\s*ICG\w*\s+" + name + r"[^;]*\);", text))
+    if len(matches) != 1:
+        raise ValueError(f"{len(matches)} clock gates named {gate} in {netlist_paths[0]}")
+    with open(out_path, "w") as handle:
+        handle.write(text[:matches[0].start()] + text[matches[0].end():])
+    say(f"clock gate {gate} left out of {out_path}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains of a netlist and shift a pattern through them.")
     parser.add_argument("--top", required=True, help="top module of the netlist")
@@ -509,8 +531,11 @@ def main():
     parser.add_argument("--enable", default="scan_en")
     parser.add_argument("--test", default="test_mode")
     parser.add_argument("--unscanned", default="", help="glob patterns of flops allowed off the chains")
+    parser.add_argument("--gates", action="append", default=[], metavar="MODULE=COUNT",
+                        help="number of clock gates that a module must have")
     parser.add_argument("--break-chain", type=int, help="write a copy of the netlist with this chain cut, and stop")
-    parser.add_argument("--out", help="netlist to write with --break-chain")
+    parser.add_argument("--remove-gate", help="write a copy of the netlist without this clock gate, and stop")
+    parser.add_argument("--out", help="netlist to write with --break-chain or --remove-gate")
     parser.add_argument("--timeout", type=int, default=900, help="seconds allowed for the simulation")
     options = parser.parse_args()
 
@@ -521,12 +546,23 @@ def main():
         say(f"FAIL missing input {missing[0]}")
         return 1
 
-    if options.break_chain is not None:
+    if options.break_chain is not None or options.remove_gate:
         if not options.out:
-            say("FAIL --break-chain needs --out")
+            say("FAIL --break-chain and --remove-gate need --out")
             return 1
-        break_chain(options.netlist, options.out, options.top, options.break_chain, cell_directions(model_files))
+        if options.remove_gate:
+            remove_gate(options.netlist, options.out, options.remove_gate)
+        else:
+            break_chain(options.netlist, options.out, options.top, options.break_chain, cell_directions(model_files))
         return 0
+
+    expected_gates = {}
+    for entry in options.gates:
+        module, _, count = entry.partition("=")
+        if not count.isdigit():
+            say(f"FAIL --gates {entry} is not MODULE=COUNT")
+            return 1
+        expected_gates[module] = int(count)
 
     # Trace the blocks first, then the top
     start = time.time()
@@ -540,15 +576,25 @@ def main():
         return 1
     failures = []
     sub_chains = {}
+    gates = {}
     blocks = {name: module for name, module in modules.items() if name != options.top}
     unscanned = options.unscanned.split()
     for name, module in blocks.items():
-        chains, block_failures = trace_module(Netlist(module, directions, {}), {}, options.enable, unscanned)
+        chains, block_failures, gates[name] = trace_module(Netlist(module, directions, {}), {}, options.enable,
+                                                           unscanned)
         failures += [f"{name}: {text}" for text in block_failures]
         sub_chains[name] = {start: (end, length, parity) for start, end, length, parity in chains if end}
     top = modules[options.top]
-    chains, top_failures = trace_module(Netlist(top, directions, blocks), sub_chains, options.enable, unscanned)
+    chains, top_failures, gates[options.top] = trace_module(Netlist(top, directions, blocks), sub_chains,
+                                                            options.enable, unscanned)
     failures += top_failures
+
+    # Every clock gate of the design must be among those checked
+    for module, count in expected_gates.items():
+        if module not in gates:
+            failures.append(f"no module {module} to count clock gates in")
+        elif gates[module] != count:
+            failures.append(f"{module} has {gates[module]} clock gates, where {count} are expected")
     say(f"traced in {time.time() - start:.0f} s")
     for text in failures[:20]:
         say(f"FAIL {text}")

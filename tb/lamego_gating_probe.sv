@@ -25,6 +25,38 @@ module lamego_gate_probe (
 
 endmodule
 
-// Put a probe into every clock gate cell of the design. This reaches inside the design, which
-// the sign-off testbench may not do, so only the project's bench script compiles this file.
+// Comparator register taps
+
+module lamego_compare_probe
+  import lamego_pkg::*;
+(
+  input logic               fire,
+  input logic               falling,
+  input logic [VALUE_W-1:0] threshold,
+  input logic [VALUE_W-1:0] previous
+);
+
+  int id;
+
+  initial begin
+    id = lamego_tb.gating.enroll_tap($sformatf("%m"));
+  end
+
+  // report the registers of this cycle
+  always @(negedge lamego_tb.gating.clk) begin
+    lamego_tb.gating.take_tap(id, fire, falling, threshold, previous);
+  end
+
+endmodule
+
+// Put a probe into every clock gate cell of the design, and a tap on the comparator registers
+// of every output select, which the interpolator's gates follow. This reaches inside the
+// design, which the sign-off testbench may not do, so only the project's bench script compiles
+// this file.
 bind ICGx1_ASAP7_75t_R lamego_gate_probe gating_probe (.gated_clk(GCLK));
+bind tile_output_stage lamego_compare_probe compare_probe (
+  .fire      (fire),
+  .falling   (threshold_falling),
+  .threshold (threshold),
+  .previous  (previous)
+);
