@@ -75,8 +75,13 @@ set eco_pad_cells {HB1xp67_ASAP7_75t_L 40 BUFx2_ASAP7_75t_L 20}
 
 # 1.5 GHz grade. At 667 ps the port paths lost 7 ps from placement to the
 # built tree and ended the ECO at -0.1 ps with the margins above, so the tree
-# stage repairs with more room and swaps more of the near paths to SLVT.
+# stage repairs with more room and swaps more of the near paths to SLVT. The
+# ECO stage swaps the LVT cells left on paths under its target as well, the
+# registers and the hold delay cells among them: with the register clock
+# gates of release 1.3 the wrap inputs into the remote registers ended the
+# routing at -6 ps, each through an LVT register and an LVT delay cell.
 if {[info exists ::env(GRADE)] && $::env(GRADE) eq "1500"} {
     set clock_setup_margin 12
     set vt_swap_margin 16
+    set eco_swap_rounds 2
 }

@@ -162,6 +162,15 @@ hold_cells 0
 repair_timing -setup -setup_margin $eco_setup_target -sequence {vt_swap} -match_cell_footprint -skip_placing_again
 puts "eco: after setup repair, [slack_line]"
 
+# Where the setup repair leaves paths short of the target, swap their
+# remaining LVT cells, registers and hold delay cells among them, to SLVT in
+# place, which keeps the placement and the routed wires
+if {[info exists eco_swap_rounds]} {
+    set_mode func
+    set swapped [swap_to_slvt $eco_setup_target $eco_swap_rounds {} 0]
+    puts "eco: $swapped cells swapped to SLVT on paths under $eco_setup_target ps, [slack_line]"
+}
+
 # Keep the block's setup reserve at its ECO endpoints on the routed wires,
 # by swaps to SLVT in place
 if {[info exists eco_reserve_cells]} {
