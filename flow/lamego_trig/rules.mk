@@ -257,11 +257,11 @@ $(LG_BUILD)/route/lamego_trig.def $(LG_BUILD)/route/lamego_trig.v $(LG_BUILD)/ro
 # Hold ECO on the routed database, in both modes at both corners, with the
 # clock tree kept as routed
 LG_SHIFT_SDC := constraints/lamego_trig/shift.sdc
-LG_ECO_ENV := $(LG_CLOCK_ENV) SHIFT_SDC=$(LG_SHIFT_SDC)
+LG_ECO_ENV := $(LG_CLOCK_ENV) SHIFT_SDC=$(LG_SHIFT_SDC) ECO_FROM=route
 LG_ECO_IN := $(LG_BUILD)/synth/lamego_trig.sdc $(LG_BUILD)/route/lamego_trig.def $(LG_BUILD)/route/lamego_trig.spef $(LG_SHIFT_SDC) \
 	$(LG_TREE_LIB_SS) $(LG_TREE_LIB_FF) $(LG_TREE_LEF) \
-	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/eco.tcl \
-	$(LG_FLOW)/setup.tcl $(TOOLS_DIR)/pnr_hooks.tcl
+	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/routed.tcl \
+	$(FLOW_LIB)/eco.tcl $(LG_FLOW)/setup.tcl $(TOOLS_DIR)/pnr_hooks.tcl
 
 lamego_trig-eco: $(LG_BUILD)/eco/lamego_trig.odb
 

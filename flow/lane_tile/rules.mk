@@ -104,11 +104,11 @@ $(LT_BUILD)/route/lane_tile.def $(LT_BUILD)/route/lane_tile.spef: $(LT_BUILD)/ro
 # Hold ECO on the routed database, in both modes at both corners, with the
 # clock tree kept as routed
 LT_SHIFT_SDC := constraints/lane_tile/shift.sdc
-LT_ECO_ENV := $(LT_PNR_ENV) SHIFT_SDC=$(LT_SHIFT_SDC)
+LT_ECO_ENV := $(LT_PNR_ENV) SHIFT_SDC=$(LT_SHIFT_SDC) ECO_FROM=route
 LT_ECO_IN := $(LT_BUILD)/route/lane_tile.def $(LT_BUILD)/route/lane_tile.spef $(LT_BUILD)/synth/lane_tile.sdc \
 	$(LT_SHIFT_SDC) $(TOOLS_DIR)/pnr_hooks.tcl \
-	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/eco.tcl \
-	$(LT_FLOW)/setup.tcl
+	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/routed.tcl \
+	$(FLOW_LIB)/eco.tcl $(LT_FLOW)/setup.tcl
 
 $(LT_BUILD)/eco.sum: $(LT_BUILD)/route/lane_tile.odb FORCE
 	$(call checksum,$(LT_ECO_IN),$(LT_ECO_ENV) $(TOOL_VERSIONS))

@@ -1,156 +1,26 @@
 # Hold ECO stage
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_lib routed.tcl]
 
 read_kit
-open_stage route
+set eco_from [setting ECO_FROM]
+open_stage $eco_from
 set ::clock_tree_built 1
 read_wire_rc
 set_routing_layers -signal $route_layers
 set design [db_block]
+set stage_tag eco
 
-# Time both modes in one session, so that a single repair sees hold and
-# setup of both. The first set_mode renames the default mode, which keeps
-# the corners' scenes, and the shift mode gets a scene of its own at each
-# corner.
-set mode_sdcs [dict create func [file join $build_dir synth $block.sdc] shift [setting SHIFT_SDC]]
-set mode_scenes {func {ss ff} shift {shift_ss shift_ff}}
-set_mode func
-set_mode shift
-foreach corner {ss ff} {
-    set upper [string toupper $corner]
-    define_scene shift_$corner -mode shift -liberty [concat [setting KIT_LIBS_$upper] [setting MACRO_LIBS_$upper ""]]
-}
-
-# Read the wires into every scene ahead of the constraints, so that the port
-# budgets count from the mean clock arrival on those wires
-proc read_wires {spef} {
-    dict for {mode scenes} $::mode_scenes {
-        foreach scene $scenes { read_spef -corner $scene $spef }
-    }
-}
-
-proc read_modes {} {
-    dict for {mode sdc} $::mode_sdcs {
-        set_mode $mode
-        cut_idle_clock
-        read_sdc $sdc
-        set_propagated_clock [all_clocks]
-    }
-}
-
-proc slack_line {} {
-    set figures {}
-    dict for {mode scenes} $::mode_scenes {
-        foreach scene $scenes corner {ss ff} {
-            lappend figures [format "%s %s hold %.1f setup %.1f" $mode $corner \
-                [worst_slack -min -scene $scene] [worst_slack -max -scene $scene]]
-        }
-    }
-    join $figures ", "
-}
-
-# Time the routed wires
-read_wires [file join $build_dir route $block.spef]
+# Time the routed wires in both modes
+define_modes
+read_wires [file join $build_dir $eco_from $block.spef]
 read_modes
 puts "eco: before, [slack_line]"
 
-# Clock network state
-proc net_pins {net} {
-    set pins [lmap term [$net getITerms] { string cat [[$term getInst] getName] / [[$term getMTerm] getName] }]
-    lappend pins {*}[lmap term [$net getBTerms] { $term getName }]
-    lsort $pins
-}
-
-proc wire_shapes {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} { return {} }
-    set shapes {}
-    set iterator [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} { set via [$shape getVia] }
-            lappend shapes [list [$via getName] {*}[$shape getViaXY]]
-        } else {
-            lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        }
-    }
-    lsort $shapes
-}
-
-proc cell_state {inst} {
-    list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus] \
-        [lmap term [$inst getITerms] { expr {[$term getNet] eq "NULL" ? "-" : [[$term getNet] getName]} }]
-}
-
-proc clock_state {nets} {
-    set state [dict create net {} cell {}]
-    dict for {name net} $nets {
-        dict set state net $name [list [net_pins $net] [wire_shapes $net]]
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} {
-                set inst [$term getInst]
-                dict set state cell [$inst getName] [cell_state $inst]
-            }
-        }
-    }
-    return $state
-}
-
-proc check_clock_tree {when} {
-    set after [clock_state $::clock_nets]
-    set changed {}
-    foreach kind {net cell} {
-        dict for {name state} [dict get $::clock_before $kind] {
-            if {![dict exists $after $kind $name] || [dict get $after $kind $name] ne $state} {
-                lappend changed "$kind $name"
-            }
-        }
-    }
-    if {[llength $changed]} {
-        puts "eco: FAIL clock [llength $changed] clock nets or cells changed $when: [join [lrange $changed 0 4] {, }]"
-        exit 1
-    }
-    puts "eco: clock nets and cells unchanged $when"
-}
-
-# Record the clock network of both modes
-set clock_nets [dict create]
-foreach net [$design getNets] {
-    if {[$net getSigType] eq "CLOCK"} { dict set clock_nets [$net getName] $net }
-}
-dict for {mode sdc} $mode_sdcs {
-    set_mode $mode
-    foreach net [sta::find_all_clk_nets] {
-        set name [get_full_name $net]
-        dict set clock_nets $name [$design findNet $name]
-    }
-}
-set clock_before [clock_state $clock_nets]
-set clock_net_count [dict size [dict get $clock_before net]]
-set clock_cell_count [dict size [dict get $clock_before cell]]
-if {!$clock_net_count || !$clock_cell_count} {
-    puts "eco: FAIL clock found $clock_net_count clock nets and $clock_cell_count clock cells"
-    exit 1
-}
-puts "eco: $clock_net_count clock nets and $clock_cell_count clock cells kept"
-
-# Keep repair off the clock network
-dict for {name net} $clock_nets { set_dont_touch [get_nets $name] }
-foreach name [dict keys [dict get $clock_before cell]] { set_dont_touch [get_cells $name] }
-
-# Record cells and net pins
-set cells_before [dict create]
-foreach inst [$design getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set nets_before [dict create]
-foreach net [$design getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} { dict set nets_before [$net getName] [net_pins $net] }
-}
+# Keep repair off the clock network, and record the layout
+keep_clock_network
+record_layout
 
 # Repair the setup that routing left under the target in either mode by
 # swapping cells for others of the same footprint, such as a twin of another
@@ -256,27 +126,9 @@ for {set round 0} {$round < 3} {incr round} {
     puts "eco: padded $padded ends, [slack_line]"
 }
 
-# Find the cells that the repairs added, resized or moved. A twin of another
-# Vt in place keeps its pins and wires, and needs neither legalizing nor
-# routing again.
-proc vt_base {master} { regsub {_ASAP7_75t_[A-Z]+$} $master "" }
-set changed [dict create]
-set swapped 0
-foreach inst [$design getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] ne $now} {
-        lassign [dict get $cells_before $name] master location
-        if {$location eq [lindex $now 1] && [vt_base $master] eq [vt_base [lindex $now 0]]} {
-            incr swapped
-            continue
-        }
-    }
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
-        dict set changed $name $inst
-    }
-}
-puts "eco: [dict size $changed] cells new, resized or moved by the repairs, $swapped swapped to another Vt in place"
+# Find the cells that the repairs added, resized or moved
+set changed [changed_cells]
+puts "eco: [dict size $changed] cells new, resized or moved by the repairs, $vt_swapped swapped to another Vt in place"
 
 # Apply a test's edit
 if {[setting ECO_EDIT ""] ne ""} {
@@ -284,55 +136,8 @@ if {[setting ECO_EDIT ""] ne ""} {
     source [setting ECO_EDIT]
 }
 
-# Legalize the changed cells alone
-set locked {}
-foreach inst [$design getInsts] {
-    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-
-# Check that kept cells stayed
-set moved {}
-dict for {name before} $cells_before {
-    set inst [$design findInst $name]
-    if {$inst ne "NULL" && ![dict exists $changed $name] && [lindex $before 1] ne [$inst getLocation]} {
-        lappend moved $name
-    }
-}
-if {[llength $moved]} {
-    puts "eco: FAIL placement [llength $moved] kept cells moved: [join [lrange $moved 0 4] {, }]"
-    exit 1
-}
-check_clock_tree "after legalization"
-
-# Remove the wires of changed nets
-set touched 0
-foreach net [$design getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    set redo [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
-    foreach term [$net getITerms] {
-        if {[dict exists $changed [[$term getInst] getName]]} { set redo 1 }
-    }
-    if {!$redo} continue
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    incr touched
-}
-puts "eco: $touched nets to route again"
-
-# Route the changed nets
-global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
-detailed_route -output_drc $report_dir/drc.rpt -droute_end_iter 64
-
-# Fill and connect supplies
-filler_placement $fill_cells
-global_connect
-check_placement -verbose -report_file_name $report_dir/placement.rpt
-check_clock_tree "after routing"
+# Legalize and route the changes
+route_changes $changed
 
 # Save the database and the DEF that the extraction reads
 save_stage
