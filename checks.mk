@@ -15,8 +15,10 @@ CHECK_TILE_PLACED ?= $(BUILD_DIR)/lane_tile/place/lane_tile.def
 CHECK_TILE_FINAL ?= $(BUILD_DIR)/lane_tile/eco/lane_tile.def
 CHECK_TOP_FINAL ?= $(BUILD_DIR)/lamego_trig/eco/lamego_trig.def
 CHECK_TILE_LEF ?= $(BUILD_DIR)/lamego_trig/tile_tree/lane_tile.lef
-CHECK_SLACK_STAGES ?= lane_tile/place lane_tile/place/shift lane_tile/clock lane_tile/route lane_tile/eco lane_tile/eco/shift \
-	lamego_trig/place lamego_trig/clock lamego_trig/route lamego_trig/eco lamego_trig/eco/shift
+CHECK_SLACK_STAGES ?= lane_tile/place lane_tile/place/shift lane_tile/clock lane_tile/route lane_tile/recover \
+	lane_tile/recover/shift lane_tile/eco lane_tile/eco/shift \
+	lamego_trig/place lamego_trig/clock lamego_trig/route lamego_trig/recover lamego_trig/recover/shift lamego_trig/eco \
+	lamego_trig/eco/shift
 
 .PHONY: checks checks-bad checks-bench checks-gating-bad \
 	checks-xcheck checks-scan-tile checks-scan-top checks-vt checks-holdbuf checks-slack \

@@ -54,7 +54,7 @@ LG_PNR_ENV := BLOCK=lamego_trig BLOCK_DIR=$(LG_FLOW) BUILD=$(LG_BUILD) \
 
 .PHONY: lamego_trig lamego_trig-tile lamego_trig-synth lamego_trig-floorplan lamego_trig-place \
 	lamego_trig-check lamego_trig-check-bad lamego_trig-image lamego_trig-flat lamego_trig-flat-bad clean-lamego_trig \
-	lamego_trig-tile-tree lamego_trig-clock lamego_trig-route lamego_trig-eco lamego_trig-gds lamego_trig-route-flat \
+	lamego_trig-tile-tree lamego_trig-clock lamego_trig-route lamego_trig-recover lamego_trig-eco lamego_trig-gds lamego_trig-route-flat \
 	lamego_trig-skew lamego_trig-skew-bad lamego_trig-final-image
 all: lamego_trig
 lamego_trig: lamego_trig-tile lamego_trig-place lamego_trig-check lamego_trig-image lamego_trig-flat \
@@ -254,18 +254,42 @@ $(LG_BUILD)/route/lamego_trig.odb: $(LG_BUILD)/route.sum
 $(LG_BUILD)/route/lamego_trig.def $(LG_BUILD)/route/lamego_trig.v $(LG_BUILD)/route/lamego_trig.spef: \
 	$(LG_BUILD)/route/lamego_trig.odb
 
-# Hold ECO on the routed database, in both modes at both corners, with the
-# clock tree kept as routed
+# Power recovery on the routed database, as in the tile
 LG_SHIFT_SDC := constraints/lamego_trig/shift.sdc
-LG_ECO_ENV := $(LG_CLOCK_ENV) SHIFT_SDC=$(LG_SHIFT_SDC) ECO_FROM=route
-LG_ECO_IN := $(LG_BUILD)/synth/lamego_trig.sdc $(LG_BUILD)/route/lamego_trig.def $(LG_BUILD)/route/lamego_trig.spef $(LG_SHIFT_SDC) \
+LG_RECOVER_ENV := $(LG_CLOCK_ENV) SHIFT_SDC=$(LG_SHIFT_SDC)
+LG_RECOVER_IN := $(LG_BUILD)/synth/lamego_trig.sdc $(LG_BUILD)/route/lamego_trig.def $(LG_BUILD)/route/lamego_trig.spef $(LG_SHIFT_SDC) \
 	$(LG_TREE_LIB_SS) $(LG_TREE_LIB_FF) $(LG_TREE_LEF) \
-	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/routed.tcl \
-	$(FLOW_LIB)/eco.tcl $(LG_FLOW)/setup.tcl $(TOOLS_DIR)/pnr_hooks.tcl
+	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/extract.tcl \
+	$(FLOW_LIB)/routed.tcl $(FLOW_LIB)/recover.tcl $(FLOW_LIB)/recover_check.tcl \
+	$(LG_FLOW)/setup.tcl $(LG_FLOW)/recover.tcl $(TOOLS_DIR)/pnr_hooks.tcl
+
+lamego_trig-recover: $(LG_BUILD)/recover/lamego_trig.odb
+
+$(LG_BUILD)/recover.sum: $(LG_BUILD)/route/lamego_trig.odb FORCE
+	$(call checksum,$(LG_RECOVER_IN),$(LG_RECOVER_ENV) $(TOOL_VERSIONS))
+
+$(LG_BUILD)/recover/lamego_trig.odb: $(LG_BUILD)/recover.sum
+	@mkdir -p $(@D)
+	@echo "power recovery: lamego_trig"
+	@$(LG_RECOVER_ENV) STAGE=recover $(PNR) $(FLOW_LIB)/recover.tcl > $(@D)/recover.log 2>&1 \
+		|| { grep '^recover:' $(@D)/recover.log; tail -20 $(@D)/recover.log; exit 1; }
+	@$(LG_RECOVER_ENV) STAGE=recover $(PNR) $(FLOW_LIB)/recover_check.tcl > $(@D)/check.log 2>&1 \
+		|| { grep '^recover:' $(@D)/check.log; tail -20 $(@D)/check.log; exit 1; }
+	@grep -h '^recover:\|^flow: stage' $(@D)/recover.log $(@D)/check.log
+
+$(LG_BUILD)/recover/lamego_trig.def $(LG_BUILD)/recover/lamego_trig.spef: $(LG_BUILD)/recover/lamego_trig.odb
+
+# Hold ECO on the recovered database, in both modes at both corners, with
+# the clock tree kept as routed
+LG_ECO_ENV := $(LG_RECOVER_ENV) ECO_FROM=recover
+LG_ECO_IN := $(LG_BUILD)/synth/lamego_trig.sdc $(LG_BUILD)/recover/lamego_trig.def $(LG_BUILD)/recover/lamego_trig.spef $(LG_SHIFT_SDC) \
+	$(LG_TREE_LIB_SS) $(LG_TREE_LIB_FF) $(LG_TREE_LEF) \
+	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/extract.tcl \
+	$(FLOW_LIB)/routed.tcl $(FLOW_LIB)/eco.tcl $(LG_FLOW)/setup.tcl $(TOOLS_DIR)/pnr_hooks.tcl
 
 lamego_trig-eco: $(LG_BUILD)/eco/lamego_trig.odb
 
-$(LG_BUILD)/eco.sum: $(LG_BUILD)/route/lamego_trig.odb FORCE
+$(LG_BUILD)/eco.sum: $(LG_BUILD)/recover/lamego_trig.odb FORCE
 	$(call checksum,$(LG_ECO_IN),$(LG_ECO_ENV) $(TOOL_VERSIONS))
 
 $(LG_BUILD)/eco/lamego_trig.odb: $(LG_BUILD)/eco.sum

@@ -29,7 +29,7 @@ LT_SYNTH_ENV := \
 # Layout stages run with these
 LT_PNR_ENV := BLOCK=lane_tile BLOCK_DIR=$(LT_FLOW) BUILD=$(LT_BUILD)
 
-.PHONY: lane_tile lane_tile-gds lane_tile-synth lane_tile-floorplan lane_tile-place lane_tile-clock lane_tile-route lane_tile-eco \
+.PHONY: lane_tile lane_tile-gds lane_tile-synth lane_tile-floorplan lane_tile-place lane_tile-clock lane_tile-route lane_tile-recover lane_tile-eco \
 	lane_tile-eco-bad lane_tile-shift lane_tile-check lane_tile-check-bad lane_tile-spares-bad lane_tile-image lane_tile-final-image clean-lane_tile
 all: lane_tile
 lane_tile: lane_tile-eco lane_tile-gds lane_tile-shift lane_tile-check lane_tile-image lane_tile-final-image
@@ -38,6 +38,7 @@ lane_tile-floorplan: $(LT_BUILD)/floorplan/lane_tile.odb
 lane_tile-place: $(LT_BUILD)/place/lane_tile.odb
 lane_tile-clock: $(LT_BUILD)/clock/lane_tile.odb
 lane_tile-route: $(LT_BUILD)/route/lane_tile.odb
+lane_tile-recover: $(LT_BUILD)/recover/lane_tile.odb
 lane_tile-eco: $(LT_BUILD)/eco/lane_tile.odb
 
 # Synthesis
@@ -101,16 +102,35 @@ $(LT_BUILD)/route/lane_tile.odb: $(LT_BUILD)/route.sum
 
 $(LT_BUILD)/route/lane_tile.def $(LT_BUILD)/route/lane_tile.spef: $(LT_BUILD)/route/lane_tile.odb
 
-# Hold ECO on the routed database, in both modes at both corners, with the
-# clock tree kept as routed
+# Power recovery on the routed database, in both modes at both corners:
+# SLVT cells back to LVT and smaller cells where every path through them
+# keeps its setup, then a check of the saved stage in a session of its own
 LT_SHIFT_SDC := constraints/lane_tile/shift.sdc
-LT_ECO_ENV := $(LT_PNR_ENV) SHIFT_SDC=$(LT_SHIFT_SDC) ECO_FROM=route
-LT_ECO_IN := $(LT_BUILD)/route/lane_tile.def $(LT_BUILD)/route/lane_tile.spef $(LT_BUILD)/synth/lane_tile.sdc \
+LT_RECOVER_ENV := $(LT_PNR_ENV) SHIFT_SDC=$(LT_SHIFT_SDC)
+LT_RECOVER_IN := $(LT_BUILD)/route/lane_tile.def $(LT_BUILD)/route/lane_tile.spef $(LT_BUILD)/synth/lane_tile.sdc \
 	$(LT_SHIFT_SDC) $(TOOLS_DIR)/pnr_hooks.tcl \
-	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/routed.tcl \
-	$(FLOW_LIB)/eco.tcl $(LT_FLOW)/setup.tcl
+	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/extract.tcl \
+	$(FLOW_LIB)/routed.tcl $(FLOW_LIB)/recover.tcl $(FLOW_LIB)/recover_check.tcl $(LT_FLOW)/setup.tcl $(LT_FLOW)/recover.tcl
 
-$(LT_BUILD)/eco.sum: $(LT_BUILD)/route/lane_tile.odb FORCE
+$(LT_BUILD)/recover.sum: $(LT_BUILD)/route/lane_tile.odb FORCE
+	$(call checksum,$(LT_RECOVER_IN),$(LT_RECOVER_ENV) $(TOOL_VERSIONS))
+
+$(LT_BUILD)/recover/lane_tile.odb: $(LT_BUILD)/recover.sum
+	@mkdir -p $(@D)
+	$(LT_RECOVER_ENV) STAGE=recover $(PNR) $(FLOW_LIB)/recover.tcl 2>&1 | tee $(@D)/recover.log
+	$(LT_RECOVER_ENV) STAGE=recover $(PNR) $(FLOW_LIB)/recover_check.tcl 2>&1 | tee $(@D)/check.log
+
+$(LT_BUILD)/recover/lane_tile.def $(LT_BUILD)/recover/lane_tile.spef: $(LT_BUILD)/recover/lane_tile.odb
+
+# Hold ECO on the recovered database, in both modes at both corners, with the
+# clock tree kept as routed
+LT_ECO_ENV := $(LT_RECOVER_ENV) ECO_FROM=recover
+LT_ECO_IN := $(LT_BUILD)/recover/lane_tile.def $(LT_BUILD)/recover/lane_tile.spef $(LT_BUILD)/synth/lane_tile.sdc \
+	$(LT_SHIFT_SDC) $(TOOLS_DIR)/pnr_hooks.tcl \
+	$(FLOW_LIB)/common.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/pins.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/extract.tcl \
+	$(FLOW_LIB)/routed.tcl $(FLOW_LIB)/eco.tcl $(LT_FLOW)/setup.tcl
+
+$(LT_BUILD)/eco.sum: $(LT_BUILD)/recover/lane_tile.odb FORCE
 	$(call checksum,$(LT_ECO_IN),$(LT_ECO_ENV) $(TOOL_VERSIONS))
 
 $(LT_BUILD)/eco/lane_tile.odb: $(LT_BUILD)/eco.sum
@@ -123,7 +143,7 @@ $(LT_BUILD)/eco/lane_tile.def $(LT_BUILD)/eco/lane_tile.v $(LT_BUILD)/eco/lane_t
 # Show the ECO stopping on a clock buffer resized after the repair, and on a
 # cell that the repair kept moved before legalization
 LT_ECO_BAD := $(LT_BUILD)/eco_bad
-lane_tile-eco-bad: $(LT_BUILD)/route/lane_tile.odb
+lane_tile-eco-bad: $(LT_BUILD)/recover/lane_tile.odb
 	@mkdir -p $(LT_ECO_BAD)
 	! $(LT_ECO_ENV) STAGE=eco_bad ECO_EDIT=tests/cases/eco_clock_buffer_resized.tcl \
 		$(PNR) $(FLOW_LIB)/eco.tcl > $(LT_ECO_BAD)/clock_buffer_resized.log 2>&1

@@ -1,0 +1,18 @@
+# Top level power recovery
+
+# Setup kept through every pin of a changed cell, derived in the tile's
+# settings: at the top of either grade the flow leads sign-off by at most
+# 0.1 ps of setup at SS and 0.1 ps of hold at FF on every endpoint within
+# 60 ps, which the tile's 17 ps cover.
+# The paths to the register file's read data keep their 120 ps reserve.
+set recover_keep_ps 17
+
+# Downsizing is off, as in the tile
+set recover_downsize 0
+
+# At 1.5 GHz event_ready meets setup into the FIFO level by 22.8 ps at the
+# ECO stage, so the event port registers and every path from event_ready
+# and to the event outputs stay as they are
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "1500"} {
+    set recover_port_paths {event_ready event_valid event_trigger event_data[*]}
+}
