@@ -306,11 +306,11 @@ lane_tile-route-check: $(LT_BUILD)/eco/lane_tile.odb
 # unreadable DRC report is a file in another format, the constraints case
 # adds an SDC line whose port matches nothing, and the last case gives no
 # DRC report at all. The ECO's own checks of the clock tree and the kept
-# cells run with them.
+# cells, and the power recovery stage's check, run with them.
 LT_ROUTE_BAD := wire_removed wire_cut supply_pin_off rail_cut register_unclocked filler_overlap drc_short drc_unreadable
 LT_ROUTE_BAD_TARGETS := $(addprefix lane_tile-route-bad-,$(LT_ROUTE_BAD) unmatched_port drc_missing)
 .PHONY: $(LT_ROUTE_BAD_TARGETS)
-lane_tile-route-check-bad: $(LT_ROUTE_BAD_TARGETS) lane_tile-eco-bad
+lane_tile-route-check-bad: $(LT_ROUTE_BAD_TARGETS) lane_tile-eco-bad lane_tile-recover-bad
 
 $(addprefix lane_tile-route-bad-,$(LT_ROUTE_BAD)): lane_tile-route-bad-%: $(LT_BUILD)/eco/lane_tile.odb
 	$(call route_check_bad,lane_tile,$*,$(LT_ROUTE_CHECK_ENV))

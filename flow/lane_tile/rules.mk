@@ -29,7 +29,7 @@ LT_SYNTH_ENV := \
 # Layout stages run with these
 LT_PNR_ENV := BLOCK=lane_tile BLOCK_DIR=$(LT_FLOW) BUILD=$(LT_BUILD)
 
-.PHONY: lane_tile lane_tile-gds lane_tile-synth lane_tile-floorplan lane_tile-place lane_tile-clock lane_tile-route lane_tile-recover lane_tile-eco \
+.PHONY: lane_tile lane_tile-gds lane_tile-synth lane_tile-floorplan lane_tile-place lane_tile-clock lane_tile-route lane_tile-recover lane_tile-recover-bad lane_tile-eco \
 	lane_tile-eco-bad lane_tile-shift lane_tile-check lane_tile-check-bad lane_tile-spares-bad lane_tile-image lane_tile-final-image clean-lane_tile
 all: lane_tile
 lane_tile: lane_tile-eco lane_tile-gds lane_tile-shift lane_tile-check lane_tile-image lane_tile-final-image
@@ -121,6 +121,19 @@ $(LT_BUILD)/recover/lane_tile.odb: $(LT_BUILD)/recover.sum
 	$(LT_RECOVER_ENV) STAGE=recover $(PNR) $(FLOW_LIB)/recover_check.tcl 2>&1 | tee $(@D)/check.log
 
 $(LT_BUILD)/recover/lane_tile.def $(LT_BUILD)/recover/lane_tile.spef: $(LT_BUILD)/recover/lane_tile.odb
+
+# Show the check failing when it is asked to keep more setup than the layout
+# has, and when a cell on the worst path is swapped to LVT after the stage
+LT_RECOVER_BAD := $(LT_BUILD)/recover_bad
+lane_tile-recover-bad: $(LT_BUILD)/recover/lane_tile.odb
+	@mkdir -p $(LT_RECOVER_BAD)
+	for edit in keep_unmet critical_swap; do \
+		! $(LT_RECOVER_ENV) STAGE=recover_bad RECOVER_EDIT=tests/cases/recover_$$edit.tcl \
+			$(PNR) $(FLOW_LIB)/recover_check.tcl > $(LT_RECOVER_BAD)/$$edit.log 2>&1 || exit 1; \
+		grep '^recover: FAIL' $(LT_RECOVER_BAD)/$$edit.log; \
+	done
+	grep -q '^recover: FAIL keep [0-9]* changed cells under the setup asked of them (500.0 ps or more)' $(LT_RECOVER_BAD)/keep_unmet.log
+	grep -q '^recover: FAIL setup func ss ' $(LT_RECOVER_BAD)/critical_swap.log
 
 # Hold ECO on the recovered database, in both modes at both corners, with the
 # clock tree kept as routed
