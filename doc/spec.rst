@@ -1170,6 +1170,85 @@ is 1.5% at each level, 3% per rail in total, because the drops of the two
 levels add. Hold buffers must stay under 7% of the cell area.
 
 
+Power recovery
+==============
+
+The clock tree stage puts the cells of paths short of setup on SLVT (those
+under 10 ps of slack at 1.40625 GHz and under 16 ps at 1.5 GHz), and the
+floorplan gives every tile port an SLVT buffer. After routing many of these
+cells have setup to spare, while an SLVT register draws about a third more
+power than an LVT one (1.83 against 1.34 uW on average for SDFHx1 at TT
+under the workload, in the tile's sign-off of release 1.2). Leakage is about 1% of the tile's power, so the saving is in
+internal power.
+
+The power recovery stage runs on the routed database of each level, between
+routing and the hold ECO (``make lane_tile-recover``, ``make
+lamego_trig-recover``). It times both modes at SS and FF on the extracted
+wires, as the hold ECO does, and swaps SLVT cells to their LVT twins, which
+have the same footprint and pins, so that no wire changes. A swap stays only
+where every path through the cell's pins keeps 17 ps of setup, the cells
+that drive it keep their setup or 17 ps, and hold through the cell and its
+drivers stays above the ECO's margin of 2 ps, or where it was if that was
+lower. Registers are tried first, because each saves several times the power
+of a gate and they compete with the gates of their paths for the same setup,
+then port buffers, then the rest, each with the most setup first. The paths
+to the register file's read data keep their reserve of 120 ps (section ECO
+readiness). A swap that brings a net over a slew, capacitance or fanout limit
+is taken back.
+
+The 17 ps are the 16 ps that the clock tree stage leaves at 1.5 GHz, plus the
+flow's lead over sign-off at both corners. Timed afresh on the ECO databases
+of release 1.2 and compared with its release sign-off endpoint by endpoint,
+the flow reads at most 0.2 ps more setup at SS and 0.3 ps more hold at FF on
+every endpoint within 60 ps of its limit, at both levels and in both grades,
+so 16 + 0.2 + 0.3 ps are rounded up to 17 ps.
+
+Some cells never change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Cells
+     - Reason
+   * - clock tree buffers and clock gates
+     - the tree stays as built and routed
+   * - spare and tie cells, and every dont_touch cell
+     - ECO readiness, the test pins' buffer trees and the top's hand-built
+       tree
+   * - 1.5 GHz tile: every cell on a path to or from a port, with the
+       registers at its ends and the SLVT port buffers
+     - the tile meets its port budgets by 1.1 ps at sign-off, and the
+       neighbour's input budget assumes the port buffer's drive
+   * - 1.5 GHz top: the event port registers and every cell on a path from
+       ``event_ready`` or to an event output
+     - ``event_ready`` meets setup into the FIFO level by 22.8 ps
+
+The stage can also downsize logic cells to a smaller cell of the same
+function and Vt (``recover_downsize`` in the level's settings). Among the
+cells that repair may use, the kit has no smaller cell of the same footprint,
+so the nets of each downsized cell must be routed again. On the tile of
+release 1.2 this saved 0.004 mW at sign-off for 1,813 cells, and routing
+their 3,974 nets again moved two clock nets, so downsizing is off at both
+levels.
+
+A second session reads the saved stage, so that each mode's port budgets
+count from the same reference register as before the stage, and fails the
+stage when a changed cell keeps less setup than it was asked to, when the
+worst setup of a mode at SS or FF falls under its value before the stage or
+17 ps, whichever is lower, when its worst hold falls under its value before
+or 2 ps, whichever is lower, or when a slew, capacitance or fanout limit
+fails where it did not. ``make lane_tile-recover-bad`` shows the check
+failing when it is asked to keep 500 ps, and on a tile whose worst path was
+swapped to LVT after the stage. The stage's summary (``reports/summary.txt``
+of the stage) gives the swaps by kind, the SLVT share before and after, and
+the worst setup and hold before and after at both corners of both modes.
+
+The hold ECO follows and meets its margins again on the changed layout. It
+stays the last stage of each level, so sign-off, the hand-off views and the
+top's tile views read the same database as before.
+
+
 ECO readiness
 =============
 

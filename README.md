@@ -153,8 +153,8 @@ Single steps:
 | Command | What it does |
 |---|---|
 | `make GRADE=1500 TARGET` | any target below for the 1.5 GHz grade, in `build/1500/` |
-| `make lane_tile` | tile: synthesis, floorplan, placement, clock tree, routing, ECO, GDS, checks and pictures under `build/lane_tile/` |
-| `make lamego_trig` | top: tile views, synthesis, floorplan, placement, clock tree, routing, ECO, GDS, checks, pictures, flat timing and the insertion and skew check under `build/lamego_trig/` |
+| `make lane_tile` | tile: synthesis, floorplan, placement, clock tree, routing, power recovery, ECO, GDS, checks and pictures under `build/lane_tile/` |
+| `make lamego_trig` | top: tile views, synthesis, floorplan, placement, clock tree, routing, power recovery, ECO, GDS, checks, pictures, flat timing and the insertion and skew check under `build/lamego_trig/` |
 | `make lane_tile-route-check lamego_trig-route-check` | the routed layout check of each level and its stage slack |
 | `make eco-instances-bad eco-gds-layers-bad` | the metal-only ECO's component and GDS layer checks failing on their bad inputs (`eco/README.rst`) |
 | `make spares-lane_tile spares-lamego_trig` | the largest distance from a register to a spare of each kind, at each level |
