@@ -17,33 +17,30 @@ set recover_reports [file join $build_dir recover reports]
 define_modes
 read_wires [file join $build_dir recover $block.spef]
 read_modes
-puts "recover: after routing, [slack_line]"
+puts "recover: after the stage, [slack_line]"
 
 # Read the figures before the stage and its changes
-proc read_figures {path} {
-    if {![file exists $path]} {
-        puts "recover: FAIL no $path"
+foreach name {before.txt changes.tsv} {
+    if {![file exists $recover_reports/$name]} {
+        puts "recover: FAIL no $recover_reports/$name"
         exit 1
     }
-    set figures [dict create]
-    set file [open $path]
-    foreach line [split [string trim [read $file]] \n] {
-        if {[llength $line] != 2} {
-            puts "recover: FAIL cannot read '$line' in $path"
-            exit 1
-        }
-        dict set figures {*}$line
+}
+set before [dict create]
+set file [open $recover_reports/before.txt]
+foreach line [split [string trim [read $file]] \n] {
+    if {[llength $line] != 2} {
+        puts "recover: FAIL cannot read '$line' in $recover_reports/before.txt"
+        exit 1
     }
-    close $file
-    return $figures
+    dict set before {*}$line
 }
-set before [read_figures $recover_reports/before.txt]
-if {![file exists $recover_reports/changes.tsv]} {
-    puts "recover: FAIL no $recover_reports/changes.tsv"
-    exit 1
-}
+close $file
+set changes {}
 set file [open $recover_reports/changes.tsv]
-set changes [lmap line [split [string trim [read $file]] \n] { split $line \t }]
+foreach line [split [read $file] \n] {
+    if {$line ne ""} { lappend changes [split $line \t] }
+}
 close $file
 
 # Apply a test's edit
