@@ -178,3 +178,119 @@ power-units-bad: $(POWER_SLACK)
 	head -101 $(POWER_SLACK) > $(POWER_UNITS_BAD)/slack.tsv
 	@! $(call power_units_bad) --slack $(POWER_UNITS_BAD)/slack.tsv > $(POWER_UNITS_BAD)/slack.log 2>&1
 	grep 'FAIL bad: .* SLVT cells of the tile have no slack in $(POWER_UNITS_BAD)/slack.tsv' $(POWER_UNITS_BAD)/slack.log
+
+# Glitch power of the tile. Lane 8's ports under the sign-off workload are
+# recorded from the RTL bench and replayed on the routed tile twice, at zero
+# delay and with the typical corner's delays from SDF, over the same window.
+# The extra toggles of the second run are the glitches, and the timer prices
+# both runs from the tile's wires and the Liberty files at TT. Give another
+# ECO stage folder in GLITCH_TILE_DIR.
+GLITCH_DIR := build/glitch/$(GRADE)
+GLITCH_TILE_DIR ?= $(LT_BUILD)/eco
+GLITCH_TILE = $(GLITCH_TILE_DIR)/lane_tile
+GLITCH_FROM := 1000
+GLITCH_TO := 4800
+GLITCH_RECORD := $(GLITCH_DIR)/record
+GLITCH_SDF := $(GLITCH_DIR)/sdf/lane_tile.sdf
+GLITCH_ENV = GLITCH_LIBS="$(KIT_LIBS_TT)" GLITCH_NETLIST=$(GLITCH_TILE).v GLITCH_SPEF=$(GLITCH_TILE).spef \
+	GLITCH_SDC=$(GLITCH_TILE).sdc
+
+# The inputs change this long after the tile's mean clock arrival, the
+# launch of the lateral budget at SS, which is late for TT
+GLITCH_LEAD_PS := $(if $(filter 1500,$(GRADE)),150,158)
+
+.PHONY: power-glitch power-glitch-bad
+power-glitch: $(GLITCH_DIR)/passed
+
+# Record lane 8's inputs and outputs in every cycle of the workload
+$(GLITCH_RECORD)/inputs.hex: $(POWER_SOURCES) scripts/glitch_record.sv scripts/glitch_ports.svh $(CHECK_CELLS) \
+		tests/cases/workload.hex
+	@mkdir -p $(@D)
+	@{ echo +incdir+scripts; cat $(CHECK_CELLS); printf '%s\n' $(filter %_pkg.sv,$(POWER_BENCH)); \
+		python3 -c 'import json; entry = json.load(open("$(POWER_SOURCES)")); \
+		print("\n".join([name for name in entry["files"] if not name.endswith("_pkg.sv")] + entry["bench"]["files"]))'; \
+		echo scripts/glitch_record.sv; } > $(@D)/files.f
+	@echo "glitch: recording lane 8 under the workload, clk $(PERIOD_PS) ps"
+	@$(subst {files},$(@D)/files.f,$(subst {top},lamego_tb,$(SIM_COMMAND))) +test=workload +cases=tests/cases \
+		+period_ns=$(POWER_PERIOD_NS) +record_inputs=$@.new +record_outputs=$(@D)/outputs.hex > $(@D)/run.log 2>&1 \
+		|| { tail -5 $(@D)/run.log; echo "glitch: FAIL the workload stopped"; exit 1; }
+	@grep -q '^BENCH PASS' $(@D)/run.log || { echo "glitch: FAIL the workload gave no verdict"; exit 1; }
+	@grep '^record:' $(@D)/run.log
+	@mv $@.new $@
+
+# Write the tile's delays at TT and the clock arrival that the ports count from
+$(GLITCH_SDF): $(GLITCH_TILE).v $(GLITCH_TILE).spef $(GLITCH_TILE).sdc scripts/glitch_sdf.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	@$(GLITCH_ENV) GLITCH_SDF=$@ GLITCH_ARRIVAL=$(@D)/arrival_ps.txt $(PNR) scripts/glitch_sdf.tcl > $(@D)/sdf.log 2>&1 \
+		|| { grep '^sdf:' $(@D)/sdf.log; tail -5 $(@D)/sdf.log; exit 1; }
+	@grep '^sdf:' $(@D)/sdf.log
+
+# Use as: $(call glitch_replay,COMMAND,FOLDER,SDF,INPUTS), after glitch_timing
+glitch_replay = $(subst {files},$(GLITCH_DIR)/files.f,$(subst {top},glitch_tb,$(subst {scope},glitch_tb.dut,\
+	$(subst {activity},$(2)/activity.saif,$(subst {from},$$from,$(subst {sdf},$(3),$(subst {checks},$(2)/checks.tsv,$(1)))))))) \
+	+vectors=$(strip $(4)) +expected=$(GLITCH_RECORD)/outputs.hex +period_ns=$(POWER_PERIOD_NS) +input_delay_ns=$$input_ns \
+	+window_from=$(GLITCH_FROM) +window_to=$(GLITCH_TO) > $(2)/run.log 2>&1
+glitch_timing = from=$$(( $(GLITCH_FROM) * $(PERIOD_PS) + $(PERIOD_PS) - $(PERIOD_PS) / 2 - 10 )); \
+	input_ns=$$(awk "BEGIN { print ($$(cat $(GLITCH_DIR)/sdf/arrival_ps.txt) + $(GLITCH_LEAD_PS)) / 1000 }")
+
+$(GLITCH_DIR)/files.f: $(CHECK_CELLS) $(GLITCH_TILE).v scripts/glitch_bench.sv scripts/glitch_ports.svh
+	@mkdir -p $(@D)
+	@{ echo +incdir+scripts; cat $(CHECK_CELLS); printf '%s\n' $(GLITCH_TILE).v scripts/glitch_bench.sv; } > $@
+
+# Replay at zero delay and with the delays, each on its own threads
+GLITCH_REPLAY_IN := $(GLITCH_DIR)/files.f $(GLITCH_RECORD)/inputs.hex $(GLITCH_SDF)
+$(GLITCH_DIR)/zero/activity.saif: $(GLITCH_REPLAY_IN)
+	@mkdir -p $(@D)
+	@echo "glitch: replay at zero delay, cycles $(GLITCH_FROM) to $(GLITCH_TO)"
+	@$(glitch_timing); $(call glitch_replay,$(SIM_ZERO_COMMAND),$(@D),,$(GLITCH_RECORD)/inputs.hex) \
+		|| { tail -5 $(@D)/run.log; echo "glitch: FAIL the replay at zero delay stopped"; exit 1; }
+	@grep '^replay: outputs' $(@D)/run.log
+
+$(GLITCH_DIR)/delay/activity.saif: $(GLITCH_REPLAY_IN)
+	@mkdir -p $(@D)
+	@echo "glitch: replay with the delays of $(GLITCH_SDF), cycles $(GLITCH_FROM) to $(GLITCH_TO)"
+	@$(glitch_timing); $(call glitch_replay,$(SIM_DELAY_COMMAND),$(@D),$(GLITCH_SDF),$(GLITCH_RECORD)/inputs.hex) \
+		|| { tail -5 $(@D)/run.log; echo "glitch: FAIL the replay with delays stopped"; exit 1; }
+	@$(SIM_DELAY_SUMMARY) $(@D)/run.log > $(@D)/annotation.txt
+	@cat $(@D)/annotation.txt
+	@grep '^replay: outputs' $(@D)/run.log
+
+# Give every pin its net's activity, then price each run
+$(GLITCH_DIR)/%/power.tsv: $(GLITCH_DIR)/%/activity.saif scripts/glitch_activity.py scripts/glitch_power.tcl
+	@python3 scripts/glitch_activity.py --saif $< --log $(@D)/run.log --netlist $(GLITCH_TILE).v --output $(@D)/pins.saif
+	@$(GLITCH_ENV) GLITCH_RUN=$* GLITCH_ACTIVITY=$(@D)/pins.saif GLITCH_OUT=$(@D)/power PNR_THREADS=2 \
+		$(PNR) scripts/glitch_power.tcl > $(@D)/power.log 2>&1 || { grep '^glitch:' $(@D)/power.log; tail -5 $(@D)/power.log; exit 1; }
+	@grep '^glitch:' $(@D)/power.log
+
+$(GLITCH_DIR)/passed: $(GLITCH_DIR)/zero/power.tsv $(GLITCH_DIR)/delay/power.tsv scripts/glitch_power.py
+	@rm -f $@
+	@python3 scripts/glitch_power.py --name $(GRADE) --netlist $(GLITCH_TILE).v --zero $(GLITCH_DIR)/zero \
+		--delay $(GLITCH_DIR)/delay --output $(GLITCH_DIR)/units | tee $(GLITCH_DIR)/glitch.log
+	@touch $@
+
+# Show the check failing on a missing SDF file, on an SDF whose every other
+# cell names no instance of the tile, and on inputs one cycle early
+GLITCH_BAD := $(GLITCH_DIR)/bad
+power-glitch-bad: $(GLITCH_DIR)/passed
+	@rm -rf $(GLITCH_BAD)
+	@mkdir -p $(GLITCH_BAD)/missing $(GLITCH_BAD)/renamed $(GLITCH_BAD)/early
+	-@$(glitch_timing); $(call glitch_replay,$(SIM_DELAY_COMMAND),$(GLITCH_BAD)/missing,$(GLITCH_BAD)/missing.sdf,\
+		$(GLITCH_RECORD)/inputs.hex)
+	@$(SIM_DELAY_SUMMARY) $(GLITCH_BAD)/missing/run.log > $(GLITCH_BAD)/missing/annotation.txt
+	! python3 scripts/glitch_power.py --name missing --netlist $(GLITCH_TILE).v --zero $(GLITCH_DIR)/zero \
+		--delay $(GLITCH_BAD)/missing --output $(GLITCH_BAD)/missing/units 2>&1 | tee $(GLITCH_BAD)/missing.log
+	@grep -q 'FAIL missing: the run with delays reports no annotation' $(GLITCH_BAD)/missing.log
+	awk '/^ *\(INSTANCE [^)]/ && ++count % 2 { sub(/\(INSTANCE /, "(INSTANCE renamed_") } 1' $(GLITCH_SDF) \
+		> $(GLITCH_BAD)/renamed.sdf
+	-@$(glitch_timing); $(call glitch_replay,$(SIM_DELAY_COMMAND),$(GLITCH_BAD)/renamed,$(GLITCH_BAD)/renamed.sdf,\
+		$(GLITCH_RECORD)/inputs.hex)
+	@$(SIM_DELAY_SUMMARY) $(GLITCH_BAD)/renamed/run.log > $(GLITCH_BAD)/renamed/annotation.txt
+	! python3 scripts/glitch_power.py --name renamed --netlist $(GLITCH_TILE).v --zero $(GLITCH_DIR)/zero \
+		--delay $(GLITCH_BAD)/renamed --output $(GLITCH_BAD)/renamed/units 2>&1 | tee $(GLITCH_BAD)/renamed.log
+	@grep -q 'FAIL renamed: the delays reach .* of .* cells' $(GLITCH_BAD)/renamed.log
+	tail -n +2 $(GLITCH_RECORD)/inputs.hex > $(GLITCH_BAD)/early.hex
+	-@$(glitch_timing); $(call glitch_replay,$(SIM_ZERO_COMMAND),$(GLITCH_BAD)/early,,$(GLITCH_BAD)/early.hex)
+	! python3 scripts/glitch_power.py --name early --netlist $(GLITCH_TILE).v --zero $(GLITCH_BAD)/early \
+		--delay $(GLITCH_DIR)/delay --output $(GLITCH_BAD)/early/units 2>&1 | tee $(GLITCH_BAD)/early.log
+	@grep -q "FAIL early, zero: the replay's outputs differ from lane 8's" $(GLITCH_BAD)/early.log
