@@ -521,6 +521,16 @@ counted as macros at the top. The record of each run says what was learned.
      - 
      - 
      - 
+   * - 30
+     - 3773e20
+     - lane_tile, both grades
+     - ECO stage, glitch power at TT by unit
+     - (power study)
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -564,6 +574,9 @@ Records
 - ``28_power_measurement.rst``: the power of release 1.2 by unit of the tile
   and the top in both grades, at sign-off and under ``make power``, and the
   candidates of release 1.3 ranked by what they can remove.
+- ``30_glitch_power.rst``: the tile's glitch power in both grades, from lane
+  8's ports replayed on the routed tile with and without its delays at TT, by
+  unit, with the multipliers apart.
 
 Pictures
 --------

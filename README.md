@@ -167,6 +167,7 @@ Single steps:
 | `make power-bars` | the grade's `make power` figures and, where the build has them, its sign-off power against the power bars: 0.92 of release 1.2's figure rounded down to 0.01 mW where lower is better, and release 1.2's figure as a floor for the gating figures where higher is better; prints the table of bars and figures (`power-bars-bad` fails on figures 0.01 mW over their bars) |
 | `make release-reference RELEASE_BUILD=DIR` | writes the pin lists, clock figures and power bars of `tests/cases/release_1.2/` again from a build of release 1.2 with both grades, their hand-off views and sign-off runs, and its power runs in `RELEASE_POWER_BUILD` if they lie elsewhere |
 | `make power-units` | the power of both runs of `make power` by unit of the tile and the top, split by source, into clock network, sequential, combinational and leakage, with the registers' activity and what LVT would save in the SLVT cells, in `build/power/units/`; `make power-units-signoff` does the same for the sign-off folders of both levels, and `make power-units-bad` shows it failing (record 28) |
+| `make power-glitch` | the tile's glitch power at TT: lane 8's ports under the workload replayed on the grade's routed tile at zero delay and with its delays from SDF, priced by the timer and broken down by unit, in `build/glitch/1406/` or with `GRADE=1500` in `build/glitch/1500/` (about a minute; `GLITCH_TILE_DIR` names another ECO stage folder, and `power-glitch-bad` shows it failing, record 30) |
 | `make images` | pictures of the tile's edge and of the spare cells of both levels, and the placed and final picture of each level named by grade in `build/images/` or with `GRADE=1500` in `build/1500/images/` (those alone with `make layout-images`) |
 | `sh tb/run_bench.sh` | every testbench run in Verilator, with the clock gating checks and the timestamp run |
 | `signoff run signoff/lane_tile.toml` | sign-off of a level (`--only GROUPS` while working) |
