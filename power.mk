@@ -259,7 +259,7 @@ $(GLITCH_DIR)/delay/activity.saif: $(GLITCH_REPLAY_IN)
 # Give every pin its net's activity, then price each run
 $(GLITCH_DIR)/%/power.tsv: $(GLITCH_DIR)/%/activity.saif scripts/glitch_activity.py scripts/glitch_power.tcl
 	@python3 scripts/glitch_activity.py --saif $< --log $(@D)/run.log --netlist $(GLITCH_TILE).v --output $(@D)/pins.saif
-	@$(GLITCH_ENV) GLITCH_RUN=$* GLITCH_ACTIVITY=$(@D)/pins.saif GLITCH_OUT=$(@D)/power PNR_THREADS=2 \
+	@$(GLITCH_ENV) GLITCH_RUN=$* GLITCH_ACTIVITY=$(@D)/pins.saif GLITCH_OUT=$(@D)/power \
 		$(PNR) scripts/glitch_power.tcl > $(@D)/power.log 2>&1 || { grep '^glitch:' $(@D)/power.log; tail -5 $(@D)/power.log; exit 1; }
 	@grep '^glitch:' $(@D)/power.log
 
