@@ -10,9 +10,11 @@ set recover_keep_ps 17
 # Downsizing is off, as in the tile
 set recover_downsize 0
 
-# At 1.5 GHz event_ready meets setup into the FIFO level by 22.8 ps at the
-# ECO stage, so the event port registers and every path from event_ready
-# and to the event outputs stay as they are
+# At 1.5 GHz every path to and from a port stays as it is. The port
+# budgets count from the registers' mean clock arrival, which the swapped
+# registers' clock pins move, and a first run left two changed cells on port
+# paths 37.6 ps under the kept setup once its check read the budgets again.
+# event_ready meets setup into the FIFO level by 22.8 ps at the ECO stage.
 if {[info exists ::env(GRADE)] && $::env(GRADE) eq "1500"} {
-    set recover_port_paths {event_ready event_valid event_trigger event_data[*]}
+    set recover_port_paths *
 }

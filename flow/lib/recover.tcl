@@ -138,6 +138,19 @@ proc drivers {name} {
     lsort -unique $found
 }
 
+# The other registers on a register's clock net, whose arrival its clock
+# pin's load moves
+proc clock_siblings {name} {
+    set found {}
+    foreach clock_pin [get_pins -of_objects [get_cells $name] -filter "lib_pin_name == CLK"] {
+        foreach load [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == input"] {
+            set cell [get_full_name [get_cells -of_objects $load]]
+            if {$cell ne $name} { lappend found $cell }
+        }
+    }
+    lsort -unique $found
+}
+
 # Change a cell's master and keep the change only where every path through
 # the cell keeps the setup asked of it, the cells that drive it keep their
 # setup or that much, and hold through the cell and its drivers stays where
@@ -148,6 +161,7 @@ proc try_master {name master} {
     set old [get_property $cell ref_name]
     set keep [keep_for $name]
     set near [concat [list $name] [drivers $name]]
+    if {[get_property $cell is_sequential]} { lappend near {*}[clock_siblings $name] }
     set setup_floor [expr {min($keep, [setup_slack [lrange $near 1 end]])}]
     set hold_floor [expr {min($::eco_hold_margin, [hold_slack $near])}]
     if {![replace_cell $cell $master]} { return 0 }
@@ -239,6 +253,52 @@ if {$recover_downsize} {
     puts "recover: $downsized cells downsized, [slack_line]"
 }
 
+# Take back, a few rounds at most, the changes on the worst paths through
+# each changed cell that has fallen under the setup asked of it. A later
+# swap on another branch of its paths checks only its own keep: at 1.5 GHz
+# two inverters of the register file's read data ended 45 ps under their
+# 120 ps through cells that kept 17 ps.
+proc short_cells {} {
+    set short {}
+    foreach change $::changes {
+        lassign $change name kind how old new keep
+        if {[setup_slack [list $name]] < $keep - 0.05} { lappend short [list $name $keep] }
+    }
+    return $short
+}
+for {set round 0} {$round < 3 && [llength [set short [short_cells]]]} {incr round} {
+    set near [dict create]
+    foreach entry $short {
+        lassign $entry name keep
+        set through [get_pins -of_objects [get_cells $name]]
+        dict for {mode scenes} $mode_scenes {
+            set_mode $mode
+            foreach scene $scenes {
+                foreach path [find_timing_paths -through $through -path_delay max -scene $scene -slack_max $keep -group_path_count 50] {
+                    foreach point [get_property $path points] {
+                        set pin [get_property $point pin]
+                        if {![get_property $pin is_port]} { dict set near [get_full_name [get_cells -of_objects $pin]] 1 }
+                    }
+                }
+            }
+        }
+    }
+    set kept {}
+    set taken 0
+    foreach change [lreverse $changes] {
+        lassign $change name kind how old
+        if {[dict exists $near $name]} {
+            replace_cell [get_cells $name] $old
+            incr taken
+        } else {
+            lappend kept $change
+        }
+    }
+    set changes [lreverse $kept]
+    puts "recover: took back $taken changes on the paths of [llength $short] cells under their kept setup, [slack_line]"
+    if {!$taken} break
+}
+
 # Take back the changes on the nets that a slew, capacitance or fanout limit
 # now fails on, a few rounds at most
 proc limit_nets {} {
@@ -280,6 +340,61 @@ for {set round 0} {$round < 3 && [limit_violations] ne $limits_before} {incr rou
 if {[limit_violations] ne $limits_before} {
     puts "recover: FAIL limits violations by mode (slew, capacitance, fanout) [limit_violations], against $limits_before before"
     exit 1
+}
+
+# Take back the changes in the fan-in of paths that now end under the
+# block's floors, and on the clock nets of their registers, a few rounds at
+# most. Hold has the check's tolerance of 0.05 ps.
+proc floor_ends {} {
+    set ends {}
+    dict for {mode scenes} $::mode_scenes {
+        set_mode $mode
+        foreach scene $scenes corner {ss ff} {
+            set setup_floor [expr {min([dict get $::before_figures ${mode}_setup_$corner], $::recover_keep_ps)}]
+            set hold_floor [expr {min([dict get $::before_figures ${mode}_hold_$corner], $::eco_hold_margin) - 0.05}]
+            foreach {side floor} [list max $setup_floor min $hold_floor] {
+                set worst [worst_slack -$side -scene $scene]
+                if {$side eq "max" && [format %.1f $worst] >= [format %.1f $floor]} continue
+                if {$side eq "min" && $worst >= $floor} continue
+                foreach path [find_timing_paths -path_delay $side -scene $scene -slack_max $floor -group_path_count 200 -endpoint_path_count 1] {
+                    lappend ends [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]
+                }
+            }
+        }
+    }
+    lsort -unique $ends
+}
+set before_figures [dict create]
+foreach line [split [string trim [read [set file [open $report_dir/before.txt]]]] \n] {
+    dict set before_figures [lindex $line 0] [lindex $line 1]
+}
+close $file
+for {set round 0} {$round < 3 && [llength [set ends [floor_ends]]]} {incr round} {
+    set near [dict create]
+    foreach end $ends {
+        set pin [get_pins -quiet $end]
+        if {![llength $pin]} { set pin [get_ports $end] }
+        set cell [get_cells -quiet -of_objects $pin]
+        foreach driver [get_fanin -to $pin -only_cells -trace_arcs all] { dict set near [get_full_name $driver] 1 }
+        if {[llength $cell] && [get_property $cell is_sequential]} {
+            dict set near [get_full_name $cell] 1
+            foreach sibling [clock_siblings [get_full_name $cell]] { dict set near $sibling 1 }
+        }
+    }
+    set kept {}
+    set taken 0
+    foreach change [lreverse $changes] {
+        lassign $change name kind how old
+        if {[dict exists $near $name]} {
+            replace_cell [get_cells $name] $old
+            incr taken
+        } else {
+            lappend kept $change
+        }
+    }
+    set changes [lreverse $kept]
+    puts "recover: took back $taken changes near [llength $ends] endpoints under the block's floors, [slack_line]"
+    if {!$taken} break
 }
 
 # Write the changes for the check and the summary

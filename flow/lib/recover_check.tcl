@@ -83,7 +83,11 @@ if {[llength $short]} {
 }
 
 # The block keeps its setup where that was under the kept slack, and its
-# hold where that was under the ECO's margin, at both corners of both modes
+# hold where that was under the ECO's margin, at both corners of both modes.
+# Hold may move by a few hundredths of a ps through the load of the swapped
+# cells on the clock tree, which no path through them shows, and the ECO
+# repairs hold under its margin after this stage.
+set recover_hold_tolerance 0.05
 dict for {mode scenes} $mode_scenes {
     foreach scene $scenes corner {ss ff} {
         set setup [worst_slack -max -scene $scene]
@@ -93,7 +97,7 @@ dict for {mode scenes} $mode_scenes {
         if {[format %.1f $setup] < [format %.1f $setup_floor]} {
             lappend failures [format "setup %s %s %.1f ps, under %.1f ps" $mode $corner $setup $setup_floor]
         }
-        if {[format %.1f $hold] < [format %.1f $hold_floor]} {
+        if {$hold < $hold_floor - $recover_hold_tolerance} {
             lappend failures [format "hold %s %s %.1f ps, under %.1f ps" $mode $corner $hold $hold_floor]
         }
     }
