@@ -51,6 +51,16 @@ set clock_hold_margin 4
 # Paths under 10 ps of slack after setup repair take SLVT cells, which
 # leaves room for the routed wires
 set vt_swap_margin 10
+# Sample capture registers: 24 ps ahead of the tile's mean arrival at SS on
+# the estimated wires puts the top's port registers' mean where release
+# 1.2's views have it. Builds of this release gave that mean 16.6 ps later
+# at SS (10.1 ps at FF) with these registers 1.7 ps ahead, and 10.8 ps
+# earlier (5.6 ps at FF) with them 38 ps ahead. A leaf buffer takes about
+# 35 ps, so a register moves up one within the window, and a buffer of the
+# size that lands nearest the offset then drives each register moved.
+set capture_clock_offset -24.0
+set capture_clock_window 40.0
+set capture_clock_buffers {BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
 # Routing
 # Fill each flavour's rows with its own fillers and decaps, since the
@@ -68,6 +78,11 @@ set eco_setup_margin 0
 # Setup repair on the routed wires aims 3 ps above zero, since sign-off's
 # own extraction and reference registers move the slack by a few ps
 set eco_setup_target 3
+# Swap the LVT cells still left on paths under that target to SLVT in
+# place, registers and hold delay cells among them: with the register clock
+# gates of release 1.3 the 1.5 GHz tile's wrap inputs ended the routing at
+# -6 ps, each through an LVT register and an LVT delay cell
+set eco_swap_rounds 2
 # Cells for the ends that the hold repair leaves, each with the setup room
 # in both modes that it needs at SS with its new wire: a delay cell where
 # setup has 40 ps, else the smallest buffer where it has 20 ps
@@ -75,13 +90,8 @@ set eco_pad_cells {HB1xp67_ASAP7_75t_L 40 BUFx2_ASAP7_75t_L 20}
 
 # 1.5 GHz grade. At 667 ps the port paths lost 7 ps from placement to the
 # built tree and ended the ECO at -0.1 ps with the margins above, so the tree
-# stage repairs with more room and swaps more of the near paths to SLVT. The
-# ECO stage swaps the LVT cells left on paths under its target as well, the
-# registers and the hold delay cells among them: with the register clock
-# gates of release 1.3 the wrap inputs into the remote registers ended the
-# routing at -6 ps, each through an LVT register and an LVT delay cell.
+# stage repairs with more room and swaps more of the near paths to SLVT.
 if {[info exists ::env(GRADE)] && $::env(GRADE) eq "1500"} {
     set clock_setup_margin 12
     set vt_swap_margin 16
-    set eco_swap_rounds 2
 }

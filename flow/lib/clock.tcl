@@ -16,6 +16,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+if {[info commands after_clock_tree] ne ""} { after_clock_tree }
 
 # Repair setup, then hold, and measure the cells that hold repair adds
 estimate_parasitics -placement
