@@ -198,14 +198,12 @@ detailed_placement
 puts [format "clock: trunk from %.1f um to the middle at %.1f um, %d buffers by hand" \
     [lindex $trunk_start 0] $middle [llength $tree_cells]]
 
-# Build the control region's trees: behind each clock gate, the plain
-# registers' and the register port clock's
-set register_clock [get_nets -of_objects [get_ports reg_clk]]
-clock_tree_synthesis -clk_nets [concat $gated $register_clock] -buf_list $clock_buffers \
+# Build the control region's trees behind each clock gate
+clock_tree_synthesis -clk_nets $gated -buf_list $clock_buffers \
     -root_buf $clock_cell -max_slew $clock_max_slew -max_skew $control_max_skew
 clock_tree_synthesis -clk_nets [concat $plain_nets $row_net] -buf_list $clock_buffers \
     -root_buf $clock_cell -max_slew $clock_max_slew -max_skew $control_max_skew
-puts "clock: control region trees on [expr {[llength $gated] + 2}] nets, [llength $gated] behind clock gates"
+puts "clock: control region trees on [expr {[llength $gated] + 1}] nets, [llength $gated] behind clock gates"
 
 # Take the view's earliest path, written with the early derate, and its
 # latest, written with the late one, to the late derate of the top's arrivals
@@ -258,6 +256,62 @@ proc tile_registers {} {
     expr {[mean $pins] + $inside}
 }
 proc registers {pins} { mean [lmap pin $pins { clock_arrival $pin }] }
+
+# Build the register port clock's tree by hand. The chip's tree was
+# balanced to the insertion that release 1.2's views give from reg_clk, and
+# the tree builder's own trees put it anywhere from 80 to 118 ps at SS from
+# one build to the next. A buffer for each quarter of the registers, sorted
+# by height, drives them from their centre, one buffer at the centre of all
+# drives those, and delay buffers beside the pin make up the rest, one at a
+# time, while the registers' mean arrival lies more than half a buffer
+# short of the target.
+set register_sinks [get_pins -of_objects [get_nets -of_objects [get_ports reg_clk]] -filter "direction == input"]
+set register_sinks [lsort -command {apply {{a b} {
+    expr {[lindex [pin_xy $a] 1] < [lindex [pin_xy $b] 1] ? -1 : 1} }}} $register_sinks]
+set register_bands {}
+set band_size [expr {int(ceil([llength $register_sinks] / double($control_bands)))}]
+for {set band 0} {$band < $control_bands} {incr band} {
+    set pins [lrange $register_sinks [expr {$band * $band_size}] [expr {($band + 1) * $band_size - 1}]]
+    if {[llength $pins]} { lappend register_bands [tree_buffer $pins [centre $pins] clock_register_band$band] }
+}
+set register_root [tree_buffer $register_bands [centre $register_sinks] clock_register]
+set register_port_box [[$design findBTerm reg_clk] getBBox]
+set register_port_xy [list [to_microns [expr {([$register_port_box xMin] + [$register_port_box xMax]) / 2}]] \
+    [to_microns [expr {([$register_port_box yMin] + [$register_port_box yMax]) / 2}]]]
+set_propagated_clock [get_clocks reg_clk]
+set register_delays 0
+set register_step 0.0
+estimate_parasitics -placement
+set register_mean [registers $register_sinks]
+while {$register_delays < 8 && $register_mean < $register_clock_insertion - $register_step / 2} {
+    set register_root [tree_buffer [list $register_root] $register_port_xy clock_register_delay $delay_cell]
+    incr register_delays
+    estimate_parasitics -placement
+    set now [registers $register_sinks]
+    set register_step [expr {$now - $register_mean}]
+    set register_mean $now
+}
+
+# Trim the last delay buffer by its size, since a whole buffer moves the mean
+# by 15 to 20 ps
+set register_trim_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+    BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+if {$register_delays} {
+    set last [get_cells -of_objects $register_root]
+    set best [list [get_property $last ref_name] [expr {abs($register_mean - $register_clock_insertion)}]]
+    foreach master $register_trim_cells {
+        replace_cell $last $master
+        estimate_parasitics -placement
+        set gap [expr {abs([registers $register_sinks] - $register_clock_insertion)}]
+        if {$gap < [lindex $best 1]} { set best [list $master $gap] }
+    }
+    replace_cell $last [lindex $best 0]
+    estimate_parasitics -placement
+    set register_mean [registers $register_sinks]
+}
+puts [format "clock: reg_clk to %d registers through %d delay buffers, the last %s, mean %.1f ps at SS against %.1f ps" \
+    [llength $register_sinks] $register_delays [expr {$register_delays ? [get_property [get_cells -of_objects $register_root] ref_name] : "none"}] \
+    $register_mean $register_clock_insertion]
 
 # Delay the earlier of two branches by a buffer at a time until the mean
 # arrivals of their registers lie within half a buffer's delay

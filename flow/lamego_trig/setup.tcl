@@ -49,6 +49,16 @@ set top_layer M5
 set pin_clearance 0.1
 set event_span 0.5
 
+# Register port clock: the mean arrival at its port registers at SS on the
+# estimated wires that puts them where release 1.2's flat timing has them,
+# which the chip's tree was balanced to: 114.0 ps (84.7 ps at 1.5 GHz),
+# plus 11 ps, since builds of this release read 9.7 to 15.5 ps less on the
+# routed wires than on the estimate
+set register_clock_insertion 125.0
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "1500"} {
+    set register_clock_insertion 95.7
+}
+
 # Placement
 set route_layers M2-M7
 set place_density 0.55
