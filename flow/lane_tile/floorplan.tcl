@@ -44,7 +44,7 @@ source [file join $block_dir pins.tcl]
 # Put a buffer on every switching port, the feedthrough buses included, so
 # that the tile's pin capacitance and drive are its own whatever its
 # neighbour does
-buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_SL
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 
 # Keep each buffered port's net to its pin and port buffer alone, so that
 # later repairs put their cells behind the port buffer and a weak hold delay

@@ -51,6 +51,20 @@ set clock_hold_margin 4
 # Paths under 10 ps of slack after setup repair take SLVT cells, which
 # leaves room for the routed wires
 set vt_swap_margin 10
+# Port buffers start on LVT, and the clock tree stage swaps those on paths
+# under its margin to SLVT. The 1.5 GHz grade starts them on SLVT for its
+# lateral legs. Under make power the SLVT port buffers of the first builds
+# of this release drew 28.7 of the row's 223.5 mW with sequencing on, and
+# LVT twins would have drawn 6.5 mW less.
+set port_buffer_cell BUFx4f_ASAP7_75t_L
+
+# Port buffers: the smallest size that keeps 20 ps of setup through the
+# buffer and its driver at SS, which leaves the routed wires and the power
+# recovery stage's 17 ps their room. The 1.5 GHz grade keeps the sizes that
+# repair gives its port paths.
+set port_buffer_cells {BUFx2 BUFx3 BUFx4f BUFx6f}
+set port_buffer_margin 20
+
 # Sample capture registers: 24 ps ahead of the tile's mean arrival at SS on
 # the estimated wires puts the top's port registers' mean where release
 # 1.2's views have it. Builds of this release gave that mean 16.6 ps later
@@ -94,4 +108,6 @@ set eco_pad_cells {HB1xp67_ASAP7_75t_L 40 BUFx2_ASAP7_75t_L 20}
 if {[info exists ::env(GRADE)] && $::env(GRADE) eq "1500"} {
     set clock_setup_margin 12
     set vt_swap_margin 16
+    unset port_buffer_margin
+    set port_buffer_cell BUFx4f_ASAP7_75t_SL
 }
