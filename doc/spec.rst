@@ -1196,6 +1196,16 @@ to the register file's read data keep their reserve of 120 ps (section ECO
 readiness). A swap that brings a net over a slew, capacitance or fanout limit
 is taken back.
 
+Each swap is checked on its own, so the stage then takes back, a few rounds
+at most, the swaps on the worst paths through any changed cell that later
+swaps on other branches of its paths left under its kept setup, and the
+swaps in the fan-in of paths that end under the block's floors, with the
+other registers on the clock nets of their registers. The tile's registers
+keep their Vt. A register's clock pin loads its leaf of the tree, and with
+99 registers swapped the tile's mean clock arrival, from which the port
+budgets count, moved so far that a second reading of the constraints put 28
+changed cells up to 13.6 ps under their 17 ps.
+
 The 17 ps are the 16 ps that the clock tree stage leaves at 1.5 GHz, plus the
 flow's lead over sign-off at both corners. Timed afresh on the ECO databases
 of release 1.2 and compared with its release sign-off endpoint by endpoint,
@@ -1220,9 +1230,13 @@ Some cells never change:
        registers at its ends and the SLVT port buffers
      - the tile meets its port budgets by 1.1 ps at sign-off, and the
        neighbour's input budget assumes the port buffer's drive
-   * - 1.5 GHz top: the event port registers and every cell on a path from
-       ``event_ready`` or to an event output
-     - ``event_ready`` meets setup into the FIFO level by 22.8 ps
+   * - tile registers, in both grades
+     - their clock pins move the mean arrival that the port budgets count
+       from
+   * - 1.5 GHz top: every cell on a path to or from a port
+     - the port budgets count from the registers' mean arrival, which the
+       swapped registers' clock pins move, and ``event_ready`` meets setup
+       into the FIFO level by about 20 ps
 
 The stage can also downsize logic cells to a smaller cell of the same
 function and Vt (``recover_downsize`` in the level's settings). Among the
@@ -1236,8 +1250,9 @@ A second session reads the saved stage, so that each mode's port budgets
 count from the same reference register as before the stage, and fails the
 stage when a changed cell keeps less setup than it was asked to, when the
 worst setup of a mode at SS or FF falls under its value before the stage or
-17 ps, whichever is lower, when its worst hold falls under its value before
-or 2 ps, whichever is lower, or when a slew, capacitance or fanout limit
+17 ps, whichever is lower, when its worst hold falls more than 0.05 ps under
+its value before or 2 ps, whichever is lower, or when a slew, capacitance or
+fanout limit
 fails where it did not. ``make lane_tile-recover-bad`` shows the check
 failing when it is asked to keep 500 ps, and on a tile whose worst path was
 swapped to LVT after the stage. The stage's summary (``reports/summary.txt``

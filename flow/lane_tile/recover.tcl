@@ -20,6 +20,12 @@ set recover_keep_ps 17
 # clock nets and left 119 changed cells under the kept setup.
 set recover_downsize 0
 
+# Registers keep their Vt. Each register's clock pin loads its leaf of the
+# tree, and with 99 registers swapped the mean arrival that the port budgets
+# count from moved so far that the check's second reading of the
+# constraints found 28 changed cells up to 13.6 ps under their 17 ps.
+set recover_registers 0
+
 # At 1.5 GHz the tile meets its port budgets at sign-off by 1.1 ps, so every
 # path to or from a port stays as the clock tree stage left it. That keeps
 # the SLVT port buffers of the floorplan, whose drive the neighbour's input

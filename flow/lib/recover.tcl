@@ -184,6 +184,9 @@ foreach inst [$design getInsts] {
     set name [$inst getName]
     set reason [kept_reason $inst]
     if {$reason eq "" && [dict exists $port_cells $name]} { set reason port_path }
+    if {$reason eq "" && [info exists recover_registers] && !$recover_registers && [[$inst getMaster] isSequential]} {
+        set reason register
+    }
     if {$reason ne ""} {
         dict incr kept_count $reason
         continue
