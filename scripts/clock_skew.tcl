@@ -140,6 +140,10 @@ foreach tile $tiles {
 if {[llength $pin_arrivals]} {
     puts [format "skew: tile clock pins from %.1f to %.1f ps, spread %.1f ps (plan %.0f ps)" \
         [tcl::mathfunc::min {*}$pin_arrivals] [tcl::mathfunc::max {*}$pin_arrivals] [spread $pin_arrivals] $max_pin_spread]
+    if {[spread $pin_arrivals] > $max_pin_spread} {
+        miss [setting SKEW_KEY lamego_trig]_tile_pin_spread_${corner}_ps \
+            [format "tile clock pins spread over %.1f ps" [spread $pin_arrivals]]
+    }
 }
 
 # Report the port registers against their mean arrival: the sample capture
@@ -178,7 +182,8 @@ foreach clock {clk reg_clk} {
 
 # A pending row of this check whose figure is met must go
 foreach key $pending_keys {
-    if {[string match [setting SKEW_KEY lamego_trig]_port_register_offset_${corner}_ps $key] && $key ni $missed} {
+    set own [list [setting SKEW_KEY lamego_trig]_port_register_offset_${corner}_ps [setting SKEW_KEY lamego_trig]_tile_pin_spread_${corner}_ps]
+    if {$key in $own && $key ni $missed} {
         fail "$key is in the pending list, but the figure is met"
     }
 }

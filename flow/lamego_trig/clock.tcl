@@ -171,12 +171,22 @@ set control_branch [list [repeat_along $split [list $middle $strip_y] $split_xy 
 set row_branch [list [tree_buffer $row_pins [list $middle $strip_y] clock_row]]
 set row_net [get_nets -of_objects [get_pins [get_name [get_cells -of_objects [lindex $row_branch 0]]]/Y]]
 
-# Split the three branches at one root in the middle, and run the trunk to it
-# from a buffer beside the corner pin, which takes the pin's weak outside
-# driver off the long wire
-set root [tree_buffer [concat $tile_branch $control_branch $row_branch] [list $middle $strip_y] clock_root]
+# Split the branches at two roots side by side in the middle, both on the
+# trunk's last net: one for the tile tree and the row's registers, whose
+# buffer stands at the middle too, and one for the control region. With one
+# root, the control region's branch shared the root's net with the two
+# halves of the tile tree and ran to the right, so the router's shape of
+# that net made one half of the tiles earlier than the other, by 3 ps at SS
+# in one build, and moved the tile pins' spread from build to build. Run the
+# trunk to the roots from a buffer beside the corner pin, which takes the
+# pin's weak outside driver off the long wire.
+set root [tree_buffer [concat $tile_branch $row_branch] [list $middle $strip_y] clock_root]
+set control_root [tree_buffer $control_branch [list $middle $strip_y] clock_root_control]
 set trunk_start [list [expr {max($clock_port, [to_microns [$core xMin]] + 1.0)}] $strip_y]
 set trunk [repeat_along $root $trunk_start [list $middle $strip_y] clock_trunk]
+set control_term [sta::sta_to_db_pin $control_root]
+$control_term disconnect
+$control_term connect [[sta::sta_to_db_pin $root] getNet]
 tree_buffer [list $trunk] $trunk_start clock_port
 
 # Keep the trunk and branches on M6 and M7, which the tiles leave to the
