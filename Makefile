@@ -122,7 +122,8 @@ ci-grade-design:
 # and GDS, with the placed and routed checks
 ci-flow:
 	$(MAKE) lane_tile lane_tile-check-bad lane_tile-spares-bad lane_tile-route-check
-	$(MAKE) lamego_trig lamego_trig-check-bad lamego_trig-flat-bad lamego_trig-skew-bad lamego_trig-route-check
+	$(MAKE) lamego_trig lamego_trig-check-bad lamego_trig-flat-bad lamego_trig-skew-bad lamego_trig-route-check \
+		lamego_trig-event-ready lamego_trig-event-ready-bad
 
 # Constraints and taps of each placed level
 ci-early: ci-flow

@@ -52,7 +52,7 @@ LG_PNR_ENV := BLOCK=lamego_trig BLOCK_DIR=$(LG_FLOW) BUILD=$(LG_BUILD) \
 	KIT_LIBS_SS="$(LG_LIBS_SS)" KIT_LIBS_FF="$(LG_LIBS_FF)" \
 	MACRO_LEFS=$(LG_TILE_LEF) MACRO_LIBS_SS=$(LG_TILE_LIB_SS) MACRO_LIBS_FF=$(LG_TILE_LIB_FF)
 
-.PHONY: lamego_trig lamego_trig-tile lamego_trig-synth lamego_trig-floorplan lamego_trig-place \
+.PHONY: lamego_trig lamego_trig-event-ready lamego_trig-event-ready-bad lamego_trig-tile lamego_trig-synth lamego_trig-floorplan lamego_trig-place \
 	lamego_trig-check lamego_trig-check-bad lamego_trig-image lamego_trig-flat lamego_trig-flat-bad clean-lamego_trig \
 	lamego_trig-tile-tree lamego_trig-clock lamego_trig-route lamego_trig-recover lamego_trig-eco lamego_trig-gds lamego_trig-route-flat \
 	lamego_trig-skew lamego_trig-skew-bad lamego_trig-final-image
@@ -361,6 +361,24 @@ lamego_trig-skew-bad: $(LG_ROUTED).odb $(LG_TREE_LIB_SS)
 		$(PNR) scripts/clock_skew.tcl > $(LG_SKEW)/late_tile/skew.log 2>&1
 	@grep '^skew:' $(LG_SKEW)/late_tile/skew.log
 	@grep -q 'FAIL skew of clk' $(LG_SKEW)/late_tile/skew.log
+	@grep -q 'FAIL tile clock pins spread over' $(LG_SKEW)/late_tile/skew.log
+
+# Setup at SS of the worst path from event_ready, and of the worst into the
+# FIFO's fill level, on the routed top with the tile's slow view
+event_ready_env = EVENT_LIBS="$(LG_LIBS_SS) $(LG_TREE_LIB_SS)" EVENT_SPEF=$(LG_ROUTED).spef EVENT_SDC=$(LG_SDC)
+lamego_trig-event-ready: $(LG_ROUTED).odb $(LG_TREE_LIB_SS)
+	@mkdir -p $(LG_BUILD)/event_ready
+	@$(event_ready_env) EVENT_NETLIST=$(LG_ROUTED).v $(PNR) scripts/event_ready_slack.tcl > $(LG_BUILD)/event_ready/slack.log 2>&1 \
+		|| { grep '^event_ready:' $(LG_BUILD)/event_ready/slack.log; tail -3 $(LG_BUILD)/event_ready/slack.log; exit 1; }
+	@grep '^event_ready:' $(LG_BUILD)/event_ready/slack.log
+
+# Show the report failing on a top whose FIFO level registers are missing
+lamego_trig-event-ready-bad: $(LG_ROUTED).odb $(LG_TREE_LIB_SS)
+	@mkdir -p $(LG_BUILD)/event_ready
+	sed 's/u_control\.u_fifo\.level/u_control.u_fifo.renamed_level/g' $(LG_ROUTED).v > $(LG_BUILD)/event_ready/renamed.v
+	! $(event_ready_env) EVENT_NETLIST=$(LG_BUILD)/event_ready/renamed.v $(PNR) scripts/event_ready_slack.tcl \
+		> $(LG_BUILD)/event_ready/bad.log 2>&1
+	grep -q 'FAIL no path into the FIFO level' $(LG_BUILD)/event_ready/bad.log
 
 clean-lamego_trig:
 	rm -rf $(LG_BUILD) $(LG_FLAT) $(LG_TREE_FLAT) $(LG_SKEW)
