@@ -60,7 +60,8 @@ power-bars:
 	$(call power_bars_check,$(POWER_DIR),$(BUILD_DIR)/signoff)
 
 # Fail on figures at their bars and floors, with the sequenced run's total
-# and the top's sign-off power 0.01 mW over their bars
+# and the top's sign-off power 0.01 mW over their bars, against an empty
+# pending list
 POWER_BARS_BAD := $(CHECKS_DIR)/power_bars_bad
 power-bars-bad:
 	@rm -rf $(POWER_BARS_BAD) && mkdir -p $(POWER_BARS_BAD)/lane_tile$(GRADE_SUFFIX) $(POWER_BARS_BAD)/lamego_trig$(GRADE_SUFFIX)
@@ -68,7 +69,8 @@ power-bars-bad:
 		$(RELEASE_REF)/power_bars_$(GRADE).tsv
 	mv $(POWER_BARS_BAD)/lane_tile.json $(POWER_BARS_BAD)/lane_tile$(GRADE_SUFFIX)/report.json
 	mv $(POWER_BARS_BAD)/lamego_trig.json $(POWER_BARS_BAD)/lamego_trig$(GRADE_SUFFIX)/report.json
-	! $(call power_bars_check,$(POWER_BARS_BAD),$(POWER_BARS_BAD)) 2>&1 | tee $(POWER_BARS_BAD)/check.log
+	: > $(POWER_BARS_BAD)/pending
+	! $(call power_bars_check,$(POWER_BARS_BAD),$(POWER_BARS_BAD)) --pending $(POWER_BARS_BAD)/pending 2>&1 | tee $(POWER_BARS_BAD)/check.log
 	grep -q 'FAIL power/on/total_mw is .* mW, over its bar' $(POWER_BARS_BAD)/check.log
 	grep -q 'FAIL signoff/lamego_trig/power_mw is .* mW, over its bar' $(POWER_BARS_BAD)/check.log
 	test $$(grep -c '^power bars: FAIL' $(POWER_BARS_BAD)/check.log) -eq 2

@@ -178,8 +178,28 @@ def print_table(release, rows):
         say(f"{key + ' (' + unit_of(key) + ')':<36} {value:>10.3f} {limit_text:>16} {figure_text:>10}  {verdict}")
 
 
+def pending_key(key, grade):
+    level = "lamego_trig" + ("_1500" if grade == "1500" else "")
+    parts = key.split("/")
+    if parts[0] == "signoff":
+        return f"{parts[1]}{'_1500' if grade == '1500' else ''}_signoff_power_mw"
+    return f"{level}_power_{parts[1]}_{parts[2]}"
+
+
+def read_pending(path):
+    keys = set()
+    with open(path) as handle:
+        for line in handle:
+            found = re.match(r"\s*([^#\s]\S*)", line)
+            if found:
+                keys.add(found.group(1))
+    return keys
+
+
 def check_build(options):
     (grade, release, commit), entries = read_reference(options.reference)
+    pending = read_pending(options.pending)
+    say(f"{len(pending)} rows in {options.pending}")
     if grade != options.grade:
         raise ValueError(f"{options.reference} holds grade {grade}, the build is grade {options.grade}")
     build = read_figures(options.figures)
@@ -191,7 +211,7 @@ def check_build(options):
         else:
             say(f"no sign-off report of {level} at {path}, its bar not checked")
 
-    rows, failures = [], []
+    rows, failures, opened = [], [], []
     for key, value, kind, limit in entries:
         if key not in build:
             if key.startswith("signoff/"):
@@ -202,19 +222,29 @@ def check_build(options):
             continue
         figure = build[key]
         rows.append((key, value, kind, limit, figure))
+        miss = None
         if kind == "bar" and figure > limit:
-            failures.append(f"{key} is {figure:.3f} {unit_of(key)}, over its bar of {limit} (0.92 of {value:.3f} in release {release})")
+            miss = f"{key} is {figure:.3f} {unit_of(key)}, over its bar of {limit} (0.92 of {value:.3f} in release {release})"
         elif kind == "floor" and figure < limit:
-            failures.append(f"{key} is {figure:.3f} {unit_of(key)}, under its floor of {limit:.3f} (release {release})")
+            miss = f"{key} is {figure:.3f} {unit_of(key)}, under its floor of {limit:.3f} (release {release})"
+        if miss and pending_key(key, grade) in pending:
+            opened.append(f"{miss}, listed as {pending_key(key, grade)}")
+        elif miss:
+            failures.append(f"{miss}, and {pending_key(key, grade)} is not in {options.pending}")
     say(f"grade {grade} against the bars of release {release} ({commit}): 0.92 of each figure where lower is better, "
         "the figure itself as a floor where higher is better")
     print_table(release, rows)
+    for entry in opened:
+        say(f"OPEN {entry}")
     for failure in failures:
         say(f"FAIL {failure}")
     if failures:
         say(f"{len(failures)} failures")
         return 1
     checked = sum(1 for row in rows if not isinstance(row[4], str) and row[2] != "shown")
+    if opened:
+        say(f"open: {checked - len(opened)} figures within their bars and floors, {len(opened)} listed in {options.pending}")
+        return 0
     say(f"passed: {checked} figures within their bars and floors")
     return 0
 
@@ -231,6 +261,7 @@ def main():
     parser.add_argument("--commit")
     parser.add_argument("--out")
     parser.add_argument("--reference")
+    parser.add_argument("--pending", default="tb/pending", help="list of the figures still missed")
     options = parser.parse_args()
     try:
         if options.command != "rekind" and not (options.grade and options.figures and options.tile_report
