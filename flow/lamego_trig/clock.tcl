@@ -26,6 +26,12 @@ set tiles [lane_order]
 set tile_box [[lindex $tiles 0] getBBox]
 set core [$design getCoreArea]
 set strip_y [expr {([to_microns [$core yMin]] + [to_microns [$tile_box yMin]]) / 2}]
+
+# Run the trunk and the control region's branch eight rows below the tile
+# tree. On the same M6 tracks, the trunk took the tracks of the tree's left
+# half, whose wires then jogged and ran longer, so that half came 3 to 4 ps
+# later than the right one at SS in every build.
+set trunk_y [expr {$strip_y - 2.16}]
 set tile_pitch [to_microns [expr {[[[lindex $tiles 1] getBBox] xMin] - [$tile_box xMin]}]]
 
 # Return a pin's centre in microns
@@ -163,7 +169,7 @@ set plain_branch [list [tree_buffer $band_inputs $plain_xy clock_control]]
 set split_xy [list [expr {([lindex $gates_xy 0] + [lindex $plain_xy 0]) / 2}] \
     [expr {([lindex $gates_xy 1] + [lindex $plain_xy 1]) / 2}]]
 set split [tree_buffer [concat $gates_branch $plain_branch] $split_xy clock_control_split]
-set control_branch [list [repeat_along $split [list $middle $strip_y] $split_xy clock_control_branch]]
+set control_branch [list [repeat_along $split [list $middle $trunk_y] $split_xy clock_control_branch]]
 
 # Drive the registers that stand along the row, away from the control
 # region (the tiles' reset registers under their tiles), from a branch of
@@ -172,17 +178,15 @@ set row_branch [list [tree_buffer $row_pins [list $middle $strip_y] clock_row]]
 set row_net [get_nets -of_objects [get_pins [get_name [get_cells -of_objects [lindex $row_branch 0]]]/Y]]
 
 # Split the branches at two roots side by side in the middle, both on the
-# trunk's last net: one for the tile tree and the row's registers, whose
-# buffer stands at the middle too, and one for the control region. With one
-# root, the control region's branch shared the root's net with the two
-# halves of the tile tree and ran to the right, so the router's shape of
-# that net made one half of the tiles earlier than the other, by 3 ps at SS
-# in one build, and moved the tile pins' spread from build to build. Run the
-# trunk to the roots from a buffer beside the corner pin, which takes the
-# pin's weak outside driver off the long wire.
+# trunk's last net: one for the two halves of the tile tree and the row's
+# registers, whose buffer stands at the middle too, and one for the control
+# region, whose branch runs off to the right, so that the net between the
+# halves carries nothing else. Run the trunk to the roots from a buffer
+# beside the corner pin, which takes the pin's weak outside driver off the
+# long wire.
 set root [tree_buffer [concat $tile_branch $row_branch] [list $middle $strip_y] clock_root]
 set control_root [tree_buffer $control_branch [list $middle $strip_y] clock_root_control]
-set trunk_start [list [expr {max($clock_port, [to_microns [$core xMin]] + 1.0)}] $strip_y]
+set trunk_start [list [expr {max($clock_port, [to_microns [$core xMin]] + 1.0)}] $trunk_y]
 set trunk [repeat_along $root $trunk_start [list $middle $strip_y] clock_trunk]
 set control_term [sta::sta_to_db_pin $control_root]
 $control_term disconnect
