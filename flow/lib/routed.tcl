@@ -88,19 +88,31 @@ proc clock_state {nets} {
     return $state
 }
 
-proc check_clock_tree {when} {
+proc check_clock_tree {when {reshaped_wires 0}} {
     set after [clock_state $::clock_nets]
     set changed {}
+    set reshaped {}
     foreach kind {net cell} {
         dict for {name state} [dict get $::clock_before $kind] {
-            if {![dict exists $after $kind $name] || [dict get $after $kind $name] ne $state} {
+            if {![dict exists $after $kind $name]} {
                 lappend changed "$kind $name"
+            } elseif {[dict get $after $kind $name] ne $state} {
+                if {$reshaped_wires && $kind eq "net"
+                        && [lindex [dict get $after net $name] 0] eq [lindex $state 0]} {
+                    lappend reshaped $name
+                } else {
+                    lappend changed "$kind $name"
+                }
             }
         }
     }
     if {[llength $changed]} {
         puts "$::stage_tag: FAIL clock [llength $changed] clock nets or cells changed $when: [join [lrange $changed 0 4] {, }]"
         exit 1
+    }
+    if {[llength $reshaped]} {
+        puts "$::stage_tag: clock cells and pins unchanged $when, the router reshaped the wires of [llength $reshaped] clock nets: [join [lrange $reshaped 0 4] {, }]"
+        return
     }
     puts "$::stage_tag: clock nets and cells unchanged $when"
 }
@@ -218,5 +230,9 @@ proc route_changes {changed} {
     filler_placement $::fill_cells
     global_connect
     check_placement -verbose -report_file_name $::report_dir/placement.rpt
-    check_clock_tree "after routing"
+    # The router may reshape a clock net's wires while it routes the changed
+    # nets beside it (a leaf net of the 1.5 GHz top once). Its pins and cells
+    # must stay, and the extraction, the flat skew check and the views then
+    # time the tree on its new wires.
+    check_clock_tree "after routing" 1
 }
