@@ -298,10 +298,34 @@ set register_step 0.0
 estimate_parasitics -placement
 set register_mean [registers $register_sinks]
 while {$register_delays < 8 && $register_mean < $register_clock_insertion - $register_step / 2} {
+    set previous_root $register_root
     set register_root [tree_buffer [list $register_root] $register_port_xy clock_register_delay $delay_cell]
     incr register_delays
     estimate_parasitics -placement
     set now [registers $register_sinks]
+
+    # Take a buffer back that lands further past the target than the mean
+    # stood short of it: each buffer also moves the wire from the pin, so the
+    # steps grow, and at 1.5 GHz a second buffer had gone from 15 to 33 ps
+    if {$now - $register_clock_insertion > $register_clock_insertion - $register_mean} {
+        set buffer [[sta::sta_to_db_pin $register_root] getInst]
+        set input_net [[$buffer findITerm A] getNet]
+        set output_net [[$buffer findITerm Y] getNet]
+        foreach term [$output_net getITerms] {
+            if {[$term getInst] ne $buffer} {
+                $term disconnect
+                $term connect $input_net
+            }
+        }
+        set ::tree_cells [lmap cell $::tree_cells { expr {[get_name $cell] eq [$buffer getName] ? [continue] : $cell} }]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output_net
+        set register_root $previous_root
+        incr register_delays -1
+        estimate_parasitics -placement
+        set register_mean [registers $register_sinks]
+        break
+    }
     set register_step [expr {$now - $register_mean}]
     set register_mean $now
 }
