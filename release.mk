@@ -40,13 +40,18 @@ RELEASE_VIEWS := scripts/clock_views.py check --build $(BUILD_DIR) --grade $(GRA
 release-views: handoff-lamego_trig lamego_trig-skew
 	$(RELEASE_VIEWS) --handoff $(TOP_OUT)
 
-# Fail on a copy of the slow view whose clk tree paths come 12 ps later
+# Fail on a copy of the slow view whose clk tree paths come 12 ps later than
+# the build's own, against the build's figures and an empty pending list
 RELEASE_VIEWS_BAD := $(CHECKS_DIR)/release_views_bad
 release-views-bad: handoff-lamego_trig lamego_trig-skew
 	@rm -rf $(RELEASE_VIEWS_BAD) && mkdir -p $(RELEASE_VIEWS_BAD)
 	awk -v delay=12 -f tests/cases/clock_view_late.awk $(TOP_VIEW)_func_ss.lib > $(RELEASE_VIEWS_BAD)/$(TOP_NAME)_func_ss.lib
 	ln -s $(abspath $(TOP_VIEW)_func_ff.lib) $(RELEASE_VIEWS_BAD)/
-	! $(RELEASE_VIEWS) --handoff $(RELEASE_VIEWS_BAD) 2>&1 | tee $(RELEASE_VIEWS_BAD)/check.log
+	scripts/clock_views.py write --build $(BUILD_DIR) --grade $(GRADE) --skew $(LG_SKEW) --handoff $(TOP_OUT) \
+		--release build --commit $$(git rev-parse --short HEAD) --out $(RELEASE_VIEWS_BAD)/reference.tsv
+	: > $(RELEASE_VIEWS_BAD)/pending
+	! $(RELEASE_VIEWS) --handoff $(RELEASE_VIEWS_BAD) --reference $(RELEASE_VIEWS_BAD)/reference.tsv \
+		--pending $(RELEASE_VIEWS_BAD)/pending 2>&1 | tee $(RELEASE_VIEWS_BAD)/check.log
 	grep -q 'FAIL clk_earliest_ss moved by +12.00 ps' $(RELEASE_VIEWS_BAD)/check.log
 	grep -q 'FAIL clk_latest_ss moved by +12.00 ps' $(RELEASE_VIEWS_BAD)/check.log
 	test $$(grep -c '^views: FAIL' $(RELEASE_VIEWS_BAD)/check.log) -eq 2

@@ -50,32 +50,32 @@ lamego_trig_1500,wire_length_um,104461
 lane_tile,bench_cycles,4900
 lane_tile,bench_latency_cycles,29
 lane_tile,bench_samples_per_cycle,16
-lane_tile,cell_area_um2,3466.96
+lane_tile,cell_area_um2,3519.23
 lane_tile,core_area_um2,5486.75
 lane_tile,die_area_um2,5565.83
 lane_tile,excepted_endpoints,6238
 lane_tile,exceptions,13
-lane_tile,hold_slack_ns,0.002705
-lane_tile,max_delays_ns,15.4516
+lane_tile,hold_slack_ns,0.003062
+lane_tile,max_delays_ns,15.4668
 lane_tile,period_ns,0.711
-lane_tile,power_mw,9.69078
-lane_tile,setup_slack_ns,0.004786
-lane_tile,synth_cells,19977
-lane_tile,timed_endpoints,15966
-lane_tile,wire_length_um,116934
+lane_tile,power_mw,8.93726
+lane_tile,setup_slack_ns,0.006004
+lane_tile,synth_cells,19939
+lane_tile,timed_endpoints,16006
+lane_tile,wire_length_um,117105
 lane_tile_1500,bench_cycles,4900
 lane_tile_1500,bench_latency_cycles,29
 lane_tile_1500,bench_samples_per_cycle,16
-lane_tile_1500,cell_area_um2,3582.77
+lane_tile_1500,cell_area_um2,3632.3
 lane_tile_1500,core_area_um2,5486.75
 lane_tile_1500,die_area_um2,5565.83
 lane_tile_1500,excepted_endpoints,6238
 lane_tile_1500,exceptions,13
-lane_tile_1500,hold_slack_ns,0.004551
-lane_tile_1500,max_delays_ns,15.1491
+lane_tile_1500,hold_slack_ns,0.002442
+lane_tile_1500,max_delays_ns,15.1712
 lane_tile_1500,period_ns,0.667
-lane_tile_1500,power_mw,11.1041
-lane_tile_1500,setup_slack_ns,0.001077
-lane_tile_1500,synth_cells,20619
-lane_tile_1500,timed_endpoints,15966
-lane_tile_1500,wire_length_um,118700
+lane_tile_1500,power_mw,9.76312
+lane_tile_1500,setup_slack_ns,0.001613
+lane_tile_1500,synth_cells,20606
+lane_tile_1500,timed_endpoints,16006
+lane_tile_1500,wire_length_um,119769

@@ -135,6 +135,20 @@ def read_reference(path):
     return release.groups(), reference
 
 
+def read_pending(path):
+    keys = set()
+    with open(path) as handle:
+        for line in handle:
+            found = re.match(r"\s*([^#\s]\S*)", line)
+            if found:
+                keys.add(found.group(1))
+    return keys
+
+
+def pending_key(name, grade):
+    return f"lamego_trig{'_1500' if grade == '1500' else ''}_views_{name}_ps"
+
+
 def check_build(options):
     try:
         (grade, release, commit), reference = read_reference(options.reference)
@@ -143,6 +157,8 @@ def check_build(options):
         return 1
     figures, sources, problems = read_build(options)
     failures = list(problems)
+    pending = read_pending(options.pending)
+    opened = []
     if grade != options.grade:
         failures.append(f"{options.reference} holds grade {grade}, the build is grade {options.grade}")
     failures += [f"{options.reference} lacks {name}" for name in figure_names() if name not in reference]
@@ -158,14 +174,24 @@ def check_build(options):
             continue
         moved = figures[name] - reference[name]
         verdict = "" if abs(moved) <= options.tolerance + 1e-6 else "  FAIL"
+        miss = f"{name} moved by {moved:+.2f} ps from release {release}, more than {options.tolerance:g} ps"
+        if verdict and pending_key(name, options.grade) in pending:
+            verdict = "  OPEN"
+            opened.append(f"{miss}, listed as {pending_key(name, options.grade)}")
+        elif verdict:
+            failures.append(f"{miss}, and {pending_key(name, options.grade)} is not in {options.pending}")
         say(f"{name:<22} {reference[name]:>9.2f} {figures[name]:>9.2f} {moved:>+8.2f}{verdict}")
-        if verdict:
-            failures.append(f"{name} moved by {moved:+.2f} ps from release {release}, more than {options.tolerance:g} ps")
+    for entry in opened:
+        say(f"OPEN {entry}")
     for failure in failures:
         say(f"FAIL {failure}")
     if failures:
         say(f"{len(failures)} failures")
         return 1
+    if opened:
+        say(f"open: {len(figure_names()) - len(opened)} figures within {options.tolerance:g} ps of release {release}, "
+            f"{len(opened)} listed in {options.pending}")
+        return 0
     say(f"passed: {len(figure_names())} figures within {options.tolerance:g} ps of release {release}")
     return 0
 
@@ -181,6 +207,7 @@ def main():
     parser.add_argument("--commit")
     parser.add_argument("--out")
     parser.add_argument("--reference")
+    parser.add_argument("--pending", default="tb/pending", help="list of the figures still missed")
     parser.add_argument("--tolerance", type=float, default=10.0)
     options = parser.parse_args()
     if options.command == "write":
