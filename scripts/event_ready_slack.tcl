@@ -5,18 +5,19 @@ proc setting {name} {
     return $::env($name)
 }
 
-# Read the top at SS with the tile's slow view, its routed wires and its
-# constraints on the built tree
+# Read the top at SS with the tile's slow view and its routed wires, and then
+# its constraints on the built tree, so that the port budgets count from the
+# mean clock arrival on those wires
 define_corners ss
 foreach lib [setting EVENT_LIBS] { read_liberty -corner ss $lib }
 read_verilog [setting EVENT_NETLIST]
 link_design lamego_trig
+read_spef -corner ss [setting EVENT_SPEF]
 set ::clock_tree_built 1
 source [file join [file dirname [file normalize [info script]]] .. flow lib idle_clock.tcl]
 cut_idle_clock
 read_sdc [setting EVENT_SDC]
 set_propagated_clock [all_clocks]
-read_spef -corner ss [setting EVENT_SPEF]
 
 # Report the worst path from the port, and the worst into the FIFO's fill level
 proc worst {label paths} {
