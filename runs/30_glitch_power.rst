@@ -222,4 +222,19 @@ gave 0.955 mW of glitch power over 10.504 mW at zero delay (9.1%) and 18.2%
 extra toggles, with every check passed. The 1.5 GHz tile was not built from
 committed files.
 
-No sign-off was run, and the glitch power is not yet part of any power check.
+On the released layouts of both grades (the project's build of commit
+351b2f3, which the release run of record 31 rebuilt), ``make power-glitch``
+and ``make GRADE=1500 power-glitch`` give::
+
+   glitch: 1406: zero delay 10.258 mW (3.213 mW switching), with delays 11.211 mW, glitch power 0.952 mW (9.3%), 0.360 switching and 0.593 internal
+   glitch: 1406: multipliers (A), glitch power 0.406 mW of 2.625 mW at zero delay, toggles +28.6%
+   glitch: 1406: multipliers (B), glitch power 0.426 mW of 1.515 mW at zero delay, toggles +42.4%
+   glitch: 1406: rest, glitch power 0.120 mW of 6.118 mW at zero delay, toggles +4.4%
+   glitch: 1500: zero delay 11.215 mW (3.466 mW switching), with delays 12.231 mW, glitch power 1.017 mW (9.1%), 0.384 switching and 0.633 internal
+   glitch: 1500: multipliers (A), glitch power 0.457 mW of 2.852 mW at zero delay, toggles +30.9%
+   glitch: 1500: multipliers (B), glitch power 0.438 mW of 1.622 mW at zero delay, toggles +41.5%
+   glitch: 1500: rest, glitch power 0.122 mW of 6.741 mW at zero delay, toggles +4.0%
+
+so the release's tiles glitch as the ones above within 0.02 mW. No sign-off
+was run on the glitch figures, and the glitch power is part of no power
+check.
