@@ -758,15 +758,16 @@ every tile no later than 18 cycles after the cycle in which it is executed.
 Measured gating
 ---------------
 
-The gating of source B was measured on the routed row of release 1.2 in both
-speed grades, the top with all sixteen tiles as netlists on the extracted
-wires of both levels, at TT (0.7 V, 25 C). The workload ran once with
-sequencing held off and once with it held on, with the testbench clocked at
-the grade's period, and activity was counted over the 3,289 cycles after the
-first apply had reached every stage. You reproduce the figures with ``make
-power`` and ``make GRADE=1500 power`` at commit 82796f9. The run record
-*Clock gating of source B* gives the method and the estimates behind them,
-and the figures of releases 1.0 and 1.1.
+The gating was measured on the routed row of release 1.3 in both speed
+grades, the top with all sixteen tiles as netlists on the extracted wires of
+both levels, at TT (0.7 V, 25 C). The workload ran once with sequencing held
+off and once with it held on, with the testbench clocked at the grade's
+period, and activity was counted over the 3,289 cycles after the first apply
+had reached every stage. You reproduce the figures with ``make power`` and
+``make GRADE=1500 power`` at commit 351b2f3, and ``make power-bars`` judges
+them against release 1.2's (in parentheses). The run record *Clock gating of
+source B* gives the method and the estimates behind them, and the record
+*Power recovery of release 1.3* what each change gave.
 
 .. list-table::
    :header-rows: 1
@@ -778,50 +779,50 @@ and the figures of releases 1.0 and 1.1.
      - 667 ps, off
      - 667 ps, on
    * - total power (mW)
-     - 119.4
-     - 239.6
-     - 137.8
-     - 271.9
+     - 102.9 (119.4)
+     - 219.9 (239.6)
+     - 114.1 (137.8)
+     - 242.0 (271.9)
    * - clock network power (mW)
-     - 17.6
-     - 32.2
-     - 23.5
-     - 38.4
+     - 17.9 (17.6)
+     - 32.7 (32.2)
+     - 19.9 (23.5)
+     - 35.8 (38.4)
    * - clock network share of total
-     - 14.7%
-     - 13.4%
-     - 17.0%
-     - 14.1%
+     - 17.4%
+     - 14.9%
+     - 17.4%
+     - 14.8%
    * - clock edges removed at the registers below the gates of source B
-     - 100%
-     - 26.3%
-     - 100%
-     - 26.3%
+     - 100% (100%)
+     - 35.1% (26.3%)
+     - 100% (100%)
+     - 35.1% (26.3%)
    * - clock edges removed at all registers on ``clk``
-     - 64.4%
-     - 37.3%
-     - 64.4%
-     - 37.3%
+     - 72.8% (64.4%)
+     - 44.5% (37.3%)
+     - 72.8% (64.4%)
+     - 44.5% (37.3%)
    * - power saved by the gates of source B (mW, estimate)
-     - 51.8
-     - 12.3
-     - 54.1
-     - 12.3
+     - 51.0
+     - 15.7
+     - 55.3
+     - 16.7
    * - gating efficiency (estimate)
-     - 42.6%
-     - 17.0%
-     - 40.2%
-     - 15.7%
+     - 48.9%
+     - 20.7%
+     - 48.0%
+     - 20.2%
 
 With sequencing off, the gates of source B stop its clock in every cycle and
-save about 52 mW at 711 ps, which is 30% of what the row would draw with B
+save about 51 mW at 711 ps, which is a third of what the row would draw with B
 clocked and idle. The tile's spare flops sit behind a gate held off (section
 ECO readiness), and only the top's 20 spare flops run in every cycle. With sequencing on, B is valid in every cycle and its valid-bit gates
 pass every edge. Only the lane 8 registers of source B in the other fifteen
-tiles stay gated, and register-level gating removes edges only where a B run
-starts or ends. For the workload itself, whose sequencing toggles, the
-testbench prints ``FIGURE source_b_edges_gated_pct 68.3`` (``sh
-tb/run_bench.sh workload`` at commit c9e39b8, on the RTL).
+tiles stay gated, and the register clock gates of B's interpolator and of the
+delay line remove the rest of the 35.1%. For the workload itself, whose
+sequencing toggles, the testbench prints ``FIGURE source_b_edges_gated_pct
+69.0`` (``sh tb/run_bench.sh workload`` at commit 77c696c, on the RTL).
 
 The gating efficiency is the one of *Stretching the Limits of Clock-Gating
 Efficiency in Server-Class Processors*, section 2.5, taken as one minus the
@@ -1082,8 +1083,13 @@ count from the late clock arrival at the register that the port budgets refer
 to. The partition model of the tile drives each input with the neighbour's
 output port buffer (BUFx4f, SLVT) and loads each output with 2 fF, the next
 tile's input port buffer (1.0 fF) behind 2.2 um of channel and its pin wire.
-The flat timing of the routed row shows every leg with room in hand (see the
-README's table of targets for the figure and its run).
+From release 1.3 the 1.40625 GHz grade starts its port buffers on LVT and
+sizes them to need (section Power recovery), so the buffer that drives a
+neighbour's input can be weaker than the model's. Every output keeps the
+model's 50 ps transition limit, and the flat timing of the routed row, which
+reads the real buffers, judges the legs. The flat timing of the routed row
+shows every leg with room in hand (see the README's table of targets for the
+figure and its run).
 
 Hold across one boundary at FF takes the top's share at the fast corner:
 5 ps between tile clock pins and 5% OCV on the unshared branches
@@ -1175,7 +1181,8 @@ Power recovery
 
 The clock tree stage puts the cells of paths short of setup on SLVT (those
 under 10 ps of slack at 1.40625 GHz and under 16 ps at 1.5 GHz), and the
-floorplan gives every tile port an SLVT buffer. After routing many of these
+floorplan of release 1.2 gave every tile port an SLVT buffer (the 1.5 GHz
+grade still does). After routing many of these
 cells have setup to spare, while an SLVT register draws about a third more
 power than an LVT one (1.83 against 1.34 uW on average for SDFHx1 at TT
 under the workload, in the tile's sign-off of release 1.2). Leakage is about 1% of the tile's power, so the saving is in
@@ -1189,9 +1196,10 @@ have the same footprint and pins, so that no wire changes. A swap stays only
 where every path through the cell's pins keeps 17 ps of setup, the cells
 that drive it keep their setup or 17 ps, and hold through the cell and its
 drivers stays above the ECO's margin of 2 ps, or where it was if that was
-lower. Registers are tried first, because each saves several times the power
-of a gate and they compete with the gates of their paths for the same setup,
-then port buffers, then the rest, each with the most setup first. The paths
+lower. Registers are tried first where the level lets them change (the
+top's; the tile's keep their Vt, see below), because each saves several times
+the power of a gate and they compete with the gates of their paths for the
+same setup, then port buffers, then the rest, each with the most setup first. The paths
 to the register file's read data keep their reserve of 120 ps (section ECO
 readiness). A swap that brings a net over a slew, capacitance or fanout limit
 is taken back.
