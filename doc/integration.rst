@@ -5,13 +5,14 @@ Lamego-TRIG integration
 Lamego-TRIG is the filtered trigger path of one input channel. The
 acquisition ASIC holds four copies of the hard block ``lamego_trig``, one
 for each channel, and each copy takes 16 samples of its channel every cycle
-of the main clock and reports trigger events 29 cycles later. Release 1.2
+of the main clock and reports trigger events 29 cycles later. Release 1.3
 comes in two speed grades of the same block, one for a main clock of
 1.40625 GHz (711 ps) and one for 1.5 GHz (667 ps). The grades have the same
 function, latency, ports, pin order, pins and outlines, so either drops into
-the same four instances. They differ in the periods of ``clk`` and
+the same four instances, and release 1.3 drops into the places of release
+1.2 with less power. The grades differ in the periods of ``clk`` and
 ``reg_clk``, in the clock insertion delay behind ``reg_clk`` (and by up to
-8.4 ps behind ``clk``), and therefore in the port timing that the chip
+6 ps behind ``clk``), and therefore in the port timing that the chip
 sees. This guide gives you what you need to place the four copies, clock
 them, constrain their ports and connect them to the acquisition memory. The behaviour
 behind the ports is given in the *Lamego-TRIG specification* and the
@@ -19,9 +20,9 @@ behind the ports is given in the *Lamego-TRIG specification* and the
 
 Every measured figure names the run that produced it, and every table of
 figures has a column for each grade. The runs are listed in `Runs behind the
-figures`_. The figures of the 1.40625 GHz grade are of its final layouts at
-commit e555952, and those of the 1.5 GHz grade of its final layouts at
-commit e29b598, in which its register port clock is timed at 4.669 ns. The
+figures`_. The figures of both grades are of the final layouts of release
+1.3, whose flow files are those of commit 351b2f3, in which the 1.5 GHz
+grade's register port clock is timed at 4.669 ns. The
 last stage at both levels is the ECO that repairs setup and hold on the
 routed database. The register map is that of register revision 2
 (*Lamego-TRIG interface*, section Register revisions).
@@ -327,12 +328,21 @@ itself, because each view holds the clock tree path from each clock pin to
 the registers. The same holds for ``reg_clk`` and the register port.
 
 The insertion delays are where the two grades differ at the chip. From
-``clk`` the views of the two grades lie within 8.4 ps of each other at every
+``clk`` the views of the two grades lie within 6 ps of each other at every
 corner, but from ``reg_clk`` the 1.5 GHz grade reaches its registers about
-28 to 31 ps sooner at SS. If you change the grade of the copies, build the
+16 to 26 ps sooner at SS. If you change the grade of the copies, build the
 chip's clock tree again from the new grade's views, because a tree balanced
 for one grade leaves the other's register port off its budget by that
 much.
+
+Release 1.3 keeps the port registers' mean arrival of both clocks within
+10 ps of release 1.2's in both grades (``make release-views``), so a chip
+tree balanced on the means of 1.2 still fits the port budgets. The earliest
+and latest registers of the views moved further (up to 17.5 ps on ``clk``
+and 27.0 ps on ``reg_clk`` at SS in the 1.5 GHz grade), which a tree builder
+that balances on the views' earliest or latest path sees: ``tb/pending`` lists
+each of these figures with its cause. Build the chip's tree again from the
+views of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -344,83 +354,78 @@ much.
      - Run
    * - ``clk``, earliest to latest register, view, 40 ps slew at the pin,
        SS
-     - 409.5 to 475.2
-     - 412.7 to 466.8
+     - 399.6 to 489.5
+     - 395.2 to 484.0
      - B
    * - the same, TT
-     - 323.0 to 380.3
-     - 330.1 to 375.3
+     - 319.9 to 394.1
+     - 316.3 to 388.8
      - B
    * - the same, FF
-     - 276.9 to 330.7
-     - 282.9 to 327.8
+     - 277.7 to 344.5
+     - 274.5 to 339.1
      - B
    * - ``reg_clk``, earliest to latest register, view, 40 ps slew at the
        pin, SS
-     - 97.3 to 108.0
-     - 69.0 to 76.7
+     - 104.2 to 119.8
+     - 78.0 to 103.7
      - B
    * - the same, TT
-     - 76.1 to 85.0
-     - 54.8 to 60.9
+     - 80.8 to 94.2
+     - 59.5 to 82.5
      - B
    * - the same, FF
-     - 64.4 to 72.4
-     - 46.9 to 52.3
+     - 67.0 to 79.4
+     - 48.7 to 70.5
      - B
    * - ``clk``, mean at the 199 port registers, flat, BUFx2 at the pin,
        SS and FF
-     - 479.7 and 324.1
-     - 484.2 and 329.2
+     - 482.8 and 324.2 (1.2: 479.7 and 324.1)
+     - 483.9 and 329.1 (1.2: 484.2 and 329.2)
      - C
    * - ``clk``, furthest port register from that mean, flat, SS and FF
-     - 4.0 and 8.9
-     - 14.0 and 5.7
+     - 14.9 and 6.6
+     - 16.2 and 10.7
      - C
    * - ``clk``, mean over the top's own registers, flat, SS and FF
-     - 483.1 and 328.8
-     - 478.6 and 327.5
+     - 485.8 and 329.5
+     - 483.1 and 328.1
      - C
    * - ``clk``, mean over every register, tiles included, flat, SS and FF
-     - 489.1 and 330.2
-     - 485.9 and 328.9
+     - 501.0 and 335.4
+     - 496.5 and 336.9
      - C
    * - ``clk``, skew over every register, tiles included, flat, SS and FF
-     - 57.1 and 48.7
-     - 40.5 and 39.5
+     - 68.5 and 57.8
+     - 67.0 and 51.5
      - C
    * - ``clk``, spread of the sixteen tile clock pins, flat, SS and FF
-     - 2.3 and 2.0
-     - 2.8 and 2.5
+     - 3.3 and 2.8
+     - 2.3 and 2.1
      - C
    * - ``reg_clk``, mean at the 67 port registers, flat, BUFx2 at the pin,
        SS and FF
-     - 114.0 and 72.8
-     - 84.7 and 54.2
+     - 109.0 and 68.1 (1.2: 114.0 and 72.8)
+     - 84.2 and 51.6 (1.2: 84.7 and 54.2)
      - C
    * - ``reg_clk``, furthest port register from that mean, flat, SS and FF
-     - 1.2 and 1.7
-     - 2.6 and 2.2
+     - 6.3 and 5.0
+     - 7.2 and 5.6
      - C
 
 The port registers of ``clk`` are the 128 sample capture registers in the
 tiles and the 71 event port registers in the control region. The 64
-registers of the FIFO's output slot sit behind a clock gate. In the
-1.5 GHz grade the clock stage delays that gate by one buffer, which its
-own estimate put 7.9 ps before the mean arrival at the block's own
-registers at SS. The routed block clocks the slot 11.9 to 14.3 ps after
-that mean at SS and 4.9 to 7.4 ps after it at FF (run C). The clock stage
-moves ``event_valid``, ``event_trigger`` and the five registers of the
-FIFO's fill level up their clock path by one buffer, so that they are
-clocked before the mean arrival at the block's own registers
-(``event_trigger`` just after it in the 1.40625 GHz grade). In the
-1.5 GHz grade these seven registers are clocked 7.5 to 8.4 ps before that
-mean at SS and within 0.7 ps of it at FF (run C). A register that
-``event_ready`` reaches is kept off the late side of the mean, because hold
-padding at FF would cost it about three times as much setup at SS. In the 1.40625 GHz grade the furthest port
-register is a bit of the output slot at SS and ``event_trigger`` at FF. In
-the 1.5 GHz grade it is a bit of the fill level at SS and a bit of the
-output slot at FF.
+registers of the FIFO's output slot sit behind a clock gate, which the clock
+stage delays by buffers ahead of its clock pin until its registers come to
+the mean arrival at the block's own registers. The clock stage moves
+``event_valid``, ``event_trigger`` and the five registers of the FIFO's
+fill level up their clock path (by two buffers in release 1.3, one in 1.2),
+so that they are clocked before that mean. A register that ``event_ready``
+reaches is kept off the late side of the mean, because hold padding at FF
+would cost it about three times as much setup at SS. In the 1.40625 GHz
+grade the furthest port register is a bit of the FIFO's fill level at SS and
+a sample capture register at FF. In the 1.5 GHz grade it is a sample capture
+register at SS and ``event_trigger`` at FF (run C).
 
 No signal passes between the four copies, so their ``clk`` pins need no
 balance against each other for timing. Each copy counts its own timestamps
@@ -496,13 +501,14 @@ because every crossing between them is synchronized inside the block.
 The setup budget of ``event_ready`` is the tightest, since the same 350 ps
 outside the block leave less of the period inside it in the 1.5 GHz grade.
 In both grades the worst setup paths of the block's own timing start at
-``event_ready``. At SS they leave 32.1 ps in the 1.40625 GHz grade and
-22.8 ps in the 1.5 GHz grade, both on the enable of the output slot's clock
-gate (see `Timing at the chip`_). The chip must deliver ``event_ready``
-within its 350 ps at that corner. Check the paths with the grade's
-``func_ss`` view. The hold budget of every input is 0 ps. At FF the
-1.40625 GHz grade keeps only 2.7 ps of hold on ``sample_data``, and the
-1.5 GHz grade 2.4 ps on ``reg_addr`` and 3.3 ps on ``event_ready``, so do
+``event_ready``. At SS they leave 11.7 ps in the 1.40625 GHz grade and
+14.4 ps in the 1.5 GHz grade at sign-off, both into the FIFO's fill level
+(``level[2]`` and ``level[3]``, see `Timing at the chip`_). In release 1.2
+they left 32.1 and 22.8 ps on the enable of the output slot's clock gate.
+The chip must deliver ``event_ready`` within its 350 ps at that corner.
+Check the paths with the grade's ``func_ss`` view. The hold budget of every
+input is 0 ps. At FF the block's own timing at sign-off keeps 2.6 ps
+(1.40625 GHz) and 3.2 ps (1.5 GHz) of hold on its worst path, so do
 not clock the registers that launch these inputs ahead of the block's port
 registers.
 
@@ -658,9 +664,38 @@ sign-off measures these drops with the M7 straps held at the ideal supply,
 so the drop of the chip's own grid from the bumps to those straps comes on
 top of them and must be budgeted at the chip.
 
-Neither the power nor the IR drop was measured for this guide. Take the
-power of each grade under the workload at TT, and the static IR drop of
-each level, from the table of targets in the *Lamego-TRIG* README.
+Power at TT (0.7 V, 25 C) under the workload is given below. The sign-off
+figure counts the tile of lane 8, whose hold registers alone run, sixteen
+times beside the top's own cells. ``make power`` counts every lane of the
+routed row once with its own activity, with the sequencing of source B held
+off or on, and is the figure for one copy on the chip. Neither counts
+glitches, which add about 1 mW a tile (run D). Take the static IR drop of
+each level from the table of targets in the *Lamego-TRIG* README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 20 20 14
+
+   * - Power of one copy at TT (mW)
+     - 1.40625 GHz
+     - 1.5 GHz
+     - Run
+   * - sign-off, the top with sixteen tiles
+     - 146.69 (1.2: 159.62)
+     - 160.16 (1.2: 182.59)
+     - E
+   * - sign-off, one tile (lane 8)
+     - 8.94 (1.2: 9.69)
+     - 9.76 (1.2: 11.10)
+     - E
+   * - ``make power``, sequencing off
+     - 102.9 (1.2: 119.4)
+     - 114.1 (1.2: 137.8)
+     - D
+   * - ``make power``, sequencing on
+     - 219.9 (1.2: 239.6)
+     - 242.0 (1.2: 271.9)
+     - D
 
 
 Events and the acquisition memory
@@ -725,75 +760,60 @@ wires, and shows the paths inside and across the tiles.
      - 1.5 GHz
      - Run
    * - setup at SS, worst slack between registers, flat
-     - +15.4
-     - +18.9
-     - B
-   * - setup at SS, worst path across a tile boundary, flat
-     - +86.1
-     - +63.5
-     - B
-   * - setup at SS, worst slack, block's own timing
-     - +32.1 (``event_ready``)
-     - +22.8 (``event_ready``)
+     - +12.2
+     - +16.8
      - A
-   * - setup at SS, ``event_ready`` to the FIFO's fill level, block's own
-       timing
-     - +39.6
-     - +24.0
+   * - setup at SS, worst path across a tile boundary, flat
+     - +101.2
+     - +54.2
+     - A
+   * - setup at SS, worst slack, block's own timing at sign-off, which is
+       ``event_ready`` into the FIFO's fill level in both grades
+     - +11.7 (``level[2]``)
+     - +14.4 (``level[3]``)
+     - E
+   * - setup at SS, ``event_ready`` into the FIFO's fill level, the same
+       timing read by ``make lamego_trig-event-ready``
+     - +11.2 (``level[2]``)
+     - +13.5 (``level[3]``)
      - A
    * - hold at FF, worst slack between registers, flat
-     - +2.8
+     - +2.6
      - +3.2
-     - B
-   * - hold at FF, worst slack with the ports included, flat
-     - +2.8
-     - +1.3 (``reg_addr[14]``)
-     - B
+     - A
    * - hold at FF, worst path across a tile boundary, flat
-     - +20.3
-     - +14.6
-     - B
-   * - hold at FF, worst slack, block's own timing, both modes
-     - +2.7
-     - +2.4
+     - +24.8
+     - +23.1
      - A
-   * - hold at FF, worst slack at an input port, block's own timing
-     - +2.7 (``sample_data[70]``)
-     - +2.4 (``reg_addr[14]``)
-     - A
-   * - hold in ``shift`` at FF, ``scan_in[7:0]`` to tile 0, block's own
-       timing
-     - above +3.6
-     - above +4.5
-     - A
-   * - removal in ``shift`` at FF, worst reset pin, block's own timing
-     - +5.2 (``reg_rst_n``)
-     - +32.9 (``reg_rst_n``)
-     - A
+   * - hold at FF, worst slack, block's own timing at sign-off, both modes
+     - +2.6
+     - +3.2
+     - E
+   * - hold in ``shift`` at FF, ``scan_in[7:0]`` to tile 0, and removal of
+       the reset pins
+     - not measured for release 1.3
+     - not measured for release 1.3
+     -
 
 The views hide the inside of the block, so they show only the port paths.
 Flat timing takes the mean clock arrival over every register on ``clk``,
-the 48,528 in the tiles included, while the views and the block's own
+the 48,048 in the tiles included, while the views and the block's own
 timing count the budgets from the mean over the top's own registers. The
-two means lie close together. The mean over every register is later by
-6.0 ps at SS and 1.4 ps at FF in the 1.40625 GHz grade, and by 7.3 ps at SS
-and 1.4 ps at FF in the 1.5 GHz grade (run C). Flat timing therefore gives
-the ports slightly different figures than the block's own timing does. In
-the 1.5 GHz grade, for example, it puts no port among the ten worst setup
-paths on ``clk`` at SS (all at +18.9 ps) or the ten worst hold paths on
-``clk`` at FF, where the block's own timing gives ``event_ready`` +22.8 ps
-and +3.3 ps, and it gives ``reg_addr[14]`` 1.3 ps of hold at FF, where the
-block's own timing gives 2.4 ps. The hand-off judges flat setup and hold
+mean over every register is later by 15.2 ps at SS and 5.9 ps at FF in the
+1.40625 GHz grade, and by 13.4 ps at SS and 8.8 ps at FF in the 1.5 GHz
+grade (run C). Flat timing therefore gives the ports different figures than
+the block's own timing does, and the hand-off judges flat setup and hold
 between registers only. Take the figures of the grade's views for every
 port.
 
-In the shift mode the routed block missed hold at FF by up to 17.7 ps in
-the 1.40625 GHz grade and 16.0 ps in the 1.5 GHz grade, worst at
+In release 1.2, in the shift mode the routed block missed hold at FF by up
+to 17.7 ps in the 1.40625 GHz grade and 16.0 ps in the 1.5 GHz grade, worst at
 ``scan_in[0]`` into tile 0. The ECO padded those paths, so the ``shift``
 views meet hold at every port with the 0 ps of its budget. In neither grade
 are the scan inputs among the 20 worst hold paths on ``clk`` in the ECO's
 ``shift`` report, whose last path has 3.6 ps in the 1.40625 GHz grade and
-4.5 ps in the 1.5 GHz grade.
+4.5 ps in the 1.5 GHz grade. These paths were not measured again for
+release 1.3, whose hold ECO runs in both modes as before.
 
 The final stage's limit report lists no slew or capacitance violation in
 either grade (run A). The views hold ``scan_en`` by case analysis, so they
@@ -803,13 +823,10 @@ do not show its pins.
 Runs behind the figures
 =======================
 
-Every run is built with 4 threads, the 1.40625 GHz grade in ``build/``
-from the working tree of commit e555952 and the 1.5 GHz grade in
-``build/1500/`` from the working tree of commit e29b598. The 1.40625 GHz
-hand-off manifests name a commit that differed from e555952 only in this
-document, and the 1.5 GHz manifests name e29b598. The block's sign-off,
-``make power`` and the IR drop were not run for this guide, so it gives no
-sign-off, power or IR drop figure.
+Every figure of this guide is of release 1.3. Each run is built with 4
+threads in the project's build, the 1.40625 GHz grade in ``build/`` and the
+1.5 GHz grade in ``build/1500/``, from flow files equal to those of commit
+351b2f3, whose layouts the release run of record 31 rebuilt.
 
 .. list-table::
    :header-rows: 1
@@ -821,24 +838,23 @@ sign-off, power or IR drop figure.
    * - A
      - ``make lane_tile lamego_trig`` and ``make GRADE=1500 lane_tile
        lamego_trig`` (flow through the setup and hold ECO, with the ECO's
-       timing and limit reports). These layouts were built in another
-       working tree and copied here with their stage checksums, which match
-       the inputs of the commit named for each grade, so make rebuilt no
-       stage for runs B to D.
-     - e555952 (1.40625 GHz), e29b598 (1.5 GHz)
+       timing and limit reports and the flat timing of the routed row), and
+       ``make lamego_trig-event-ready`` in both grades
+     - 351b2f3; the event_ready report of the commit after it, which reads
+       the wires before the constraints
    * - B
      - ``make handoff`` and ``make GRADE=1500 handoff`` (views, pin report,
-       Liberty clock tree paths and flat timing). At e29b598 the abstract of
-       the 1.40625 GHz grade was written again from its final database, in
-       the same way, to compare it with that of the 1.5 GHz grade.
-     - e555952 (1.40625 GHz), e29b598 (1.5 GHz)
+       Liberty clock tree paths and flat timing)
+     - 351b2f3
    * - C
-     - ``make lamego_trig-skew LG_SKEW=build/skew_integ`` and ``make
-       GRADE=1500 lamego_trig-skew LG_SKEW=build/1500/skew_integ2`` (the
-       insertion and skew check of ``make lamego_trig``, redone into a
-       folder of its own)
-     - e555952 (1.40625 GHz), e29b598 (1.5 GHz)
+     - the insertion and skew check of ``make lamego_trig`` in both grades
+       (``build/skew`` and ``build/1500/skew``)
+     - 351b2f3
    * - D
-     - ``make checks-scan-top`` and ``make GRADE=1500 checks-scan-top``
-       (scan shift through every chain, which passes in both grades)
-     - e555952 (1.40625 GHz), e29b598 (1.5 GHz)
+     - ``make power`` and ``make power-glitch`` in both grades
+     - 351b2f3
+   * - E
+     - the sign-off figures recorded at 351b2f3 (``signoff run --record``:
+       both tiles in full, the tops' bench, size, routing, slack, power and
+       placement checks), and the release run of record 31
+     - 351b2f3
