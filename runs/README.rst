@@ -521,6 +521,46 @@ counted as macros at the top. The record of each run says what was learned.
      - 
      - 
      - 
+   * - 29
+     - 351b2f3
+     - lane_tile
+     - ECO after power recovery, extracted
+     - +1.4
+     - 0
+     - +2.1
+     - none left
+     - 0
+     - 3,554.3
+   * - 29
+     - 351b2f3
+     - lamego_trig
+     - ECO after power recovery, extracted
+     - +9.7
+     - 0
+     - +2.2
+     - none left
+     - 0
+     - 90,639.4
+   * - 29
+     - 351b2f3
+     - lane_tile_1500
+     - ECO after power recovery, extracted
+     - -2.5 (sign-off +1.6)
+     - -3.0
+     - +0.7
+     - none left
+     - 0
+     - 3,667.3
+   * - 29
+     - 351b2f3
+     - lamego_trig_1500
+     - ECO after power recovery, extracted
+     - +12.8
+     - 0
+     - +1.3
+     - none left
+     - 0
+     - 90,643.8
    * - 30
      - 3773e20
      - lane_tile, both grades
@@ -574,15 +614,20 @@ Records
 - ``28_power_measurement.rst``: the power of release 1.2 by unit of the tile
   and the top in both grades, at sign-off and under ``make power``, and the
   candidates of release 1.3 ranked by what they can remove.
+- ``29_power_recovery.rst``: release 1.3's power against the bars, what each
+  change gave build by build, the units of the tile and the top before and
+  after, the recovery stage on release 1.2's layouts, and what gave nothing.
 - ``30_glitch_power.rst``: the tile's glitch power in both grades, from lane
   8's ports replayed on the routed tile with and without its delays at TT, by
   unit, with the multipliers apart.
+- ``31_release.rst``: the release run of 1.3 from a clean checkout, with the
+  locked files beside it, at both levels of both grades.
 
 Pictures
 --------
 
-The pictures are of release 1.2, copied from the build of commit e555952,
-whose layouts the release run of record 27 rebuilds. ``img/lane_tile_GRADE_place.png``
+The pictures are of release 1.3, copied from the project's build of commit
+351b2f3, whose layouts the release run of record 31 rebuilds. ``img/lane_tile_GRADE_place.png``
 and ``img/lane_tile_GRADE_route.png`` are the placed and final tile of each
 grade (1406 or 1500) at 416 x 1245 pixels, with the port buffers in red and the
 pins of each layer marked beside the die, and ``img/lamego_trig_GRADE_place.png``
