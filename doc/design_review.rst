@@ -7,8 +7,9 @@ plan alone. Every finding is a concrete case that was worked through the plan
 and shown to fail, and the plan was fixed before the specification was written.
 The last column names the testbench run (``+test=NAME``) or the project check
 that covers the finding. The results of the first two reviews follow their
-tables. The plan of the 1.5 GHz grade was reviewed in the same way, and its
-table and results close the document.
+tables. The plan of the 1.5 GHz grade was reviewed in the same way, and so
+was the plan of the power recovery of release 1.3, whose table and results
+close the document.
 
 
 First review
@@ -428,3 +429,170 @@ both levels of both grades: setup +36.2 ps and +25.4 ps and hold +2.8 ps and
    * - G6
      - The 1.5 GHz top's bench, power and IR drop checks pass with the
        register port clock at 4.669 ns (record 27).
+
+
+Review of the power recovery
+============================
+
+The plan of the power recovery (release 1.3) was reviewed from the
+requirements and the state of release 1.2 by tracing limits, errors, mode
+changes and budgets. Rows 18 to 22 are its findings. Rows P1 to P6 are the
+release's own risks, found while it was measured and closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 38 24
+
+   * - #
+     - Failing case
+     - Resolution
+     - Test or run
+   * - 18
+     - The top's sign-off power is its own cells plus sixteen times the
+       tile's, so a tile at exactly 92% of 1.2 misses the top's bar, and bars
+       rounded up let a figure above 92% pass.
+     - Every bar is 0.92 times release 1.2's unrounded figure, written by
+       ``scripts/power_bars.py`` and rounded down. The top's own cells came
+       down with the register file's gates and the recovery stage.
+     - ``make power-bars`` and ``power-bars-bad`` in both grades, and the
+       table of bars and figures in record 29
+   * - 19
+     - The tile's sign-off power is that of lane 8, whose hold registers
+       alone run, so a saving in lane 8 counts sixteen times at sign-off and
+       once under ``make power``.
+     - ``make power`` ranks the candidates (record 28, lane 8 apart from the
+       other fifteen), and each build's top figure is predicted as the top's
+       own cells plus sixteen times the tile.
+     - Records 28 and 29: per-lane breakdown, and the prediction against the
+       release run's top figure
+   * - 20
+     - A new clock gate's enable adds mutant sites whose faults change only
+       power, and survivors can take the tile or the top under the mutant
+       bar.
+     - Function checks at both levels before any layout on the gating
+       change, which is adopted only with every bar held. No design change
+       was made to remove a mutant.
+     - ``--only design,bench,coverage,mutants`` at both levels on the gating
+       commit (77c696c), and the release run (record 31)
+   * - 21
+     - A cheaper top tree moves the ``clk`` views by about 40 ps, which the
+       chip's tree, balanced on 1.2, would then miss.
+     - The ``clk`` and ``reg_clk`` insertion of the views (earliest, latest
+       and the port registers' mean, at SS and FF) stays within 10 ps of
+       1.2's in each grade. The tile's capture registers and the top's
+       register port tree are placed to hold them.
+     - ``make release-views`` against 1.2's figures in
+       ``tests/cases/release_1.2``, and ``release-views-bad``
+   * - 22
+     - Sizing after routing at a low slack threshold reopens the 1.5 GHz
+       tile's port paths and ``event_ready``.
+     - The recovery stage keeps 17 ps (16 ps plus the measured lead of the
+       flow over sign-off), swaps Vt only, leaves every port path of the
+       1.5 GHz tile and top alone and checks its result in a second session.
+     - Sign-off setup and hold of both grades after the stage in record 29,
+       ``make lane_tile-recover-bad``
+   * - P1
+     - Register swaps in the recovery stage load the clock tree's leaves and
+       move the mean arrival that the port budgets count from, which the
+       stage's own check of each cell cannot see.
+     - The tile's registers keep their Vt, and the stage takes back swaps
+       on paths that end under the block's floors.
+     - The stage's check in both grades (record 29)
+   * - P2
+     - The flat skew check printed the tile pins' spread without judging it,
+       and the builds of this release read up to 5.3 ps at SS.
+     - The check fails on a spread over 5 ps unless ``tb/pending`` lists it.
+       The trunk runs apart from the tile tree, which removed the left half's
+       3 to 4 ps lag.
+     - ``make lamego_trig-skew`` and ``lamego_trig-skew-bad``
+   * - P3
+     - The port buffers that repair put on BUFx6f SLVT drew more than the
+       register clock gates saved in some units.
+     - Port buffers start on LVT at 1.40625 GHz and are sized to need at the
+       clock tree stage.
+     - Record 29, build 3 and 4
+   * - P4
+     - The top's sign-off power at 1.40625 GHz meets its bar by a small
+       margin, since the tile at sign-off is lane 8's.
+     - Listed, with the figure of the release run.
+     - Record 31
+   * - P5
+     - The register port clock's mean arrival on the routed wires lies 7 to
+       15 ps under the estimate that the tree stage balances on.
+     - The last delay buffer is trimmed by its size, and the target is
+       1.2's figure plus 11 ps.
+     - ``make release-views`` in both grades
+   * - P6
+     - The hold ECO once stopped a 1.5 GHz tile build on a clock net that
+       the router had moved while it routed swapped cells and hold cells.
+     - The ECO's clock network check stops the stage, as it should. It was
+       not seen again in the builds of this release.
+     - ``make lane_tile-eco-bad``
+
+Results of the power recovery review
+------------------------------------
+
+The figures are from the release run of record 31 at commit 351b2f3 and
+from the project's build of the same commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - #
+     - Result
+   * - 18
+     - ``make power-bars`` in both grades meets every bar: ``make power`` 102.85
+       and 219.87 mW against 109.88 and 220.39 mW at 1.40625 GHz, 114.14 and
+       241.97 mW against 126.78 and 250.14 mW at 1.5 GHz, and the top's
+       sign-off power 146.69 mW against 146.85 mW and 160.16 mW against
+       167.98 mW. The top's own cells came down from 4.57 to 3.69 mW and from
+       4.92 to 3.95 mW. ``make power-bars-bad`` fails on its two raised
+       figures in both grades.
+   * - 19
+     - Record 29 gives each build's figures. The release's top figure,
+       3.693 + 16 x 8.937 = 146.69 mW at 1.40625 GHz and 3.947 + 16 x 9.763
+       = 160.16 mW at 1.5 GHz, is what the top's sign-off reads.
+   * - 20
+     - The function checks of the gating commit passed at both levels. In the
+       release the tile catches 29 of 30 mutants and 16 of 20 in control in
+       both grades, and the top 28 of 30 and 14 of 20, at the bar of 14 (record 31). No design change was
+       made for a mutant.
+   * - 21
+     - The port registers' means lie within 5.0 ps of 1.2's at 1.40625 GHz and
+       2.6 ps at 1.5 GHz, but the views' earliest and latest registers moved
+       further, three figures at 1.40625 GHz (up to +14.3 ps) and five at
+       1.5 GHz (up to +27.0 ps on the register port's latest register). They
+       are listed in ``tb/pending`` with their causes, so this finding is
+       open. ``make release-views-bad`` fails on its late copy.
+   * - 22
+     - The stage kept 17 ps, swapped no register of the tile and left every
+       port path of the 1.5 GHz tile and top alone. Sign-off after it: the
+       tiles +6.0 and +1.6 ps of setup and +3.1 and +2.4 ps of hold (1.2:
+       +4.8 and +1.1, +2.7 and +4.6), the tops +11.7 and +14.4 ps and +2.6 and
+       +3.2 ps (1.2: +36.2 and +25.4, +2.8 and +2.4). ``event_ready`` into the
+       FIFO level has +14.4 ps at 1.5 GHz (+24.0 ps in 1.2); its registers
+       are clocked two buffers up the tree, one more than in 1.2.
+   * - P1
+     - The tile's stage swapped 183 port buffers and 1,031 gates at
+       1.40625 GHz and 560 gates at 1.5 GHz, and its check passed in both
+       grades with every changed cell at 17 ps or more.
+   * - P2
+     - The tile clock pins spread over 2.4, 2.5, 5.3 and 4.8 ps at SS in the
+       1.40625 GHz builds of this release before the trunk ran apart, and
+       3.3 ps after it (2.8 ps at FF); at 1.5 GHz over 2.2, 3.2 and 2.3 ps
+       (2.1 ps at FF). ``make lamego_trig-skew-bad`` fails on the spread.
+   * - P3
+     - Record 29: starting the port buffers on LVT gave 3.6 mW of the row
+       with sequencing on and 0.20 mW of the tile at sign-off.
+   * - P4
+     - 146.69 mW against the bar of 146.85 mW at sign-off, and 219.87 mW
+       against 220.39 mW under ``make power`` with sequencing on.
+   * - P5
+     - The register port's mean lies at 109.0 and 68.1 ps at SS and FF at
+       1.40625 GHz (1.2: 114.0 and 72.8) and 84.2 and 51.6 ps at 1.5 GHz
+       (84.7 and 54.2).
+   * - P6
+     - The 1.5 GHz top's hold ECO reports one clock leaf net whose wires the
+       router reshaped, with its pins and cells unchanged, and the flat skew
+       check and the views pass on the new wires.

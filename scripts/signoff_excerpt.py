@@ -13,9 +13,12 @@ def main():
     parser.add_argument("--root", required=True, help="checkout whose paths become relative")
     parser.add_argument("--header", required=True, help="first comment line of the excerpt")
     parser.add_argument("--width", type=int, default=300, help="longest detail line kept")
+    parser.add_argument("--build", help="real folder behind the checkout's build link, written as build")
     options = parser.parse_args()
 
     lines = open(options.log, errors="replace").read().splitlines()
+    if options.build:
+        lines = [line.replace(options.build.rstrip("/") + "/", "build/") for line in lines]
     root = options.root.rstrip("/") + "/"
     start = None
     for index, line in enumerate(lines):
