@@ -436,7 +436,7 @@ Review of the power recovery
 
 The plan of the power recovery (release 1.3) was reviewed from the
 requirements and the state of release 1.2 by tracing limits, errors, mode
-changes and budgets. Rows 18 to 22 are its findings. Rows P1 to P6 are the
+changes and budgets. Rows 18 to 22 are its findings. Rows P1 to P7 are the
 release's own risks, found while it was measured and closed.
 
 .. list-table::
@@ -522,6 +522,14 @@ release's own risks, found while it was measured and closed.
      - The last delay buffer is trimmed by its size, and the target is
        1.2's figure plus 11 ps.
      - ``make release-views`` in both grades
+   * - P7
+     - The register clock gates load each element of the register file's
+       staged arrays on a gated clock of its own, and the sign-off command's
+       RTL reader then takes the arrays for memories with several write
+       clocks. The gating commit ran only the function checks.
+     - Listed: ``lamego_trig:rtl`` and ``lamego_trig_1500:rtl`` in
+       ``tb/pending``. Packed arrays would read as registers.
+     - The release run's ``rtl`` check at the top (record 31)
    * - P6
      - The hold ECO once stopped a 1.5 GHz tile build on a clock net that
        the router had moved while it routed swapped cells and hold cells.
@@ -592,6 +600,10 @@ from the project's build of the same commit.
      - The register port's mean lies at 109.0 and 68.1 ps at SS and FF at
        1.40625 GHz (1.2: 114.0 and 72.8) and 84.2 and 51.6 ps at 1.5 GHz
        (84.7 and 54.2).
+   * - P7
+     - The 1.40625 GHz top's ``rtl`` check stops on four unmapped memories of
+       the register file, and its other 29 checks pass; the top is not
+       signed off.
    * - P6
      - The 1.5 GHz top's hold ECO reports one clock leaf net whose wires the
        router reshaped, with its pins and cells unchanged, and the flat skew
