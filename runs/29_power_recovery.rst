@@ -60,8 +60,9 @@ and checked by ``make power-bars``:
 
 The 1.3 sign-off figures are those that ``signoff run --record`` wrote into
 ``signoff.csv`` at commit 351b2f3 from the project's build (both tiles in
-full, the tops' power, slack and size checks), which the release run of
-record 31 rebuilt and signed off. ``make power`` ran on the same build.
+full, the tops' power, slack and size checks). The release run of record 31
+rebuilt the same layouts, and its 1.40625 GHz tile and top reproduce these
+figures. ``make power`` ran on the same build.
 
 What each change gave
 ---------------------
