@@ -85,10 +85,6 @@ module trig_registers
   logic [43:0]        now;
   logic [1:0]         control_staged;
   logic [15:0]        holdoff_staged;
-  logic [11:0]        coef_staged [SOURCES][7];
-  logic [15:0]        high_staged [SOURCES];
-  logic [15:0]        low_staged [SOURCES];
-  logic [1:0]         mode_staged [SOURCES];
 
   apply_state_t       apply_state;
   logic [4:0]         apply_wait;
@@ -182,8 +178,15 @@ module trig_registers
   assign holdoff_hit = (address == 16'h0002);
   assign apply_hit = (address == 16'h0003);
 
+  // Each source's staged settings are packed registers of their own, since
+  // each source loads on its own gated clock: an unpacked array across the
+  // sources would read as a memory with several write clocks.
   for (genvar s = 0; s < SOURCES; s++) begin : source
-    logic staged_clk;
+    logic             staged_clk;
+    logic [6:0][11:0] coef_staged;
+    logic [15:0]      high_staged;
+    logic [15:0]      low_staged;
+    logic [1:0]       mode_staged;
 
     assign source_hit[s] = (address[15:4] == 12'(s + 1)) && (field <= 4'd9);
 
@@ -198,25 +201,25 @@ module trig_registers
     always_ff @(posedge staged_clk) begin
       if (reset) begin
         for (int k = 0; k < 7; k++) begin
-          coef_staged[s][k] <= '0;
+          coef_staged[k] <= '0;
         end
-        high_staged[s] <= '0;
-        low_staged[s] <= '0;
-        mode_staged[s] <= '0;
+        high_staged <= '0;
+        low_staged <= '0;
+        mode_staged <= '0;
       end else if (write_exec && source_hit[s]) begin
         for (int k = 0; k < 7; k++) begin
           if (field == 4'(k)) begin
-            coef_staged[s][k] <= data[11:0];
+            coef_staged[k] <= data[11:0];
           end
         end
         if (field == 4'd7) begin
-          high_staged[s] <= data[15:0];
+          high_staged <= data[15:0];
         end
         if (field == 4'd8) begin
-          low_staged[s] <= data[15:0];
+          low_staged <= data[15:0];
         end
         if (field == 4'd9) begin
-          mode_staged[s] <= data[1:0];
+          mode_staged <= data[1:0];
         end
       end
     end
@@ -226,17 +229,17 @@ module trig_registers
       source_value[s] = '0;
       for (int k = 0; k < 7; k++) begin
         if (field == 4'(k)) begin
-          source_value[s] = {20'd0, coef_staged[s][k]};
+          source_value[s] = {20'd0, coef_staged[k]};
         end
       end
       if (field == 4'd7) begin
-        source_value[s] = {16'd0, high_staged[s]};
+        source_value[s] = {16'd0, high_staged};
       end
       if (field == 4'd8) begin
-        source_value[s] = {16'd0, low_staged[s]};
+        source_value[s] = {16'd0, low_staged};
       end
       if (field == 4'd9) begin
-        source_value[s] = {30'd0, mode_staged[s]};
+        source_value[s] = {30'd0, mode_staged};
       end
     end
   end
