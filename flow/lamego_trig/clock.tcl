@@ -34,6 +34,27 @@ set strip_y [expr {([to_microns [$core yMin]] + [to_microns [$tile_box yMin]]) /
 set trunk_y [expr {$strip_y - 2.16}]
 set tile_pitch [to_microns [expr {[[[lindex $tiles 1] getBBox] xMin] - [$tile_box xMin]}]]
 
+# Put each synchronizer's first stage beside its second. The placer had
+# pulled the register port synchronizer's first stages down into the strip,
+# next to the main clock's logic that drives them, 100 um from their second
+# stages and the register port's tree, whose farthest registers they then
+# were, 13 to 18 ps after the rest at SS. Beside the second stage the
+# resolving net is short, and the crossing's own wire carries the distance
+# under its bound.
+set synchronizer_moves 0
+foreach inst [$design getInsts] {
+    set name [$inst getName]
+    if {![string match {*_sync.first*} $name]} continue
+    set second [$design findInst [string map {_sync.first _sync.q} $name]]
+    if {$second eq "NULL"} { error "clock: no second stage for synchronizer stage $name" }
+    lassign [$second getLocation] x y
+    $inst setLocation $x $y
+    incr synchronizer_moves
+}
+if {!$synchronizer_moves} { error "clock: found no synchronizer first stages" }
+detailed_placement
+puts "clock: $synchronizer_moves synchronizer first stages put beside their second stages"
+
 # Return a pin's centre in microns
 proc pin_xy {pin} {
     set box [[sta::sta_to_db_pin $pin] getBBox]
@@ -102,10 +123,17 @@ while {[llength $level] > 2} {
     set level_x $next_x
     set span [expr {2 * $span}]
 }
+# The repeaters of the two last branches fall halfway between the middle
+# and the quarters, where the tree's own buffers for tiles 4 to 7 and 8 to
+# 11 stand. Put them a row below the tree: in the same row the legalizer
+# had moved one of those buffers a row up, whose wires then jogged between
+# tracks, and tiles 8 to 11 came 4.5 ps after the rest at SS.
 set middle [expr {([lindex $level_x 0] + [lindex $level_x 1]) / 2}]
+set row_height [to_microns [[[lindex [$design getRows] 0] getSite] getHeight]]
+set branch_y [expr {$strip_y - $row_height}]
 set tile_branch [list \
-    [repeat_along [lindex $level 0] [list $middle $strip_y] [list [lindex $level_x 0] $strip_y] clock_tiles_left] \
-    [repeat_along [lindex $level 1] [list $middle $strip_y] [list [lindex $level_x 1] $strip_y] clock_tiles_right]]
+    [repeat_along [lindex $level 0] [list $middle $branch_y] [list [lindex $level_x 0] $branch_y] clock_tiles_left] \
+    [repeat_along [lindex $level 1] [list $middle $branch_y] [list [lindex $level_x 1] $branch_y] clock_tiles_right]]
 
 # Return the centre of a group of pins
 proc centre {pins} {
@@ -154,16 +182,36 @@ set gates_branch [list [tree_buffer $gate_pins $gates_xy clock_gates]]
 
 # Drive the plain sinks in four bands up the control region, a buffer
 # each, so that each of the builder's trees spans a quarter of the region's
-# height
+# height. The sinks in the strip under the last tiles get a band of their
+# own: in the lowest band they had stretched its tree along the strip, and
+# its registers came 35 to 40 ps after the other three bands' at SS, the
+# latest of the top's clock views.
 set control_bands 4
-set plain_pins [lsort -command {apply {{a b} {
-    expr {[lindex [pin_xy $a] 1] < [lindex [pin_xy $b] 1] ? -1 : 1} }}} $plain_pins]
-set band_size [expr {int(ceil([llength $plain_pins] / double($control_bands)))}]
+set tile_bottom [to_microns [$tile_box yMin]]
+proc strip_split {pins} {
+    set strip {}
+    set region {}
+    foreach pin $pins {
+        if {[lindex [pin_xy $pin] 1] < $::tile_bottom} { lappend strip $pin } else { lappend region $pin }
+    }
+    list $strip $region
+}
+proc by_height {pins} {
+    lsort -command {apply {{a b} { expr {[lindex [pin_xy $a] 1] < [lindex [pin_xy $b] 1] ? -1 : 1} }}} $pins
+}
+lassign [strip_split $plain_pins] strip_pins region_pins
+set region_pins [by_height $region_pins]
+set band_size [expr {int(ceil([llength $region_pins] / double($control_bands)))}]
 set band_inputs {}
 for {set band 0} {$band < $control_bands} {incr band} {
-    set pins [lrange $plain_pins [expr {$band * $band_size}] [expr {($band + 1) * $band_size - 1}]]
+    set pins [lrange $region_pins [expr {$band * $band_size}] [expr {($band + 1) * $band_size - 1}]]
     lappend band_inputs [tree_buffer $pins [centre $pins] clock_control_band$band]
 }
+if {[llength $strip_pins]} {
+    lappend band_inputs [tree_buffer $strip_pins [centre $strip_pins] clock_control_strip]
+}
+puts [format "clock: %d plain sinks in %d bands up the control region, %d in the strip under the tiles" \
+    [llength $region_pins] $control_bands [llength $strip_pins]]
 set plain_nets [lmap pin $band_inputs { get_nets -of_objects [get_pins [get_name [get_cells -of_objects $pin]]/Y] }]
 set plain_branch [list [tree_buffer $band_inputs $plain_xy clock_control]]
 set split_xy [list [expr {([lindex $gates_xy 0] + [lindex $plain_xy 0]) / 2}] \
@@ -275,23 +323,32 @@ proc registers {pins} { mean [lmap pin $pins { clock_arrival $pin }] }
 # balanced to the insertion that release 1.2's views give from reg_clk, and
 # the tree builder's own trees put it anywhere from 80 to 118 ps at SS from
 # one build to the next. A buffer for each quarter of the registers, sorted
-# by height, drives them from their centre, one buffer at the centre of all
-# drives those, and delay buffers beside the pin make up the rest, one at a
-# time, while the registers' mean arrival lies more than half a buffer
-# short of the target.
+# by height, drives them from their centre, one buffer beside the pin drives
+# those, and delay buffers ahead of it make up the rest, one at a time, while
+# the registers' mean arrival lies more than half a buffer short of the
+# target. The pin thus drives one buffer's input, in flat timing as in the
+# views: with the pin on the long wire to a buffer at the registers' centre,
+# the 1.5 GHz views read 30 ps below flat timing, which drives the pin with
+# the chip's cell. As on the main clock, sinks in the strip, should the
+# placer leave any there, get a buffer of their own.
 set register_sinks [get_pins -of_objects [get_nets -of_objects [get_ports reg_clk]] -filter "direction == input"]
-set register_sinks [lsort -command {apply {{a b} {
-    expr {[lindex [pin_xy $a] 1] < [lindex [pin_xy $b] 1] ? -1 : 1} }}} $register_sinks]
+lassign [strip_split $register_sinks] register_strip register_region
+set register_region [by_height $register_region]
 set register_bands {}
-set band_size [expr {int(ceil([llength $register_sinks] / double($control_bands)))}]
+set band_size [expr {int(ceil([llength $register_region] / double($control_bands)))}]
 for {set band 0} {$band < $control_bands} {incr band} {
-    set pins [lrange $register_sinks [expr {$band * $band_size}] [expr {($band + 1) * $band_size - 1}]]
+    set pins [lrange $register_region [expr {$band * $band_size}] [expr {($band + 1) * $band_size - 1}]]
     if {[llength $pins]} { lappend register_bands [tree_buffer $pins [centre $pins] clock_register_band$band] }
 }
-set register_root [tree_buffer $register_bands [centre $register_sinks] clock_register]
+if {[llength $register_strip]} {
+    lappend register_bands [tree_buffer $register_strip [centre $register_strip] clock_register_strip]
+}
+puts [format "clock: reg_clk sinks in %d bands, %d of them in the strip under the tiles" \
+    [llength $register_bands] [llength $register_strip]]
 set register_port_box [[$design findBTerm reg_clk] getBBox]
 set register_port_xy [list [to_microns [expr {([$register_port_box xMin] + [$register_port_box xMax]) / 2}]] \
     [to_microns [expr {([$register_port_box yMin] + [$register_port_box yMax]) / 2}]]]
+set register_root [tree_buffer $register_bands $register_port_xy clock_register]
 set_propagated_clock [get_clocks reg_clk]
 set register_delays 0
 set register_step 0.0
@@ -346,6 +403,23 @@ if {$register_delays} {
     replace_cell $last [lindex $best 0]
     estimate_parasitics -placement
     set register_mean [registers $register_sinks]
+} else {
+    # With no delay buffer, size the buffer beside the pin instead, among
+    # those strong enough for the wire to the bands
+    set root_cells {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+        BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    set root_cell [get_cells -of_objects $register_root]
+    set best [list [get_property $root_cell ref_name] [expr {abs($register_mean - $register_clock_insertion)}]]
+    foreach master $root_cells {
+        replace_cell $root_cell $master
+        estimate_parasitics -placement
+        set gap [expr {abs([registers $register_sinks] - $register_clock_insertion)}]
+        if {$gap < [lindex $best 1]} { set best [list $master $gap] }
+    }
+    replace_cell $root_cell [lindex $best 0]
+    estimate_parasitics -placement
+    set register_mean [registers $register_sinks]
+    puts "clock: reg_clk's buffer beside the pin sized to [lindex $best 0]"
 }
 puts [format "clock: reg_clk to %d registers through %d delay buffers, the last %s, mean %.1f ps at SS against %.1f ps" \
     [llength $register_sinks] $register_delays [expr {$register_delays ? [get_property [get_cells -of_objects $register_root] ref_name] : "none"}] \
@@ -383,6 +457,41 @@ proc balance {first_name second_name first_measure second_measure xy} {
 # region's tree, deep behind its clock gates, makes the tiles the earlier
 # branch here.
 set_propagated_clock [all_clocks]
+# Delay each clock gate whose registers come more than a window before
+# the gated registers' mean, by a buffer ahead of its clock pin, sized to
+# bring them nearest to that mean. All gates take the clock from one
+# buffer, and the builder's trees below them differ: the register file's
+# small gates put their registers 30 ps before the largest, and the command
+# registers were the earliest of the top's clock views. A whole buffer had
+# moved a gate by 20 to 33 ps, past the mean.
+set gate_window 8.0
+estimate_parasitics -placement
+set gated_mean [registers $gated_registers]
+set gate_delays 0
+foreach gate_pin $gate_pins {
+    set loads [dict get $gate_loads [get_full_name $gate_pin]]
+    if {![llength $loads]} continue
+    set before [expr {$gated_mean - [registers $loads]}]
+    if {$before <= $gate_window} continue
+    set gate [get_cells -of_objects $gate_pin]
+    set name clock_gate_delay_[string map {/ _ . _ [ _ ] _} [get_name $gate]]
+    set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $gate_pin -location [pin_xy $gate_pin] \
+        -buffer_name $name -net_name $name]
+    lappend tree_cells $buffer
+    set best {}
+    foreach master $register_trim_cells {
+        replace_cell $buffer $master
+        estimate_parasitics -placement
+        set gap [expr {abs($gated_mean - [registers $loads])}]
+        if {![llength $best] || $gap < [lindex $best 1]} { set best [list $master $gap] }
+    }
+    replace_cell $buffer [lindex $best 0]
+    estimate_parasitics -placement
+    incr gate_delays
+    puts [format "clock: %s delayed by a %s, its %d registers from %.1f to %.1f ps before the gated mean at SS" \
+        [get_full_name $gate] [lindex $best 0] [llength $loads] $before [expr {$gated_mean - [registers $loads]}]]
+}
+puts "clock: $gate_delays delay buffers ahead of clock gates"
 balance gates_branch plain_branch [list registers $gated_registers] [list registers $plain_registers] $split_xy
 balance row_branch tile_branch [list registers $row_pins] tile_registers [list $middle $strip_y]
 set row_side_branch [concat $tile_branch $row_branch]
@@ -471,8 +580,10 @@ detailed_placement
 # delay at SS. Bring the plain registers that launch the event outputs within
 # 15 ps after the mean, which the port register window needs. Each register
 # moves up its clock path, a buffer at a time, while its arrival stays within
-# 20 ps before the mean.
-set ready_window 20.0
+# 15 ps before the mean: after routing they came 10 ps earlier against the
+# mean than on this estimate, and at 20 ps they were the earliest registers
+# of the top's clock views.
+set ready_window 15.0
 set port_targets [dict create]
 foreach pin [get_fanout -from [get_ports event_ready] -endpoints_only] {
     if {[get_property $pin is_port]} continue

@@ -50,13 +50,18 @@ set pin_clearance 0.1
 set event_span 0.5
 
 # Register port clock: the mean arrival at its port registers at SS on the
-# estimated wires that puts them where release 1.2's flat timing has them,
-# which the chip's tree was balanced to: 114.0 ps (84.7 ps at 1.5 GHz),
-# plus 11 ps, since builds of this release read 9.7 to 15.5 ps less on the
-# routed wires than on the estimate
-set register_clock_insertion 125.0
+# estimated wires. The chip's tree was balanced to release 1.2's figures,
+# which put the port registers' mean at 114.0 ps in flat timing (84.7 ps at
+# 1.5 GHz) and the views' earliest and latest registers at 97.3 and 108.0 ps
+# (69.0 and 76.7 ps). With the banded tree by hand, the views read 9.5 ps
+# (3.6 ps at 1.5 GHz) below the flat mean at the earliest register and
+# 2.5 ps (2.9 ps) above it at the latest, so all three lie within 10 ps of
+# release 1.2's for a flat mean of 104.0 to 115.5 ps (74.7 to 82.6 ps). Aim
+# at the middle, 110.0 ps (78.6 ps), plus 9.5 ps (8.2 ps), which the routed
+# wires read less than the estimate in these builds.
+set register_clock_insertion 119.5
 if {[info exists ::env(GRADE)] && $::env(GRADE) eq "1500"} {
-    set register_clock_insertion 95.7
+    set register_clock_insertion 86.8
 }
 
 # Placement

@@ -347,9 +347,15 @@ if {[limit_violations] ne $limits_before} {
 
 # Take back the changes in the fan-in of paths that now end under the
 # block's floors, and on the clock nets of their registers, a few rounds at
-# most. Hold has the check's tolerance of 0.05 ps.
+# most. Hold has the check's tolerance of 0.05 ps. A register swapped to
+# another Vt loads its clock net differently and moves the mean register
+# arrival, from which the port budgets count, so a hold path from an input
+# port can drop under its floor with no change on it: the top's shift-mode
+# hold from scan_in fell 0.5 ps so. Such a miss takes back every register
+# swap.
 proc floor_ends {} {
     set ends {}
+    set ::port_hold_miss 0
     dict for {mode scenes} $::mode_scenes {
         set_mode $mode
         foreach scene $scenes corner {ss ff} {
@@ -361,6 +367,7 @@ proc floor_ends {} {
                 if {$side eq "min" && $worst >= $floor} continue
                 foreach path [find_timing_paths -path_delay $side -scene $scene -slack_max $floor -group_path_count 200 -endpoint_path_count 1] {
                     lappend ends [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]
+                    if {$side eq "min" && [get_property [get_property $path startpoint] is_port]} { set ::port_hold_miss 1 }
                 }
             }
         }
@@ -388,7 +395,7 @@ for {set round 0} {$round < 3 && [llength [set ends [floor_ends]]]} {incr round}
     set taken 0
     foreach change [lreverse $changes] {
         lassign $change name kind how old
-        if {[dict exists $near $name]} {
+        if {[dict exists $near $name] || ($::port_hold_miss && $kind eq "flop")} {
             replace_cell [get_cells $name] $old
             incr taken
         } else {
@@ -396,7 +403,7 @@ for {set round 0} {$round < 3 && [llength [set ends [floor_ends]]]} {incr round}
         }
     }
     set changes [lreverse $kept]
-    puts "recover: took back $taken changes near [llength $ends] endpoints under the block's floors, [slack_line]"
+    puts "recover: took back $taken changes near [llength $ends] endpoints under the block's floors[expr {$::port_hold_miss ? ", register swaps for a port's hold" : ""}], [slack_line]"
     if {!$taken} break
 }
 
