@@ -436,7 +436,7 @@ Review of the power recovery
 
 The plan of the power recovery (release 1.3) was reviewed from the
 requirements and the state of release 1.2 by tracing limits, errors, mode
-changes and budgets. Rows 18 to 22 are its findings. Rows P1 to P7 are the
+changes and budgets. Rows 18 to 22 are its findings. Rows P1 to P9 are the
 release's own risks, found while it was measured and closed.
 
 .. list-table::
@@ -479,8 +479,9 @@ release's own risks, found while it was measured and closed.
        chip's tree, balanced on 1.2, would then miss.
      - The ``clk`` and ``reg_clk`` insertion of the views (earliest, latest
        and the port registers' mean, at SS and FF) stays within 10 ps of
-       1.2's in each grade. The tile's capture registers and the top's
-       register port tree are placed to hold them.
+       1.2's in each grade. The tile's capture registers, the top's
+       register port tree and the control region's trees are built to hold
+       them (records 29 and 32).
      - ``make release-views`` against 1.2's figures in
        ``tests/cases/release_1.2``, and ``release-views-bad``
    * - 22
@@ -500,11 +501,13 @@ release's own risks, found while it was measured and closed.
      - The stage's check in both grades (record 29)
    * - P2
      - The flat skew check printed the tile pins' spread without judging it,
-       and the builds of this release read up to 5.3 ps at SS.
+       and the builds of this release read up to 5.3 ps at SS; a later build
+       read 5.9 ps.
      - The check fails on a spread over 5 ps unless ``tb/pending`` lists it.
        The trunk runs apart from the tile tree, which removed the left half's
-       3 to 4 ps lag.
-     - ``make lamego_trig-skew`` and ``lamego_trig-skew-bad``
+       3 to 4 ps lag, and the last branches' repeaters stand a row below the
+       tree, where one had pushed the buffer of tiles 8 to 11 a row up.
+     - ``make lamego_trig-skew`` and ``lamego_trig-skew-bad``; record 32
    * - P3
      - The port buffers that repair put on BUFx6f SLVT drew more than the
        register clock gates saved in some units.
@@ -518,18 +521,35 @@ release's own risks, found while it was measured and closed.
      - Record 31
    * - P5
      - The register port clock's mean arrival on the routed wires lies 7 to
-       15 ps under the estimate that the tree stage balances on.
-     - The last delay buffer is trimmed by its size, and the target is
-       1.2's figure plus 11 ps.
-     - ``make release-views`` in both grades
+       15 ps under the estimate that the tree stage balances on, and with
+       the pin on a long wire the views read up to 30 ps below flat timing.
+     - The tree hangs from a buffer beside the pin, the last delay buffer or
+       that buffer is trimmed by its size, and the target lies where the
+       views' earliest and latest registers and the flat mean all fall
+       within 10 ps of 1.2's.
+     - ``make release-views`` in both grades; record 32
    * - P7
      - The register clock gates load each element of the register file's
        staged arrays on a gated clock of its own, and the sign-off command's
        RTL reader then takes the arrays for memories with several write
        clocks. The gating commit ran only the function checks.
-     - Listed: ``lamego_trig:rtl`` and ``lamego_trig_1500:rtl`` in
-       ``tb/pending``. Packed arrays would read as registers.
-     - The release run's ``rtl`` check at the top (record 31)
+     - The staged settings are packed registers of each source (5b4614c).
+     - ``signoff run --only rtl`` and the function checks at both levels on
+       that commit; the release run's ``rtl`` check (record 33)
+   * - P8
+     - The control region's trees spread its registers further than 1.2's:
+       strip sinks in a band, synchronizer stages apart, gates of different
+       depth, so the views' earliest and latest registers moved.
+     - Each cause fixed in the top's tree stage (record 32): a band for the
+       strip, synchronizer stages together, a sized buffer ahead of each
+       early gate.
+     - ``make release-views`` in both grades, builds 1 to 5 of record 32
+   * - P9
+     - Register swaps in the recovery stage move the mean arrival that the
+       port budgets count from, so a hold path from an input port can fall
+       with no changed cell on it to take back.
+     - Such a miss takes back every register swap of the stage.
+     - The stage's check in both grades (record 32)
    * - P6
      - The hold ECO once stopped a 1.5 GHz tile build on a clock net that
        the router had moved while it routed swapped cells and hold cells.
@@ -540,8 +560,9 @@ release's own risks, found while it was measured and closed.
 Results of the power recovery review
 ------------------------------------
 
-The figures are from the release run of record 31 at commit 351b2f3 and
-from the project's build of the same commit.
+The figures are from the release run of record 33 at commit e2edf77 and
+from the project's build of the same commit, except where a row names
+another run.
 
 .. list-table::
    :header-rows: 1
@@ -550,61 +571,73 @@ from the project's build of the same commit.
    * - #
      - Result
    * - 18
-     - ``make power-bars`` in both grades meets every bar: ``make power`` 102.85
-       and 219.87 mW against 109.88 and 220.39 mW at 1.40625 GHz, 114.14 and
-       241.97 mW against 126.78 and 250.14 mW at 1.5 GHz, and the top's
-       sign-off power 146.69 mW against 146.85 mW and 160.16 mW against
-       167.98 mW. The top's own cells came down from 4.57 to 3.69 mW and from
-       4.92 to 3.95 mW. ``make power-bars-bad`` fails on its two raised
+     - ``make power-bars`` in both grades meets every bar: ``make power`` 102.83
+       and 219.85 mW against 109.88 and 220.39 mW at 1.40625 GHz, 114.19 and
+       242.02 mW against 126.78 and 250.14 mW at 1.5 GHz, and the top's
+       sign-off power 146.67 mW against 146.85 mW and 160.21 mW against
+       167.98 mW. The top's own cells came down from 4.57 to 3.67 mW and from
+       4.92 to 4.01 mW. ``make power-bars-bad`` fails on its two raised
        figures in both grades.
    * - 19
      - Record 29 gives each build's figures. The release's top figure,
-       3.693 + 16 x 8.937 = 146.69 mW at 1.40625 GHz and 3.947 + 16 x 9.763
-       = 160.16 mW at 1.5 GHz, is what the top's sign-off reads.
+       3.67 + 16 x 8.937 = 146.67 mW at 1.40625 GHz and 4.01 + 16 x 9.763
+       = 160.21 mW at 1.5 GHz, is what the top's sign-off reads.
    * - 20
-     - The function checks of the gating commit passed at both levels. In the
-       release the tile catches 29 of 30 mutants and 16 of 20 in control in
-       both grades, and the top 28 of 30 and 14 of 20, at the bar of 14 (record 31). No design change was
-       made for a mutant.
+     - The function checks of the gating commit passed at both levels, and
+       so did those of the register file's packed registers (5b4614c). In
+       the release the tile and the top catch 29 of 30 mutants and 16 of 20
+       in control in both grades; at the top the check now proves mutants 23
+       and 104 equivalent, which it could not try while its RTL reader
+       stopped. No design change was made for a mutant.
    * - 21
-     - The port registers' means lie within 5.0 ps of 1.2's at 1.40625 GHz and
-       2.6 ps at 1.5 GHz, but the views' earliest and latest registers moved
-       further, three figures at 1.40625 GHz (up to +14.3 ps) and five at
-       1.5 GHz (up to +27.0 ps on the register port's latest register). They
-       are listed in ``tb/pending`` with their causes, so this finding is
-       open. ``make release-views-bad`` fails on its late copy.
+     - All twelve figures of the views lie within 10 ps of 1.2's at
+       1.40625 GHz, and eleven at 1.5 GHz, whose latest ``clk`` register at
+       SS, a tile register, is +13.7 ps and listed in ``tb/pending``. Record
+       32 gives the five builds from eight figures out to one.
+       ``make release-views-bad`` fails on its late copy.
    * - 22
      - The stage kept 17 ps, swapped no register of the tile and left every
        port path of the 1.5 GHz tile and top alone. Sign-off after it: the
        tiles +6.0 and +1.6 ps of setup and +3.1 and +2.4 ps of hold (1.2:
-       +4.8 and +1.1, +2.7 and +4.6), the tops +11.7 and +14.4 ps and +2.6 and
-       +3.2 ps (1.2: +36.2 and +25.4, +2.8 and +2.4). ``event_ready`` into the
-       FIFO level has +14.4 ps at 1.5 GHz (+24.0 ps in 1.2); its registers
-       are clocked two buffers up the tree, one more than in 1.2.
+       +4.8 and +1.1, +2.7 and +4.6), the tops +17.1 and +13.3 ps and +3.7 and
+       +3.1 ps (1.2: +36.2 and +25.4, +2.8 and +2.4). ``event_ready`` into the
+       FIFO level has +13.3 ps at 1.5 GHz at sign-off (+24.0 ps in 1.2) and
+       +22.1 ps at 1.40625 GHz by ``make lamego_trig-event-ready``.
    * - P1
      - The tile's stage swapped 183 port buffers and 1,031 gates at
        1.40625 GHz and 560 gates at 1.5 GHz, and its check passed in both
-       grades with every changed cell at 17 ps or more.
+       grades with every changed cell at 17 ps or more (record 29).
    * - P2
      - The tile clock pins spread over 2.4, 2.5, 5.3 and 4.8 ps at SS in the
-       1.40625 GHz builds of this release before the trunk ran apart, and
-       3.3 ps after it (2.8 ps at FF); at 1.5 GHz over 2.2, 3.2 and 2.3 ps
-       (2.1 ps at FF). ``make lamego_trig-skew-bad`` fails on the spread.
+       1.40625 GHz builds of record 29 before the trunk ran apart, and
+       3.3 ps after it; at 1.5 GHz over 2.2, 3.2 and 2.3 ps. Record 32's
+       builds read 5.9 ps once at 1.40625 GHz, from a repeater that pushed a
+       tree buffer a row up, and 2.4 ps (2.2 at FF) with the repeaters a row
+       below; 3.0 ps (2.7 at FF) at 1.5 GHz. ``make lamego_trig-skew-bad``
+       fails on the spread.
    * - P3
      - Record 29: starting the port buffers on LVT gave 3.6 mW of the row
        with sequencing on and 0.20 mW of the tile at sign-off.
    * - P4
-     - 146.69 mW against the bar of 146.85 mW at sign-off, and 219.87 mW
+     - 146.67 mW against the bar of 146.85 mW at sign-off, and 219.85 mW
        against 220.39 mW under ``make power`` with sequencing on.
    * - P5
-     - The register port's mean lies at 109.0 and 68.1 ps at SS and FF at
-       1.40625 GHz (1.2: 114.0 and 72.8) and 84.2 and 51.6 ps at 1.5 GHz
-       (84.7 and 54.2).
+     - The register port's mean lies at 105.0 and 67.3 ps at SS and FF at
+       1.40625 GHz (1.2: 114.0 and 72.8) and 78.0 and 51.3 ps at 1.5 GHz
+       (84.7 and 54.2), and the views' earliest and latest registers within
+       6.4 ps of 1.2's.
    * - P7
-     - The 1.40625 GHz top's ``rtl`` check stops on four unmapped memories of
-       the register file, and its other 29 checks pass; the top is not
-       signed off.
+     - ``signoff run --only rtl`` passes on 5b4614c, and the release run's
+       ``rtl`` check passes at both tops.
+   * - P8
+     - Record 32: the strip band, the synchronizer stages and the sized gate
+       buffers took the control region's registers from 503.8 to 575.5 ps
+       (the build of 5b4614c) to 528.2 to 552.7 ps at SS on the tree stage's
+       estimate at 1.40625 GHz, and the flat ``clk`` skew from 68.5 ps
+       (351b2f3) to 44.7 ps.
+   * - P9
+     - The 1.40625 GHz top's stage took back its 38 register swaps for the
+       shift-mode hold from ``scan_in``, and its check then passed; the
+       1.5 GHz top's stage needed none.
    * - P6
-     - The 1.5 GHz top's hold ECO reports one clock leaf net whose wires the
-       router reshaped, with its pins and cells unchanged, and the flat skew
-       check and the views pass on the new wires.
+     - The ECO's clock network check stopped no build of records 32 and 33.

@@ -21,8 +21,8 @@ behind the ports is given in the *Lamego-TRIG specification* and the
 Every measured figure names the run that produced it, and every table of
 figures has a column for each grade. The runs are listed in `Runs behind the
 figures`_. The figures of both grades are of the final layouts of release
-1.3, whose flow files are those of commit 351b2f3, in which the 1.5 GHz
-grade's register port clock is timed at 4.669 ns. The
+1.3, commit e2edf77, in which the 1.5 GHz grade's register port clock is
+timed at 4.669 ns. The
 last stage at both levels is the ECO that repairs setup and hold on the
 routed database. The register map is that of register revision 2
 (*Lamego-TRIG interface*, section Register revisions).
@@ -329,20 +329,21 @@ the registers. The same holds for ``reg_clk`` and the register port.
 
 The insertion delays are where the two grades differ at the chip. From
 ``clk`` the views of the two grades lie within 6 ps of each other at every
-corner, but from ``reg_clk`` the 1.5 GHz grade reaches its registers about
-16 to 26 ps sooner at SS. If you change the grade of the copies, build the
+corner, but from ``reg_clk`` the 1.5 GHz grade reaches its registers 17 to
+22 ps sooner at FF and 27 to 33 ps sooner at SS. If you change the grade of the copies, build the
 chip's clock tree again from the new grade's views, because a tree balanced
 for one grade leaves the other's register port off its budget by that
 much.
 
-Release 1.3 keeps the port registers' mean arrival of both clocks within
-10 ps of release 1.2's in both grades (``make release-views``), so a chip
-tree balanced on the means of 1.2 still fits the port budgets. The earliest
-and latest registers of the views moved further (up to 17.5 ps on ``clk``
-and 27.0 ps on ``reg_clk`` at SS in the 1.5 GHz grade), which a tree builder
-that balances on the views' earliest or latest path sees: ``tb/pending`` lists
-each of these figures with its cause. Build the chip's tree again from the
-views of release 1.3.
+Release 1.3 keeps the clock views within 10 ps of release 1.2's in both
+grades (``make release-views``): the earliest and the latest register and
+the port registers' mean of both clocks, at SS and FF, so a chip tree
+balanced on 1.2's views still fits. One figure is further: in the 1.5 GHz
+grade the latest register on ``clk`` at SS is 13.7 ps later than in 1.2.
+It is a tile register, at the tile's own latest clock tree path behind the
+tile pins, and ``tb/pending`` lists it. A tree builder that balances on
+the views' latest path at SS sees it; one that balances on the means does
+not.
 
 .. list-table::
    :header-rows: 1
@@ -354,78 +355,82 @@ views of release 1.3.
      - Run
    * - ``clk``, earliest to latest register, view, 40 ps slew at the pin,
        SS
-     - 399.6 to 489.5
-     - 395.2 to 484.0
+     - 418.7 to 476.3
+     - 417.9 to 480.5
      - B
    * - the same, TT
-     - 319.9 to 394.1
-     - 316.3 to 388.8
+     - 330.9 to 377.1
+     - 333.1 to 380.9
      - B
    * - the same, FF
-     - 277.7 to 344.5
-     - 274.5 to 339.1
+     - 282.2 to 325.8
+     - 288.1 to 329.6
      - B
    * - ``reg_clk``, earliest to latest register, view, 40 ps slew at the
        pin, SS
-     - 104.2 to 119.8
-     - 78.0 to 103.7
+     - 99.1 to 114.4
+     - 71.8 to 81.0
      - B
    * - the same, TT
-     - 80.8 to 94.2
-     - 59.5 to 82.5
+     - 77.5 to 90.8
+     - 56.6 to 64.7
      - B
    * - the same, FF
-     - 67.0 to 79.4
-     - 48.7 to 70.5
+     - 64.8 to 77.2
+     - 48.2 to 55.7
      - B
    * - ``clk``, mean at the 199 port registers, flat, BUFx2 at the pin,
        SS and FF
-     - 482.8 and 324.2 (1.2: 479.7 and 324.1)
-     - 483.9 and 329.1 (1.2: 484.2 and 329.2)
+     - 474.1 and 320.7 (1.2: 479.7 and 324.1)
+     - 481.1 and 328.1 (1.2: 484.2 and 329.2)
      - C
    * - ``clk``, furthest port register from that mean, flat, SS and FF
-     - 14.9 and 6.6
-     - 16.2 and 10.7
+     - 16.2 and 20.0
+     - 14.4 and 11.3
      - C
    * - ``clk``, mean over the top's own registers, flat, SS and FF
-     - 485.8 and 329.5
-     - 483.1 and 328.1
+     - 481.7 and 326.5
+     - 483.6 and 328.4
      - C
    * - ``clk``, mean over every register, tiles included, flat, SS and FF
-     - 501.0 and 335.4
-     - 496.5 and 336.9
+     - 493.3 and 332.9
+     - 495.3 and 336.2
      - C
    * - ``clk``, skew over every register, tiles included, flat, SS and FF
-     - 68.5 and 57.8
-     - 67.0 and 51.5
+     - 44.7 and 37.6
+     - 43.0 and 32.4
      - C
    * - ``clk``, spread of the sixteen tile clock pins, flat, SS and FF
-     - 3.3 and 2.8
-     - 2.3 and 2.1
+     - 2.4 and 2.2
+     - 3.0 and 2.7
      - C
    * - ``reg_clk``, mean at the 67 port registers, flat, BUFx2 at the pin,
        SS and FF
-     - 109.0 and 68.1 (1.2: 114.0 and 72.8)
-     - 84.2 and 51.6 (1.2: 84.7 and 54.2)
+     - 105.0 and 67.3 (1.2: 114.0 and 72.8)
+     - 78.0 and 51.3 (1.2: 84.7 and 54.2)
      - C
    * - ``reg_clk``, furthest port register from that mean, flat, SS and FF
-     - 6.3 and 5.0
-     - 7.2 and 5.6
+     - 6.9 and 5.9
+     - 3.3 and 3.2
      - C
 
 The port registers of ``clk`` are the 128 sample capture registers in the
 tiles and the 71 event port registers in the control region. The 64
 registers of the FIFO's output slot sit behind a clock gate, which the clock
-stage delays by buffers ahead of its clock pin until its registers come to
-the mean arrival at the block's own registers. The clock stage moves
-``event_valid``, ``event_trigger`` and the five registers of the FIFO's
-fill level up their clock path (by two buffers in release 1.3, one in 1.2),
-so that they are clocked before that mean. A register that ``event_ready``
-reaches is kept off the late side of the mean, because hold padding at FF
-would cost it about three times as much setup at SS. In the 1.40625 GHz
-grade the furthest port register is a bit of the FIFO's fill level at SS and
-a sample capture register at FF. In the 1.5 GHz grade it is a sample capture
-register at SS and ``event_trigger`` at FF (run C).
+stage delays by buffers ahead of its clock pin while its registers come
+more than 10 ps before the mean arrival at the block's own registers; in
+release 1.3 it needs none. The clock stage moves ``event_valid``,
+``event_trigger`` and the five registers of the FIFO's fill level up their
+clock path to a buffer that lies at most 15 ps before that mean, so that
+hold padding at FF, which would cost about three times as much setup at SS,
+stays off the paths from ``event_ready``. In release 1.3 no buffer above
+them lies within that window, so none is moved (one buffer in 1.2), and
+they are clocked 9 to 12 ps after the mean on the tree stage's estimate;
+``event_ready`` keeps +22.1 ps of setup into the fill level at 1.40625 GHz
+and +11.8 ps at 1.5 GHz (run A). In the 1.40625 GHz grade the furthest port
+register is ``event_valid`` at SS and at FF. In the 1.5 GHz grade it is a
+sample capture register at SS and a bit of the FIFO's fill level at FF
+(run C).
 
 No signal passes between the four copies, so their ``clk`` pins need no
 balance against each other for timing. Each copy counts its own timestamps
@@ -681,16 +686,16 @@ each level from the table of targets in the *Lamego-TRIG* README.
      - 1.5 GHz
      - Run
    * - sign-off, the top with sixteen tiles
-     - 146.69 (1.2: 159.62)
-     - 160.16 (1.2: 182.59)
+     - 146.67 (1.2: 159.62)
+     - 160.21 (1.2: 182.59)
      - E
    * - sign-off, one tile (lane 8)
      - 8.94 (1.2: 9.69)
      - 9.76 (1.2: 11.10)
      - E
    * - ``make power``, sequencing off
-     - 102.9 (1.2: 119.4)
-     - 114.1 (1.2: 137.8)
+     - 102.8 (1.2: 119.4)
+     - 114.2 (1.2: 137.8)
      - D
    * - ``make power``, sequencing on
      - 219.9 (1.2: 239.6)
@@ -764,30 +769,29 @@ wires, and shows the paths inside and across the tiles.
      - +16.8
      - A
    * - setup at SS, worst path across a tile boundary, flat
-     - +101.2
-     - +54.2
+     - +101.7
+     - +56.4
      - A
-   * - setup at SS, worst slack, block's own timing at sign-off, which is
-       ``event_ready`` into the FIFO's fill level in both grades
-     - +11.7 (``level[2]``)
-     - +14.4 (``level[3]``)
+   * - setup at SS, worst slack, block's own timing at sign-off
+     - +17.1 (``u_control.u_event.data_cycle[0]`` to ``data_cycle[42]``)
+     - +13.3 (``event_ready`` into ``u_control.u_fifo.level[2]``)
      - E
-   * - setup at SS, ``event_ready`` into the FIFO's fill level, the same
-       timing read by ``make lamego_trig-event-ready``
-     - +11.2 (``level[2]``)
-     - +13.5 (``level[3]``)
+   * - setup at SS, ``event_ready`` into the FIFO's fill level, the
+       block's own timing read by ``make lamego_trig-event-ready``
+     - +22.1 (``level[4]``)
+     - +11.8 (``level[4]``)
      - A
    * - hold at FF, worst slack between registers, flat
-     - +2.6
-     - +3.2
+     - +3.7
+     - +3.1
      - A
    * - hold at FF, worst path across a tile boundary, flat
-     - +24.8
-     - +23.1
+     - +21.4
+     - +20.4
      - A
    * - hold at FF, worst slack, block's own timing at sign-off, both modes
-     - +2.6
-     - +3.2
+     - +3.7
+     - +3.1
      - E
    * - hold in ``shift`` at FF, ``scan_in[7:0]`` to tile 0, and removal of
        the reset pins
@@ -799,8 +803,8 @@ The views hide the inside of the block, so they show only the port paths.
 Flat timing takes the mean clock arrival over every register on ``clk``,
 the 48,048 in the tiles included, while the views and the block's own
 timing count the budgets from the mean over the top's own registers. The
-mean over every register is later by 15.2 ps at SS and 5.9 ps at FF in the
-1.40625 GHz grade, and by 13.4 ps at SS and 8.8 ps at FF in the 1.5 GHz
+mean over every register is later by 11.6 ps at SS and 6.4 ps at FF in the
+1.40625 GHz grade, and by 11.7 ps at SS and 7.8 ps at FF in the 1.5 GHz
 grade (run C). Flat timing therefore gives the ports different figures than
 the block's own timing does, and the hand-off judges flat setup and hold
 between registers only. Take the figures of the grade's views for every
@@ -825,8 +829,8 @@ Runs behind the figures
 
 Every figure of this guide is of release 1.3. Each run is built with 4
 threads in the project's build, the 1.40625 GHz grade in ``build/`` and the
-1.5 GHz grade in ``build/1500/``, from flow files equal to those of commit
-351b2f3, whose layouts the release run of record 31 rebuilt.
+1.5 GHz grade in ``build/1500/``, from the files of commit e2edf77, whose
+layouts the release run of record 33 rebuilt.
 
 .. list-table::
    :header-rows: 1
@@ -840,21 +844,21 @@ threads in the project's build, the 1.40625 GHz grade in ``build/`` and the
        lamego_trig`` (flow through the setup and hold ECO, with the ECO's
        timing and limit reports and the flat timing of the routed row), and
        ``make lamego_trig-event-ready`` in both grades
-     - 351b2f3; the event_ready report of the commit after it, which reads
-       the wires before the constraints
+     - e2edf77
    * - B
      - ``make handoff`` and ``make GRADE=1500 handoff`` (views, pin report,
        Liberty clock tree paths and flat timing)
-     - 351b2f3
+     - e2edf77
    * - C
      - the insertion and skew check of ``make lamego_trig`` in both grades
        (``build/skew`` and ``build/1500/skew``)
-     - 351b2f3
+     - e2edf77
    * - D
-     - ``make power`` and ``make power-glitch`` in both grades
-     - 351b2f3
+     - ``make power`` in both grades; ``make power-glitch`` on the tiles'
+       layouts, which are those of commit 351b2f3 byte for byte
+     - e2edf77; 351b2f3
    * - E
-     - the sign-off figures recorded at 351b2f3 (``signoff run --record``:
-       both tiles in full, the tops' bench, size, routing, slack, power and
-       placement checks), and the release run of record 31
-     - 351b2f3
+     - the sign-off figures recorded at e2edf77 (``signoff run --record`` at
+       both levels of both grades), which the release run of record 33
+       reproduces
+     - e2edf77

@@ -8,29 +8,22 @@ branch main alone, with no tags.
 Release 1.3
 ===========
 
-Release 1.3 is commit 351b2f3. It is a lower-power drop-in replacement
+Release 1.3 is commit e2edf77. It is a lower-power drop-in replacement
 of release 1.2 in both speed grades: the same function cycle for cycle, the
 same latency of 29 cycles, the same outlines, pins and pin order
 (``make release-pins`` against 1.2's pin lists), and clock views within
-10 ps of 1.2's (``make release-views``), so the chip's tree, balanced on
-1.2, still fits. Nothing new is locked, and release 1.2 (e29b598) still
-rebuilds beside the same lock.
+10 ps of 1.2's (``make release-views``) but for one figure of the 1.5 GHz
+grade (below), so the chip's tree, balanced on 1.2, still fits. Nothing new
+is locked, and release 1.2 (e29b598) still rebuilds beside the same lock.
 
-Release 1.3 is not signed off. The release run, ``make signoff
-SIGNOFF_FLAGS=--release`` on a clean checkout of 351b2f3 beside the locked
-files with an empty build folder (record 31), gives SIGNOFF PASS with the
-release bars at the 1.40625 GHz tile, and SIGNOFF FAIL at the 1.40625 GHz
-top, whose ``rtl`` check stops on the register file's staged arrays: each
-element loads on a gated clock of its own since this release's clock gates,
-and the check's RTL reader takes each array for a memory with several write
-clocks, which it cannot map. The other 29 checks of the top pass, the
-equivalence check among them. Recoding the arrays as packed arrays would
-clear it, and is not made in this release. The run stopped the 1.5 GHz grade
-in the project's stage slack check, before its sign-off, on two figures of
-the 1.5 GHz tile's own flow that ``tb/pending`` did not list, which commit
-d0a5940 lists. On the same layouts the 1.5 GHz tile gives SIGNOFF PASS in
-full and its top's bench, size, routing, slack and power checks pass
-(``signoff run --record`` at 351b2f3).
+Release 1.3 is signed off. The release run, ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of e2edf77 beside the locked
+files with an empty build folder (record 33), gives SIGNOFF PASS with the
+release bars at both levels of both grades. The first release run, at
+commit 351b2f3 (record 31), failed the top's ``rtl`` check on the register
+file's staged arrays and stopped the 1.5 GHz grade in the project's stage
+slack check; commits 5b4614c and d0a5940 fixed them, and record 32 gives
+the clock tree fixes made since.
 
 .. list-table::
    :header-rows: 1
@@ -42,9 +35,9 @@ full and its top's bench, size, routing, slack and power checks pass
      - 1.3, 667 ps
    * - ``make power``, sequencing off
      - 119.4
-     - 102.9
+     - 102.8
      - 137.8
-     - 114.1
+     - 114.2
    * - ``make power``, sequencing on
      - 239.6
      - 219.9
@@ -52,9 +45,9 @@ full and its top's bench, size, routing, slack and power checks pass
      - 242.0
    * - sign-off power of the top
      - 159.62
-     - 146.69
+     - 146.67
      - 182.59
-     - 160.16
+     - 160.21
    * - sign-off power of the tile (lane 8)
      - 9.69
      - 8.94
@@ -75,20 +68,20 @@ full and its top's bench, size, routing, slack and power checks pass
      - +3.1 ps
      - 0.62%
    * - top, 711 ps
-     - FAIL: 29 checks pass, rtl stops
-     - +11.7 ps
-     - +2.6 ps
+     - PASS, release run
+     - +17.1 ps
+     - +3.7 ps
      - 0.34%
    * - tile, 667 ps
-     - PASS, outside the release run
+     - PASS, release run
      - +1.6 ps
      - +2.4 ps
      - 0.48%
    * - top, 667 ps
-     - not run in full
-     - +14.4 ps
-     - +3.2 ps
-     - not run
+     - PASS, release run
+     - +13.3 ps
+     - +3.1 ps
+     - 0.37%
 
 Changes from release 1.2
 ------------------------
@@ -112,7 +105,18 @@ Changes from release 1.2
   trimmed to 1.2's insertion, which keep the views within 10 ps of 1.2's.
 - The top's clock splits at two roots in the middle, and its trunk runs
   apart from the tile tree, which takes the left half's lag off the tile
-  clock pins. The flat skew check fails on a spread over 5 ps.
+  clock pins; the last branches' repeaters stand a row below the tile tree.
+  The flat skew check fails on a spread over 5 ps.
+- The control region's tree keeps its registers together: the sinks in the
+  strip under the last tiles get a band of their own, each synchronizer's
+  first stage stands beside its second, and a clock gate whose registers
+  come early gets a sized buffer ahead of it. The register port's tree hangs
+  from a buffer beside its pin (record 32).
+- The register file holds each source's staged settings as packed
+  registers of that source, which the sign-off command's RTL reader reads as
+  registers.
+- The power recovery stage takes back its register swaps when a hold path
+  from an input port misses its floor.
 - The hold ECO lets the router reshape a clock net's wires where its pins
   and clock cells stay.
 - New reports and checks: ``make release-pins``, ``release-views``,
@@ -122,18 +126,15 @@ Changes from release 1.2
 Open items
 ----------
 
-``tb/pending`` lists two rows of the sign-off command, ``lamego_trig:rtl``
-and ``lamego_trig_1500:rtl`` (above), which make ``make signoff`` run both
-grades without the release bars, and eleven of the project's own figures:
+``tb/pending`` lists no row of the sign-off command, so both grades run
+with the release bars, and four of the project's own figures:
 
-- eight figures of the clock views whose earliest or latest register moved
-  more than 10 ps from release 1.2's (up to +14.3 ps at 1.40625 GHz and
-  +27.0 ps on the register port's latest register at 1.5 GHz), while the
-  port registers' means lie within 5.0 and 2.6 ps. The register clock gates
-  deepen the control region's trees, the registers that ``event_ready``
-  reaches are clocked two buffers up, and the register port tree built by
-  hand drives its bands with no tree below them. Build the chip's tree again
-  from the views of release 1.3;
+- the latest register of the 1.5 GHz grade's ``clk`` view at SS, 13.7 ps
+  later than release 1.2's (480.5 against 466.8 ps). It is a tile register:
+  the 1.5 GHz tile's own view puts its registers 109.7 to 159.0 ps after
+  its clock pin, and the top's own registers all lie between its earliest
+  and latest. Within 10 ps would need the tile pins 3.7 to 6.9 ps earlier,
+  with the control region and the port registers' mean; not tried;
 - the 1.5 GHz tile's setup on its port paths at placement (-0.4 ps), after
   its clock tree (-9.2 ps, on placement parasitics) and in its hold ECO's
   own timing (-2.5 ps); its sign-off passes with +1.6 ps (+1.1 ps in release

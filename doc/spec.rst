@@ -764,7 +764,7 @@ both levels, at TT (0.7 V, 25 C). The workload ran once with sequencing held
 off and once with it held on, with the testbench clocked at the grade's
 period, and activity was counted over the 3,289 cycles after the first apply
 had reached every stage. You reproduce the figures with ``make power`` and
-``make GRADE=1500 power`` at commit 351b2f3, and ``make power-bars`` judges
+``make GRADE=1500 power`` at commit e2edf77, and ``make power-bars`` judges
 them against release 1.2's (in parentheses). The run record *Clock gating of
 source B* gives the method and the estimates behind them, and the record
 *Power recovery of release 1.3* what each change gave.
@@ -779,9 +779,9 @@ source B* gives the method and the estimates behind them, and the record
      - 667 ps, off
      - 667 ps, on
    * - total power (mW)
-     - 102.9 (119.4)
+     - 102.8 (119.4)
      - 219.9 (239.6)
-     - 114.1 (137.8)
+     - 114.2 (137.8)
      - 242.0 (271.9)
    * - clock network power (mW)
      - 17.9 (17.6)
@@ -791,7 +791,7 @@ source B* gives the method and the estimates behind them, and the record
    * - clock network share of total
      - 17.4%
      - 14.9%
-     - 17.4%
+     - 17.5%
      - 14.8%
    * - clock edges removed at the registers below the gates of source B
      - 100% (100%)

@@ -620,14 +620,21 @@ Records
 - ``30_glitch_power.rst``: the tile's glitch power in both grades, from lane
   8's ports replayed on the routed tile with and without its delays at TT, by
   unit, with the multipliers apart.
-- ``31_release.rst``: the release run of 1.3 from a clean checkout, with the
-  locked files beside it, at both levels of both grades.
+- ``31_release.rst``: the first release run of 1.3 from a clean checkout,
+  with the locked files beside it, which failed the top's ``rtl`` check and
+  stopped the 1.5 GHz grade before its sign-off.
+- ``32_clock_views.rst``: the register file's packed registers, the causes of
+  the clock views' moves from release 1.2, the five builds that fixed them,
+  and what stays open.
+- ``33_release.rst``: the release run of 1.3 at commit e2edf77 from a clean
+  checkout, with the locked files beside it, at both levels of both grades.
 
 Pictures
 --------
 
 The pictures are of release 1.3, copied from the project's build of commit
-351b2f3, whose layouts the release run of record 31 rebuilds. ``img/lane_tile_GRADE_place.png``
+e2edf77, whose layouts the release run of record 33 rebuilds; the tiles' are
+the same files as those of commit 351b2f3. ``img/lane_tile_GRADE_place.png``
 and ``img/lane_tile_GRADE_route.png`` are the placed and final tile of each
 grade (1406 or 1500) at 416 x 1245 pixels, with the port buffers in red and the
 pins of each layer marked beside the die, and ``img/lamego_trig_GRADE_place.png``
@@ -644,10 +651,11 @@ Sign-off excerpts
 -----------------
 
 ``signoff/`` holds the closing lines of the sign-off command's runs, copied
-from their logs. ``lane_tile.txt``, ``lamego_trig.txt``, ``lane_tile_1500.txt``
-and ``lamego_trig_1500.txt`` are from the release run of release 1.2 (record
-27). The ``*_function.txt``, ``*_early.txt`` and ``*_1500_design.txt`` files
-are from the CI run on a clean checkout of the same commit, e29b598.
-``lamego_trig_rev2.txt`` and ``lamego_trig_rev2_function.txt`` are those of
-release 1.1's metal-only ECO (record 18), whose configuration no longer runs
-on main.
+from their logs by ``scripts/signoff_excerpt.py``. ``lane_tile.txt``,
+``lamego_trig.txt``, ``lane_tile_1500.txt`` and ``lamego_trig_1500.txt`` are
+from the release run of release 1.3 (record 33, commit e2edf77). The
+``*_function.txt``, ``*_early.txt`` and ``*_1500_design.txt`` files are from
+the CI run on a clean checkout of commit 960ce29, whose flow, tests and
+checks are those of e2edf77. ``lamego_trig_rev2.txt`` and
+``lamego_trig_rev2_function.txt`` are those of release 1.1's metal-only ECO
+(record 18), whose configuration no longer runs on main.

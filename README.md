@@ -10,86 +10,75 @@ same latency, the same pins and pin order and the same outlines, so either drops
 
 ![The routed top level of the 1.5 GHz grade in release 1.3: sixteen lane tiles from lane 0 (left) to lane 15 under the M7 straps, the clock trunk and sample pins along the bottom, the control region at the right end](runs/img/lamego_trig_1500_route.png)
 
-**Release 1.3 is not signed off in either grade.** Release 1.3 is commit 351b2f3, a lower-power drop-in replacement of
-release 1.2 with the same function cycle for cycle, latency, outlines, pins and pin order. The release run, `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of 351b2f3 with an empty build folder and the locked files beside it
-(record 31), gives SIGNOFF PASS with the release bars at the 1.40625 GHz tile (28 checks), but SIGNOFF FAIL at the
-1.40625 GHz top, where 29 checks pass and the `rtl` check stops: its RTL reader takes the register file's staged arrays,
-whose elements each load on a gated clock of their own since this release's clock gates, for memories with several write
-clocks, which it cannot map. The equivalence check of the final netlist with the RTL passes. Recoding those arrays as
-packed arrays would clear it; that was found in the release run and is not made in this release, so `tb/pending` lists
-`lamego_trig:rtl` and `lamego_trig_1500:rtl`. The release run also stopped the 1.5 GHz grade in the project's stage slack
-check, before its sign-off, on two figures of the 1.5 GHz tile's own flow that `tb/pending` did not list (setup at
-placement, -0.4 ps, and in the hold ECO's own timing, -2.5 ps), which commit d0a5940 lists. On the same layouts the
-1.5 GHz tile gives SIGNOFF PASS in full, and the 1.5 GHz top's bench, size, routing, slack and power checks pass
-(`signoff run --record` at 351b2f3).
+**Release 1.3 is commit e2edf77 and is signed off in both grades.** It is a lower-power drop-in replacement of release
+1.2 with the same function cycle for cycle, latency, outlines, pins and pin order. The release run, `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of e2edf77 with an empty build folder and the locked files beside it
+(record 33), gives SIGNOFF PASS with the release bars at both levels of both grades in 149 minutes.
 
 Release 1.3 meets every power bar in both grades: `make power` at most 0.92 of release 1.2 with sequencing off and on,
-and the top's sign-off power at most 0.92 of release 1.2's, the 1.40625 GHz grade by 0.16 mW. Also open: the earliest and
-latest registers of the clock views moved more than 10 ps from release 1.2's in both grades (below), while the port
-registers' means, from which the chip's tree takes the port budgets, lie within 10 ps.
+and the top's sign-off power at most 0.92 of release 1.2's, the 1.40625 GHz grade by 0.18 mW. Its clock views lie within
+10 ps of release 1.2's, but for one figure of the 1.5 GHz grade: the latest `clk` register at SS, a tile register, is
+13.7 ps later (below). The first release run of 1.3, at commit 351b2f3 (record 31), failed the top's `rtl` check and
+stopped the 1.5 GHz grade before its sign-off; commit 5b4614c fixed the first and d0a5940 the second.
 
-The table gives each target against the release run (record 31, `runs/31_release.rst`, excerpts in `runs/signoff/`),
-with release 1.2's power beside. The 1.5 GHz grade's sign-off figures come from the sign-off command's runs on the same
-layouts outside the release run (`signoff run --record` at 351b2f3). Flat timing, skew, the clock views, the project's checks, `make power` and the spare
+The table gives each target against the release run (record 33, `runs/33_release.rst`, excerpts in `runs/signoff/`),
+with release 1.2's power beside. Flat timing, skew, the clock views, the project's checks, `make power` and the spare
 distances are from the project's build of the same commit, whose DEF, netlist and GDS files the release run rebuilt
 unchanged.
 
 | Target | Specification | 1.40625 GHz (711 ps) | 1.5 GHz (667 ps) |
 |---|---|---|---|
-| Power under `make power`, one copy with every lane once | at most 0.92 of release 1.2: 109.88 and 220.39 mW (1.5 GHz: 126.78 and 250.14 mW) | 102.9 and 219.9 mW with sequencing off and on (1.2: 119.4 and 239.6) | 114.1 and 242.0 mW (1.2: 137.8 and 271.9) |
-| Power at sign-off, the top | at most 0.92 of release 1.2: 146.85 mW (167.98 mW) | 146.69 mW: each tile 8.94 mW, the top's own cells 3.69 mW (1.2: 159.62, 9.69 and 4.57) | 160.16 mW: each tile 9.76 mW, own cells 3.95 mW (1.2: 182.59, 11.10 and 4.92) |
-| Main clock at SS, setup | worst slack at least 0 | sign-off +11.7 ps at the top (`event_ready` into `u_control.u_fifo.level[2]`), +6.0 ps at the tile against its port budgets; flat routed row +12.2 ps between registers, +101.2 ps on the worst path across a tile boundary | sign-off +14.4 ps at the top (`event_ready` into `level[3]`), +1.6 ps at the tile; flat +16.8 ps between registers, +54.2 ps across a tile boundary |
-| Hold at FF, both modes | at least 0 | sign-off +2.6 ps at the top, +3.1 ps at the tile; flat +2.6 ps | sign-off +3.2 ps at the top, +2.4 ps at the tile; flat +3.2 ps |
-| Clock insertion and skew | at most 650 ps and 120 ps to every flop | 522.9 ps and 68.5 ps at SS (364.1 and 57.8 ps at FF), flat | 516.9 ps and 67.0 ps at SS (358.3 and 51.5 ps at FF), flat |
-| Tile clock pins | within 5 ps | 3.3 ps at SS, 2.8 ps at FF | 2.3 ps at SS, 2.1 ps at FF |
-| Port registers | within 30 ps of the mean | 14.9 ps at SS, 6.6 ps at FF, flat | 16.2 ps at SS, 10.7 ps at FF, flat |
-| Clock views against release 1.2 (`make release-views`) | `clk` and `reg_clk`, earliest, latest and port registers' mean, within 10 ps at SS and FF | means within 5.0 ps; open: latest `clk` register +14.3 ps at SS and +13.8 ps at FF, latest `reg_clk` register +11.8 ps at SS | means within 2.6 ps; open: earliest `clk` register -17.5 ps at SS, latest `clk` +17.2 and +11.3 ps, latest `reg_clk` +27.0 and +18.1 ps at SS and FF |
-| `event_ready`, worst path from the port, which ends in the FIFO level | met at both grades | +11.7 ps at sign-off into `u_control.u_fifo.level[2]` (+11.2 ps by `make lamego_trig-event-ready`) | +14.4 ps at sign-off into `level[3]` (+13.5 ps) |
+| Power under `make power`, one copy with every lane once | at most 0.92 of release 1.2: 109.88 and 220.39 mW (1.5 GHz: 126.78 and 250.14 mW) | 102.8 and 219.9 mW with sequencing off and on (1.2: 119.4 and 239.6) | 114.2 and 242.0 mW (1.2: 137.8 and 271.9) |
+| Power at sign-off, the top | at most 0.92 of release 1.2: 146.85 mW (167.98 mW) | 146.67 mW: each tile 8.94 mW, the top's own cells 3.67 mW (1.2: 159.62, 9.69 and 4.57) | 160.21 mW: each tile 9.76 mW, own cells 4.01 mW (1.2: 182.59, 11.10 and 4.92) |
+| Main clock at SS, setup | worst slack at least 0 | sign-off +17.1 ps at the top (`u_control.u_event.data_cycle[0]` to `data_cycle[42]`), +6.0 ps at the tile against its port budgets; flat routed row +12.2 ps between registers, +101.7 ps on the worst path across a tile boundary | sign-off +13.3 ps at the top (`event_ready` into `u_control.u_fifo.level[2]`), +1.6 ps at the tile; flat +16.8 ps between registers, +56.4 ps across a tile boundary |
+| Hold at FF, both modes | at least 0 | sign-off +3.7 ps at the top, +3.1 ps at the tile; flat +3.7 ps | sign-off +3.1 ps at the top, +2.4 ps at the tile; flat +3.1 ps |
+| Clock insertion and skew | at most 650 ps and 120 ps to every flop | 507.5 ps and 44.7 ps at SS (343.9 and 37.6 ps at FF), flat | 509.6 ps and 43.0 ps at SS (346.2 and 32.4 ps at FF), flat |
+| Tile clock pins | within 5 ps | 2.4 ps at SS, 2.2 ps at FF | 3.0 ps at SS, 2.7 ps at FF |
+| Port registers | within 30 ps of the mean | 16.2 ps at SS, 20.0 ps at FF, flat | 14.4 ps at SS, 11.3 ps at FF, flat |
+| Clock views against release 1.2 (`make release-views`) | `clk` and `reg_clk`, earliest, latest and port registers' mean, within 10 ps at SS and FF | all twelve within 10 ps (furthest: earliest `clk` +9.2 ps and `reg_clk` port mean -9.0 ps at SS) | eleven within 10 ps; open: latest `clk` register +13.7 ps at SS, a tile register |
+| `event_ready`, worst path from the port, which ends in the FIFO level | met at both grades | +22.1 ps into `u_control.u_fifo.level[4]` (`make lamego_trig-event-ready`) | +13.3 ps at sign-off into `level[2]`, the top's worst setup path (+11.8 ps into `level[4]` by `make lamego_trig-event-ready`) |
 | Sample-to-event latency | constant, at most 30 cycles | 29 on every event | 29 on every event |
 | Throughput | 16 samples a cycle | 16 (22.5 GS/s) | 16 (24 GS/s) |
 | Tile size | about 19,000 cells (limit 57,000) | 19,939 synthesized, 25,950 routed with buffers and spares | 20,606 synthesized, 27,118 routed |
 | Tile utilization | 62% | 61.5% at placement, 64.8% routed | 64.1% at placement, 66.8% routed |
 | Outline, pins and pin order | as release 1.2 (`make release-pins`) | the same as release 1.2 at both levels | the same as release 1.2 at both levels |
-| Spare cells | a whole set near every register | tile within 13.9 um of each kind (limit 15 um), top within 46.8 um (limit 50 um) | tile within 14.0 um, top within 45.7 um |
+| Spare cells | a whole set near every register | tile within 13.9 um of each kind (limit 15 um), top within 46.8 um (limit 50 um) | tile within 14.0 um, top within 45.6 um |
 | SLVT share | at most 35% of instances | 18.2% of the whole row, tile 18.6% (1.2: 23.7% and 24.2%) | 19.8% of the whole row, tile 20.2% (1.2: 24.2% and 24.7%) |
-| Hold buffers | under 7% of cell area | 2.86% of the whole row, tile 2.81% | 2.82% of the whole row, tile 2.79% |
-| Static IR drop | 1.5% a level | tile 0.62%, top 0.34% | tile 0.48%, top not run (the release run stopped this grade before its sign-off) |
-| Router violations, DRC and LVS | none, clean | 0; clean beside the kit's stock markers; LVS passes at both levels | tile: 0, DRC clean beside the kit's stock markers, LVS passes (full tile sign-off outside the release run); top: not run |
-| Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | top 100% of lines and 97.8% of branches (222 of 227), tile 100% and 98.4% (60 of 61); mutants 28 of 30 and 14 of 20 at the top, 29 of 30 and 16 of 20 at the tile | the same RTL and testbench |
+| Hold buffers | under 7% of cell area | 2.83% of the whole row, tile 2.81% | 2.83% of the whole row, tile 2.79% |
+| Static IR drop | 1.5% a level | tile 0.62%, top 0.34% | tile 0.48%, top 0.37% |
+| Router violations, DRC and LVS | none, clean | 0; clean beside the kit's stock markers; LVS passes at both levels | 0; clean beside the kit's stock markers; LVS passes at both levels |
+| Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | top 100% of lines and 97.8% of branches (222 of 227), tile 100% and 98.4% (60 of 61); mutants 29 of 30 and 16 of 20 at the top and at the tile | the same RTL and testbench, the same figures |
 | Glitch power, not counted above | not set | 0.95 mW a tile at TT, 9.3% of its zero-delay power (record 30) | 1.02 mW a tile, 9.1% |
 
 ## Release 1.3
 
-Release 1.3 is commit 351b2f3, a lower-power replacement of release 1.2 in both grades, not signed off (`doc/release.rst`):
+Release 1.3 is commit e2edf77, a lower-power replacement of release 1.2 in both grades (`doc/release.rst`):
 
 - register clock gates on the interpolators, the sample delay line, the register file and the event word, each with its
-  test enable on `scan_en`;
+  test enable on `scan_en`; the register file holds each source's staged settings as packed registers of its own;
 - a power recovery stage after routing that swaps SLVT cells to LVT wherever every path through them keeps 17 ps;
 - the tile's port buffers on LVT and sized to need in the 1.40625 GHz grade;
 - clock trees that hold release 1.2's views: the tile's capture registers ahead of its mean, a hand-built register port
-  tree, and the top's trunk apart from the tile tree;
+  tree hung from a buffer at its pin, the top's trunk apart from the tile tree, and a control region whose strip sinks,
+  synchronizer stages and clock gates are placed and delayed to keep its registers together (record 32);
 - the checks and reports of the release: `make release-pins`, `release-views`, `power-bars`, `power-units`,
   `power-glitch` and `lamego_trig-event-ready`.
 
 The power record is record 29 (`runs/29_power_recovery.rst`), after the measurement of release 1.2 in record 28, and
-record 30 estimates the glitch power that both power figures leave out. The design review's rows for this release are
-in `doc/design_review.rst`. No limits file changed and nothing new is locked, so release 1.2 (e29b598) still
-rebuilds beside the same lock; its release run was not repeated for this release.
+record 30 estimates the glitch power that both power figures leave out. Record 32 gives the fixes after the first
+release run (record 31), and record 33 the release run. The design review's rows for this release are in
+`doc/design_review.rst`. No limits file changed and nothing new is locked, so release 1.2 (e29b598) still rebuilds
+beside the same lock; its release run was not repeated for this release.
 
-Open items: `tb/pending` lists the two `rtl` rows of the sign-off command above, which make `make signoff` run both
-grades without the release bars from commit d0a5940 on, and eleven rows of the project's own figures: eight of the clock
-views, and the 1.5 GHz tile's setup at placement, after its clock tree and in its hold ECO's own timing.
+Open items: `tb/pending` lists no row of the sign-off command, and four rows of the project's own figures: one of the
+clock views, and the 1.5 GHz tile's setup at placement, after its clock tree and in its hold ECO's own timing.
 
-- The clock views' earliest and latest registers moved more than 10 ps from release 1.2's: the latest `clk` register
-  by +14.3 ps at SS and +13.8 ps at FF and the latest `reg_clk` register by +11.8 ps at SS in the 1.40625 GHz grade,
-  and in the 1.5 GHz grade the earliest `clk` register by -17.5 ps at SS, the latest `clk` register by +17.2 and
-  +11.3 ps and the latest `reg_clk` register by +27.0 and +18.1 ps at SS and FF. The register clock gates put the
-  register file and the event word one gate deeper in the control region, whose band trees then spread further, the
-  registers that `event_ready` reaches are clocked two buffers up where they were one, and the register port tree built
-  by hand drives its four bands with no tree below them. The port registers' means lie within 5.0 ps (1.40625 GHz) and
-  2.6 ps (1.5 GHz) of release 1.2's, so a chip tree balanced on those means still meets the port budgets, but one that
-  balances on a view's earliest or latest path does not: build the chip's tree again from the views of release 1.3.
+- At 1.5 GHz the views' latest `clk` register at SS is 13.7 ps later than release 1.2's (480.5 against 466.8 ps). Both
+  the earliest and the latest register of that grade's views are tile registers: the 1.5 GHz tile's own view puts its
+  registers 109.7 to 159.0 ps after its clock pin, and the top's own registers all lie between. Within 10 ps would need
+  the tile pins 3.7 to 6.9 ps earlier, with the control region and the port registers' mean, which are balanced to them;
+  this was not tried. A chip tree balanced on the views' means or earliest paths still fits; one that balances on the
+  latest path at SS sees the 13.7 ps.
 - After its clock tree the 1.5 GHz tile reads -9.2 ps on its port budgets on placement parasitics, and its hold ECO
   -2.5 ps in the flow's own timing, which reads the budgets again; the tile's sign-off passes with +1.6 ps (+1.1 ps in
   release 1.2). The power recovery stage leaves every port path of the 1.5 GHz tile as the tree stage left it, so it
@@ -97,18 +86,21 @@ views, and the 1.5 GHz tile's setup at placement, after its clock tree and in it
 
 Known weaknesses, each listed with what was run:
 
-- The top's sign-off power at 1.40625 GHz meets its bar by 0.16 mW, since the tile at sign-off is lane 8 and counts
-  sixteen times. `make power` with sequencing on meets its bar by 0.52 mW.
-- `event_ready` into the FIFO level keeps +11.7 ps at sign-off at 1.40625 GHz, against +39.6 ps in release 1.2, since
-  its registers are clocked two buffers up the tree; the 1.40625 GHz top's recovery stage does not keep the
-  `event_ready` cone apart.
+- The top's sign-off power at 1.40625 GHz meets its bar by 0.18 mW, since the tile at sign-off is lane 8 and counts
+  sixteen times. `make power` with sequencing on meets its bar by 0.54 mW.
+- The registers that `event_ready` reaches are no longer moved up the clock tree: no buffer above them lies within 15 ps
+  before the mean, so they are clocked 9 to 12 ps after it on the tree stage's estimate, where hold padding at FF can
+  reach their paths. `event_ready` keeps +22.1 ps into the FIFO level at 1.40625 GHz and +13.3 ps at 1.5 GHz at
+  sign-off (+39.6 and +24.0 ps in release 1.2), and the tops' hold at FF passes (+3.7 and +3.1 ps).
+- The power recovery stage takes back all its register swaps when a hold path from an input port misses its floor,
+  which the 1.40625 GHz top's stage does, so that top's registers keep their Vt.
 - The tile's partition model drives each input with an SLVT BUFx4f, while the 1.40625 GHz grade's port buffers start on
   LVT and are sized to need. Every output keeps the model's 50 ps transition limit, and the flat timing of the row,
   which reads the real buffers, meets every leg.
-- The hold ECO lets the router reshape a clock net's wires where its pins and cells stay (one leaf net of the 1.5 GHz
-  top); the flat skew check and the views then time the tree on its new wires.
-- The mutant survivors are those of the testbench guide's section Surviving mutants, and the four-state check does not
-  show that the recursion loop reset is needed, as in release 1.2.
+- The hold ECO lets the router reshape a clock net's wires where its pins and cells stay; the flat skew check and the
+  views then time the tree on its new wires.
+- The mutant survivors are those of the testbench guide's section Surviving mutants (mutant 93 of the top is caught by
+  no run), and the four-state check does not show that the recursion loop reset is needed, as in release 1.2.
 - Both power figures leave glitches out, about 1 mW a tile (record 30).
 
 Not run for this release: corners other than SS, TT and FF; power at corners other than TT; IR drop with the chip's
@@ -223,7 +215,7 @@ input. Of the 1.5 GHz grade it checks only the
 configurations and the design descriptions, which share the RTL and testbench; its flow, its layout checks and the
 comparison of the two grades' pins are left to `make signoff`. The metal-only ECO of register revision 2 no longer runs
 on main, since the sources carry it; `eco/README.rst` says which of its targets still run and why the others do not. It
-took 36 minutes on 15 cores at commit 351b2f3, beside the release run.
+took 41 minutes on 15 cores at commit 960ce29, whose flow, tests and checks are those of release 1.3, beside the sign-off runs of its figures.
 Single steps:
 
 | Command | What it does |
