@@ -26,7 +26,7 @@ CHECK_SLACK_STAGES ?= lane_tile/place lane_tile/place/shift lane_tile/clock lane
 	checks-gds-bad
 
 checks: checks-bench checks-xcheck checks-scan-tile checks-scan-top checks-vt checks-holdbuf checks-slack
-checks-bad: checks-gating-bad checks-xcheck-bad checks-scan-tile-bad checks-scan-top-bad checks-vt-bad checks-holdbuf-bad \
+checks-bad: checks-gating-bad checks-linger-bad checks-xcheck-bad checks-scan-tile-bad checks-scan-top-bad checks-vt-bad checks-holdbuf-bad \
 	checks-slack-bad checks-gds-bad
 
 # Run every testbench run in Verilator with the clock gating checks and the
@@ -34,7 +34,7 @@ checks-bad: checks-gating-bad checks-xcheck-bad checks-scan-tile-bad checks-scan
 # sign-off command's bench. The highpass run, which sets highpass on each
 # source alone, runs here too, since the sign-off bench takes no more runs.
 BENCH_RUNS := workload reset_main reset_reg backpressure sequence midstream fraction select saturation regcdc \
-	rounding restart timestamp highpass
+	rounding restart timestamp highpass reset_linger
 checks-bench:
 	@mkdir -p $(CHECKS_DIR)/bench
 	BENCH_BUILD=$(abspath $(CHECKS_DIR)/bench) BENCH_JOBS=4 sh tb/run_bench.sh $(BENCH_RUNS) 2>&1 | tee $(CHECKS_DIR)/bench.log
@@ -75,6 +75,22 @@ $(addprefix checks-gating-bad-,$(GATING_BAD)): checks-gating-bad-%:
 	! BENCH_BUILD=$(abspath $(GATING_BAD_DIR)/$*/bench) BENCH_JOBS=4 sh $(GATING_BAD_DIR)/$*/src/tb/run_bench.sh workload \
 		2>&1 | tee $(GATING_BAD_DIR)/$*.log
 	grep -q '^FAIL  workload .*BENCH FAIL: $(gating_bad_line.$*)' $(GATING_BAD_DIR)/$*.log
+
+# Fail the reset_linger run on a copy of the RTL whose register port starts
+# an access for a request that it has already acknowledged, as it did before
+# a request acknowledged ahead of a reset was marked
+LINGER_BAD_DIR := $(CHECKS_DIR)/linger-bad
+.PHONY: checks-linger-bad
+checks-linger-bad:
+	rm -rf $(LINGER_BAD_DIR)
+	mkdir -p $(LINGER_BAD_DIR)/src/tests/cases
+	cp -r rtl tb $(LINGER_BAD_DIR)/src/
+	cp tests/cases/reset_linger.hex $(LINGER_BAD_DIR)/src/tests/cases/
+	sed -i 's/ & ~acknowledged & / \& /' $(LINGER_BAD_DIR)/src/rtl/trig_port.sv
+	! cmp -s rtl/trig_port.sv $(LINGER_BAD_DIR)/src/rtl/trig_port.sv
+	! BENCH_BUILD=$(abspath $(LINGER_BAD_DIR)/bench) BENCH_JOBS=4 sh $(LINGER_BAD_DIR)/src/tb/run_bench.sh reset_linger \
+		2>&1 | tee $(LINGER_BAD_DIR).log
+	grep -q '^FAIL  reset_linger .*BENCH FAIL: second acknowledgement for the access to 0002' $(LINGER_BAD_DIR).log
 
 # Cell models. The platform has Verilog models of the RVT cells only, so the
 # LVT and SLVT cells take renamed copies, which have the same function.

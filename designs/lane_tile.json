@@ -62,13 +62,13 @@
       "+test=reset_reg",
       "+test=backpressure",
       "+test=sequence",
-      "+test=midstream",
       "+test=fraction",
       "+test=select",
       "+test=saturation",
       "+test=regcdc",
       "+test=rounding",
-      "+test=restart"
+      "+test=restart",
+      "+test=reset_linger"
     ],
     "timescale": "1ns/1ps"
   },

@@ -82,9 +82,10 @@ First review
      - serious
      - The reset state of each domain crosses to the other. No
        acknowledgement is given while either domain is in reset, an open
-       access is dropped, and a request still held after both resets end is
-       executed once.
-     - regcdc, reset_main, reset_reg
+       access is dropped, a request with no acknowledgement still held after
+       both resets end is executed once, and one acknowledged before a reset
+       is neither executed nor acknowledged again.
+     - regcdc, reset_main, reset_reg, reset_linger
    * - 7
      - About 85 register-port flops fitted none of the eight chains, which
        all run on ``clk``, so full scan was not met.
@@ -237,7 +238,7 @@ at FF, and the insertion delay is 519.3 ps with 62.5 ps of skew at SS
    * - 5, S4
      - ``sequence`` passes.
    * - 6, S1
-     - ``regcdc``, ``reset_main`` and ``reset_reg`` pass. The sign-off
+     - ``regcdc``, ``reset_main``, ``reset_reg`` and ``reset_linger`` pass. The sign-off
        crossing check passes at the top with every crossing listed: the
        request, acknowledge and reset-state synchronizers, the held command
        and read data, and the two reset pins. The reset assertion into the

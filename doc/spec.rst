@@ -1428,7 +1428,8 @@ selected with ``+test=NAME``.
        before the first real B crossing.
    * - midstream
      - Thresholds and coefficients applied in mid-stream. The first changed
-       sample of every lane matches the model and the apply stamp.
+       sample of every lane matches the model and the apply stamp. Not among
+       the sign-off runs, since the sign-off bench takes twelve.
    * - fraction
      - Directed fraction cases: exact landing on high and on low, a threshold
        written below an armed level, low > high with a DC input, the slope
@@ -1455,6 +1456,12 @@ selected with ``+test=NAME``.
        apply stamps on both sides of the wrap. This run deposits the counters
        in the RTL, which the sign-off bench may not do, so it has a testbench
        of its own and is not among the sign-off runs.
+   * - reset_linger
+     - A host that keeps ``reg_req`` high long after ``reg_ack`` rose, over a
+       main reset and over two register port resets, then raises its next
+       access as soon as ``reg_ack`` is low. One acknowledgement per
+       request, and the read that follows gives the reset value after
+       ``rst_n`` and the written value after ``reg_rst_n``.
 
 The project's own scripts cover what the sign-off command does not measure.
 

@@ -49,6 +49,7 @@ KIND_END = 0xFF
 
 # access flags
 F_WRITE = 0x01
+F_LINGER = 0x02
 F_CHECK = 0x04
 F_RANGE = 0x08
 F_ALT = 0x10
@@ -95,6 +96,7 @@ class Access:
     high: int = 0
     apply_index: int = None
     floor: int = 0
+    linger: int = 0
 
 
 @dataclass
@@ -572,7 +574,7 @@ class Case:
             words.append(KIND_OP | access.raised << 8 | floor << 40 | access.flags << 72
                          | access.address << 80 | access.data << 96
                          | (access.expect & 0xFFFFFFFF) << 128 | (access.mask & 0xFFFFFFFF) << 160
-                         | (access.alt & 0xFFFFFFFF) << 192)
+                         | (access.alt & 0xFFFFFFFF) << 192 | access.linger << 224)
         for g, which, level in resets:
             words.append(KIND_RESET | g << 8 | level << 40 | which << 44)
         words.append(KIND_END)
@@ -585,7 +587,8 @@ class Case:
                  f"{len(self.accesses)} register accesses, {self.reset_count} reset edges"]
         widths = {KIND_HEAD: 61 if self.time_base else 44, KIND_CYCLE: 35, KIND_EVENT: 47,
                   KIND_OP: 56, KIND_RESET: 12, KIND_END: 2}
-        lines += [f"{word:0{widths[word & 0xFF]}x}" for word in words]
+        lines += [f"{word:0{64 if (word & 0xFF) == KIND_OP and word >> 224 else widths[word & 0xFF]}x}"
+                  for word in words]
         return "\n".join(lines) + "\n"
 
     def model_at(self, epoch, g):
@@ -1261,6 +1264,41 @@ def case_reset_reg():
     return case
 
 
+def case_reset_linger():
+    case = Case("reset_linger", 1515, 1400, "requests held long after their acknowledgement over each reset")
+    rng = case.rng
+    case.fill(0, case.length, with_noise(rng, sines(rng, 60, (51, 133)), 8))
+
+    # A slow host keeps a write's request up after its acknowledgement, over a reset and until
+    # well after both domains are out of it, then raises its next access as soon as it has
+    # dropped the request and seen reg_ack low. The write is acknowledged once; the reset is
+    # asserted after the port's budget for the access, so after the acknowledgement.
+    def linger(address, data, reset):
+        access = case.write(address, data, at=case.next_free(), exact=True)
+        ready = reset(access.high + 2)
+        access.flags |= F_LINGER
+        access.linger = case.align(ready + 10 * REG_PERIOD)
+        case.port_free = access.linger + REG_PERIOD
+        return case.port_free
+
+    # A main reset of five cycles clears the write, which reads its reset value after it.
+    g = linger(REG_HOLDOFF, 100, lambda at: case.main_reset(at + (at % REG_PERIOD == 0), cycles_low=5))
+    case.read(REG_HOLDOFF, at=g, exact=True)
+    case.read(REG_ID)
+
+    # Register port resets keep the registers. The bench changes reg_rst_n at falling edges of
+    # reg_clk only, so the shortest pulse is one reg_clk period, over one rising edge; the
+    # second spans three.
+    for address, data, cycles_low in ((REG_HOLDOFF, 200, REG_PERIOD),
+                                      (field_address(0, "high"), 0x3EB, 3 * REG_PERIOD)):
+        g = linger(address, data, lambda at, low=cycles_low: case.reg_reset(case.align(at), cycles_low=low)
+                   + REG_PERIOD)
+        case.read(address, at=g, exact=True)
+    case.read(REG_ID)
+    case.trim(240)
+    return case
+
+
 def case_rounding():
     case = Case("rounding", 1111, 1500, "one slow crossing a cycle with stage 16 operands at a rounding edge")
     rng = case.rng
@@ -1456,7 +1494,8 @@ CASES = {"workload": case_workload, "reset_main": case_reset_main, "reset_reg": 
          "backpressure": case_backpressure, "sequence": case_sequence, "midstream": case_midstream,
          "fraction": case_fraction, "select": case_select, "saturation": case_saturation,
          "regcdc": case_regcdc, "rounding": case_rounding, "restart": case_restart,
-         "timestamp": case_timestamp, "highpass": case_highpass}
+         "timestamp": case_timestamp, "highpass": case_highpass,
+         "reset_linger": case_reset_linger}
 
 
 def main():

@@ -35,6 +35,7 @@ module trig_port (
   logic main_release_seen;
   logic main_reset_seen;
   logic ack_seen;
+  logic acknowledged;
   logic link_down;
   logic start;
   logic finish;
@@ -63,9 +64,18 @@ module trig_port (
 
   assign link_down = ~rst_n_sync | ~main_release_seen | main_reset_seen;
 
-  // Start only once the main side has dropped its acknowledge, so that an
-  // access left open by a reset is never answered twice.
-  assign start = ~request & ~reg_ack & reg_req & ~ack_seen;
+  // Mark a request as acknowledged until reg_req is seen low. Neither reset
+  // clears the mark, so that a request acknowledged before a reset, whose
+  // acknowledge the reset drops, is not taken for a new one while the host
+  // still holds reg_req.
+  always_ff @(posedge reg_clk) begin
+    acknowledged <= reg_req & (acknowledged | reg_ack);
+  end
+
+  // Start only for a request not yet acknowledged, and only once the main
+  // side has dropped its acknowledge, so that an access left open by a
+  // reset is never answered twice.
+  assign start = ~request & ~reg_ack & reg_req & ~acknowledged & ~ack_seen;
   assign finish = request & ack_seen;
 
   // run the four-phase handshake

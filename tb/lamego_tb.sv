@@ -30,6 +30,7 @@ module lamego_tb;
 
   // access flags
   localparam int F_WRITE = 0;
+  localparam int F_LINGER = 1;
   localparam int F_CHECK = 2;
   localparam int F_RANGE = 3;
   localparam int F_ALT = 4;
@@ -542,8 +543,12 @@ module lamego_tb;
                    access[39:8], reg_rdata);
         check_read(after_reset);
         read_data = reg_rdata;
-        reg_req = 1'b0;
-        host_state = 2;
+        if (access[72 + F_LINGER])
+          host_state = 3;
+        else begin
+          reg_req = 1'b0;
+          host_state = 2;
+        end
       end else if (cycle > int'(access[39:8]) + ACCESS_TIMEOUT && !main_in_reset() && reg_rst_n
                    && main_resets == raise_resets && reg_resets == reg_resets_at_raise)
         fail($sformatf("no acknowledgement for the access to %h raised at cycle %0d",
@@ -551,7 +556,7 @@ module lamego_tb;
     end
 
     // waiting for the acknowledgement to fall, read data held
-    if (host_state == 2 && ack && !access[72 + F_WRITE] && reg_rdata !== read_data)
+    if (host_state >= 2 && ack && !access[72 + F_WRITE] && reg_rdata !== read_data)
       fail($sformatf("reg_rdata changed from %h to %h while reg_ack was high", read_data,
                      reg_rdata));
     if (host_state == 2 && !ack) begin
@@ -559,6 +564,13 @@ module lamego_tb;
         $display("cycle %0d: access %0d done", cycle, host_index);
       host_index = host_index + 1;
       host_state = 0;
+    end
+
+    // A slow host keeps the request up after its acknowledgement until the cycle in bits
+    // 255:224. A second acknowledgement in that time fails above.
+    if (host_state == 3 && cycle >= int'(access[255:224])) begin
+      reg_req = 1'b0;
+      host_state = 2;
     end
 
     // raise the next access at exactly its scheduled cycle

@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/tb/verilator}
 jobs=${BENCH_JOBS:-4}
 period=${PERIOD_NS:-0.711}
-runs=${*:-"workload reset_main reset_reg backpressure sequence midstream fraction select saturation regcdc rounding restart timestamp"}
+runs=${*:-"workload reset_main reset_reg backpressure sequence midstream fraction select saturation regcdc rounding restart timestamp reset_linger"}
 
 # Runs that need the cycle counters loaded in cycle 0 go through the timestamp testbench, which
 # deposits them. The sign-off runs cannot, since their bench may not reach inside the design.
