@@ -15,6 +15,12 @@ set recover_downsize 0
 # registers' clock pins move, and a first run left two changed cells on port
 # paths 37.6 ps under the kept setup once its check read the budgets again.
 # event_ready meets setup into the FIFO level by 22.8 ps at the ECO stage.
+# For the same reason its registers keep their Vt: a run swapped 68 of them,
+# and its check, which reads the budgets again, found the shift-mode hold
+# from scan_in[0] 0.05 ps or more under its floor at both corners, a move
+# that the stage's own session, which read the budgets before the swaps,
+# cannot see.
 if {[info exists ::env(GRADE)] && $::env(GRADE) eq "1500"} {
     set recover_port_paths *
+    set recover_registers 0
 }
