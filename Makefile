@@ -101,7 +101,7 @@ signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR
 ci-function:
 	$(call signoff_run,lamego_trig,ci_top_function) --only lock,design,bench,coverage,mutants
 ci-tile-function:
-	$(call signoff_run,lane_tile,ci_tile_function) --only lock,design,bench
+	$(call signoff_run,lane_tile,ci_tile_function) --only lock,design,bench,coverage,mutants
 
 # The 1.5 GHz grade's configurations and descriptions, which share the RTL
 # and testbench. The descriptions must be the base ones with the 667 ps
