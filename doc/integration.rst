@@ -531,10 +531,14 @@ its reset synchronously from the synchronizer's output. After ``rst_n`` is
 released, the tiles flush their pipelines for 32 cycles of ``clk``.
 
 At power-up, assert both pins with both clocks running and release them in
-any order. The register port acknowledges nothing while either domain is in
-reset, and a request held over a reset is executed once both domains are
-out of it. ``reg_rst_n`` alone leaves triggering and the event stream
-running.
+any order, with ``reg_req`` low over at least one rising edge of
+``reg_clk``. Hold ``rst_n`` low over at least two rising edges of
+``reg_clk``. ``reg_rst_n`` may rise again before the next rising edge of
+``reg_clk``. The register port acknowledges nothing while either domain is
+in reset, a request with no acknowledgement held over a reset is executed
+once both domains are out of it, and a request acknowledged before a reset
+is neither executed nor acknowledged again. ``reg_rst_n`` alone leaves
+triggering and the event stream running.
 
 Cycle 0, the first cycle whose samples are processed, starts at the 36th
 rising edge of ``clk`` after ``rst_n`` rises, and the timestamp counts from
@@ -742,7 +746,8 @@ the address that it wrote in that cycle. When the event itself arrives, the
 firing sample is ``timestamp + before``, in lane
 ``(timestamp + before) mod 16`` of that cycle, and the event time is
 ``timestamp + fraction / 64`` samples. A gap in the event numbers shows how
-many events were dropped. Because the trigger is known 29 cycles late, the
+many events were dropped, modulo 256. DROP_COUNT gives the full count.
+Because the trigger is known 29 cycles late, the
 memory's pre-trigger depth must include those 29 cycles (464 samples),
 which it has already written when ``event_trigger`` rises.
 

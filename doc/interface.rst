@@ -226,7 +226,8 @@ Event data
 The event time is ``timestamp + fraction / 64`` samples. The firing sample is
 ``timestamp + before``, and its cycle is ``floor((timestamp + before) / 16)``,
 which is 29 cycles before the cycle in which ``event_trigger`` was high. A gap
-in the event numbers that you receive shows how many events were dropped.
+in the event numbers shows how many events were dropped, modulo 256.
+DROP_COUNT gives the full count.
 
 
 Register port
@@ -246,8 +247,12 @@ driven at rising edges of ``reg_clk``.
    ``reg_req`` again once ``reg_ack`` is low.
 
 Request and acknowledge each cross between the clocks through a two-flop
-synchronizer, and address, data and read data are held registers, so an access
-takes a few cycles of each clock. ``reg_rdata`` has no meaning while
+synchronizer, and address, data and read data are held registers. For an
+access that no apply holds and no reset meets, ``reg_ack`` rises at most 6
+rising edges of ``reg_clk`` after the edge that samples ``reg_req`` high,
+also for a request raised as soon as ``reg_ack`` is low, and falls at the
+edge that samples ``reg_req`` low. This holds with ``clk`` at its grade's
+frequency and ``reg_clk`` at 200 MHz or slower. ``reg_rdata`` has no meaning while
 ``reg_ack`` is low, or after a write. Every request is acknowledged at most
 once. A write can also be held by an apply (see `Apply`_).
 
@@ -403,22 +408,27 @@ begins, at the end of the flush. From the first rising edge of ``clk`` after
 until the first event after the reset. ``sample_data`` is ignored until cycle
 0. Every register of the map returns to its reset value, the FIFO empties and
 any apply in progress is cancelled. ``clk`` must keep running during the
-reset.
+reset. Hold ``rst_n`` low over at least two rising edges of ``reg_clk``.
 
 Register port reset
 -------------------
 
 From the first rising edge of ``reg_clk`` after ``reg_rst_n`` falls,
-``reg_ack`` is low. ``reg_rst_n`` alone changes nothing in the main domain.
-The registers keep their values, and events go on.
+``reg_ack`` is low. ``reg_rst_n`` may rise again before the next rising edge
+of ``reg_clk``. ``reg_rst_n`` alone changes nothing in the main domain. The
+registers keep their values, and events go on.
 
 Accesses and resets
 -------------------
 
-The register port gives no acknowledgement while either domain is in reset.
+The register port gives no acknowledgement while either domain is in reset,
+but in the first 3 rising edges of ``reg_clk`` after ``rst_n`` falls, for an
+access executed before the reset.
 
-- An access that is open when either reset asserts is dropped. It gets no
-  acknowledgement.
+- An access that is open and not yet acknowledged when either reset asserts
+  is dropped. It gets no acknowledgement.
+- A request acknowledged before either reset is complete. It is neither
+  executed nor acknowledged again, however long ``reg_req`` stays high.
 - The register side learns of a main reset within 3 rising edges of
   ``reg_clk`` after ``rst_n`` falls. An acknowledgement that rises before then
   belongs to an access that was executed before the reset. It can fall again
@@ -427,10 +437,13 @@ The register port gives no acknowledgement while either domain is in reset.
 - After ``reg_rst_n`` alone, a write that had already reached the main domain
   may have taken effect there, without an acknowledgement. The order is free,
   so read the register back or write it again.
-- A request that is still held, or raised, while a domain is in reset is
-  executed once when both domains are out of reset, and acknowledged once. An
-  access in the first cycle after a reset ends is therefore served, a few
-  cycles of ``reg_clk`` later.
+- A request with no acknowledgement that is still held, or raised, while a
+  domain is in reset is executed once when both domains are out of reset, and
+  acknowledged once. An access in the first cycle after a reset ends is
+  therefore served, a few cycles of ``reg_clk`` later.
+- The port takes ``reg_req`` as a new request only after it has sampled it
+  low since the last acknowledgement. At power-up, hold ``reg_req`` low over
+  at least one rising edge of ``reg_clk`` before the first request.
 
 
 Cases that meet on one resource
@@ -458,8 +471,10 @@ Cases that meet on one resource
    * - event dropped at the edge at which DROP_COUNT is written
      - The order is free, so the register then reads 0 or 1.
    * - register access open when either reset asserts
-     - Dropped, no acknowledgement. A request still held after both resets
-       end is executed once (see `Accesses and resets`_).
+     - Dropped, no acknowledgement. A request with no acknowledgement still
+       held after both resets end is executed once; one acknowledged before
+       the reset is neither executed nor acknowledged again (see
+       `Accesses and resets`_).
    * - threshold or slope change while armed
      - Takes effect at the apply boundary like every setting. The hysteresis
        state is kept, so a sample after the boundary can fire against the new

@@ -659,8 +659,11 @@ Resets and the register port
 
 No port accepts a transfer while the logic behind it is in reset. The register
 port gives no acknowledgement while either domain is in reset, and an access
-that is open when a reset asserts is dropped. A request that is still held when
-both domains are out of reset is executed once. The exact behaviour at the
+that is open and not yet acknowledged when a reset asserts is dropped. A
+request with no acknowledgement that is still held when both domains are out
+of reset is executed once. A request acknowledged before either reset is
+neither executed nor acknowledged again, however long ``reg_req`` stays
+high. The exact behaviour at the
 ports, with the bounded window in which the other domain learns of a reset, is
 given in *Lamego-TRIG interface*, section Reset.
 
@@ -856,7 +859,8 @@ override. It is planned at 2 and may be 1.
 At ``SOURCES = 1`` source B, the sequencer and their bus bits go away, and the
 lateral buses and the results bus shrink to half their width. Throughput and
 latency are unchanged. The B registers then read as 0 and ignore writes,
-``CONTROL.sequence_enable`` has no effect and every event is from source A.
+``CONTROL.sequence_enable`` reads 0 and has no effect, and every event is
+from source A.
 
 
 Floorplan and sizes
