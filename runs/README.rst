@@ -571,6 +571,16 @@ counted as macros at the top. The record of each run says what was learned.
      - 
      - 
      - 
+   * - 34
+     - 494f8cd
+     - lamego_trig, both grades
+     - sign-off (SIGNOFF PASS), register port mark
+     - +16.0 / +9.8
+     - 0
+     - +3.2 / +3.7
+     - none left
+     - 0
+     - 1,514.1 / 1,533.5
 
 Records
 -------
@@ -628,13 +638,19 @@ Records
   and what stays open.
 - ``33_release.rst``: the release run of 1.3 at commit e2edf77 from a clean
   checkout, with the locked files beside it, at both levels of both grades.
+- ``34_register_port_mark.rst``: the register port's mark of acknowledged
+  requests over either reset, its test reset_linger among the sign-off runs,
+  the tops of both grades built and signed off again, and what moved.
 
 Pictures
 --------
 
-The pictures are of release 1.3, copied from the project's build of commit
-e2edf77, whose layouts the release run of record 33 rebuilds; the tiles' are
-the same files as those of commit 351b2f3. ``img/lane_tile_GRADE_place.png``
+The pictures of the final tops, ``img/lamego_trig_1406_route.png`` and
+``img/lamego_trig_1500_route.png``, are of the build of record 34 (commit
+494f8cd). The other pictures are of release 1.3, copied from the project's
+build of commit e2edf77, whose layouts the release run of record 33 rebuilds;
+the build of record 34 gave the same files for the placed tops and for both
+tiles, and the tiles' are the same files as those of commit 351b2f3. ``img/lane_tile_GRADE_place.png``
 and ``img/lane_tile_GRADE_route.png`` are the placed and final tile of each
 grade (1406 or 1500) at 416 x 1245 pixels, with the port buffers in red and the
 pins of each layer marked beside the die, and ``img/lamego_trig_GRADE_place.png``
@@ -653,7 +669,9 @@ Sign-off excerpts
 ``signoff/`` holds the closing lines of the sign-off command's runs, copied
 from their logs by ``scripts/signoff_excerpt.py``. ``lane_tile.txt``,
 ``lamego_trig.txt``, ``lane_tile_1500.txt`` and ``lamego_trig_1500.txt`` are
-from the release run of release 1.3 (record 33, commit e2edf77). The
+from the release run of release 1.3 (record 33, commit e2edf77), and the
+``record34_*.txt`` files from the sign-off of both grades in record 34 (commit
+494f8cd). The
 ``*_function.txt``, ``*_early.txt`` and ``*_1500_design.txt`` files are from
 the CI run on a clean checkout of commit 960ce29, whose flow, tests and
 checks are those of e2edf77. ``lamego_trig_rev2.txt`` and
