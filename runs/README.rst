@@ -672,8 +672,9 @@ from their logs by ``scripts/signoff_excerpt.py``. ``lane_tile.txt``,
 from the release run of release 1.3 (record 33, commit e2edf77), and the
 ``record34_*.txt`` files from the sign-off of both grades in record 34 (commit
 494f8cd). The
-``*_function.txt``, ``*_early.txt`` and ``*_1500_design.txt`` files are from
-the CI run on a clean checkout of commit 960ce29, whose flow, tests and
-checks are those of e2edf77. ``lamego_trig_rev2.txt`` and
+``*_function.txt`` files are from the CI run on a clean checkout of commit
+494f8cd (42 minutes), and the ``*_early.txt`` and ``*_1500_design.txt``
+files from the CI run on a clean checkout of commit 960ce29, whose flow,
+tests and checks are those of e2edf77. ``lamego_trig_rev2.txt`` and
 ``lamego_trig_rev2_function.txt`` are those of release 1.1's metal-only ECO
 (record 18), whose configuration no longer runs on main.
