@@ -34,10 +34,13 @@ acknowledgement:
 - a write of HOLDOFF = 100, acknowledged, then ``rst_n`` low for 5 cycles
   with the request held until well after both domains are out of reset; the
   read that follows gives the reset value;
-- a write of HOLDOFF = 200, then ``reg_rst_n`` low for 7 cycles, shorter than
-  a ``reg_clk`` period; the read gives 200;
-- a write of A_HIGH = 0x3EB, then ``reg_rst_n`` low for 21 cycles, over
-  several ``reg_clk`` edges; the read gives 0x3EB.
+- a write of HOLDOFF = 200, then ``reg_rst_n`` low for 7 cycles, one
+  ``reg_clk`` period over one rising edge; the read gives 200;
+- a write of A_HIGH = 0x3EB, then ``reg_rst_n`` low for 21 cycles, three
+  ``reg_clk`` periods; the read gives 0x3EB.
+
+The bench changes ``reg_rst_n`` at falling edges of ``reg_clk`` only, so no
+pulse shorter than a ``reg_clk`` period was simulated.
 
 On the RTL before commit 7b84779 the run fails with a second acknowledgement
 for the access to 0002 at cycle 199 (``make checks-linger-bad`` keeps that

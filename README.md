@@ -118,8 +118,8 @@ Known weaknesses, each listed with what was run:
   by no run), and the four-state check does not show that the recursion loop reset is needed, as in release 1.2.
 - Both power figures leave glitches out, about 1 mW a tile (record 30).
 - The register port's mark of acknowledged requests (record 34) is tested at `SOURCES` = 2 only; the port has no
-  `SOURCES` parameter, and no run at `SOURCES` = 1 was made. The testbench drives `reg_rst_n` pulses of whole `clk`
-  cycles only, so pulses shorter than a `clk` period are not simulated.
+  `SOURCES` parameter, and no run at `SOURCES` = 1 was made. The testbench changes `reg_rst_n` at falling edges of
+  `reg_clk` only, so no pulse shorter than a `reg_clk` period is simulated.
 
 Not run for this release: corners other than SS, TT and FF; power at corners other than TT; IR drop with the chip's
 bumps; mirrored placements of the top; the flat timing of four copies on the chip; and the shift-mode hold of the scan
