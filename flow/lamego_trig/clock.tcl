@@ -185,7 +185,10 @@ set gates_branch [list [tree_buffer $gate_pins $gates_xy clock_gates]]
 # height. The sinks in the strip under the last tiles get a band of their
 # own: in the lowest band they had stretched its tree along the strip, and
 # its registers came 35 to 40 ps after the other three bands' at SS, the
-# latest of the top's clock views.
+# latest of the top's clock views. The strip's band does not hang from the
+# bands' common buffer up in the region, but from the control branch, which
+# runs along the strip under it, and is delayed to the region's registers
+# further on.
 set control_bands 4
 set tile_bottom [to_microns [$tile_box yMin]]
 proc strip_split {pins} {
@@ -207,8 +210,10 @@ for {set band 0} {$band < $control_bands} {incr band} {
     set pins [lrange $region_pins [expr {$band * $band_size}] [expr {($band + 1) * $band_size - 1}]]
     lappend band_inputs [tree_buffer $pins [centre $pins] clock_control_band$band]
 }
+set strip_branch {}
 if {[llength $strip_pins]} {
-    lappend band_inputs [tree_buffer $strip_pins [centre $strip_pins] clock_control_strip]
+    set strip_xy [centre $strip_pins]
+    set strip_branch [list [tree_buffer $strip_pins $strip_xy clock_control_strip]]
 }
 puts [format "clock: %d plain sinks in %d bands up the control region, %d in the strip under the tiles" \
     [llength $region_pins] $control_bands [llength $strip_pins]]
@@ -218,6 +223,27 @@ set split_xy [list [expr {([lindex $gates_xy 0] + [lindex $plain_xy 0]) / 2}] \
     [expr {([lindex $gates_xy 1] + [lindex $plain_xy 1]) / 2}]]
 set split [tree_buffer [concat $gates_branch $plain_branch] $split_xy clock_control_split]
 set control_branch [list [repeat_along $split [list $middle $trunk_y] $split_xy clock_control_branch]]
+
+# Hang the strip's band from the output of the control branch's repeater
+# nearest to it. From the bands' common buffer, its wire would run down the
+# region and along the strip, 200 um where the placer puts sinks under the
+# last tiles, which then come about 28 ps after the region's registers at
+# FF, later than any register of release 1.2's views.
+if {[llength $strip_branch]} {
+    set tap {}
+    foreach cell $tree_cells {
+        if {![string match clock_control_branch_* [get_name $cell]]} continue
+        lassign [pin_xy [get_pins [get_name $cell]/Y]] x y
+        set distance [expr {abs($x - [lindex $strip_xy 0]) + abs($y - [lindex $strip_xy 1])}]
+        if {![llength $tap] || $distance < [lindex $tap 1]} { set tap [list $cell $distance] }
+    }
+    if {![llength $tap]} { error "clock: the control branch has no repeater for the strip's band to hang from" }
+    set strip_term [sta::sta_to_db_pin [lindex $strip_branch 0]]
+    $strip_term disconnect
+    $strip_term connect [[sta::sta_to_db_pin [get_pins [get_name [lindex $tap 0]]/Y]] getNet]
+    puts [format "clock: the strip's band hangs from %s, %.1f um from the strip sinks' centre" \
+        [get_name [lindex $tap 0]] [lindex $tap 1]]
+}
 
 # Drive the registers that stand along the row, away from the control
 # region (the tiles' reset registers under their tiles), from a branch of
@@ -492,7 +518,59 @@ foreach gate_pin $gate_pins {
         [get_full_name $gate] [lindex $best 0] [llength $loads] $before [expr {$gated_mean - [registers $loads]}]]
 }
 puts "clock: $gate_delays delay buffers ahead of clock gates"
-balance gates_branch plain_branch [list registers $gated_registers] [list registers $plain_registers] $split_xy
+set region_registers [lmap pin $plain_registers { expr {$pin in $strip_pins ? [continue] : $pin} }]
+balance gates_branch plain_branch [list registers $gated_registers] [list registers $region_registers] $split_xy
+
+# Delay the strip's band, a buffer at a time, until its registers' mean
+# reaches the plain registers' in the region, then size the last buffer, or
+# take it out, to bring the two nearest
+if {[llength $strip_branch]} {
+    set strip_registers [lmap pin $plain_registers { expr {$pin in $strip_pins ? $pin : [continue]} }]
+    proc strip_gap {} { expr {[registers $::region_registers] - [registers $::strip_registers]} }
+    estimate_parasitics -placement
+    set strip_before [strip_gap]
+    set strip_delays {}
+    set gap $strip_before
+    set previous $gap
+    while {$gap > 0 && [llength $strip_delays] < 16} {
+        set strip_branch [list [tree_buffer $strip_branch $strip_xy clock_delay_strip $delay_cell]]
+        lappend strip_delays [get_cells -of_objects [lindex $strip_branch 0]]
+        estimate_parasitics -placement
+        set previous $gap
+        set gap [strip_gap]
+    }
+    if {[llength $strip_delays]} {
+        set last [lindex $strip_delays end]
+        set best [list [get_property $last ref_name] $gap]
+        foreach master $register_trim_cells {
+            replace_cell $last $master
+            estimate_parasitics -placement
+            set now [strip_gap]
+            if {abs($now) < abs([lindex $best 1])} { set best [list $master $now] }
+        }
+        if {abs($previous) < abs([lindex $best 1])} {
+            set buffer [sta::sta_to_db_inst $last]
+            set input_net [[$buffer findITerm A] getNet]
+            set output_net [[$buffer findITerm Y] getNet]
+            foreach term [$output_net getITerms] {
+                if {[$term getInst] ne $buffer} {
+                    $term disconnect
+                    $term connect $input_net
+                }
+            }
+            set tree_cells [lmap cell $tree_cells { expr {[get_name $cell] eq [$buffer getName] ? [continue] : $cell} }]
+            set strip_delays [lrange $strip_delays 0 end-1]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output_net
+            set best [list none $previous]
+        } else {
+            replace_cell $last [lindex $best 0]
+        }
+        estimate_parasitics -placement
+    }
+    puts [format "clock: the strip's %d registers delayed by %d buffers, the last %s, from %.1f to %.1f ps before the region's plain registers at SS" \
+        [llength $strip_registers] [llength $strip_delays] [lindex $best 0] $strip_before [strip_gap]]
+}
 balance row_branch tile_branch [list registers $row_pins] tile_registers [list $middle $strip_y]
 set row_side_branch [concat $tile_branch $row_branch]
 balance row_side_branch control_branch tile_registers [list registers $control_registers] [list $middle $strip_y]
@@ -504,14 +582,15 @@ balance row_side_branch control_branch tile_registers [list registers $control_r
 # budgets.
 set trim_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
     BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
-set delays [lsort [lmap cell $tree_cells { expr {[string match clock_delay_row_side_branch* [get_name $cell]]
-    || [string match clock_delay_control_branch* [get_name $cell]] ? [get_name $cell] : [continue]} }]]
-if {[llength $delays]} {
+proc control_gap {} { expr {[registers $::control_registers] - [tile_registers]} }
+proc trim_root {} {
+    set delays [lsort [lmap cell $::tree_cells { expr {[string match clock_delay_row_side_branch* [get_name $cell]]
+        || [string match clock_delay_control_branch* [get_name $cell]] ? [get_name $cell] : [continue]} }]]
+    if {![llength $delays]} return
     set last [lindex $delays end]
-    proc control_gap {} { expr {[registers $::control_registers] - [tile_registers]} }
     estimate_parasitics -placement
     set best [list [get_property [get_cells $last] ref_name] [control_gap]]
-    foreach master $trim_cells {
+    foreach master $::trim_cells {
         replace_cell [get_cells $last] $master
         estimate_parasitics -placement
         set gap [control_gap]
@@ -522,6 +601,51 @@ if {[llength $delays]} {
     puts [format "clock: %s trimmed to %s, the control region %.1f ps from the tiles' registers at SS" \
         $last [lindex $best 0] [control_gap]]
 }
+trim_root
+
+# Bring the tile pins, and with them every register, nearest the insertion
+# that holds the views of release 1.2 (setup.tcl). Where both the row side
+# and the control region carry a delay buffer at the root, their sizes are
+# chosen together: of the pairs that keep the control region within 3 ps of
+# the tiles' registers, the one that brings the pins nearest the target.
+# The balance alone leaves the pins wherever its last whole buffer falls.
+# The buffer beside the pin keeps its size: a smaller one takes the pins
+# earlier on this estimate, whose pin has the chip's weak driver, but later
+# in the views, whose pin has a 40 ps ramp.
+set root_gap_window 3.0
+proc tile_pin_error {} {
+    estimate_parasitics -placement
+    expr {[mean [lmap pin $::tile_pins { clock_arrival $pin }]] - $::tile_pin_insertion}
+}
+proc root_delays {side} {
+    lmap cell $::tree_cells { expr {[string match clock_delay_${side}_branch* [get_name $cell]] ? $cell : [continue]} }
+}
+set error_before [tile_pin_error]
+set error $error_before
+set root_sizes "as balanced"
+if {[llength [root_delays row_side]] && [llength [root_delays control]]} {
+    set row_side [lindex [root_delays row_side] end]
+    set control [lindex [root_delays control] end]
+    set best [list [get_property $row_side ref_name] [get_property $control ref_name] [control_gap] $error]
+    foreach row_master $trim_cells {
+        replace_cell $row_side $row_master
+        foreach control_master $trim_cells {
+            replace_cell $control $control_master
+            set now [tile_pin_error]
+            set gap [control_gap]
+            if {abs($gap) <= $root_gap_window && abs($now) < abs([lindex $best 3])} {
+                set best [list $row_master $control_master $gap $now]
+            }
+        }
+    }
+    replace_cell $row_side [lindex $best 0]
+    replace_cell $control [lindex $best 1]
+    set error [tile_pin_error]
+    set root_sizes [format "%s on the row side and %s on the control side, the control region %.1f ps from the tiles' registers" \
+        {*}[lrange $best 0 2]]
+}
+puts [format "clock: tile pins %+.1f ps from the target of %.1f ps at SS, from %+.1f ps: root delays %s" \
+    $error $tile_pin_insertion $error_before $root_sizes]
 detailed_placement
 estimate_parasitics -placement
 set pins [lmap pin $tile_pins { clock_arrival $pin }]

@@ -64,6 +64,12 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) eq "1500"} {
     set register_clock_insertion 86.8
 }
 
+# Main clock: the mean arrival at the sixteen tile pins at SS on the
+# estimated wires, at which the clock stage aims by the sizes of the two
+# delay buffers at the root. Every clk register moves with the pins; this
+# figure puts the views of both grades nearest release 1.2's.
+set tile_pin_insertion 393.0
+
 # Placement
 set route_layers M2-M7
 set place_density 0.55
