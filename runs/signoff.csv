@@ -2,19 +2,19 @@ name,figure,value
 lamego_trig,bench_cycles,4900
 lamego_trig,bench_latency_cycles,29
 lamego_trig,bench_samples_per_cycle,16
-lamego_trig,cell_area_um2,1514.07
+lamego_trig,cell_area_um2,1513.02
 lamego_trig,core_area_um2,101603
 lamego_trig,die_area_um2,105302
 lamego_trig,excepted_endpoints,306
 lamego_trig,exceptions,28
-lamego_trig,hold_slack_ns,0.003188
+lamego_trig,hold_slack_ns,0.003801
 lamego_trig,max_delays_ns,10.711
 lamego_trig,period_ns,0.711
-lamego_trig,power_mw,146.801
-lamego_trig,setup_slack_ns,0.015996
+lamego_trig,power_mw,146.736
+lamego_trig,setup_slack_ns,0.018794
 lamego_trig,synth_cells,6396
 lamego_trig,timed_endpoints,31508
-lamego_trig,wire_length_um,105699
+lamego_trig,wire_length_um,105425
 lamego_trig-rev2,bench_cycles,4900
 lamego_trig-rev2,bench_latency_cycles,29
 lamego_trig-rev2,bench_samples_per_cycle,16
@@ -34,19 +34,19 @@ lamego_trig-rev2,wire_length_um,106900
 lamego_trig_1500,bench_cycles,4900
 lamego_trig_1500,bench_latency_cycles,29
 lamego_trig_1500,bench_samples_per_cycle,16
-lamego_trig_1500,cell_area_um2,1533.45
+lamego_trig_1500,cell_area_um2,1525.69
 lamego_trig_1500,core_area_um2,101603
 lamego_trig_1500,die_area_um2,105302
 lamego_trig_1500,excepted_endpoints,306
 lamego_trig_1500,exceptions,28
-lamego_trig_1500,hold_slack_ns,0.003668
+lamego_trig_1500,hold_slack_ns,0.00388
 lamego_trig_1500,max_delays_ns,10.667
 lamego_trig_1500,period_ns,0.667
-lamego_trig_1500,power_mw,160.204
-lamego_trig_1500,setup_slack_ns,0.009781
+lamego_trig_1500,power_mw,160.16
+lamego_trig_1500,setup_slack_ns,0.011527
 lamego_trig_1500,synth_cells,6404
 lamego_trig_1500,timed_endpoints,31508
-lamego_trig_1500,wire_length_um,104902
+lamego_trig_1500,wire_length_um,104777
 lane_tile,bench_cycles,4900
 lane_tile,bench_latency_cycles,29
 lane_tile,bench_samples_per_cycle,16
