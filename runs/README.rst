@@ -581,6 +581,16 @@ counted as macros at the top. The record of each run says what was learned.
      - none left
      - 0
      - 1,514.1 / 1,533.5
+   * - 35
+     - f76f228
+     - lamego_trig, both grades
+     - sign-off (SIGNOFF PASS), strip band and tile pin target
+     - +18.8 / +11.5
+     - 0
+     - +3.8 / +3.9
+     - none left
+     - 0
+     - 1,513.0 / 1,525.7
 
 Records
 -------
@@ -641,15 +651,19 @@ Records
 - ``34_register_port_mark.rst``: the register port's mark of acknowledged
   requests over either reset, its test reset_linger among the sign-off runs,
   the tops of both grades built and signed off again, and what moved.
+- ``35_strip_band.rst``: the cause of the 1.40625 GHz views' late ``clk``
+  register in record 34's layout, the control region's strip band hung from
+  the control branch and the tile pins aimed at one insertion, the builds
+  that led there, and the sign-off, views and power of both grades.
 
 Pictures
 --------
 
 The pictures of the final tops, ``img/lamego_trig_1406_route.png`` and
-``img/lamego_trig_1500_route.png``, are of the build of record 34 (commit
-494f8cd). The other pictures are of release 1.3, copied from the project's
+``img/lamego_trig_1500_route.png``, are of the build of record 35 (commit
+f76f228). The other pictures are of release 1.3, copied from the project's
 build of commit e2edf77, whose layouts the release run of record 33 rebuilds;
-the build of record 34 gave the same files for the placed tops and for both
+the build of record 35 gave the same files for the placed tops and for both
 tiles, and the tiles' are the same files as those of commit 351b2f3. ``img/lane_tile_GRADE_place.png``
 and ``img/lane_tile_GRADE_route.png`` are the placed and final tile of each
 grade (1406 or 1500) at 416 x 1245 pixels, with the port buffers in red and the
@@ -671,7 +685,8 @@ from their logs by ``scripts/signoff_excerpt.py``. ``lane_tile.txt``,
 ``lamego_trig.txt``, ``lane_tile_1500.txt`` and ``lamego_trig_1500.txt`` are
 from the release run of release 1.3 (record 33, commit e2edf77), and the
 ``record34_*.txt`` files from the sign-off of both grades in record 34 (commit
-494f8cd). The
+494f8cd), and the ``record35_*.txt`` files from that of record 35 (commit
+f76f228). The
 ``*_function.txt`` files are from the CI run on a clean checkout of commit
 494f8cd (42 minutes), and the ``*_early.txt`` and ``*_1500_design.txt``
 files from the CI run on a clean checkout of commit 960ce29, whose flow,

@@ -8,14 +8,15 @@ It is hardened in ASAP7 as one top level, `lamego_trig`, that holds sixteen copi
 from the same sources: 1.40625 GHz (711 ps, 22.5 GS/s) and 1.5 GHz (667 ps, 24 GS/s). They have the same function, the
 same latency, the same pins and pin order and the same outlines, so either drops in for the other.
 
-![The routed top level of the 1.5 GHz grade at commit 494f8cd: sixteen lane tiles from lane 0 (left) to lane 15 under the M7 straps, the clock trunk and sample pins along the bottom, the control region at the right end](runs/img/lamego_trig_1500_route.png)
+![The routed top level of the 1.5 GHz grade at commit f76f228: sixteen lane tiles from lane 0 (left) to lane 15 under the M7 straps, the clock trunk and sample pins along the bottom, the control region at the right end](runs/img/lamego_trig_1500_route.png)
 
 **Main is release 1.3 with the register port's mark of acknowledged requests, and is signed off in both grades.** A
 request acknowledged before either reset is no longer executed or acknowledged again while `reg_req` stays high
-(*Lamego-TRIG interface*, section Accesses and resets). `make signoff SIGNOFF_FLAGS=--record` on the tree of commit
-494f8cd, from an empty build folder, gives SIGNOFF PASS at both levels of both grades in 150 minutes (record 34,
-`runs/34_register_port_mark.rst`, excerpts `runs/signoff/record34_*.txt`); the tiles are unchanged. It was not a
-release run, and the power runs of `make power` were not repeated on it.
+(*Lamego-TRIG interface*, section Accesses and resets). The top's clock tree hangs the control region's strip sinks
+from the control branch and aims the tile pins at one insertion, so that the 1.40625 GHz clock views lie within 10 ps of
+release 1.2's in all twelve figures, as in release 1.3. `make signoff SIGNOFF_FLAGS=--record` on the tree of commit
+f76f228 gives SIGNOFF PASS at both levels of both grades (record 35, `runs/35_strip_band.rst`, excerpts
+`runs/signoff/record35_*.txt`); the tiles are those of release 1.3. It was not a release run.
 
 **Release 1.3 is commit e2edf77 and is signed off in both grades.** It is a lower-power drop-in replacement of release
 1.2 with the same function cycle for cycle, latency, outlines, pins and pin order. The release run, `make signoff
@@ -28,32 +29,31 @@ and the top's sign-off power at most 0.92 of release 1.2's, the 1.40625 GHz grad
 13.7 ps later (below). The first release run of 1.3, at commit 351b2f3 (record 31), failed the top's `rtl` check and
 stopped the 1.5 GHz grade before its sign-off; commit 5b4614c fixed the first and d0a5940 the second.
 
-The table gives each target on main: the sign-off figures of record 34, with flat timing, skew, the clock views and
-`event_ready` from the same build (record 34). `make power`, the spare distances, the SLVT share, the hold buffers,
-the tile's size and the DRC and LVS rows are those of release 1.3 (record 33 and the project's build of e2edf77),
-since `make power` and those reports were not read again on the build of record 34; the tile rows stand, since the
-tile is the same layout. Release 1.2's power is beside.
+The table gives each target on main, from the build of record 35 (commit f76f228): the sign-off figures, and from the
+same build flat timing, skew, the clock views, `event_ready`, `make power`, the spare distances, the SLVT share and
+the hold buffers. The tile's size and utilization are those of its layout, which main keeps from release 1.3. Release 1.2's power is
+beside.
 
 | Target | Specification | 1.40625 GHz (711 ps) | 1.5 GHz (667 ps) |
 |---|---|---|---|
-| Power under `make power`, one copy with every lane once | at most 0.92 of release 1.2: 109.88 and 220.39 mW (1.5 GHz: 126.78 and 250.14 mW) | 102.8 and 219.9 mW with sequencing off and on (1.2: 119.4 and 239.6) | 114.2 and 242.0 mW (1.2: 137.8 and 271.9) |
-| Power at sign-off, the top | at most 0.92 of release 1.2: 146.85 mW (167.98 mW) | 146.80 mW: each tile 8.94 mW, the top's own cells 3.80 mW (1.2: 159.62, 9.69 and 4.57) | 160.20 mW: each tile 9.76 mW, own cells 3.99 mW (1.2: 182.59, 11.10 and 4.92) |
-| Main clock at SS, setup | worst slack at least 0 | sign-off +16.0 ps at the top (`event_ready` into `u_control.u_fifo.level[3]`), +6.0 ps at the tile against its port budgets; flat routed row +12.2 ps between registers, +101.2 ps on the worst path across a tile boundary | sign-off +9.8 ps at the top (`event_ready` into `u_control.u_fifo.level[1]`), +1.6 ps at the tile; flat +16.8 ps between registers, +55.6 ps across a tile boundary |
-| Hold at FF, both modes | at least 0 | sign-off +3.2 ps at the top, +3.1 ps at the tile | sign-off +3.7 ps at the top, +2.4 ps at the tile |
-| Clock insertion and skew | at most 650 ps and 120 ps to every flop | 511.3 ps and 57.0 ps at SS (361.7 and 59.5 ps at FF), flat | 510.3 ps and 43.3 ps at SS (347.6 and 34.3 ps at FF), flat |
-| Tile clock pins | within 5 ps | 3.4 ps at SS, 2.6 ps at FF | 2.6 ps at SS, 2.4 ps at FF |
-| Port registers | within 30 ps of the mean | 7.2 ps at SS, 7.8 ps at FF, flat | 15.3 ps at SS, 14.6 ps at FF, flat |
-| Clock views against release 1.2 (`make release-views`) | `clk` and `reg_clk`, earliest, latest and port registers' mean, within 10 ps at SS and FF | eleven within 10 ps; open: latest `clk` register +11.6 ps at FF | eleven within 10 ps; open: latest `clk` register +13.5 ps at SS, a tile register |
-| `event_ready`, worst path from the port, which ends in the FIFO level | met at both grades | +16.0 ps at sign-off into `level[3]`, the top's worst setup path (+15.3 ps by `make lamego_trig-event-ready`) | +9.8 ps at sign-off into `level[1]` (+8.8 ps into `level[3]` by `make lamego_trig-event-ready`) |
+| Power under `make power`, one copy with every lane once | at most 0.92 of release 1.2: 109.88 and 220.39 mW (1.5 GHz: 126.78 and 250.14 mW) | 102.9 and 219.9 mW with sequencing off and on (1.2: 119.4 and 239.6) | 114.1 and 241.9 mW (1.2: 137.8 and 271.9) |
+| Power at sign-off, the top | at most 0.92 of release 1.2: 146.85 mW (167.98 mW) | 146.74 mW: each tile 8.94 mW, the top's own cells 3.74 mW (1.2: 159.62, 9.69 and 4.57) | 160.16 mW: each tile 9.76 mW, own cells 3.95 mW (1.2: 182.59, 11.10 and 4.92) |
+| Main clock at SS, setup | worst slack at least 0 | sign-off +18.8 ps at the top (`event_ready` into `u_control.u_fifo.level[2]`), +6.0 ps at the tile against its port budgets; flat routed row +12.2 ps between registers, +101.1 ps on the worst path across a tile boundary | sign-off +11.5 ps at the top (`event_ready` into the FIFO head slot's clock gate enable), +1.6 ps at the tile; flat +16.8 ps between registers, +55.5 ps across a tile boundary |
+| Hold at FF, both modes | at least 0 | sign-off +3.8 ps at the top, +3.1 ps at the tile | sign-off +3.9 ps at the top, +2.4 ps at the tile |
+| Clock insertion and skew | at most 650 ps and 120 ps to every flop | 507.1 ps and 51.6 ps at SS (343.3 and 40.9 ps at FF), flat | 509.8 ps and 43.4 ps at SS (346.2 and 32.1 ps at FF), flat |
+| Tile clock pins | within 5 ps | 2.4 ps at SS, 1.8 ps at FF | 2.6 ps at SS, 2.4 ps at FF |
+| Port registers | within 30 ps of the mean | 7.6 ps at SS, 12.0 ps at FF, flat | 15.6 ps at SS, 15.4 ps at FF, flat |
+| Clock views against release 1.2 (`make release-views`) | `clk` and `reg_clk`, earliest, latest and port registers' mean, within 10 ps at SS and FF | all twelve within 10 ps | eleven within 10 ps; open: latest `clk` register +12.8 ps at SS, a tile register |
+| `event_ready`, worst path from the port, which ends in the FIFO level | met at both grades | +18.8 ps at sign-off into `level[2]`, the top's worst setup path (+18.1 ps by `make lamego_trig-event-ready`) | +11.5 ps at sign-off to the head slot's gate enable, the top's worst setup path (+11.2 ps there and +16.1 ps into `level[1]` by `make lamego_trig-event-ready`) |
 | Sample-to-event latency | constant, at most 30 cycles | 29 on every event | 29 on every event |
 | Throughput | 16 samples a cycle | 16 (22.5 GS/s) | 16 (24 GS/s) |
 | Tile size | about 19,000 cells (limit 57,000) | 19,939 synthesized, 25,950 routed with buffers and spares | 20,606 synthesized, 27,118 routed |
 | Tile utilization | 62% | 61.5% at placement, 64.8% routed | 64.1% at placement, 66.8% routed |
 | Outline, pins and pin order | as release 1.2 (`make release-pins`) | the same as release 1.2 at both levels | the same as release 1.2 at both levels |
-| Spare cells | a whole set near every register | tile within 13.9 um of each kind (limit 15 um), top within 46.8 um (limit 50 um) | tile within 14.0 um, top within 45.6 um |
+| Spare cells | a whole set near every register | tile within 13.9 um of each kind (limit 15 um), top within 46.5 um (limit 50 um) | tile within 14.0 um, top within 47.2 um |
 | SLVT share | at most 35% of instances | 18.2% of the whole row, tile 18.6% (1.2: 23.7% and 24.2%) | 19.8% of the whole row, tile 20.2% (1.2: 24.2% and 24.7%) |
-| Hold buffers | under 7% of cell area | 2.83% of the whole row, tile 2.81% | 2.83% of the whole row, tile 2.79% |
-| Static IR drop | 1.5% a level | tile 0.62%, top 0.36% | tile 0.48%, top 0.42% |
+| Hold buffers | under 7% of cell area | 2.84% of the whole row, tile 2.81% | 2.83% of the whole row, tile 2.79% |
+| Static IR drop | 1.5% a level | tile 0.62%, top 0.36% | tile 0.48%, top 0.33% |
 | Router violations, DRC and LVS | none, clean | 0; clean beside the kit's stock markers; LVS passes at both levels | 0; clean beside the kit's stock markers; LVS passes at both levels |
 | Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | top 100% of lines and 97.8% of branches (222 of 227), tile 100% and 98.4% (60 of 61); mutants 29 of 30 and 16 of 20 at the top and at the tile | the same RTL and testbench, the same figures |
 | Glitch power, not counted above | not set | 0.95 mW a tile at TT, 9.3% of its zero-delay power (record 30) | 1.02 mW a tile, 9.1% |
@@ -78,19 +78,16 @@ release run (record 31), and record 33 the release run. The design review's rows
 `doc/design_review.rst`. No limits file changed and nothing new is locked, so release 1.2 (e29b598) still rebuilds
 beside the same lock; its release run was not repeated for this release.
 
-Open items on main: `tb/pending` lists no row of the sign-off command, and five rows of the project's own figures: two
+Open items on main: `tb/pending` lists no row of the sign-off command, and four rows of the project's own figures: one
 of the clock views, and the 1.5 GHz tile's setup at placement, after its clock tree and in its hold ECO's own timing.
 
-- At 1.40625 GHz the views' latest `clk` register at FF is 11.6 ps later than release 1.2's (342.3 against 330.7 ps) on
-  the top built with the register port's mark (record 34). The flat skew check names registers of the control region's
-  strip as the latest and earliest `clk` registers (skew 57.0 ps at SS, 44.7 ps in release 1.3); the view's latest was
-  not traced to its register and no tree change was tried.
-- At 1.5 GHz the views' latest `clk` register at SS is 13.5 ps later than release 1.2's (480.2 against 466.8 ps). Both
-  the earliest and the latest register of that grade's views are tile registers: the 1.5 GHz tile's own view puts its
-  registers 109.7 to 159.0 ps after its clock pin, and the top's own registers all lie between. Within 10 ps would need
-  the tile pins 3.7 to 6.9 ps earlier, with the control region and the port registers' mean, which are balanced to them;
-  this was not tried. A chip tree balanced on the views' means or earliest paths still fits; one that balances on the
-  latest path at SS sees the 13.7 ps.
+- At 1.5 GHz the views' latest `clk` register at SS is 12.8 ps later than release 1.2's (479.6 against 466.8 ps; 13.7 ps
+  in release 1.3). Both the earliest and the latest register of that grade's views are tile registers: the 1.5 GHz
+  tile's own view puts its registers 109.7 to 159.0 ps after its clock pin, and the top's own registers all lie between.
+  Against release 1.2 the latest tile register has come 16.7 ps nearer the flat port registers' mean, so a shift of the
+  whole tree brings both within 10 ps only in a window 3.3 ps wide, at which the clock stage does not aim (record 35). A
+  chip tree balanced on the views' means or earliest paths still fits; one that balances on the latest path at SS sees
+  the 12.8 ps.
 - After its clock tree the 1.5 GHz tile reads -9.2 ps on its port budgets on placement parasitics, and its hold ECO
   -2.5 ps in the flow's own timing, which reads the budgets again; the tile's sign-off passes with +1.6 ps (+1.1 ps in
   release 1.2). The power recovery stage leaves every port path of the 1.5 GHz tile as the tree stage left it, so it
@@ -98,15 +95,16 @@ of the clock views, and the 1.5 GHz tile's setup at placement, after its clock t
 
 Known weaknesses, each listed with what was run:
 
-- The top's sign-off power at 1.40625 GHz meets its bar by 0.05 mW on main (0.18 mW in release 1.3), since the tile at
-  sign-off is lane 8 and counts sixteen times. `make power` with sequencing on met its bar by 0.54 mW in release 1.3,
-  and was not run on main.
+- The top's sign-off power at 1.40625 GHz meets its bar by 0.11 mW on main (146.74 against 146.85 mW; 0.18 mW in
+  release 1.3), since the tile at sign-off is lane 8 and counts sixteen times. `make power` with sequencing on meets its
+  bar by 0.46 mW (219.93 against 220.39 mW); `make power-bars` passes in both grades on the build of record 35.
 - The registers that `event_ready` reaches are no longer moved up the clock tree: no buffer above them lies within 15 ps
   before the mean, so they are clocked 9 to 12 ps after it on the tree stage's estimate, where hold padding at FF can
-  reach their paths. `event_ready` keeps +16.0 ps into the FIFO level at 1.40625 GHz and +9.8 ps at 1.5 GHz at
-  sign-off on main (+39.6 and +24.0 ps in release 1.2), and the tops' hold at FF passes (+3.2 and +3.7 ps).
+  reach their paths. `event_ready` keeps +18.8 ps into the FIFO level at 1.40625 GHz and +11.5 ps to the head slot's
+  gate at 1.5 GHz at sign-off on main (+39.6 and +24.0 ps in release 1.2), and the tops' hold at FF passes (+3.8 and
+  +3.9 ps).
 - The power recovery stage takes back all its register swaps when a hold path from an input port misses its floor. On
-  main the 1.40625 GHz top's stage swaps 26 registers and 47 port buffers to LVT, and the 1.5 GHz top's none of either:
+  main the 1.40625 GHz top's stage swaps 29 registers and 2 port buffers to LVT, and the 1.5 GHz top's none of either:
   that grade's stage keeps registers on their Vt, since its 68 register swaps moved the port budgets' mean and the
   shift-mode hold from `scan_in[0]` fell under its floor at SS and FF.
 - The tile's partition model drives each input with an SLVT BUFx4f, while the 1.40625 GHz grade's port buffers start on
