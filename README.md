@@ -231,7 +231,7 @@ input. Of the 1.5 GHz grade it checks only the
 configurations and the design descriptions, which share the RTL and testbench; its flow, its layout checks and the
 comparison of the two grades' pins are left to `make signoff`. The metal-only ECO of register revision 2 no longer runs
 on main, since the sources carry it; `eco/README.rst` says which of its targets still run and why the others do not. It
-took 42 minutes on 15 cores at commit 494f8cd, beside the project's runs of record 34's views and pictures.
+took 32 minutes on 15 cores on a clean checkout of commit 7efda83 with an empty HOME.
 Single steps:
 
 | Command | What it does |
